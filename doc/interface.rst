@@ -265,7 +265,7 @@ The decision at edge 4 takes the first of these that applies. A fill is written 
 4. The entry is unknown and a miss entry is free. The probe opens it and waits in the replay queue on it.
 5. No miss entry is free. The probe waits in the replay queue for the next fill of its slice.
 
-A fill written at edge 3 to the same translation word as the probe's read (a different code included) makes the table's output for that read undefined. The slice then takes all four entries of the word from the fill. Each pending miss entry keeps a copy of its translation word, updated by every fill of the slice to that word, and the fill's copy of the word is what the slice forwards. A miss entry freed by a fill written at edge N can be opened by a decision at edge N+1 or later.
+A fill written at edge 3 to the same translation word as the probe's read (a different code included) makes the table's output for that read undefined. The slice then takes all four entries of the word from the fill. Each pending miss entry keeps a copy of its translation word, updated by every fill of the slice to that word, and the fill's copy of the word is what the slice forwards. An entry opened at edge N takes the word of its decision with the fill written at edge N merged in. A miss entry freed by a fill written at edge N can be opened by a decision at edge N+1 or later.
 
 Only a probe whose own entry reads unknown can wait, so a repeated code that hits never waits for a fill.
 
@@ -275,7 +275,9 @@ Replay queue
 Each slice has 16 replay places. A waiting probe keeps its place, tagged with the miss entry it waits on, or with "any" under rule 5, until a decision lets it go.
 
 - A fill of entry e makes every place tagged e ready, and a fill of any entry makes every place tagged "any" ready.
-- A probe that enters the queue at the edge at which its fill is written enters as ready.
+- A probe that enters the queue at the edge at which its fill is written enters as ready. For a probe tagged "any" that is any fill of its slice.
+- A replay keeps its place from its issue to its decision, and the place cannot issue again in between. Its ready bit is cleared at issue.
+- The round-robin search starts at the place after the one that issued last.
 - Ready places issue in round-robin order of place number, at edges at which the slice's input register is empty and the top allows replays.
 - A replayed probe that must wait again keeps its place with its new tag.
 
@@ -287,7 +289,7 @@ The slice has MISS_ENTRIES miss entries (8; a parameter of dje_slice from 4 to 1
 Lookup unit
 -----------
 
-Each slice has two request places at the top and sends a request only with a free place. The lookup unit takes one request a cycle, in round-robin order over the four slices. When several slices have requests in the same cycle, the first after the slice granted last goes first (slice 0 first after reset) and the others wait their turn. Requests of one slice are served in the order sent. The lookup is fully pipelined and its return goes to all four slices without backpressure, with a valid for the requesting slice alone.
+Each slice has two request places at the top and sends a request only with a free place. A place is freed when the lookup unit takes its request. The lookup unit takes one request a cycle, in round-robin order over the four slices. When several slices have requests in the same cycle, the first after the slice granted last goes first (slice 0 first after reset) and the others wait their turn. Requests of one slice are served in the order sent. The lookup is fully pipelined and its return goes to all four slices without backpressure, with a valid for the requesting slice alone.
 
 Dispatcher admission
 --------------------

@@ -1,0 +1,406 @@
+Malaga-DJE specification
+========================
+
+Malaga-DJE is the dictionary-translated join engine of a columnar analytics accelerator. It translates probe-side dictionary codes into build-side payload indices for a hash join. Probe beats of four codes enter on the west edge, a dispatcher sends each code to one of four identical translation slices by its low two bits, and the results leave on the east edge. A slice answers a code from its translation table when the code has been translated before. Otherwise it hashes the code's 16-byte value and asks the shared lookup unit at the top for the matching build value, then fills its table. The block is closed in ASAP7 at 920 MHz (1086.9 ps) and then raised to 960 MHz (1041.7 ps) by timing ECO on the routed database.
+
+What is seen at the ports and registers is given in *Malaga-DJE interface*. This document gives the structure, the sizes, the floorplan, the clocking and the power grid, and derives the main figures.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+   * - top
+     - malaga_dje
+     - 1
+   * - partition
+     - dje_slice
+     - u_slice0 to u_slice3
+
+The slice is hardened once and placed four times in the same orientation, so its pins sit at the same offsets in every copy and the top decodes everything addressed to one slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - function
+   * - top
+     - dje_probe_in, dje_dispatch
+     - registered probe port; four slice queues of eight lanes that take up to four lanes a cycle and give one code a cycle to each slice; the admission rule
+   * - top
+     - dje_lookup
+     - two request places a slice, round-robin grant, bucket read, eight-way tag compare, value bank read, return register broadcast to every slice
+   * - top
+     - dje_merge
+     - result lanes of the four slices into one output beat a cycle, eight-beat output FIFO with credits
+   * - top
+     - dje_dict_load
+     - dictionary beats into the five lookup macros and, over the shared 128-bit load bus, into the slices' tables
+   * - top
+     - dje_regs, dje_cdc
+     - AHB-Lite slave and registers in hclk; control to clk and snapshots to hclk over one request and acknowledge crossing
+   * - slice
+     - dje_issue
+     - one operation a cycle, a new probe or a replay; translation read; the issue decision
+   * - slice
+     - dje_hit
+     - entry select, build table read, result register
+   * - slice
+     - dje_miss, dje_hash
+     - miss entries: value store read, CRC-32C, lookup requests, full compare on return, fill
+   * - slice
+     - dje_replay
+     - 16 replay places with their tags and ready bits, round-robin replay issue, credits
+   * - both
+     - dje_clock_gate, dje_sync, dje_reset_sync
+     - ICG with test enable, two-flop synchronizer, reset synchronizer
+
+Memories
+--------
+
+Every macro sits behind a wrapper (dje_sram_64x64_2p, dje_sram_256x128, dje_sram_256x256). The kit ships no usable simulation model of the register file, so the project has its own models of all three macros in models/, with the pins of the kit's LEF. Their timing comes from typical-only Liberty, so every figure that depends on it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - size (um)
+   * - translation table
+     - fakeregfile_64x64
+     - 1 a slice
+     - 8.36 x 28.0
+   * - build table
+     - fakeram_256x128
+     - 1 a slice
+     - 16.72 x 84.0
+   * - value store
+     - fakeram_256x128
+     - 1 a slice
+     - 16.72 x 84.0
+   * - bucket table
+     - fakeram7_256x256
+     - 1
+     - 33.25 x 84.0
+   * - candidate values
+     - fakeram7_256x256
+     - 4
+     - 33.25 x 84.0
+
+That is 12 macros in the slices and 5 at the top. The macros of one slice take 3,043 um2 and the top's five take 13,965 um2.
+
+Hit pipeline and latency
+------------------------
+
+A hit takes seven edges from its beat's acceptance to its transfer, as the table of *Malaga-DJE interface*, "Slice pipeline", shows. The lanes of one beat that go to one slice issue one a cycle, so the last of k lanes leaves at edge 7 + (k - 1), which is edge 10 for four lanes. The registered s_axis_probe_tready holds for k - 1 cycles after such a beat, so the next beat's lanes never queue behind it. A new probe always issues ahead of a replay and fills use the register file's own write port, so nothing inside the slice delays a hit. The largest hit latency is therefore 10 cycles while the result stream is ready.
+
+The path from the translation read to the build table address (edge 3 to edge 4) is one cycle on purpose. At SS it holds the register file's clock-to-output of 218 ps (240 ps with the 10% derate on typical-only views), the 4:1 entry select, the fill forward, the compare against the pending miss entries and 55 ps of address setup, in 1041.7 ps less 30 ps of uncertainty. The top's two long hops, edges 1 to 2 and 5 to 6, cross up to 350 um of the spine.
+
+Miss path and throughput
+------------------------
+
+A miss opens an entry at edge 4, reads the value store in the same cycle as a hit would read the build table, registers the value, hashes it and sends its request when the slice holds one of its two request credits. The lookup unit takes one request a cycle over the four slices, reads the bucket, compares the tags, reads the value bank and returns the result to every slice. The slice compares the value and writes the fill. The round trip from the opening decision to the fill is about 12 cycles when the lookup unit is free.
+
+One miss entry therefore resolves about one miss in 12 cycles, and with MISS_ENTRIES = 8 one slice resolves about 0.67 misses a cycle. Four slices ask for about 2.7 lookups a cycle, more than the one that the lookup unit takes, so the lookup unit stays busy and the block resolves one miss a cycle as long as misses keep coming. That needs the miss entries to be opened again soon after their fills. Each slice has 16 replay places, so after its eight entries are busy it still has room for eight probes that wait for the next fill (rule 5), and those issue as soon as a fill frees an entry. The admission rule stops new beats only when replay credits run short or a ready replay has waited eight cycles, because stopping for every ready replay would leave the lookup unit idle while the queues drain.
+
+Protocol models
+---------------
+
+The miss, replay and lookup rules of *Malaga-DJE interface* ("Translation of a probe" to "Dispatcher admission") are model-checked with Rumur, a Murphi model checker, in two models under model/murphi/. The slice pipeline model follows one slice edge by edge, with its tables and only the stalls and forwards that the interface states. The slice and lookup message model follows the miss entries, the request places at the top, the lookup pipeline and the returns, with every step taken in any order. You run both with `make model`, which needs the Debian package rumur and takes about two and a half minutes with four threads. It builds every model at each of its sizes and every faulty variant, and it fails when a correct model finds an error or a faulty variant does not stop on the property that it is meant to break. The verifiers, their outputs and the error traces are left in build/murphi/.
+
+Properties
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 15 15
+
+   * - group
+     - property
+     - pipeline
+     - message
+   * - ownership
+     - A code has at most one pending miss entry in its slice.
+     - yes
+     - yes
+   * - ownership
+     - A waiting place that is not ready is tagged with a pending entry that holds its code, or with "any" while some entry of its slice is pending.
+     - yes
+     - yes
+   * - ownership
+     - A miss entry has one lookup outstanding while it waits for a return, and none otherwise. A return for an entry that is not waiting is an error.
+     -
+     - yes
+   * - data
+     - Every result equals the translation of its code, and the translation table always holds exactly the translations made so far, so no fill writes a neighbour's entry back.
+     - yes
+     - yes
+   * - data
+     - A miss entry opens with a copy of its word that equals the table, and a second fill of a code is an error.
+     - yes
+     - yes
+   * - data
+     - A forwarded word equals the table after the fill, and no decision uses the register file's output for a word written at its read edge.
+     - yes
+     -
+   * - order
+     - Replay credits plus the probes that a slice holds equal its replay places, so no result is lost or given twice. Request credits plus queued requests equal the request places. A credit underflow is an error.
+     - yes
+     - yes
+   * - progress
+     - Every accepted probe gets its result.
+     - counter
+     - liveness
+
+The pipeline model checks progress with a counter. One accepted probe, chosen freely by the checker, is watched, and it must get its result within 16 edges of entering the slice's input register. The longest wait that the model reaches is 12 edges with one miss entry and two replay places, and 14 with three places. These are edges of the model, whose fills come much sooner than the slice's, so they give no latency of the slice. The message model uses Rumur's liveness check, which requires that from every reachable state all waiting probes can still get their results, together with its deadlock check. Under fair scheduling of the lookup returns and of the arrivals, this gives that every waiting probe gets its result.
+
+Sizes
+~~~~~
+
+The smallest size at which requests collide is two codes in one translation word with one or two miss entries. Both models are run at that size and a little above it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 15 15
+
+   * - model
+     - size
+     - states
+     - time
+   * - pipeline
+     - 2 codes, 1 miss entry, 2 replay places
+     - 6,193
+     - under 1 s
+   * - pipeline
+     - 2 codes, 1 miss entry, 3 replay places
+     - 37,350
+     - under 1 s
+   * - pipeline
+     - 2 codes, 2 miss entries, 2 replay places
+     - 5,303
+     - under 1 s
+   * - pipeline
+     - 2 codes, 2 miss entries, 3 replay places
+     - 26,512
+     - under 1 s
+   * - pipeline
+     - 3 codes, 2 miss entries, 3 replay places
+     - 565,099
+     - 5 s
+   * - message
+     - 1 slice, 1 or 2 miss entries, 2 or 3 replay places, 2 request places
+     - up to 11,826
+     - under 1 s
+   * - message
+     - 1 slice, 2 miss entries, 2 replay places, 1 request place
+     - 1,643
+     - under 1 s
+   * - message
+     - 2 slices, 1 miss entry, 2 replay places, 2 request places
+     - 4,411,951
+     - 88 s
+
+With two codes and two miss entries rule 5 cannot be reached, because every code that misses has its own entry. The run with three codes covers rule 5 at two entries. The single request place of one run makes a miss entry wait for a place, which two places never do with two entries. Two slices with two miss entries took 550 s, past the five-minute limit, so that size is not run.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline model has one slice and one translation word. It leaves out the value store read, the hash, the requests and the lookup unit. A pending entry instead fills at any edge from the one after its opening decision to three edges later, with at most one fill an edge, so the fill can meet every stage of a probe of either code. The dispatcher and the slice queue are replaced by at most one new probe an edge at the input register, taken only with a free replay credit. The model has as many credits as replay places, because the four-lane margin of the admission rule has no meaning with one probe an edge. New probes also stop while a ready replay has gone two edges without issuing, which stands for the admission rule's eight cycles. The build table read, the result register, the output FIFO and replay_enable are left out, so a result is checked at its decision.
+
+The message model has no clock. The read of the translation word and the decision are separate steps, and fills that land between them are forwarded into the decision, which stands for the fills of edges 3 and 4. The rules that depend on two events at one edge ("enters as ready" and the reuse of an entry from the edge after its fill) are therefore checked only in the pipeline model. Buckets, tags and values are not modelled. A lookup instead finds one of a match (with one of two build codes), a tag collision with the same tag above, a mismatch or no matching tag, with or without the first bucket's overflow mark. At most one tag collision is found in each bucket, which reaches every return path. The two slices of the larger run start from the same translation entries.
+
+Neither model carries row IDs. Results are counted through the replay credits, and the order of results is free as the interface states.
+
+Rules decided in the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface leaves these points open. The models take them as follows, and the slice must do the same.
+
+- A probe that waits on "any" (rule 5) and decides at an edge at which a fill of its slice is written enters the replay queue as ready. With every entry busy, the entry freed at that edge cannot be opened until the next one, so a probe that entered not ready would wait for a fill that may never come. The pipeline model hangs in that case when the rule is removed.
+- The word copy of a miss entry opened at edge N holds the decision's word (from the table, or from the fill's word when a fill met the read at edge 3) with the fill written at edge N merged in. Without that merge the entry's own fill later writes the neighbour's entry back to unknown.
+- A replay keeps its place from its issue to its decision, and that place cannot issue again in between. Its ready bit is cleared at issue, and a fill during that time does not set it, because the decision reads the fill itself.
+- The round-robin pointer of the replay queue moves to the place after the one that issued, and the search starts there.
+- A request place at the top is freed when the lookup unit takes the request, not when its lookup returns.
+
+The models also showed two facts that the rules imply. With the fills of edges 3 and 4 forwarded, rule 3 never meets the fill of its own entry at its decision edge, so "enters as ready" matters only for rule 5. Opening an entry at the edge at which its fill frees it breaks no property of the models, so the rule that an entry is reusable from the next edge protects the entry's registers rather than the protocol.
+
+Faulty variants
+~~~~~~~~~~~~~~~
+
+Each model has constants that put back one faulty rule, and `make model` counts such a run as passed only when it stops on the property given. R1 to R3 are the faults of the design review, and the directed tests tests/cases/proto_r1.txt to proto_r3.txt are written from their traces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 46
+
+   * - fault
+     - rule put back
+     - property that fails
+   * - R1
+     - A probe whose code matches a probe in flight waits without looking at its own entry.
+     - Tag check in both models. With the tag check off, the message model deadlocks, and with three places and no deadlock check its liveness fails.
+   * - R2
+     - The fill written at the decision edge is not forwarded, and its probe does not enter as ready.
+     - Tag check in the pipeline model, or the progress counter with the tag check off. The message model opens a second miss of the code and stops on its second fill.
+   * - R3
+     - There is no rule 5.
+     - "probe with every miss entry busy has no rule" in both models, with one entry and with two entries and three codes.
+
+Every other property also has a variant that breaks it, among them the edge-3 forward left out, the new entry's copy without the fill of its edge, tracked words not updated, the code compare made on the word alone, the entry opened at edge 3 missed by rule 3, an entry that is asking again missed by rule 3, a replay that keeps its place after its result, and credits taken or returned at the wrong time. In all, `make model` makes 42 runs.
+
+Figures measured by the testbench
+---------------------------------
+
+The workload run of the testbench prints three figures that the specification's goals read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - figure
+     - goal
+     - how it is measured
+   * - spread_hits_per_cycle
+     - at least 4.0
+     - result lanes transferred a cycle over 256 consecutive cycles of a steady stream of beats with four valid lanes, one for each slice, every code valid, s_axis_probe_tvalid and m_axis_result_tready held high, starting 32 cycles after the first result
+   * - misses_per_cycle
+     - at least 1.0
+     - the FILL_COUNT difference over the CYCLE_COUNT difference of two snapshots read over AHB, while beats of four distinct unknown codes (one a slice) whose values lie in their first bucket with no tag collision keep the lookup unit busy, from after the first 128 fills to before the last 128
+   * - hit_latency_cycles
+     - at most 10
+     - the largest count of clk edges from the edge that accepts a beat to the edge that transfers a result of one of its lanes, over every probe whose code was valid or absent when loaded, with m_axis_result_tready high, over beats of four lanes for one slice back to back, two-lane beats, spread beats and a fill landing in a full-rate hit stream
+
+Floorplan
+---------
+
+The die is a rectangle of about 2:1 with its long side east-west. The four slices stand in a row along the north half, u_slice0 to u_slice3 from west to east, with channels of 10 um (12 um at most). The top's spine runs along the south half under the slices. The lookup unit and its five macros are at the spine's centre, the dispatcher at its west end beside the probe pins, and the merge and output FIFO at its east end beside the result pins. The dictionary loader and the AHB-Lite registers sit by the south edge.
+
+Slice outline
+~~~~~~~~~~~~~
+
+The plan's first estimate is a slice of 96 x 116 um. It holds about 21,000 cells of about 0.13 um2 (2,730 um2) at 52% of the area that the macros and their halos leave free, which is about 5,250 um2, plus the 3,043 um2 of macros and their halos and keep-outs. The two 256x128 macros stand against the slice's west and east edges with their pins facing the centre, and the register file sits north of the issue logic. Every slice pin is on the south edge, facing the spine, on M3 and M5.
+
+Die
+~~~
+
+With four slices of 96 um, three channels of 10 um and edge margins of 2 um, the die is 418 um wide. With the slices 116 um tall, a spine of 94 um and edge margins of 2 um, it is 214 um tall. The spine holds the five 84 um tall macros 5 um or more below the slices, so that the return bus and its repeaters have rows under the slice pins. The value banks are placed in facing pairs (N and FN), so that each pair shares one logic channel, with the bucket macro between the pairs. The clk pin sits on the south edge beside the macro row, not under it.
+
+Every macro input that a flop drives needs about 50 ps of hold at FF, so the macro channels keep rows for about one delay cell a flop-fed macro input, some 3,000 in the block.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interface
+     - signal pins
+   * - west
+     - probe
+     - 290
+   * - east
+     - results
+     - 290
+   * - south
+     - dictionary load
+     - 275
+   * - south
+     - AHB-Lite, with hclk and hresetn
+     - 88
+   * - south
+     - clk, rst_n, scan_en, test_mode, scan_in, scan_out
+     - 20
+   * - slice south
+     - probe 41, result 49, credits and status 5, request 35, credit 1, return 393, load bus 139, scan 10, clock and reset 2
+     - 675
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Slices route to M6 and the top to M7. The top crosses the slices only on M7. M8 and M9 carry power.
+
+Clocks
+------
+
+clk is the memory fabric clock, a tenth of the HBM3E pin rate: 920 MHz for the 9.2 Gb/s bin and 960 MHz for the 9.6 Gb/s bin. hclk is the 400 MHz control clock, asynchronous to clk. In scan shift every clock runs at 100 MHz.
+
+The clk pin sits near the middle of the south edge. A top-level trunk runs east and west along the spine to each slice's clock pin and to the top's register groups and macros. Macros are clocked with their flops, with no advance.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion delay is the late arrival at SS, from the clk pin to every flop and macro clock pin, and must be at most 595 ps. It is planned as 180 ps for the trunk and 300 ps inside a slice, which is 480 ps nominal and 504 ps with the 5% late derate.
+
+Skew, over every flop and macro of every level, is the latest late arrival less the earliest early arrival, and must be at most 100 ps. With nominal arrivals between L_min and L_max it is (L_max - L_min) + 0.05 (L_max + L_min). At about 480 ps the derate term is 48 ps, so the nominal spread is planned as 50 ps: 25 ps inside a slice with its macros, 10 ps between the slice pins and 15 ps for the top's own sinks around the slices' mean. The project's flat-timing script measures both figures.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 920 MHz
+     - 960 MHz
+   * - period
+     - 1086.9 ps
+     - 1041.7 ps
+   * - setup and hold uncertainty
+     - 30 ps, 8 ps
+     - 30 ps, 8 ps
+   * - probe input delay, 40%
+     - 434.8 ps
+     - 416.7 ps
+   * - result output delay, 45%
+     - 489.1 ps
+     - 468.8 ps
+   * - dictionary input delay, 55%
+     - 597.8 ps
+     - 572.9 ps
+   * - AHB-Lite input and output delay, 50% of hclk
+     - 1250 ps
+     - 1250 ps
+
+Derates are 5% early and late on cells and nets, and 10% on the macros, whose views are typical only. Port budgets count from the mean clock arrival at the port registers.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The top registers every slice interface at its spine. A slice input is launched by a top flop and crosses up to 350 um of spine, and a slice output is captured by a top flop after the same distance. At SS the top's side is about 60 ps of clock-to-output and about 200 ps of repeated M5 and M6 wire for 350 um. Each crossing therefore gives 40% of the period (434.8 ps at 920 MHz) to the top and leaves the slice 60% less the setup uncertainty. The slice registers its inputs and drives its outputs from flops beside its south edge, so it needs well under 200 ps of that. The early budget of an input is 1% of the period. The shares stay fixed when the period changes.
+
+Power grid
+----------
+
+The slice has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6 and M5 straps over its macros. The top has M1 and M2 rails with M5 and M6 straps in its own rows, M7 straps that join the slices' M6 pins, and an M8 and M9 mesh with its supply pins on M9.
+
+The static drop limit of 3% a rail is shared as 1% inside a slice and 2% at the top, because the drops of the levels add. Sign-off computes the drop from the workload's power, with each macro's figure added to what its Liberty gives: 3 mW a 256x256, 2 mW a 256x128 and 1 mW a 64x64 at full access. The Liberty part is about 2.5 mW a clock pin at 920 MHz, so the drop is computed on the high side. The register file's write clock is gated by fills and loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - macro power added
+     - drop limit
+   * - dje_slice
+     - 2 x 2 mW + 1 mW = 5 mW
+     - 1%
+   * - malaga_dje
+     - 5 x 3 mW = 15 mW, with the four slices
+     - 2%
+
+Test
+----
+
+The modes are func and shift. In shift, scan_en and test_mode are high and every clock runs at 100 MHz. Every flop except the two of the reset synchronizer is a scan flop, and register banks with an enable use dje_clock_gate, an ICG whose test enable comes from scan_en. The slice has four chains and the top eight, strung as *Malaga-DJE interface*, "Clocks and resets", gives. Chains stay within one clock domain and never end on a synchronizer's first stage.
+
+Size
+----
+
+The estimates are about 21,000 cells a slice and about 15,000 of the top's own, about 36,000 unique and about 99,000 placed. MISS_ENTRIES moves the size most.
