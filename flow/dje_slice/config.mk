@@ -1,0 +1,57 @@
+# Translation slice
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = dje_slice
+export DESIGN_NICKNAME  = dje_slice
+
+DJE_ROOT := $(or $(DJE_ROOT),$(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..))
+export DJE_ROOT
+DJE_SCRIPTS = $(DJE_ROOT)/flow/scripts
+DJE_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                 $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+# Synthesis
+SLICE_VERILOG_FILES ?= $(sort $(wildcard $(DJE_ROOT)/rtl/*.sv))
+export VERILOG_FILES        = $(SLICE_VERILOG_FILES)
+export SYNTH_HDL_FRONTEND   = slang
+export SDC_FILE             = $(DJE_ROOT)/constraints/dje_slice.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1086.9
+export CORNER               = WC
+export ASAP7_USE_VT         = LVT SLVT
+export ADDER_MAP_FILE       =
+export SYNTH_ARGS           = -noabc
+export SYNTH_HIERARCHICAL   = 0
+export SYNTH_SCRIPT         = $(DJE_SCRIPTS)/synth.tcl
+export ADDITIONAL_LEFS      = $(DJE_MACRO_LEFS)
+export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                              $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY      = fake.*
+export POST_SYNTH_TCL       = $(DJE_SCRIPTS)/scan_swap.tcl
+
+# Floorplan
+export DJE_FLOORPLAN_CONFIG = $(DJE_ROOT)/flow/dje_slice/floorplan.toml
+export PRE_FLOORPLAN_TCL    = $(DJE_SCRIPTS)/slice_outline.tcl
+export FOOTPRINT_TCL        = $(DJE_SCRIPTS)/slice_pins.tcl
+export MACRO_PLACEMENT_TCL  = $(DJE_SCRIPTS)/slice_macros.tcl
+export MACRO_PLACE_HALO     = 1.0 1.0
+export MACRO_ROWS_HALO_X    = 1.0
+export MACRO_ROWS_HALO_Y    = 1.0
+export PDN_TCL              = $(DJE_SCRIPTS)/slice_pdn.tcl
+export MAX_ROUTING_LAYER    = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export PLACE_DENSITY        = 0.62
+export POST_GLOBAL_PLACE_TCL = $(DJE_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(DJE_SCRIPTS)/place_repair.tcl
+export TNS_END_PERCENT      = 100
+
+# Rerun a stage when one of its own scripts changes
+dje_results = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
+$(dje_results)/clock_period.txt: $(wildcard $(DJE_ROOT)/constraints/dje_slice_*.sdc)
+$(dje_results)/1_2_yosys.v: $(DJE_SCRIPTS)/synth.tcl
+$(dje_results)/1_synth.odb: $(DJE_SCRIPTS)/scan_swap.tcl
+$(dje_results)/2_1_floorplan.odb: $(DJE_SCRIPTS)/slice_outline.tcl $(DJE_SCRIPTS)/floorplan.py \
+                                  $(DJE_FLOORPLAN_CONFIG)
+$(dje_results)/3_3_place_gp.odb: $(DJE_SCRIPTS)/scan_stitch.tcl
+$(dje_results)/3_5_place_dp.odb: $(DJE_SCRIPTS)/place_repair.tcl

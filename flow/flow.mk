@@ -1,0 +1,69 @@
+# Implementation flow targets
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+SLICE_WORK ?= build/flow/dje_slice
+SLICE_CI_WORK ?= build/flow/ci_slice
+SLICE_REPORTS ?= build/flow
+
+# Keep the platform's small cells out, and also the flops without a scan twin (DFFHQx4, DFFLQx4) and the
+# negative-edge scan flops. SDFH and ICG stay usable, so that repair can size the scan flops and clock gates.
+# The platform sets this list with '=', so it must be given on make's command line.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDFL*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/dje_slice/config.mk \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+	$(if $(SLICE_VERILOG_FILES),SLICE_VERILOG_FILES='$(SLICE_VERILOG_FILES)')
+
+SLICE_RESULTS = $(SLICE_WORK)/results/asap7/dje_slice/base
+KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+SLICE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeregfile_64x64.lef
+SLICE_CI_RESULTS = $(SLICE_CI_WORK)/results/asap7/dje_slice/base
+
+.PHONY: slice-synth slice-floorplan slice-place slice-report slice-picture slice-clean ci-slice ci-slice-selftest
+
+# Slice stages
+slice-synth:
+	$(ORFS) WORK_HOME=$(CURDIR)/$(SLICE_WORK) synth
+
+slice-floorplan:
+	$(ORFS) WORK_HOME=$(CURDIR)/$(SLICE_WORK) floorplan
+
+slice-place:
+	$(ORFS) WORK_HOME=$(CURDIR)/$(SLICE_WORK) place
+	$(MAKE) --no-print-directory -f flow/flow.mk slice-report
+
+slice-report:
+	mkdir -p $(SLICE_REPORTS)
+	$(ORFS) WORK_HOME=$(CURDIR)/$(SLICE_WORK) RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_report.tcl \
+		RUN_LOG_NAME_STEM=slice_report DJE_REPORT_ODB=3_place.odb DJE_REPORT_SDC=3_place.sdc \
+		DJE_REPORT=$(CURDIR)/$(SLICE_REPORTS)/dje_slice_place run
+	python3 flow/scripts/timing_summary.py $(SLICE_REPORTS)/dje_slice_place_paths.txt \
+		> $(SLICE_REPORTS)/dje_slice_place_worst_paths.txt
+	cat $(SLICE_REPORTS)/dje_slice_place_summary.txt $(SLICE_REPORTS)/dje_slice_place_worst_paths.txt
+
+slice-picture:
+	mkdir -p $(SLICE_REPORTS)
+	echo 'read_db $(SLICE_RESULTS)/3_place.odb' > $(SLICE_WORK)/picture.tcl
+	echo 'write_def $(SLICE_WORK)/3_place.def' >> $(SLICE_WORK)/picture.tcl
+	openroad -no_init -exit $(SLICE_WORK)/picture.tcl
+	klayout -zz -r flow/scripts/layout_picture.py -rd def_file=$(SLICE_WORK)/3_place.def \
+		-rd lefs='$(SLICE_LEFS)' -rd png=$(SLICE_REPORTS)/dje_slice_place.png -rd width=800 -rd height=960
+
+slice-clean:
+	rm -rf $(SLICE_WORK)
+
+# Clean build through global placement, then the checks
+ci-slice:
+	rm -rf $(SLICE_CI_WORK)
+	$(ORFS) WORK_HOME=$(CURDIR)/$(SLICE_CI_WORK) GPL_TIMING_DRIVEN=0 \
+		$(CURDIR)/$(SLICE_CI_RESULTS)/3_3_place_gp.odb
+	python3 flow/scripts/ci_check.py --odb $(SLICE_CI_RESULTS)/3_3_place_gp.odb \
+		--logs $(SLICE_CI_WORK)/logs/asap7/dje_slice/base --work $(SLICE_CI_WORK)/check
+
+# Show that the checks fail on damaged inputs
+ci-slice-selftest:
+	python3 flow/scripts/ci_check.py --odb $(SLICE_CI_RESULTS)/3_3_place_gp.odb \
+		--logs $(SLICE_CI_WORK)/logs/asap7/dje_slice/base --work $(SLICE_CI_WORK)/selftest --selftest
