@@ -1,0 +1,38 @@
+include = "signoff/dje_slice.limits.toml"
+design = "designs/dje_slice.json"
+
+[files]
+synth = "build/flow/dje_slice/results/asap7/dje_slice/base/1_synth.v"
+odb = "build/flow/dje_slice/results/asap7/dje_slice/base/6_final.odb"
+gds = "build/flow/dje_slice/results/asap7/dje_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dje_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dje_slice.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# Slice budgets, derived in the specification's "Slice port budgets": 40% of
+# the period goes to the top's flop and spine wire on every crossing
+[[timing.port]]
+name = "*"
+input_pct = [1, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"

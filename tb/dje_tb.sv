@@ -1,0 +1,2164 @@
+// Malaga-DJE top-level testbench
+
+`timescale 1ns/1ps
+
+module dje_tb;
+
+  localparam int ROWS = 65536;
+  localparam int PROBE_LINES = 1024;
+  localparam int DICT_LINES = 2048;
+  localparam int CODES = 1024;
+  localparam string CASES = "tests/cases/";
+
+  // Register map
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_CONTROL = 12'h004;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h008;
+  localparam logic [11:0] ADDRESS_CYCLE = 12'h010;
+  localparam logic [11:0] ADDRESS_PROBE = 12'h014;
+  localparam logic [11:0] ADDRESS_RESULT = 12'h018;
+  localparam logic [11:0] ADDRESS_FILL = 12'h01C;
+  localparam logic [11:0] ADDRESS_LOOKUP = 12'h020;
+  localparam logic [11:0] ADDRESS_DICT = 12'h024;
+  localparam logic [31:0] ID_VALUE = 32'h444A4501;
+
+  localparam int STATUS_MODE = 0;
+  localparam int STATUS_PENDING = 1;
+  localparam int STATUS_IDLE = 2;
+  localparam int STATUS_PACKET = 3;
+  localparam int STATUS_CLK_RESET = 4;
+
+  localparam int HIT_LATENCY_LIMIT = 10;
+  localparam int HIT_TRANSFER_EDGE = 7;
+
+  // A miss in a hit stream, with no other miss near it, must be answered
+  // within this many cycles, because a ready replay may wait only eight
+  // cycles before the dispatcher lets it issue. The rest covers the lookup
+  // round trip and the beats already queued.
+  localparam int SPARSE_MISS_LIMIT = 120;
+  localparam real MISSES_GOAL = 1.0;
+  localparam int RESET_CLK_CYCLES = 8;
+  localparam int RESET_HCLK_CYCLES = 2;
+
+  // A CONTROL write is taken to be applied within this many clk cycles. The
+  // specification gives no figure, and one crossing takes about 20.
+  localparam int APPLY_CYCLES = 100;
+
+  // Ports
+  logic         clk;
+  logic         rst_n;
+  logic         s_axis_probe_tvalid;
+  logic         s_axis_probe_tready;
+  logic [255:0] s_axis_probe_tdata;
+  logic [31:0]  s_axis_probe_tkeep;
+  logic         m_axis_result_tvalid;
+  logic         m_axis_result_tready;
+  logic [255:0] m_axis_result_tdata;
+  logic [31:0]  m_axis_result_tkeep;
+  logic         s_axis_dict_tvalid;
+  logic         s_axis_dict_tready;
+  logic [255:0] s_axis_dict_tdata;
+  logic [15:0]  s_axis_dict_tuser;
+  logic         s_axis_dict_tlast;
+  logic         hclk;
+  logic         hresetn;
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic         scan_en;
+  logic         test_mode;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  malaga_dje dut (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .s_axis_probe_tvalid  (s_axis_probe_tvalid),
+    .s_axis_probe_tready  (s_axis_probe_tready),
+    .s_axis_probe_tdata   (s_axis_probe_tdata),
+    .s_axis_probe_tkeep   (s_axis_probe_tkeep),
+    .m_axis_result_tvalid (m_axis_result_tvalid),
+    .m_axis_result_tready (m_axis_result_tready),
+    .m_axis_result_tdata  (m_axis_result_tdata),
+    .m_axis_result_tkeep  (m_axis_result_tkeep),
+    .s_axis_dict_tvalid   (s_axis_dict_tvalid),
+    .s_axis_dict_tready   (s_axis_dict_tready),
+    .s_axis_dict_tdata    (s_axis_dict_tdata),
+    .s_axis_dict_tuser    (s_axis_dict_tuser),
+    .s_axis_dict_tlast    (s_axis_dict_tlast),
+    .hclk                 (hclk),
+    .hresetn              (hresetn),
+    .ahb_hsel             (ahb_hsel),
+    .ahb_haddr            (ahb_haddr),
+    .ahb_htrans           (ahb_htrans),
+    .ahb_hwrite           (ahb_hwrite),
+    .ahb_hsize            (ahb_hsize),
+    .ahb_hwdata           (ahb_hwdata),
+    .ahb_hready           (ahb_hready),
+    .ahb_hrdata           (ahb_hrdata),
+    .ahb_hreadyout        (ahb_hreadyout),
+    .ahb_hresp            (ahb_hresp),
+    .scan_en              (scan_en),
+    .test_mode            (test_mode),
+    .scan_in              (scan_in),
+    .scan_out             (scan_out)
+  );
+
+  // Run selection and clocks
+  string test_name;
+  real   clk_period_ns;
+  real   clk_half_ns;
+
+  initial begin
+    clk = 1'b0;
+    clk_period_ns = 1.0869;
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
+      clk_period_ns = 1.0869;
+    end
+    clk_half_ns = clk_period_ns / 2.0;
+    #0.31;
+    forever begin
+      #(clk_half_ns);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    hclk = 1'b0;
+    #0.87;
+    forever begin
+      #1.25;
+      hclk = ~hclk;
+    end
+  end
+
+  // Bench state
+  longint      cycle;
+  logic [9:0]  row_code [ROWS];
+  logic [15:0] row_expect [ROWS];
+  logic [1:0]  row_state [ROWS];
+  logic        row_known [ROWS];
+  logic        row_timed [ROWS];
+  logic [1:0]  row_position [ROWS];
+  longint      row_accept [ROWS];
+  longint      row_done [ROWS];
+  int          next_row;
+  int          outstanding;
+  int          lost_rows;
+  int          ordered [4][$];
+
+  logic [23:0] outcome [CODES];
+  logic        filled [CODES];
+
+  int unsigned expect_probes;
+  int unsigned expect_results;
+  int unsigned expect_fills;
+  int unsigned expect_lookups;
+  int unsigned expect_dict;
+
+  longint      probe_beats_accepted;
+  longint      last_probe_accept;
+  longint      last_ready_low;
+  logic        output_drained;
+  longint      result_lanes;
+  longint      last_result_cycle;
+  int          phase_latency_max;
+  int          figure_latency_max;
+  logic        latency_figure_phase;
+  logic        sparse_miss_phase;
+
+  logic        spread_measure;
+  longint      spread_first;
+  longint      spread_lanes;
+
+  logic        checks_armed;
+  logic        ahb_checks_armed;
+  logic        reset_seen_since_edge;
+  logic        result_stalled;
+  logic [255:0] stalled_data;
+  logic [31:0]  stalled_keep;
+  logic        forbid_probe_accept;
+  logic        forbid_dict_accept;
+  logic        expect_probe_ready_low;
+  logic        expect_dict_ready_low;
+
+  int          ready_policy;
+  int          ready_low_percent;
+
+  // Inputs change this long after a clock edge, so no input moves at an edge
+  localparam real DRIVE_NS = 0.1;
+
+  logic        probe_taken;
+  logic        dict_taken;
+  logic        dict_ready_sampled;
+  logic [31:0] hrdata_sampled;
+
+  task automatic clk_edge();
+    @(posedge clk);
+    #(DRIVE_NS);
+  endtask
+
+  task automatic hclk_edge();
+    @(posedge hclk);
+    #(DRIVE_NS);
+  endtask
+
+  function automatic logic [15:0] row_salt(input int index);
+    logic [31:0] mixed;
+    mixed = index * 32'd40503;
+    return mixed[23:8] ^ 16'h5A3C;
+  endfunction
+
+  function automatic logic [31:0] row_id(input int index);
+    return {row_salt(index), index[15:0]};
+  endfunction
+
+  task automatic fail(input string reason);
+    $display("BENCH FAIL: %s (run %s, clk cycle %0d, time %0t)", reason, test_name, cycle, $time);
+    $finish;
+
+    // hold the caller so that nothing after the failure runs
+    forever #1;
+  endtask
+
+  task automatic note(input string text);
+    $display("[%s %0d] %s", test_name, cycle, text);
+  endtask
+
+  // Reset of the bench's own records
+  task automatic forget_rows();
+    for (int index = 0; index < next_row; index++) begin
+      if (row_state[index] == 2'd1) begin
+        row_state[index] = 2'd3;
+        lost_rows++;
+      end
+    end
+    outstanding = 0;
+    for (int s = 0; s < 4; s++) begin
+      ordered[s].delete();
+    end
+  endtask
+
+  task automatic clear_expected_counters();
+    expect_probes = 0;
+    expect_results = 0;
+    expect_fills = 0;
+    expect_lookups = 0;
+    expect_dict = 0;
+  endtask
+
+  task automatic forget_fills();
+    for (int code = 0; code < CODES; code++) begin
+      filled[code] = 1'b0;
+    end
+  endtask
+
+  task automatic init_bench_state();
+    cycle = 0;
+    next_row = 0;
+    outstanding = 0;
+    lost_rows = 0;
+    for (int index = 0; index < ROWS; index++) begin
+      row_state[index] = 2'd0;
+      row_code[index] = '0;
+      row_expect[index] = '0;
+      row_known[index] = 1'b0;
+      row_timed[index] = 1'b0;
+      row_position[index] = 2'd0;
+      row_accept[index] = 0;
+      row_done[index] = 0;
+    end
+    for (int code = 0; code < CODES; code++) begin
+      outcome[code] = '0;
+      filled[code] = 1'b0;
+    end
+    clear_expected_counters();
+    probe_beats_accepted = 0;
+    last_probe_accept = 0;
+    last_ready_low = 0;
+    output_drained = 1'b0;
+    result_lanes = 0;
+    last_result_cycle = 0;
+    phase_latency_max = 0;
+    figure_latency_max = 0;
+    latency_figure_phase = 1'b0;
+    sparse_miss_phase = 1'b0;
+    spread_measure = 1'b0;
+    spread_first = -1;
+    spread_lanes = 0;
+    checks_armed = 1'b0;
+    ahb_checks_armed = 1'b0;
+    reset_seen_since_edge = 1'b0;
+    result_stalled = 1'b0;
+    stalled_data = '0;
+    stalled_keep = '0;
+    forbid_probe_accept = 1'b0;
+    forbid_dict_accept = 1'b0;
+    expect_probe_ready_low = 1'b0;
+    expect_dict_ready_low = 1'b0;
+    ready_policy = 0;
+    ready_low_percent = 0;
+    probe_taken = 1'b0;
+    dict_taken = 1'b0;
+    dict_ready_sampled = 1'b0;
+    hrdata_sampled = '0;
+  endtask
+
+  // Interface monitor, clk side
+  logic [1:0] beat_slice_lanes [4];
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    probe_taken = rst_n && s_axis_probe_tvalid && s_axis_probe_tready;
+    dict_taken = rst_n && s_axis_dict_tvalid && s_axis_dict_tready;
+    dict_ready_sampled = rst_n && s_axis_dict_tready;
+
+    if (checks_armed && !rst_n) begin
+      if (s_axis_probe_tready || s_axis_dict_tready || m_axis_result_tvalid) begin
+        fail("a clk-domain port is ready or valid while rst_n is asserted");
+      end
+    end
+
+    if (checks_armed && rst_n) begin
+      if (expect_probe_ready_low && s_axis_probe_tready) begin
+        fail("s_axis_probe_tready is high in load");
+      end
+      if (expect_dict_ready_low && s_axis_dict_tready) begin
+        fail("s_axis_dict_tready is high in run");
+      end
+    end
+
+    // Hit latency is held to its limit once the result path has drained with
+    // m_axis_result_tready high, because a stall leaves a backlog in the
+    // output FIFO that full-rate traffic never works off.
+    if (!m_axis_result_tready) begin
+      last_ready_low = cycle;
+      output_drained = 1'b0;
+    end else if (outstanding == 0) begin
+      output_drained = 1'b1;
+    end
+
+    // probe acceptance
+    if (checks_armed && rst_n && s_axis_probe_tvalid && s_axis_probe_tready) begin
+      if (forbid_probe_accept) begin
+        fail("a probe beat was accepted where none may be");
+      end
+      probe_beats_accepted++;
+      last_probe_accept = cycle;
+      for (int s = 0; s < 4; s++) begin
+        beat_slice_lanes[s] = 2'd0;
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        if (s_axis_probe_tkeep[8 * lane]) begin
+          int index;
+          logic [9:0] code;
+          index = int'(s_axis_probe_tdata[64 * lane +: 16]);
+          code = s_axis_probe_tdata[64 * lane + 32 +: 10];
+          row_position[index] = beat_slice_lanes[code[1:0]];
+          beat_slice_lanes[code[1:0]]++;
+          if (row_state[index] != 2'd0) begin
+            fail($sformatf("bench offered row %0d twice", index));
+          end
+          row_state[index] = 2'd1;
+          row_code[index] = code;
+          row_expect[index] = outcome[code][15:0];
+          row_known[index] = outcome[code][20];
+          row_accept[index] = cycle;
+          row_timed[index] = output_drained;
+          outstanding++;
+          expect_probes++;
+          if (outcome[code][20]) begin
+            ordered[code[1:0]].push_back(index);
+          end else if (!filled[code]) begin
+            filled[code] = 1'b1;
+            expect_fills++;
+            expect_lookups += 32'(outcome[code][19:16]);
+          end
+        end
+      end
+    end
+
+    // dictionary acceptance
+    if (checks_armed && rst_n && s_axis_dict_tvalid && s_axis_dict_tready) begin
+      if (forbid_dict_accept) begin
+        fail("a dictionary beat was accepted where none may be");
+      end
+      expect_dict++;
+      if (s_axis_dict_tuser[15:12] == 4'd0) begin
+        for (int local_code = 0; local_code < 16; local_code++) begin
+          filled[{s_axis_dict_tuser[3:0], local_code[3:0], s_axis_dict_tuser[11:10]}] = 1'b0;
+        end
+      end
+    end
+
+    // result stream
+    if (checks_armed && rst_n) begin
+      if (result_stalled && !reset_seen_since_edge) begin
+        if (!m_axis_result_tvalid) begin
+          fail("m_axis_result_tvalid dropped before the beat was transferred");
+        end
+        if (m_axis_result_tdata != stalled_data || m_axis_result_tkeep != stalled_keep) begin
+          fail("result beat changed while m_axis_result_tready was low");
+        end
+      end
+      result_stalled = m_axis_result_tvalid && !m_axis_result_tready;
+      stalled_data = m_axis_result_tdata;
+      stalled_keep = m_axis_result_tkeep;
+      if (m_axis_result_tvalid && m_axis_result_tready) begin
+        check_result_beat();
+      end
+    end else begin
+      result_stalled = 1'b0;
+    end
+    reset_seen_since_edge = 1'b0;
+  end
+
+  task automatic check_result_beat();
+    int lanes;
+    lanes = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [63:0] data;
+      logic [7:0]  keep;
+      data = m_axis_result_tdata[64 * lane +: 64];
+      keep = m_axis_result_tkeep[8 * lane +: 8];
+      if (keep == 8'h00) begin
+        if (data != 64'd0) begin
+          fail($sformatf("empty result lane %0d is not zero: %h", lane, data));
+        end
+      end else if (keep != 8'hFF) begin
+        fail($sformatf("result lane %0d has tkeep %h", lane, keep));
+      end else begin
+        int index;
+        int latency;
+        lanes++;
+        index = int'(data[15:0]);
+        if (data[31:0] != row_id(index)) begin
+          fail($sformatf("result lane %0d carries row ID %h that was never sent", lane, data[31:0]));
+        end
+        case (row_state[index])
+          2'd0: fail($sformatf("result for row %h that was never accepted", data[31:0]));
+          2'd2: fail($sformatf("second result for row %h", data[31:0]));
+          2'd3: fail($sformatf("result for row %h, which was lost in a reset", data[31:0]));
+          default: ;
+        endcase
+        if (row_code[index][1:0] != lane[1:0]) begin
+          fail($sformatf("result of code %0d (slice %0d) in lane %0d", row_code[index],
+                         row_code[index][1:0], lane));
+        end
+        if (data[63:48] != 16'd0) begin
+          fail($sformatf("result lane %0d bits 63:48 are %h", lane, data[63:48]));
+        end
+        if (data[47:32] != row_expect[index]) begin
+          fail($sformatf("code %0d row %h: match %0d payload %0d, model gives match %0d payload %0d",
+                         row_code[index], data[31:0], data[47], data[46:32],
+                         row_expect[index][15], row_expect[index][14:0]));
+        end
+        if (row_known[index]) begin
+          if (ordered[lane].size() == 0) begin
+            fail($sformatf("hit of code %0d row %h left slice %0d, which owes no hit", row_code[index],
+                           data[31:0], lane));
+          end
+          if (ordered[lane][0] != index) begin
+            fail($sformatf("hit of code %0d row %h left slice %0d ahead of row %h, accepted %0d cycles earlier",
+                           row_code[index], data[31:0], lane, row_id(ordered[lane][0]),
+                           row_accept[index] - row_accept[ordered[lane][0]]));
+          end
+          void'(ordered[lane].pop_front());
+          latency = int'(cycle - row_accept[index]);
+          if (row_timed[index] && last_ready_low <= row_accept[index]) begin
+            if (latency > HIT_LATENCY_LIMIT) begin
+              fail($sformatf("hit of code %0d row %h took %0d cycles", row_code[index], data[31:0],
+                             latency));
+            end
+            if (latency != HIT_TRANSFER_EDGE + int'(row_position[index])) begin
+              fail($sformatf("hit of code %0d row %h, lane %0d of its slice in the beat, left at edge %0d, not %0d",
+                             row_code[index], data[31:0], row_position[index], latency,
+                             HIT_TRANSFER_EDGE + int'(row_position[index])));
+            end
+            if (latency > phase_latency_max) begin
+              phase_latency_max = latency;
+            end
+            if (latency_figure_phase && latency > figure_latency_max) begin
+              figure_latency_max = latency;
+            end
+          end
+        end
+        if (!row_known[index] && sparse_miss_phase && row_timed[index]
+            && last_ready_low <= row_accept[index] && cycle - row_accept[index] > SPARSE_MISS_LIMIT) begin
+          fail($sformatf("miss of code %0d row %h in a hit stream took %0d cycles", row_code[index],
+                         data[31:0], cycle - row_accept[index]));
+        end
+        row_state[index] = 2'd2;
+        row_done[index] = cycle;
+        outstanding--;
+        expect_results++;
+      end
+    end
+    if (lanes == 0) begin
+      fail("m_axis_result_tvalid with no lane in use");
+    end
+    result_lanes += lanes;
+    last_result_cycle = cycle;
+    if (spread_measure) begin
+      if (spread_first < 0) begin
+        spread_first = cycle;
+      end
+      if (cycle >= spread_first + 32 && cycle < spread_first + 32 + 256) begin
+        spread_lanes += lanes;
+      end
+    end
+  endtask
+
+  // The outputs must drop as soon as rst_n is asserted
+  always @(negedge rst_n) begin
+    if (checks_armed) begin
+      forget_rows();
+    end
+    expect_probe_ready_low = 1'b1;
+    expect_dict_ready_low = 1'b0;
+    output_drained = 1'b0;
+    clear_expected_counters();
+    forget_fills();
+    reset_seen_since_edge = 1'b1;
+    #0.01;
+    checks_armed = 1'b1;
+    if (!rst_n && (s_axis_probe_tready || s_axis_dict_tready || m_axis_result_tvalid)) begin
+      fail("a clk-domain port stayed ready or valid after rst_n fell");
+    end
+  end
+
+  // Interface monitor, hclk side
+  always @(posedge hclk) begin
+    hrdata_sampled = ahb_hrdata;
+    if (!hresetn) begin
+      ahb_checks_armed <= 1'b1;
+    end
+    if (ahb_checks_armed && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      fail($sformatf("AHB slave answered hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+    end
+  end
+
+  // Result ready policy
+  always begin
+    clk_edge();
+    case (ready_policy)
+      0: m_axis_result_tready = 1'b1;
+      1: m_axis_result_tready = ($urandom_range(99) >= ready_low_percent);
+      2: m_axis_result_tready = 1'b0;
+      3: m_axis_result_tready = (cycle % 64) >= 48;
+      4: m_axis_result_tready = 1'($urandom());
+      default: m_axis_result_tready = 1'b1;
+    endcase
+  end
+
+  // Probe beats
+  logic [287:0] probe_memory [PROBE_LINES];
+  longint       beat_accept [PROBE_LINES];
+  int           probe_lines;
+  logic         stop_probes;
+  logic         probes_playing;
+
+  task automatic load_probes(input string name);
+    for (int line = 0; line < PROBE_LINES; line++) begin
+      probe_memory[line] = '0;
+      probe_memory[line][279] = 1'b1;
+    end
+    $readmemh({CASES, name}, probe_memory);
+    probe_lines = 0;
+    while (probe_lines < PROBE_LINES && !probe_memory[probe_lines][279]) begin
+      probe_lines++;
+    end
+    if (probe_lines == 0 || probe_lines == PROBE_LINES) begin
+      fail({"cannot read ", name});
+    end
+  endtask
+
+  task automatic present_probe(input logic [287:0] line);
+    logic [255:0] data;
+    logic [31:0]  keep;
+    data = line[255:0];
+    keep = $urandom();
+    for (int lane = 0; lane < 4; lane++) begin
+      keep[8 * lane] = line[256 + lane];
+      if (line[256 + lane]) begin
+        if (next_row >= ROWS) begin
+          fail("bench ran out of row IDs");
+        end
+        data[64 * lane +: 32] = row_id(next_row);
+        next_row++;
+      end
+    end
+    s_axis_probe_tdata = data;
+    s_axis_probe_tkeep = keep;
+    s_axis_probe_tvalid = 1'b1;
+  endtask
+
+  task automatic play_probes(input string name);
+    probes_playing = 1'b1;
+    load_probes(name);
+    for (int line = 0; line < probe_lines; line++) begin
+      logic [287:0] beat;
+      beat = probe_memory[line];
+      beat_accept[line] = -1;
+      if (stop_probes) begin
+        break;
+      end
+      if (beat[272]) begin
+        s_axis_probe_tvalid = 1'b0;
+        wait_drain(5000);
+      end
+      if (beat[287:280] != 8'd0) begin
+        s_axis_probe_tvalid = 1'b0;
+        repeat (int'(beat[287:280])) clk_edge();
+      end
+      present_probe(beat);
+      for (int waited = 0; ; waited++) begin
+        clk_edge();
+        if (probe_taken) begin
+          beat_accept[line] = cycle - 1;
+          break;
+        end
+        if (stop_probes) begin
+          break;
+        end
+        if (waited > 5000) begin
+          fail($sformatf("probe beat %0d of %s not accepted within 5000 cycles", line, name));
+        end
+      end
+    end
+    s_axis_probe_tvalid = 1'b0;
+    probes_playing = 1'b0;
+  endtask
+
+  // Dictionary beats
+  logic [287:0] dict_memory [DICT_LINES];
+  int           dict_lines;
+  logic         stop_dict;
+  int           dict_played;
+
+  task automatic load_dict(input string name);
+    for (int line = 0; line < DICT_LINES; line++) begin
+      dict_memory[line] = '0;
+      dict_memory[line][279] = 1'b1;
+    end
+    $readmemh({CASES, name}, dict_memory);
+    dict_lines = 0;
+    while (dict_lines < DICT_LINES && !dict_memory[dict_lines][279]) begin
+      dict_lines++;
+    end
+    if (dict_lines == 0 || dict_lines == DICT_LINES) begin
+      fail({"cannot read ", name});
+    end
+  endtask
+
+  task automatic play_dict_lines(input int first, input int count);
+    dict_played = 0;
+    for (int line = first; line < first + count && line < dict_lines; line++) begin
+      logic [287:0] beat;
+      longint waited;
+      beat = dict_memory[line];
+      if (stop_dict) begin
+        break;
+      end
+      if (beat[287:280] != 8'd0) begin
+        s_axis_dict_tvalid = 1'b0;
+        repeat (int'(beat[287:280])) clk_edge();
+      end
+      s_axis_dict_tdata = beat[255:0];
+      s_axis_dict_tuser = beat[271:256];
+      s_axis_dict_tlast = beat[272];
+      s_axis_dict_tvalid = 1'b1;
+      waited = 0;
+      forever begin
+        clk_edge();
+        if (dict_taken) begin
+          dict_played++;
+          break;
+        end
+        if (stop_dict) begin
+          break;
+        end
+        waited++;
+        if (waited > 5000) begin
+          fail("dictionary beat not accepted within 5000 cycles");
+        end
+      end
+    end
+    s_axis_dict_tvalid = 1'b0;
+    s_axis_dict_tlast = 1'b0;
+  endtask
+
+  task automatic play_dict(input string name);
+    load_dict(name);
+    play_dict_lines(0, dict_lines);
+    note($sformatf("loaded %s, %0d beats", name, dict_played));
+  endtask
+
+  task automatic load_outcome(input string name);
+    logic [23:0] table_lines [CODES];
+    for (int code = 0; code < CODES; code++) begin
+      table_lines[code] = 24'hFFFFFF;
+    end
+    $readmemh({CASES, name}, table_lines);
+    for (int code = 0; code < CODES; code++) begin
+      if (table_lines[code] == 24'hFFFFFF) begin
+        fail({"cannot read ", name});
+      end
+      outcome[code] = table_lines[code];
+    end
+  endtask
+
+  task automatic load_tables(input string values, input string translation, input string expected);
+    play_dict("dict_build.hex");
+    play_dict(values);
+    play_dict(translation);
+    load_outcome(expected);
+  endtask
+
+  task automatic wait_drain(input int limit);
+    int waited;
+    waited = 0;
+    while (outstanding > 0) begin
+      clk_edge();
+      waited++;
+      if (waited > limit) begin
+        report_missing();
+        fail($sformatf("%0d results missing after %0d cycles", outstanding, limit));
+      end
+    end
+  endtask
+
+  task automatic report_missing();
+    int shown;
+    shown = 0;
+    for (int index = 0; index < next_row && shown < 8; index++) begin
+      if (row_state[index] == 2'd1) begin
+        $display("  missing: row %h code %0d accepted at cycle %0d", row_id(index), row_code[index],
+                 row_accept[index]);
+        shown++;
+      end
+    end
+  endtask
+
+  task automatic clk_cycles(input int count);
+    repeat (count) clk_edge();
+  endtask
+
+  task automatic hclk_cycles(input int count);
+    repeat (count) hclk_edge();
+  endtask
+
+  // AHB-Lite master, one op a cycle with overlapping data phases
+  localparam int OP_TRANSFER = 0;
+  localparam int OP_IDLE = 1;
+  localparam int OP_BUSY = 2;
+  localparam int OP_DESELECTED = 3;
+  localparam int OP_NOT_READY = 4;
+  localparam int OP_SEQUENTIAL = 5;
+
+  int          op_kind [16];
+  logic [11:0] op_address [16];
+  logic        op_write [16];
+  logic [31:0] op_wdata [16];
+  logic [2:0]  op_size [16];
+  logic [31:0] op_rdata [16];
+  logic        release_hresetn_with_first;
+
+  task automatic ahb_idle_outputs();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_haddr = 12'($urandom());
+    ahb_hsize = 3'b010;
+    ahb_hready = 1'b1;
+  endtask
+
+  task automatic ahb_execute(input int count);
+    for (int step = 0; step < count + 2; step++) begin
+      hclk_edge();
+      if (step >= 2) begin
+        op_rdata[step - 2] = hrdata_sampled;
+      end
+      if (step >= 1 && step - 1 < count) begin
+        ahb_hwdata = op_write[step - 1] ? op_wdata[step - 1] : $urandom();
+      end else begin
+        ahb_hwdata = $urandom();
+      end
+      if (step == 0 && release_hresetn_with_first) begin
+        hresetn = 1'b1;
+        release_hresetn_with_first = 1'b0;
+      end
+      if (step < count) begin
+        ahb_haddr = op_address[step];
+        ahb_hwrite = op_write[step];
+        ahb_hsize = op_size[step];
+        ahb_hsel = (op_kind[step] != OP_DESELECTED);
+        ahb_hready = (op_kind[step] != OP_NOT_READY);
+        case (op_kind[step])
+          OP_IDLE: ahb_htrans = 2'b00;
+          OP_BUSY: ahb_htrans = 2'b01;
+          OP_SEQUENTIAL: ahb_htrans = 2'b11;
+          default: ahb_htrans = 2'b10;
+        endcase
+      end else begin
+        ahb_idle_outputs();
+      end
+    end
+  endtask
+
+  function automatic void ahb_op(input int slot, input int kind, input logic write,
+                                 input logic [11:0] address, input logic [31:0] data);
+    op_kind[slot] = kind;
+    op_write[slot] = write;
+    op_address[slot] = address;
+    op_wdata[slot] = data;
+    op_size[slot] = 3'b010;
+  endfunction
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
+    ahb_op(0, OP_TRANSFER, 1'b0, address, 32'd0);
+    ahb_execute(1);
+    data = op_rdata[0];
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
+    ahb_op(0, OP_TRANSFER, 1'b1, address, data);
+    ahb_execute(1);
+  endtask
+
+  // Three reads back to back give one snapshot when both cycle counts agree
+  task automatic read_consistent(input logic [11:0] address, output logic [31:0] cycles,
+                                 output logic [31:0] value);
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      ahb_op(0, OP_TRANSFER, 1'b0, ADDRESS_CYCLE, 32'd0);
+      ahb_op(1, OP_TRANSFER, 1'b0, address, 32'd0);
+      ahb_op(2, OP_TRANSFER, 1'b0, ADDRESS_CYCLE, 32'd0);
+      ahb_execute(3);
+      if (op_rdata[0] == op_rdata[2]) begin
+        cycles = op_rdata[0];
+        value = op_rdata[1];
+        return;
+      end
+    end
+    fail("no two reads of CYCLE_COUNT agreed in 64 tries");
+  endtask
+
+  // Wait for two new snapshots, so the next read shows the state after now
+  task automatic wait_fresh();
+    logic [31:0] first;
+    logic [31:0] now;
+    int changes;
+    changes = 0;
+    ahb_read(ADDRESS_CYCLE, first);
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      ahb_read(ADDRESS_CYCLE, now);
+      if (now != first) begin
+        changes++;
+        first = now;
+        if (changes == 2) begin
+          return;
+        end
+      end
+    end
+    fail("CYCLE_COUNT stopped changing, so no snapshot arrives");
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    ahb_read(ADDRESS_STATUS, status);
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] value,
+                                 input string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if (data != value) begin
+      fail($sformatf("%s: read %h at %h, expected %h", what, data, address, value));
+    end
+  endtask
+
+  task automatic expect_status(input logic [31:0] value, input logic [31:0] mask, input string what);
+    logic [31:0] status;
+    read_status(status);
+    if ((status & mask) != (value & mask)) begin
+      fail($sformatf("%s: STATUS reads %h, expected %h under mask %h", what, status, value, mask));
+    end
+  endtask
+
+  // Wait for a mode to be in effect with nothing pending
+  task automatic wait_mode(input logic run, input string what);
+    logic [31:0] status;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      read_status(status);
+      if (status[STATUS_MODE] == run && !status[STATUS_PENDING] && !status[STATUS_CLK_RESET]) begin
+        return;
+      end
+    end
+    fail($sformatf("%s: mode %0d not reached, STATUS %h", what, run, status));
+  endtask
+
+  task automatic enter_run();
+    expect_probe_ready_low = 1'b0;
+    ahb_write(ADDRESS_CONTROL, 32'h1);
+    wait_mode(1'b1, "enter run");
+    expect_dict_ready_low = 1'b1;
+    note("mode run");
+  endtask
+
+  task automatic enter_load();
+    expect_dict_ready_low = 1'b0;
+    ahb_write(ADDRESS_CONTROL, 32'h0);
+    wait_mode(1'b0, "enter load");
+    if (outstanding != 0) begin
+      fail($sformatf("load took effect with %0d results undelivered", outstanding));
+    end
+    expect_probe_ready_low = 1'b1;
+    note("mode load");
+  endtask
+
+  // Compare every counter with the bench's count of the model's figures
+  task automatic check_counters(input string what);
+    logic [31:0] value;
+    wait_fresh();
+    ahb_read(ADDRESS_PROBE, value);
+    if (value != expect_probes) fail($sformatf("%s: PROBE_COUNT %0d, expected %0d", what, value, expect_probes));
+    ahb_read(ADDRESS_RESULT, value);
+    if (value != expect_results) fail($sformatf("%s: RESULT_COUNT %0d, expected %0d", what, value, expect_results));
+    ahb_read(ADDRESS_FILL, value);
+    if (value != expect_fills) fail($sformatf("%s: FILL_COUNT %0d, expected %0d", what, value, expect_fills));
+    ahb_read(ADDRESS_LOOKUP, value);
+    if (value != expect_lookups) fail($sformatf("%s: LOOKUP_COUNT %0d, expected %0d", what, value, expect_lookups));
+    ahb_read(ADDRESS_DICT, value);
+    if (value != expect_dict) fail($sformatf("%s: DICT_COUNT %0d, expected %0d", what, value, expect_dict));
+    note($sformatf("%s: counters agree, probes %0d results %0d fills %0d lookups %0d dictionary beats %0d",
+                   what, expect_probes, expect_results, expect_fills, expect_lookups, expect_dict));
+  endtask
+
+  // A phase of probe beats with its own counts
+  task automatic phase(input string name, input string file, input logic figure);
+    longint lanes_before;
+    int fills_before;
+    lanes_before = result_lanes;
+    fills_before = int'(expect_fills);
+    phase_latency_max = 0;
+    latency_figure_phase = figure;
+    play_probes(file);
+    wait_drain(5000);
+    latency_figure_phase = 1'b0;
+    note($sformatf("phase %s: %0d beats, %0d result lanes, %0d fills, largest hit latency %0d",
+                   name, probe_lines, result_lanes - lanes_before, int'(expect_fills) - fills_before,
+                   phase_latency_max));
+  endtask
+
+  // Both resets at power-up
+  task automatic bring_up();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    arm_checks();
+    clk_cycles(15);
+    hclk_edge();
+    hresetn = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_fresh();
+    expect_status(32'h4, 32'h1F, "after power-up reset");
+    expect_register(ADDRESS_CONTROL, 32'h0, "CONTROL after power-up reset");
+    expect_probe_ready_low = 1'b1;
+    note("out of reset");
+  endtask
+
+  task automatic idle_inputs();
+    s_axis_probe_tvalid = 1'b0;
+    s_axis_probe_tdata = '0;
+    s_axis_probe_tkeep = '0;
+    s_axis_dict_tvalid = 1'b0;
+    s_axis_dict_tdata = '0;
+    s_axis_dict_tuser = '0;
+    s_axis_dict_tlast = 1'b0;
+    m_axis_result_tready = 1'b1;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'b010;
+    ahb_hwdata = '0;
+    ahb_hready = 1'b1;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    stop_probes = 1'b0;
+    probes_playing = 1'b0;
+    stop_dict = 1'b0;
+    dict_played = 0;
+    release_hresetn_with_first = 1'b0;
+    for (int slot = 0; slot < 16; slot++) begin
+      op_kind[slot] = OP_TRANSFER;
+      op_address[slot] = '0;
+      op_write[slot] = 1'b0;
+      op_wdata[slot] = '0;
+      op_size[slot] = 3'b010;
+      op_rdata[slot] = '0;
+    end
+  endtask
+
+  // Runs
+
+  task automatic arm_checks();
+    clk_cycles(1);
+    checks_armed = 1'b1;
+  endtask
+
+  task automatic wait_result_window(input string what);
+    if (spread_first < 0 || last_result_cycle < spread_first + 32 + 256) begin
+      fail($sformatf("%s: the stream ended before the 256-cycle window did", what));
+    end
+  endtask
+
+  task automatic run_workload();
+    real misses_figure;
+    bring_up();
+    load_tables("dict_values.hex", "dict_trans_mixed.hex", "outcome_mixed.hex");
+    enter_run();
+
+    // steady spread hits
+    spread_first = -1;
+    spread_lanes = 0;
+    spread_measure = 1'b1;
+    phase("spread hits", "wl_spread.hex", 1'b1);
+    spread_measure = 1'b0;
+    wait_result_window("spread hits");
+    note($sformatf("spread window: %0d lanes in 256 cycles from cycle %0d", spread_lanes,
+                   spread_first + 32));
+
+    phase("single-slice beats", "wl_single.hex", 1'b1);
+    phase("two-lane beats", "wl_two.hex", 1'b1);
+    sparse_miss_phase = 1'b1;
+    phase("fills in a hit stream", "wl_fill_hits.hex", 1'b1);
+    sparse_miss_phase = 1'b0;
+    measure_misses("wl_misses.hex", misses_figure);
+    phase("mixed traffic", "wl_mixed.hex", 1'b0);
+    check_counters("workload");
+
+    $display("FIGURE spread_hits_per_cycle %0.3f", real'(spread_lanes) / 256.0);
+    $display("FIGURE misses_per_cycle %0.3f", misses_figure);
+    $display("FIGURE hit_latency_cycles %0d", figure_latency_max);
+
+    // hold the figures to the specification's goals
+    if (spread_lanes < 1024) begin
+      fail($sformatf("spread hits: %0d lanes in 256 cycles, the goal is 1024", spread_lanes));
+    end
+    if (misses_figure < MISSES_GOAL) begin
+      fail($sformatf("misses_per_cycle %0.3f is below the goal of %0.1f", misses_figure, MISSES_GOAL));
+    end
+  endtask
+
+  // Fill rate from two snapshots taken while the misses keep the lookup unit busy
+  task automatic measure_misses(input string file, output real figure);
+    logic [31:0] base_cycles;
+    logic [31:0] base_fills;
+    logic [31:0] cycles;
+    logic [31:0] fills;
+    logic [31:0] start_cycles;
+    logic [31:0] start_fills;
+    logic [31:0] end_cycles;
+    logic [31:0] end_fills;
+    logic        started;
+    logic        ended;
+    int          total;
+    logic        seen [CODES];
+
+    load_probes(file);
+    total = 0;
+    for (int code = 0; code < CODES; code++) begin
+      seen[code] = 1'b0;
+    end
+    for (int line = 0; line < probe_lines; line++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (probe_memory[line][256 + lane]) begin
+          logic [9:0] code;
+          code = probe_memory[line][64 * lane + 32 +: 10];
+          if (!outcome[code][20] && !filled[code] && !seen[code]) begin
+            seen[code] = 1'b1;
+            total++;
+          end
+        end
+      end
+    end
+    if (total < 512) begin
+      fail($sformatf("%s holds %0d new misses, too few for the window", file, total));
+    end
+
+    wait_fresh();
+    read_consistent(ADDRESS_FILL, base_cycles, base_fills);
+    started = 1'b0;
+    ended = 1'b0;
+    start_cycles = 0;
+    start_fills = 0;
+    end_cycles = 0;
+    end_fills = 0;
+    phase_latency_max = 0;
+    fork
+      play_probes(file);
+      begin
+        for (int attempt = 0; attempt < 20000; attempt++) begin
+          int done;
+          read_consistent(ADDRESS_FILL, cycles, fills);
+          done = int'(fills - base_fills);
+          if (!started) begin
+            if (done >= 128) begin
+              started = 1'b1;
+              start_cycles = cycles;
+              start_fills = fills;
+            end
+          end else if (done <= total - 128) begin
+            ended = 1'b1;
+            end_cycles = cycles;
+            end_fills = fills;
+          end
+          if (done > total - 128) begin
+            break;
+          end
+        end
+      end
+    join
+    wait_drain(5000);
+    if (!started || !ended || end_cycles == start_cycles) begin
+      fail("misses: no window between the first and the last 128 fills");
+    end
+    figure = real'(end_fills - start_fills) / real'(end_cycles - start_cycles);
+    note($sformatf("phase misses: %0d new codes, window of %0d fills in %0d cycles", total,
+                   end_fills - start_fills, end_cycles - start_cycles));
+  endtask
+
+  task automatic run_streams();
+    bring_up();
+    load_tables("dict_values.hex", "dict_trans_mixed.hex", "outcome_mixed.hex");
+    enter_run();
+    phase("single-slice beats", "st_single.hex", 1'b0);
+    phase("two-lane beats", "st_two.hex", 1'b0);
+    sparse_miss_phase = 1'b1;
+    phase("fills in single-slice hits", "st_fill_single.hex", 1'b0);
+    phase("fills in spread hits", "st_fill_spread.hex", 1'b0);
+    sparse_miss_phase = 1'b0;
+    check_counters("streams");
+  endtask
+
+  task automatic run_repeat();
+    bring_up();
+    load_tables("dict_values.hex", "dict_trans_mixed.hex", "outcome_mixed.hex");
+    enter_run();
+    phase("repeated hits", "rp_known.hex", 1'b0);
+    phase("repeated misses", "rp_unknown.hex", 1'b0);
+    protocol_case("proto_r1");
+    check_counters("repeat");
+  endtask
+
+  task automatic run_fill_timing();
+    int cases;
+    int wrong;
+    string reached;
+    bring_up();
+    load_tables("dict_values.hex", "dict_trans_mixed.hex", "outcome_mixed.hex");
+    enter_run();
+    phase("second probe at every offset", "ft_sweep.hex", 1'b0);
+
+    // offsets from the acceptance edges of each case's two beats
+    cases = 0;
+    wrong = 0;
+    reached = "";
+    for (int line = 0; line < probe_lines; line++) begin
+      if (probe_memory[line][272]) begin
+        int offset;
+        int lanes;
+        lanes = 0;
+        for (int lane = 0; lane < 4; lane++) begin
+          lanes += int'(probe_memory[line][256 + lane]);
+        end
+        offset = (lanes == 2) ? 0 : int'(beat_accept[line + 1] - beat_accept[line]);
+        reached = {reached, $sformatf(" %0d", offset)};
+        if (offset != cases % 25) begin
+          wrong++;
+        end
+        cases++;
+        if (cases % 25 == 0) begin
+          note($sformatf("offsets of variant %0d:%s", cases / 25, reached));
+          reached = "";
+        end
+      end
+    end
+    if (cases != 100 || wrong != 0) begin
+      fail($sformatf("offset sweep: %0d cases, %0d not at their offset", cases, wrong));
+    end
+    protocol_case("proto_r2");
+    check_counters("fill timing");
+  endtask
+
+  task automatic run_miss_flood();
+    bring_up();
+    load_tables("dict_values.hex", "dict_trans_mixed.hex", "outcome_mixed.hex");
+    enter_run();
+    phase("miss floods into one slice", "mf_one_slice.hex", 1'b0);
+    phase("miss flood over every slice", "mf_all_slices.hex", 1'b0);
+    protocol_case("proto_r3");
+    check_counters("miss flood");
+  endtask
+
+  task automatic run_big_dictionary();
+    bring_up();
+    load_tables("dict_values.hex", "dict_trans_unknown.hex", "outcome_unknown.hex");
+    enter_run();
+    phase("every code through the lookup unit", "probe_every_code.hex", 1'b0);
+    check_counters("probe dictionary");
+    enter_load();
+    play_dict("dict_values_all.hex");
+    play_dict("dict_trans_unknown.hex");
+    load_outcome("outcome_all.hex");
+    enter_run();
+    phase("every one of the 1,024 build values", "probe_every_code.hex", 1'b0);
+    check_counters("every build value");
+  endtask
+
+  task automatic run_backpressure();
+    logic done;
+    bring_up();
+    load_tables("dict_values.hex", "dict_trans_mixed.hex", "outcome_mixed.hex");
+    enter_run();
+    done = 1'b0;
+    fork
+      begin
+        phase("mixed traffic under backpressure", "bp_mixed.hex", 1'b0);
+        done = 1'b1;
+      end
+      begin
+        int step;
+        step = 0;
+        while (!done) begin
+          case (step % 5)
+            0: begin ready_policy = 1; ready_low_percent = 50; end
+            1: begin ready_policy = 3; end
+            2: begin ready_policy = 1; ready_low_percent = 90; end
+            3: begin ready_policy = 2; end
+            default: begin ready_policy = 1; ready_low_percent = 20; end
+          endcase
+          for (int wait_cycle = 0; wait_cycle < 150 && !done; wait_cycle++) begin
+            clk_edge();
+          end
+          if (step % 5 == 3) begin
+            ready_policy = 0;
+          end
+          step++;
+        end
+        ready_policy = 0;
+      end
+    join
+    check_counters("backpressure");
+  endtask
+
+  // Directed cases from the protocol models' counterexamples
+  localparam int STEP_LINES = 64;
+  localparam logic [9:0] BASELINE_CODE = 10'h001;
+
+  logic [127:0] step_memory [STEP_LINES];
+  int           step_count;
+  longint       fill_at [CODES];
+  longint       case_start;
+  int           late_beats;
+
+  task automatic load_steps(input string name);
+    for (int line = 0; line < STEP_LINES; line++) begin
+      step_memory[line] = '0;
+      step_memory[line][127:120] = 8'h80;
+    end
+    $readmemh({CASES, name}, step_memory);
+    step_count = 0;
+    while (step_count < STEP_LINES && step_memory[step_count][127:120] != 8'h80) begin
+      step_count++;
+    end
+    if (step_count == 0 || step_count == STEP_LINES) begin
+      fail({"cannot read ", name});
+    end
+  endtask
+
+  function automatic logic [287:0] probe_line_of(input logic [3:0] valid, input logic [63:0] codes);
+    logic [287:0] line;
+    line = '0;
+    line[259:256] = valid;
+    for (int lane = 0; lane < 4; lane++) begin
+      line[64 * lane + 32 +: 10] = codes[16 * lane +: 10];
+    end
+    return line;
+  endfunction
+
+  // Offer a beat so that it is accepted at edge target if tready allows
+  task automatic offer_at(input longint target, input logic [287:0] line, output longint accepted,
+                          output int first_row);
+    while (cycle < target) begin
+      clk_edge();
+    end
+    first_row = next_row;
+    present_probe(line);
+    for (int waited = 0; waited < 1000; waited++) begin
+      clk_edge();
+      if (probe_taken) begin
+        accepted = cycle - 1;
+        s_axis_probe_tvalid = 1'b0;
+        return;
+      end
+    end
+    fail("protocol case: beat not accepted in 1000 cycles");
+  endtask
+
+  // Play the steps before step last, then one probe of code extra at offset
+  // edges after the last beat. Returns the extra probe's row and acceptance.
+  task automatic play_steps(input int last, input int extra, input int offset,
+                            output int extra_row, output longint extra_accept);
+    longint idle_edge;
+    longint last_edge;
+    longint accepted;
+    int     row;
+    case_start = -1;
+    idle_edge = 0;
+    last_edge = cycle;
+    extra_row = -1;
+    extra_accept = -1;
+    for (int step = 0; step < last; step++) begin
+      logic [127:0] line;
+      line = step_memory[step];
+      if (line[127:120] == 8'h02) begin
+        wait_drain(5000);
+        idle_edge = cycle;
+      end else begin
+        longint target;
+        longint shift;
+        shift = longint'($signed(line[95:80]));
+        case (line[119:112])
+          8'd0: target = (case_start < 0) ? cycle : case_start + shift;
+          8'd1: target = idle_edge + shift;
+          default: target = case_start + fill_at[line[105:96]] + shift;
+        endcase
+        offer_at(target, probe_line_of(line[75:72], line[63:0]), accepted, row);
+        if (case_start < 0) begin
+          case_start = accepted - shift;
+        end else if (accepted != target) begin
+          late_beats++;
+        end
+        last_edge = accepted;
+      end
+    end
+    if (extra >= 0) begin
+      logic [63:0] codes;
+      codes = '0;
+      codes[9:0] = 10'(extra);
+      offer_at(last_edge + offset, probe_line_of(4'b0001, codes), extra_accept, extra_row);
+    end
+    wait_drain(5000);
+  endtask
+
+  task automatic reload_case_translation(input string name);
+    enter_load();
+    play_dict({name, "_translation.hex"});
+    enter_run();
+  endtask
+
+  task automatic protocol_case(input string name);
+    int     baseline;
+    int     row;
+    longint accepted;
+    int     fills;
+    int     first_use [CODES];
+    string  found;
+
+    note({name, ": directed case from the protocol model's counterexample"});
+    enter_load();
+    play_dict({name, "_tables.hex"});
+    load_outcome({name, "_outcome.hex"});
+    load_steps({name, "_steps.hex"});
+    enter_run();
+
+    // latency of a plain hit, to tell a direct result from a wait
+    offer_at(cycle, probe_line_of(4'b0001, {54'd0, BASELINE_CODE}), accepted, row);
+    wait_drain(5000);
+    baseline = int'(row_done[row] - row_accept[row]);
+    note($sformatf("%s: a lone hit takes %0d cycles", name, baseline));
+
+    // fill edges, each from the earliest probe of its code that gets a direct result
+    for (int code = 0; code < CODES; code++) begin
+      first_use[code] = -1;
+    end
+    for (int step = 0; step < step_count; step++) begin
+      if (step_memory[step][127:120] == 8'h01 && step_memory[step][119:112] == 8'd2
+          && first_use[step_memory[step][105:96]] < 0) begin
+        first_use[step_memory[step][105:96]] = step;
+      end
+    end
+    found = "";
+    fills = 0;
+    for (int step = 0; step < step_count; step++) begin
+      int code;
+      int low;
+      int high;
+      longint direct_accept;
+      longint wait_accept;
+      code = int'(step_memory[step][105:96]);
+      if (first_use[code] != step) begin
+        continue;
+      end
+      low = 1;
+      high = 40;
+      direct_accept = -1;
+      wait_accept = -1;
+      while (low <= high) begin
+        int middle;
+        int extra_row;
+        longint extra_accept;
+        middle = (low + high) / 2;
+        reload_case_translation(name);
+        late_beats = 0;
+        play_steps(step, code, middle, extra_row, extra_accept);
+        if (int'(row_done[extra_row] - row_accept[extra_row]) <= baseline) begin
+          direct_accept = extra_accept - case_start;
+          high = middle - 1;
+        end else begin
+          wait_accept = extra_accept - case_start;
+          low = middle + 1;
+        end
+      end
+      if (direct_accept < 0) begin
+        fail($sformatf("%s: no probe of code %03h within 40 cycles got a direct result", name, code));
+      end
+      fill_at[code] = direct_accept + 4;
+      if (wait_accept != direct_accept - 1) begin
+        note($sformatf("%s: fill of %03h placed from probes at +%0d and +%0d", name, code,
+                       wait_accept, direct_accept));
+      end
+      found = {found, $sformatf(" %03h at +%0d", code, fill_at[code])};
+      fills++;
+    end
+    if (fills > 0) begin
+      note($sformatf("%s: fills found at edges after the first beat:%s", name, found));
+    end
+
+    // the case itself
+    reload_case_translation(name);
+    late_beats = 0;
+    begin
+      int extra_row;
+      longint extra_accept;
+      play_steps(step_count, -1, 0, extra_row, extra_accept);
+    end
+    wait_fresh();
+    expect_status(32'h5, 32'h7, {name, ": engine idle at the end"});
+    note($sformatf("%s: %0d steps played, %0d beats later than their edge, every result as resolved",
+                   name, step_count, late_beats));
+  endtask
+
+  task automatic stop_stream();
+    stop_probes = 1'b1;
+    while (probes_playing) begin
+      clk_edge();
+    end
+    stop_probes = 1'b0;
+  endtask
+
+  task automatic run_mode();
+    logic [31:0] status;
+    longint accepted_before;
+    longint write_cycle;
+    bring_up();
+
+    // PACKET in the middle of a packet
+    load_dict("dict_build.hex");
+    play_dict_lines(0, 50);
+    wait_fresh();
+    expect_status(32'h8, 32'h9, "halfway through a packet");
+    play_dict_lines(50, dict_lines - 50);
+    wait_fresh();
+    expect_status(32'h4, 32'h1F, "after the packet");
+    play_dict("dict_values.hex");
+    play_dict("dict_trans_mixed.hex");
+    load_outcome("outcome_mixed.hex");
+    note("PACKET follows the packet");
+
+    // a write of the mode in effect changes nothing, but is still sent
+    ahb_op(0, OP_TRANSFER, 1'b1, ADDRESS_CONTROL, 32'h0);
+    ahb_op(1, OP_TRANSFER, 1'b0, ADDRESS_ID, 32'h0);
+    ahb_op(2, OP_TRANSFER, 1'b0, ADDRESS_STATUS, 32'h0);
+    ahb_execute(3);
+    if (!op_rdata[2][STATUS_PENDING]) begin
+      fail("PENDING is not set by a write of the mode in effect");
+    end
+    wait_mode(1'b0, "load written in load");
+    note("write of load in load: PENDING rose and fell, mode kept");
+
+    enter_run();
+
+    // a write of run under a continuous stream keeps the stream going
+    fork
+      play_probes("stream_long.hex");
+    join_none
+    clk_cycles(200);
+    accepted_before = probe_beats_accepted;
+    ahb_write(ADDRESS_CONTROL, 32'h1);
+    clk_cycles(300);
+    if (probe_beats_accepted - accepted_before < 40) begin
+      fail($sformatf("stream slowed to %0d beats in 300 cycles after a write of run",
+                     probe_beats_accepted - accepted_before));
+    end
+    wait_mode(1'b1, "run written in run");
+    note($sformatf("write of run in run: %0d beats taken in the next 300 cycles",
+                   probe_beats_accepted - accepted_before));
+
+    // run to load under the continuous stream
+    expect_dict_ready_low = 1'b0;
+    write_cycle = cycle;
+    ahb_write(ADDRESS_CONTROL, 32'h0);
+    wait_mode(1'b0, "load under a continuous stream");
+    if (outstanding != 0) begin
+      fail($sformatf("load took effect with %0d results undelivered", outstanding));
+    end
+    if (last_probe_accept > write_cycle + APPLY_CYCLES) begin
+      fail($sformatf("probe beats taken %0d cycles after the write of load",
+                     last_probe_accept - write_cycle));
+    end
+    note($sformatf("load under a stream: last beat taken %0d cycles after the write",
+                   last_probe_accept - write_cycle));
+    forbid_probe_accept = 1'b1;
+    expect_probe_ready_low = 1'b1;
+    clk_cycles(50);
+    stop_stream();
+    forbid_probe_accept = 1'b0;
+
+    // a write of the mode in effect cancels a pending change
+    enter_run();
+    ready_policy = 2;
+    fork
+      play_probes("stream_long.hex");
+    join_none
+    clk_cycles(200);
+    ahb_write(ADDRESS_CONTROL, 32'h0);
+    wait_fresh();
+    expect_status(32'h3, 32'h7, "load requested while results are held");
+    ahb_write(ADDRESS_CONTROL, 32'h1);
+    wait_fresh();
+    expect_status(32'h1, 32'h3, "load cancelled by a write of run");
+    accepted_before = probe_beats_accepted;
+    ready_policy = 0;
+    clk_cycles(300);
+    if (probe_beats_accepted - accepted_before < 20) begin
+      fail("the stream did not resume after the change to load was cancelled");
+    end
+    wait_fresh();
+    expect_status(32'h1, 32'h3, "after the cancelled change");
+    note("pending change to load cancelled, stream resumed");
+    stop_stream();
+    wait_drain(5000);
+
+    // load to run three beats into a ten-beat packet
+    enter_load();
+    load_dict("dict_trans_patch.hex");
+    play_dict_lines(0, 3);
+    ahb_write(ADDRESS_CONTROL, 32'h1);
+    clk_cycles(APPLY_CYCLES);
+    wait_fresh();
+    expect_status(32'hA, 32'hB, "run requested inside a packet");
+    clk_edge();
+    if (!dict_ready_sampled) begin
+      fail("s_axis_dict_tready dropped inside the packet");
+    end
+    play_dict_lines(3, 7);
+    if (dict_played != 7) begin
+      fail($sformatf("%0d of the last seven beats of the packet were taken", dict_played));
+    end
+    expect_probe_ready_low = 1'b0;
+    forbid_dict_accept = 1'b1;
+    s_axis_dict_tdata = {8{32'hDEADBEEF}};
+    s_axis_dict_tuser = 16'h0400;
+    s_axis_dict_tlast = 1'b1;
+    s_axis_dict_tvalid = 1'b1;
+    wait_mode(1'b1, "run after the packet");
+    expect_dict_ready_low = 1'b1;
+    clk_cycles(20);
+    s_axis_dict_tvalid = 1'b0;
+    forbid_dict_accept = 1'b0;
+    note("run took effect after the packet's last beat");
+    load_outcome("outcome_patch.hex");
+    phase("probes of the patched lines", "probe_after_patch.hex", 1'b0);
+
+    // load to run while translation packets stream in
+    enter_load();
+    play_dict("dict_trans_mixed.hex");
+    load_outcome("outcome_mixed.hex");
+    load_dict("dict_trans_mixed.hex");
+    fork
+      play_dict_lines(0, dict_lines);
+    join_none
+    clk_cycles(90);
+    expect_probe_ready_low = 1'b0;
+    ahb_write(ADDRESS_CONTROL, 32'h1);
+    wait_mode(1'b1, "run while packets stream in");
+    stop_dict = 1'b1;
+    clk_cycles(4);
+    stop_dict = 1'b0;
+    if (dict_played % 16 != 0) begin
+      fail($sformatf("run took effect after %0d beats, inside a packet", dict_played));
+    end
+    expect_dict_ready_low = 1'b1;
+    note($sformatf("run took effect at a packet boundary, after %0d beats", dict_played));
+    phase("every code", "probe_every_code.hex", 1'b0);
+    check_counters("mode");
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] first_cycles;
+    logic [31:0] second_cycles;
+    logic [31:0] value;
+    longint      first_cycle;
+    longint      clear_cycle;
+    logic [11:0] unmapped [16];
+    bring_up();
+
+    // ID at every byte offset and size
+    for (int offset = 0; offset < 4; offset++) begin
+      ahb_op(0, OP_TRANSFER, 1'b0, ADDRESS_ID | 12'(offset), 32'h0);
+      op_size[0] = 3'(offset);
+      ahb_execute(1);
+      if (op_rdata[0] != ID_VALUE) begin
+        fail($sformatf("ID reads %h at offset %0d", op_rdata[0], offset));
+      end
+    end
+    ahb_op(0, OP_SEQUENTIAL, 1'b0, ADDRESS_ID, 32'h0);
+    ahb_execute(1);
+    if (op_rdata[0] != ID_VALUE) begin
+      fail("ID read with a sequential transfer");
+    end
+    note("ID reads 444a4501 at every offset and size");
+
+    // every register after reset
+    expect_register(ADDRESS_CONTROL, 32'h0, "CONTROL after reset");
+    expect_status(32'h4, 32'hFFFFFFFF, "STATUS after reset");
+    expect_register(ADDRESS_PROBE, 32'h0, "PROBE_COUNT after reset");
+    expect_register(ADDRESS_RESULT, 32'h0, "RESULT_COUNT after reset");
+    expect_register(ADDRESS_FILL, 32'h0, "FILL_COUNT after reset");
+    expect_register(ADDRESS_LOOKUP, 32'h0, "LOOKUP_COUNT after reset");
+    expect_register(ADDRESS_DICT, 32'h0, "DICT_COUNT after reset");
+    read_consistent(ADDRESS_CYCLE, first_cycles, value);
+    first_cycle = cycle;
+    if (first_cycles == 0 || longint'(first_cycles) > cycle) begin
+      fail($sformatf("CYCLE_COUNT reads %0d at clk cycle %0d", first_cycles, cycle));
+    end
+
+    // unmapped addresses read zero and ignore writes
+    unmapped = '{12'h00C, 12'h028, 12'h02C, 12'h030, 12'h040, 12'h044, 12'h080, 12'h104,
+                 12'h204, 12'h404, 12'h804, 12'hFFC, 12'h7F8, 12'h3C4, 12'h024 ^ 12'h100,
+                 12'h010 ^ 12'h800};
+    for (int index = 0; index < 16; index++) begin
+      ahb_op(0, OP_TRANSFER, 1'b1, unmapped[index], 32'hFFFFFFFF);
+      ahb_op(1, OP_TRANSFER, 1'b0, unmapped[index], 32'h0);
+      ahb_execute(2);
+      if (op_rdata[1] != 32'h0) begin
+        fail($sformatf("unmapped address %h reads %h", unmapped[index], op_rdata[1]));
+      end
+    end
+    for (int address = 0; address < 12'h02C; address += 4) begin
+      if (address != 12'h004) begin
+        ahb_write(12'(address), 32'hFFFFFFFF);
+      end
+    end
+    wait_fresh();
+    expect_register(ADDRESS_CONTROL, 32'h0, "CONTROL after writes elsewhere");
+    expect_status(32'h4, 32'h1F, "STATUS after writes elsewhere");
+    expect_register(ADDRESS_ID, ID_VALUE, "ID after a write");
+    expect_register(ADDRESS_PROBE, 32'h0, "PROBE_COUNT after a write");
+    note("unmapped and read-only addresses: reads zero, writes ignored");
+
+    // cycles that carry no transfer
+    ahb_op(0, OP_IDLE, 1'b1, ADDRESS_CONTROL, 32'h1);
+    ahb_op(1, OP_BUSY, 1'b1, ADDRESS_CONTROL, 32'h1);
+    ahb_op(2, OP_DESELECTED, 1'b1, ADDRESS_CONTROL, 32'h1);
+    ahb_op(3, OP_IDLE, 1'b0, ADDRESS_STATUS, 32'h0);
+    ahb_op(4, OP_NOT_READY, 1'b1, ADDRESS_CONTROL, 32'h1);
+    ahb_op(5, OP_IDLE, 1'b0, ADDRESS_STATUS, 32'h0);
+    ahb_execute(6);
+    wait_fresh();
+    expect_status(32'h4, 32'h1F, "after idle, busy, deselected and not-ready cycles");
+    note("idle, busy, deselected and not-ready cycles take no write");
+
+    // back-to-back transfers
+    ahb_op(0, OP_TRANSFER, 1'b0, ADDRESS_ID, 32'h0);
+    ahb_op(1, OP_TRANSFER, 1'b1, ADDRESS_CONTROL, 32'h0);
+    ahb_op(2, OP_TRANSFER, 1'b0, ADDRESS_CONTROL, 32'h0);
+    ahb_op(3, OP_TRANSFER, 1'b0, ADDRESS_STATUS, 32'h0);
+    ahb_op(4, OP_SEQUENTIAL, 1'b0, ADDRESS_ID, 32'h0);
+    ahb_op(5, OP_TRANSFER, 1'b1, 12'h00C, 32'h1);
+    ahb_op(6, OP_TRANSFER, 1'b0, 12'h00C, 32'h0);
+    ahb_op(7, OP_TRANSFER, 1'b0, ADDRESS_ID, 32'h0);
+    ahb_op(8, OP_TRANSFER, 1'b0, ADDRESS_DICT, 32'h0);
+    ahb_execute(9);
+    if (op_rdata[0] != ID_VALUE || op_rdata[2] != 32'h0 || !op_rdata[3][STATUS_PENDING]
+        || op_rdata[4] != ID_VALUE || op_rdata[6] != 32'h0 || op_rdata[7] != ID_VALUE
+        || op_rdata[8] != 32'h0) begin
+      fail($sformatf("back-to-back transfers read %h %h %h %h %h %h %h", op_rdata[0], op_rdata[2],
+                     op_rdata[3], op_rdata[4], op_rdata[6], op_rdata[7], op_rdata[8]));
+    end
+    wait_mode(1'b0, "after back-to-back transfers");
+    note("back-to-back reads and writes");
+
+    // exact counters after traffic
+    load_tables("dict_values.hex", "dict_trans_mixed.hex", "outcome_mixed.hex");
+    enter_run();
+    phase("every code", "probe_every_code.hex", 1'b0);
+    check_counters("after traffic");
+
+    // CYCLE_COUNT keeps pace with clk
+    read_consistent(ADDRESS_CYCLE, first_cycles, value);
+    first_cycle = cycle;
+    clk_cycles(1000);
+    read_consistent(ADDRESS_CYCLE, second_cycles, value);
+    if (longint'(second_cycles - first_cycles) > cycle - first_cycle + 64
+        || longint'(second_cycles - first_cycles) + 64 < cycle - first_cycle) begin
+      fail($sformatf("CYCLE_COUNT moved %0d in %0d clk cycles", second_cycles - first_cycles,
+                     cycle - first_cycle));
+    end
+    note($sformatf("CYCLE_COUNT moved %0d in %0d clk cycles", second_cycles - first_cycles,
+                   cycle - first_cycle));
+
+    // CLEAR
+    clear_cycle = cycle;
+    ahb_write(ADDRESS_CONTROL, 32'h3);
+    wait_mode(1'b1, "CLEAR in run");
+    clear_expected_counters();
+    expect_register(ADDRESS_CONTROL, 32'h1, "CONTROL after CLEAR");
+    check_counters("after CLEAR");
+    read_consistent(ADDRESS_CYCLE, first_cycles, value);
+    if (longint'(first_cycles) > cycle - clear_cycle) begin
+      fail($sformatf("CYCLE_COUNT reads %0d, %0d cycles after CLEAR", first_cycles, cycle - clear_cycle));
+    end
+    note("CLEAR zeroes every counter");
+
+    // two writes before the crossing: last RUN, CLEAR of either
+    phase("traffic before a double write", "wl_two.hex", 1'b0);
+    ahb_op(0, OP_TRANSFER, 1'b1, ADDRESS_CONTROL, 32'h2);
+    ahb_op(1, OP_TRANSFER, 1'b1, ADDRESS_CONTROL, 32'h1);
+    ahb_execute(2);
+    wait_mode(1'b1, "CLEAR then run back to back");
+    clear_expected_counters();
+    check_counters("after CLEAR then run");
+
+    // IDLE while results are held
+    ready_policy = 2;
+    fork
+      play_probes("wl_two.hex");
+    join_none
+    clk_cycles(200);
+    wait_fresh();
+    expect_status(32'h1, 32'h7, "results held at the port");
+    ready_policy = 0;
+    while (probes_playing) begin
+      clk_edge();
+    end
+    wait_drain(5000);
+    wait_fresh();
+    expect_status(32'h5, 32'h1F, "results delivered");
+    note("IDLE falls while results are held");
+    check_counters("after held results");
+
+    // a write while the clk domain is in reset is held until it leaves reset
+    wait_fresh();
+    ahb_read(ADDRESS_PROBE, value);
+    @(negedge clk);
+    rst_n = 1'b0;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      read_status(data);
+      if (data[STATUS_CLK_RESET]) begin
+        break;
+      end
+    end
+    if (!data[STATUS_CLK_RESET]) begin
+      fail("CLK_RESET not set while rst_n is asserted");
+    end
+    expect_register(ADDRESS_PROBE, value, "PROBE_COUNT from the last snapshot during rst_n");
+    ahb_write(ADDRESS_CONTROL, 32'h1);
+    hclk_cycles(8);
+    expect_status(32'h12, 32'h12, "write held during rst_n");
+    @(negedge clk);
+    rst_n = 1'b1;
+    expect_probe_ready_low = 1'b0;
+    wait_mode(1'b1, "write applied after rst_n");
+    check_counters("after rst_n");
+    expect_dict_ready_low = 1'b1;
+    note("write during rst_n applied after release, CLK_RESET followed rst_n");
+    enter_load();
+
+    // reads before the first snapshot after hresetn
+    hclk_edge();
+    hresetn = 1'b0;
+    hclk_edge();
+    release_hresetn_with_first = 1'b1;
+    ahb_op(0, OP_TRANSFER, 1'b0, ADDRESS_STATUS, 32'h0);
+    ahb_op(1, OP_TRANSFER, 1'b0, ADDRESS_CYCLE, 32'h0);
+    ahb_execute(2);
+    if (op_rdata[0] != 32'h2 || op_rdata[1] != 32'h0) begin
+      fail($sformatf("first reads after hresetn: STATUS %h CYCLE_COUNT %h", op_rdata[0], op_rdata[1]));
+    end
+    wait_mode(1'b0, "after hresetn");
+    expect_status(32'h4, 32'h1F, "after hresetn");
+    note("after hresetn: PENDING alone until the first snapshot");
+  endtask
+
+  logic released_probe_taken;
+
+  // Release rst_n with a dictionary beat and a probe beat already offered,
+  // then load the tables. With rst_n already high it only loads.
+  task automatic release_clk_reset_with_beats();
+    load_probes("probe_every_code.hex");
+    load_dict("dict_trans_mixed.hex");
+    @(negedge clk);
+    rst_n = 1'b1;
+    s_axis_dict_tdata = dict_memory[0][255:0];
+    s_axis_dict_tuser = dict_memory[0][271:256];
+    s_axis_dict_tlast = dict_memory[0][272];
+    s_axis_dict_tvalid = 1'b1;
+    present_probe(probe_memory[0]);
+    expect_probe_ready_low = 1'b1;
+    released_probe_taken = 1'b0;
+    fork
+      begin
+        while (!probe_taken) begin
+          clk_edge();
+        end
+        s_axis_probe_tvalid = 1'b0;
+        released_probe_taken = 1'b1;
+      end
+    join_none
+    for (int waited = 0; waited < 200; waited++) begin
+      clk_edge();
+      if (dict_taken) begin
+        break;
+      end
+    end
+    if (!dict_taken) begin
+      fail("dictionary beat offered at rst_n release not taken in 200 cycles");
+    end
+    s_axis_dict_tvalid = 1'b0;
+    play_dict_lines(1, dict_lines - 1);
+    play_dict("dict_build.hex");
+    play_dict("dict_values.hex");
+    load_outcome("outcome_mixed.hex");
+    note("dictionary beat offered at release was taken");
+  endtask
+
+  task automatic finish_probe_after_release();
+    for (int waited = 0; waited < 200 && !released_probe_taken; waited++) begin
+      clk_edge();
+    end
+    if (!released_probe_taken) begin
+      fail("probe beat offered at rst_n release not taken in run");
+    end
+    wait_drain(5000);
+    note("probe beat offered at release was taken only in run");
+  endtask
+
+  // Assert rst_n between two edges for exactly the minimum length
+  task automatic pulse_clk_reset_mid_cycle();
+    clk_edge();
+    #(clk_period_ns * (0.2 + 0.6 * real'($urandom_range(100)) / 100.0));
+    rst_n = 1'b0;
+    stop_probes = 1'b1;
+    repeat (RESET_CLK_CYCLES) clk_edge();
+    if (probes_playing) begin
+      fail("probe player still running at the end of rst_n");
+    end
+    stop_probes = 1'b0;
+  endtask
+
+  task automatic random_start();
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    ready_policy = 4;
+    fork
+      for (int step = 0; step < 64; step++) begin
+        clk_edge();
+        s_axis_probe_tvalid = 1'($urandom());
+        s_axis_probe_tdata = {8{$urandom()}};
+        s_axis_probe_tkeep = $urandom();
+        s_axis_dict_tvalid = 1'($urandom());
+        s_axis_dict_tdata = {8{$urandom()}};
+        s_axis_dict_tuser = 16'($urandom());
+        s_axis_dict_tlast = 1'($urandom());
+      end
+      for (int step = 0; step < 24; step++) begin
+        hclk_edge();
+        ahb_hsel = 1'($urandom());
+        ahb_haddr = 12'($urandom() & 32'h3C);
+        ahb_htrans = 2'($urandom());
+        ahb_hwrite = 1'($urandom());
+        ahb_hwdata = $urandom();
+        ahb_hready = 1'b1;
+      end
+    join
+    clk_edge();
+    s_axis_probe_tvalid = 1'b0;
+    s_axis_dict_tvalid = 1'b0;
+    ready_policy = 0;
+    ahb_idle_outputs();
+    note("random start done");
+  endtask
+
+  task automatic run_reset_clk();
+    logic [31:0] status;
+    logic        outcome_run [49];
+    string       pattern;
+
+    // both resets at their minimum length from a random start
+    random_start();
+    fork
+      begin
+        @(negedge clk);
+        rst_n = 1'b0;
+        arm_checks();
+        repeat (RESET_CLK_CYCLES - 1) clk_edge();
+      end
+      begin
+        hclk_edge();
+        hresetn = 1'b0;
+        repeat (RESET_HCLK_CYCLES) hclk_edge();
+        hresetn = 1'b1;
+      end
+    join
+    release_clk_reset_with_beats();
+    wait_fresh();
+    expect_status(32'h4, 32'h1F, "after both resets from a random start");
+    enter_run();
+    finish_probe_after_release();
+    phase("every code after both resets", "probe_every_code.hex", 1'b0);
+    check_counters("after both resets");
+
+    // rst_n alone in mid-traffic
+    fork
+      play_probes("stream_long.hex");
+    join_none
+    clk_cycles(400);
+    pulse_clk_reset_mid_cycle();
+    note($sformatf("rst_n pulsed mid-traffic, %0d rows lost", lost_rows));
+    release_clk_reset_with_beats();
+    wait_mode(1'b0, "mode after rst_n alone");
+    expect_register(ADDRESS_CONTROL, 32'h0, "CONTROL after rst_n alone");
+    expect_dict_ready_low = 1'b0;
+    note("rst_n alone returned the mode to load");
+    enter_run();
+    finish_probe_after_release();
+    phase("every code after rst_n alone", "probe_every_code.hex", 1'b0);
+    check_counters("after rst_n alone");
+
+    // rst_n over every cycle of a CONTROL write's crossing
+    enter_load();
+    pattern = "";
+    for (int offset = 0; offset < 49; offset++) begin
+      int delay;
+      delay = (offset == 48) ? APPLY_CYCLES : offset;
+      expect_probe_ready_low = 1'b0;
+      ahb_write(ADDRESS_CONTROL, 32'h1);
+      @(negedge clk);
+      repeat (delay) @(negedge clk);
+      rst_n = 1'b0;
+      repeat (RESET_CLK_CYCLES) clk_edge();
+      @(negedge clk);
+      rst_n = 1'b1;
+      expect_probe_ready_low = 1'b0;
+      for (int attempt = 0; attempt < 400; attempt++) begin
+        read_status(status);
+        if (!status[STATUS_PENDING] && !status[STATUS_CLK_RESET]) begin
+          break;
+        end
+      end
+      if (status[STATUS_PENDING] || status[STATUS_CLK_RESET]) begin
+        fail($sformatf("rst_n %0d cycles after a write: STATUS stays %h", delay, status));
+      end
+      wait_fresh();
+      read_status(status);
+      outcome_run[offset] = status[STATUS_MODE];
+      pattern = {pattern, status[STATUS_MODE] ? "R" : "L"};
+      if (status[STATUS_MODE]) begin
+        ahb_write(ADDRESS_CONTROL, 32'h0);
+        wait_mode(1'b0, "back to load in the sweep");
+      end
+    end
+    if (!outcome_run[0]) begin
+      fail("rst_n right after a write lost the write");
+    end
+    if (outcome_run[48]) begin
+      fail("rst_n long after a write of run left the block in run");
+    end
+    note({"rst_n 0 to 47 cycles after a write of run, then 100 (R run, L load): ", pattern});
+    expect_probe_ready_low = 1'b1;
+
+    // both resets together in mid-traffic
+    release_clk_reset_with_beats();
+    enter_run();
+    finish_probe_after_release();
+    fork
+      play_probes("stream_long.hex");
+    join_none
+    clk_cycles(300);
+    fork
+      pulse_clk_reset_mid_cycle();
+      begin
+        hclk_edge();
+        hresetn = 1'b0;
+        repeat (RESET_HCLK_CYCLES) hclk_edge();
+        hresetn = 1'b1;
+      end
+    join
+    release_clk_reset_with_beats();
+    wait_fresh();
+    expect_status(32'h4, 32'h1F, "after both resets in mid-traffic");
+    expect_register(ADDRESS_CONTROL, 32'h0, "CONTROL after both resets");
+    enter_run();
+    finish_probe_after_release();
+    phase("every code after both resets", "probe_every_code.hex", 1'b0);
+    check_counters("after both resets in mid-traffic");
+  endtask
+
+  // hresetn for exactly two hclk cycles; ops run from the first cycle after
+  task automatic pulse_hclk_reset(input int count, input logic write_during);
+    hclk_edge();
+    hresetn = 1'b0;
+    if (write_during) begin
+      ahb_hsel = 1'b1;
+      ahb_haddr = ADDRESS_CONTROL;
+      ahb_htrans = 2'b10;
+      ahb_hwrite = 1'b1;
+    end
+    hclk_edge();
+    ahb_hwdata = 32'h0;
+    ahb_idle_outputs();
+    release_hresetn_with_first = 1'b1;
+    ahb_execute(count);
+  endtask
+
+  task automatic run_reset_hclk();
+    logic [31:0] status;
+    longint accepted_before;
+    logic   outcome_run [25];
+    string  pattern;
+    bring_up();
+    load_tables("dict_values.hex", "dict_trans_mixed.hex", "outcome_mixed.hex");
+    enter_run();
+
+    // hresetn alone in mid-traffic, with a write of load during it
+    fork
+      play_probes("stream_long.hex");
+    join_none
+    clk_cycles(300);
+    ahb_op(0, OP_TRANSFER, 1'b0, ADDRESS_STATUS, 32'h0);
+    ahb_op(1, OP_TRANSFER, 1'b0, ADDRESS_PROBE, 32'h0);
+    ahb_op(2, OP_TRANSFER, 1'b0, ADDRESS_DICT, 32'h0);
+    pulse_hclk_reset(3, 1'b1);
+    if (op_rdata[0] != 32'h2 || op_rdata[1] != 32'h0 || op_rdata[2] != 32'h0) begin
+      fail($sformatf("first reads after hresetn: STATUS %h PROBE_COUNT %h DICT_COUNT %h",
+                     op_rdata[0], op_rdata[1], op_rdata[2]));
+    end
+    accepted_before = probe_beats_accepted;
+    clk_cycles(200);
+    if (probe_beats_accepted - accepted_before < 20) begin
+      fail("the join stopped after hresetn alone");
+    end
+    wait_mode(1'b1, "run kept through hresetn");
+    note($sformatf("hresetn alone: %0d beats taken in the next 200 cycles, mode run kept",
+                   probe_beats_accepted - accepted_before));
+
+    // a write in the first cycle after hresetn takes effect
+    ahb_op(0, OP_TRANSFER, 1'b1, ADDRESS_CONTROL, 32'h0);
+    expect_dict_ready_low = 1'b0;
+    pulse_hclk_reset(1, 1'b0);
+    wait_mode(1'b0, "write of load in the first cycle after hresetn");
+    if (outstanding != 0) begin
+      fail($sformatf("load took effect with %0d results undelivered", outstanding));
+    end
+    expect_probe_ready_low = 1'b1;
+    stop_stream();
+    check_counters("after hresetn");
+    ahb_op(0, OP_TRANSFER, 1'b1, ADDRESS_CONTROL, 32'h2);
+    pulse_hclk_reset(1, 1'b0);
+    wait_mode(1'b0, "CLEAR in the first cycle after hresetn");
+    clear_expected_counters();
+    check_counters("after CLEAR in the first cycle");
+    note("writes in the first cycle after hresetn took effect");
+
+    // hresetn over every cycle of a CONTROL write's crossing
+    pattern = "";
+    for (int offset = 0; offset < 25; offset++) begin
+      expect_probe_ready_low = 1'b0;
+      ahb_write(ADDRESS_CONTROL, 32'h1);
+      repeat (offset) hclk_edge();
+      pulse_hclk_reset(0, 1'b0);
+      wait_fresh();
+      for (int attempt = 0; attempt < 400; attempt++) begin
+        read_status(status);
+        if (!status[STATUS_PENDING]) begin
+          break;
+        end
+      end
+      outcome_run[offset] = status[STATUS_MODE];
+      pattern = {pattern, status[STATUS_MODE] ? "R" : "L"};
+      if (status[STATUS_MODE]) begin
+        ahb_write(ADDRESS_CONTROL, 32'h0);
+        wait_mode(1'b0, "back to load in the sweep");
+      end
+    end
+    if (!outcome_run[24]) begin
+      fail("hresetn 24 hclk cycles after a write of run lost the write");
+    end
+    note({"hresetn 0 to 24 hclk cycles after a write of run (R sent, L lost): ", pattern});
+    expect_probe_ready_low = 1'b1;
+
+    // traffic after the sweep
+    enter_run();
+    phase("every code after the sweep", "probe_every_code.hex", 1'b0);
+    check_counters("after the hresetn sweep");
+  endtask
+
+  initial begin
+    init_bench_state();
+    idle_inputs();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    note($sformatf("clk period %0.4f ns", clk_period_ns));
+    case (test_name)
+      "workload":       run_workload();
+      "streams":        run_streams();
+      "repeat":         run_repeat();
+      "fill_timing":    run_fill_timing();
+      "miss_flood":     run_miss_flood();
+      "big_dictionary": run_big_dictionary();
+      "backpressure":   run_backpressure();
+      "mode":           run_mode();
+      "registers":      run_registers();
+      "reset_clk":      run_reset_clk();
+      "reset_hclk":     run_reset_hclk();
+      default:          fail({"unknown run ", test_name});
+    endcase
+    if (outstanding != 0) begin
+      fail($sformatf("%0d results outstanding at the end", outstanding));
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #100us;
+    fail("watchdog: the run did not finish in 100 us");
+  end
+
+endmodule
