@@ -1,7 +1,7 @@
 // Translation slice
 
 module dje_slice #(
-  parameter int MISS_ENTRIES = 8
+  parameter int MISS_ENTRIES = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,
