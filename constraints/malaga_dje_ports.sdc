@@ -1,0 +1,63 @@
+# Top-level port budgets
+
+# Drive and load every port
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Budget against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set hclk_outside [at_mean_arrival hclk]
+
+# Probe stream, 40% of clk
+set probe_late [expr {0.40 * $clk_period}]
+set_input_delay {*}$clk_outside -max $probe_late [get_ports {s_axis_probe_tvalid s_axis_probe_tdata[*] s_axis_probe_tkeep[*]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {s_axis_probe_tvalid s_axis_probe_tdata[*] s_axis_probe_tkeep[*]}]
+set_output_delay {*}$clk_outside -max $probe_late [get_ports s_axis_probe_tready]
+set_output_delay {*}$clk_outside -min 0 [get_ports s_axis_probe_tready]
+
+# Result stream, 45% of clk
+set result_late [expr {0.45 * $clk_period}]
+set_input_delay {*}$clk_outside -max $result_late [get_ports m_axis_result_tready]
+set_input_delay {*}$clk_outside -min 0 [get_ports m_axis_result_tready]
+set_output_delay {*}$clk_outside -max $result_late [get_ports {m_axis_result_tvalid m_axis_result_tdata[*] m_axis_result_tkeep[*]}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {m_axis_result_tvalid m_axis_result_tdata[*] m_axis_result_tkeep[*]}]
+
+# Dictionary load stream, 55% of clk
+set dict_late [expr {0.55 * $clk_period}]
+set_input_delay {*}$clk_outside -max $dict_late [get_ports {s_axis_dict_tvalid s_axis_dict_tdata[*] s_axis_dict_tuser[*] s_axis_dict_tlast}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {s_axis_dict_tvalid s_axis_dict_tdata[*] s_axis_dict_tuser[*] s_axis_dict_tlast}]
+set_output_delay {*}$clk_outside -max $dict_late [get_ports s_axis_dict_tready]
+set_output_delay {*}$clk_outside -min 0 [get_ports s_axis_dict_tready]
+
+# AHB-Lite, 50% of hclk
+# hresetn is a synchronous input of the hclk domain, so it takes the AHB-Lite budget.
+set ahb_late [expr {0.50 * $hclk_period}]
+set ahb_inputs [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set_input_delay {*}$hclk_outside -max $ahb_late $ahb_inputs
+set_input_delay {*}$hclk_outside -min 0 $ahb_inputs
+set_output_delay {*}$hclk_outside -max $ahb_late [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_output_delay {*}$hclk_outside -min 0 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+
+# Scan chains, 20% of the chain's clock in every mode
+# Chains 0 to 5 pass straight through the slices, whose views time their scan pins in every mode, so the
+# share is kept small enough for a slice arc and the spine wire to fit a functional period.
+set scan_share 0.20
+set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$clk_outside -max [expr {$scan_share * $clk_period}] $clk_scan_in
+set_input_delay {*}$clk_outside -min 0 $clk_scan_in
+set_output_delay {*}$clk_outside -max [expr {$scan_share * $clk_period}] $clk_scan_out
+set_output_delay {*}$clk_outside -min 0 $clk_scan_out
+set_input_delay {*}$hclk_outside -max [expr {$scan_share * $hclk_period}] [get_ports {scan_in[7]}]
+set_input_delay {*}$hclk_outside -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$hclk_outside -max [expr {$scan_share * $hclk_period}] [get_ports {scan_out[7]}]
+set_output_delay {*}$hclk_outside -min 0 [get_ports {scan_out[7]}]
+
+# Test controls, timed only in the flow's own mode
+# Both stay constant within a mode, so they get no external delay. The flow times them only so that the shift
+# paths behind them get hold repair, and their paths to hclk registers count as crossings.
+if {$top_mode eq "flow"} {
+  set_input_delay {*}$clk_outside -max 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$clk_outside -min 0 [get_ports {scan_en test_mode}]
+}

@@ -1,0 +1,74 @@
+# Malaga-DJE top level
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = malaga_dje
+export DESIGN_NICKNAME  = malaga_dje
+
+DJE_ROOT := $(or $(DJE_ROOT),$(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..))
+export DJE_ROOT
+DJE_SCRIPTS = $(DJE_ROOT)/flow/scripts
+
+# Slice abstract, written by flow/top.mk from the slice's latest database
+SLICE_ABSTRACT ?= $(DJE_ROOT)/build/topflow/abstract
+export SLICE_LEF    ?= $(SLICE_ABSTRACT)/dje_slice.lef
+export SLICE_LIB_SS ?= $(SLICE_ABSTRACT)/dje_slice_SS.lib
+export SLICE_LIB_TT ?= $(SLICE_ABSTRACT)/dje_slice_TT.lib
+export SLICE_LIB_FF ?= $(SLICE_ABSTRACT)/dje_slice_FF.lib
+
+# Synthesis
+# The top's own units only. The slice's Liberty makes dje_slice a black box.
+TOP_UNITS = malaga_dje dje_probe_in dje_dispatch dje_lookup dje_merge dje_dict_load dje_regs dje_cdc \
+            dje_sync dje_reset_sync dje_clock_gate dje_sram_256x256
+export VERILOG_FILES        = $(foreach unit,$(TOP_UNITS),$(DJE_ROOT)/rtl/$(unit).sv)
+export SYNTH_HDL_FRONTEND   = slang
+export SDC_FILE             = $(DJE_ROOT)/constraints/malaga_dje.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1086.9
+export CORNER               = WC
+export ASAP7_USE_VT         = LVT SLVT
+export ADDER_MAP_FILE       =
+export SYNTH_ARGS           = -noabc
+export SYNTH_HIERARCHICAL   = 0
+export SYNTH_SCRIPT         = $(DJE_SCRIPTS)/synth.tcl
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(SLICE_LEF)
+export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(SLICE_LIB_SS)
+# The specification drives every port from BUFx4_ASAP7_75t_R, so its library is read too, and top.mk keeps RVT
+# cells out of the netlist
+export ADDITIONAL_LIBS     += $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export GDS_ALLOW_EMPTY      = fake.*
+export POST_SYNTH_TCL       = $(DJE_SCRIPTS)/scan_swap.tcl
+
+# Floorplan
+export DJE_TOP_FLOORPLAN    = $(DJE_ROOT)/flow/malaga_dje/floorplan.toml
+export PRE_FLOORPLAN_TCL    = $(DJE_SCRIPTS)/top_outline.tcl
+export FOOTPRINT_TCL        = $(DJE_SCRIPTS)/top_pins.tcl
+export MACRO_PLACEMENT_TCL  = $(DJE_SCRIPTS)/top_macros.tcl
+export MACRO_PLACE_HALO     = 1.0 1.0
+export MACRO_ROWS_HALO_X    = 1.0
+export MACRO_ROWS_HALO_Y    = 1.0
+export PDN_TCL              = $(DJE_SCRIPTS)/top_pdn.tcl
+export MAX_ROUTING_LAYER    = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+# Leave routability mode off. In the first runs it counted half of the routing tiles as overflowed and global
+# placement then diverged, although the top's cells fill only a fifth of the open rows.
+export PLACE_DENSITY        = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(DJE_SCRIPTS)/top_scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(DJE_SCRIPTS)/place_repair.tcl
+export TNS_END_PERCENT      = 100
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(DJE_SCRIPTS)/top_layer_rc.tcl
+
+# Rerun a stage when one of its own scripts changes
+dje_results = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
+$(dje_results)/clock_period.txt: $(wildcard $(DJE_ROOT)/constraints/malaga_dje*.sdc)
+$(dje_results)/1_2_yosys.v: $(DJE_SCRIPTS)/synth.tcl $(SLICE_LIB_SS)
+$(dje_results)/1_synth.odb: $(DJE_SCRIPTS)/scan_swap.tcl
+$(dje_results)/2_1_floorplan.odb: $(DJE_SCRIPTS)/top_outline.tcl $(DJE_SCRIPTS)/top_floorplan.py \
+                                  $(DJE_SCRIPTS)/top_pins.tcl $(DJE_TOP_FLOORPLAN)
+$(dje_results)/2_2_floorplan_macro.odb: $(DJE_SCRIPTS)/top_macros.tcl
+$(dje_results)/2_4_floorplan_pdn.odb: $(DJE_SCRIPTS)/top_pdn.tcl
+$(dje_results)/3_3_place_gp.odb: $(DJE_SCRIPTS)/top_scan_stitch.tcl
+$(dje_results)/3_5_place_dp.odb: $(DJE_SCRIPTS)/place_repair.tcl

@@ -1,0 +1,97 @@
+# Top-level flow targets
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+TOP_WORK ?= build/topflow/malaga_dje
+TOP_REPORTS ?= build/topflow
+SLICE_ABSTRACT ?= build/topflow/abstract
+SLICE_WORK ?= build/flow/dje_slice
+
+# The slice flow's list, repeated here so that this file also works alone
+DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDFL* ICGx*DC_ASAP7*
+# RVT is read only for the port driver of the constraints
+TOP_DONT_USE = $(DONT_USE) *_ASAP7_75t_R
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/malaga_dje/config.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' SLICE_ABSTRACT=$(abspath $(SLICE_ABSTRACT)) \
+	$(foreach view,SLICE_LEF SLICE_LIB_SS SLICE_LIB_TT SLICE_LIB_FF,$(if $($(view)),$(view)=$(abspath $($(view)))))
+
+TOP_RESULTS = $(TOP_WORK)/results/asap7/malaga_dje/base
+SLICE_RESULTS = $(SLICE_WORK)/results/asap7/dje_slice/base
+
+# The slice's latest database
+SLICE_STAGES = 6_final 5_route 4_cts 3_place
+SLICE_ODB ?= $(firstword $(foreach stage,$(SLICE_STAGES),$(wildcard $(SLICE_RESULTS)/$(stage).odb)))
+
+.PHONY: top-abstract top-synth top-floorplan top-place top-report top-netlist top-early top-clean
+
+# Slice abstract: the LEF once, and the Liberty of each corner in a session of its own
+SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/dje_slice/config.mk WORK_HOME=$(CURDIR)/$(SLICE_ABSTRACT)/work \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/scripts/top_abstract.tcl \
+	DJE_SLICE_ODB=$(abspath $(SLICE_ABSTRACT))/slice.odb DJE_SLICE_STAGE=$(notdir $(SLICE_ODB)) DJE_ABSTRACT=$(abspath $(SLICE_ABSTRACT))
+
+top-abstract:
+	@test -n "$(SLICE_ODB)" || { echo "top-abstract: no slice database in $(SLICE_RESULTS)"; exit 1; }
+	mkdir -p $(SLICE_ABSTRACT)
+	rm -f $(SLICE_ABSTRACT)/dje_slice.lef $(SLICE_ABSTRACT)/dje_slice_*.lib $(SLICE_ABSTRACT)/slice.*
+	@# Copy the database first, so that every view comes from one state while the slice flow runs on
+	cp $(SLICE_ODB) $(SLICE_ABSTRACT)/slice.odb
+	if [ -f $(basename $(SLICE_ODB)).spef ]; then cp $(basename $(SLICE_ODB)).spef $(SLICE_ABSTRACT)/slice.spef; fi
+	echo "$(SLICE_ODB) $$(date -r $(SLICE_ODB) '+%F %T')" > $(SLICE_ABSTRACT)/source.txt
+	$(SLICE_ORFS) CORNER=WC DJE_CORNER=SS RUN_LOG_NAME_STEM=abstract_SS run
+	$(SLICE_ORFS) CORNER=TC DJE_CORNER=TT RUN_LOG_NAME_STEM=abstract_TT run
+	$(SLICE_ORFS) CORNER=BC DJE_CORNER=FF RUN_LOG_NAME_STEM=abstract_FF run
+	ls -l $(SLICE_ABSTRACT)/dje_slice.lef $(SLICE_ABSTRACT)/dje_slice_SS.lib $(SLICE_ABSTRACT)/dje_slice_TT.lib \
+		$(SLICE_ABSTRACT)/dje_slice_FF.lib
+
+# Top stages
+top-synth:
+	$(TOP_ORFS) synth
+
+top-floorplan:
+	$(TOP_ORFS) floorplan
+
+top-place:
+	$(TOP_ORFS) place
+	$(MAKE) --no-print-directory -f flow/top.mk top-report
+
+# Placement report at SS in func (or TOP_REPORT_MODE=flow or shift), and the layout picture
+TOP_REPORT_MODE ?= func
+TOP_REPORT_ODB ?= 3_place.odb
+
+top-report:
+	mkdir -p $(TOP_REPORTS)
+	$(if $(filter flow,$(TOP_REPORT_MODE)),env -u SIGNOFF_MODE,SIGNOFF_MODE=$(TOP_REPORT_MODE)) $(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_report.tcl \
+		RUN_LOG_NAME_STEM=top_report DJE_REPORT_ODB=$(TOP_REPORT_ODB) \
+		DJE_REPORT=$(CURDIR)/$(TOP_REPORTS)/malaga_dje_place run
+	python3 flow/scripts/timing_summary.py $(TOP_REPORTS)/malaga_dje_place_paths.txt \
+		> $(TOP_REPORTS)/malaga_dje_place_worst_paths.txt
+	rm -f $(TOP_REPORTS)/malaga_dje_place.png
+	@# Draw large and shrink, because the viewer leaves out cells that are smaller than a pixel
+	DJE_PICTURE_ODB=$(CURDIR)/$(TOP_RESULTS)/$(TOP_REPORT_ODB) DJE_PICTURE=$(CURDIR)/$(TOP_REPORTS)/malaga_dje_place_large.png \
+		DJE_PICTURE_WIDTH=3600 QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/scripts/top_picture.tcl \
+		> $(TOP_REPORTS)/malaga_dje_picture.log 2>&1
+	convert $(TOP_REPORTS)/malaga_dje_place_large.png -resize 900x $(TOP_REPORTS)/malaga_dje_place.png
+	rm $(TOP_REPORTS)/malaga_dje_place_large.png
+	cat $(TOP_REPORTS)/malaga_dje_place_summary.txt $(TOP_REPORTS)/malaga_dje_place_worst_paths.txt
+
+# Netlists for sign-off's early run: after the scan swap, and with the chains stitched after placement
+top-netlist:
+	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_netlist.tcl RUN_LOG_NAME_STEM=top_netlist \
+		DJE_NETLIST_ODB=1_synth.odb DJE_NETLIST=$(CURDIR)/$(TOP_RESULTS)/1_synth.v run
+	@if [ -f $(TOP_RESULTS)/3_place.odb ]; then \
+		$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_netlist.tcl RUN_LOG_NAME_STEM=top_netlist_place \
+			DJE_NETLIST_ODB=3_place.odb DJE_NETLIST=$(CURDIR)/$(TOP_RESULTS)/3_place.v run; \
+	fi
+
+# Sign-off's early run on the placed database, or on the netlist before placement
+TOP_EARLY = $(if $(wildcard $(TOP_RESULTS)/3_place.odb),$(TOP_RESULTS)/3_place.odb,$(TOP_RESULTS)/1_synth.v)
+
+top-early: top-netlist
+	@test -f signoff/malaga_dje.toml || { echo "top-early: signoff/malaga_dje.toml does not exist"; exit 1; }
+	signoff run signoff/malaga_dje.toml --early $(TOP_EARLY)
+
+top-clean:
+	rm -rf $(TOP_WORK)
