@@ -1,10 +1,14 @@
 include = "signoff/malaga_dje.limits.toml"
 design = "design.json"
 
+[vars]
+top_work = "build/topflow/malaga_dje"
+slice_abstract = "build/topflow/abstract"
+
 [files]
-synth = "build/flow/malaga_dje/results/asap7/malaga_dje/base/1_synth.v"
-odb = "build/flow/malaga_dje/results/asap7/malaga_dje/base/6_final.odb"
-gds = "build/flow/malaga_dje/results/asap7/malaga_dje/base/6_final.gds"
+synth = "$top_work/results/asap7/malaga_dje/base/1_synth.v"
+odb = "$top_work/results/asap7/malaga_dje/base/6_final.odb"
+gds = "$top_work/results/asap7/malaga_dje/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -25,6 +29,47 @@ model = ["models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "dje_slice"
+lef = "$slice_abstract/dje_slice.lef"
+lib = { slow = "$slice_abstract/dje_slice_SS.lib", typical = "$slice_abstract/dje_slice_TT.lib", fast = "$slice_abstract/dje_slice_FF.lib" }
+
+# hresetn is synchronous to hclk and budgeted like the AHB-Lite inputs
+[[timing.port]]
+name = "hresetn"
+input_pct = [0, 50]
+
+# Scan ports at 20% of the shift period, the tester's share
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 20]
+output_pct = [0, 20]
+
+# The functional budgets hold in shift too, as shares of the shift period
+[[timing.port]]
+name = "s_axis_probe_*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "m_axis_result_*"
+modes = ["shift"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name = "s_axis_dict_*"
+modes = ["shift"]
+input_pct = [0, 55]
+output_pct = [0, 55]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
