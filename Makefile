@@ -1,8 +1,23 @@
 # Malaga-DJE
 
-include model/murphi/model.mk
-
 .PHONY: help
 help:
 	@echo "make ci       checks that CI runs on every landing"
 	@echo "make model    Murphi protocol models (needs the Debian package rumur)"
+	@echo "make test     the testbench on the RTL under signoff"
+	@echo "make slice-place, make top-place   the flow through placement"
+
+include model/murphi/model.mk
+
+.PHONY: ci test slice-place top-place
+ci:
+	bash scripts/ci.sh
+
+test:
+	signoff run signoff/malaga_dje.toml --only lock,design,bench
+
+slice-place:
+	$(MAKE) -f flow/flow.mk slice-place
+
+top-place:
+	$(MAKE) -f flow/top.mk top-abstract top-place

@@ -1,0 +1,33 @@
+Runs
+====
+
+Each row is a run that decided something. WNS and TNS are setup at SS in the flow's own mode (functional period, scan flops, clock gates, 5% and 10% derates, 30 ps uncertainty) unless the record says otherwise. Hold is with ideal clocks until a clock tree exists. Overflow and DRC counts need global and detailed routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 10 10 10 10 8 18
+
+   * - run
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - `slice_place_e8 <slice_place_e8.rst>`_
+     - placement
+     - +63.2
+     - 0
+     - +10.1
+     - not run
+     - not run
+     - 2,311.5
+   * - `slice_place_e12 <slice_place_e12.rst>`_
+     - placement
+     - +83.4
+     - 0
+     - +10.2
+     - not run
+     - not run
+     - 2,898.9
