@@ -18,37 +18,37 @@ Severity is one of: breaks function, breaks a requirement, risks closure, minor.
      - A repeated code that hits was sent to the replay queue. With code X valid in slice 0 and X in lanes 0 and 1 of a beat, the second probe matched the first one in flight and waited for a fill that never came. Its result was lost and the replay place leaked until the slice hung.
      - breaks function
      - The decision is taken once the probe's own entry is known, and only a probe whose entry reads unknown can wait.
-     - bench run test=repeats; Murphi pipeline model and its variant with the old rule
+     - bench run test=repeat; both Murphi models and their R1 variants (make model)
    * - R2
      - A probe that met its own cycle's fill missed the wake-up. A probe of X read the old word at the edge at which X's fill was written, entered the replay queue on the freed entry and was never made ready.
      - breaks function
      - The fills of edges 3 and 4 are forwarded into the decision, and a probe that enters the queue at the edge of the fill it waits for enters as ready.
-     - bench run test=fill_race; Murphi pipeline model and its variant with the old rule
+     - bench run test=fill_timing; both Murphi models and their R2 variants
    * - R3
      - A miss had nowhere to go with every miss entry busy. After a load, slice-spread new codes fill the eight entries by edge 10, and the probe of edge 11 has neither an entry nor a replay tag.
      - breaks function
      - Such a probe waits in the replay queue for the next fill of its slice.
-     - bench run test=miss_flood; both Murphi models at one and two miss entries, and their variant without the rule
+     - bench run test=miss_flood; both Murphi models at one and two miss entries and their R3 variants
    * - R4
      - The hit latency passed 10 cycles in ordinary traffic. Back-to-back beats that each sent two or more lanes to one slice added a cycle a beat, and replays issued first pushed a queued hit to edge 12 or 13.
      - breaks a requirement
      - The registered tready is held low for k - 1 cycles after a beat with k lanes for one slice, and accepted probes issue ahead of replays.
-     - bench figure hit_latency_cycles in test=workload, and test=single_slice
+     - bench figure hit_latency_cycles in test=workload, and test=streams
    * - R5
      - A full bucket gave a false absent. With one bucket of eight slots a value, 2,048 build values leave about 285 without a slot (about 8 at 1,024), and every probe of such a value gets match 0.
      - breaks function
      - Two candidate buckets a value, an overflow mark on the first, and the second asked only when the first is marked. The specification states 1,024 values as the largest supported build dictionary.
-     - bench run test=buckets; the reference model's placement check
+     - bench run test=big_dictionary; the reference model's placement check (model/check_placement.py)
    * - R6
      - Reset edges took or lost transfers. A two-flop synchronizer on hresetn held the AHB slave in reset for the master's first transfer, so that write was lost. On rst_n assertion a registered tready was still high at the edge that reset the logic, so a beat was taken and dropped.
      - breaks a requirement
      - hresetn is used directly as a synchronous reset. Every clk-domain tready and tvalid is gated by the reset synchronizer's asynchronously asserted output.
-     - bench run test=resets; the four-state reset simulation
+     - bench runs test=reset_clk and test=reset_hclk (the four-state reset simulation is not written yet)
    * - R7
      - Load and run could corrupt tables or hang. The idle test ignored the loader, so a change to run in mid-packet dropped tready mid-packet and a beat in the loader was written after the change. A continuous probe stream kept a change to load waiting for ever.
      - breaks function
      - A requested change drops the old mode's tready at once, except within a packet (S1 below). Idle includes the loader and the load bus.
-     - bench run test=modes
+     - bench run test=mode
    * - R8
      - The skew budget left out OCV. Two sinks that share only the root spread by about 50 ps from the 5% derate at 500 ps of insertion, so sinks planned within 40 ps of the mean gave 130 ps.
      - breaks a requirement
@@ -68,17 +68,17 @@ Severity is one of: breaks function, breaks a requirement, risks closure, minor.
      - The die did not fit its own floorplan. Four slices of 96 um with 12 um channels need 420 um of a 415 um die, and the macro row left only 5 um under it.
      - minor
      - The die is planned at about 418 x 214 um with 10 um channels and edge margins, and the clk pin sits beside the macro row.
-     - the floorplan check in CI, seen to fail on a damaged floorplan
+     - the slice's floorplan check in CI (make -f flow/flow.mk ci-slice and its self-test); the top's outline and channels are measured by its placement report, with no CI check yet
    * - S1
      - A change from load to run written after three beats of a ten-beat packet dropped s_axis_dict_tready at once, while the change waited for the packet's tlast. That beat could no longer be taken, so both streams stayed blocked.
      - breaks function
      - Within a packet, s_axis_dict_tready stays up until the tlast beat is taken, and only then drops.
-     - bench run test=modes
+     - bench run test=mode
    * - S2
      - A hit read a translation word at the edge at which a fill of a neighbouring code wrote it. Rule 1 replaced the read data only for the same code, so the probe used the register file's output, which is undefined for a word written at the same edge.
      - breaks function
      - When a fill and a read meet on one word at one edge, all four entries are taken from the fill's copy of the word, and every pending miss entry keeps its word up to date. The register file's model returns unknown data for such a read.
-     - bench run test=fill_race; Murphi pipeline model
+     - bench run test=fill_timing; the Murphi pipeline model's forward variants
    * - S3
      - Stopping probes for every ready replay kept the miss rate below one a cycle. With four new missing codes a beat, fills arrive one a cycle from about edge 16, each makes a replay ready, and tready stays low until all 68 are done, which gives about 0.8 misses a cycle.
      - breaks a requirement
@@ -88,4 +88,4 @@ Severity is one of: breaks function, breaks a requirement, risks closure, minor.
      - The run or load mode after a reset of one domain alone was undefined. After hresetn alone the control register read load while the engine ran, and a later write of load sent no request.
      - breaks function
      - The mode is held only in the clk domain and reset to load by rst_n alone. Every CONTROL write is sent, and CONTROL reads return the mode in effect.
-     - bench runs test=resets and test=ahb
+     - bench runs test=reset_clk, test=reset_hclk and test=registers

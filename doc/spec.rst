@@ -284,12 +284,14 @@ The die is a rectangle of about 2:1 with its long side east-west. The four slice
 Slice outline
 ~~~~~~~~~~~~~
 
-The plan's first estimate is a slice of 96 x 116 um. It holds about 21,000 cells of about 0.13 um2 (2,730 um2) at 52% of the area that the macros and their halos leave free, which is about 5,250 um2, plus the 3,043 um2 of macros and their halos and keep-outs. The two 256x128 macros stand against the slice's west and east edges with their pins facing the centre, and the register file sits north of the issue logic. Every slice pin is on the south edge, facing the spine, on M3 and M5.
+The slice outline is computed from its synthesized netlist, so that standard cells take 52% of the area that the macros and their halos leave free. The plan's first estimate was 96 x 116 um for 21,000 cells of about 0.13 um2. The slice synthesizes smaller than that estimate even with MISS_ENTRIES at 12, the top of its range (run slice_place_e12), and its outline is 86.4 x 104.8 um. Of its 9,051 um2, the three macros take 3,043 um2 and the placed cells 2,899 um2, 49.2% of the free area once taps and repair buffers are counted.
+
+The two 256x128 macros stand against the slice's west and east edges with their pins facing the centre (the build table mirrored, MY, on the west, the value store in R0 on the east), and the register file stands at the north edge left of the centre, above the issue logic and facing the build table. A band of low placement density in front of each macro's pins keeps room for the hold buffers of the macro inputs. Every slice pin is on the south edge, facing the spine, on M3 and M5, grouped by interface from west to east: probe and credits, result, request, return, load bus, status, scan.
 
 Die
 ~~~
 
-With four slices of 96 um, three channels of 10 um and edge margins of 2 um, the die is 418 um wide. With the slices 116 um tall, a spine of 94 um and edge margins of 2 um, it is 214 um tall. The spine holds the five 84 um tall macros 5 um or more below the slices, so that the return bus and its repeaters have rows under the slice pins. The value banks are placed in facing pairs (N and FN), so that each pair shares one logic channel, with the bucket macro between the pairs. The clk pin sits on the south edge beside the macro row, not under it.
+The die follows from the slice: four slices of 86.4 um, three channels of 10.4 um and edge margins give 381.0 um, and the slice height of 104.8 um with a spine of about 94 um gives 203.0 um, a ratio of 1.88. The spine holds the five 84 um tall macros 7.8 um below the slices, so that the return bus and its repeaters have rows under the slice pins. The value banks are placed in facing pairs (N and FN), so that each pair shares one logic channel, with the bucket macro between the pairs. The clk pin sits on the south edge beside the macro row, not under it.
 
 Every macro input that a flop drives needs about 50 ps of hold at FF, so the macro channels keep rows for about one delay cell a flop-fed macro input, some 3,000 in the block.
 
@@ -403,4 +405,26 @@ The modes are func and shift. In shift, scan_en and test_mode are high and every
 Size
 ----
 
-The estimates are about 21,000 cells a slice and about 15,000 of the top's own, about 36,000 unique and about 99,000 placed. MISS_ENTRIES moves the size most.
+The estimates were about 21,000 cells a slice and about 15,000 of the top's own, about 36,000 unique and about 99,000 placed. MISS_ENTRIES moves the slice's size most, and it is set to 12, the value in the accepted range of 4 to 12 that comes nearest the estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - placed logic cells
+     - tap cells
+   * - dje_slice, MISS_ENTRIES = 12
+     - 21,000
+     - 16,399
+     - 1,359
+   * - malaga_dje, own logic
+     - 15,000
+     - 26,534
+     - 7,468
+   * - all levels
+     - 99,000
+     - 92,130
+     - 12,904
+
+The top's own logic is larger than estimated, mostly the four dispatch queues of eight lanes with their lane steering and the eight-beat output FIFO. No logic was added or removed to reach a size.
