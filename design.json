@@ -56,18 +56,18 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 40,
+  "seconds": 25,
   "plusargs": [
    "+test=workload",
    "+test=streams",
    "+test=repeat",
    "+test=fill_timing",
    "+test=miss_flood",
-   "+test=big_dictionary",
+   "+test=big_dictionary +verilator+rand+reset+2 +verilator+seed+3",
    "+test=backpressure",
-   "+test=mode",
+   "+test=mode +verilator+rand+reset+2 +verilator+seed+5",
    "+test=registers",
-   "+test=reset_clk",
+   "+test=reset_clk +verilator+rand+reset+2 +verilator+seed+7",
    "+test=reset_hclk"
   ]
  },

@@ -196,7 +196,7 @@ Hash and bucket placement
 
 The hash h[31:0] of a 16-byte value is its CRC-32C: reflected polynomial 0x82F63B78, initial value 0xFFFFFFFF, bytes taken from byte 0 to byte 15 with the least significant bit first, and the result inverted. The CRC-32C of the ASCII string "123456789" is 0xE3069283. A value's first bucket is h[7:0], its second bucket h[15:8] and its tag h[31:13].
 
-The host places the build values into buckets in ascending order of build code. A value goes to the lowest free slot of its first bucket. If that bucket is full, the first bucket gets its overflow mark and the value goes to the lowest free slot of its second bucket. If both are full, the dictionary cannot be loaded, and the host must use another arrangement of codes or a smaller dictionary. The reference model implements this placement. Build dictionaries of up to 1,024 values are supported: in the reference model's check of random dictionaries (model/check_placement.py) every dictionary of 1,024 values placed.
+The host places the build values into buckets in ascending order of build code. A value goes to the lowest free slot of its first bucket. If that bucket is full, the first bucket gets its overflow mark and the value goes to the lowest free slot of its second bucket. If both are full, the dictionary cannot be loaded, and the host must use another arrangement of codes or a smaller dictionary. The reference model implements this placement. The largest build dictionary that the reference placement always loaded is 512 values. In its check of 2,000 random dictionaries of each size, none of 512 values failed to place, 24 of 768 failed and 477 of 1,024 failed. A larger dictionary can still be used when its placement succeeds, and the host must check that it does.
 
 Translation of a probe
 ----------------------

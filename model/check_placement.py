@@ -9,7 +9,7 @@ import sys
 import dje_model
 
 SIZES = (512, 768, 1024, 1536, 2048)
-SUPPORTED = 1024
+SUPPORTED = 512
 
 
 def _chunk_tables():

@@ -617,8 +617,14 @@ def make_sequences(dictionary, writer):
     write("ft_sweep.hex", sequence,
           "second probe of a missing code, or of a neighbour, at offsets 0 to 24")
 
-    # miss floods
+    # first lookups after reset, one miss for each of several slices a beat
     pools = Pools(dictionary, rng)
+    sequence = Sequence(rng)
+    for slices in ([0, 1, 2, 3], [1, 2], [0, 1, 2, 3], [0, 3], [2], [1, 3, 0]):
+        sequence.beat([pools.take("miss1", s) for s in slices], drain=True, gap=4)
+    write("mf_lookup_order.hex", sequence, "misses that reach the lookup unit in one cycle")
+
+    # miss floods
     sequence = Sequence(rng)
     for slice_index in range(4):
         for index in range(16):

@@ -309,6 +309,9 @@ module dje_tb;
     dict_taken = 1'b0;
     dict_ready_sampled = 1'b0;
     hrdata_sampled = '0;
+    released_probe_taken = 1'b0;
+    late_beats = 0;
+    case_start = 0;
   endtask
 
   // Interface monitor, clk side
@@ -561,6 +564,7 @@ module dje_tb;
   // Probe beats
   logic [287:0] probe_memory [PROBE_LINES];
   longint       beat_accept [PROBE_LINES];
+  int           beat_first_row [PROBE_LINES];
   int           probe_lines;
   logic         stop_probes;
   logic         probes_playing;
@@ -618,6 +622,7 @@ module dje_tb;
         s_axis_probe_tvalid = 1'b0;
         repeat (int'(beat[287:280])) clk_edge();
       end
+      beat_first_row[line] = next_row;
       present_probe(beat);
       for (int waited = 0; ; waited++) begin
         clk_edge();
@@ -1199,10 +1204,52 @@ module dje_tb;
     check_counters("fill timing");
   endtask
 
+  // Misses that reach the lookup unit in one cycle are served in round-robin
+  // order from the slice after the one granted last, slice 0 first after
+  // reset. Each needs one lookup, so their results leave in that order.
+  task automatic check_lookup_order();
+    int last_granted;
+    string order;
+    last_granted = 3;
+    order = "";
+    for (int line = 0; line < probe_lines; line++) begin
+      int slice_row [4];
+      int first;
+      longint previous;
+      for (int s = 0; s < 4; s++) begin
+        slice_row[s] = -1;
+      end
+      for (int lane = 0, row = beat_first_row[line]; lane < 4; lane++) begin
+        if (probe_memory[line][256 + lane]) begin
+          slice_row[probe_memory[line][64 * lane + 32 +: 2]] = row;
+          row++;
+        end
+      end
+      previous = -1;
+      first = (last_granted + 1) % 4;
+      order = {order, " "};
+      for (int step = 0; step < 4; step++) begin
+        int s;
+        s = (first + step) % 4;
+        if (slice_row[s] >= 0) begin
+          if (row_done[slice_row[s]] <= previous) begin
+            fail($sformatf("beat %0d: the miss of slice %0d left before one granted ahead of it", line, s));
+          end
+          previous = row_done[slice_row[s]];
+          order = {order, $sformatf("%0d", s)};
+          last_granted = s;
+        end
+      end
+    end
+    note({"lookups served in round-robin order:", order});
+  endtask
+
   task automatic run_miss_flood();
     bring_up();
     load_tables("dict_values.hex", "dict_trans_mixed.hex", "outcome_mixed.hex");
     enter_run();
+    phase("first lookups after reset", "mf_lookup_order.hex", 1'b0);
+    check_lookup_order();
     phase("miss floods into one slice", "mf_one_slice.hex", 1'b0);
     phase("miss flood over every slice", "mf_all_slices.hex", 1'b0);
     protocol_case("proto_r3");
@@ -1957,6 +2004,42 @@ module dje_tb;
     phase("every code after rst_n alone", "probe_every_code.hex", 1'b0);
     check_counters("after rst_n alone");
 
+    // rst_n while a change to load waits for results held at the port
+    ready_policy = 2;
+    fork
+      play_probes("stream_long.hex");
+    join_none
+    clk_cycles(150);
+    expect_dict_ready_low = 1'b0;
+    ahb_write(ADDRESS_CONTROL, 32'h0);
+    clk_cycles(APPLY_CYCLES);
+    wait_fresh();
+    expect_status(32'h3, 32'h7, "load requested while results are held");
+    pulse_clk_reset_mid_cycle();
+    ready_policy = 0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_mode(1'b0, "after rst_n during a change to load");
+    expect_register(ADDRESS_CONTROL, 32'h0, "CONTROL after rst_n during a change to load");
+    note("rst_n during a change to load: load, nothing pending");
+
+    // rst_n while a change to run waits for the end of a packet
+    load_dict("dict_trans_patch.hex");
+    play_dict_lines(0, 3);
+    expect_probe_ready_low = 1'b0;
+    ahb_write(ADDRESS_CONTROL, 32'h1);
+    clk_cycles(APPLY_CYCLES);
+    wait_fresh();
+    expect_status(32'hA, 32'hB, "run requested inside a packet");
+    pulse_clk_reset_mid_cycle();
+    @(negedge clk);
+    rst_n = 1'b1;
+    clk_cycles(200);
+    wait_fresh();
+    expect_status(32'h4, 32'h1F, "after rst_n inside a packet");
+    expect_register(ADDRESS_CONTROL, 32'h0, "CONTROL after rst_n inside a packet");
+    note("rst_n inside a packet with run requested: load, packet and request forgotten");
+
     // rst_n over every cycle of a CONTROL write's crossing
     enter_load();
     pattern = "";
@@ -2092,6 +2175,32 @@ module dje_tb;
     check_counters("after CLEAR in the first cycle");
     note("writes in the first cycle after hresetn took effect");
 
+    // hresetn while a change to load waits for results held at the port
+    enter_run();
+    ready_policy = 2;
+    fork
+      play_probes("stream_long.hex");
+    join_none
+    clk_cycles(150);
+    expect_dict_ready_low = 1'b0;
+    ahb_write(ADDRESS_CONTROL, 32'h0);
+    clk_cycles(APPLY_CYCLES);
+    wait_fresh();
+    expect_status(32'h3, 32'h7, "load requested while results are held");
+    ahb_op(0, OP_TRANSFER, 1'b0, ADDRESS_STATUS, 32'h0);
+    pulse_hclk_reset(1, 1'b0);
+    if (op_rdata[0] != 32'h2) begin
+      fail($sformatf("first read after hresetn: STATUS %h", op_rdata[0]));
+    end
+    ready_policy = 0;
+    wait_mode(1'b0, "change to load sent before hresetn");
+    if (outstanding != 0) begin
+      fail($sformatf("load took effect with %0d results undelivered", outstanding));
+    end
+    expect_probe_ready_low = 1'b1;
+    stop_stream();
+    note("hresetn during a change to load: the clk domain kept the request");
+
     // hresetn over every cycle of a CONTROL write's crossing
     pattern = "";
     for (int offset = 0; offset < 25; offset++) begin
@@ -2119,8 +2228,34 @@ module dje_tb;
     note({"hresetn 0 to 24 hclk cycles after a write of run (R sent, L lost): ", pattern});
     expect_probe_ready_low = 1'b1;
 
+    // hresetn drops a write that waits for the clk domain to leave reset
+    @(negedge clk);
+    rst_n = 1'b0;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      read_status(status);
+      if (status[STATUS_CLK_RESET]) begin
+        break;
+      end
+    end
+    if (!status[STATUS_CLK_RESET]) begin
+      fail("CLK_RESET not set while rst_n is asserted");
+    end
+    ahb_write(ADDRESS_CONTROL, 32'h1);
+    hclk_cycles(4);
+    expect_status(32'h12, 32'h12, "write held while rst_n is asserted");
+    pulse_hclk_reset(0, 1'b0);
+    hclk_cycles(10);
+    @(negedge clk);
+    rst_n = 1'b1;
+    clk_cycles(200);
+    wait_fresh();
+    expect_status(32'h4, 32'h1F, "held write after hresetn");
+    note("hresetn dropped the write held during rst_n");
+
     // traffic after the sweep
+    release_clk_reset_with_beats();
     enter_run();
+    finish_probe_after_release();
     phase("every code after the sweep", "probe_every_code.hex", 1'b0);
     check_counters("after the hresetn sweep");
   endtask
