@@ -290,11 +290,11 @@ module dje_slice #(
   assign table_write_address = load_translation ? load_address[5:0] : fill_code[7:2];
   assign table_write_data = load_translation ? load_data[63:0] : {4{fill_data}};
 
+  // Build the mask field by field with constant selects, because Verilator truncates the negative start index of
+  // the variable part-select that Yosys writes for a shifted mask, and the gate-level mask then reads zero
   always_comb begin
-    table_write_mask = '1;
-    if (!load_translation) begin
-      table_write_mask = '0;
-      table_write_mask[16*fill_code[1:0] +: 16] = '1;
+    for (int k = 0; k < 4; k++) begin
+      table_write_mask[16*k +: 16] = {16{load_translation | (fill_code[1:0] == 2'(k))}};
     end
   end
 
