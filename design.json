@@ -76,7 +76,8 @@
  "macros": [
   "fakeram7_256x256",
   "fakeram_256x128",
-  "fakeregfile_64x64"
+  "fakeregfile_64x64",
+  "dje_slice"
  ],
  "platform": "asap7",
  "flow": {
