@@ -31,3 +31,13 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - not run
      - not run
      - 2,898.9
+   * - `top_place_trial <top_place_trial.rst>`_
+     - placement
+     - +2.5
+     - 0
+     - +11.9
+     - not run
+     - not run
+     - 4,368.6 (top's own)
+
+Runs that decided something without a layout: `mutants_part_select <mutants_part_select.rst>`_ (the bench through the Yosys path) and `placement_check <placement_check.rst>`_ (the largest dictionary that always places).
