@@ -22,6 +22,11 @@ model = ["models/fakeram_256x128.sv"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
+# Only for the top's bench, which tests the slice where it stands
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.sv"]
+
 # Slice budgets, derived in the specification's "Slice port budgets": 40% of
 # the period goes to the top's flop and spine wire on every crossing
 [[timing.port]]
