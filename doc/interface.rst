@@ -391,7 +391,7 @@ clk and hclk are asynchronous. The only paths between them are the control and s
 
 Both resets together return the block to its state after power-up. No port takes a transfer while the logic behind it is in reset.
 
-In scan shift (scan_en and test_mode high, every clock at 100 MHz) the reset synchronizer is bypassed so that rst_n controls every clk-domain reset. The two flops of the reset synchronizer are the only ones left off the chains.
+In scan shift (scan_en and test_mode high, every clock at 100 MHz) the reset synchronizers are bypassed so that rst_n controls every clk-domain reset. The clk domain has two reset synchronizers in series, the second of which gates only s_axis_dict_tready and m_axis_result_tvalid, so that the gating net is short. Their four flops are the only ones left off the chains.
 
 .. list-table::
    :header-rows: 1

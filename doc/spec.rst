@@ -400,7 +400,7 @@ The static drop limit of 3% a rail is shared as 1% inside a slice and 2% at the 
 Test
 ----
 
-The modes are func and shift. In shift, scan_en and test_mode are high and every clock runs at 100 MHz. Every flop except the two of the reset synchronizer is a scan flop, and register banks with an enable use dje_clock_gate, an ICG whose test enable comes from scan_en. The slice has four chains and the top eight, strung as *Malaga-DJE interface*, "Clocks and resets", gives. Chains stay within one clock domain and never end on a synchronizer's first stage.
+The modes are func and shift. In shift, scan_en and test_mode are high and every clock runs at 100 MHz. Every flop except the four of the two reset synchronizers is a scan flop, and register banks with an enable use dje_clock_gate, an ICG whose test enable comes from scan_en. The slice has four chains and the top eight, strung as *Malaga-DJE interface*, "Clocks and resets", gives. Chains stay within one clock domain and never end on a synchronizer's first stage.
 
 Size
 ----

@@ -58,10 +58,10 @@ module dje_cdc (
   logic                       run_mode;
   logic                       run_request;
   logic                       pending;
-  logic                       pending_q;
+  logic [1:0]                 pending_history;
+  logic                       packet_q;
   logic                       quiet;
-  logic                       quiet_q;
-  logic                       quiet_qq;
+  logic [1:0]                 quiet_history;
   logic                       change;
 
   // Counters and snapshot
@@ -115,10 +115,11 @@ module dje_cdc (
 
   // Mode change once the engine has been quiet for two cycles, both after
   // the old mode's port closed. The second cycle covers a slice idle that
-  // lags its pipeline by one cycle.
+  // lags its pipeline by one cycle. engine_idle and packet_q show the
+  // previous cycle, so pending must have lasted three cycles.
   assign pending = run_request != run_mode;
-  assign quiet = engine_idle && !packet_active;
-  assign change = pending && pending_q && quiet_q && quiet_qq && !write_now;
+  assign quiet = engine_idle && !packet_q;
+  assign change = pending && pending_history == 2'b11 && quiet_history == 2'b11 && !write_now;
   assign run_request_next = write_now ? send_run : run_request;
   assign run_mode_next = change ? run_request : run_mode;
 
@@ -126,15 +127,15 @@ module dje_cdc (
     if (!rst_n) begin
       run_mode <= 1'b0;
       run_request <= 1'b0;
-      pending_q <= 1'b0;
-      quiet_q <= 1'b0;
-      quiet_qq <= 1'b0;
+      pending_history <= '0;
+      packet_q <= 1'b0;
+      quiet_history <= '0;
     end else begin
       run_mode <= run_mode_next;
       run_request <= run_request_next;
-      pending_q <= pending;
-      quiet_q <= quiet;
-      quiet_qq <= quiet_q;
+      pending_history <= {pending_history[0], pending};
+      packet_q <= packet_active;
+      quiet_history <= {quiet_history[0], quiet};
     end
   end
 
@@ -175,8 +176,10 @@ module dje_cdc (
     .gated_clk   (holding_clk)
   );
 
+  // Snapshot. IDLE and PACKET show the same edge as the counters, one edge
+  // before MODE and PENDING.
   always_ff @(posedge holding_clk) begin
-    holding <= {pending, packet_active, engine_idle, run_mode, counter};
+    holding <= {pending, packet_q, engine_idle, run_mode, counter};
   end
 
   // hclk side
@@ -261,5 +264,8 @@ module dje_cdc (
   assign snapshot_idle = snapshot[32*COUNTERS+1];
   assign snapshot_packet = snapshot[32*COUNTERS+2];
   assign snapshot_pending = snapshot[32*COUNTERS+3];
+
+  // Invariants
+  idle_before_change: assert property (@(posedge clk) disable iff (!rst_n) !change || engine_idle);
 
 endmodule

@@ -3,6 +3,7 @@
 module dje_dict_load (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           port_rst_n,
   input  logic           scan_en,
 
   // Dictionary port
@@ -43,6 +44,8 @@ module dje_dict_load (
   logic           accept;
   logic           ready_q;
   logic           ready_next;
+  logic           ready_if_taken;
+  logic           ready_if_held;
   logic           packet_next;
 
   // Beat decode
@@ -51,6 +54,7 @@ module dje_dict_load (
   logic           take_value_store;
   logic           take_bucket;
   logic           take_value_bank;
+  logic           take_single;
   logic [1:0]     take_last_step;
 
   // Beat register
@@ -67,7 +71,6 @@ module dje_dict_load (
   logic [1:0]     beat_last_step;
   logic           beat_busy;
   logic           beat_done;
-  logic           busy_next;
   logic [1:0]     step_next;
   logic [1:0]     last_step_next;
 
@@ -78,7 +81,7 @@ module dje_dict_load (
   logic [1:0]     high_word;
 
   // Port handshake
-  assign dict_ready = ready_q & rst_n;
+  assign dict_ready = ready_q & port_rst_n;
   assign accept = dict_valid & dict_ready;
 
   // Decode the table of the beat under acceptance
@@ -87,6 +90,7 @@ module dje_dict_load (
   assign take_value_store = dict_user[15:12] == TABLE_VALUE_STORE;
   assign take_bucket = dict_user[15:12] == TABLE_BUCKET;
   assign take_value_bank = dict_user[15:12] == TABLE_VALUE_BANK;
+  assign take_single = dict_user[15:12] > TABLE_VALUE_STORE;
 
   always_comb begin
     if (take_translation) begin
@@ -102,20 +106,18 @@ module dje_dict_load (
   assign beat_busy = beat_translation || beat_build || beat_value_store || beat_bucket || beat_value_bank;
   assign beat_done = beat_busy && beat_step == beat_last_step;
 
-  // A new beat may be taken at the edge of the previous beat's last bus cycle
-  always_comb begin
-    if (accept) begin
-      busy_next = take_translation || take_build || take_value_store || take_bucket || take_value_bank;
-      step_next = 2'd0;
-      last_step_next = take_last_step;
-    end else begin
-      busy_next = beat_busy && !beat_done;
-      step_next = beat_step + 2'd1;
-      last_step_next = beat_last_step;
-    end
-    packet_next = accept ? !dict_last : packet_active;
-    ready_next = !run_mode_next && (!run_request_next || packet_next) && (!busy_next || step_next == last_step_next);
-  end
+  // Step and packet state of the next cycle
+  assign step_next = accept ? 2'd0 : beat_step + 2'd1;
+  assign last_step_next = accept ? take_last_step : beat_last_step;
+  assign packet_next = accept ? !dict_last : packet_active;
+
+  // Ready for the next cycle. A new beat may be taken at the edge of the
+  // previous beat's last bus cycle. Work out both outcomes of the handshake
+  // and let it select one last, because the port's inputs arrive at 55% of
+  // the period.
+  assign ready_if_taken = !run_mode_next && (!run_request_next || !dict_last) && take_single;
+  assign ready_if_held = !run_mode_next && (!run_request_next || packet_active) && (!beat_busy || beat_done || beat_step + 2'd1 == beat_last_step);
+  assign ready_next = accept ? ready_if_taken : ready_if_held;
 
   // Beat data
   dje_clock_gate u_beat_gate (
@@ -208,7 +210,13 @@ module dje_dict_load (
 
   assign table_value_write = beat_value_bank ? 4'b0001 << beat_target : 4'b0000;
 
-  // Status
-  assign idle = !beat_busy && bus_valid == 4'd0;
+  // Idle, one cycle late
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle <= 1'b1;
+    end else begin
+      idle <= !beat_busy && bus_valid == 4'd0;
+    end
+  end
 
 endmodule

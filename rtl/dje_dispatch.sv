@@ -30,7 +30,6 @@ module dje_dispatch (
   input  logic [3:0]       slice_replay_starved,
 
   // Status
-  output logic [2:0]       probe_lanes,
   output logic             idle
 );
 
@@ -268,8 +267,13 @@ module dje_dispatch (
   // issue_enable and head_valid
   assign slice_replay_enable = {SLICES{issue_enable}};
 
-  // Status
-  assign probe_lanes = {2'b00, beat_lane_valid[0]} + {2'b00, beat_lane_valid[1]} + {2'b00, beat_lane_valid[2]} + {2'b00, beat_lane_valid[3]};
-  assign idle = beat_lane_valid == 4'd0 && slice_empty == 4'hF;
+  // Idle, one cycle late
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle <= 1'b1;
+    end else begin
+      idle <= beat_lane_valid == 4'd0 && slice_empty == 4'hF;
+    end
+  end
 
 endmodule

@@ -391,7 +391,15 @@ module dje_lookup (
 
   // Status
   assign lookup_taken = grant_valid;
-  assign idle = !grant_found && !grant_valid && !read_valid && !word_valid && !compare_valid && !value_valid && result_valid == 4'd0 && return_valid == 4'd0;
+
+  // Idle, one cycle late
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle <= 1'b1;
+    end else begin
+      idle <= !grant_found && !grant_valid && !read_valid && !word_valid && !compare_valid && !value_valid && result_valid == 4'd0 && return_valid == 4'd0;
+    end
+  end
 
   // Invariants
   load_not_during_lookup: assert property (@(posedge clk) disable iff (!rst_n)

@@ -3,6 +3,7 @@
 module dje_merge (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             scan_en,
 
   // Slice results, lane i from slice i
@@ -168,9 +169,16 @@ module dje_merge (
   end
 
   // Result port
-  assign result_valid = output_valid & rst_n;
+  assign result_valid = output_valid & port_rst_n;
 
-  assign idle = !output_valid && fifo_empty;
+  // Idle, one cycle late
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle <= 1'b1;
+    end else begin
+      idle <= !output_valid && fifo_empty;
+    end
+  end
 
   // Invariants
   fifo_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)

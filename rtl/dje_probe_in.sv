@@ -10,10 +10,12 @@ module dje_probe_in (
   input  logic [3:0][31:0] port_lane_row,
   output logic [3:0]       lane_valid,
   output logic [3:0][9:0]  lane_code,
-  output logic [3:0][31:0] lane_row
+  output logic [3:0][31:0] lane_row,
+  output logic [2:0]       lane_count
 );
 
-  logic beat_clk;
+  logic       beat_clk;
+  logic [3:0] lane_taken;
 
   // Lane fields
   dje_clock_gate u_beat_gate (
@@ -28,12 +30,17 @@ module dje_probe_in (
     lane_row <= port_lane_row;
   end
 
-  // Lane valids
+  // Lane valids and their count. The count is registered here for
+  // PROBE_COUNT, so that the counter's adder starts at a flop of its own.
+  assign lane_taken = port_lane_valid & {4{accept}};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_valid <= '0;
+      lane_count <= '0;
     end else begin
-      lane_valid <= port_lane_valid & {4{accept}};
+      lane_valid <= lane_taken;
+      lane_count <= {2'b00, lane_taken[0]} + {2'b00, lane_taken[1]} + {2'b00, lane_taken[2]} + {2'b00, lane_taken[3]};
     end
   end
 

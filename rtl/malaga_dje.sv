@@ -57,7 +57,11 @@ module malaga_dje (
   localparam int SLICES = 4;
 
   // Resets
+  // The synchronized reset also clears the port gate synchronizer, by intent
+  // verilator lint_off SYNCASYNCNET
   logic                     reset_sync;
+  // verilator lint_on SYNCASYNCNET
+  logic                     port_reset_sync;
   logic [SLICES-1:0]        slice_reset;
 
   // Probe path
@@ -100,6 +104,7 @@ module malaga_dje (
   logic [127:0]             ld_data;
   logic [SLICES-1:0]        fill_event;
   logic [SLICES-1:0]        slice_idle;
+  logic [SLICES-1:0]        slice_idle_q;
   logic [SLICES-1:0][3:0]   slice_scan_in;
   logic [SLICES-1:0][3:0]   slice_scan_out;
 
@@ -150,6 +155,20 @@ module malaga_dje (
     .rst_n_sync (reset_sync)
   );
 
+  // Gate reset of the dictionary and result ports. They lie in the east half
+  // and have the largest output delays, so their gating net is kept off the
+  // reset tree. The probe port's 40% leaves room for the tree. Feed this
+  // synchronizer from the first, because synthesis merges two synchronizers
+  // with the same inputs. It asserts with the first and releases two edges
+  // after it, so these ports open one edge later than the logic behind them
+  // would allow.
+  dje_reset_sync u_port_reset_sync (
+    .clk        (clk),
+    .rst_n      (reset_sync),
+    .test_mode  (test_mode),
+    .rst_n_sync (port_reset_sync)
+  );
+
   // Register the reset beside each slice's pins. The four flops have the
   // same input, so keep them apart for placement at their own slices.
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice_reset
@@ -181,7 +200,8 @@ module malaga_dje (
     .port_lane_row   (port_lane_row),
     .lane_valid      (beat_lane_valid),
     .lane_code       (beat_lane_code),
-    .lane_row        (beat_lane_row)
+    .lane_row        (beat_lane_row),
+    .lane_count      (probe_lanes)
   );
 
   dje_dispatch u_dispatch (
@@ -204,7 +224,6 @@ module malaga_dje (
     .slice_replay_enable  (replay_enable),
     .slice_credit_return  (credit_return),
     .slice_replay_starved (replay_starved),
-    .probe_lanes          (probe_lanes),
     .idle                 (dispatch_idle)
   );
 
@@ -452,6 +471,7 @@ module malaga_dje (
   dje_merge u_merge (
     .clk                  (clk),
     .rst_n                (reset_sync),
+    .port_rst_n           (port_reset_sync),
     .scan_en              (scan_en),
     .slice_result_valid   (res_valid),
     .slice_result_row     (res_row),
@@ -470,6 +490,7 @@ module malaga_dje (
   dje_dict_load u_dict_load (
     .clk                (clk),
     .rst_n              (reset_sync),
+    .port_rst_n         (port_reset_sync),
     .scan_en            (scan_en),
     .dict_valid         (s_axis_dict_tvalid),
     .dict_data          (s_axis_dict_tdata),
@@ -491,8 +512,18 @@ module malaga_dje (
     .idle               (load_idle)
   );
 
-  // Nothing in flight anywhere, slice pins included
-  assign engine_idle = dispatch_idle && lookup_idle && merge_idle && load_idle && slice_idle == 4'hF && res_valid == 4'd0 && req_valid == 4'd0;
+  // Register the slices' idle terms, which cross the spine. Every unit's idle
+  // is registered in the same way, so engine_idle lags by exactly one cycle.
+  always_ff @(posedge clk) begin
+    if (!reset_sync) begin
+      slice_idle_q <= '1;
+    end else begin
+      slice_idle_q <= slice_idle & ~res_valid & ~req_valid;
+    end
+  end
+
+  // Nothing in flight anywhere, one cycle ago
+  assign engine_idle = dispatch_idle && lookup_idle && merge_idle && load_idle && slice_idle_q == 4'hF;
 
   // Control crossing and registers
   dje_cdc u_cdc (
