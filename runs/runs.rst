@@ -39,5 +39,13 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - not run
      - not run
      - 4,368.6 (top's own)
+   * - `top_place_fix <top_place_fix.rst>`_
+     - placement
+     - +102.8
+     - 0
+     - +11.7
+     - not run
+     - not run
+     - 4,359.6 (top's own)
 
 Runs that decided something without a layout: `mutants_part_select <mutants_part_select.rst>`_ (the bench through the Yosys path) and `placement_check <placement_check.rst>`_ (the largest dictionary that always places).
