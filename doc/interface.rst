@@ -302,9 +302,9 @@ s_axis_probe_tready is a registered output, gated by the clk domain's synchroniz
 - every slice has at least four replay credits left after the beats already accepted (a slice has 16 credits, one a replay place, taken when a probe lane is accepted and returned when a probe leaves the slice's decision with its result or leaves its replay place);
 - no slice has a ready replay that has waited eight cycles or more.
 
-The queues stop sending probes to the slices, and the slices stop issuing replays, while the output FIFO cannot take every result that is already in flight. With m_axis_result_tready held high this never happens.
+The queues stop sending probes to the slices, and the slices stop issuing replays, while the output FIFO cannot take every result that is already in flight. While m_axis_result_tready is low the queues keep sending probes until the output FIFO holds at least seven beats. With m_axis_result_tready held high the FIFO never stops them.
 
-A hit, or a probe whose entry reads absent, leaves within 10 cycles of its beat's acceptance while m_axis_result_tready is high: a beat of k lanes for one slice delivers its last result at edge 7 + k - 1.
+While m_axis_result_tready is high and the lookup unit serves no other slice, a probe that misses gets its result within 120 cycles of its beat's acceptance, even when hit beats of its own slice follow at full rate, because a ready replay that has waited eight cycles stops new beats. A hit, or a probe whose entry reads absent, leaves within 10 cycles of its beat's acceptance while m_axis_result_tready is high: a beat of k lanes for one slice delivers its last result at edge 7 + k - 1.
 
 Load and run
 ------------
@@ -389,7 +389,7 @@ clk and hclk are asynchronous. The only paths between them are the control and s
      - 2 hclk cycles
      - Every hclk-domain register returns to its reset state, and a CONTROL write not yet sent is lost. The clk domain keeps working and keeps its mode. The slave takes a transfer in the first cycle after hresetn rises. Until the first snapshot arrives, PENDING reads 1 and the counters and the other STATUS fields read zero.
 
-Both resets together return the block to its state after power-up. No port takes a transfer while the logic behind it is in reset.
+After rst_n rises, s_axis_dict_tready rises at the fourth clk edge, counting the first edge after the release as edge 1, so the first dictionary beat can be accepted at the fifth edge. Both resets together return the block to its state after power-up. No port takes a transfer while the logic behind it is in reset.
 
 In scan shift (scan_en and test_mode high, every clock at 100 MHz) the reset synchronizers are bypassed so that rst_n controls every clk-domain reset. The clk domain has two reset synchronizers in series, the second of which gates only s_axis_dict_tready and m_axis_result_tvalid, so that the gating net is short. Their four flops are the only ones left off the chains.
 

@@ -37,6 +37,8 @@ FLAG_END = 0x80
 OVERFLOW_BUCKETS = 4
 OVERFLOW_GROUP = 11
 COLLISION_PAIRS = 8
+LONG_STREAM_BEATS = 40
+LATE_REPLAY_PAUSES = (14, 18, 22, 26)
 
 
 def hash_of(first, second, upper):
@@ -795,6 +797,51 @@ def protocol_beats(case, rng):
     return beats, translation
 
 
+def make_admission_cases(dictionary, writer):
+    rng = random.Random(SEED + 3)
+    pools = Pools(dictionary, rng)
+    sequence = Sequence(rng)
+
+    def hits(slice_index, count, drain=False):
+        for index in range(count):
+            sequence.beat([pools.known(slice_index, 0.1) for _ in range(4)], drain=drain and index == 0)
+
+    for slice_index in range(4):
+        # one miss near the start of a long stream of one slice's hit beats,
+        # so that its replay finds the input register busy for the whole stream
+        hits(slice_index, 1, drain=True)
+        codes = [pools.known(slice_index, 0.1) for _ in range(4)]
+        codes[rng.randrange(4)] = pools.take_unknown(slice_index, ["miss1"])
+        sequence.beat(codes)
+        hits(slice_index, LONG_STREAM_BEATS - 2)
+
+        # ten probes of one missing code fill replay places 0 to 9, and a
+        # code that needs more lookups takes place 10. A pause lets the ten
+        # replays leave before the stream goes on, so that place 10 is ready
+        # alone behind a busy input register. The pauses cover the spread of
+        # the lookup round trip.
+        for pause in LATE_REPLAY_PAUSES:
+            hits(slice_index, 1, drain=True)
+            shared = pools.take_unknown(slice_index, ["miss1"])
+            late = pools.take_unknown(slice_index, ["miss3", "miss2"])
+            sequence.beat([shared] * 4, lanes=[0, 1, 2, 3])
+            sequence.beat([shared] * 4, lanes=[0, 1, 2, 3])
+            sequence.beat([shared, shared, late, pools.known(slice_index, 0.1)], lanes=[0, 1, 2, 3])
+            sequence.beat([pools.known(slice_index, 0.1) for _ in range(4)], gap=pause)
+            hits(slice_index, LONG_STREAM_BEATS - 5)
+
+        # six misses open entries 0 to 5, and entry 4 asks again for its
+        # second bucket after every other request of the slice has been sent
+        hits(slice_index, 1, drain=True)
+        sequence.beat([pools.take_unknown(slice_index, ["miss1"]) for _ in range(4)], lanes=[0, 1, 2, 3])
+        sequence.beat([pools.take_unknown(slice_index, ["miss2"]), pools.take_unknown(slice_index, ["miss1"]),
+                       pools.known(slice_index, 0.1), pools.known(slice_index, 0.1)], lanes=[0, 1, 2, 3])
+        hits(slice_index, 14)
+    writer.lines("ad_long_single.hex",
+                 [PROBE_FORMAT, "// misses in long streams of single-slice hit beats, each slice"],
+                 sequence.lines())
+
+
 def make_protocol_cases(writer, source):
     rng = random.Random(SEED + 2)
     for number in (1, 2, 3):
@@ -891,6 +938,7 @@ def main():
     outcome_file("outcome_patch.hex", [build, values, mixed, patch], "mixed arrangement after the patch")
 
     make_sequences(dictionary, writer)
+    make_admission_cases(dictionary, writer)
     make_protocol_cases(writer, target)
 
     if args.check:

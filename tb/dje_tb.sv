@@ -29,6 +29,11 @@ module dje_tb;
   localparam int STATUS_CLK_RESET = 4;
 
   localparam int HIT_LATENCY_LIMIT = 10;
+
+  // Lanes of a slice queue, and result beats held by the output FIFO and
+  // the output register together
+  localparam int QUEUE_LANES = 8;
+  localparam int HELD_BEATS = 9;
   localparam int HIT_TRANSFER_EDGE = 7;
 
   // A miss in a hit stream, with no other miss near it, must be answered
@@ -39,6 +44,12 @@ module dje_tb;
   localparam real MISSES_GOAL = 1.0;
   localparam int RESET_CLK_CYCLES = 8;
   localparam int RESET_HCLK_CYCLES = 2;
+
+  // The dictionary port opens at this clk edge after rst_n rises, counting
+  // the first edge after the release as edge 1. The two flops of the reset
+  // synchronizer take edges 1 and 2, and the port's gating is released two
+  // edges after the logic behind it.
+  localparam int DICT_OPEN_EDGE = 5;
 
   // A CONTROL write is taken to be applied within this many clk cycles. The
   // specification gives no figure, and one crossing takes about 20.
@@ -173,6 +184,7 @@ module dje_tb;
   int          figure_latency_max;
   logic        latency_figure_phase;
   logic        sparse_miss_phase;
+  int          sparse_miss_max;
 
   logic        spread_measure;
   longint      spread_first;
@@ -191,6 +203,13 @@ module dje_tb;
 
   int          ready_policy;
   int          ready_low_percent;
+
+  longint      release_cycle;
+  logic        release_tracked;
+  logic        dict_open_seen;
+
+  logic        room_check;
+  int          room_floor [4];
 
   // Inputs change this long after a clock edge, so no input moves at an edge
   localparam real DRIVE_NS = 0.1;
@@ -290,6 +309,7 @@ module dje_tb;
     figure_latency_max = 0;
     latency_figure_phase = 1'b0;
     sparse_miss_phase = 1'b0;
+    sparse_miss_max = 0;
     spread_measure = 1'b0;
     spread_first = -1;
     spread_lanes = 0;
@@ -310,6 +330,13 @@ module dje_tb;
     dict_ready_sampled = 1'b0;
     hrdata_sampled = '0;
     released_probe_taken = 1'b0;
+    release_cycle = 0;
+    release_tracked = 1'b0;
+    dict_open_seen = 1'b0;
+    room_check = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      room_floor[s] = 0;
+    end
     late_beats = 0;
     case_start = 0;
   endtask
@@ -326,6 +353,18 @@ module dje_tb;
     if (checks_armed && !rst_n) begin
       if (s_axis_probe_tready || s_axis_dict_tready || m_axis_result_tvalid) begin
         fail("a clk-domain port is ready or valid while rst_n is asserted");
+      end
+    end
+
+    // s_axis_dict_tready stays low until its edge after the release of rst_n
+    if (checks_armed && rst_n && release_tracked) begin
+      if (cycle - release_cycle + 1 < DICT_OPEN_EDGE && s_axis_dict_tready) begin
+        fail($sformatf("s_axis_dict_tready high at clk edge %0d after rst_n rose, before edge %0d",
+                       cycle - release_cycle + 1, DICT_OPEN_EDGE));
+      end
+      if (cycle - release_cycle + 1 == DICT_OPEN_EDGE) begin
+        dict_open_seen = s_axis_dict_tready;
+        release_tracked = 1'b0;
       end
     end
 
@@ -346,6 +385,23 @@ module dje_tb;
       output_drained = 1'b0;
     end else if (outstanding == 0) begin
       output_drained = 1'b1;
+    end
+
+    // While no queue sends, every lane accepted is still queued, and tready
+    // needs room for four more lanes in each queue
+    if (room_check && rst_n) begin
+      for (int s = 0; s < 4; s++) begin
+        if (s_axis_probe_tready && room_floor[s] > QUEUE_LANES - 4) begin
+          fail($sformatf("s_axis_probe_tready high with %0d lanes in the queue of slice %0d", room_floor[s], s));
+        end
+      end
+      if (s_axis_probe_tvalid && s_axis_probe_tready) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (s_axis_probe_tkeep[8 * lane]) begin
+            room_floor[s_axis_probe_tdata[64 * lane + 32 +: 2]]++;
+          end
+        end
+      end
     end
 
     // probe acceptance
@@ -494,9 +550,14 @@ module dje_tb;
           end
         end
         if (!row_known[index] && sparse_miss_phase && row_timed[index]
-            && last_ready_low <= row_accept[index] && cycle - row_accept[index] > SPARSE_MISS_LIMIT) begin
-          fail($sformatf("miss of code %0d row %h in a hit stream took %0d cycles", row_code[index],
-                         data[31:0], cycle - row_accept[index]));
+            && last_ready_low <= row_accept[index]) begin
+          if (cycle - row_accept[index] > SPARSE_MISS_LIMIT) begin
+            fail($sformatf("miss of code %0d row %h in a hit stream took %0d cycles", row_code[index],
+                           data[31:0], cycle - row_accept[index]));
+          end
+          if (int'(cycle - row_accept[index]) > sparse_miss_max) begin
+            sparse_miss_max = int'(cycle - row_accept[index]);
+          end
         end
         row_state[index] = 2'd2;
         row_done[index] = cycle;
@@ -534,6 +595,15 @@ module dje_tb;
     checks_armed = 1'b1;
     if (!rst_n && (s_axis_probe_tready || s_axis_dict_tready || m_axis_result_tvalid)) begin
       fail("a clk-domain port stayed ready or valid after rst_n fell");
+    end
+  end
+
+  // Count clk edges from the release of rst_n, once the checks are armed
+  always @(posedge rst_n) begin
+    if (checks_armed) begin
+      release_cycle = cycle;
+      release_tracked = 1'b1;
+      dict_open_seen = 1'b0;
     end
   end
 
@@ -972,6 +1042,9 @@ module dje_tb;
     @(negedge clk);
     rst_n = 1'b1;
     wait_fresh();
+    if (!dict_open_seen) begin
+      fail($sformatf("s_axis_dict_tready was low at clk edge %0d after rst_n rose", DICT_OPEN_EDGE));
+    end
     expect_status(32'h4, 32'h1F, "after power-up reset");
     expect_register(ADDRESS_CONTROL, 32'h0, "CONTROL after power-up reset");
     expect_probe_ready_low = 1'b1;
@@ -1152,6 +1225,84 @@ module dje_tb;
     phase("fills in spread hits", "st_fill_spread.hex", 1'b0);
     sparse_miss_phase = 1'b0;
     check_counters("streams");
+  endtask
+
+  // Offer one beat and wait for it
+  task automatic offer_one(input logic [3:0] valid, input logic [63:0] codes, input string what);
+    present_probe(probe_line_of(valid, codes));
+    for (int waited = 0; ; waited++) begin
+      clk_edge();
+      if (probe_taken) begin
+        break;
+      end
+      if (waited > 1000) begin
+        fail({what, ": beat not accepted in 1000 cycles"});
+      end
+    end
+    s_axis_probe_tvalid = 1'b0;
+  endtask
+
+  // With the results held, one filler lane more than the output path can
+  // hold stays in its queue, which shows that the queues have stopped. The
+  // tested slice's lanes then stay queued as well, and tready must stay low
+  // once five of them are waiting.
+  task automatic check_queue_room(input int tested);
+    int         filler;
+    logic [9:0] tested_codes [$];
+    logic [9:0] filler_codes [$];
+    filler = (tested + 1) % 4;
+    for (int code = 0; code < CODES; code++) begin
+      if (outcome[code][20] && code % 4 == tested) begin
+        tested_codes.push_back(10'(code));
+      end
+      if (outcome[code][20] && code % 4 == filler) begin
+        filler_codes.push_back(10'(code));
+      end
+    end
+    if (tested_codes.size() < 5 || filler_codes.size() < HELD_BEATS + 1) begin
+      fail("too few known codes for the queue room check");
+    end
+
+    // fill the output path from the filler slice
+    ready_policy = 2;
+    clk_cycles(2);
+    for (int beat = 0; beat < HELD_BEATS + 1; beat++) begin
+      offer_one(4'(1 << filler), {4{6'd0, filler_codes[beat]}}, "filler beat");
+    end
+    clk_cycles(64);
+
+    // queue four lanes of the tested slice, then a fifth
+    room_check = 1'b1;
+    for (int s = 0; s < 4; s++) begin
+      room_floor[s] = 0;
+    end
+    offer_one(4'hF, {6'd0, tested_codes[3], 6'd0, tested_codes[2], 6'd0, tested_codes[1], 6'd0,
+                     tested_codes[0]}, "four lanes of the tested slice");
+    offer_one(4'h1, {48'd0, 6'd0, tested_codes[4]}, "fifth lane of the tested slice");
+    clk_cycles(16);
+    room_check = 1'b0;
+
+    // release the results
+    ready_policy = 0;
+    wait_drain(5000);
+    note($sformatf("slice %0d: tready stayed low with five lanes queued behind held results", tested));
+  endtask
+
+  // Queue room, and ready replays behind a slice's continuous hit stream
+  task automatic run_admission();
+    bring_up();
+    load_tables("dict_values.hex", "dict_trans_mixed.hex", "outcome_mixed.hex");
+    enter_run();
+    for (int s = 0; s < 4; s++) begin
+      check_queue_room(s);
+    end
+    sparse_miss_phase = 1'b1;
+    sparse_miss_max = 0;
+    phase("misses in long single-slice hit streams", "ad_long_single.hex", 1'b0);
+    sparse_miss_phase = 1'b0;
+    note($sformatf("largest miss latency in the hit streams %0d cycles, the limit is %0d", sparse_miss_max,
+                   SPARSE_MISS_LIMIT));
+    check_counters("admission");
   endtask
 
   task automatic run_repeat();
@@ -1857,6 +2008,18 @@ module dje_tb;
     wait_mode(1'b0, "after hresetn");
     expect_status(32'h4, 32'h1F, "after hresetn");
     note("after hresetn: PENDING alone until the first snapshot");
+
+    // CYCLE_COUNT never goes back, read back to back over several of its bit-6 periods
+    ahb_read(ADDRESS_CYCLE, first_cycles);
+    for (int read = 0; read < 48; read++) begin
+      ahb_read(ADDRESS_CYCLE, second_cycles);
+      if (second_cycles < first_cycles) begin
+        fail($sformatf("CYCLE_COUNT went back from %0d to %0d between two reads", first_cycles,
+                       second_cycles));
+      end
+      first_cycles = second_cycles;
+    end
+    note("CYCLE_COUNT never went back over 48 reads back to back");
   endtask
 
   logic released_probe_taken;
@@ -2281,6 +2444,7 @@ module dje_tb;
       "registers":      run_registers();
       "reset_clk":      run_reset_clk();
       "reset_hclk":     run_reset_hclk();
+      "admission":      run_admission();
       default:          fail({"unknown run ", test_name});
     endcase
     if (outstanding != 0) begin
