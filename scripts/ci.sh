@@ -51,6 +51,7 @@ flow_pid=$!
 
 # Function and model
 step model_self_test python3 model/dje_model.py --self-test
+step reset_sim bash scripts/reset_sim.sh
 step top_bench signoff_partial signoff/malaga_dje.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_top
 step slice_bench signoff_partial signoff/dje_slice.toml --only lock,design,bench -j 4 --out build/signoff/ci_slice
 
@@ -75,6 +76,9 @@ top_synth() {
   make -f flow/top.mk NUM_CORES=8 SLICE_ABSTRACT=build/ci/abstract TOP_WORK=build/ci/malaga_dje top-synth top-netlist
 }
 step top_synth top_synth
+step top_floorplan make -f flow/top.mk NUM_CORES=8 SLICE_ABSTRACT=build/ci/abstract TOP_WORK=build/ci/malaga_dje top-floorplan
+step floorplan_figures python3 scripts/floorplan_figures.py --slice "$slice_gp" \
+  --top build/ci/malaga_dje/results/asap7/malaga_dje/base/2_floorplan.odb
 step top_early signoff_partial signoff/malaga_dje.toml --early build/ci/malaga_dje/results/asap7/malaga_dje/base/1_synth.v \
   -D top_work=build/ci/malaga_dje -D slice_abstract=build/ci/abstract --out build/signoff/ci_top_early
 
