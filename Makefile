@@ -8,6 +8,7 @@ help:
 	@echo "make slice-place, make top-place   the flow through placement"
 
 include model/murphi/model.mk
+include scripts/checks.mk
 
 .PHONY: ci test slice-place top-place
 ci:

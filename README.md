@@ -19,7 +19,7 @@ The design is not signed off. Both levels are placed at full size at 920 MHz wit
 | coverage | passed its bar in a trial run (not yet in CI, from RTL freeze on) |
 | slice and top placement at 920 MHz | done, setup met at SS with ideal clocks |
 | scan | four chains in the slice and eight at the top, stitched after placement; the shift simulation passes through every chain of both placed levels |
-| four-state reset simulation, SLVT share, floorplan figures | own scripts, pass (`make -f scripts/checks.mk checks`) |
+| four-state reset simulation, SLVT share, floorplan figures | own scripts, pass (`make checks`) |
 | clock trees, routing, GDS, IR drop, whole sign-off, ECO to 960 MHz | not done |
 
 ## Targets and results
@@ -58,7 +58,7 @@ The tools are the installed OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with rea
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks (about 15 minutes): the bench and mutants at the top, the bench at the slice, the reference model's self-test, the reset simulation, the slice through global placement with its floorplan and scan checks, the top's synthesis and floorplan with its outline and channel check, and sign-off's early runs of both levels |
-| `make -f scripts/checks.mk checks` | the project's own checks on the placed databases |
+| `make checks` | the project's own checks on the placed databases |
 | `make test` | the testbench on the RTL under sign-off |
 | `make model` | the Murphi protocol models |
 | `make slice-place` | the slice from RTL to a placed database (build/flow/dje_slice) |
