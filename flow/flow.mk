@@ -22,7 +22,8 @@ SLICE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_
 	$(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeregfile_64x64.lef
 SLICE_CI_RESULTS = $(SLICE_CI_WORK)/results/asap7/dje_slice/base
 
-.PHONY: slice-synth slice-floorplan slice-place slice-report slice-picture slice-clean ci-slice ci-slice-selftest
+.PHONY: slice-synth slice-floorplan slice-place slice-report slice-picture slice-clean ci-slice ci-slice-selftest \
+	slice-cts slice-route slice-final slice-cts-report slice-final-report
 
 # Slice stages
 slice-synth:
@@ -51,6 +52,36 @@ slice-picture:
 	openroad -no_init -exit $(SLICE_WORK)/picture.tcl
 	klayout -zz -r flow/scripts/layout_picture.py -rd def_file=$(SLICE_WORK)/3_place.def \
 		-rd lefs='$(SLICE_LEFS)' -rd png=$(SLICE_REPORTS)/dje_slice_place.png -rd width=800 -rd height=960
+
+# Stages after placement
+# Each runs its own steps on the databases already in SLICE_WORK and rebuilds no earlier stage, so that an edit
+# to the top's RTL does not send the slice back to synthesis. Run slice-place first in a new SLICE_WORK.
+SLICE_LOGS = $(SLICE_WORK)/logs/asap7/dje_slice/base
+SLICE_STAGE_REPORT = $(ORFS) WORK_HOME=$(CURDIR)/$(SLICE_WORK) CORNERS='slow fast' \
+	RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_stage_report.tcl
+
+slice-cts:
+	$(ORFS) WORK_HOME=$(CURDIR)/$(SLICE_WORK) do-4_1_cts do-4_cts
+	$(MAKE) --no-print-directory -f flow/flow.mk slice-cts-report
+
+slice-cts-report:
+	mkdir -p $(SLICE_REPORTS)
+	$(SLICE_STAGE_REPORT) RUN_LOG_NAME_STEM=slice_cts_report DJE_REPORT_ODB=4_cts.odb DJE_REPORT_SDC=4_cts.sdc \
+		DJE_REPORT=$(CURDIR)/$(SLICE_REPORTS)/dje_slice_cts run
+
+slice-route:
+	$(ORFS) WORK_HOME=$(CURDIR)/$(SLICE_WORK) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+slice-final:
+	$(ORFS) WORK_HOME=$(CURDIR)/$(SLICE_WORK) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(MAKE) --no-print-directory -f flow/flow.mk slice-final-report
+
+slice-final-report:
+	mkdir -p $(SLICE_REPORTS)
+	$(SLICE_STAGE_REPORT) RUN_LOG_NAME_STEM=slice_final_report DJE_REPORT_ODB=6_final.odb DJE_REPORT_SDC=6_final.sdc \
+		DJE_REPORT_SPEF=$(CURDIR)/$(SLICE_RESULTS)/6_final.spef DJE_REPORT=$(CURDIR)/$(SLICE_REPORTS)/dje_slice_final run
+	python3 flow/scripts/slice_route_summary.py $(SLICE_LOGS) >> $(SLICE_REPORTS)/dje_slice_final_summary.txt
+	cat $(SLICE_REPORTS)/dje_slice_final_summary.txt
 
 slice-clean:
 	rm -rf $(SLICE_WORK)

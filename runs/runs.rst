@@ -47,5 +47,21 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - not run
      - not run
      - 4,359.6 (top's own)
+   * - `slice_cts_balance <slice_cts_balance.rst>`_
+     - clock tree
+     - +36.0
+     - 0
+     - +5.0 (FF)
+     - not run
+     - not run
+     - 3,427.3
+   * - `slice_route_first <slice_route_first.rst>`_
+     - GDS (trial)
+     - +13.5
+     - 0
+     - +2.8 (FF, extracted)
+     - 0
+     - 0 (router)
+     - 3,432.3
 
 Runs that decided something without a layout: `mutants_part_select <mutants_part_select.rst>`_ (the bench through the Yosys path) and `placement_check <placement_check.rst>`_ (the largest dictionary that always places).

@@ -46,6 +46,22 @@ export POST_GLOBAL_PLACE_TCL = $(DJE_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(DJE_SCRIPTS)/place_repair.tcl
 export TNS_END_PERCENT      = 100
 
+# Clock tree
+# From the tree on, every stage times at SS for setup and at FF for hold. Synthesis, floorplan and placement keep
+# the single WC corner that they were tuned at, so CORNERS is only set in the sub-makes of the later stages.
+ifneq ($(filter do-4% do-5% do-6%,$(MAKECMDGOALS)),)
+export CORNERS              = slow fast
+export SETUP_SLACK_MARGIN   = 10
+export HOLD_SLACK_MARGIN    = 8
+endif
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export PRE_CTS_TCL          = $(DJE_SCRIPTS)/slice_cts.tcl
+export CTS_BUF_LIST         = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL         = $(DJE_SCRIPTS)/slice_cts_repair.tcl
+export DJE_SLICE_SDC        = $(DJE_ROOT)/constraints/dje_slice.sdc
+
 # Rerun a stage when one of its own scripts changes
 dje_results = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
 $(dje_results)/clock_period.txt: $(wildcard $(DJE_ROOT)/constraints/dje_slice_*.sdc)
@@ -55,3 +71,4 @@ $(dje_results)/2_1_floorplan.odb: $(DJE_SCRIPTS)/slice_outline.tcl $(DJE_SCRIPTS
                                   $(DJE_FLOORPLAN_CONFIG)
 $(dje_results)/3_3_place_gp.odb: $(DJE_SCRIPTS)/scan_stitch.tcl
 $(dje_results)/3_5_place_dp.odb: $(DJE_SCRIPTS)/place_repair.tcl
+$(dje_results)/4_1_cts.odb: $(DJE_SCRIPTS)/slice_cts.tcl $(DJE_SCRIPTS)/slice_cts_repair.tcl
