@@ -53,12 +53,12 @@ Severity is one of: breaks function, breaks a requirement, risks closure, minor.
      - The skew budget left out OCV. Two sinks that share only the root spread by about 50 ps from the 5% derate at 500 ps of insertion, so sinks planned within 40 ps of the mean gave 130 ps.
      - breaks a requirement
      - Skew is the latest late arrival less the earliest early arrival. The nominal spread is planned as 50 ps (25 in a slice, 10 between slice pins, 15 for the top's own sinks), and insertion as 480 ps nominal, 504 ps late.
-     - the clock tree's insertion and skew script on the first clock tree run (not run yet)
+     - run slice_route_first, whose stage report gives the slice's insertion (323 ps) and skew (71.7 ps) that way at SS; the flat figure over every level needs the top's tree (not run yet)
    * - R9
      - Macro input hold at FF failed even with a 40 ps macro clock advance. A flop's clock-to-output of 42 to 50 ps at FF against 50 ps of hold plus 8 ps of uncertainty, with 24 ps of OCV on split branches, leaves -12 to -20 ps.
      - risks closure
      - Macros are clocked with their flops, with no advance, and the macro channels keep rows for about one delay cell a flop-fed macro input.
-     - hold at FF on macro pins in the first clock tree run, with the count of hold cells (not run yet)
+     - runs slice_cts_balance and slice_route_first (hold at FF +2.8 ps after extraction, 3,419 hold cells of which 75 before macro inputs); the top's tree is not run yet
    * - R10
      - Sign-off adds the requirements' macro powers to the power that the macros' Liberty gives (about 2.5 mW a clock pin at 920 MHz), so the drop is computed with more macro power than the requirements state.
      - minor

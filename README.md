@@ -8,7 +8,7 @@ The four slices (top row, hardened once as dje_slice and placed four times) stan
 
 ## Status
 
-The design is not signed off. Both levels are placed at full size at 920 MHz with setup met at SS and margin toward 960 MHz. Clock trees, routing, GDS, the whole sign-off runs, the hand-off views and the 960 MHz ECO are not done, and every such check stands in signoff/pending with its reason.
+The design is not signed off. Both levels are placed at full size at 920 MHz with setup met at SS and margin toward 960 MHz, and the slice has reached GDS once in a trial. The top's clock tree and routing, the whole sign-off runs, the hand-off views and the 960 MHz ECO are not done, and every such check stands in signoff/pending with its reason.
 
 | item | state |
 |---|---|
@@ -20,7 +20,8 @@ The design is not signed off. Both levels are placed at full size at 920 MHz wit
 | slice and top placement at 920 MHz | done, setup met at SS with ideal clocks |
 | scan | four chains in the slice and eight at the top, stitched after placement; the shift simulation passes through every chain of both placed levels |
 | four-state reset simulation, SLVT share, floorplan figures | own scripts, pass (`make checks`) |
-| clock trees, routing, GDS, IR drop, whole sign-off, ECO to 960 MHz | not done |
+| slice clock tree, routing and GDS | one trial reached GDS with no overflow and no router violations (runs/slice_route_first.rst), built partly by hand in a side copy, so not yet a repeatable stage; hold at FF is +2.8 ps, below the planned margin |
+| top clock tree, routing, GDS, IR drop, whole sign-off, ECO to 960 MHz | not done |
 
 ## Targets and results
 
@@ -39,7 +40,7 @@ Figures are from commit 7801ec7's RTL unless a row says otherwise. Timing is set
 | channels between slices | at most 12 um | 10.4 um | runs/top_place_fix.rst |
 | slice starting utilization | 52% | 52% of the free area by construction, 51.3% measured on the placed slice | scripts/floorplan_figures.py |
 | SLVT share | at most 25% (20% at 920 MHz) | 0 of 16,399 slice cells, 1 of 26,534 top cells | scripts/slvt_share.py |
-| clk insertion delay, skew | at most 595 ps, 100 ps | not measured (no clock tree) | |
+| clk insertion delay, skew | at most 595 ps, 100 ps | slice alone: 323 ps and 71.7 ps; over every level not measured (no top tree) | runs/slice_route_first.rst (commit 93f19c6) |
 | static IR drop | 1% slice, 2% top | not measured by sign-off | |
 | 960 MHz ECO | all targets | not started | |
 
