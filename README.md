@@ -65,4 +65,4 @@ The tools are the installed OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with rea
 | `make slice-place` | the slice from RTL to a placed database (build/flow/dje_slice) |
 | `make top-place` | the slice's abstract and the top to a placed database (build/topflow/malaga_dje) |
 
-build/ should be a link to a folder outside the checkout. doc/spec.rst is the specification with its floorplan and clocking, doc/interface.rst gives the ports and registers, doc/design_review.rst the review table, and runs/ the run records.
+build/ should be a link to a folder outside the checkout. doc/spec.rst is the specification with its floorplan and clocking, doc/interface.rst gives the ports and registers, doc/integration.rst what the chip must provide, doc/design_review.rst the review table, and runs/ the run records (runs/runs.rst is the table).
