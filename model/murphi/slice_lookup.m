@@ -96,7 +96,7 @@ var
   pipeline_count : LookupCount;
   granted : Slice;
 
--- Helpers
+-- Functions
 
 function translated(value : Value) : boolean;
 begin

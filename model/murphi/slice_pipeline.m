@@ -92,7 +92,7 @@ var
   watch_age : 0..WAIT_LIMIT;
   ahead : Ahead;
 
--- Helpers
+-- Functions
 
 function translated(value : Value) : boolean;
 begin
