@@ -284,7 +284,7 @@ The die is a rectangle of about 2:1 with its long side east-west. The four slice
 Slice outline
 ~~~~~~~~~~~~~
 
-The slice outline is computed from its synthesized netlist, so that standard cells take 52% of the area that the macros and their halos leave free. The plan's first estimate was 96 x 116 um for 21,000 cells of about 0.13 um2. The slice synthesizes smaller than that estimate even with MISS_ENTRIES at 12, the top of its range (run slice_place_e12), and its outline is 86.4 x 104.8 um. Of its 9,051 um2, the three macros take 3,043 um2 and the placed cells 2,899 um2, 49.2% of the free area once taps and repair buffers are counted.
+The slice outline is computed from its synthesized netlist, so that standard cells take 52% of the area that the macros and their halos leave free. The plan's first estimate was 96 x 116 um for 21,000 cells of about 0.13 um2. The slice synthesizes smaller than that estimate even with MISS_ENTRIES at 12, the top of its range (run slice_place_e12), and its outline is 86.4 x 104.8 um. Of its 9,051 um2, the three macros take 3,043 um2 and the placed cells 2,899 um2 with taps and repair buffers. That is 49.2% of the core less the macros, as the placement report counts it, or 51.3% of the core less the macros and their 1 um halos, as the floorplan figures script counts it.
 
 The two 256x128 macros stand against the slice's west and east edges with their pins facing the centre (the build table mirrored, MY, on the west, the value store in R0 on the east), and the register file stands at the north edge left of the centre, above the issue logic and facing the build table. A band of low placement density in front of each macro's pins keeps room for the hold buffers of the macro inputs. Every slice pin is on the south edge, facing the spine, on M3 and M5, grouped by interface from west to east: probe and credits, result, request, return, load bus, status, scan.
 
