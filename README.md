@@ -39,7 +39,7 @@ Figures are from commit 7801ec7's RTL unless a row says otherwise. Timing is set
 | outline | about 2:1 | 381.0 x 203.0 um (1.88:1) | runs/top_place_fix.rst |
 | channels between slices | at most 12 um | 10.4 um | runs/top_place_fix.rst |
 | slice starting utilization | 52% | 52% of the free area by construction, 51.3% measured on the placed slice | scripts/floorplan_figures.py |
-| SLVT share | at most 25% (20% at 920 MHz) | 0 of 16,399 slice cells, 1 of 26,534 top cells | scripts/slvt_share.py |
+| SLVT share | at most 25% (20% at 920 MHz) | 0 of 16,399 slice cells (placed), 0 of 26,417 top cells (top_place_fix); 0.9% in the slice trial to GDS | scripts/slvt_share.py, runs/slice_route_first.rst |
 | clk insertion delay, skew | at most 595 ps, 100 ps | slice alone: 323 ps and 71.7 ps; over every level not measured (no top tree) | runs/slice_route_first.rst (commit 93f19c6) |
 | static IR drop | 1% slice, 2% top | not measured by sign-off | |
 | 960 MHz ECO | all targets | not started | |
