@@ -23,7 +23,7 @@ SLICE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_
 SLICE_CI_RESULTS = $(SLICE_CI_WORK)/results/asap7/dje_slice/base
 
 .PHONY: slice-synth slice-floorplan slice-place slice-report slice-picture slice-clean ci-slice ci-slice-selftest \
-	slice-cts slice-route slice-final slice-cts-report slice-final-report
+	slice-netlist slice-layout slice-cts slice-route slice-final slice-cts-report slice-final-report
 
 # Slice stages
 slice-synth:
@@ -58,7 +58,13 @@ slice-picture:
 # to the top's RTL does not send the slice back to synthesis. Run slice-place first in a new SLICE_WORK.
 SLICE_LOGS = $(SLICE_WORK)/logs/asap7/dje_slice/base
 SLICE_STAGE_REPORT = $(ORFS) WORK_HOME=$(CURDIR)/$(SLICE_WORK) CORNERS='slow fast' \
-	RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_stage_report.tcl
+	RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_report.tcl
+
+# Tree, routing and GDS in one go
+slice-layout:
+	$(MAKE) --no-print-directory -f flow/flow.mk slice-cts
+	$(MAKE) --no-print-directory -f flow/flow.mk slice-route
+	$(MAKE) --no-print-directory -f flow/flow.mk slice-final
 
 slice-cts:
 	$(ORFS) WORK_HOME=$(CURDIR)/$(SLICE_WORK) do-4_1_cts do-4_cts
@@ -80,8 +86,13 @@ slice-final-report:
 	mkdir -p $(SLICE_REPORTS)
 	$(SLICE_STAGE_REPORT) RUN_LOG_NAME_STEM=slice_final_report DJE_REPORT_ODB=6_final.odb DJE_REPORT_SDC=6_final.sdc \
 		DJE_REPORT_SPEF=$(CURDIR)/$(SLICE_RESULTS)/6_final.spef DJE_REPORT=$(CURDIR)/$(SLICE_REPORTS)/dje_slice_final run
-	python3 flow/scripts/slice_route_summary.py $(SLICE_LOGS) >> $(SLICE_REPORTS)/dje_slice_final_summary.txt
+	python3 flow/scripts/route_summary.py $(SLICE_LOGS) >> $(SLICE_REPORTS)/dje_slice_final_summary.txt
 	cat $(SLICE_REPORTS)/dje_slice_final_summary.txt
+
+# Netlist after the scan swap, the synthesized netlist that sign-off compares with the final one
+slice-netlist:
+	$(ORFS) WORK_HOME=$(CURDIR)/$(SLICE_WORK) RUN_SCRIPT=$(CURDIR)/flow/scripts/netlist.tcl RUN_LOG_NAME_STEM=slice_netlist \
+		DJE_NETLIST_ODB=1_synth.odb DJE_NETLIST=$(CURDIR)/$(SLICE_RESULTS)/1_synth.v run
 
 slice-clean:
 	rm -rf $(SLICE_WORK)

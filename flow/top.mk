@@ -24,13 +24,16 @@ SLICE_RESULTS = $(SLICE_WORK)/results/asap7/dje_slice/base
 SLICE_STAGES = 6_final 5_route 4_cts 3_place
 SLICE_ODB ?= $(firstword $(foreach stage,$(SLICE_STAGES),$(wildcard $(SLICE_RESULTS)/$(stage).odb)))
 
-.PHONY: top-abstract top-synth top-floorplan top-place top-report top-netlist top-early top-clean
+.PHONY: top-abstract top-synth top-floorplan top-place top-report top-netlist top-early top-clean \
+	top-layout top-cts top-cts-report top-route top-final top-final-report
 
 # Slice abstract: the LEF once, and the Liberty of each corner in a session of its own
 SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/dje_slice/config.mk WORK_HOME=$(CURDIR)/$(SLICE_ABSTRACT)/work \
-	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/scripts/top_abstract.tcl \
-	DJE_SLICE_ODB=$(abspath $(SLICE_ABSTRACT))/slice.odb DJE_SLICE_STAGE=$(notdir $(SLICE_ODB)) DJE_ABSTRACT=$(abspath $(SLICE_ABSTRACT))
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl \
+	DJE_VIEW_ODB=$(abspath $(SLICE_ABSTRACT))/slice.odb DJE_VIEW_STAGE=$(notdir $(SLICE_ODB)) \
+	DJE_VIEW_DIR=$(abspath $(SLICE_ABSTRACT)) DJE_VIEW_SDC=constraints/dje_slice.sdc \
+	$(if $(SLICE_SPEF_DIR),DJE_VIEW_SPEF_DIR=$(abspath $(SLICE_SPEF_DIR)))
 
 top-abstract:
 	@test -n "$(SLICE_ODB)" || { echo "top-abstract: no slice database in $(SLICE_RESULTS)"; exit 1; }
@@ -39,7 +42,7 @@ top-abstract:
 	@# Copy the database first, so that every view comes from one state while the slice flow runs on
 	cp $(SLICE_ODB) $(SLICE_ABSTRACT)/slice.odb
 	if [ -f $(basename $(SLICE_ODB)).spef ]; then cp $(basename $(SLICE_ODB)).spef $(SLICE_ABSTRACT)/slice.spef; fi
-	echo "$(SLICE_ODB) $$(date -r $(SLICE_ODB) '+%F %T')" > $(SLICE_ABSTRACT)/source.txt
+	echo "$(SLICE_ODB) $$(date -r $(SLICE_ODB) '+%F %T') $(if $(SLICE_SPEF_DIR),parasitics from $(SLICE_SPEF_DIR))" > $(SLICE_ABSTRACT)/source.txt
 	$(SLICE_ORFS) CORNER=WC DJE_CORNER=SS RUN_LOG_NAME_STEM=abstract_SS run
 	$(SLICE_ORFS) CORNER=TC DJE_CORNER=TT RUN_LOG_NAME_STEM=abstract_TT run
 	$(SLICE_ORFS) CORNER=BC DJE_CORNER=FF RUN_LOG_NAME_STEM=abstract_FF run
@@ -56,6 +59,39 @@ top-floorplan:
 top-place:
 	$(TOP_ORFS) place
 	$(MAKE) --no-print-directory -f flow/top.mk top-report
+
+# Stages after placement
+# Each runs its own steps on the databases already in TOP_WORK and rebuilds no earlier stage.
+TOP_LOGS = $(TOP_WORK)/logs/asap7/malaga_dje/base
+TOP_STAGE_REPORT = $(TOP_ORFS) CORNERS='slow fast' RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_report.tcl
+
+top-layout:
+	$(MAKE) --no-print-directory -f flow/top.mk top-cts
+	$(MAKE) --no-print-directory -f flow/top.mk top-route
+	$(MAKE) --no-print-directory -f flow/top.mk top-final
+
+top-cts:
+	$(TOP_ORFS) do-4_1_cts do-4_cts
+	$(MAKE) --no-print-directory -f flow/top.mk top-cts-report
+
+top-cts-report:
+	mkdir -p $(TOP_REPORTS)
+	$(TOP_STAGE_REPORT) RUN_LOG_NAME_STEM=top_cts_report DJE_REPORT_ODB=4_cts.odb DJE_REPORT_SDC=4_cts.sdc \
+		DJE_REPORT=$(CURDIR)/$(TOP_REPORTS)/malaga_dje_cts run
+
+top-route:
+	$(TOP_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final:
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(MAKE) --no-print-directory -f flow/top.mk top-final-report
+
+top-final-report:
+	mkdir -p $(TOP_REPORTS)
+	$(TOP_STAGE_REPORT) RUN_LOG_NAME_STEM=top_final_report DJE_REPORT_ODB=6_final.odb DJE_REPORT_SDC=6_final.sdc \
+		DJE_REPORT_SPEF=$(CURDIR)/$(TOP_RESULTS)/6_final.spef DJE_REPORT=$(CURDIR)/$(TOP_REPORTS)/malaga_dje_final run
+	python3 flow/scripts/route_summary.py $(TOP_LOGS) >> $(TOP_REPORTS)/malaga_dje_final_summary.txt
+	cat $(TOP_REPORTS)/malaga_dje_final_summary.txt
 
 # Placement report at SS in func (or TOP_REPORT_MODE=flow or shift), and the layout picture
 TOP_REPORT_MODE ?= func
@@ -79,10 +115,10 @@ top-report:
 
 # Netlists for sign-off's early run: after the scan swap, and with the chains stitched after placement
 top-netlist:
-	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_netlist.tcl RUN_LOG_NAME_STEM=top_netlist \
+	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/netlist.tcl RUN_LOG_NAME_STEM=top_netlist \
 		DJE_NETLIST_ODB=1_synth.odb DJE_NETLIST=$(CURDIR)/$(TOP_RESULTS)/1_synth.v run
 	@if [ -f $(TOP_RESULTS)/3_place.odb ]; then \
-		$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_netlist.tcl RUN_LOG_NAME_STEM=top_netlist_place \
+		$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/netlist.tcl RUN_LOG_NAME_STEM=top_netlist_place \
 			DJE_NETLIST_ODB=3_place.odb DJE_NETLIST=$(CURDIR)/$(TOP_RESULTS)/3_place.v run; \
 	fi
 

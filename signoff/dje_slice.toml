@@ -1,10 +1,13 @@
 include = "signoff/dje_slice.limits.toml"
 design = "designs/dje_slice.json"
 
+[vars]
+slice_work = "build/flow/dje_slice"
+
 [files]
-synth = "build/flow/dje_slice/results/asap7/dje_slice/base/1_synth.v"
-odb = "build/flow/dje_slice/results/asap7/dje_slice/base/6_final.odb"
-gds = "build/flow/dje_slice/results/asap7/dje_slice/base/6_final.gds"
+synth = "$slice_work/results/asap7/dje_slice/base/1_synth.v"
+odb = "$slice_work/results/asap7/dje_slice/base/6_final.odb"
+gds = "$slice_work/results/asap7/dje_slice/base/6_final.gds"
 
 [[mode]]
 name = "func"

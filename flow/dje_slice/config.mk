@@ -52,11 +52,11 @@ export TNS_END_PERCENT      = 100
 ifneq ($(filter do-4% do-5% do-6%,$(MAKECMDGOALS)),)
 export CORNERS              = slow fast
 export SETUP_SLACK_MARGIN   = 10
-export HOLD_SLACK_MARGIN    = 8
+export HOLD_SLACK_MARGIN    = 12
 endif
 export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export PRE_CTS_TCL          = $(DJE_SCRIPTS)/slice_cts.tcl
+export PRE_CTS_TCL          = $(DJE_SCRIPTS)/cts_setup.tcl
 export CTS_BUF_LIST         = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(DJE_SCRIPTS)/slice_cts_repair.tcl
@@ -69,6 +69,7 @@ $(dje_results)/1_2_yosys.v: $(DJE_SCRIPTS)/synth.tcl
 $(dje_results)/1_synth.odb: $(DJE_SCRIPTS)/scan_swap.tcl
 $(dje_results)/2_1_floorplan.odb: $(DJE_SCRIPTS)/slice_outline.tcl $(DJE_SCRIPTS)/floorplan.py \
                                   $(DJE_FLOORPLAN_CONFIG)
-$(dje_results)/3_3_place_gp.odb: $(DJE_SCRIPTS)/scan_stitch.tcl
+$(dje_results)/3_3_place_gp.odb: $(DJE_SCRIPTS)/scan_stitch.tcl $(DJE_SCRIPTS)/scan_port_buffer.tcl
 $(dje_results)/3_5_place_dp.odb: $(DJE_SCRIPTS)/place_repair.tcl
-$(dje_results)/4_1_cts.odb: $(DJE_SCRIPTS)/slice_cts.tcl $(DJE_SCRIPTS)/slice_cts_repair.tcl
+$(dje_results)/4_1_cts.odb: $(DJE_SCRIPTS)/cts_setup.tcl $(DJE_SCRIPTS)/cts_balance.tcl $(DJE_SCRIPTS)/scan_reorder.tcl \
+                             $(DJE_SCRIPTS)/slice_cts_repair.tcl

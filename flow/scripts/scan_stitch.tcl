@@ -3,6 +3,7 @@
 # Four chains of equal length, one for each strip of the slice from west to east. Each chain climbs the west half
 # of its strip and comes back down the east half, so that it starts and ends near the south edge. SDFH has only QN,
 # so every stage inverts the shifted data.
+source $::env(DJE_ROOT)/flow/scripts/scan_port_buffer.tcl
 set block [ord::get_db_block]
 set chain_count 4
 
@@ -114,6 +115,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$tie ne ""} {
     lappend ties $tie
   }
+  scan_port_buffer $block [lindex $tails $chain]
   puts "Scan chain $chain: [llength $order] flops from [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
 

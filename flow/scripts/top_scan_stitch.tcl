@@ -1,5 +1,6 @@
 # Top-level scan chain stitching
 
+source $::env(DJE_ROOT)/flow/scripts/scan_port_buffer.tcl
 set block [ord::get_db_block]
 set column_width [ord::microns_to_dbu 5.0]
 
@@ -167,6 +168,7 @@ foreach chain $chains {
   if {$tie ne ""} {
     lappend ties $tie
   }
+  scan_port_buffer $block [scan_port "scan_out\[$number\]"]
   puts "Scan chain $number: [llength $order] top flops from [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Routing figures of the slice from the flow's logs."""
+"""Routing figures of a level from the flow's logs."""
 
 import json
 import pathlib
@@ -8,7 +8,7 @@ import sys
 
 
 def fail(message):
-    print(f"slice_route_summary: {message}", file=sys.stderr)
+    print(f"route_summary: {message}", file=sys.stderr)
     sys.exit(1)
 
 
@@ -38,9 +38,9 @@ def overflow(logs):
 
 def main():
     if len(sys.argv) != 2:
-        fail("usage: slice_route_summary.py LOG_FOLDER")
+        fail("usage: route_summary.py LOG_FOLDER")
     logs = pathlib.Path(sys.argv[1])
-    print(f"slice_route_summary: reading {logs}", file=sys.stderr)
+    print(f"route_summary: reading {logs}", file=sys.stderr)
 
     horizontal, vertical, total = overflow(logs)
     route = read_metrics(logs, "5_2_route")

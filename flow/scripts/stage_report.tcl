@@ -1,4 +1,4 @@
-# Slice stage report
+# Stage report after the clock tree
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(DJE_REPORT_ODB) $::env(DJE_REPORT_SDC)
@@ -21,7 +21,7 @@ if {[info exists ::env(DJE_REPORT_SPEF)] && $::env(DJE_REPORT_SPEF) ne ""} {
 }
 
 # Collect the clock sinks
-# Flops and macro clock pins count. Clock gates are part of the tree.
+# Flops and memory clock pins count. Clock gates are part of the tree, and a slice's pin is timed inside it.
 proc sink_pins {} {
   set pins {}
   foreach pin [sta::all_registers -clock_pins] {
@@ -31,7 +31,7 @@ proc sink_pins {} {
     }
   }
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    if {![string match fake* [[$inst getMaster] getName]]} continue
     foreach terminal {clk rclk wclk} {
       set pin [get_pins -quiet [$inst getName]/$terminal]
       if {[llength $pin]} { lappend pins $pin }

@@ -1,0 +1,141 @@
+# Clock tree balancing
+
+# Hang macro clock pins on the register tree
+# Each pin gets a BUFx12 of its own, placed at the pin and fed from the net that feeds the nearest leaf buffer of
+# the ungated register tree. Fed from the leaf net itself, the 25 fF pin and the wire to it left the slice's macros
+# 35 ps behind the flops. Fed one level higher still, they came out 20 ps ahead of the flops once the wires were
+# extracted, because the placement estimate makes the long M5 feed slower than it is.
+proc cts_feed_macros {block pins leaf_pattern} {
+  set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set leaf_buffers {}
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    if {[regexp $leaf_pattern [[$output getNet] getName]]} {
+      lappend leaf_buffers $inst
+    }
+  }
+  if {![llength $leaf_buffers]} {
+    utl::error FLW 931 "cts_feed_macros: no leaf buffer drives a net that matches $leaf_pattern"
+  }
+  set index 0
+  foreach pin $pins {
+    lassign $pin name terminal
+    set iterm [[$block findInst $name] findITerm $terminal]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach leaf $leaf_buffers {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    set feed [[$best findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
+    set net [odb::dbNet_create $block clknet_macro_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts_feed_macros: %s/%s on %s from %s, %.1f um from leaf buffer %s" $name $terminal \
+      [$net getName] [$feed getName] [ord::dbu_to_microns $best_distance] [$best getName]]
+    incr index
+  }
+}
+
+# Late arrival of clk at SS on a pin, or nothing for a pin of another clock
+proc cts_late_arrival {pin_name} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set found [::clock_arrival::edges $vertex rise max]
+  if {![dict exists $found [list clk slow rise]]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $found [list clk slow rise]]]
+}
+
+# Group the clk sinks by the cell that drives them
+# A group is a leaf buffer, a clock gate that drives its flops directly, or a macro's own buffer. Hardened blocks
+# are left out, because their flops are clocked well after their pin.
+proc cts_sink_groups {block} {
+  set groups {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} continue
+    set pins {}
+    if {[$master isBlock]} {
+      if {![string match fake* [$master getName]]} continue
+      foreach terminal {clk rclk wclk} {
+        set iterm [$inst findITerm $terminal]
+        if {$iterm ne "NULL"} { lappend pins [list $iterm [$inst getName]/$terminal] }
+      }
+    } else {
+      set iterm [$inst findITerm CLK]
+      if {$iterm ne "NULL"} { lappend pins [list $iterm [$inst getName]/CLK] }
+    }
+    foreach pin $pins {
+      lassign $pin iterm name
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      if {[cts_late_arrival $name] eq ""} continue
+      dict lappend groups [[$driver getInst] getName] $name
+    }
+  }
+  return $groups
+}
+
+# Delay the early groups
+# The tree builder balances the clock gates against the ungated branch only coarsely, and the slice's leaves spread
+# by 60 ps at SS. A group whose sinks arrive on average more than 8 ps before the 90th percentile of all sinks gets
+# a BUFx2 in front of its driver, and the check is repeated up to three times.
+proc cts_delay_early_groups {block label} {
+  set buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
+  set balance_index 0
+  set target ""
+  for {set round 0} {$round < 3} {incr round} {
+    sta::worst_slack_cmd max
+    set groups [cts_sink_groups $block]
+    set means {}
+    set arrivals {}
+    dict for {driver pins} $groups {
+      set sum 0.0
+      foreach pin $pins {
+        set arrival [cts_late_arrival $pin]
+        lappend arrivals $arrival
+        set sum [expr {$sum + $arrival}]
+      }
+      dict set means $driver [expr {$sum / [llength $pins]}]
+    }
+    set arrivals [lsort -real $arrivals]
+    if {$target eq ""} {
+      set target [lindex $arrivals [expr {[llength $arrivals] * 9 / 10}]]
+    }
+    set delayed 0
+    dict for {driver mean} $means {
+      if {$mean > $target - 8.0} continue
+      set inst [$block findInst $driver]
+      set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+      set input_pin [get_pins $driver/$input]
+      lassign [$inst getLocation] driver_x driver_y
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $input_pin] -load_pins $input_pin \
+        -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
+        -buffer_name clkbuf_balance_$balance_index -net_name clknet_balance_$balance_index
+      [[$inst findITerm $input] getNet] setSigType CLOCK
+      incr balance_index
+      incr delayed
+    }
+    puts [format "%s: round %d, late arrivals %.1f to %.1f ps, target %.1f ps, %d groups delayed" \
+      $label $round [lindex $arrivals 0] [lindex $arrivals end] $target $delayed]
+    if {!$delayed} break
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
