@@ -6,11 +6,15 @@ help:
 	@echo "make model    Murphi protocol models (needs the Debian package rumur)"
 	@echo "make test     the testbench on the RTL under signoff"
 	@echo "make slice-place, make top-place   the flow through placement"
+	@echo "make signoff  every level to GDS, sign-off, the project's own checks and the hand-off views"
+	@echo "make handoff  the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) from the last sign-off runs"
 
 include model/murphi/model.mk
 include scripts/checks.mk
+include scripts/flat.mk
+include flow/handoff.mk
 
-.PHONY: ci test slice-place top-place
+.PHONY: ci test slice-place top-place signoff
 ci:
 	bash scripts/ci.sh
 
@@ -22,3 +26,6 @@ slice-place:
 
 top-place:
 	$(MAKE) -f flow/top.mk top-abstract top-place
+
+signoff:
+	bash scripts/signoff.sh
