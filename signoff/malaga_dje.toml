@@ -76,3 +76,31 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# Clock-domain crossings, as the specification's control and snapshot crossing gives them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request", "u_cdc.acknowledge"]
+reason = "request (hclk) and acknowledge (clk) of the control handshake, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.release_second"]
+reason = "the released clk reset reaches the CLK_RESET status bit through its own two-flop hclk synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.send_run", "u_cdc.send_write", "u_cdc.send_clear"]
+reason = "CONTROL fields, held in hclk from before request rises until acknowledge returns, and taken in clk only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.holding"]
+to = ["u_cdc.snapshot"]
+reason = "counter and status snapshot, held in clk from its capture until the request falls, and taken in hclk only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n asserts the clk reset synchronizer asynchronously and is released through its two flops"
