@@ -57,7 +57,8 @@
    "+test=mode +verilator+rand+reset+2 +verilator+seed+5",
    "+test=registers",
    "+test=reset_clk +verilator+rand+reset+2 +verilator+seed+7",
-   "+test=reset_hclk"
+   "+test=reset_hclk",
+   "+test=admission"
   ]
  },
  "spec": "doc/spec.rst",

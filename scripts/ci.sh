@@ -52,8 +52,8 @@ flow_pid=$!
 # Function and model
 step model_self_test python3 model/dje_model.py --self-test
 step reset_sim bash scripts/reset_sim.sh
-step top_bench signoff_partial signoff/malaga_dje.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_top
-step slice_bench signoff_partial signoff/dje_slice.toml --only lock,design,bench -j 4 --out build/signoff/ci_slice
+step top_bench signoff_partial signoff/malaga_dje.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_top
+step slice_bench signoff_partial signoff/dje_slice.toml --only lock,design,bench,coverage -j 4 --out build/signoff/ci_slice
 
 # Slice through global placement, then its early sign-off run on that database
 echo "ci: waiting for the slice flow"

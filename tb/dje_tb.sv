@@ -51,6 +51,10 @@ module dje_tb;
   // edges after the logic behind it.
   localparam int DICT_OPEN_EDGE = 5;
 
+  // With test_mode high both synchronizers pass rst_n straight through, so
+  // only the loader's own ready flop is left and the port opens at edge 2
+  localparam int BYPASS_DICT_OPEN_EDGE = 2;
+
   // A CONTROL write is taken to be applied within this many clk cycles. The
   // specification gives no figure, and one crossing takes about 20.
   localparam int APPLY_CYCLES = 100;
@@ -207,6 +211,7 @@ module dje_tb;
   longint      release_cycle;
   logic        release_tracked;
   logic        dict_open_seen;
+  int          dict_open_edge;
 
   logic        room_check;
   int          room_floor [4];
@@ -333,6 +338,7 @@ module dje_tb;
     release_cycle = 0;
     release_tracked = 1'b0;
     dict_open_seen = 1'b0;
+    dict_open_edge = DICT_OPEN_EDGE;
     room_check = 1'b0;
     for (int s = 0; s < 4; s++) begin
       room_floor[s] = 0;
@@ -358,11 +364,11 @@ module dje_tb;
 
     // s_axis_dict_tready stays low until its edge after the release of rst_n
     if (checks_armed && rst_n && release_tracked) begin
-      if (cycle - release_cycle + 1 < DICT_OPEN_EDGE && s_axis_dict_tready) begin
+      if (cycle - release_cycle + 1 < dict_open_edge && s_axis_dict_tready) begin
         fail($sformatf("s_axis_dict_tready high at clk edge %0d after rst_n rose, before edge %0d",
-                       cycle - release_cycle + 1, DICT_OPEN_EDGE));
+                       cycle - release_cycle + 1, dict_open_edge));
       end
-      if (cycle - release_cycle + 1 == DICT_OPEN_EDGE) begin
+      if (cycle - release_cycle + 1 == dict_open_edge) begin
         dict_open_seen = s_axis_dict_tready;
         release_tracked = 1'b0;
       end
@@ -604,6 +610,7 @@ module dje_tb;
       release_cycle = cycle;
       release_tracked = 1'b1;
       dict_open_seen = 1'b0;
+      dict_open_edge = test_mode ? BYPASS_DICT_OPEN_EDGE : DICT_OPEN_EDGE;
     end
   end
 
@@ -2270,6 +2277,27 @@ module dje_tb;
     finish_probe_after_release();
     phase("every code after both resets", "probe_every_code.hex", 1'b0);
     check_counters("after both resets in mid-traffic");
+
+    // rst_n with test_mode high, the synchronizers bypassed
+    test_mode = 1'b1;
+    pulse_clk_reset_mid_cycle();
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_fresh();
+    if (!dict_open_seen) begin
+      fail($sformatf("s_axis_dict_tready was low at clk edge %0d after rst_n rose in test mode",
+                     BYPASS_DICT_OPEN_EDGE));
+    end
+    expect_status(32'h4, 32'h1F, "after rst_n in test mode");
+    test_mode = 1'b0;
+    note("rst_n in test mode opened the dictionary port early");
+
+    // function after leaving test mode
+    release_clk_reset_with_beats();
+    enter_run();
+    finish_probe_after_release();
+    phase("every code after rst_n in test mode", "probe_every_code.hex", 1'b0);
+    check_counters("after rst_n in test mode");
   endtask
 
   // hresetn for exactly two hclk cycles; ops run from the first cycle after

@@ -34,7 +34,7 @@ plusargs=(+test=workload +test=streams +test=repeat +test=fill_timing +test=miss
           "+test=big_dictionary +verilator+rand+reset+2 +verilator+seed+3"
           +test=backpressure "+test=mode +verilator+rand+reset+2 +verilator+seed+5"
           +test=registers "+test=reset_clk +verilator+rand+reset+2 +verilator+seed+7"
-          +test=reset_hclk)
+          +test=reset_hclk +test=admission)
 bench_files="tb/dje_tb.sv"
 if [ -f design.json ]; then
   design_files="$(read_design files) $(ls models/*.sv 2>/dev/null | tr '\n' ' ')"
