@@ -391,7 +391,7 @@ clk and hclk are asynchronous. The only paths between them are the control and s
 
 After rst_n rises, s_axis_dict_tready rises at the fourth clk edge, counting the first edge after the release as edge 1, so the first dictionary beat can be accepted at the fifth edge. Both resets together return the block to its state after power-up. No port takes a transfer while the logic behind it is in reset.
 
-In scan shift (scan_en and test_mode high, every clock at 100 MHz) the reset synchronizers are bypassed so that rst_n controls every clk-domain reset. The clk domain has two reset synchronizers in series, the second of which gates only s_axis_dict_tready and m_axis_result_tvalid, so that the gating net is short. Their four flops are the only ones left off the chains.
+In scan shift (scan_en and test_mode high, every clock at 100 MHz) the reset synchronizers are bypassed so that rst_n controls every clk-domain reset. The clk domain has two reset synchronizers in series, the second of which gates only s_axis_dict_tready and m_axis_result_tvalid, so that the gating net is short. Their four flops are the only ones left off the chains. With test_mode high, s_axis_dict_tready rises at the first clk edge after rst_n rises, because only the loader's own ready register is left between the release and the port.
 
 .. list-table::
    :header-rows: 1

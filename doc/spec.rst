@@ -342,7 +342,9 @@ Insertion delay is the late arrival at SS, from the clk pin to every flop and ma
 
 Skew, over every flop and macro of every level, is the latest late arrival less the earliest early arrival, and must be at most 100 ps. With nominal arrivals between L_min and L_max it is (L_max - L_min) + 0.05 (L_max + L_min). At about 480 ps the derate term is 48 ps, so the nominal spread is planned as 50 ps: 25 ps inside a slice with its macros, 10 ps between the slice pins and 15 ps for the top's own sinks around the slices' mean. The project's flat-timing script measures both figures.
 
-Inside the slice the macros' clock pins are taken off the tree before it is built and hung on the register tree afterwards, each behind its own buffer, because the tree builder otherwise puts every macro on a tree of its own that arrives well before the flops. The first trial of the slice's tree (run slice_route_first) gave 323 ps of insertion and 71.7 ps of skew at SS after extraction, with a nominal spread of 37.5 ps against the planned 25 ps, because the two 256x128 macros were clocked about 20 ps ahead of their flops once real wires replaced the estimates.
+Inside the slice the macros' clock pins are taken off the tree before it is built and hung on the register tree afterwards, each behind its own buffer, because the tree builder otherwise puts every macro on a tree of its own that arrives well before the flops. Groups of flops that arrive early (a leaf buffer's, a clock gate's or a macro buffer's) are then delayed by BUFx2 cells toward the 90th percentile of all sinks, and the scan chains are restrung so that neighbours share a clock net (run slice_cts_scan_reorder).
+
+The top builds its tree the same way, with three additions (run top_cts_trial). Clock gates whose flops spread across the spine are copied, one copy for each part of at most 50 um, because one deep gate branch otherwise sets the latency of the whole tree. The four slice pins are driven by a trunk of five BUFx12 from the clk pin: up to the band between the lookup macros and the slices, east to the middle, then one buffer halfway between each pair of slice pins. The register tree's first stage is lengthened until the top's mean late arrival matches that of the slices' flops, which is the slice pin's arrival plus the midpoint of the clock tree path in the slice's slow view. The early groups of the top are delayed toward the 98th percentile, because skew and not insertion delay is the binding limit at about 500 ps of latency.
 
 Timing budgets
 --------------

@@ -68,7 +68,7 @@ endif
 export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(SLICE_LIB_FF) \
                               $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
-export PRE_CTS_TCL          = $(DJE_SCRIPTS)/cts_setup.tcl
+export PRE_CTS_TCL          = $(DJE_SCRIPTS)/top_cts.tcl
 export CTS_BUF_LIST         = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(DJE_SCRIPTS)/top_cts_repair.tcl
@@ -88,5 +88,5 @@ $(dje_results)/2_2_floorplan_macro.odb: $(DJE_SCRIPTS)/top_macros.tcl
 $(dje_results)/2_4_floorplan_pdn.odb: $(DJE_SCRIPTS)/top_pdn.tcl
 $(dje_results)/3_3_place_gp.odb: $(DJE_SCRIPTS)/top_scan_stitch.tcl $(DJE_SCRIPTS)/scan_port_buffer.tcl
 $(dje_results)/3_5_place_dp.odb: $(DJE_SCRIPTS)/place_repair.tcl
-$(dje_results)/4_1_cts.odb: $(DJE_SCRIPTS)/cts_setup.tcl $(DJE_SCRIPTS)/cts_balance.tcl $(DJE_SCRIPTS)/scan_reorder.tcl \
-                             $(DJE_SCRIPTS)/top_cts_repair.tcl
+$(dje_results)/4_1_cts.odb: $(DJE_SCRIPTS)/top_cts.tcl $(DJE_SCRIPTS)/cts_setup.tcl $(DJE_SCRIPTS)/cts_balance.tcl \
+                             $(DJE_SCRIPTS)/scan_reorder.tcl $(DJE_SCRIPTS)/top_cts_repair.tcl

@@ -94,13 +94,14 @@ proc cts_sink_groups {block} {
 
 # Delay the early groups
 # The tree builder balances the clock gates against the ungated branch only coarsely, and the slice's leaves spread
-# by 60 ps at SS. A group whose sinks arrive on average more than 8 ps before the 90th percentile of all sinks gets
-# a BUFx2 in front of its driver, and the check is repeated up to three times.
-proc cts_delay_early_groups {block label} {
+# by 60 ps at SS. A group whose sinks arrive on average more than 8 ps before a given percentile of all sinks (the
+# 90th unless given) gets BUFx2 cells in front of its driver, one for each 15 ps that it lacks but at most a given
+# number a round, and the check is repeated up to a given number of rounds.
+proc cts_delay_early_groups {block label {rounds 3} {most 1} {percentile 90}} {
   set buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
   set balance_index 0
   set target ""
-  for {set round 0} {$round < 3} {incr round} {
+  for {set round 0} {$round < $rounds} {incr round} {
     sta::worst_slack_cmd max
     set groups [cts_sink_groups $block]
     set means {}
@@ -116,20 +117,23 @@ proc cts_delay_early_groups {block label} {
     }
     set arrivals [lsort -real $arrivals]
     if {$target eq ""} {
-      set target [lindex $arrivals [expr {[llength $arrivals] * 9 / 10}]]
+      set target [lindex $arrivals [expr {[llength $arrivals] * $percentile / 100}]]
     }
     set delayed 0
     dict for {driver mean} $means {
       if {$mean > $target - 8.0} continue
       set inst [$block findInst $driver]
       set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-      set input_pin [get_pins $driver/$input]
+      set count [expr {max(1, min($most, int(($target - 8.0 - $mean) / 15.0)))}]
       lassign [$inst getLocation] driver_x driver_y
-      insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $input_pin] -load_pins $input_pin \
-        -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
-        -buffer_name clkbuf_balance_$balance_index -net_name clknet_balance_$balance_index
-      [[$inst findITerm $input] getNet] setSigType CLOCK
-      incr balance_index
+      for {set buffer 0} {$buffer < $count} {incr buffer} {
+        set input_pin [get_pins $driver/$input]
+        insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $input_pin] -load_pins $input_pin \
+          -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
+          -buffer_name clkbuf_balance_$balance_index -net_name clknet_balance_$balance_index
+        [[$inst findITerm $input] getNet] setSigType CLOCK
+        incr balance_index
+      }
       incr delayed
     }
     puts [format "%s: round %d, late arrivals %.1f to %.1f ps, target %.1f ps, %d groups delayed" \

@@ -87,6 +87,13 @@ set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl
 estimate_parasitics -placement
 
+# Delay the early groups
+# The top's tree spreads by about 200 ps at SS, mostly because the clock gates' branches are balanced against the
+# ungated flops only coarsely, so a group may take up to twelve buffers a round. The target is the 98th percentile
+# of the sinks, because skew, not insertion delay, is the binding limit: with the 90th the latest tenth of the
+# sinks stayed up to 50 ps behind the rest.
+cts_delay_early_groups $block top_cts 6 12 98
+
 # Read the slice's clock latency from its slow view
 # The view gives the earliest and latest arrival at the slice's flops from its clk pin. The midpoint is taken as
 # the slice's mean latency.
@@ -121,7 +128,7 @@ proc top_arrivals {block slice_pins slice_latency} {
 
 # Balance the top's registers against the slices' flops
 # Each round adds one BUFx4 to the register tree's first stage, or to the trunk's when the slices come first, until
-# the two means lie within 8 ps or the later side changes, which leaves them within one buffer's delay.
+# the two means lie within half a buffer's delay (13 ps) or the later side changes.
 set delay_index 0
 set last_sign 0
 for {set round 0} {$round < 40} {incr round} {
@@ -131,7 +138,7 @@ for {set round 0} {$round < 40} {incr round} {
   puts [format "top_cts: round %d, top sinks %.1f ps, slice flops %.1f ps, difference %.1f ps" \
     $round $top_mean $slice_mean $difference]
   set sign [expr {$difference > 0 ? 1 : -1}]
-  if {abs($difference) < 8.0 || $sign == -$last_sign} break
+  if {abs($difference) < 13.0 || $sign == -$last_sign} break
   set last_sign $sign
   set stage [expr {$difference > 0 ? "clkbuf_trunk_registers" : "clkbuf_trunk_root"}]
   set input_pin [get_pins $stage/A]
@@ -146,8 +153,6 @@ for {set round 0} {$round < 40} {incr round} {
 detailed_placement
 estimate_parasitics -placement
 
-# Delay the early groups
-cts_delay_early_groups $block top_cts
 
 # Reorder the scan chains along the tree
 source $::env(DJE_ROOT)/flow/scripts/scan_reorder.tcl
