@@ -3,11 +3,13 @@ design = "designs/dje_slice.json"
 
 [vars]
 slice_work = "build/flow/dje_slice"
+# "repair" once the timing repair on the routed database is a finished stage
+slice_variant = "base"
 
 [files]
 synth = "$slice_work/results/asap7/dje_slice/base/1_synth.v"
-odb = "$slice_work/results/asap7/dje_slice/base/6_final.odb"
-gds = "$slice_work/results/asap7/dje_slice/base/6_final.gds"
+odb = "$slice_work/results/asap7/dje_slice/$slice_variant/6_final.odb"
+gds = "$slice_work/results/asap7/dje_slice/$slice_variant/6_final.gds"
 
 [[mode]]
 name = "func"

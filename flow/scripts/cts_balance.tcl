@@ -96,8 +96,10 @@ proc cts_sink_groups {block} {
 # The tree builder balances the clock gates against the ungated branch only coarsely, and the slice's leaves spread
 # by 60 ps at SS. A group whose sinks arrive on average more than 8 ps before a given percentile of all sinks (the
 # 90th unless given) gets BUFx2 cells in front of its driver, one for each 15 ps that it lacks but at most a given
-# number a round, and the check is repeated up to a given number of rounds.
-proc cts_delay_early_groups {block label {rounds 3} {most 1} {percentile 90}} {
+# number a round, and the check is repeated up to a given number of rounds. With place "sinks" the cells go
+# between the driver and the group's own sinks, so that a driver that also feeds later branches (a clock gate
+# with flops on its output and on its subtree) does not delay those twice.
+proc cts_delay_early_groups {block label {rounds 3} {most 1} {percentile 90} {place driver} {step 15.0}} {
   set buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
   set balance_index 0
   set target ""
@@ -124,14 +126,29 @@ proc cts_delay_early_groups {block label {rounds 3} {most 1} {percentile 90}} {
       if {$mean > $target - 8.0} continue
       set inst [$block findInst $driver]
       set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-      set count [expr {max(1, min($most, int(($target - 8.0 - $mean) / 15.0)))}]
+      set count [expr {max(1, min($most, int(($target - 8.0 - $mean) / $step)))}]
       lassign [$inst getLocation] driver_x driver_y
+      set location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]]
+      if {$place eq "sinks"} {
+        set load_pins {}
+        foreach name [dict get $groups $driver] {
+          lappend load_pins {*}[get_pins $name]
+        }
+      } else {
+        set load_pins [get_pins $driver/$input]
+      }
       for {set buffer 0} {$buffer < $count} {incr buffer} {
-        set input_pin [get_pins $driver/$input]
-        insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $input_pin] -load_pins $input_pin \
-          -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
+        insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [lindex $load_pins 0]] \
+          -load_pins $load_pins -location $location \
           -buffer_name clkbuf_balance_$balance_index -net_name clknet_balance_$balance_index
-        [[$inst findITerm $input] getNet] setSigType CLOCK
+        if {$place eq "sinks"} {
+          # insert_buffer appends a number to the names, so the new cell is found from its output net
+          set new_net [$block findNet [get_full_name [get_nets -of_objects [lindex $load_pins 0]]]]
+          $new_net setSigType CLOCK
+          set load_pins [get_pins [[[$new_net getFirstOutput] getInst] getName]/A]
+        } else {
+          [[$inst findITerm $input] getNet] setSigType CLOCK
+        }
         incr balance_index
       }
       incr delayed

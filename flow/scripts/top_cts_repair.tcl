@@ -91,8 +91,10 @@ estimate_parasitics -placement
 # The top's tree spreads by about 200 ps at SS, mostly because the clock gates' branches are balanced against the
 # ungated flops only coarsely, so a group may take up to twelve buffers a round. The target is the 98th percentile
 # of the sinks, because skew, not insertion delay, is the binding limit: with the 90th the latest tenth of the
-# sinks stayed up to 50 ps behind the rest.
-cts_delay_early_groups $block top_cts 6 12 98
+# sinks stayed up to 50 ps behind the rest. The cells go next to each group's sinks, and each is counted as
+# 30 ps, so that the groups come up from below. In front of the drivers they delayed the branches below a clock
+# gate twice, and counted as 15 or 20 ps they overshot the target by up to 120 ps.
+cts_delay_early_groups $block top_cts 8 12 98 sinks 30.0
 
 # Read the slice's clock latency from its slow view
 # The view gives the earliest and latest arrival at the slice's flops from its clk pin. The midpoint is taken as
