@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that decided something. WNS and TNS are setup at SS in the flow's own mode (functional period, scan flops, clock gates, 5% and 10% derates, 30 ps uncertainty) unless the record says otherwise. Hold is with ideal clocks until a clock tree exists. Overflow and DRC counts need global and detailed routing, which no run has reached yet.
+Each row is a run that decided something. WNS and TNS are setup at SS in the flow's own mode (functional period, scan flops, clock gates, 5% and 10% derates, 30 ps uncertainty) unless the record says otherwise. Hold is with ideal clocks until a clock tree exists, and at FF after it.
 
 .. list-table::
    :header-rows: 1
@@ -63,5 +63,45 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - 0
      - 0 (router)
      - 3,432.3
+   * - `slice_cts_scan_reorder <slice_cts_scan_reorder.rst>`_
+     - clock tree
+     - +30.3
+     - 0
+     - +10.7 (FF)
+     - not run
+     - not run
+     - 3,269.5
+   * - `slice_route_final <slice_route_final.rst>`_
+     - GDS, whole sign-off run
+     - -6.1 (func, sign-off)
+     - -19.7
+     - +7.2 (FF, sign-off)
+     - 0
+     - 0 (router and deck)
+     - 3,274.0
+   * - `top_cts_trial <top_cts_trial.rst>`_
+     - clock tree (slice's tree-stage views)
+     - +16.7
+     - 0
+     - +6.0 (FF)
+     - not run
+     - not run
+     - 4,733.7 (top's own)
+   * - `top_route_first <top_route_first.rst>`_
+     - global route, stopped
+     - +12.7 (after the tree)
+     - 0
+     - +8.8 (FF)
+     - 16,154
+     - not run
+     - not kept
+   * - `top_floorplan_band <top_floorplan_band.rst>`_
+     - global route from placement (side floorplan)
+     - +86.4 (placed)
+     - 0
+     - ideal clocks
+     - 487
+     - not run
+     - not kept
 
 Runs that decided something without a layout: `mutants_part_select <mutants_part_select.rst>`_ (the bench through the Yosys path) and `placement_check <placement_check.rst>`_ (the largest dictionary that always places).
