@@ -44,7 +44,18 @@ drives flops on its own output and on its subtree was delayed once as a group an
 
 The balancing cells now go between a group's driver and the group's own sinks, and each is counted as 30 ps so
 that a group comes up to the target from below in several rounds (flow/scripts/cts_balance.tcl, place "sinks").
-That version has not been run yet.
+Run again on the same placement, it converged from below but left the same latest sinks:
+
+.. code-block:: text
+
+   top_cts: round 1, late arrivals 409.3 to 534.5 ps, target 464.4 ps, 347 groups delayed
+   top_cts: round 4, late arrivals 448.2 to 534.5 ps, target 464.4 ps, 0 groups delayed
+   clk insertion slow           582.5 ps latest late
+   clk skew slow                147.0 ps latest late less earliest early
+
+So the outliers are not groups delayed by too many cells but groups delayed by one: next to the sinks, a BUFx2
+drives a whole leaf group or a macro's 25 fF clock pin, and that single cell adds some 60 ps. The sink-side
+cell must be sized to its load (a BUFx12 there, with BUFx2 cells in front of it), which was not tried.
 
 Global routing
 --------------

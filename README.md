@@ -54,7 +54,7 @@ The SDCs set no set_max_transition on clock paths, so no clock-pin slew script i
 ## Open items
 
 - The top does not route in the committed floorplan. The slices close M1 to M6 and the lookup macros M1 to M4, so the nets that run along the die have only the 7.8 um band between them and M6 over the macros. Widening the band to 26 um left 487 units of overflow but takes the outline to 1.71:1.
-- The top's clock tree is deep (about 500 ps at SS), so the derates take about half of the skew limit. It is balanced with about 2,000 BUFx2 cells and 41 copies of spread clock gates.
+- The top's clock tree is deep (about 500 ps at SS), so the derates take about half of the skew limit. It is balanced with about 2,000 BUFx2 cells and 41 copies of spread clock gates, and against the routed slice's views its own sinks spread from 496.6 to 582.5 ps (147.0 ps of skew), because a single BUFx2 next to a heavy group adds some 60 ps.
 - The slice misses setup by 6.1 ps and the slew limit at 53 scan enable pins. The timing repair on the routed database is written but its routing did not finish.
 - The slice's mutants are at 80% against 85%, with survivors in the miss entries' word forwarding and the replay pointers.
 - Gate-level simulation from a random start fails test=reset_clk because RTL assertions arm on a reset of one or two cycles. The fix changes the slice's mapped netlist, so it waits for the next slice build.
