@@ -451,13 +451,22 @@ module dje_miss #(
 
   assign miss_idle = ~|pending & (credits == 2'd2);
 
-  // Start the checks after the first reset, because the reset pin is a register of the top and holds any value before its first edge
+`ifndef SYNTHESIS
+  // Start the checks after the first full reset, because the reset pin is a register of the top and holds any value
+  // before its first edge. From a random start the top's synchronizer can give a reset of a cycle or two that clears
+  // only part of the state, so the checks wait for the specification's shortest reset of eight cycles.
   // verilator lint_off PROCASSINIT
-  logic checks_on = 1'b0;
+  logic [3:0] reset_cycles = 4'd0;
+  logic       checks_on = 1'b0;
   // verilator lint_on PROCASSINIT
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (!rst_n && reset_cycles == 4'd7) begin
       checks_on <= 1'b1;
     end
   end
@@ -478,5 +487,6 @@ module dje_miss #(
       end
     end
   end
+`endif
 
 endmodule

@@ -46,3 +46,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["rtn_bucket[11]", "rtn_bucket[12]", "rtn_bucket[13]", "rtn_bucket[14]", "rtn_bucket[15]", "rtn_bucket[16]", "rtn_bucket[17]", "rtn_bucket[18]", "rtn_bucket[19]", "rtn_bucket[20]", "rtn_bucket[21]", "rtn_bucket[22]", "rtn_bucket[23]", "rtn_bucket[24]", "rtn_bucket[25]", "rtn_bucket[26]", "rtn_bucket[27]", "rtn_bucket[28]", "rtn_bucket[29]", "rtn_bucket[31]"]
+reason = "the valid bit and tag of slot 0 are only compared for a slot above the returned one, and slot 0 is never above it"
+
+[[allow]]
+what = "unread_input"
+names = ["rtn_bucket[62]", "rtn_bucket[94]", "rtn_bucket[126]", "rtn_bucket[158]", "rtn_bucket[190]", "rtn_bucket[222]", "rtn_bucket[254]"]
+reason = "bit 30 of slots 1 to 7 is written zero by the interface's rule, and only slot 0 carries the overflow mark"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no reset synchronizer or test logic of its own, and the port is kept so that the slice pins match the top's test wiring"

@@ -51,7 +51,7 @@ export TNS_END_PERCENT      = 100
 # the single WC corner that they were tuned at, so CORNERS is only set in the sub-makes of the later stages.
 ifneq ($(filter do-4% do-5% do-6%,$(MAKECMDGOALS)),)
 export CORNERS              = slow fast
-export SETUP_SLACK_MARGIN   = 10
+export SETUP_SLACK_MARGIN   = 20
 export HOLD_SLACK_MARGIN    = 12
 endif
 export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

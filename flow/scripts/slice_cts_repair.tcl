@@ -36,6 +36,11 @@ report_worst_slack -min -digits 1
 # front of the macro pins.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 
+# Repair slew with margin
+# Routed wires load the scan enable nets more than the placement estimate, and at 85 loads a net then broke the
+# SE pins' 320 ps limit after routing.
+repair_design -slew_margin 20 -cap_margin 10
+
 # Repair setup and hold, then legalize
 repair_timing_helper
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
