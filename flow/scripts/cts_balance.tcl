@@ -159,4 +159,38 @@ proc cts_delay_early_groups {block label {rounds 3} {most 1} {percentile 90} {pl
     detailed_placement
     estimate_parasitics -placement
   }
+  return $target
+}
+
+# Speed up the late groups
+# A BUFx2 next to the sinks adds some 60 ps when it drives a whole leaf group or a macro's clock pin, so a group
+# that was delayed once can end up the latest of the tree. A group whose sinks arrive on average more than 8 ps
+# after the target, and whose driver is a balancing cell, gets that cell one size larger a round.
+proc cts_trim_late_groups {block label target {rounds 3}} {
+  set sizes {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+  for {set round 0} {$round < $rounds} {incr round} {
+    sta::worst_slack_cmd max
+    set resized 0
+    set latest 0.0
+    dict for {driver pins} [cts_sink_groups $block] {
+      set sum 0.0
+      foreach pin $pins {
+        set arrival [cts_late_arrival $pin]
+        set sum [expr {$sum + $arrival}]
+        set latest [expr {max($latest, $arrival)}]
+      }
+      set mean [expr {$sum / [llength $pins]}]
+      if {$mean < $target + 8.0 || ![string match clkbuf_balance_* $driver]} continue
+      set inst [$block findInst $driver]
+      set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+      if {$size < 0 || $size == [llength $sizes] - 1} continue
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+      incr resized
+    }
+    puts [format "%s: trim round %d, latest late arrival %.1f ps, target %.1f ps, %d balancing cells upsized" \
+      $label $round $latest $target $resized]
+    if {!$resized} break
+    detailed_placement
+    estimate_parasitics -placement
+  }
 }

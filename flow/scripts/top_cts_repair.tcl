@@ -94,7 +94,8 @@ estimate_parasitics -placement
 # sinks stayed up to 50 ps behind the rest. The cells go next to each group's sinks, and each is counted as
 # 30 ps, so that the groups come up from below. In front of the drivers they delayed the branches below a clock
 # gate twice, and counted as 15 or 20 ps they overshot the target by up to 120 ps.
-cts_delay_early_groups $block top_cts 8 12 98 sinks 30.0
+set balance_target [cts_delay_early_groups $block top_cts 8 12 98 sinks 30.0]
+cts_trim_late_groups $block top_cts $balance_target
 
 # Read the slice's clock latency from its slow view
 # The view gives the earliest and latest arrival at the slice's flops from its clk pin. The midpoint is taken as

@@ -73,6 +73,16 @@ def place_slices(design, config):
     die_width = 2 * core_margin + snap(die_width - 2 * core_margin, outline["site_width"], "up")
     die_height = y + height + edge
     die_height = 2 * core_margin + snap(die_height - 2 * core_margin, outline["row_height"], "up")
+
+    # Lengthen the die to its outline ratio and centre the slice row, which leaves room for the spine's west and
+    # east ends beside the slices
+    wanted = outline["die_ratio"] * die_height
+    if die_width < wanted:
+        shift = snap((wanted - die_width) / 2, grid, "down")
+        for block in placed:
+            block["x"] = round(block["x"] + shift, 3)
+        die_width = 2 * core_margin + snap(placed[-1]["x"] + width + edge + shift - 2 * core_margin,
+                                           outline["site_width"], "up")
     die = (round(die_width, 3), round(die_height, 3))
     core = (core_margin, core_margin, round(die[0] - core_margin, 3), round(die[1] - core_margin, 3))
     return placed, die, core
