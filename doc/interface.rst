@@ -274,6 +274,7 @@ Replay queue
 
 Each slice has 16 replay places. A waiting probe keeps its place, tagged with the miss entry it waits on, or with "any" under rule 5, until a decision lets it go.
 
+- A probe that starts to wait takes the lowest-numbered free place.
 - A fill of entry e makes every place tagged e ready, and a fill of any entry makes every place tagged "any" ready.
 - A probe that enters the queue at the edge at which its fill is written enters as ready. For a probe tagged "any" that is any fill of its slice.
 - A replay keeps its place from its issue to its decision, and the place cannot issue again in between. Its ready bit is cleared at issue.

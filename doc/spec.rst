@@ -291,7 +291,7 @@ The two 256x128 macros stand against the slice's west and east edges with their 
 Die
 ~~~
 
-The die follows from the slice: four slices of 86.4 um, three channels of 10.4 um and edge margins give 381.0 um, and the slice height of 104.8 um with a spine of about 94 um gives 203.0 um, a ratio of 1.88. The spine holds the five 84 um tall macros 7.8 um below the slices, so that the return bus and its repeaters have rows under the slice pins. The value banks are placed in facing pairs (N and FN), so that each pair shares one logic channel, with the bucket macro between the pairs. The clk pin sits on the south edge beside the macro row, not under it.
+The die follows from the slice and from the routing of the spine. Four slices of 86.4 um with three channels of 10.4 um take 370.1 um, and the slice height of 104.8 um with a spine of 126 um gives a die height of 235.2 um. The spine holds the five 84 um tall macros 38 um below the slices. That band carries every bus that runs along the die (the return bus to four slices, the dictionary write data and the result paths), because a slice closes M1 to M6 and a macro M1 to M4, and the top's only other layer, M7, runs north-south. Bands of 26 and 32 um left global routing overflowed at the centre of the die, and 38 um routed (run top_floorplan_ratio). The die is lengthened to 446.7 um, a ratio of 1.90, with the slice row centred, so that the spine's west and east ends have room beside the end slices for the dispatcher and the merge. The value banks are placed in facing pairs (N and FN), so that each pair shares one logic channel, with the bucket macro between the pairs. The clk pin sits on the south edge beside the macro row, not under it.
 
 Every macro input that a flop drives needs about 50 ps of hold at FF, so the macro channels keep rows for about one delay cell a flop-fed macro input, some 3,000 in the block.
 

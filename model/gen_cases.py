@@ -18,14 +18,18 @@ DICT_FORMAT = ("// beat: gap[287:280] flags[279:272] (0 tlast, 7 end) "
 PROBE_FORMAT = ("// beat: gap[287:280] flags[279:272] (0 drain first, 7 end) "
                 "lane valid[259:256] lanes[255:0], row IDs zero")
 OUTCOME_FORMAT = ("// code per line: known[20] lookups[19:16] match[15] payload[14:0]")
-STEP_FORMAT = ("// step: op[127:120] (1 beat, 2 wait for idle, 80 end) reference[119:112] "
+STEP_FORMAT = ("// step: op[127:120] (1 beat, 2 wait for idle, 3 result order, 80 end) reference[119:112] "
                "(0 first beat, 1 idle, 2 fill) reference code[111:96] offset[95:80] "
-               "lane valid[75:72] lane codes[63:0], 16 bits a lane")
+               "lane valid[75:72] lane codes[63:0], 16 bits a lane; an order step puts the result of "
+               "lane [1:0] of step [111:96] ahead of lane [17:16] of step [95:80]")
 
 # the protocol cases anchor beats to these references
 REFERENCE_START = 0
 REFERENCE_IDLE = 1
 REFERENCE_FILL = 2
+
+# directed cases, each from tests/cases/NAME.txt
+DIRECTED_CASES = ("proto_r1", "proto_r2", "proto_r3", "word_copy", "replay_order")
 
 # probe code read valid in slice 1 of every protocol case, to time a plain hit
 BASELINE_CODE = 0x001
@@ -681,7 +685,10 @@ class ProtocolCase:
         self.name = os.path.splitext(os.path.basename(path))[0]
         self.preload = {}
         self.resolve = {}
+        self.lookups = {}
         self.steps = []
+        self.labels = {}
+        self.orders = []
         with open(path) as handle:
             for number, raw in enumerate(handle, 1):
                 line = raw.split("//")[0].strip()
@@ -691,9 +698,20 @@ class ProtocolCase:
                 where = "%s line %d" % (path, number)
                 if words[0] in ("preload", "resolve"):
                     slice_index, code, entry = (int(word, 16) for word in words[1:4])
+                    if code >= model.PROBE_CODES:
+                        raise SystemExit("%s: code %03x is out of range" % (where, code))
                     if code & 3 != slice_index:
                         raise SystemExit("%s: code %03x is not in slice %d" % (where, code, slice_index))
                     getattr(self, words[0])[code] = entry
+                    if len(words) > 4:
+                        if words[0] != "resolve" or not entry & model.ENTRY_VALID:
+                            raise SystemExit("%s: a lookup count needs a valid resolve" % where)
+                        self.lookups[code] = int(words[4])
+                elif words[0] == "order":
+                    for label in words[1:]:
+                        if label not in self.labels:
+                            raise SystemExit("%s: no lane %s above" % (where, label))
+                    self.orders.append([self.labels[label] for label in words[1:]])
                 elif words[0] == "idle":
                     self.steps.append((2, 0, 0, 0, []))
                 elif words[0] == "cycle":
@@ -708,10 +726,15 @@ class ProtocolCase:
                         raise SystemExit("%s: unknown reference %s" % (where, reference))
                     lanes = []
                     for lane in words[3:]:
-                        slice_index, code_text, _ = lane.split(":")
+                        slice_index, code_text, label = lane.split(":")
                         lane_code = int(code_text, 16)
+                        if lane_code >= model.PROBE_CODES:
+                            raise SystemExit("%s: code %s is out of range" % (where, code_text))
                         if lane_code & 3 != int(slice_index, 16):
                             raise SystemExit("%s: code %s is not in slice %s" % (where, code_text, slice_index))
+                        if label in self.labels:
+                            raise SystemExit("%s: lane %s given twice" % (where, label))
+                        self.labels[label] = (len(self.steps), len(lanes))
                         lanes.append(lane_code)
                     if len(lanes) > 4:
                         raise SystemExit("%s: more than four lanes" % where)
@@ -742,6 +765,19 @@ class ProtocolCase:
                     build_values[build] = values[code]
         for build in build_codes:
             build_values.setdefault(build, rng.getrandbits(128))
+
+        # a slow miss meets lookups - 1 values of its bucket and tag in lower slots first
+        for code, lookups in sorted(self.lookups.items()):
+            build = self.resolve[code] & model.ENTRY_CODE_MASK
+            target = model.value_hash(build_values[build])
+            spare = [b for b in range(build) if b not in build_values]
+            if len(spare) < lookups - 1 or lookups > model.SLOTS:
+                raise SystemExit("%s: no room for %d lookups of code %03x" % (self.name, lookups, code))
+            rest = [low for low in range(32) if low != (target >> 8) & 0x1F]
+            for low, filler in zip(rng.sample(rest, lookups - 1), spare[-(lookups - 1):]):
+                colliding = (target & ~(0x1F << 8)) | (low << 8)
+                build_values[filler] = model.value_with_hash(rng.getrandbits(96).to_bytes(12, "little"),
+                                                             colliding)
         slots = model.place(build_values)
         build_entries = [rng.getrandbits(16) for _ in range(model.BUILD_CODES)]
         for build in build_codes:
@@ -757,6 +793,10 @@ class ProtocolCase:
                 packed |= lane_code << (16 * lane)
             lines.append("%02x_%02x_%04x_%04x_%02x%02x_%016x" % (
                 op, kind, code, offset & 0xFFFF, valid, 0, packed))
+        for order in self.orders:
+            for (first_step, first_lane), (second_step, second_lane) in zip(order, order[1:]):
+                lines.append("%02x_%02x_%04x_%04x_%02x%02x_%016x" % (
+                    3, 0, first_step, second_step, 0, 0, first_lane | (second_lane << 16)))
         lines.append("%02x_%02x_%04x_%04x_%02x%02x_%016x" % (0x80, 0, 0, 0, 0, 0, 0))
         return lines
 
@@ -844,21 +884,23 @@ def make_admission_cases(dictionary, writer):
 
 def make_protocol_cases(writer, source):
     rng = random.Random(SEED + 2)
-    for number in (1, 2, 3):
-        path = os.path.join(source, "proto_r%d.txt" % number)
+    for name in DIRECTED_CASES:
+        path = os.path.join(source, name + ".txt")
         if not os.path.exists(path):
-            print("no %s, protocol case %d skipped" % (path, number))
-            continue
+            raise SystemExit("no %s" % path)
         case = ProtocolCase(path)
         beats, translation = protocol_beats(case, rng)
         engine = model.Engine()
         apply_beats(engine, beats + translation)
         for code, entry in case.resolve.items():
-            resolved, _ = engine.resolve(code)
+            resolved, lookups = engine.resolve(code)
             if (resolved & (model.ENTRY_VALID | model.ENTRY_ABSENT | model.ENTRY_CODE_MASK)
                     != entry & (model.ENTRY_VALID | model.ENTRY_ABSENT | model.ENTRY_CODE_MASK)):
                 raise SystemExit("%s: code %03x resolves to %04x, not %04x" % (
                     case.name, code, resolved, entry))
+            if lookups != case.lookups.get(code, lookups):
+                raise SystemExit("%s: code %03x takes %d lookups, not %d" % (
+                    case.name, code, lookups, case.lookups[code]))
         origin = "// from tests/cases/%s.txt" % case.name
         writer.lines(case.name + "_tables.hex", [DICT_FORMAT, origin],
                      [dict_line(*beat) for beat in beats + translation] + [dict_end()])

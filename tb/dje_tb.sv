@@ -1319,6 +1319,7 @@ module dje_tb;
     phase("repeated hits", "rp_known.hex", 1'b0);
     phase("repeated misses", "rp_unknown.hex", 1'b0);
     protocol_case("proto_r1");
+    protocol_case("replay_order");
     check_counters("repeat");
   endtask
 
@@ -1359,6 +1360,7 @@ module dje_tb;
       fail($sformatf("offset sweep: %0d cases, %0d not at their offset", cases, wrong));
     end
     protocol_case("proto_r2");
+    protocol_case("word_copy");
     check_counters("fill timing");
   endtask
 
@@ -1470,6 +1472,7 @@ module dje_tb;
   localparam logic [9:0] BASELINE_CODE = 10'h001;
 
   logic [127:0] step_memory [STEP_LINES];
+  int           step_row [STEP_LINES];
   int           step_count;
   longint       fill_at [CODES];
   longint       case_start;
@@ -1535,6 +1538,10 @@ module dje_tb;
     for (int step = 0; step < last; step++) begin
       logic [127:0] line;
       line = step_memory[step];
+      step_row[step] = -1;
+      if (line[127:120] == 8'h03) begin
+        continue;
+      end
       if (line[127:120] == 8'h02) begin
         wait_drain(5000);
         idle_edge = cycle;
@@ -1548,6 +1555,7 @@ module dje_tb;
           default: target = case_start + fill_at[line[105:96]] + shift;
         endcase
         offer_at(target, probe_line_of(line[75:72], line[63:0]), accepted, row);
+        step_row[step] = row;
         if (case_start < 0) begin
           case_start = accepted - shift;
         end else if (accepted != target) begin
@@ -1579,7 +1587,7 @@ module dje_tb;
     int     first_use [CODES];
     string  found;
 
-    note({name, ": directed case from the protocol model's counterexample"});
+    note({name, ": directed case"});
     enter_load();
     play_dict({name, "_tables.hex"});
     load_outcome({name, "_outcome.hex"});
@@ -1657,10 +1665,45 @@ module dje_tb;
       longint extra_accept;
       play_steps(step_count, -1, 0, extra_row, extra_accept);
     end
+    // a beat off its edge no longer meets the fill or the replay that the case aims at
+    if (late_beats != 0) begin
+      fail($sformatf("%s: %0d beats accepted later than their edge", name, late_beats));
+    end
+    check_case_order(name);
     wait_fresh();
     expect_status(32'h5, 32'h7, {name, ": engine idle at the end"});
-    note($sformatf("%s: %0d steps played, %0d beats later than their edge, every result as resolved",
-                   name, step_count, late_beats));
+    note($sformatf("%s: %0d steps played, every beat at its edge, every result as resolved", name, step_count));
+  endtask
+
+  // Results of one slice leave in the order in which the slice resolves them
+  task automatic check_case_order(input string name);
+    int checked;
+    checked = 0;
+    for (int step = 0; step < step_count; step++) begin
+      logic [127:0] line;
+      int earlier;
+      int later;
+      line = step_memory[step];
+      if (line[127:120] != 8'h03) begin
+        continue;
+      end
+      if (step_row[line[111:96]] < 0 || step_row[line[95:80]] < 0) begin
+        fail($sformatf("%s: order step %0d names a step that is no beat", name, step));
+      end
+      earlier = step_row[line[111:96]] + int'(line[1:0]);
+      later = step_row[line[95:80]] + int'(line[17:16]);
+      if (row_state[earlier] != 2'd2 || row_state[later] != 2'd2) begin
+        fail($sformatf("%s: order step %0d names a lane without a result", name, step));
+      end
+      if (row_done[earlier] >= row_done[later]) begin
+        fail($sformatf("%s: row %h left at cycle %0d, not ahead of row %h at cycle %0d", name,
+                       row_id(earlier), row_done[earlier], row_id(later), row_done[later]));
+      end
+      checked++;
+    end
+    if (checked > 0) begin
+      note($sformatf("%s: %0d pairs of results left in the order of the replay search", name, checked));
+    end
   endtask
 
   task automatic stop_stream();
