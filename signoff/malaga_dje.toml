@@ -33,6 +33,7 @@ model = ["models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "dje_slice"
 lef = "$slice_abstract/dje_slice.lef"
+gds = "build/flow/dje_slice/results/asap7/dje_slice/base/6_final.gds"
 lib = { slow = "$slice_abstract/dje_slice_SS.lib", typical = "$slice_abstract/dje_slice_TT.lib", fast = "$slice_abstract/dje_slice_FF.lib" }
 
 # hresetn is synchronous to hclk and budgeted like the AHB-Lite inputs

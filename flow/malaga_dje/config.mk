@@ -35,6 +35,9 @@ export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(SL
 # cells out of the netlist
 export ADDITIONAL_LIBS     += $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 export GDS_ALLOW_EMPTY      = fake.*
+# The routed slice's layout is merged into the top's GDS
+SLICE_GDS ?= $(DJE_ROOT)/build/flow/dje_slice/results/asap7/dje_slice/base/6_final.gds
+export ADDITIONAL_GDS       = $(SLICE_GDS)
 export POST_SYNTH_TCL       = $(DJE_SCRIPTS)/scan_swap.tcl
 
 # Floorplan
