@@ -180,8 +180,28 @@ module dje_merge (
     end
   end
 
+`ifndef SYNTHESIS
+  // Start the checks after the first full reset, because the slices' results can hold any value until a reset of
+  // the specification's eight cycles has flushed them.
+  // verilator lint_off PROCASSINIT
+  logic [3:0] reset_cycles = 4'd0;
+  logic       checks_on = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (!rst_n && reset_cycles == 4'd7) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Invariants
-  fifo_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  fifo_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !incoming_valid || occupancy < 4'd8 || output_load);
+`endif
 
 endmodule
