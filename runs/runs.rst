@@ -103,5 +103,21 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - 487
      - not run
      - not kept
+   * - `top_floorplan_ratio <top_floorplan_ratio.rst>`_
+     - global route from placement (five side floorplans)
+     - +64.7 (placed, band of 38 um)
+     - 0
+     - ideal clocks
+     - 188, 175, 50, 0 and one failed placement
+     - not run
+     - not kept
+   * - `slice_route_second <slice_route_second.rst>`_
+     - GDS, whole sign-off run
+     - +31.4 (sign-off)
+     - 0
+     - +7.5 (FF, sign-off)
+     - 0
+     - 0 (router and deck)
+     - 3,196.0
 
 Runs that decided something without a layout: `mutants_part_select <mutants_part_select.rst>`_ (the bench through the Yosys path) and `placement_check <placement_check.rst>`_ (the largest dictionary that always places).

@@ -4,6 +4,7 @@ design = "design.json"
 [vars]
 top_work = "build/topflow/malaga_dje"
 slice_abstract = "build/topflow/abstract"
+slice_work = "build/flow/dje_slice"
 
 [files]
 synth = "$top_work/results/asap7/malaga_dje/base/1_synth.v"
@@ -33,7 +34,7 @@ model = ["models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "dje_slice"
 lef = "$slice_abstract/dje_slice.lef"
-gds = "build/flow/dje_slice/results/asap7/dje_slice/base/6_final.gds"
+gds = "$slice_work/results/asap7/dje_slice/base/6_final.gds"
 lib = { slow = "$slice_abstract/dje_slice_SS.lib", typical = "$slice_abstract/dje_slice_TT.lib", fast = "$slice_abstract/dje_slice_FF.lib" }
 
 # hresetn is synchronous to hclk and budgeted like the AHB-Lite inputs
