@@ -68,7 +68,12 @@ Severity is one of: breaks function, breaks a requirement, risks closure, minor.
      - The die did not fit its own floorplan. Four slices of 96 um with 12 um channels need 420 um of a 415 um die, and the macro row left only 5 um under it.
      - minor
      - The die is planned at about 418 x 214 um with 10 um channels and edge margins, and the clk pin sits beside the macro row.
-     - the slice's floorplan check in CI (make -f flow/flow.mk ci-slice and its self-test); the top's outline and channels are measured by its placement report, with no CI check yet
+     - the floorplan check in CI (scripts/floorplan_figures.py on the placed slice and the floorplanned top: outline ratio, channels, utilization)
+   * - R12
+     - The 7.8 um band between the lookup macros and the slices could not carry the buses that run along the die. A slice closes M1 to M6 and a macro M1 to M4, so the return bus to four slices, the dictionary write data and the result paths had only that band and M6 over the macros, and global routing of the top overflowed by 16,154 units.
+     - major
+     - The band is 38 um, and the die is lengthened to 446.7 x 235.2 um (1.90:1) with the slice row centred. Found by the first routing of the top, not by the review.
+     - runs top_route_first and top_floorplan_ratio (0 overflow at placement), the top's global route in top_route_second, and the outline check in CI
    * - S1
      - A change from load to run written after three beats of a ten-beat packet dropped s_axis_dict_tready at once, while the change waited for the packet's tlast. That beat could no longer be taken, so both streams stayed blocked.
      - breaks function
