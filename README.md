@@ -10,57 +10,62 @@ The four slices (top row, hardened once as dje_slice and placed four times) stan
 
 ## Status
 
-The design is not signed off, and RTL freeze is not declared. The slice has reached GDS in the committed flow and has a recorded whole sign-off run (SIGNOFF FAIL, runs/slice_route_final.rst): placement, macros, grid, routing, antennas, DRC, LVS, equivalence, the RTL comparison, crossings, corners, parasitics, clocks, power and IR drop pass, and setup at SS misses by 6.1 ps on six endpoints. The top has its clock tree but stopped in global routing with 16,154 units of overflow in the committed floorplan (runs/top_route_first.rst), so it has no GDS and no whole sign-off run. Every miss stands in signoff/pending with its figure.
+The design is not signed off. RTL freeze is declared at commit 50c3c87 (see below). The slice (dje_slice) is signed off: a whole `signoff run signoff/dje_slice.toml --record` gave SIGNOFF PASS on the slice rebuilt from the frozen RTL (runs/slice_route_second.rst, figures in runs/signoff.csv). The top (malaga_dje) routes in the new floorplan; its GDS and whole sign-off run are the subject of runs/top_route_second.rst. Every miss stands in signoff/pending with its figure.
 
 | item | state |
 |---|---|
-| specification, interface, design review | written (doc/) |
+| specification, interface, design review | written (doc/), review rows R1 to R12 and S1 to S4 |
 | protocol models (Murphi) | pass, and fail on each review fault put back (`make model`) |
 | RTL, reference model, testbench | complete; twelve bench runs pass under sign-off at both levels with all three figures met |
-| coverage | 100% of lines and branches at the top (707, 272) and in the slice (337, 120), in CI |
-| mutants | top: 29 of 30 over all modules, 15 of 20 in control logic (in CI); slice: 24 of 30 (80%, bar 85%), listed in signoff/pending |
-| gate-level simulation | 22 of 24 at each level; test=reset_clk from a random start trips an RTL assertion (signoff/pending) |
-| scan | four chains in the slice and eight at the top, buffered at scan_out and restrung along the clock tree; the shift simulation passes through every chain of both placed levels |
-| slice | GDS, whole sign-off run: setup -6.1 ps at SS, hold +7.2 ps at FF, IR drop 0.445%, 53 scan enable pins over the slew limit |
-| slice timing repair on the routed database | written (`make -f flow/flow.mk slice-repair`), repaired in placement; its detailed routing had not converged when stopped |
-| top clock tree | built: gate copies, trunk to the slice pins, register tree balanced to the slices' flops |
-| top routing, GDS, sign-off, flat timing, insertion and skew over every level | not done: global routing overflows in the committed floorplan (a 26 um band routes but gives 1.71:1) |
+| coverage | 100% of lines and branches at both levels, in CI |
+| mutants | slice 27 of 30 over all modules (90%, bar 85%) and 19 of 20 in control logic; top 29 of 30 and 15 of 20 (in CI) |
+| gate-level simulation | slice 24 of 24 on its synthesized and final netlists (sign-off) |
+| scan | four chains in the slice and eight at the top, buffered at scan_out and restrung along the clock tree; the shift simulation passes through every chain of the routed slice and of the placed top |
+| slice | SIGNOFF PASS: setup +31.4 ps at SS, hold +7.5 ps at FF, IR drop 0.442%, DRC 0 and LVS pass |
+| top floorplan | 446.7 x 235.2 um (1.90:1) with a 38 um band over the lookup macros; global routing at placement had no overflow (runs/top_floorplan_ratio.rst) |
+| top clock tree | built: gate copies, trunk to the slice pins, register tree balanced to the slices' flops, early groups delayed and late balancing cells upsized |
+| top routing, GDS, sign-off | see runs/top_route_second.rst |
+| flat timing, insertion and skew over every level | scripts written and self-tested on the slice; not yet run on a signed-off top |
 | hand-off views, `make signoff` | written (`make handoff`, `make signoff`), not yet run to the end |
 | 960 MHz ECO | not started |
 
+## RTL freeze
+
+RTL freeze is declared at commit 50c3c87. Its last changes made the simulation checks of the slice's modules, the dispatcher, the lookup unit and the merge wait for a full reset of eight cycles, because gate simulation from a random start (test=reset_clk) tripped them after a reset of one or two cycles. The die's measured outline at freeze is 446.688 x 235.170 um, with each slice 86.400 x 104.760 um. After freeze, an RTL change needs a reason from a report, a review or a failing test.
+
 ## Targets and results
 
-Figures are from commit 3f36f68's flow and RTL unless a row says otherwise. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% on the macros and 30 ps of setup uncertainty.
+Slice figures are from commit c615553's flow and RTL (run slice_route_second). Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% on the macros and 30 ps of setup uncertainty.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | spread hits a cycle | at least 4.0 | 4.0 | bench test=workload |
 | misses a cycle, block-wide | at least 1.0 | 1.0 | bench test=workload |
 | hit latency | at most 10 cycles | 10 | bench test=workload |
-| slice setup and hold at 920 MHz, routed | at least 0 ps | -6.1 ps setup (func, SS), +7.2 ps hold (FF) | runs/slice_route_final.rst (sign-off) |
-| top setup and hold at 920 MHz | at least 0 ps | +12.7 ps setup, +8.8 ps hold after the tree, placement parasitics; not routed | runs/top_route_first.rst |
-| slice cells | about 21,000 (42,000 limit) | 16,863 synthesized, 19,918 placed with taps, tree and hold cells | runs/slice_route_final.rst |
-| top's own cells | about 15,000 (30,000 limit) | 26,304 placed, 30,891 after the tree | runs/top_route_first.rst |
-| outline | about 2:1 | 381.0 x 203.0 um (1.88:1), which does not route | runs/top_floorplan_band.rst |
-| channels between slices | at most 12 um | 10.4 um | runs/top_place_fix.rst |
-| slice starting utilization | 52% | 52% of the free area by construction, 51.3% measured on the placed slice | scripts/floorplan_figures.py |
-| SLVT share | at most 25% (20% at 920 MHz) | slice 0.8% (routed), top 0.8% (after the tree) | runs/slice_route_final.rst, runs/top_cts_trial.rst |
-| clk insertion delay, skew | at most 595 ps, 100 ps | slice alone 314.1 ps and 71.0 ps; top's own sinks 582.5 ps and 147.0 ps after the tree; over every level not measured | runs/slice_route_final.rst, runs/top_route_first.rst |
-| static IR drop | 1% slice, 2% top | slice 0.445%; top not measured by sign-off | runs/slice_route_final.rst |
+| slice setup and hold at 920 MHz, routed | at least 0 ps | +31.4 ps setup (func, SS), +7.5 ps hold (FF) | runs/slice_route_second.rst (sign-off) |
+| top setup and hold at 920 MHz | at least 0 ps | see runs/top_route_second.rst | |
+| slice cells | about 21,000 (42,000 limit) | 15,924 synthesized, 18,920 placed with taps, tree and hold cells | runs/slice_route_second.rst |
+| top's own cells | about 15,000 (30,000 limit) | 25,130 synthesized, 31,362 after the tree | runs/top_route_second.rst |
+| outline | about 2:1 | 446.7 x 235.2 um (1.90:1) | runs/top_floorplan_ratio.rst |
+| channels between slices | at most 12 um | 10.4 um | runs/top_floorplan_ratio.rst |
+| slice starting utilization | 52% | 52% of the free area by construction | scripts/floorplan_figures.py |
+| SLVT share | at most 25% (20% at 920 MHz) | slice 1.0% of cells (routed), top 0.9% (after the tree) | runs/slice_route_second.rst |
+| clk insertion delay, skew | at most 595 ps, 100 ps | slice alone 311.5 ps and 78.4 ps (flow report); top's own sinks 575.3 ps and 127.0 ps after the tree; over every level not yet measured | runs/slice_route_second.rst, runs/top_route_second.rst |
+| static IR drop | 1% slice, 2% top | slice 0.442% (VDD), 0.424% (VSS) | runs/slice_route_second.rst |
 | 960 MHz ECO | all targets | not started | |
 
 The SDCs set no set_max_transition on clock paths, so no clock-pin slew script is needed.
 
 ## Open items
 
-- The top does not route in the committed floorplan. The slices close M1 to M6 and the lookup macros M1 to M4, so the nets that run along the die have only the 7.8 um band between them and M6 over the macros. Widening the band to 26 um left 487 units of overflow but takes the outline to 1.71:1.
-- The top's clock tree is deep (about 500 ps at SS), so the derates take about half of the skew limit. It is balanced with about 2,000 BUFx2 cells and 41 copies of spread clock gates, and against the routed slice's views its own sinks spread from 496.6 to 582.5 ps (147.0 ps of skew), because a single BUFx2 next to a heavy group adds some 60 ps.
-- The slice misses setup by 6.1 ps and the slew limit at 53 scan enable pins. The timing repair on the routed database is written but its routing did not finish.
-- The slice's mutants are at 80% against 85%, with survivors in the miss entries' word forwarding and the replay pointers.
-- Gate-level simulation from a random start fails test=reset_clk because RTL assertions arm on a reset of one or two cycles. The fix changes the slice's mapped netlist, so it waits for the next slice build.
-- The top's own logic is 26,304 cells against the estimate of 15,000, within the limit of 30,000, and the clk pin is west of the middle of the south edge.
+- The top's clock tree misses its skew target: after the tree its own sinks arrive from about 490 to 575 ps at SS, 127 ps of skew against 100 ps. The latest sinks are those of the tree builder's own latest branches, not of the balancing cells, so upsizing those cells did not move them.
+- The flow's SDC leaves test_mode and scan_en free, so the top's repair after global routing spent its effort on test-mode paths into the hclk domain (up to -169 ps) that sign-off's func mode holds off by case analysis.
+- Three slice mutants survive: two in the miss entries' word update, which the new word_copy case was written toward but does not catch, and the hit unit's load_valid reset, which no test at the ports can see because the loader's valid is cleared by the same reset edge.
+- The replay_order case depends on about 14 cycles between two fills, which the specification does not guarantee.
+- The top's own logic is 25,130 cells against the estimate of 15,000, within the limit of 30,000, and the clk pin is west of the middle of the south edge.
 - The bench's check of two CONTROL writes merging in one crossing relies on their landing before the crossing leaves, which nothing guarantees.
 - Verilator 5.046 truncates the negative start index of a part-select that Yosys writes (runs/mutants_part_select.rst); netlists for gate-level simulation need the same care.
+- The DRC deck ran on 36 of the slice's 99 windows, as sign-off draws them.
 
 ## Using the repository
 
