@@ -60,26 +60,6 @@ module dje_dispatch (
   assign port_ready = ready_q & rst_n;
   assign port_accept = port_valid & port_ready;
 
-`ifndef SYNTHESIS
-  // Start the checks after the first full reset, because the slices' credit returns can hold any value until a
-  // reset of the specification's eight cycles has flushed them.
-  // verilator lint_off PROCASSINIT
-  logic [3:0] reset_cycles = 4'd0;
-  logic       checks_on = 1'b0;
-  // verilator lint_on PROCASSINIT
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      reset_cycles <= 4'd0;
-    end else if (reset_cycles != 4'd8) begin
-      reset_cycles <= reset_cycles + 4'd1;
-    end
-    if (!rst_n && reset_cycles == 4'd7) begin
-      checks_on <= 1'b1;
-    end
-  end
-`endif
-
   // Lane entries of the beat register
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     assign lane_entry[lane] = {beat_lane_code[lane][9:2], beat_lane_row[lane]};
@@ -242,6 +222,24 @@ module dje_dispatch (
     end
 
 `ifndef SYNTHESIS
+    // Start the checks after the first full reset, because the slices' credit returns
+    // can hold any value until a reset of the specification's eight cycles has flushed them.
+    // verilator lint_off PROCASSINIT
+    logic [3:0] reset_cycles = 4'd0;
+    logic       checks_on = 1'b0;
+    // verilator lint_on PROCASSINIT
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        reset_cycles <= 4'd0;
+      end else if (reset_cycles != 4'd8) begin
+        reset_cycles <= reset_cycles + 4'd1;
+      end
+      if (!rst_n && reset_cycles == 4'd7) begin
+        checks_on <= 1'b1;
+      end
+    end
+
     // Invariants
     queue_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) queue_count_next <= 4'd8);
     head_before_storage: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) head_valid || storage_count == 4'd0);

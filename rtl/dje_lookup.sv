@@ -128,26 +128,6 @@ module dje_lookup (
   logic                                spine_clk;
   logic                                spine_value_clk;
 
-`ifndef SYNTHESIS
-  // Start the checks after the first full reset, because the slices' requests can hold any value until a reset
-  // of the specification's eight cycles has flushed them.
-  // verilator lint_off PROCASSINIT
-  logic [3:0] reset_cycles = 4'd0;
-  logic       checks_on = 1'b0;
-  // verilator lint_on PROCASSINIT
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      reset_cycles <= 4'd0;
-    end else if (reset_cycles != 4'd8) begin
-      reset_cycles <= reset_cycles + 4'd1;
-    end
-    if (!rst_n && reset_cycles == 4'd7) begin
-      checks_on <= 1'b1;
-    end
-  end
-`endif
-
   // Store requests in arrival order
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_place
     logic [1:0][REQUEST_BITS-1:0] place_data;
@@ -193,6 +173,24 @@ module dje_lookup (
     end
 
 `ifndef SYNTHESIS
+    // Start the checks after the first full reset, because the slices' requests can hold
+    // any value until a reset of the specification's eight cycles has flushed them.
+    // verilator lint_off PROCASSINIT
+    logic [3:0] reset_cycles = 4'd0;
+    logic       checks_on = 1'b0;
+    // verilator lint_on PROCASSINIT
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        reset_cycles <= 4'd0;
+      end else if (reset_cycles != 4'd8) begin
+        reset_cycles <= reset_cycles + 4'd1;
+      end
+      if (!rst_n && reset_cycles == 4'd7) begin
+        checks_on <= 1'b1;
+      end
+    end
+
     // Invariants
     place_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) place_count <= 2'd2);
 `endif
@@ -424,6 +422,24 @@ module dje_lookup (
   end
 
 `ifndef SYNTHESIS
+  // Start the checks after the first full reset, because the slices' requests can hold any
+  // value until a reset of the specification's eight cycles has flushed them.
+  // verilator lint_off PROCASSINIT
+  logic [3:0] reset_cycles = 4'd0;
+  logic       checks_on = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (!rst_n && reset_cycles == 4'd7) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Invariants
   load_not_during_lookup: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !((load_bucket_write || load_value_write != 4'd0) && (grant_valid || compare_valid)));
