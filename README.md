@@ -10,7 +10,7 @@ The four slices (top row, hardened once as dje_slice and placed four times) stan
 
 ## Status
 
-The design is not signed off. RTL freeze is declared at commit 50c3c87 (see below). The slice (dje_slice) is signed off: a whole `signoff run signoff/dje_slice.toml --record` gave SIGNOFF PASS on the slice rebuilt from the frozen RTL (runs/slice_route_second.rst, figures in runs/signoff.csv). The top (malaga_dje) routes in the new floorplan; its GDS and whole sign-off run are the subject of runs/top_route_second.rst. Every miss stands in signoff/pending with its figure.
+The design is not signed off. RTL freeze is declared at commit 2521604 (see below). The slice (dje_slice) is signed off: a whole `signoff run signoff/dje_slice.toml --record` gave SIGNOFF PASS on the slice rebuilt from the frozen RTL (runs/slice_route_second.rst, figures in runs/signoff.csv). The top (malaga_dje) routes in the new floorplan; its GDS and whole sign-off run are the subject of runs/top_route_second.rst. Every miss stands in signoff/pending with its figure.
 
 | item | state |
 |---|---|
@@ -31,7 +31,7 @@ The design is not signed off. RTL freeze is declared at commit 50c3c87 (see belo
 
 ## RTL freeze
 
-RTL freeze is declared at commit 50c3c87. Its last changes made the simulation checks of the slice's modules, the dispatcher, the lookup unit and the merge wait for a full reset of eight cycles, because gate simulation from a random start (test=reset_clk) tripped them after a reset of one or two cycles. The die's measured outline at freeze is 446.688 x 235.170 um, with each slice 86.400 x 104.760 um. After freeze, an RTL change needs a reason from a report, a review or a failing test.
+RTL freeze is declared at commit 2521604. Its last changes made the simulation checks of the slice's modules, the dispatcher, the lookup unit and the merge wait for a full reset of eight cycles, because gate simulation from a random start (test=reset_clk) tripped them after a reset of one or two cycles. The die's measured outline at freeze is 446.688 x 235.170 um, with each slice 86.400 x 104.760 um. After freeze, an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
