@@ -21,7 +21,10 @@ Detailed routing took 53 minutes and ended with no violation. The whole `signoff
 --record` then passed every check but gate simulation, which failed on the same reset hazard in the top's
 dispatcher, lookup unit and merge, whose RTL the slice's bench simulates around the slice's netlist. Those three
 were changed in the same way (their synthesized netlist is unchanged but for source line attributes), gate
-simulation then passed 24 of 24 on its own, and the whole run was repeated (figures below are from it).
+simulation then passed 24 of 24 on its own, and the whole run was repeated: SIGNOFF PASS. It was repeated once
+more on the frozen RTL, after the dispatcher's and lookup unit's check enables were moved into their assertion
+blocks for sign-off's design check (the slice's synthesized netlist is byte for byte the one that was routed).
+The figures below are from these runs, which agree.
 
 .. list-table::
    :header-rows: 1
