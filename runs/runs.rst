@@ -119,5 +119,13 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - 0
      - 0 (router and deck)
      - 3,196.0
+   * - `top_route_second <top_route_second.rst>`_
+     - GDS, sign-off run not finished
+     - setup met (sign-off); -95.6 in the flow's mode
+     - 0 (sign-off)
+     - -13.4 (FF, sign-off)
+     - 0
+     - 0 (router); deck not finished
+     - 4,726.5 (top's own, after the tree)
 
 Runs that decided something without a layout: `mutants_part_select <mutants_part_select.rst>`_ (the bench through the Yosys path) and `placement_check <placement_check.rst>`_ (the largest dictionary that always places).

@@ -72,3 +72,53 @@ test_mode and scan_en into the hclk domain's reset synchronizer and snapshot reg
 set_max_delay. The flow's SDC leaves test_mode and scan_en free, while sign-off's func mode holds them at 0 and
 its shift mode runs at 10 ns, so these paths exist only in the flow. Repair could not fix them and left four
 endpoints.
+
+Detailed routing, GDS and sign-off
+----------------------------------
+
+Detailed routing took 79.5 minutes at 8 threads (peak 21.4 GB) and ended with no violation:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 15663.
+   [INFO DRT-0199]   Number of violations = 2282.
+   [INFO DRT-0199]   Number of violations = 1670.
+   [INFO DRT-0199]   Number of violations = 66.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The GDS (103 MB, with the routed slice merged) was written. The flow's final report, in its own mode with
+test_mode and scan_en free, gives -95.6 ps setup at SS (the test-mode paths into hclk above), -13.4 ps hold at
+FF, 585.0 ps insertion and 155.8 ps skew of the top's own sinks at SS with extracted parasitics. Its drop
+estimate is 2.89% on VDD and 2.92% on VSS, top cells only, above the top's 2% share.
+
+A whole `signoff run signoff/malaga_dje.toml --record` was started on the routed top. When the session ended,
+these checks had reported and the deck (drc) and mutants had not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, design, bench, coverage, constrained, exceptions, sdc
+     - pass
+   * - antenna, placement, crossings, grid, equiv, rtl, parasitics, corners, macros, lvs, gatesim
+     - pass but for their pending rows from before routing, which are now removed
+   * - slack
+     - setup passes at every corner in func and shift; hold misses by up to 13.4 ps at FF (60 of 16,532
+       endpoints), 3.6 ps at SS (3) and 7.7 ps at TT (1)
+   * - electrical
+     - slew over 320 ps at 446 pins at SS (worst 450.6 ps), 16 at TT, 17 at FF; 2 drivers over their
+       capacitance limit
+   * - clocks
+     - clock slew of 109.2 ps against 60 ps at 68 of 6,548 clock pins at TT
+   * - structure
+     - 66 constant outputs and 152 unread inputs not yet listed with reasons
+   * - power, ir
+     - stopped: the locked power.macro_mw names fakeram_256x128 and fakeregfile_64x64, which stand only inside
+       the slice and so are not macros of the top's layout
+   * - drc, mutants, levels, record
+     - not finished
+
+The hold and slew misses are the work of an ECO stage on the routed top (as slice-repair does for the slice),
+which was not run. The flat timing and the insertion and skew figures over every level need this run's output
+and were not run.

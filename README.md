@@ -10,7 +10,7 @@ The four slices (top row, hardened once as dje_slice and placed four times) stan
 
 ## Status
 
-The design is not signed off. RTL freeze is declared at commit 2521604 (see below). The slice (dje_slice) is signed off: a whole `signoff run signoff/dje_slice.toml --record` gave SIGNOFF PASS on the slice rebuilt from the frozen RTL (runs/slice_route_second.rst, figures in runs/signoff.csv). The top (malaga_dje) routes in the new floorplan; its GDS and whole sign-off run are the subject of runs/top_route_second.rst. Every miss stands in signoff/pending with its figure.
+The design is not signed off. RTL freeze is declared at commit 2521604 (see below). The slice (dje_slice) is signed off: a whole `signoff run signoff/dje_slice.toml --record` gave SIGNOFF PASS on the slice rebuilt from the frozen RTL (runs/slice_route_second.rst, figures in runs/signoff.csv). The top (malaga_dje) is routed with no violation in the new floorplan and has a GDS; its whole sign-off run had not finished when these figures were taken, and it misses hold by up to 13.4 ps at FF, the slew limit at 446 pins and the clock slew limit at 68 clock pins (runs/top_route_second.rst). Every miss stands in signoff/pending with its figure.
 
 | item | state |
 |---|---|
@@ -24,7 +24,7 @@ The design is not signed off. RTL freeze is declared at commit 2521604 (see belo
 | slice | SIGNOFF PASS: setup +31.4 ps at SS, hold +7.5 ps at FF, IR drop 0.442%, DRC 0 and LVS pass |
 | top floorplan | 446.7 x 235.2 um (1.90:1) with a 38 um band over the lookup macros; global routing at placement had no overflow (runs/top_floorplan_ratio.rst) |
 | top clock tree | built: gate copies, trunk to the slice pins, register tree balanced to the slices' flops, early groups delayed and late balancing cells upsized |
-| top routing, GDS, sign-off | see runs/top_route_second.rst |
+| top routing, GDS, sign-off | routed with 0 global-route overflow and 0 router violations, GDS written; sign-off run not finished: setup passes, hold, slew and clock slew miss (runs/top_route_second.rst) |
 | flat timing, insertion and skew over every level | scripts written and self-tested on the slice; not yet run on a signed-off top |
 | hand-off views, `make signoff` | written (`make handoff`, `make signoff`), not yet run to the end |
 | 960 MHz ECO | not started |
@@ -35,7 +35,7 @@ RTL freeze is declared at commit 2521604. Its last changes made the simulation c
 
 ## Targets and results
 
-Slice figures are from commit c615553's flow and RTL (run slice_route_second). Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% on the macros and 30 ps of setup uncertainty.
+Slice figures are from commit a7e9ec5's flow and RTL (run slice_route_second), top figures from the same commit's top flow (run top_route_second). Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% on the macros and 30 ps of setup uncertainty.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -43,22 +43,26 @@ Slice figures are from commit c615553's flow and RTL (run slice_route_second). T
 | misses a cycle, block-wide | at least 1.0 | 1.0 | bench test=workload |
 | hit latency | at most 10 cycles | 10 | bench test=workload |
 | slice setup and hold at 920 MHz, routed | at least 0 ps | +31.4 ps setup (func, SS), +7.5 ps hold (FF) | runs/slice_route_second.rst (sign-off) |
-| top setup and hold at 920 MHz | at least 0 ps | see runs/top_route_second.rst | |
+| top setup and hold at 920 MHz, routed | at least 0 ps | setup met at every corner (sign-off), hold -13.4 ps at FF on 60 endpoints | runs/top_route_second.rst (sign-off, unfinished run) |
 | slice cells | about 21,000 (42,000 limit) | 15,924 synthesized, 18,920 placed with taps, tree and hold cells | runs/slice_route_second.rst |
 | top's own cells | about 15,000 (30,000 limit) | 25,130 synthesized, 31,362 after the tree | runs/top_route_second.rst |
 | outline | about 2:1 | 446.7 x 235.2 um (1.90:1) | runs/top_floorplan_ratio.rst |
 | channels between slices | at most 12 um | 10.4 um | runs/top_floorplan_ratio.rst |
 | slice starting utilization | 52% | 52% of the free area by construction | scripts/floorplan_figures.py |
 | SLVT share | at most 25% (20% at 920 MHz) | slice 1.0% of cells (routed), top 0.9% (after the tree) | runs/slice_route_second.rst |
-| clk insertion delay, skew | at most 595 ps, 100 ps | slice alone 311.5 ps and 78.4 ps (flow report); top's own sinks 575.3 ps and 127.0 ps after the tree; over every level not yet measured | runs/slice_route_second.rst, runs/top_route_second.rst |
-| static IR drop | 1% slice, 2% top | slice 0.442% (VDD), 0.424% (VSS) | runs/slice_route_second.rst |
+| clk insertion delay, skew | at most 595 ps, 100 ps | slice alone 311.5 ps and 78.4 ps (flow report); top's own sinks 585.0 ps and 155.8 ps routed (flow report); over every level not yet measured | runs/slice_route_second.rst, runs/top_route_second.rst |
+| static IR drop | 1% slice, 2% top | slice 0.442% (VDD), 0.424% (VSS); top not measured by sign-off (its power check stops on the locked macro list), flow estimate 2.89% | runs/slice_route_second.rst, runs/top_route_second.rst |
 | 960 MHz ECO | all targets | not started | |
 
 The SDCs set no set_max_transition on clock paths, so no clock-pin slew script is needed.
 
 ## Open items
 
-- The top's clock tree misses its skew target: after the tree its own sinks arrive from about 490 to 575 ps at SS, 127 ps of skew against 100 ps. The latest sinks are those of the tree builder's own latest branches, not of the balancing cells, so upsizing those cells did not move them.
+- The top's whole sign-off run had not finished (the deck and mutants were still running; the top's mutant check passes in CI), so it is not recorded in runs/signoff.csv, and the flat timing and insertion and skew over every level were not run. The top's pending rows give the figures that were reported.
+- The top misses hold by up to 13.4 ps at FF on 60 endpoints, the slew limit at 446 pins and the clock slew limit at 68 clock pins after routing. An ECO stage on the routed top, like the slice's, is the next step.
+- Sign-off's power and IR checks stop at the top because the locked power.macro_mw lists fakeram_256x128 and fakeregfile_64x64, which stand only inside the slice. The flow's own estimate of the top's drop is 2.89%, above its 2% share.
+- The routed top's 66 constant outputs and 152 unread inputs are not yet listed with reasons.
+- The top's clock tree misses its skew target: after the tree its own sinks arrive from about 490 to 575 ps at SS, 127 ps of skew against 100 ps, and 155.8 ps after routing. The latest sinks are those of the tree builder's own latest branches, not of the balancing cells, so upsizing those cells did not move them.
 - The flow's SDC leaves test_mode and scan_en free, so the top's repair after global routing spent its effort on test-mode paths into the hclk domain (up to -169 ps) that sign-off's func mode holds off by case analysis.
 - Three slice mutants survive: two in the miss entries' word update, which the new word_copy case was written toward but does not catch, and the hit unit's load_valid reset, which no test at the ports can see because the loader's valid is cleared by the same reset edge.
 - The replay_order case depends on about 14 cycles between two fills, which the specification does not guarantee.
