@@ -11,7 +11,7 @@ TOP_SIGNOFF ?= build/signoff/malaga_dje
 DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDFL* ICGx*DC_ASAP7*
 
 SLICE_FINAL = $(SLICE_WORK)/results/asap7/dje_slice/base/6_final
-TOP_FINAL = $(TOP_WORK)/results/asap7/malaga_dje/eco/6_final
+TOP_FINAL = $(TOP_WORK)/results/asap7/malaga_dje/base/6_final
 KIT_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # The top's views read the slice's view and the port driver's library of the same corner

@@ -47,15 +47,15 @@ signoff_verdict() {
 }
 
 slice_odb=build/flow/dje_slice/results/asap7/dje_slice/base/6_final.odb
-top_odb=build/topflow/malaga_dje/results/asap7/malaga_dje/eco/6_final.odb
+top_odb=build/topflow/malaga_dje/results/asap7/malaga_dje/base/6_final.odb
 
 # Slice to GDS, then its sign-off
 step slice_flow make -f flow/flow.mk NUM_CORES="$threads" slice-place slice-netlist slice-layout
 step slice_signoff level_signoff dje_slice
 
-# Slice views from the routed slice and sign-off's parasitics, then the top to GDS, its timing ECO and its sign-off
+# Slice views from the routed slice and sign-off's parasitics, then the top to GDS and its sign-off
 step slice_views make -f flow/top.mk NUM_CORES="$threads" SLICE_SPEF_DIR=build/signoff/dje_slice/parasitics top-abstract
-step top_flow make -f flow/top.mk NUM_CORES="$threads" top-place top-netlist top-layout top-eco
+step top_flow make -f flow/top.mk NUM_CORES="$threads" top-place top-netlist top-layout
 step top_signoff level_signoff malaga_dje
 
 # Own checks on the final databases
