@@ -53,17 +53,17 @@ Severity is one of: breaks function, breaks a requirement, risks closure, minor.
      - The skew budget left out OCV. Two sinks that share only the root spread by about 50 ps from the 5% derate at 500 ps of insertion, so sinks planned within 40 ps of the mean gave 130 ps.
      - breaks a requirement
      - Skew is the latest late arrival less the earliest early arrival. The nominal spread is planned as 50 ps (25 in a slice, 10 between slice pins, 15 for the top's own sinks), and insertion as 480 ps nominal, 504 ps late.
-     - runs slice_route_final (slice alone 314.1 ps and 71.0 ps at SS) and top_route_first (top's own sinks 582.5 ps and 147.0 ps after the tree); the flat figure over every level (scripts/clock_tree_figures.py) needs the routed top (not run yet)
+     - runs slice_route_final (slice alone 314.1 ps and 71.0 ps at SS) and top_route_first (top's own sinks 582.5 ps and 147.0 ps after the tree); over every level of the routed top, scripts/clock_tree_figures.py gives 612.6 ps and 183.4 ps (run top_eco_trial): not met, since the slice's own tree spreads 74 ps from early to late against the 25 ps planned
    * - R9
      - Macro input hold at FF failed even with a 40 ps macro clock advance. A flop's clock-to-output of 42 to 50 ps at FF against 50 ps of hold plus 8 ps of uncertainty, with 24 ps of OCV on split branches, leaves -12 to -20 ps.
      - risks closure
      - Macros are clocked with their flops, with no advance, and the macro channels keep rows for about one delay cell a flop-fed macro input.
-     - runs slice_route_final (hold at FF +7.2 ps at sign-off, 1,252 hold cells of which 117 before macro inputs) and top_cts_trial (1,704 hold cells); the top's routed hold is not measured yet
+     - runs slice_route_final (hold at FF +7.2 ps at sign-off, 1,252 hold cells of which 117 before macro inputs) and top_cts_trial (1,704 hold cells); the routed top has 2,019 hold cells, one before a macro input, and misses hold at FF by up to 13.4 ps on 60 endpoints at sign-off, 4 of them at the bucket macro's write data inputs and 29 at slice 0's probe inputs (run top_signoff_first)
    * - R10
      - Sign-off adds the requirements' macro powers to the power that the macros' Liberty gives (about 2.5 mW a clock pin at 920 MHz), so the drop is computed with more macro power than the requirements state.
      - minor
      - The requirements' figures stand and the drop is computed on the high side. The register file's write clock is gated.
-     - sign-off's ir check: the slice drops 0.445% (run slice_route_final); the top's check needs its routed database (not run yet)
+     - sign-off's ir check: the slice drops 0.445% (run slice_route_final); at the top the check stops on the locked macro list (run top_signoff_first)
    * - R11
      - The die did not fit its own floorplan. Four slices of 96 um with 12 um channels need 420 um of a 415 um die, and the macro row left only 5 um under it.
      - minor

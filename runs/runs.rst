@@ -127,5 +127,21 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - 0
      - 0 (router); deck not finished
      - 4,726.5 (top's own, after the tree)
+   * - `top_signoff_first <top_signoff_first.rst>`_
+     - whole sign-off run of the routed top
+     - +29.5 (func, sign-off); -20.4 flat
+     - 0 (sign-off)
+     - -13.4 (FF, sign-off); -29.0 flat
+     - 0
+     - 0 (router); deck: 40 M6.AUX.3 markers
+     - 4,772.9 (top's own)
+   * - `top_eco_trial <top_eco_trial.rst>`_
+     - timing ECO on the routed top (failed)
+     - +14.6 (flow mode, on wires with shorts)
+     - 0
+     - -2.6 (FF)
+     - 0
+     - 1,195 (router)
+     - 4,810.3 (top's own)
 
 Runs that decided something without a layout: `mutants_part_select <mutants_part_select.rst>`_ (the bench through the Yosys path) and `placement_check <placement_check.rst>`_ (the largest dictionary that always places).
