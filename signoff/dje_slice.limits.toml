@@ -30,3 +30,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 52% starting utilization, 86.400 x 104.760 um
+[[goal]]
+figure = "die_area_um2"
+max = 9052

@@ -15,7 +15,8 @@ top_layer = "M7"
 
 [power]
 mode = "func"
-macro_mw = { fakeram7_256x256 = 3.0, fakeram_256x128 = 2.0, fakeregfile_64x64 = 1.0 }
+# the top's own macros; each slice counts at its own run's power, which holds its 256x128 and 64x64 macros
+macro_mw = { fakeram7_256x256 = 3.0 }
 
 # functional clocks
 [[timing.clock]]
@@ -80,3 +81,8 @@ min = 1.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 10
+
+# outline at RTL freeze: four slices at 52% starting utilization in a row over the spine, 446.688 x 235.170 um
+[[goal]]
+figure = "die_area_um2"
+max = 105050
