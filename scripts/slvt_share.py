@@ -29,9 +29,11 @@ DAMAGE = """\
 read_db {%s}
 set block [ord::get_db_block]
 set swapped 0
-foreach inst [$block getInsts] {
+set insts [$block getInsts]
+set total [llength $insts]
+foreach inst $insts {
   set name [[$inst getMaster] getName]
-  if {[regexp {^(.*)_ASAP7_75t_L$} $name -> base] && $swapped * 3 < [llength [$block getInsts]]} {
+  if {[regexp {^(.*)_ASAP7_75t_L$} $name -> base] && $swapped * 3 < $total} {
     set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
     if {$twin ne "NULL" && [$inst swapMaster $twin]} {
       incr swapped
