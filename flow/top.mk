@@ -15,6 +15,7 @@ TOP_DONT_USE = $(DONT_USE) *_ASAP7_75t_R
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/malaga_dje/config.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' SLICE_ABSTRACT=$(abspath $(SLICE_ABSTRACT)) \
+	SLICE_GDS=$(abspath $(TOP_SLICE_GDS)) \
 	$(foreach view,SLICE_LEF SLICE_LIB_SS SLICE_LIB_TT SLICE_LIB_FF,$(if $($(view)),$(view)=$(abspath $($(view)))))
 
 TOP_RESULTS = $(TOP_WORK)/results/asap7/malaga_dje/base
@@ -25,7 +26,13 @@ SLICE_STAGES = 6_final 5_route 4_cts 3_place
 SLICE_ODB ?= $(firstword $(foreach stage,$(SLICE_STAGES),$(wildcard $(SLICE_RESULTS)/$(stage).odb)))
 
 .PHONY: top-abstract top-synth top-floorplan top-place top-report top-netlist top-early top-clean \
-	top-layout top-cts top-cts-report top-route top-final top-final-report top-eco
+	top-layout top-cts top-cts-report top-route top-final top-final-report top-eco top-slice-gds
+
+# Slew at the slice's clock pin for each corner, in ps, as the top's pin driver delivers it
+SLICE_CLOCK_SLEW ?= SS 25 TT 20 FF 16
+# Slew at the slice's data inputs that each corner's view is written for, and the limit that the views set on them
+SLICE_INPUT_SLEW ?= SS 60 TT 40 FF 0
+SLICE_MAX_TRANSITION ?= 60
 
 # Slice abstract: the LEF once, and the Liberty of each corner in a session of its own
 SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -33,12 +40,15 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl \
 	DJE_VIEW_ODB=$(abspath $(SLICE_ABSTRACT))/slice.odb DJE_VIEW_STAGE=$(notdir $(SLICE_ODB)) \
 	DJE_VIEW_DIR=$(abspath $(SLICE_ABSTRACT)) DJE_VIEW_SDC=constraints/dje_slice.sdc \
+	DJE_VIEW_CLOCK_SLEW='$(SLICE_CLOCK_SLEW)' DJE_VIEW_INPUT_SLEW='$(SLICE_INPUT_SLEW)' \
+	DJE_VIEW_MAX_TRANSITION=$(SLICE_MAX_TRANSITION) \
 	$(if $(SLICE_SPEF_DIR),DJE_VIEW_SPEF_DIR=$(abspath $(SLICE_SPEF_DIR)))
 
 top-abstract:
 	@test -n "$(SLICE_ODB)" || { echo "top-abstract: no slice database in $(SLICE_RESULTS)"; exit 1; }
 	mkdir -p $(SLICE_ABSTRACT)
-	rm -f $(SLICE_ABSTRACT)/dje_slice.lef $(SLICE_ABSTRACT)/dje_slice_*.lib $(SLICE_ABSTRACT)/slice.*
+	rm -f $(SLICE_ABSTRACT)/dje_slice.lef $(SLICE_ABSTRACT)/dje_slice_*.lib $(SLICE_ABSTRACT)/dje_slice_clock_*.txt \
+		$(SLICE_ABSTRACT)/slice.*
 	@# Copy the database first, so that every view comes from one state while the slice flow runs on
 	cp $(SLICE_ODB) $(SLICE_ABSTRACT)/slice.odb
 	if [ -f $(basename $(SLICE_ODB)).spef ]; then cp $(basename $(SLICE_ODB)).spef $(SLICE_ABSTRACT)/slice.spef; fi
@@ -48,6 +58,17 @@ top-abstract:
 	$(SLICE_ORFS) CORNER=BC DJE_CORNER=FF RUN_LOG_NAME_STEM=abstract_FF run
 	ls -l $(SLICE_ABSTRACT)/dje_slice.lef $(SLICE_ABSTRACT)/dje_slice_SS.lib $(SLICE_ABSTRACT)/dje_slice_TT.lib \
 		$(SLICE_ABSTRACT)/dje_slice_FF.lib
+
+# Slice layout for the top's GDS merge
+# The merge adds every cell it reads to the top's cell of the same name, and pdngen names a fitted via array after
+# its cuts alone. The slice's VIA56_1_2_66_58, 4 nm taller on M6, thus bent the top's VDD strap at each of its own
+# vias of that name (M6.AUX.3), so the slice's via cells are merged under names of their own.
+TOP_SLICE_GDS = $(TOP_WORK)/slice/dje_slice.gds
+
+top-slice-gds:
+	mkdir -p $(dir $(TOP_SLICE_GDS))
+	$(or $(KLAYOUT_CMD),klayout) -zz -rd in_gds=$(SLICE_RESULTS)/6_final.gds -rd out_gds=$(TOP_SLICE_GDS) \
+		-rd prefix=dje_slice_ -r flow/scripts/slice_gds_vias.py
 
 # Top stages
 top-synth:
@@ -82,7 +103,7 @@ top-cts-report:
 top-route:
 	$(TOP_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-top-final:
+top-final: top-slice-gds
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(MAKE) --no-print-directory -f flow/top.mk top-final-report
 
@@ -99,7 +120,7 @@ top-final-report:
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/malaga_dje/eco
 TOP_ECO = $(TOP_ORFS) CORNERS='slow fast' FLOW_VARIANT=eco
 
-top-eco:
+top-eco: top-slice-gds
 	mkdir -p $(TOP_ECO_RESULTS)
 	for kind in odb sdc spef; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_ECO_RESULTS)/6_0_routed.$$kind; done
 	$(TOP_ECO) SKIP_REPORT_METRICS=1 DJE_TOP_SDC=$(CURDIR)/constraints/malaga_dje.sdc \

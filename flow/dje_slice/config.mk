@@ -72,4 +72,4 @@ $(dje_results)/2_1_floorplan.odb: $(DJE_SCRIPTS)/slice_outline.tcl $(DJE_SCRIPTS
 $(dje_results)/3_3_place_gp.odb: $(DJE_SCRIPTS)/scan_stitch.tcl $(DJE_SCRIPTS)/scan_port_buffer.tcl
 $(dje_results)/3_5_place_dp.odb: $(DJE_SCRIPTS)/place_repair.tcl
 $(dje_results)/4_1_cts.odb: $(DJE_SCRIPTS)/cts_setup.tcl $(DJE_SCRIPTS)/cts_balance.tcl $(DJE_SCRIPTS)/scan_reorder.tcl \
-                             $(DJE_SCRIPTS)/slice_cts_repair.tcl
+                             $(DJE_SCRIPTS)/slice_cts_repair.tcl $(DJE_SCRIPTS)/mode_repair.tcl

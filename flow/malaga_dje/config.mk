@@ -35,7 +35,8 @@ export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(SL
 # cells out of the netlist
 export ADDITIONAL_LIBS     += $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 export GDS_ALLOW_EMPTY      = fake.*
-# The routed slice's layout is merged into the top's GDS
+# The routed slice's layout is merged into the top's GDS. flow/top.mk passes a copy of it whose via cells are
+# renamed, to keep them apart from the top's vias of the same name.
 SLICE_GDS ?= $(DJE_ROOT)/build/flow/dje_slice/results/asap7/dje_slice/base/6_final.gds
 export ADDITIONAL_GDS       = $(SLICE_GDS)
 export POST_SYNTH_TCL       = $(DJE_SCRIPTS)/scan_swap.tcl
@@ -66,8 +67,12 @@ export TNS_END_PERCENT      = 100
 ifneq ($(filter do-4% do-5% do-6%,$(MAKECMDGOALS)),)
 export CORNERS              = slow fast
 export SETUP_SLACK_MARGIN   = 10
-export HOLD_SLACK_MARGIN    = 10
+export HOLD_SLACK_MARGIN    = 15
 endif
+# Routed wires slowed 446 edges past the 320 ps limit at SS that the global route's estimate had passed, and two
+# drivers past their capacitance limit, so repair_design keeps margin on both.
+export SLEW_MARGIN          = 20
+export CAP_MARGIN           = 15
 export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(SLICE_LIB_FF) \
                               $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
@@ -92,4 +97,4 @@ $(dje_results)/2_4_floorplan_pdn.odb: $(DJE_SCRIPTS)/top_pdn.tcl
 $(dje_results)/3_3_place_gp.odb: $(DJE_SCRIPTS)/top_scan_stitch.tcl $(DJE_SCRIPTS)/scan_port_buffer.tcl
 $(dje_results)/3_5_place_dp.odb: $(DJE_SCRIPTS)/place_repair.tcl
 $(dje_results)/4_1_cts.odb: $(DJE_SCRIPTS)/top_cts.tcl $(DJE_SCRIPTS)/cts_setup.tcl $(DJE_SCRIPTS)/cts_balance.tcl \
-                             $(DJE_SCRIPTS)/scan_reorder.tcl $(DJE_SCRIPTS)/top_cts_repair.tcl
+                             $(DJE_SCRIPTS)/scan_reorder.tcl $(DJE_SCRIPTS)/top_cts_repair.tcl $(DJE_SCRIPTS)/mode_repair.tcl

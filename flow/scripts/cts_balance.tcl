@@ -2,10 +2,9 @@
 
 # Hang macro clock pins on the register tree
 # Each pin gets a BUFx12 of its own, placed at the pin and fed from the net that feeds the nearest leaf buffer of
-# the ungated register tree. Fed from the leaf net itself, the 25 fF pin and the wire to it left the slice's macros
-# 35 ps behind the flops. Fed one level higher still, they came out 20 ps ahead of the flops once the wires were
-# extracted, because the placement estimate makes the long M5 feed slower than it is.
-proc cts_feed_macros {block pins leaf_pattern} {
+# the ungated register tree, or from a net the given number of levels above that. Fed from the leaf net itself,
+# the 25 fF pin and the wire to it left the slice's macros 35 ps behind the flops.
+proc cts_feed_macros {block pins leaf_pattern {levels_up 0}} {
   set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   set leaf_buffers {}
   foreach inst [$block getInsts] {
@@ -36,6 +35,11 @@ proc cts_feed_macros {block pins leaf_pattern} {
       }
     }
     set feed [[$best findITerm A] getNet]
+    for {set level 0} {$level < $levels_up} {incr level} {
+      set upper [[[$feed getFirstOutput] getInst] findITerm A]
+      if {$upper eq "NULL"} break
+      set feed [$upper getNet]
+    }
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
     set net [odb::dbNet_create $block clknet_macro_$index]
     $net setSigType CLOCK
@@ -98,9 +102,12 @@ proc cts_sink_groups {block} {
 # 90th unless given) gets BUFx2 cells in front of its driver, one for each 15 ps that it lacks but at most a given
 # number a round, and the check is repeated up to a given number of rounds. With place "sinks" the cells go
 # between the driver and the group's own sinks, so that a driver that also feeds later branches (a clock gate
-# with flops on its output and on its subtree) does not delay those twice.
+# with flops on its output and on its subtree) does not delay those twice. With place "auto" they go in front of
+# the driver, where a BUFx2 drives a single pin and keeps the clock slew low, except at such a clock gate, whose
+# own sinks get BUFx6f cells.
 proc cts_delay_early_groups {block label {rounds 3} {most 1} {percentile 90} {place driver} {step 15.0}} {
   set buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
+  set sinks_cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_L] 0]
   set balance_index 0
   set target ""
   for {set round 0} {$round < $rounds} {incr round} {
@@ -129,7 +136,21 @@ proc cts_delay_early_groups {block label {rounds 3} {most 1} {percentile 90} {pl
       set count [expr {max(1, min($most, int(($target - 8.0 - $mean) / $step)))}]
       lassign [$inst getLocation] driver_x driver_y
       set location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]]
-      if {$place eq "sinks"} {
+      set group_place $place
+      set cell $buffer_cell
+      if {$place eq "auto"} {
+        # Delay at the driver's input, unless the driver is a clock gate that also feeds buffers below it
+        set group_place driver
+        if {$input eq "CLK"} {
+          foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+              set group_place sinks
+              set cell $sinks_cell
+            }
+          }
+        }
+      }
+      if {$group_place eq "sinks"} {
         set load_pins {}
         foreach name [dict get $groups $driver] {
           lappend load_pins {*}[get_pins $name]
@@ -138,10 +159,10 @@ proc cts_delay_early_groups {block label {rounds 3} {most 1} {percentile 90} {pl
         set load_pins [get_pins $driver/$input]
       }
       for {set buffer 0} {$buffer < $count} {incr buffer} {
-        insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [lindex $load_pins 0]] \
+        insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $load_pins 0]] \
           -load_pins $load_pins -location $location \
           -buffer_name clkbuf_balance_$balance_index -net_name clknet_balance_$balance_index
-        if {$place eq "sinks"} {
+        if {$group_place eq "sinks"} {
           # insert_buffer appends a number to the names, so the new cell is found from its output net
           set new_net [$block findNet [get_full_name [get_nets -of_objects [lindex $load_pins 0]]]]
           $new_net setSigType CLOCK
@@ -189,6 +210,62 @@ proc cts_trim_late_groups {block label target {rounds 3}} {
     }
     puts [format "%s: trim round %d, latest late arrival %.1f ps, target %.1f ps, %d balancing cells upsized" \
       $label $round $latest $target $resized]
+    if {!$resized} break
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
+# Trim each group by its driver's size
+# Balancing cells come in steps of 15 to 30 ps, which leaves the groups spread by about that much. The target is
+# the median of the group means. A group whose sinks arrive on average more than the tolerance after it gets its
+# driver one size larger a round, and one that arrives more than the tolerance before it one size smaller, while
+# the slew at its sinks stays under the given limit. Only leaf, macro and balancing buffers are sized, and clock
+# gates and the tree's upper levels stay as built.
+proc cts_trim_group_sizes {block label {rounds 4} {tolerance 5.0} {slew_limit 45.0}} {
+  set sizes {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  set target ""
+  for {set round 0} {$round < $rounds} {incr round} {
+    sta::worst_slack_cmd max
+    set resized 0
+    set means {}
+    set slews {}
+    set groups [cts_sink_groups $block]
+    dict for {driver pins} $groups {
+      set sum 0.0
+      set slew 0.0
+      foreach pin $pins {
+        set sum [expr {$sum + [cts_late_arrival $pin]}]
+        set slew [expr {max($slew, [get_property [get_pins $pin] slew_max])}]
+      }
+      dict set means $driver [expr {$sum / [llength $pins]}]
+      dict set slews $driver $slew
+    }
+    # Aim at the median of the group means, taken once
+    if {$target eq ""} {
+      set sorted [lsort -real [dict values $means]]
+      set target [lindex $sorted [expr {[llength $sorted] / 2}]]
+    }
+    dict for {driver mean} $means {
+      set slew [dict get $slews $driver]
+      set inst [$block findInst $driver]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_.*)$} $master -> size flavour]} continue
+      set index [lsearch -exact $sizes $size]
+      if {$index < 0} continue
+      if {$mean > $target + $tolerance && $index < [llength $sizes] - 1} {
+        incr index
+      } elseif {$mean < $target - $tolerance && $index > 0 && $slew < $slew_limit} {
+        incr index -1
+      } else {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $index]_$flavour]
+      incr resized
+    }
+    puts [format "%s: size round %d, group means %.1f to %.1f ps, target %.1f ps, %d drivers resized" \
+      $label $round [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] \
+      $target $resized]
     if {!$resized} break
     detailed_placement
     estimate_parasitics -placement

@@ -4,7 +4,10 @@ set block [ord::get_db_block]
 
 # Hang the macro clock pins on the register tree
 source $::env(DJE_ROOT)/flow/scripts/cts_balance.tcl
-cts_feed_macros $block $::cts_macro_clock_pins {^clknet_leaf_[0-9]+_clk_regs$}
+# Each macro buffer is fed one level above the nearest leaf buffer's input. Fed from that input itself, the macros
+# ended up 25 ps behind the flops at the placement estimate and 8 ps behind once routed (the latest sinks of the
+# slice). One level up they come about 5 ps ahead of the flops' median at the estimate.
+cts_feed_macros $block $::cts_macro_clock_pins {^clknet_leaf_[0-9]+_clk_regs$} 1
 detailed_placement
 global_connect
 
@@ -20,17 +23,6 @@ cts_delay_early_groups $block slice_cts
 source $::env(DJE_ROOT)/flow/scripts/scan_reorder.tcl
 scan_reorder $block slice_cts
 
-# Time against the built tree
-# Sourcing the constraints again moves the port budgets to the mean arrival of the tree.
-set ::clock_tree_built 1
-set flow_directory [pwd]
-cd $::env(DJE_ROOT)
-source $::env(DJE_SLICE_SDC)
-cd $flow_directory
-estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
 # Free the hold delay cells
 # The platform bars every *xp* cell, the HB delay cells too. Hold repair needs them in the narrow channels in
 # front of the macro pins.
@@ -39,10 +31,12 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 # Repair slew with margin
 # Routed wires load the scan enable nets more than the placement estimate, and at 85 loads a net then broke the
 # SE pins' 320 ps limit after routing.
+source $::env(DJE_ROOT)/flow/scripts/mode_repair.tcl
+mode_constraints $::env(DJE_SLICE_SDC) func
 repair_design -slew_margin 20 -cap_margin 10
 
-# Repair setup and hold, then legalize
-repair_timing_helper
+# Repair setup and hold in the sign-off modes, then legalize
+mode_repair $::env(DJE_SLICE_SDC) slice_cts
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 detailed_placement
 optimize_mirroring

@@ -23,13 +23,41 @@ cts_feed_macros $block $sram_pins {^clknet_leaf_[0-9]+_clk$}
 
 # Place a clock buffer of the trunk and give it its own output net
 proc trunk_buffer {block name input_net x y} {
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_trunk_$name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkbuf_trunk_$name]
   set net [odb::dbNet_create $block clknet_trunk_$name]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $input_net
   [$buffer findITerm Y] connect $net
-  $buffer setLocation $x $y
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
   $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# Run the trunk along a path of points
+# A buffer at the path's start drives it, with repeaters at most a given distance apart, and the returned net
+# arrives at the path's end. Every leg has a driver of its own, so that no buffer drives two long wires.
+proc trunk_leg {block name input_net points step} {
+  set length 0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  set pieces [expr {max(1, int(ceil($length / double($step))))}]
+  set net $input_net
+  for {set piece 0} {$piece < $pieces} {incr piece} {
+    # Walk the path to the piece's start
+    set left [expr {$length * $piece / double($pieces)}]
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+      set segment [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+      if {$left <= $segment} {
+        set share [expr {$segment > 0 ? $left / double($segment) : 0.0}]
+        set x [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}]
+        set y [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]
+        break
+      }
+      set left [expr {$left - $segment}]
+    }
+    set net [trunk_buffer $block ${name}_$piece $net $x $y]
+  }
   return $net
 }
 
@@ -52,30 +80,39 @@ set slice_bottom [lindex $pin_places 0 1]
 set band_y [expr {($macro_top + $slice_bottom) / 2}]
 
 # Build the slice trunk
-# A BUFx12 at the clk pin drives the spine up to the band above the lookup macros, where a repeater turns it east
-# to the point between the middle slices. There it splits into a west and an east branch, each ending in a BUFx12
-# halfway between the clock pins of its two slices, so that the four slice pins see equal wire.
+# The clk pin stands in a macro channel near the middle of the south edge. The trunk runs up the channel to the
+# band above the lookup macros and east to the point between the middle slices. There it forks into a west and an
+# east leg, each ending halfway between the clock pins of its two slices, and there it forks again into a branch
+# to each slice's clock pin, where a BUFx16f drives the pin alone. Every slice pin thus sees the same path, and
+# the pin's slew is what the slice's views were written with. At the placement estimate, legs cut into pieces of
+# at most 100 um brought the slice pins 40 ps earlier than pieces of 50 um, because a BUFx16f takes some 18 ps
+# of its own, and a fork of two legs on one buffer left a 69 ps edge at SS.
+set step [ord::microns_to_dbu [expr {[info exists ::env(DJE_TRUNK_STEP)] ? $::env(DJE_TRUNK_STEP) : 100.0}]]
 set port_box [[$block findBTerm clk] getBBox]
 set port_x [$port_box xCenter]
+set port_y [$port_box yMax]
 set port_net [[$block findBTerm clk] getNet]
 set register_loads [$port_net getITerms]
 set west_x [expr {([lindex $pin_places 0 0] + [lindex $pin_places 1 0]) / 2}]
 set east_x [expr {([lindex $pin_places 2 0] + [lindex $pin_places 3 0]) / 2}]
 set centre_x [expr {($west_x + $east_x) / 2}]
-set root_net [trunk_buffer $block root $port_net $port_x [$port_box yMax]]
-set turn_net [trunk_buffer $block turn $root_net $port_x $band_y]
-set centre_net [trunk_buffer $block centre $turn_net $centre_x $band_y]
-set west_net [trunk_buffer $block west $centre_net $west_x $band_y]
-set east_net [trunk_buffer $block east $centre_net $east_x $band_y]
-foreach place $pin_places branch [list $west_net $west_net $east_net $east_net] {
+set centre_net [trunk_leg $block root $port_net \
+  [list [list $port_x $port_y] [list $port_x $band_y] [list $centre_x $band_y]] $step]
+set west_net [trunk_leg $block west $centre_net [list [list $centre_x $band_y] [list $west_x $band_y]] $step]
+set east_net [trunk_leg $block east $centre_net [list [list $centre_x $band_y] [list $east_x $band_y]] $step]
+set pin_driver_gap [ord::microns_to_dbu 3.0]
+foreach place $pin_places leg [list $west_net $west_net $east_net $east_net] leg_x [list $west_x $west_x $east_x $east_x] {
   lassign $place x y name terminal
-  [[$block findInst $name] findITerm $terminal] connect $branch
-  puts "top_cts: $name/$terminal on [$branch getName]"
+  set pin_y [expr {$y - $pin_driver_gap}]
+  set branch [trunk_leg $block ${name}_branch $leg [list [list $leg_x $band_y] [list $x $band_y] [list $x $pin_y]] $step]
+  set pin_net [trunk_buffer $block $name $branch $x $pin_y]
+  [[$block findInst $name] findITerm $terminal] connect $pin_net
+  puts "top_cts: $name/$terminal on [$pin_net getName]"
 }
 
 # Put the register tree behind a buffer of its own at the clk pin
 # The balancing below lengthens this stage, so that the top's registers wait for the slices' flops.
-set register_net [trunk_buffer $block registers $port_net $port_x [$port_box yMax]]
+set register_net [trunk_buffer $block registers $port_net $port_x $port_y]
 foreach iterm $register_loads {
   $iterm connect $register_net
 }
@@ -94,23 +131,24 @@ estimate_parasitics -placement
 # sinks stayed up to 50 ps behind the rest. The cells go next to each group's sinks, and each is counted as
 # 30 ps, so that the groups come up from below. In front of the drivers they delayed the branches below a clock
 # gate twice, and counted as 15 or 20 ps they overshot the target by up to 120 ps.
-set balance_target [cts_delay_early_groups $block top_cts 8 12 98 sinks 30.0]
+set balance_target [cts_delay_early_groups $block top_cts 8 12 98 auto 20.0]
 cts_trim_late_groups $block top_cts $balance_target
 
-# Read the slice's clock latency from its slow view
-# The view gives the earliest and latest arrival at the slice's flops from its clk pin. The midpoint is taken as
-# the slice's mean latency.
-set slice_view [open $::env(SLICE_LIB_SS)]
-set text [read $slice_view]
-close $slice_view
-if {![regexp {pin\("?clk"?\)\s*\{.*?min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
-      $text -> slice_early] ||
-    ![regexp {pin\("?clk"?\)\s*\{.*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
-      $text -> slice_late]} {
-  utl::error FLW 942 "top_cts: no clock tree latency for clk in $::env(SLICE_LIB_SS)"
+# Read the slice's clock latency at SS
+# The views are written with the slew that the pin drivers deliver, and the slice's mean late arrival from its
+# pin is written beside them. The midpoint of the earliest early and the latest late arrival, which the view's
+# clock tree paths give, lies some 25 ps below that mean, and a top balanced to it clocked its own registers early.
+set latency_file [file join [file dirname $::env(SLICE_LIB_SS)] dje_slice_clock_SS.txt]
+if {![file exists $latency_file]} {
+  utl::error FLW 942 "top_cts: no slice clock latency in $latency_file"
 }
-set slice_latency [expr {($slice_early + $slice_late) / 2.0}]
-puts [format "top_cts: slice latency %.1f to %.1f ps, mean taken as %.1f ps" $slice_early $slice_late $slice_latency]
+set latency_handle [open $latency_file]
+set slice_clock [read $latency_handle]
+close $latency_handle
+if {![regexp {late_mean ([0-9.]+)} $slice_clock -> slice_latency]} {
+  utl::error FLW 943 "top_cts: no late_mean in $latency_file"
+}
+puts [format "top_cts: slice mean late latency %.1f ps" $slice_latency]
 
 # Mean late arrival at the top's own sinks and at the slices' flops
 proc top_arrivals {block slice_pins slice_latency} {
@@ -143,7 +181,7 @@ for {set round 0} {$round < 40} {incr round} {
   set sign [expr {$difference > 0 ? 1 : -1}]
   if {abs($difference) < 13.0 || $sign == -$last_sign} break
   set last_sign $sign
-  set stage [expr {$difference > 0 ? "clkbuf_trunk_registers" : "clkbuf_trunk_root"}]
+  set stage [expr {$difference > 0 ? "clkbuf_trunk_registers" : "clkbuf_trunk_root_0"}]
   set input_pin [get_pins $stage/A]
   insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0] \
     -net [get_nets -of_objects $input_pin] -load_pins $input_pin \
@@ -161,24 +199,14 @@ estimate_parasitics -placement
 source $::env(DJE_ROOT)/flow/scripts/scan_reorder.tcl
 scan_reorder $block top_cts
 
-# Time against the built tree
-# Sourcing the constraints again moves the port budgets to the mean arrival of the tree.
-set ::clock_tree_built 1
-set flow_directory [pwd]
-cd $::env(DJE_ROOT)
-source $::env(DJE_TOP_SDC)
-cd $flow_directory
-estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
 # Free the hold delay cells
 # The platform bars every *xp* cell, the HB delay cells too. Hold repair needs them in the channels in front of
 # the lookup macros' pins.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 
-# Repair setup and hold, then legalize
-repair_timing_helper
+# Repair setup and hold in the sign-off modes, then legalize
+source $::env(DJE_ROOT)/flow/scripts/mode_repair.tcl
+mode_repair $::env(DJE_TOP_SDC) top_cts
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 detailed_placement
 optimize_mirroring

@@ -194,8 +194,14 @@ def place_pins(design, config, die, core, slice_y, macros):
     corner = pins["corner"]
     row_west = macros[0]["x"]
     row_east = macros[-1]["x"] + macros[-1]["width"]
-    clock_x = snap(row_west - pins["clock_offset"], TRACKS["M3"][1]) + TRACKS["M3"][0]
-    gap = pins["clock_offset"] + 1.0
+    # Put the clock pin in the channel east of the named macro, the given offset from that macro's edge
+    channel = [macro for macro in macros if macro["role"] == pins["clock_channel"]]
+    if len(channel) != 1 or channel[0] is macros[-1]:
+        fail(f"clock channel: no channel east of {pins['clock_channel']}")
+    channel_west = channel[0]["x"] + channel[0]["width"]
+    clock_x = snap(channel_west + pins["clock_offset"], TRACKS["M3"][1]) + TRACKS["M3"][0]
+    clear = pins["clock_clearance"]
+    gap = 4.0
     spans = {
         "spine": (core[1] + corner, slice_y - corner),
         "row": (row_west + corner, row_east - corner),
@@ -207,11 +213,21 @@ def place_pins(design, config, die, core, slice_y, macros):
         if group["span"] not in spans:
             fail(f"pin group {group['name']}: unknown span {group['span']}")
         low, high = spans[group["span"]]
-        places = pin_positions(len(names), low, high, pins["layers"][group["edge"]])
+        if group["edge"] == "south" and low < clock_x < high:
+            # Split the group around the clock pin, in proportion to the room on each side
+            west_room = clock_x - clear - low
+            east_room = high - clock_x - clear
+            west_count = round(len(names) * west_room / (west_room + east_room))
+            west_places = pin_positions(west_count, low, clock_x - clear, pins["layers"][group["edge"]])
+            east_places = pin_positions(len(names) - west_count, clock_x + clear, high,
+                                        pins["layers"][group["edge"]], west_count)
+            places = None if west_places is None or east_places is None else west_places + east_places
+        else:
+            places = pin_positions(len(names), low, high, pins["layers"][group["edge"]])
         if places is None:
             fail(f"pin group {group['name']}: {len(names)} pins do not fit from {low:.1f} to {high:.1f} um")
         for name, (layer, position) in zip(names, places):
-            if group["edge"] == "south" and abs(position - clock_x) < 1.0:
+            if group["edge"] == "south" and abs(position - clock_x) < clear - 0.5:
                 fail(f"{name} is too close to the clock pin")
             placed.append({"name": name, "layer": layer, "edge": group["edge"], "position": position,
                            "group": group["name"]})

@@ -40,9 +40,60 @@ if {[regexp {^([0-9])_} $::env(DJE_VIEW_STAGE) -> stage] && $stage >= 4} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# Drive the clock pin with the slew that the top delivers at this corner
+# The top puts a strong buffer next to each slice's clock pin, so the views and the top's balancing take the
+# slice's latency at that slew and not at the ideal edge of an undriven port.
+if {[info exists ::env(DJE_VIEW_CLOCK_SLEW)] && [dict exists $::env(DJE_VIEW_CLOCK_SLEW) $corner]} {
+  set_input_transition [dict get $::env(DJE_VIEW_CLOCK_SLEW) $corner] [get_ports clk]
+  puts "Views: clk driven with a slew of [dict get $::env(DJE_VIEW_CLOCK_SLEW) $corner] ps"
+}
+
+# Give the data inputs the edge that the view is written for
+# The view's setup and hold checks are single values, taken at this slew. The slow view takes the slowest edge
+# that the top may deliver and the fast one an ideal edge, so that both stay on the safe side, and every input
+# pin of the view carries that slowest edge as its max_transition.
+if {[info exists ::env(DJE_VIEW_INPUT_SLEW)] && [dict exists $::env(DJE_VIEW_INPUT_SLEW) $corner]} {
+  set data_inputs [get_ports -filter "direction == input && name != clk" *]
+  set_input_transition [dict get $::env(DJE_VIEW_INPUT_SLEW) $corner] $data_inputs
+  puts "Views: data inputs driven with a slew of [dict get $::env(DJE_VIEW_INPUT_SLEW) $corner] ps"
+}
+
+# Write the late and early arrival of clk at the flops and macro clock pins
+# The top balances its own registers to the mean late arrival.
+sta::worst_slack_cmd max
+set late {}
+set early {}
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq ""} continue
+  lappend late $arrival
+  lappend early [get_property $pin arrival_min_rise]
+}
+if {![llength $late]} {
+  error "views.tcl: no clock arrival at the registers of $name"
+}
+set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$late]] / [llength $late]}]
+set latency [open $::env(DJE_VIEW_DIR)/${name}_clock_$corner.txt w]
+puts $latency [format "late_mean %.1f\nlate_min %.1f\nlate_max %.1f\nearly_min %.1f\nsinks %d" $mean \
+  [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early] [llength $late]]
+close $latency
+puts [format "Views: clk late arrival %.1f to %.1f ps, mean %.1f ps, at %d sinks" [tcl::mathfunc::min {*}$late] \
+  [tcl::mathfunc::max {*}$late] $mean [llength $late]]
+
 # Write the views
 set views $::env(DJE_VIEW_DIR)
 write_timing_model -library_name ${name}_$corner $views/${name}_$corner.lib
+if {[info exists ::env(DJE_VIEW_MAX_TRANSITION)]} {
+  set handle [open $views/${name}_$corner.lib]
+  set text [read $handle]
+  close $handle
+  set count [regsub -all {\n(\s*)direction : input;} $text \
+    "\n\\1direction : input;\n\\1max_transition : $::env(DJE_VIEW_MAX_TRANSITION);" text]
+  set handle [open $views/${name}_$corner.lib w]
+  puts -nonewline $handle $text
+  close $handle
+  puts "Views: max_transition $::env(DJE_VIEW_MAX_TRANSITION) ps on $count input pins and buses"
+}
 puts "Views: wrote ${name}_$corner.lib"
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$name.lef
