@@ -369,7 +369,7 @@ The AHB-Lite slave has no wait states (ahb_hreadyout is always 1) and always res
      - RO
      - dictionary beats accepted
 
-Every counter is 32 bits, wraps, and is cleared by rst_n and by CLEAR. The clk domain copies the counters, MODE, IDLE and PACKET into a snapshot at one edge, so the figures of one snapshot are consistent with each other. The hclk domain fetches snapshots continuously, each with one request and acknowledge crossing, and every read returns the newest snapshot. A CONTROL write rides on the next crossing, and the snapshot of that crossing is taken after the write has been applied. If several writes land before the crossing leaves, the last RUN value and the OR of the CLEAR bits are sent. PENDING reads 1 while a CONTROL write has not yet been applied and while the requested mode differs from the mode in effect, and from hresetn until the first snapshot arrives.
+Every counter is 32 bits, wraps, and is cleared by rst_n and by CLEAR. The clk domain copies the counters, MODE, IDLE and PACKET into a snapshot at one edge, so the figures of one snapshot are consistent with each other. The hclk domain fetches snapshots continuously, each with one request and acknowledge crossing, and every read returns the newest snapshot. A CONTROL write rides on the next crossing, and the snapshot of that crossing is taken after the write has been applied. If several writes land before the crossing leaves, the last RUN value and the OR of the CLEAR bits are sent. While the clk domain is in reset, the crossing waits for it, so every write that you issue after a read has returned CLK_RESET set, and before rst_n rises, lands before the next crossing leaves. PENDING reads 1 while a CONTROL write has not yet been applied and while the requested mode differs from the mode in effect, and from hresetn until the first snapshot arrives.
 
 Clocks and resets
 -----------------
@@ -392,7 +392,7 @@ clk and hclk are asynchronous. The only paths between them are the control and s
 
 After rst_n rises, s_axis_dict_tready rises at the fourth clk edge, counting the first edge after the release as edge 1, so the first dictionary beat can be accepted at the fifth edge. Both resets together return the block to its state after power-up. No port takes a transfer while the logic behind it is in reset.
 
-In scan shift (scan_en and test_mode high, every clock at 100 MHz) the reset synchronizers are bypassed so that rst_n controls every clk-domain reset. The clk domain has two reset synchronizers in series, the second of which gates only s_axis_dict_tready and m_axis_result_tvalid, so that the gating net is short. Their four flops are the only ones left off the chains. With test_mode high, s_axis_dict_tready rises at the first clk edge after rst_n rises, because only the loader's own ready register is left between the release and the port.
+In scan shift (scan_en and test_mode high, every clock at 100 MHz) the reset synchronizers are bypassed so that rst_n controls every clk-domain reset. The clk domain has two reset synchronizers in series, the second of which gates only s_axis_dict_tready and m_axis_result_tvalid, so that the gating net is short. Their four flops are the only ones left off the chains. You must hold rst_n high for the whole shift, because a reset pulse would clear the chains, and the shift mode's constraints time the block with rst_n at 1. With test_mode high, s_axis_dict_tready rises at the first clk edge after rst_n rises, because only the loader's own ready register is left between the release and the port.
 
 .. list-table::
    :header-rows: 1

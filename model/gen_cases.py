@@ -18,18 +18,21 @@ DICT_FORMAT = ("// beat: gap[287:280] flags[279:272] (0 tlast, 7 end) "
 PROBE_FORMAT = ("// beat: gap[287:280] flags[279:272] (0 drain first, 7 end) "
                 "lane valid[259:256] lanes[255:0], row IDs zero")
 OUTCOME_FORMAT = ("// code per line: known[20] lookups[19:16] match[15] payload[14:0]")
-STEP_FORMAT = ("// step: op[127:120] (1 beat, 2 wait for idle, 3 result order, 80 end) reference[119:112] "
-               "(0 first beat, 1 idle, 2 fill) reference code[111:96] offset[95:80] "
-               "lane valid[75:72] lane codes[63:0], 16 bits a lane; an order step puts the result of "
-               "lane [1:0] of step [111:96] ahead of lane [17:16] of step [95:80]")
+STEP_FORMAT = ("// step: op[127:120] (1 beat, 2 wait for idle, 3 result order, 4 before, 80 end) "
+               "reference[119:112] (0 first beat, 1 idle, 2 fill, 3 beat of a step) reference code or step[111:96] "
+               "offset[95:80] lane valid[75:72] lane codes[63:0], 16 bits a lane; an order step puts the result of "
+               "lane [1:0] of step [111:96] ahead of lane [17:16] of step [95:80]; a before step puts the edge of "
+               "the first reference at least offset edges ahead of the edge of reference [63:56] code or step [47:32]")
 
 # the protocol cases anchor beats to these references
 REFERENCE_START = 0
 REFERENCE_IDLE = 1
 REFERENCE_FILL = 2
+REFERENCE_BEAT = 3
 
 # directed cases, each from tests/cases/NAME.txt
-DIRECTED_CASES = ("proto_r1", "proto_r2", "proto_r3", "word_copy", "replay_order")
+DIRECTED_CASES = ("proto_r1", "proto_r2", "proto_r3", "word_copy", "replay_order", "miss_entries",
+                  "replay_starve")
 
 # probe code read valid in slice 1 of every protocol case, to time a plain hit
 BASELINE_CODE = 0x001
@@ -704,8 +707,10 @@ class ProtocolCase:
                         raise SystemExit("%s: code %03x is not in slice %d" % (where, code, slice_index))
                     getattr(self, words[0])[code] = entry
                     if len(words) > 4:
-                        if words[0] != "resolve" or not entry & model.ENTRY_VALID:
-                            raise SystemExit("%s: a lookup count needs a valid resolve" % where)
+                        if words[0] != "resolve":
+                            raise SystemExit("%s: a lookup count needs a resolve" % where)
+                        if entry & model.ENTRY_ABSENT and int(words[4]) != 2:
+                            raise SystemExit("%s: an absent resolve takes two lookups or none given" % where)
                         self.lookups[code] = int(words[4])
                 elif words[0] == "order":
                     for label in words[1:]:
@@ -714,6 +719,11 @@ class ProtocolCase:
                     self.orders.append([self.labels[label] for label in words[1:]])
                 elif words[0] == "idle":
                     self.steps.append((2, 0, 0, 0, []))
+                elif words[0] == "before":
+                    if len(words) != 4:
+                        raise SystemExit("%s: before needs two references and a count of edges" % where)
+                    first, second = (self.reference_of(word, where) for word in words[1:3])
+                    self.steps.append((4, first, second, int(words[3]), []))
                 elif words[0] == "cycle":
                     reference = words[1]
                     if reference == "start":
@@ -742,6 +752,14 @@ class ProtocolCase:
                 else:
                     raise SystemExit("%s: cannot read '%s'" % (where, line))
 
+    def reference_of(self, word, where):
+        """A fill:CODE or a lane label above, as (kind, code or step)."""
+        if word.startswith("fill:"):
+            return REFERENCE_FILL, int(word[5:], 16)
+        if word in self.labels:
+            return REFERENCE_BEAT, self.labels[word][0]
+        raise SystemExit("%s: no fill or lane %s" % (where, word))
+
     def tables(self, rng):
         """Tables that give every preloaded entry and make every miss fill as resolved."""
         entries = {code: 0 for code in range(model.PROBE_CODES)}
@@ -768,6 +786,8 @@ class ProtocolCase:
 
         # a slow miss meets lookups - 1 values of its bucket and tag in lower slots first
         for code, lookups in sorted(self.lookups.items()):
+            if self.resolve[code] & model.ENTRY_ABSENT:
+                continue
             build = self.resolve[code] & model.ENTRY_CODE_MASK
             target = model.value_hash(build_values[build])
             spare = [b for b in range(build) if b not in build_values]
@@ -778,6 +798,22 @@ class ProtocolCase:
                 colliding = (target & ~(0x1F << 8)) | (low << 8)
                 build_values[filler] = model.value_with_hash(rng.getrandbits(96).to_bytes(12, "little"),
                                                              colliding)
+
+        # an absent miss with two lookups finds both of its buckets full and marked
+        for code, lookups in sorted(self.lookups.items()):
+            if not self.resolve[code] & model.ENTRY_ABSENT:
+                continue
+            taken = {model.first_bucket(model.value_hash(value)) for value in build_values.values()}
+            first, second = rng.sample([b for b in range(model.BUCKETS) if b not in taken], 2)
+            spare = [b for b in range(model.BUILD_CODES - 1, -1, -1) if b not in build_values]
+            elsewhere = [b for b in range(model.BUCKETS) if b not in taken and b not in (first, second)]
+            for bucket in (first, second):
+                for _ in range(model.SLOTS + 1):
+                    target = hash_of(bucket, rng.choice(elsewhere), rng.getrandbits(16))
+                    build_values[spare.pop(0)] = model.value_with_hash(rng.getrandbits(96).to_bytes(12, "little"),
+                                                                      target)
+            values[code] = model.value_with_hash(rng.getrandbits(96).to_bytes(12, "little"),
+                                                 hash_of(first, second, rng.getrandbits(16)))
         slots = model.place(build_values)
         build_entries = [rng.getrandbits(16) for _ in range(model.BUILD_CODES)]
         for build in build_codes:
@@ -787,6 +823,11 @@ class ProtocolCase:
     def step_lines(self):
         lines = []
         for op, kind, code, offset, lanes in self.steps:
+            if op == 4:
+                (first_kind, first), (second_kind, second) = kind, code
+                lines.append("%02x_%02x_%04x_%04x_%02x%02x_%02x00%04x%08x" % (
+                    op, first_kind, first, offset & 0xFFFF, 0, 0, second_kind, second, 0))
+                continue
             valid = (1 << len(lanes)) - 1
             packed = 0
             for lane, lane_code in enumerate(lanes):

@@ -1309,6 +1309,7 @@ module dje_tb;
     sparse_miss_phase = 1'b0;
     note($sformatf("largest miss latency in the hit streams %0d cycles, the limit is %0d", sparse_miss_max,
                    SPARSE_MISS_LIMIT));
+    protocol_case("replay_starve");
     check_counters("admission");
   endtask
 
@@ -1413,6 +1414,7 @@ module dje_tb;
     phase("miss floods into one slice", "mf_one_slice.hex", 1'b0);
     phase("miss flood over every slice", "mf_all_slices.hex", 1'b0);
     protocol_case("proto_r3");
+    protocol_case("miss_entries");
     check_counters("miss flood");
   endtask
 
@@ -1469,12 +1471,17 @@ module dje_tb;
 
   // Directed cases from the protocol models' counterexamples
   localparam int STEP_LINES = 64;
+
+  // Edges after a case's last beat that the search for a fill edge covers
+  localparam int FILL_SEARCH_EDGES = 128;
   localparam logic [9:0] BASELINE_CODE = 10'h001;
 
   logic [127:0] step_memory [STEP_LINES];
   int           step_row [STEP_LINES];
+  longint       step_accept [STEP_LINES];
   int           step_count;
   longint       fill_at [CODES];
+  logic         fill_exact [CODES];
   longint       case_start;
   int           late_beats;
 
@@ -1539,7 +1546,8 @@ module dje_tb;
       logic [127:0] line;
       line = step_memory[step];
       step_row[step] = -1;
-      if (line[127:120] == 8'h03) begin
+      step_accept[step] = -1;
+      if (line[127:120] == 8'h03 || line[127:120] == 8'h04) begin
         continue;
       end
       if (line[127:120] == 8'h02) begin
@@ -1561,6 +1569,7 @@ module dje_tb;
         end else if (accepted != target) begin
           late_beats++;
         end
+        step_accept[step] = accepted - case_start;
         last_edge = accepted;
       end
     end
@@ -1605,53 +1614,38 @@ module dje_tb;
       first_use[code] = -1;
     end
     for (int step = 0; step < step_count; step++) begin
-      if (step_memory[step][127:120] == 8'h01 && step_memory[step][119:112] == 8'd2
-          && first_use[step_memory[step][105:96]] < 0) begin
-        first_use[step_memory[step][105:96]] = step;
+      logic [127:0] line;
+      line = step_memory[step];
+      if (line[127:120] == 8'h01 && line[119:112] == 8'd2 && first_use[line[105:96]] < 0) begin
+        first_use[line[105:96]] = step;
+      end
+      if (line[127:120] == 8'h04) begin
+        if (line[119:112] == 8'd2 && first_use[line[105:96]] < 0) begin
+          first_use[line[105:96]] = step;
+        end
+        if (line[63:56] == 8'd2 && first_use[line[41:32]] < 0) begin
+          first_use[line[41:32]] = step;
+        end
       end
     end
     found = "";
     fills = 0;
     for (int step = 0; step < step_count; step++) begin
-      int code;
-      int low;
-      int high;
-      longint direct_accept;
-      longint wait_accept;
-      code = int'(step_memory[step][105:96]);
-      if (first_use[code] != step) begin
-        continue;
-      end
-      low = 1;
-      high = 40;
-      direct_accept = -1;
-      wait_accept = -1;
-      while (low <= high) begin
-        int middle;
-        int extra_row;
-        longint extra_accept;
-        middle = (low + high) / 2;
-        reload_case_translation(name);
-        late_beats = 0;
-        play_steps(step, code, middle, extra_row, extra_accept);
-        if (int'(row_done[extra_row] - row_accept[extra_row]) <= baseline) begin
-          direct_accept = extra_accept - case_start;
-          high = middle - 1;
-        end else begin
-          wait_accept = extra_accept - case_start;
-          low = middle + 1;
+      for (int code = 0; code < CODES; code++) begin
+        if (first_use[code] == step) begin
+          find_fill(name, step, code, baseline);
+          found = {found, $sformatf(" %03h at +%0d", code, fill_at[code])};
+          fills++;
         end
       end
-      if (direct_accept < 0) begin
-        fail($sformatf("%s: no probe of code %03h within 40 cycles got a direct result", name, code));
+    end
+    for (int step = 0; step < step_count; step++) begin
+      logic [127:0] line;
+      line = step_memory[step];
+      if (line[127:120] == 8'h01 && line[119:112] == 8'd2 && !fill_exact[line[105:96]]) begin
+        fail($sformatf("%s: the fill of %03h came before the first probe that could time it", name,
+                       line[105:96]));
       end
-      fill_at[code] = direct_accept + 4;
-      if (wait_accept != direct_accept - 1) begin
-        note($sformatf("%s: fill of %03h placed from probes at +%0d and +%0d", name, code,
-                       wait_accept, direct_accept));
-      end
-      found = {found, $sformatf(" %03h at +%0d", code, fill_at[code])};
-      fills++;
     end
     if (fills > 0) begin
       note($sformatf("%s: fills found at edges after the first beat:%s", name, found));
@@ -1669,10 +1663,93 @@ module dje_tb;
     if (late_beats != 0) begin
       fail($sformatf("%s: %0d beats accepted later than their edge", name, late_beats));
     end
+    check_case_apart(name);
     check_case_order(name);
     wait_fresh();
     expect_status(32'h5, 32'h7, {name, ": engine idle at the end"});
     note($sformatf("%s: %0d steps played, every beat at its edge, every result as resolved", name, step_count));
+  endtask
+
+  // Fill edge of code from the steps before step, by the earliest probe of
+  // code after the last of them that gets a direct result
+  task automatic find_fill(input string name, input int step, input int code, input int baseline);
+    int     low;
+    int     high;
+    longint direct_accept;
+    longint wait_accept;
+    low = 1;
+    high = FILL_SEARCH_EDGES;
+    direct_accept = -1;
+    wait_accept = -1;
+    while (low <= high) begin
+      int middle;
+      int extra_row;
+      longint extra_accept;
+      middle = (low + high) / 2;
+      reload_case_translation(name);
+      late_beats = 0;
+      play_steps(step, code, middle, extra_row, extra_accept);
+      if (int'(row_done[extra_row] - row_accept[extra_row]) <= baseline) begin
+        direct_accept = extra_accept - case_start;
+        high = middle - 1;
+      end else begin
+        wait_accept = extra_accept - case_start;
+        low = middle + 1;
+      end
+    end
+    if (direct_accept < 0) begin
+      fail($sformatf("%s: no probe of code %03h within %0d cycles got a direct result", name, code,
+                     FILL_SEARCH_EDGES));
+    end
+    fill_at[code] = direct_accept + 4;
+    fill_exact[code] = wait_accept >= 0;
+    if (wait_accept != direct_accept - 1) begin
+      note($sformatf("%s: fill of %03h placed from probes at +%0d and +%0d", name, code,
+                     wait_accept, direct_accept));
+    end
+  endtask
+
+  // Edge of a before line's reference: a measured fill, or the acceptance of a step's beat
+  function automatic longint case_edge(input logic [7:0] kind, input logic [15:0] reference);
+    if (kind == 8'd2) begin
+      return fill_at[reference[9:0]];
+    end
+    return step_accept[reference];
+  endfunction
+
+  // The timing that the case's checks rely on
+  task automatic check_case_apart(input string name);
+    int checked;
+    checked = 0;
+    for (int step = 0; step < step_count; step++) begin
+      logic [127:0] line;
+      longint first;
+      longint second;
+      line = step_memory[step];
+      if (line[127:120] != 8'h04) begin
+        continue;
+      end
+      first = case_edge(line[119:112], line[111:96]);
+      second = case_edge(line[63:56], line[47:32]);
+      if (first < 0 || second < 0) begin
+        fail($sformatf("%s: before step %0d names no fill or beat", name, step));
+      end
+
+      // A fill ahead of the probes that time it is known only from above,
+      // which serves for the earlier reference alone
+      if (line[63:56] == 8'd2 && !fill_exact[line[41:32]]) begin
+        fail($sformatf("%s: before step %0d: the fill of %03h came before the first probe that could time it",
+                       name, step, line[41:32]));
+      end
+      if (second - first < longint'(line[95:80])) begin
+        fail($sformatf("%s: before step %0d needs %0d edges between +%0d and +%0d, and found %0d", name, step,
+                       line[95:80], first, second, second - first));
+      end
+      checked++;
+    end
+    if (checked > 0) begin
+      note($sformatf("%s: %0d timing needs of the case met", name, checked));
+    end
   endtask
 
   // Results of one slice leave in the order in which the slice resolves them
@@ -1838,6 +1915,42 @@ module dje_tb;
     load_outcome("outcome_patch.hex");
     phase("probes of the patched lines", "probe_after_patch.hex", 1'b0);
 
+    // load to run inside a packet of ignored beats
+    enter_load();
+    s_axis_dict_tdata = {8{32'h5EED0001}};
+    s_axis_dict_tuser = 16'h7000;
+    s_axis_dict_tlast = 1'b0;
+    s_axis_dict_tvalid = 1'b1;
+    clk_edge();
+    while (!dict_taken) begin
+      clk_edge();
+    end
+    s_axis_dict_tvalid = 1'b0;
+    ahb_write(ADDRESS_CONTROL, 32'h1);
+    clk_cycles(APPLY_CYCLES);
+    wait_fresh();
+    expect_status(32'hA, 32'hB, "run requested inside a packet of ignored beats");
+
+    // Offer the next beat at the edge after the one that takes tlast, when
+    // the port must already be closed
+    expect_probe_ready_low = 1'b0;
+    s_axis_dict_tuser = 16'h7001;
+    s_axis_dict_tlast = 1'b1;
+    s_axis_dict_tvalid = 1'b1;
+    clk_edge();
+    while (!dict_taken) begin
+      clk_edge();
+    end
+    forbid_dict_accept = 1'b1;
+    s_axis_dict_tuser = 16'h7002;
+    s_axis_dict_tlast = 1'b0;
+    wait_mode(1'b1, "run after a packet of ignored beats");
+    expect_dict_ready_low = 1'b1;
+    clk_cycles(20);
+    s_axis_dict_tvalid = 1'b0;
+    forbid_dict_accept = 1'b0;
+    note("run took effect after an ignored beat with tlast, and the port closed at that beat");
+
     // load to run while translation packets stream in
     enter_load();
     play_dict("dict_trans_mixed.hex");
@@ -1990,15 +2103,6 @@ module dje_tb;
     end
     note("CLEAR zeroes every counter");
 
-    // two writes before the crossing: last RUN, CLEAR of either
-    phase("traffic before a double write", "wl_two.hex", 1'b0);
-    ahb_op(0, OP_TRANSFER, 1'b1, ADDRESS_CONTROL, 32'h2);
-    ahb_op(1, OP_TRANSFER, 1'b1, ADDRESS_CONTROL, 32'h1);
-    ahb_execute(2);
-    wait_mode(1'b1, "CLEAR then run back to back");
-    clear_expected_counters();
-    check_counters("after CLEAR then run");
-
     // IDLE while results are held
     ready_policy = 2;
     fork
@@ -2043,6 +2147,44 @@ module dje_tb;
     expect_dict_ready_low = 1'b1;
     note("write during rst_n applied after release, CLK_RESET followed rst_n");
     enter_load();
+
+    // two writes while rst_n holds the crossing: the last RUN and the CLEAR of either are sent together
+    @(negedge clk);
+    rst_n = 1'b0;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      read_status(data);
+      if (data[STATUS_CLK_RESET]) begin
+        break;
+      end
+    end
+    if (!data[STATUS_CLK_RESET]) begin
+      fail("CLK_RESET not set while rst_n is asserted");
+    end
+    ahb_op(0, OP_TRANSFER, 1'b1, ADDRESS_CONTROL, 32'h3);
+    ahb_op(1, OP_TRANSFER, 1'b1, ADDRESS_CONTROL, 32'h0);
+    ahb_execute(2);
+    clk_cycles(RESET_CLK_CYCLES);
+
+    // Offer an ignored dictionary beat at the release. It is taken at the
+    // port's first open edge, while the crossing that was held still has
+    // four synchronized phases to finish before the merged write can leave,
+    // so DICT_COUNT counts it ahead of the CLEAR.
+    s_axis_dict_tdata = {8{32'hC0FFEE00}};
+    s_axis_dict_tuser = 16'h5000;
+    s_axis_dict_tlast = 1'b1;
+    s_axis_dict_tvalid = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (DICT_OPEN_EDGE) clk_edge();
+    if (!dict_taken) begin
+      fail($sformatf("ignored dictionary beat offered at the release not taken at edge %0d", DICT_OPEN_EDGE));
+    end
+    s_axis_dict_tvalid = 1'b0;
+    s_axis_dict_tlast = 1'b0;
+    wait_mode(1'b0, "run with CLEAR, then load, both written during rst_n");
+    clear_expected_counters();
+    check_counters("after run with CLEAR, then load, both written during rst_n");
+    note("two writes during rst_n crossed together: mode load kept, CLEAR applied after the first beat");
 
     // reads before the first snapshot after hresetn
     hclk_edge();
