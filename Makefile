@@ -7,6 +7,7 @@ help:
 	@echo "make test     the testbench on the RTL under signoff"
 	@echo "make slice-place, make top-place   the flow through placement"
 	@echo "make signoff  every level to GDS, sign-off, the project's own checks and the hand-off views"
+	@echo "make signoff-selftest   the stage runner of make signoff on a small project of its own"
 	@echo "make handoff  the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) from the last sign-off runs"
 
 include model/murphi/model.mk
@@ -14,7 +15,7 @@ include scripts/checks.mk
 include scripts/flat.mk
 include flow/handoff.mk
 
-.PHONY: ci test slice-place top-place signoff
+.PHONY: ci test slice-place top-place signoff signoff-selftest
 ci:
 	bash scripts/ci.sh
 
@@ -29,3 +30,6 @@ top-place:
 
 signoff:
 	bash scripts/signoff.sh
+
+signoff-selftest:
+	bash scripts/stage_selftest.sh

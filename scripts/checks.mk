@@ -8,7 +8,8 @@ SCAN_ODB   ?= $(CHECK_SLICE_ODB)
 SLVT_ODBS  ?= $(CHECK_SLICE_ODB) $(CHECK_TOP_ODB)
 SLVT_LIMIT ?= 20%
 
-.PHONY: check-reset check-scan check-scan-top check-slvt check-floorplan checks checks-selftest
+.PHONY: check-reset check-scan check-scan-top check-slvt check-floorplan checks checks-selftest \
+	check-reset-selftest check-scan-selftest check-slvt-selftest check-floorplan-selftest
 
 check-reset:
 	bash scripts/reset_sim.sh
@@ -36,8 +37,16 @@ check-floorplan:
 checks: check-reset check-scan check-slvt check-floorplan
 
 # Each check on its damaged copies, which must fail
-checks-selftest:
+checks-selftest: check-reset-selftest check-scan-selftest check-slvt-selftest check-floorplan-selftest
+
+check-reset-selftest:
 	bash scripts/reset_sim.sh --selftest
+
+check-scan-selftest:
 	python3 scripts/scan_shift.py $(SCAN_ODB) --selftest
+
+check-slvt-selftest:
 	python3 scripts/slvt_share.py $(CHECK_SLICE_ODB) $(SLVT_LIMIT) --selftest
+
+check-floorplan-selftest:
 	python3 scripts/floorplan_figures.py --slice $(CHECK_SLICE_ODB) --top $(CHECK_TOP_ODB) --selftest
