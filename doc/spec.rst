@@ -431,4 +431,128 @@ The estimates were about 21,000 cells a slice and about 15,000 of the top's own,
      - 92,130
      - 12,904
 
-The top's own logic is larger than estimated, mostly the four dispatch queues of eight lanes with their lane steering and the eight-beat output FIFO. No logic was added or removed to reach a size.
+No logic was added or removed to reach a size.
+
+Cells by unit
+~~~~~~~~~~~~~
+
+The tables below give the standard cells, flops and cell area of every unit of each level, made by scripts/unit_cells.py on the frozen RTL. You run it with `python3 scripts/unit_cells.py`, which takes about a minute and a half. It runs the flow's own synthesis of each level with every module kept, counts each unit with everything below it, and counts every plain flop at the area of the scan flop that replaces it after synthesis. Macros and the slices are listed but not counted. These are synthesized counts, before placement adds taps and repair buffers.
+
+Because each unit is mapped alone, bits that only another unit leaves unread are kept, so the totals come out above the flow's flat netlists. The script fails when the total cell or flop count of a level differs from the flat netlist by more than 5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - dje_slice unit
+     - holds
+     - cells
+     - flops
+     - area (um2)
+   * - dje_miss
+     - 12 miss entries of 232 bits (code, translation word, 128-bit value, CRC-32C hash), the staged value and hash, the return register with the 128-bit value and eight slot tags, the CRC-32C logic (994 cells) and the full value compare
+     - 12,342
+     - 3,439
+     - 2,207.1
+   * - dje_replay
+     - 16 replay places of 50 bits (code, row, entry tag, age, state), round-robin replay issue
+     - 2,467
+     - 805
+     - 460.3
+   * - dje_hit
+     - entry select from the translation word, build entry select, decision and result registers
+     - 676
+     - 86
+     - 87.5
+   * - dje_issue
+     - probe input register, read register, compare of the issued code with the 12 entry codes
+     - 480
+     - 101
+     - 78.1
+   * - dje_slice own logic
+     - load bus register of 139 bits, translation table write data and mask
+     - 463
+     - 139
+     - 77.6
+   * - macro wrappers, u_load_gate
+     - three macros and two clock gates
+     - 2
+     - 0
+     - 0.6
+   * - total
+     -
+     - 16,430
+     - 4,570
+     - 2,911.2
+   * - flat netlist of the flow
+     -
+     - 15,924
+     - 4,449
+     - 2,818.8
+
+.. list-table::
+   :header-rows: 1
+
+   * - malaga_dje unit
+     - holds
+     - cells
+     - flops
+     - area (um2)
+   * - dje_dispatch
+     - four slice queues, each of eight 40-bit slots and a 40-bit head register, with four-lane steering, head select and replay credits
+     - 8,885
+     - 1,523
+     - 1,264.0
+   * - dje_lookup
+     - two 34-bit request places a slice, the 256-bit bucket word in five pipeline registers, eight-way tag compare, two 128-bit value registers
+     - 6,878
+     - 1,986
+     - 1,085.7
+   * - dje_merge
+     - eight-beat output FIFO of 196 bits (four lanes of 49), 192-bit output register, output credits
+     - 5,942
+     - 1,785
+     - 990.0
+   * - dje_cdc
+     - six 32-bit event counters, a 196-bit holding register in clk and a 196-bit snapshot in hclk, synchronizers
+     - 2,113
+     - 614
+     - 341.5
+   * - dje_dict_load
+     - 256-bit dictionary beat register, 128-bit load bus register
+     - 1,601
+     - 421
+     - 248.7
+   * - dje_regs
+     - AHB-Lite slave, register decode, 32-bit read data register
+     - 412
+     - 33
+     - 48.0
+   * - dje_probe_in
+     - registered probe beat, four lanes of 42 bits with valids and count
+     - 366
+     - 175
+     - 73.5
+   * - malaga_dje own logic, two dje_reset_sync
+     - slice reset and idle registers, reset synchronizers
+     - 42
+     - 12
+     - 6.7
+   * - dje_sram_256x256, dje_slice
+     - five macros and the four slices
+     - 0
+     - 0
+     - 0.0
+   * - total
+     -
+     - 26,239
+     - 6,549
+     - 4,058.2
+   * - flat netlist of the flow
+     -
+     - 25,130
+     - 6,548
+     - 3,980.7
+
+In the slice, the kept hierarchy holds bits 11 to 13 of the 48 translation word fields in the miss entries (144 flops), which no unit reads and the flat synthesis removes. The flat synthesis in turn carries two 4-bit place numbers (read_place in dje_issue, pointer in dje_replay) in 16 and 15 flops, so the difference is 121 flops. At the top the flops agree to one, and the 4.4% more cells come from mapping each unit alone.
+
+The top's own logic is above the estimate of 15,000 cells mainly in three units with wide registers. The dispatcher, the lookup unit and the merge hold 5,294 of the top's 6,549 flops and 83% of its cells. The dispatcher is the largest, because its four queues are written up to four lanes a cycle, and the lane steering and head select take 7,362 cells besides its 1,523 flops.
