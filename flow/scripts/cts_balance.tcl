@@ -102,9 +102,9 @@ proc cts_sink_groups {block} {
 # 90th unless given) gets BUFx2 cells in front of its driver, one for each 15 ps that it lacks but at most a given
 # number a round, and the check is repeated up to a given number of rounds. With place "sinks" the cells go
 # between the driver and the group's own sinks, so that a driver that also feeds later branches (a clock gate
-# with flops on its output and on its subtree) does not delay those twice. With place "auto" they go in front of
-# the driver, where a BUFx2 drives a single pin and keeps the clock slew low, except at such a clock gate, whose
-# own sinks get BUFx6f cells.
+# with flops on its output and on its subtree) does not delay those twice, and they are BUFx6f cells, so that
+# the leaf nets keep a fast edge. With place "auto" they go in front of the driver as BUFx2 cells, except at such
+# a clock gate.
 proc cts_delay_early_groups {block label {rounds 3} {most 1} {percentile 90} {place driver} {step 15.0}} {
   set buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
   set sinks_cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_L] 0]
@@ -137,7 +137,7 @@ proc cts_delay_early_groups {block label {rounds 3} {most 1} {percentile 90} {pl
       lassign [$inst getLocation] driver_x driver_y
       set location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]]
       set group_place $place
-      set cell $buffer_cell
+      set cell [expr {$place eq "sinks" ? $sinks_cell : $buffer_cell}]
       if {$place eq "auto"} {
         # Delay at the driver's input, unless the driver is a clock gate that also feeds buffers below it
         set group_place driver

@@ -126,12 +126,12 @@ estimate_parasitics -placement
 
 # Delay the early groups
 # The top's tree spreads by about 200 ps at SS, mostly because the clock gates' branches are balanced against the
-# ungated flops only coarsely, so a group may take up to twelve buffers a round. The target is the 98th percentile
+# ungated flops only coarsely, so a group may take up to twelve cells a round. The target is the 98th percentile
 # of the sinks, because skew, not insertion delay, is the binding limit: with the 90th the latest tenth of the
-# sinks stayed up to 50 ps behind the rest. The cells go next to each group's sinks, and each is counted as
-# 30 ps, so that the groups come up from below. In front of the drivers they delayed the branches below a clock
-# gate twice, and counted as 15 or 20 ps they overshot the target by up to 120 ps.
-set balance_target [cts_delay_early_groups $block top_cts 8 12 98 auto 20.0]
+# sinks stayed up to 50 ps behind the rest. The cells go next to each group's sinks as BUFx6f, which keeps the
+# leaf edges fast (BUFx2 cells there left 109 ps at TT), and each is counted as 30 ps, so that the groups come up
+# from below. In front of the drivers they delayed nested branches twice: the latest sinks went from 479 to 562 ps.
+set balance_target [cts_delay_early_groups $block top_cts 8 12 98 sinks 30.0]
 cts_trim_late_groups $block top_cts $balance_target
 
 # Read the slice's clock latency at SS
