@@ -62,9 +62,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(DJE_SCRIPTS)/slice_cts_repair.tcl
 export DJE_SLICE_SDC        = $(DJE_ROOT)/constraints/dje_slice.sdc
 
-# Routing
-export POST_DETAIL_ROUTE_TCL = $(DJE_SCRIPTS)/route_cleanup.tcl
-
 # Rerun a stage when one of its own scripts changes
 dje_results = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
 $(dje_results)/clock_period.txt: $(wildcard $(DJE_ROOT)/constraints/dje_slice_*.sdc)

@@ -82,9 +82,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(DJE_SCRIPTS)/top_cts_repair.tcl
 export DJE_TOP_SDC          = $(DJE_ROOT)/constraints/malaga_dje.sdc
 
-# Routing
-export POST_DETAIL_ROUTE_TCL = $(DJE_SCRIPTS)/route_cleanup.tcl
-
 # Final report
 export PRE_FINAL_REPORT_TCL = $(DJE_SCRIPTS)/top_layer_rc.tcl
 
