@@ -8,22 +8,79 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Find the slices' pin centre and their lowest M6 supply pin rows
+# Sign-off feeds a slice's current in at the centre of each of its M6 supply pins, so the M7, M8 and M9 straps
+# below are placed from that centre and from the pin rows.
+set block [ord::get_db_block]
+set slice_x {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dje_slice"} {
+    lappend slice_x [ord::dbu_to_microns [lindex [$inst getOrigin] 0]]
+    set slice_y [ord::dbu_to_microns [lindex [$inst getOrigin] 1]]
+    set slice_master [$inst getMaster]
+  }
+}
+set slice_x [lsort -real $slice_x]
+foreach net {VDD VSS} {
+  set row($net) ""
+  foreach pin [[$slice_master findMTerm $net] getMPins] {
+    foreach box [$pin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "M6"} continue
+      set pin_centre [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {$row($net) eq "" || $y < $row($net)} { set row($net) $y }
+    }
+  }
+}
+set slice_centre [expr {[lindex $slice_x 0] + $pin_centre}]
+set slice_stride [expr {[lindex $slice_x 1] - [lindex $slice_x 0]}]
+set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set core_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+
+# Check that one M7 pair and one M9 pair fall on every slice
+# The M7 pitch is a ninth and the M9 pitch a quarter of the slices' stride.
+set m7_pitch $top_grid(m7_pitch)
+set m9_pitch $top_grid(m9_pitch)
+foreach {pitch steps} [list $m7_pitch 9 $m9_pitch 4] {
+  if {abs($slice_stride - $steps * $pitch) > 0.0005} {
+    utl::error FLW 942 "top grid: the slices' stride $slice_stride um is not $steps pitches of $pitch um"
+  }
+}
+proc strap_offset {centre origin pitch} {
+  return [format %.3f [expr {fmod($centre - $origin, $pitch)}]]
+}
+
 # Build the core grid with its supply pins on M9
 # M1, M2, M5 and M6 stop at the slices, whose obstructions cover those layers. M7 runs over the slices and
 # joins their M6 supply pins, and M8 and M9 form the mesh above.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# Strap M5 at half the M6 pitch
+# At 5.4 um the rails ran up to 5 um past the last M5 strap at the rows' ends beside the lookup macros, where the
+# hold bands put the clock and repair buffers.
 add_pdn_stripe -grid core -layer M5 -width $top_grid(m5_width) -spacing $top_grid(m5_spacing) \
   -pitch $top_grid(m5_pitch) -offset $top_grid(m5_offset)
 add_pdn_stripe -grid core -layer M6 -width $top_grid(m6_width) -spacing $top_grid(m6_spacing) \
   -pitch $top_grid(m6_pitch) -offset $top_grid(m6_offset)
-add_pdn_stripe -grid core -layer M7 -width $top_grid(m7_width) -spacing $top_grid(m7_spacing) \
-  -pitch $top_grid(m7_pitch) -offset $top_grid(m7_offset)
-add_pdn_stripe -grid core -layer M8 -width $top_grid(m8_width) -spacing $top_grid(m8_spacing) \
-  -pitch $top_grid(m8_pitch) -offset $top_grid(m8_offset)
-add_pdn_stripe -grid core -layer M9 -width $top_grid(m9_width) -spacing $top_grid(m9_spacing) \
-  -pitch $top_grid(m9_pitch) -offset $top_grid(m9_offset)
+
+# Centre an M7 pair on each slice, ground first, with both edges on the 32 nm grid of the M7 deck rules
+# Keep the pair in one command. As two commands with -nets, pdngen left out one net's M7, M8 and M9 without a warning.
+add_pdn_stripe -grid core -layer M7 -width $top_grid(m7_width) -spacing $top_grid(m7_spacing) -pitch $m7_pitch -starts_with GROUND \
+  -offset [strap_offset [expr {$slice_centre - 0.32}] $core_x $m7_pitch]
+
+# Run each M8 strap midway between two pin rows of its net, so that no slice pin row is more than 2.7 um of M7 from
+# an M8 strap
+add_pdn_stripe -grid core -layer M8 -nets VDD -width $top_grid(m8_width) -pitch $top_grid(m8_pitch) \
+  -offset [strap_offset [expr {$slice_y + $row(VDD) + 2.7}] $core_y $top_grid(m8_pitch)]
+add_pdn_stripe -grid core -layer M8 -nets VSS -width $top_grid(m8_width) -pitch $top_grid(m8_pitch) \
+  -offset [strap_offset [expr {$slice_y + $row(VSS) + 8.1}] $core_y $top_grid(m8_pitch)]
+
+# Centre an M9 pair on each slice, ground first
+add_pdn_stripe -grid core -layer M9 -width $top_grid(m9_width) -spacing $top_grid(m9_spacing) -pitch $m9_pitch -starts_with GROUND \
+  -offset [strap_offset [expr {$slice_centre - 1.4}] $core_x $m9_pitch]
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
