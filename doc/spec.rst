@@ -333,18 +333,18 @@ Clocks
 
 clk is the memory fabric clock, a tenth of the HBM3E pin rate: 920 MHz for the 9.2 Gb/s bin and 960 MHz for the 9.6 Gb/s bin. hclk is the 400 MHz control clock, asynchronous to clk. In scan shift every clock runs at 100 MHz.
 
-The clk pin sits near the middle of the south edge. A top-level trunk runs east and west along the spine to each slice's clock pin and to the top's register groups and macros. Macros are clocked with their flops, with no advance.
+The clk pin sits in the macro channel east of value bank 1, 22 um west of the die's middle on the south edge. A top-level trunk runs from it up the channel and along the band over the lookup macros to each slice's clock pin, and the top's register tree starts beside it. Macros are clocked with their flops, with no advance.
 
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Insertion delay is the late arrival at SS, from the clk pin to every flop and macro clock pin, and must be at most 595 ps. It is planned as 180 ps for the trunk and 300 ps inside a slice, which is 480 ps nominal and 504 ps with the 5% late derate.
+Insertion delay is the late arrival at SS, from the clk pin to every flop and macro clock pin, and must be at most 595 ps. Skew, over every flop and macro of every level, is the latest late arrival less the earliest early arrival, and must be at most 100 ps. The routed top measured an early arrival of about 0.87 of the late one, so skew is about 0.13 of the latest insertion plus 0.87 of the nominal spread of late arrivals. At a latest insertion L the spread must therefore stay under (100 - 0.13 L) / 0.87 ps: 42 ps at 450 ps, 38 ps at 515 ps and 26 ps at 595 ps.
 
-Skew, over every flop and macro of every level, is the latest late arrival less the earliest early arrival, and must be at most 100 ps. With nominal arrivals between L_min and L_max it is (L_max - L_min) + 0.05 (L_max + L_min). At about 480 ps the derate term is 48 ps, so the nominal spread is planned as 50 ps: 25 ps inside a slice with its macros, 10 ps between the slice pins and 15 ps for the top's own sinks around the slices' mean. The project's flat-timing script measures both figures.
+The split below follows from measured stage delays at SS (run clock_trees_second). A BUFx16f that drives one trunk leg of 100 um takes 40 to 50 ps, the clk pin's own stage 32 ps, and a BUFx16f that drives a slice's pin alone 30 ps. The farthest slice pin is 295 um of trunk from the clk pin, so the trunk is planned at 210 ps with the four slice pins within 1 ps. Inside the slice the tree builder's nine or ten levels of BUFx12 and clock gates at 25 to 46 ps each give about 285 ps of mean late latency at the pin slew that the trunk delivers (25 ps). That puts the latest sink near 515 ps, within the insertion limit, and leaves 38 ps for the nominal spread: about 25 ps inside a slice with its macros, 1 ps between the slice pins, and the top's own sinks within the slices' spread. The slice's routed spread measured 36.5 ps, so the slice's tree is the binding part of the plan.
 
-Inside the slice the macros' clock pins are taken off the tree before it is built and hung on the register tree afterwards, each behind its own buffer, because the tree builder otherwise puts every macro on a tree of its own that arrives well before the flops. Groups of flops that arrive early (a leaf buffer's, a clock gate's or a macro buffer's) are then delayed by BUFx2 cells toward the 90th percentile of all sinks, and the scan chains are restrung so that neighbours share a clock net (run slice_cts_scan_reorder).
+Inside the slice the macros' clock pins are taken off the tree before it is built and hung on the register tree afterwards, each behind its own buffer fed one level above the nearest leaf buffer, because the tree builder otherwise puts every macro on a tree of its own that arrives well before the flops. Groups of flops that arrive early (a leaf buffer's, a clock gate's or a macro buffer's) are then delayed by BUFx2 cells in front of their driver toward the 90th percentile of all sinks, and the scan chains are restrung so that neighbours share a clock net (run slice_cts_scan_reorder).
 
-The top builds its tree the same way, with three additions (run top_cts_trial). Clock gates whose flops spread across the spine are copied, one copy for each part of at most 50 um, because one deep gate branch otherwise sets the latency of the whole tree. The four slice pins are driven by a trunk of five BUFx12 from the clk pin: up to the band between the lookup macros and the slices, east to the middle, then one buffer halfway between each pair of slice pins. The register tree's first stage is lengthened until the top's mean late arrival matches that of the slices' flops, which is the slice pin's arrival plus the midpoint of the clock tree path in the slice's slow view. The early groups of the top are delayed toward the 98th percentile, because skew and not insertion delay is the binding limit at about 500 ps of latency.
+The slice's views are written with its clock pin at the trunk's slew, and its mean late latency is written beside them. The top builds its tree the same way, with three additions. Clock gates whose flops spread across the spine are copied, one copy for each part of at most 50 um, because one deep gate branch otherwise sets the latency of the whole tree (run top_cts_trial). The four slice pins are driven by the trunk described above. The register tree's first stage is lengthened until the top's mean late arrival matches that of the slices' flops, which is the slice pin's arrival plus the slice's mean late latency. The early groups of the top are delayed toward the 98th percentile by BUFx6f cells next to their sinks, which keep the leaf edges fast.
 
 Timing budgets
 --------------

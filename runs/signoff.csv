@@ -2,18 +2,18 @@ name,figure,value
 dje_slice,bench_hit_latency_cycles,10
 dje_slice,bench_misses_per_cycle,1
 dje_slice,bench_spread_hits_per_cycle,4
-dje_slice,cell_area_um2,3196.01
+dje_slice,cell_area_um2,3202.22
 dje_slice,core_area_um2,8936.37
 dje_slice,die_area_um2,9051.26
 dje_slice,excepted_endpoints,0
 dje_slice,exceptions,2
-dje_slice,hold_slack_ns,0.007517
+dje_slice,hold_slack_ns,0.006969
 dje_slice,period_ns,1.0869
-dje_slice,power_mw,15.5255
-dje_slice,setup_slack_ns,0.031415
+dje_slice,power_mw,15.5276
+dje_slice,setup_slack_ns,0.019419
 dje_slice,synth_cells,15924
 dje_slice,timed_endpoints,19002
-dje_slice,wire_length_um,154068
+dje_slice,wire_length_um,154702
 malaga_dje,bench_hit_latency_cycles,10
 malaga_dje,bench_misses_per_cycle,1
 malaga_dje,bench_spread_hits_per_cycle,4
