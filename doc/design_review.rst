@@ -53,17 +53,17 @@ Severity is one of: breaks function, breaks a requirement, risks closure, minor.
      - The skew budget left out OCV. Two sinks that share only the root spread by about 50 ps from the 5% derate at 500 ps of insertion, so sinks planned within 40 ps of the mean gave 130 ps.
      - breaks a requirement
      - Skew is the latest late arrival less the earliest early arrival. The nominal spread is planned as 50 ps (25 in a slice, 10 between slice pins, 15 for the top's own sinks), and insertion as 480 ps nominal, 504 ps late.
-     - runs slice_route_final (slice alone 314.1 ps and 71.0 ps at SS) and top_route_first (top's own sinks 582.5 ps and 147.0 ps after the tree); over every level of the routed top, scripts/clock_tree_figures.py gives 612.6 ps and 183.4 ps (run top_eco_trial): not met, since the slice's own tree spreads 74 ps from early to late against the 25 ps planned
+     - runs slice_route_final (slice alone 314.1 ps and 71.0 ps at SS) and top_route_first (top's own sinks 582.5 ps and 147.0 ps after the tree); over every level of the routed top, scripts/clock_tree_figures.py gave 612.6 ps and 183.4 ps (run top_eco_trial) and gives 533.3 ps and 128.9 ps after the rebuilt trees (runs clock_trees_second and top_route_third): skew not met, with a nominal spread of 69.3 ps against the 38 ps that P2 allows
    * - R9
      - Macro input hold at FF failed even with a 40 ps macro clock advance. A flop's clock-to-output of 42 to 50 ps at FF against 50 ps of hold plus 8 ps of uncertainty, with 24 ps of OCV on split branches, leaves -12 to -20 ps.
      - risks closure
      - Macros are clocked with their flops, with no advance, and the macro channels keep rows for about one delay cell a flop-fed macro input.
-     - runs slice_route_final (hold at FF +7.2 ps at sign-off, 1,252 hold cells of which 117 before macro inputs) and top_cts_trial (1,704 hold cells); the routed top has 2,019 hold cells, one before a macro input, and misses hold at FF by up to 13.4 ps on 60 endpoints at sign-off, 4 of them at the bucket macro's write data inputs and 29 at slice 0's probe inputs (run top_signoff_first)
+     - runs slice_route_final (hold at FF +7.2 ps at sign-off, 1,252 hold cells of which 117 before macro inputs) and top_cts_trial (1,704 hold cells); the routed top has 2,019 hold cells, one before a macro input, and missed hold at FF by up to 13.4 ps on 60 endpoints at sign-off (run top_signoff_first); rebuilt with repair in the sign-off modes it meets hold at every corner with 2,584 hold cells, 3 before macro inputs, and flat timing gives +0.62 ps at FF (run top_route_third)
    * - R10
      - Sign-off adds the requirements' macro powers to the power that the macros' Liberty gives (about 2.5 mW a clock pin at 920 MHz), so the drop is computed with more macro power than the requirements state.
      - minor
      - The requirements' figures stand and the drop is computed on the high side. The register file's write clock is gated.
-     - sign-off's ir check: the slice drops 0.445% (run slice_route_final); at the top the check stops on the locked macro list (run top_signoff_first)
+     - sign-off's ir check, with the macro power of the table below: the slice drops 0.442% (run slice_route_second) and passes again in slice_route_third; the top, which counts 3 mW for each 256x256 macro and each slice at its own run's power (15.5 mW), drops 0.992% (VDD) and 0.889% (VSS) on the routed top of top_route_third and 0.358% and 0.383% on the grid of top_ir_grid
    * - R11
      - The die did not fit its own floorplan. Four slices of 96 um with 12 um channels need 420 um of a 415 um die, and the macro row left only 5 um under it.
      - minor
@@ -74,6 +74,16 @@ Severity is one of: breaks function, breaks a requirement, risks closure, minor.
      - major
      - The band is 38 um, and the die is lengthened to 446.7 x 235.2 um (1.90:1) with the slice row centred. Found by the first routing of the top, not by the review.
      - runs top_route_first and top_floorplan_ratio (0 overflow at placement), the top's global route in top_route_second, and the outline check in CI
+   * - P1
+     - The top's limits gave a macro power for the 256x128 and 64x64 macros, which stand only inside the hardened slice, so sign-off's power and IR checks stopped at the top and its drop was never judged.
+     - breaks a requirement
+     - The top's limits name only the 256x256 macro, and each slice counts at its own run's power, which holds its macros. Found after the first full pass.
+     - sign-off's power and ir checks of the top: both pass on the routed top of run top_route_third (IR 0.992% VDD and 0.889% VSS on that grid, 0.358% and 0.383% on the grid of run top_ir_grid)
+   * - P2
+     - The skew budget took the OCV spread as 50 ps. The routed top measured an early arrival of 0.87 of the late one and 612.6 ps of insertion, so OCV alone spread the sinks by about 77 ps and skew came to 183.4 ps.
+     - breaks a requirement
+     - Skew is about 0.13 of the latest insertion plus 0.87 of the nominal spread, so the trees are planned from measured stage delays: a 210 ps trunk and 285 ps in the slice, with the spread under 38 ps at a latest sink near 515 ps. Found after the first full pass.
+     - scripts/clock_tree_figures.py over every level at SS in func: insertion 533.3 ps and skew 128.9 ps over every level of the routed top, against 612.6 ps and 183.4 ps before; skew not met (runs clock_trees_second and top_route_third)
    * - S1
      - A change from load to run written after three beats of a ten-beat packet dropped s_axis_dict_tready at once, while the change waited for the packet's tlast. That beat could no longer be taken, so both streams stayed blocked.
      - breaks function
@@ -94,3 +104,33 @@ Severity is one of: breaks function, breaks a requirement, risks closure, minor.
      - breaks function
      - The mode is held only in the clk domain and reset to load by rst_n alone. Every CONTROL write is sent, and CONTROL reads return the mode in effect.
      - bench runs test=reset_clk, test=reset_hclk and test=registers
+
+Macro power in the IR check
+---------------------------
+
+Sign-off adds each level's limit to the power that the macro's Liberty gives for the workload (R10). A slice is
+counted at the top at the power of its own sign-off run, which holds its own macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - macro
+     - count
+     - added by the limits
+   * - dje_slice
+     - fakeram_256x128
+     - 2
+     - 2 mW each
+   * - dje_slice
+     - fakeregfile_64x64
+     - 1
+     - 1 mW
+   * - malaga_dje
+     - fakeram7_256x256
+     - 5
+     - 3 mW each
+   * - malaga_dje
+     - dje_slice
+     - 4
+     - none; 15.5 mW each from the slice's run (slice_route_third)

@@ -143,5 +143,37 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - 0
      - 1,195 (router)
      - 4,810.3 (top's own)
+   * - `clock_trees_second <clock_trees_second.rst>`_
+     - slice tree settings, slice views, top trunk and balancing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `slice_route_third <slice_route_third.rst>`_
+     - GDS, whole sign-off run (FAIL on routing only)
+     - +19.4 (sign-off)
+     - 0
+     - +7.0 (FF, sign-off)
+     - 0
+     - 1 (router); deck passes
+     - 3,202.2
+   * - `top_route_third <top_route_third.rst>`_
+     - GDS, whole sign-off run
+     - met (sign-off); -7.58 flat
+     - 0 (sign-off)
+     - met (sign-off); +0.62 flat
+     - 0
+     - 0 (router)
+     - 5,307.1 (top's own)
+   * - `top_ir_grid <top_ir_grid.rst>`_
+     - the top's grid against sign-off's IR check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
-Runs that decided something without a layout: `mutants_part_select <mutants_part_select.rst>`_ (the bench through the Yosys path) and `placement_check <placement_check.rst>`_ (the largest dictionary that always places).
+Runs that decided something without a layout: `mutants_part_select <mutants_part_select.rst>`_ (the bench through the Yosys path) `placement_check <placement_check.rst>`_ (the largest dictionary that always places), `tests_mutants <tests_mutants.rst>`_ (the bench against the mutant survivors, and two timing dependencies) and `top_drc_via_clash <top_drc_via_clash.rst>`_ (the M6 bends made by the GDS merge).
