@@ -20,7 +20,7 @@ The design is not signed off. RTL freeze is declared at commit 2521604 (see belo
 | coverage | 100% of lines and branches at both levels, in CI |
 | mutants | slice 29 of 30 over all modules and 20 of 20 in control logic, top 29 of 30 and 20 of 20; the two survivors are proved to change no port (tests/formal, runs/tests_mutants.rst), and sign-off still lists them |
 | gate-level simulation | 24 of 24 at both levels (sign-off) |
-| scan | four chains in the slice and eight at the top; the shift simulation passed through every chain of the routed databases of the last round and was not run on this round's |
+| scan | four chains in the slice and eight at the top; the shift simulation passes through every chain of the rebuilt routed slice and top (`make check-scan-top` on both 6_final databases) |
 | slice | sign-off FAIL on routing only: setup +19.4 ps at SS, hold +7.0 ps at FF, IR, DRC and LVS pass |
 | top floorplan | 446.7 x 235.2 um (1.90:1); the clk pin now stands in the channel east of value bank 1, 22 um from the middle of the south edge |
 | top clock tree | BUFx16f trunk with a driver on every leg and at each slice pin; the register tree balanced to the slices' mean latency written with the views; early groups delayed by BUFx6f cells beside their sinks (runs/clock_trees_second.rst) |
@@ -62,7 +62,7 @@ Slice figures are from commit ffa2836's flow (run slice_route_third), signed off
 - The slice's routing check fails on one router violation; two reroutes on the routed database did not converge (runs/slice_route_third.rst).
 - The grid now in the flow (runs/top_ir_grid.rst) has not been through placement and routing; M5 in the clk pin's channel is the place to watch.
 - A whole `make signoff` from a clean checkout has not run. scripts/stage.py, its self-test and its schedule exist (about 3.8 hours); it has run only on stand-in stages.
-- This round's hand-off views were not built; the SLVT and floorplan scripts pass on the rebuilt databases, and the self-tests of the reset, SLVT, floorplan, flat timing and clock scripts were run on them and failed their damaged inputs as they must.
+- This round's hand-off views were not built; the scan shift, SLVT and floorplan scripts pass on the rebuilt databases, and the self-tests of the reset, SLVT, floorplan, flat timing and clock scripts were run on them and failed their damaged inputs as they must.
 - The 960 MHz ECO has not started.
 - The bench's two mutants that no port can see are proved only by the project's own formal runs (tests/formal), which are not in CI.
 - Verilator 5.046 truncates the negative start index of a part-select that Yosys writes (runs/mutants_part_select.rst); netlists for gate-level simulation need the same care.
