@@ -4,7 +4,8 @@
 if {$slice_mode eq "shift"} {
   set clk_period 10000.0
 } else {
-  set clk_period 1086.9
+  # Take the period of the 960 MHz revision from its sign-off configuration
+  set clk_period [expr {[info exists ::env(DJE_CLK_PERIOD)] ? $::env(DJE_CLK_PERIOD) : 1086.9}]
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]

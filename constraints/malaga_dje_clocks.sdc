@@ -5,7 +5,8 @@ if {$top_mode eq "shift"} {
   set clk_period 10000.0
   set hclk_period 10000.0
 } else {
-  set clk_period 1086.9
+  # Take the period of the 960 MHz revision from its sign-off configuration
+  set clk_period [expr {[info exists ::env(DJE_CLK_PERIOD)] ? $::env(DJE_CLK_PERIOD) : 1086.9}]
   set hclk_period 2500.0
 }
 create_clock -name clk -period $clk_period [get_ports clk]

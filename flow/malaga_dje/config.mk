@@ -82,6 +82,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(DJE_SCRIPTS)/top_cts_repair.tcl
 export DJE_TOP_SDC          = $(DJE_ROOT)/constraints/malaga_dje.sdc
 
+# Global and detailed route
+export POST_GLOBAL_ROUTE_TCL = $(DJE_SCRIPTS)/grt_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(DJE_SCRIPTS)/route_repair.tcl
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(DJE_SCRIPTS)/top_layer_rc.tcl
 
@@ -97,4 +101,7 @@ $(dje_results)/2_4_floorplan_pdn.odb: $(DJE_SCRIPTS)/top_pdn.tcl
 $(dje_results)/3_3_place_gp.odb: $(DJE_SCRIPTS)/top_scan_stitch.tcl $(DJE_SCRIPTS)/scan_port_buffer.tcl
 $(dje_results)/3_5_place_dp.odb: $(DJE_SCRIPTS)/place_repair.tcl
 $(dje_results)/4_1_cts.odb: $(DJE_SCRIPTS)/top_cts.tcl $(DJE_SCRIPTS)/cts_setup.tcl $(DJE_SCRIPTS)/cts_balance.tcl \
-                             $(DJE_SCRIPTS)/scan_reorder.tcl $(DJE_SCRIPTS)/top_cts_repair.tcl $(DJE_SCRIPTS)/mode_repair.tcl
+                             $(DJE_SCRIPTS)/scan_reorder.tcl $(DJE_SCRIPTS)/top_cts_repair.tcl $(DJE_SCRIPTS)/mode_repair.tcl \
+                             $(DJE_SCRIPTS)/top_clock_align.tcl
+$(dje_results)/5_1_grt.odb: $(DJE_SCRIPTS)/grt_repair.tcl $(DJE_SCRIPTS)/mode_repair.tcl
+$(dje_results)/5_2_route.odb: $(DJE_SCRIPTS)/route_repair.tcl

@@ -9,7 +9,7 @@ proc mode_constraints {sdc mode} {
   cd $::env(DJE_ROOT)
   source $sdc
   cd $flow_directory
-  estimate_parasitics -placement
+  estimate_parasitics [expr {[info exists ::mode_parasitics] ? $::mode_parasitics : "-placement"}]
 }
 
 # Repair hold in shift, then setup and hold in func, and report shift hold again
