@@ -1,35 +1,103 @@
-Integration notes
-=================
+Malaga-DJE integration
+======================
 
-Malaga-DJE is delivered as one hard block, malaga_dje, that holds four placements of the hardened slice dje_slice and the top's own logic and macros. This page tells you what the chip needs to provide around it. The ports, registers and transfer rules are in *Malaga-DJE interface*, and the floorplan and budgets in *Malaga-DJE specification*.
+Malaga-DJE is delivered as one hard block, malaga_dje, which holds four placements of the hardened slice dje_slice beside the top's own logic and its five lookup macros. It comes in two revisions with the same RTL, outline, pins and power grid. The base revision runs clk at 920 MHz and is built from the RTL by the flow. The second revision runs clk at 960 MHz and is made by timing ECO rounds on the routed databases of the base. This guide tells you what your chip must provide around either revision. The ports, registers and transfer rules are in *Malaga-DJE interface*, and the floorplan, clocking and budgets in *Malaga-DJE specification*.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - clk period
+     - hand-off folder
+     - sign-off configurations
+   * - 920 MHz
+     - 1086.9 ps
+     - build/handoff/920mhz
+     - signoff/dje_slice.toml, signoff/malaga_dje.toml
+   * - 960 MHz
+     - 1041.7 ps
+     - build/handoff/960mhz
+     - signoff/dje_slice_eco.toml, signoff/malaga_dje_eco.toml
+
+The 920 MHz figures in this guide come from two sign-off runs. The slice's run (run slice_route_third, at commit 10d74a7) fails only its routing check, on one end-of-line keep-out violation on M4. The top's run (run top_route_third, at commit af83625) passes 25 checks and meets setup and hold in both modes at every corner. It fails its levels check because the slice's run failed, and slew and clock slew are still open. The clock figures come from scripts/clock_tree_figures.py on the parasitics of both runs.
+
+The 960 MHz revision has not been measured yet. Its ECO databases and sign-off runs do not exist, so every 960 MHz figure below reads "not yet measured", and its hand-off folder cannot be built.
 
 Instantiation
 -------------
 
-The block has no parameters. MISS_ENTRIES is fixed at 12 inside the slice and is not visible at the ports. Tie scan_en and test_mode low in functional use. The RTL in rtl/ is the reference for simulation, with the macro models in models/ and the kit's ICG cell, and the file list is design.json's "files".
+The block has no parameters. MISS_ENTRIES is fixed at 12 inside the slice and is not visible at the ports. Tie scan_en and test_mode low in functional use. The RTL in rtl/ is the reference for simulation of both revisions, with the macro models in models/ and the kit's ICG cell, and the file list is design.json's "files".
 
-Clocks and resets
------------------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - frequency
+     - 920 MHz revision
+     - 960 MHz revision
      - notes
    * - clk
-     - 920 MHz (960 MHz in the second revision)
-     - memory fabric clock; pin on the south edge beside the macro row
+     - 920 MHz
+     - 960 MHz
+     - memory fabric clock, with its pin on M3 on the south edge, 200.8 um from the west edge in the channel east of value bank 1
    * - hclk
+     - 400 MHz
      - 400 MHz
      - AHB-Lite clock, asynchronous to clk
 
-The chip's tree must balance the engine's clk pin against its neighbours. The block's own insertion from its clk pin to every flop and macro is held to at most 595 ps at SS with the late derate, and its skew to at most 100 ps. rst_n may be asserted asynchronously and must stay low for at least 8 clk cycles. hresetn is synchronous to hclk and must stay low for at least 2 hclk cycles. Either may be applied alone.
+Your clock tree must deliver clk to the block's pin early enough that the block's port registers see the edge together with the flops that talk to them. The external delays of the ports count from the mean arrival at those port registers, which the table below gives. Every clock pin inside the block lies within the insertion window, from the earliest early arrival to the latest late arrival. Sign-off times the block on its built tree, so the block's own skew is already inside its slack figures. All arrivals are from the clk or hclk pin at SS in mode func unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - 920 MHz (run top_route_third)
+     - 960 MHz
+   * - insertion window of clk over every level, earliest early to latest late arrival
+     -
+     - 404.5 to 533.3 ps
+     - not yet measured
+   * - late arrivals at the top's own flops and macros
+     -
+     - 464.0 to 527.9 ps, mean 490.5 ps
+     - not yet measured
+   * - late arrivals in the slices
+     -
+     - 493.3 to 533.3 ps, means 509.0 to 512.6 ps
+     - not yet measured
+   * - insertion delay, latest late arrival
+     - at most 595 ps
+     - 533.3 ps
+     - not yet measured
+   * - skew, latest late less earliest early arrival
+     - at most 100 ps
+     - 128.9 ps, not met
+     - not yet measured
+   * - mean arrival at the clk port registers, SS, TT and FF
+     -
+     - 458.1, 348.5 and 286.4 ps
+     - not yet measured
+   * - spread of the clk port registers around their mean, SS
+     - sign-off's 54.3 ps
+     - 23.8 ps
+     - not yet measured
+   * - mean arrival at the hclk port registers, SS, TT and FF
+     -
+     - 153.1, 111.6 and 89.0 ps
+     - not yet measured
+
+The mean arrivals and the spread of the port registers are sign-off's own (clocks check of the top's run). The skew is an open item of the block. It does not change what you must provide at the pin, because the slack of the block's own paths is measured on the same tree.
 
 Port timing
 -----------
 
-External delays are shares of the period of each interface's clock, counted from the mean clock arrival at the block's port registers. Inputs are modelled as driven by BUFx4_ASAP7_75t_R and outputs as loaded with 10 fF.
+External delays are shares of the period of each interface's clock, counted from the mean clock arrival at the block's port registers. The hand-off SDCs refer each delay to the one port register whose arrival lies nearest that mean (set_input_delay and set_output_delay with -reference_pin). The shares are the same in both revisions, so the budgets follow the period. The early budget of every port is 0, so data from your side must not change before the edge reaches the block's port registers. Inputs are modelled as driven by BUFx4_ASAP7_75t_R and outputs as loaded with 10 fF.
 
 .. list-table::
    :header-rows: 1
@@ -37,35 +105,232 @@ External delays are shares of the period of each interface's clock, counted from
    * - interface
      - edge
      - budget outside the block
+     - 920 MHz
+     - 960 MHz
    * - s_axis_probe_*
      - west
      - 40% of the clk period
+     - 434.8 ps
+     - 416.7 ps
    * - m_axis_result_*
      - east
      - 45% of the clk period
+     - 489.1 ps
+     - 468.8 ps
    * - s_axis_dict_*
      - south
      - 55% of the clk period
+     - 597.8 ps
+     - 572.9 ps
    * - ahb_*, hresetn
      - south
      - 50% of the hclk period
-   * - scan_*
+     - 1250 ps
+     - 1250 ps
+   * - scan_in[6:0], scan_out[6:0]
      - south
-     - 20% of the shift period (10 ns)
+     - 20% of the clk period, and of 10 ns in shift
+     - 217.4 ps, 2000 ps in shift
+     - 208.3 ps, 2000 ps in shift
+   * - scan_in[7], scan_out[7]
+     - south
+     - 20% of the hclk period, and of 10 ns in shift
+     - 500 ps, 2000 ps in shift
+     - 500 ps, 2000 ps in shift
 
-s_axis_probe_tready, s_axis_dict_tready and m_axis_result_tvalid come from registers, gated by the clk domain's synchronized reset, and m_axis_result_tready feeds only the output register's load enable and the output FIFO's read side.
+scan_en and test_mode stay constant within a mode and have no external delay. s_axis_probe_tready, s_axis_dict_tready and m_axis_result_tvalid come from registers, gated by the clk domain's synchronized reset, and m_axis_result_tready feeds only the output register's load enable and the output FIFO's read side.
+
+.. list-table:: Sign-off slack of the top in mode func
+   :header-rows: 1
+
+   * - figure
+     - 920 MHz (run top_route_third)
+     - 960 MHz
+   * - setup at SS, every path
+     - +0.7 ps
+     - not yet measured
+   * - setup at SS, paths to output ports
+     - +178.2 ps
+     - not yet measured
+   * - hold at FF, every path
+     - +0.09 ps, from s_axis_probe_tdata[32]
+     - not yet measured
+   * - hold at FF, paths to output ports
+     - +43.0 ps
+     - not yet measured
+
+Note that the least hold slack of the block is on a probe input, so the early budget of 0 on s_axis_probe_* leaves no margin on your side.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - 920 MHz
+     - 960 MHz
+     - assertion and release
+   * - rst_n
+     - 8 clk cycles
+     - 8.7 ns
+     - 8.3 ns
+     - asserted asynchronously, released through the block's synchronizer to clk
+   * - hresetn
+     - 2 hclk cycles
+     - 5.0 ns
+     - 5.0 ns
+     - synchronous to hclk, with the AHB-Lite budget
+
+Either reset can be applied alone, and both together return the block to its state after power-up. No port takes a transfer while the logic behind it is in reset.
+
+When rst_n is asserted alone, every clk-domain register returns to its reset state. The block goes to load mode, the counters clear, the queues, miss entries, replay places, lookup pipeline and FIFOs empty, and a dictionary packet in progress is forgotten. Every probe, miss and result in flight is lost and the table contents become undefined, so you must load the tables again before the next run. s_axis_probe_tready, s_axis_dict_tready and m_axis_result_tvalid drop at once. The hclk domain keeps working. Reads return the last snapshot with CLK_RESET set, and a CONTROL write is taken and held, then applied once the clk domain leaves reset. After rst_n rises, s_axis_dict_tready rises at the fourth clk edge, counting the first edge after the release as edge 1, so the first dictionary beat can be accepted at the fifth edge.
+
+When hresetn is asserted alone, every hclk-domain register returns to its reset state and a CONTROL write not yet sent is lost. The clk domain keeps working and keeps its mode. The slave takes a transfer in the first cycle after hresetn rises. Until the first snapshot arrives, PENDING reads 1 and the counters and the other STATUS fields read zero.
 
 Power
 -----
 
-The block's supply pins VDD and VSS are on M9. M8 and M9 carry the block's own mesh, and the chip's bumps or straps must feed it. The static drop limit of 3% a rail is shared as 1% inside a slice and 2% at the top. The drop is computed with 3 mW for each 256x256 macro, 2 mW for each 256x128 and 1 mW for each 64x64 at full access, added to the macros' Liberty power.
+The supply pins VDD and VSS are on M9, 21 straps of 1.6 um for each net that run the full height of the block at a pitch of 21.6 um. M8 and M9 carry the block's own mesh, and your bumps or straps must feed every M9 pin. The static drop limit of 3% a rail is shared as 1% inside a slice and 2% at the top, and the drops of the two levels add. Sign-off computes each level's drop with ideal supplies at that level's own pins, so any drop in your grid up to the block's M9 pins comes on top of the figures below. The drop is computed with 3 mW for each 256x256 macro, 2 mW for each 256x128 and 1 mW for each 64x64 at full access, added to the macros' Liberty power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - 920 MHz
+     - 960 MHz
+   * - power on the workload at TT, whole block
+     -
+     - 99.9 mW (run top_route_third)
+     - not yet measured
+   * - top's drop from the M9 pins, VDD and VSS
+     - 2%
+     - 1.088% (7.62 mV) and 0.858% (6.00 mV) (run top_route_third)
+     - not yet measured
+   * - slice's drop from its M6 pins, VDD and VSS
+     - 1%
+     - 0.437% (3.06 mV) and 0.412% (2.88 mV) (run slice_route_third)
+     - not yet measured
+   * - both levels added, at the block's M9 pins
+     - 3%
+     - 1.52% VDD and 1.27% VSS (both runs)
+     - not yet measured
+
+The two levels' worst points lie in different places, so their sum is an upper bound on the drop inside the block. The 960 MHz revision is made on the routed 920 MHz databases and keeps their grid. The grid that the flow now builds (run top_ir_grid) has other M5 and M7 to M9 straps and other pins, and it has not been routed, so it is in neither revision.
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal routing
+     - power
+     - pins
+   * - dje_slice
+     - M2 to M6
+     - M1 and M2 rails, M5 and M6 straps, supply pins on M6
+     - south edge, on M3 and M5
+   * - malaga_dje
+     - M2 to M7, with M7 running north to south and crossing the slices
+     - M8 and M9 mesh, supply pins on M9
+     - west and east edges on M4 and M6 (145 pins a layer), south edge on M3 (193) and M5 (190)
+
+The 920 MHz sign-off runs found no signal net above M6 in the slice and none above M7 at the top, and no signal wire on M8 or M9. The top's LEF blocks M1 to M9 over the whole outline, so your chip cannot route across the block and reaches it only at the edge pins and at the M9 supply pins.
 
 Test
 ----
 
-In scan shift, drive scan_en and test_mode high and run clk and hclk at 100 MHz. The block has eight chains, scan_in[n] to scan_out[n]. Chains 0 to 6 are on clk and chain 7 on hclk. The chains use scan flops with only an inverted output, so a chain may invert its data. On the placed databases chains 0 to 3 hold 3,336 flops each, chains 4 to 7 hold 4,321, 4,322, 2,096 and 244, and only chain 4 inverts. These figures come from the scan shift simulation of the placed top and will move with the final layout.
+In scan shift, drive scan_en and test_mode high, run clk and hclk at 100 MHz and hold rst_n high. The block has eight chains, scan_in[n] to scan_out[n]. Chains 0 to 6 are on clk and chain 7 on hclk. The chains use scan flops with only an inverted output, so a chain may invert its data. The scan shift simulation of the routed 920 MHz databases (`make check-scan-top`) found chains 0 to 3 with 3,336 flops each and chains 4 to 7 with 4,326, 4,326, 2,100 and 244, and none of them inverts at the block's ports. For the 960 MHz revision these figures are not yet measured.
 
 Views
 -----
 
-The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC by mode) are not built yet, because the top has not been routed. The SDCs in constraints/ are the ones that the views will be timed with: constraints/malaga_dje.sdc reads the mode from SIGNOFF_MODE (func or shift).
+`make handoff` builds both hand-off folders, and `make handoff-920` and `make handoff-960` build one each. The two folders have the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - contents
+   * - gds/
+     - dje_slice.gds, and malaga_dje.gds with the slice's layout merged in
+   * - lef/
+     - dje_slice.lef and malaga_dje.lef, abstracts with every used layer blocked over the outline
+   * - lib/
+     - dje_slice and malaga_dje at SS, TT and FF, timing models written from the routed databases with sign-off's parasitics
+   * - netlist/
+     - dje_slice.v and malaga_dje.v, as sign-off exported them, with malaga_dje instantiating dje_slice four times
+   * - spef/
+     - each level's sign-off extraction at SS, TT and FF
+   * - sdc/
+     - each level's constraints in modes func and shift, with the budgets resolved so that no script of the project is needed
+   * - reports/
+     - sign-off's timing reports of each level by mode and corner (timing/func/SS/setup.rpt and the like), its IR reports and voltage maps (ir/), its summary (report.json), the sessions' logs and the checksums of every input (inputs.sha256)
+
+The macros are the kit's fakeram7_256x256, fakeram_256x128 and fakeregfile_64x64. They have no layout in the kit, so the GDS holds them as empty cells, and their Liberty is typical only, so every figure that depends on them is an estimate. The slice's Liberty and LEF are the views that the top was built with, and you need them only to time the top's netlist with the slice's own netlist and SPEF.
+
+Rebuilding
+----------
+
+The 920 MHz revision is built from the RTL. `make signoff` runs every step below by stage and resumes at the stage where it stopped (about 3.8 hours).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - command
+   * - slice to GDS
+     - `make slice-place`, then `make -f flow/flow.mk slice-layout`
+   * - slice's views for the top
+     - `signoff run signoff/dje_slice.toml --only parasitics --out build/signoff/dje_slice_parasitics`, then `make -f flow/top.mk SLICE_SPEF_DIR=build/signoff/dje_slice_parasitics/parasitics top-abstract`
+   * - top to GDS
+     - `make -f flow/top.mk top-synth top-floorplan top-place top-layout`
+   * - sign-off
+     - `signoff run signoff/dje_slice.toml`, then `signoff run signoff/malaga_dje.toml`
+   * - hand-off views
+     - `make handoff-920`
+
+The 960 MHz revision is built from the routed 920 MHz databases and the slice's views, by the ECO scripts in eco/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - command
+   * - ECO rounds on both levels, with the ECO slice's views
+     - `make -f eco/eco.mk eco`, which writes build/eco/dje_slice, build/eco/malaga_dje and build/eco/abstract
+   * - sign-off
+     - `signoff run signoff/dje_slice_eco.toml`, then `signoff run signoff/malaga_dje_eco.toml`
+   * - hand-off views
+     - `make handoff-960`
+
+Every input of a revision is checked before its folder is touched, and a missing one stops the target with a message that names it. Until the ECO outputs exist, `make handoff` builds the 920 MHz folder and stops on the first missing input of the 960 MHz one (build/eco/dje_slice/6_final.odb). Each revision is written beside its folder and moved in place only once it is complete. Its SDCs are written with DJE_CLK_PERIOD at the revision's period, which the constraints read, and the target fails when a functional SDC times clk at any other period. You can point a revision at other inputs with the variables below, and at another output folder with HANDOFF (build/handoff).
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - 920 MHz variable and default
+     - 960 MHz variable and default
+   * - slice's final database and GDS, without suffix
+     - HANDOFF_920_SLICE, build/flow/dje_slice/results/asap7/dje_slice/base/6_final
+     - HANDOFF_960_SLICE, build/eco/dje_slice/6_final
+   * - top's final database and GDS, without suffix
+     - HANDOFF_920_TOP, build/topflow/malaga_dje/results/asap7/malaga_dje/base/6_final
+     - HANDOFF_960_TOP, build/eco/malaga_dje/6_final
+   * - slice's views
+     - HANDOFF_920_VIEWS, build/topflow/abstract
+     - HANDOFF_960_VIEWS, build/eco/abstract
+   * - slice's sign-off folder
+     - HANDOFF_920_SLICE_SIGNOFF, build/signoff/dje_slice
+     - HANDOFF_960_SLICE_SIGNOFF, build/signoff/dje_slice_eco
+   * - top's sign-off folder
+     - HANDOFF_920_TOP_SIGNOFF, build/signoff/malaga_dje
+     - HANDOFF_960_TOP_SIGNOFF, build/signoff/malaga_dje_eco
+   * - clk period in ps
+     - HANDOFF_920_PERIOD, 1086.9
+     - HANDOFF_960_PERIOD, 1041.7

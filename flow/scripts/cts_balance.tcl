@@ -64,21 +64,6 @@ proc cts_late_arrival {pin_name} {
   return [sta::time_sta_ui [dict get $found [list clk slow rise]]]
 }
 
-# Legalize the new clock cells and estimate the wires again
-# After global routing, the new and moved cells' nets are routed again incrementally, and the estimate reads the
-# global route, whose wires the placement estimate underrates on the clock.
-proc cts_legalize {} {
-  if {[info exists ::cts_global_routing] && $::cts_global_routing} {
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-  } else {
-    detailed_placement
-    estimate_parasitics -placement
-  }
-}
-
 # Group the clk sinks by the cell that drives them
 # A group is a leaf buffer, a clock gate that drives its flops directly, or a macro's own buffer. Hardened blocks
 # are left out, because their flops are clocked well after their pin.
@@ -166,26 +151,17 @@ proc cts_delay_early_groups {block label {rounds 3} {most 1} {percentile 90} {pl
         }
       }
       if {$group_place eq "sinks"} {
-        # Place the cells at the middle of the group's sinks, so that the leaf net stays short
         set load_pins {}
-        set sum_x 0.0
-        set sum_y 0.0
         foreach name [dict get $groups $driver] {
           lappend load_pins {*}[get_pins $name]
-          lassign [[$block findInst [file dirname $name]] getLocation] sink_x sink_y
-          set sum_x [expr {$sum_x + $sink_x}]
-          set sum_y [expr {$sum_y + $sink_y}]
         }
-        set sinks [llength [dict get $groups $driver]]
-        set location [list [ord::dbu_to_microns [expr {round($sum_x / $sinks)}]] \
-          [ord::dbu_to_microns [expr {round($sum_y / $sinks)}]]]
       } else {
         set load_pins [get_pins $driver/$input]
       }
       for {set buffer 0} {$buffer < $count} {incr buffer} {
         insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $load_pins 0]] \
           -load_pins $load_pins -location $location \
-          -buffer_name clkbuf_balance_${label}_$balance_index -net_name clknet_balance_${label}_$balance_index
+          -buffer_name clkbuf_balance_$balance_index -net_name clknet_balance_$balance_index
         if {$group_place eq "sinks"} {
           # insert_buffer appends a number to the names, so the new cell is found from its output net
           set new_net [$block findNet [get_full_name [get_nets -of_objects [lindex $load_pins 0]]]]
@@ -201,7 +177,8 @@ proc cts_delay_early_groups {block label {rounds 3} {most 1} {percentile 90} {pl
     puts [format "%s: round %d, late arrivals %.1f to %.1f ps, target %.1f ps, %d groups delayed" \
       $label $round [lindex $arrivals 0] [lindex $arrivals end] $target $delayed]
     if {!$delayed} break
-    cts_legalize
+    detailed_placement
+    estimate_parasitics -placement
   }
   return $target
 }
@@ -234,7 +211,8 @@ proc cts_trim_late_groups {block label target {rounds 3}} {
     puts [format "%s: trim round %d, latest late arrival %.1f ps, target %.1f ps, %d balancing cells upsized" \
       $label $round $latest $target $resized]
     if {!$resized} break
-    cts_legalize
+    detailed_placement
+    estimate_parasitics -placement
   }
 }
 
@@ -289,6 +267,7 @@ proc cts_trim_group_sizes {block label {rounds 4} {tolerance 5.0} {slew_limit 45
       $label $round [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] \
       $target $resized]
     if {!$resized} break
-    cts_legalize
+    detailed_placement
+    estimate_parasitics -placement
   }
 }

@@ -71,6 +71,6 @@ proc top_align_registers {block label slice_pins slice_latency} {
       -buffer_name clkbuf_delay_${label}_$delay_index -net_name clknet_delay_${label}_$delay_index
     [[[$block findInst $stage] findITerm A] getNet] setSigType CLOCK
     incr delay_index
-    cts_legalize
+    estimate_parasitics -placement
   }
 }

@@ -134,6 +134,27 @@ estimate_parasitics -placement
 set balance_target [cts_delay_early_groups $block top_cts 8 12 98 sinks 30.0]
 cts_trim_late_groups $block top_cts $balance_target
 
+# Upsize the balancing cells with a slow edge at their sinks
+# A BUFx6f stands next to its group's driver, and one whose sinks lay up to 37 um away left 60.3 ps at TT once
+# routed (57.4 ps at SS here, where the next group had 49 ps), so each balancing cell whose sinks see more than
+# 45 ps at SS on the estimate becomes a BUFx12f.
+sta::worst_slack_cmd max
+set upsized 0
+dict for {driver pins} [cts_sink_groups $block] {
+  if {![string match clkbuf_balance_* $driver]} continue
+  set slew 0.0
+  foreach pin $pins {
+    set slew [expr {max($slew, [get_property [get_pins $pin] slew_max])}]
+  }
+  if {$slew > 45.0} {
+    [$block findInst $driver] swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    incr upsized
+  }
+}
+puts "top_cts: $upsized balancing cells upsized for their sinks' slew"
+detailed_placement
+estimate_parasitics -placement
+
 # Balance the top's registers against the slices' flops
 source $::env(DJE_ROOT)/flow/scripts/top_clock_align.tcl
 top_align_registers $block top_cts $slice_pins [top_slice_latency]
