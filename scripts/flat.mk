@@ -3,11 +3,12 @@
 TOP_SIGNOFF   ?= build/signoff/malaga_dje
 SLICE_SIGNOFF ?= build/signoff/dje_slice
 FLAT_JOBS     ?= 4
+FLAT_OUT      ?= build/flat/timing
 
 .PHONY: check-flat-timing check-clock-tree check-flat-selftest
 
 check-flat-timing:
-	python3 scripts/flat_timing.py --top $(TOP_SIGNOFF) --slice $(SLICE_SIGNOFF) --jobs $(FLAT_JOBS)
+	python3 scripts/flat_timing.py --top $(TOP_SIGNOFF) --slice $(SLICE_SIGNOFF) --jobs $(FLAT_JOBS) --out $(FLAT_OUT)
 
 check-clock-tree:
 	python3 scripts/clock_tree_figures.py --top $(TOP_SIGNOFF) --slice $(SLICE_SIGNOFF)

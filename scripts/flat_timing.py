@@ -22,11 +22,14 @@ CELL_LIBRARIES = ["AO_{vt}_{corner}_nldm_211120.lib.gz", "INVBUF_{vt}_{corner}_n
                   "OA_{vt}_{corner}_nldm_211120.lib.gz", "SEQ_{vt}_{corner}_nldm_220123.lib",
                   "SIMPLE_{vt}_{corner}_nldm_211120.lib.gz"]
 WORK = ROOT / "build" / "flat"
+VIEWS = ROOT / "build" / "topflow" / "abstract"
 
 # Warning 1212 is the kit's timing groups on output pins, which the reader drops
 HARMLESS_WARNINGS = {"1212"}
 FIGURE = re.compile(r"figure (\w+) (\S+)")
 SETUP_FINDING = re.compile(r"Warning: There (?:is|are) (\d+) (.+?)\.")
+GROUP = re.compile(r"group (\S+) (\S+) (input|output) (\d+) (\S+) (\S+)")
+PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", re.M)
 
 
 class CheckError(Exception):
@@ -159,21 +162,71 @@ def setup_findings(path, label):
     return findings
 
 
-def time_one(args, mode, corner, liberty, out):
-    label = f"{mode} {corner}"
+def slice_groups(netlist):
+    """The slice's pins by the prefix of their port names and by direction."""
+    module = re.search(rf"^module {SLICE}\b.*?^endmodule", netlist.read_text(), re.M | re.S)
+    if not module:
+        raise CheckError(f"{netlist} has no module {SLICE}")
+
+    # Leave out the clock pin, through which no data path passes flat
+    ports = {}
+    for direction, high, low, port in PORT.findall(module.group(0)):
+        if port == "clk":
+            continue
+        bits = [port]
+        if high:
+            low, high = sorted((int(low), int(high)))
+            bits = [f"{port}[{bit}]" for bit in range(low, high + 1)]
+        ports.setdefault((port.split("_")[0], direction), {})[port] = bits
+    if not ports:
+        raise CheckError(f"{netlist} declares no ports of {SLICE}")
+
+    # Name a group by its port when it has one
+    groups = {}
+    for (prefix, direction), members in ports.items():
+        name = next(iter(members)) if len(members) == 1 else f"{prefix}_*"
+        groups[name, direction] = [bit for bits in members.values() for bit in bits]
+    return groups
+
+
+def pin_groups(lines, label):
+    found = {}
+    for line in lines:
+        if not line.startswith("group"):
+            continue
+        match = GROUP.fullmatch(line)
+        try:
+            copy, name, direction, pins = match.group(1, 2, 3, 4)
+            slacks = [None if text == "none" else float(text) for text in match.group(5, 6)]
+        except (AttributeError, ValueError):
+            raise CheckError(f"{label}: unparsed line: {line}")
+        found[copy, name, direction] = (int(pins), *slacks)
+    return found
+
+
+def time_one(args, mode, corner, liberty, out, view=None, groups=None):
+    name = f"view_{mode}_{corner}" if view else f"{mode}_{corner}"
+    label = name.replace("_", " ")
     started = time.time()
     inputs = session_inputs(args.top, args.slice, corner)
+    if view:
+        # Link the top alone, with the slice's view in place of its netlist
+        inputs.update(FLAT_NETLISTS=inputs["FLAT_NETLISTS"].split()[0], FLAT_COPIES="", FLAT_COPY_SPEF="")
+        liberty = [*liberty, view]
     inputs.update(FLAT_LIBERTY=" ".join(map(str, liberty)),
-                  SIGNOFF_MODE=mode, FLAT_REPORT=str(out / f"{mode}_{corner}.rpt"),
-                  FLAT_CHECKS=str(out / f"{mode}_{corner}.checks"))
-    say(f"{label}: timing {inputs['FLAT_DESIGN']}")
-    lines = run_session(label, ROOT / "scripts" / "flat_timing.tcl", inputs, out / f"{mode}_{corner}.log",
-                        args.time_limit)
+                  SIGNOFF_MODE=mode, FLAT_REPORT=str(out / f"{name}.rpt"),
+                  FLAT_CHECKS=str(out / f"{name}.checks"))
+    if groups:
+        inputs["FLAT_PIN_GROUPS"] = str(groups)
+    say(f"{label}: timing {inputs['FLAT_DESIGN']}{' with the slice views' if view else ''}")
+    lines = run_session(label, ROOT / "scripts" / "flat_timing.tcl", inputs, out / f"{name}.log", args.time_limit)
     found = figures(lines, label)
     names = [f"{check}_{kind}" for check in ("setup", "hold") for kind in ("wns", "tns", "violators")]
     if set(found) != set(names):
         raise CheckError(f"{label}: the session printed {sorted(found)} instead of {names}")
     found["findings"] = setup_findings(Path(inputs["FLAT_CHECKS"]), label)
+    if groups:
+        found["groups"] = pin_groups(lines, label)
     found["seconds"] = time.time() - started
     say(f"{label}: setup {found['setup_wns']:.2f} ps, hold {found['hold_wns']:.2f} ps, "
         f"{found['findings'].get('unconstrained endpoints', 0)} unconstrained endpoints, {found['seconds']:.0f} s")
@@ -201,6 +254,38 @@ def judge(results, min_slack):
         for finding, count in found["findings"].items():
             failures.append(f"{mode} {corner}: check_setup finds {count} {finding}")
     return lines, failures
+
+
+def group_table(flat, view, groups):
+    """The worst setup slack at SS and hold slack at FF through each slice pin group, with the views and flat."""
+    sessions = {"func SS": flat.get(("func", "SS")), "func FF": flat.get(("func", "FF")),
+                "view func SS": view.get("SS"), "view func FF": view.get("FF")}
+    pins = {(copy, *key): len(bits) for copy in COPIES for key, bits in groups.items()}
+    for label, found in sessions.items():
+        if not isinstance(found, dict):
+            raise CheckError(str(found) if found else f"the session {label} did not run")
+        timed = {key: value[0] for key, value in found["groups"].items()}
+        if timed != pins:
+            missing = sorted(" ".join(key) for key in pins.keys() - timed.keys())
+            raise CheckError(f"the session {label} timed {len(timed)} of {len(pins)} pin groups "
+                             f"({', '.join(missing) or 'with other pin counts'})")
+
+    def slack(value):
+        return "none" if value is None else f"{value:.2f}"
+
+    def difference(view_slack, flat_slack):
+        return "-" if view_slack is None or flat_slack is None else f"{view_slack - flat_slack:+.2f}"
+
+    lines = ["placement  group                 pins  view setup  flat setup  difference  view hold  flat hold  "
+             "difference"]
+    for key, count in pins.items():
+        copy, name, direction = key
+        view_setup, flat_setup = sessions["view func SS"]["groups"][key][1], sessions["func SS"]["groups"][key][1]
+        view_hold, flat_hold = sessions["view func FF"]["groups"][key][2], sessions["func FF"]["groups"][key][2]
+        lines.append(f"{copy:10} {name + ' ' + direction.replace('put', ''):20} {count:5}  {slack(view_setup):>10}  "
+                     f"{slack(flat_setup):>10}  {difference(view_setup, flat_setup):>10}  {slack(view_hold):>9}  "
+                     f"{slack(flat_hold):>9}  {difference(view_hold, flat_hold):>10}")
+    return lines
 
 
 def link_check(args, out):
@@ -265,6 +350,7 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"], choices=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"], choices=["SS", "TT", "FF"])
     parser.add_argument("--out", default=str(WORK / "timing"), help="folder for reports and logs")
+    parser.add_argument("--views", default=str(VIEWS), help="folder of the slice's views, dje_slice_CORNER.lib")
     parser.add_argument("--jobs", type=int, default=4, help="sessions at a time, one thread each")
     parser.add_argument("--time-limit", type=int, default=3600, help="seconds for each session")
     parser.add_argument("--min-slack", type=float, default=0.0, help="least slack in ps, raised only by the self-test")
@@ -286,24 +372,55 @@ def main():
         for corner in args.corners:
             session_inputs(args.top, args.slice, corner)
             liberty[corner] = libraries(corner, TOP if args.top else SLICE, out)
+        views, groups, group_file = {}, {}, None
+        if args.top and "func" in args.modes and {"SS", "FF"} <= set(args.corners):
+            views = {corner: Path(args.views) / f"{SLICE}_{corner}.lib" for corner in ("SS", "FF")}
+            missing = [str(path) for path in views.values() if not path.is_file()]
+            if missing:
+                raise CheckError(f"missing slice views: {' '.join(missing)}")
+            groups = slice_groups(level_files(args.slice, "SS")[0])
+            group_file = out / "pin_groups.txt"
+            group_file.write_text("".join(f"{copy} {name} {direction} {' '.join(bits)}\n"
+                                          for copy in COPIES for (name, direction), bits in groups.items()))
+            say(f"timing {sum(map(len, groups.values()))} slice pins in {len(groups)} groups, with the views and flat")
+        elif args.top:
+            say("no pin group table, which needs the func mode at SS and FF")
 
-        # Time each mode and corner in a session of its own
+        # Time each mode and corner in a session of its own, and the top with the slice views for the pin groups
         pairs = [(mode, corner) for mode in args.modes for corner in args.corners]
         results = {}
+        view_results = {}
         with ThreadPoolExecutor(max_workers=max(1, min(args.jobs, 4))) as pool:
-            futures = {pair: pool.submit(time_one, args, *pair, liberty[pair[1]], out) for pair in pairs}
-            for pair, future in futures.items():
-                try:
-                    results[pair] = future.result()
-                except CheckError as error:
-                    say(str(error))
-                    results[pair] = error
+            futures = {pair: pool.submit(time_one, args, *pair, liberty[pair[1]], out,
+                                         groups=group_file if pair[0] == "func" and pair[1] in views else None)
+                       for pair in pairs}
+            view_futures = {corner: pool.submit(time_one, args, "func", corner, liberty[corner], out, view, group_file)
+                            for corner, view in views.items()}
+            for found, waiting in ((results, futures), (view_results, view_futures)):
+                for key, future in waiting.items():
+                    try:
+                        found[key] = future.result()
+                    except CheckError as error:
+                        say(str(error))
+                        found[key] = error
     except CheckError as error:
         say(f"FAIL: {error}")
         return 1
 
     # Summarize
     lines, failures = judge(results, args.min_slack)
+    if views:
+        (out / "groups.txt").unlink(missing_ok=True)
+        try:
+            table = group_table(results, view_results, groups)
+        except CheckError as error:
+            failures.append(f"no pin group table: {error}")
+        else:
+            title = "worst slack in ps through each slice pin group in mode func, setup at SS and hold at FF"
+            source = "Made by scripts/flat_timing.py from {} and {}, with the views of {}".format(
+                *(os.path.relpath(path, ROOT) for path in (args.top, args.slice, args.views)))
+            (out / "groups.txt").write_text("\n".join([source, f"{title}, difference view - flat", "", *table]) + "\n")
+            lines += ["", f"{title}, difference view - flat", *table, ""]
     (out / "summary.txt").write_text("\n".join(lines + failures) + "\n")
     for line in lines:
         say(line)

@@ -98,4 +98,31 @@ foreach {check side} {setup max hold min} {
   puts "figure ${check}_tns [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]"
   puts "figure ${check}_violators [sta::endpoint_violation_count $side]"
 }
+
+# Print the worst slack through each pin group of the slice copies
+# Every search through a group meets the clk and hclk crossings, whose set_max_delay leaves the two clocks without a
+# common period, so warning 1010 is held back for these searches alone.
+if {[info exists ::env(FLAT_PIN_GROUPS)]} {
+  suppress_msg 1010
+  set handle [open $::env(FLAT_PIN_GROUPS)]
+  foreach line [split [read -nonewline $handle] \n] {
+    lassign $line copy label direction
+    set names [lmap pin [lrange $line 3 end] { string cat $copy/ $pin }]
+    set pins [get_pins -quiet $names]
+    if {[llength $pins] != [llength $names]} {
+      error "found [llength $pins] of the [llength $names] pins of group $label at $copy"
+    }
+    set worst {}
+    foreach side {max min} {
+      set slacks [lmap end [find_timing_paths -through $pins -path_delay $side -group_path_count 1] {
+        get_property $end slack
+      }]
+      lappend worst [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : "none"}]
+    }
+    puts "group $copy $label $direction [llength $pins] [join $worst]"
+  }
+  close $handle
+  unsuppress_msg 1010
+  puts "flat: timed the pin groups"
+}
 puts "flat: done"
