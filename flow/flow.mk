@@ -78,10 +78,14 @@ slice-cts-report:
 slice-route:
 	$(ORFS) WORK_HOME=$(CURDIR)/$(SLICE_WORK) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The final report's session first trims the clock on the routed extraction
+# The clock is trimmed on the routed extraction in a session of its own, and the final report's session applies
+# the swaps
 slice-final:
-	$(ORFS) WORK_HOME=$(CURDIR)/$(SLICE_WORK) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/clock_trim.tcl \
-		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(ORFS) WORK_HOME=$(CURDIR)/$(SLICE_WORK) do-6_1_fill do-6_1_fill.sdc
+	$(ORFS) WORK_HOME=$(CURDIR)/$(SLICE_WORK) CORNERS='slow fast' RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_trim.tcl \
+		RUN_LOG_NAME_STEM=clock_trim run
+	$(ORFS) WORK_HOME=$(CURDIR)/$(SLICE_WORK) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/clock_trim_apply.tcl \
+		do-6_final.sdc do-6_report do-gds
 	$(MAKE) --no-print-directory -f flow/flow.mk slice-final-report
 
 # Timing repair on the routed database, in the variant "repair", then its extraction, final report and GDS

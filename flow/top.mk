@@ -104,7 +104,9 @@ top-route:
 	$(TOP_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: top-slice-gds
-	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc
+	$(TOP_ORFS) CORNERS='slow fast' RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_trim.tcl RUN_LOG_NAME_STEM=clock_trim run
+	$(TOP_ORFS) do-6_final.sdc do-6_report do-gds
 	$(MAKE) --no-print-directory -f flow/top.mk top-final-report
 
 top-final-report:

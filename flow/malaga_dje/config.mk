@@ -87,8 +87,8 @@ export POST_GLOBAL_ROUTE_TCL = $(DJE_SCRIPTS)/grt_repair.tcl
 export POST_DETAIL_ROUTE_TCL = $(DJE_SCRIPTS)/route_repair.tcl
 
 # Final report
-# Its session sets the mesh layers' resistance and trims the clock on the routed extraction first.
-export PRE_FINAL_REPORT_TCL = $(DJE_SCRIPTS)/top_layer_rc.tcl
+# Its session sets the mesh layers' resistance and applies the clock trim's swaps first.
+export PRE_FINAL_REPORT_TCL = $(DJE_SCRIPTS)/top_final_report.tcl
 
 # Rerun a stage when one of its own scripts changes
 dje_results = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)

@@ -4,6 +4,11 @@
 # the median. Here the routed wires are extracted, and each group whose sinks arrive more than a given margin after
 # the median gets its driver in SLVT, which has the same footprint and pins, so no wire changes. A round whose
 # swaps cost hold at FF or setup at SS below what the database had is undone, and the trim stops there.
+# Extraction rewrites the wires' encoding, and a database written after it failed sign-off's routing and DRC
+# checks by the thousand, so this session writes only the list of swaps, which the final report's session applies
+# (flow/scripts/clock_trim_apply.tcl).
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
 source $::env(DJE_ROOT)/flow/scripts/cts_balance.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -75,6 +80,7 @@ set setup_floor [expr {min(0.0, $setup)}]
 set hold_floor [expr {min(1.0, $hold)}]
 set shift_floor [expr {min(1.0, $shift_hold)}]
 set swapped_total 0
+set kept {}
 for {set round 0} {$round < 3} {incr round} {
   set median [lindex $spread 2]
   set swapped {}
@@ -107,7 +113,18 @@ for {set round 0} {$round < 3} {incr round} {
   set spread $trial_spread
   set slacks $trial_slacks
   incr swapped_total [llength $swapped]
+  foreach entry $swapped {
+    lappend kept [[lindex $entry 0] getName] [[[lindex $entry 0] getMaster] getName]
+  }
   trim_report "round $round, [llength $swapped] drivers in SLVT" $spread $slacks
 }
 trim_report "trimmed, $swapped_total drivers in SLVT" $spread $slacks
 file delete $trim_spef
+
+# Write the swaps
+set handle [open $::env(RESULTS_DIR)/6_trim.txt w]
+foreach {name master} $kept {
+  puts $handle [list $name $master]
+}
+close $handle
+puts "clock_trim: wrote $swapped_total swaps to $::env(RESULTS_DIR)/6_trim.txt"

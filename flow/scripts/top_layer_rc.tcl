@@ -4,6 +4,3 @@
 # rules' figures
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-
-# Trim the clock on the routed extraction
-source $::env(DJE_ROOT)/flow/scripts/clock_trim.tcl
