@@ -10,8 +10,9 @@ proc route_violation_nets {report} {
       incr count
     }
     if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      # Keep the escapes of bus bit brackets, which the database's names carry too
       foreach source [regexp -all -inline {net:\S+} $sources] {
-        set name [string map {\\ {}} [string range $source 4 end]]
+        set name [string range $source 4 end]
         if {$name ni $nets} {
           lappend nets $name
         }
@@ -44,7 +45,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set removed 0
   foreach name $nets {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {$net eq "NULL"} {
+      utl::warn FLW 952 "route_repair: no net $name in the database"
+      continue
+    }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
