@@ -14,6 +14,7 @@ include model/murphi/model.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 .PHONY: ci test slice-place top-place signoff signoff-selftest
 ci:

@@ -1,0 +1,636 @@
+# Steps of a timing ECO round
+
+# Read the level's constraints in one mode at the ECO period
+# Sign-off's parasitics must be read again after this, because a port load set later is timed wrongly until then.
+proc eco_constraints {mode} {
+  if {![info exists ::env(DJE_CLK_PERIOD)]} {
+    error "eco: DJE_CLK_PERIOD is not set"
+  }
+  if {$mode eq "flow"} {
+    unset -nocomplain ::env(SIGNOFF_MODE)
+  } else {
+    set ::env(SIGNOFF_MODE) $mode
+  }
+  set ::clock_tree_built 1
+  set flow_directory [pwd]
+  cd $::env(DJE_ROOT)
+  source $::env(DJE_ECO_SDC)
+  cd $flow_directory
+  set_propagated_clock [all_clocks]
+}
+
+proc eco_parasitics {} {
+  foreach {corner name} {slow SS fast FF} {
+    read_spef -corner $corner $::env(DJE_ECO_SPEF_DIR)/$name.spef
+  }
+}
+
+proc eco_report {label} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  report_check_types -max_slew -max_capacitance -violators > /dev/null
+  puts [format "eco: %s: setup %.1f ps (%d endpoints under 0, tns %.1f ps), hold %.1f ps (%d), %d slew and %d capacitance violations" \
+    $label $setup [sta::endpoint_violation_count max] $tns $hold [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+proc eco_worst_paths {label} {
+  puts "eco: worst paths $label"
+  report_checks -path_delay max -group_path_count 8 -format end -corner slow
+  report_checks -path_delay min -group_path_count 4 -format end -corner fast
+  report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
+}
+
+# Note every instance with its master and place
+proc eco_snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+# Whether two masters have the same size and the same pin shapes, as a Vt twin has
+proc eco_same_pins {old new} {
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    return 0
+  }
+  foreach mterm [$old getMTerms] {
+    set twin [$new findMTerm [$mterm getName]]
+    if {$twin eq "NULL"} {
+      return 0
+    }
+    set shapes {}
+    foreach terms [list $mterm $twin] {
+      set boxes {}
+      foreach mpin [$terms getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      lappend shapes [lsort $boxes]
+    }
+    if {[lindex $shapes 0] ne [lindex $shapes 1]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Instances whose pins changed: added ones, and those resized to a master of other pins
+proc eco_reshaped {before} {
+  set db [ord::get_db]
+  set reshaped {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      lappend reshaped $inst
+      continue
+    }
+    set old [lindex [dict get $before $name] 0]
+    if {$old ne [[$inst getMaster] getName] && ![eco_same_pins [$db findMaster $old] [$inst getMaster]]} {
+      lappend reshaped $inst
+    }
+  }
+  return $reshaped
+}
+
+# Legalize the reshaped cells alone
+# Every other placed cell is locked, because legalization moves untouched neighbours otherwise and the router then
+# finds pins that it can no longer reach (DRT-1231).
+proc eco_legalize {before} {
+  set free {}
+  foreach inst [eco_reshaped $before] {
+    dict set free [$inst getName] $inst
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "eco: legalizing [dict size $free] cells, [llength $locked] locked"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Instances whose pins changed or moved since the snapshot
+proc eco_touched {before} {
+  set touched {}
+  foreach inst [eco_reshaped $before] {
+    dict set touched [$inst getName] $inst
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && ![dict exists $touched $name] &&
+        [lrange [dict get $before $name] 1 2] ne [$inst getLocation]} {
+      dict set touched $name $inst
+    }
+  }
+  return [dict values $touched]
+}
+
+# Nets whose M1 or M2 wires cross one of the boxes
+# The boxes are binned in tiles of 10 um, and each wire segment is bloated by half its layer's width.
+proc eco_crossing_nets {boxes} {
+  set tile [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set bins {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    for {set tx [expr {$x0 / $tile}]} {$tx <= $x1 / $tile} {incr tx} {
+      for {set ty [expr {$y0 / $tile}]} {$ty <= $y1 / $tile} {incr ty} {
+        dict lappend bins $tx,$ty $box
+      }
+    }
+  }
+  set crossing {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} continue
+    $decoder begin $wire
+    set layer ""
+    set last ""
+    set hit 0
+    while {!$hit} {
+      set opcode [$decoder next]
+      if {$opcode == $::odb::dbWireDecoder_END_DECODE} break
+      if {$opcode == $::odb::dbWireDecoder_PATH || $opcode == $::odb::dbWireDecoder_JUNCTION ||
+          $opcode == $::odb::dbWireDecoder_SHORT} {
+        set layer [[$decoder getLayer] getName]
+        set half [expr {[[$decoder getLayer] getWidth] / 2}]
+        set last ""
+        continue
+      }
+      if {$opcode == $::odb::dbWireDecoder_POINT} {
+        set point [$decoder getPoint]
+      } elseif {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint_ext] 0 1]
+      } else {
+        continue
+      }
+      if {$layer in {M1 M2}} {
+        if {$last eq ""} {
+          set last $point
+        }
+        set sx0 [expr {min([lindex $last 0], [lindex $point 0]) - $half}]
+        set sy0 [expr {min([lindex $last 1], [lindex $point 1]) - $half}]
+        set sx1 [expr {max([lindex $last 0], [lindex $point 0]) + $half}]
+        set sy1 [expr {max([lindex $last 1], [lindex $point 1]) + $half}]
+        foreach key [list [expr {$sx0 / $tile}],[expr {$sy0 / $tile}] [expr {$sx1 / $tile}],[expr {$sy1 / $tile}]] {
+          if {![dict exists $bins $key]} continue
+          foreach box [dict get $bins $key] {
+            lassign $box x0 y0 x1 y1
+            if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+              set hit 1
+              break
+            }
+          }
+          if {$hit} break
+        }
+      }
+      set last $point
+    }
+    if {$hit} {
+      lappend crossing $net
+    }
+  }
+  return $crossing
+}
+
+# Take the wires off every net of a touched cell, every net that crosses one and the extra nets named
+proc eco_unroute {before extra} {
+  set touched [eco_touched $before]
+  set nets {}
+  set boxes {}
+  foreach inst $touched {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set own [dict size $nets]
+  foreach net [eco_crossing_nets $boxes] {
+    dict set nets [$net getName] $net
+  }
+  foreach name $extra {
+    set net [eco_find_net $name]
+    if {$net eq "NULL"} {
+      error "eco: no net $name to route again"
+    }
+    dict set nets [$net getName] $net
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [llength $touched] cells with new or moved pins, $own of their nets and\
+    [expr {[dict size $nets] - $own}] crossing or named nets to route again"
+}
+
+# Keep every routed wire through the edits and the global router's updates
+# With incremental global routing open, the resizer reroutes the nets of each cell that it swaps or resizes and
+# takes their wires off, though a Vt twin has the same pins, and -end_incremental does the same. So the wires are
+# detached over both and attached again after, and only the nets that eco_unroute names lose theirs.
+proc eco_detach_wires {} {
+  set kept {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      $wire detach
+      lappend kept [list [$net getId] [$net getName] $wire]
+    }
+  }
+  return $kept
+}
+
+proc eco_attach_wires {kept} {
+  set block [ord::get_db_block]
+  set lost 0
+  foreach entry $kept {
+    lassign $entry id name wire
+    set net [odb::dbNet_getNet $block $id]
+    if {$net ne "NULL" && [$net getName] eq $name} {
+      $wire attach $net
+    } else {
+      odb::dbWire_destroy $wire
+      incr lost
+    }
+  }
+  if {$lost} {
+    puts "eco: $lost wires of removed nets destroyed"
+  }
+}
+
+# A net by its name as reports print it, with or without the escapes of its bus brackets
+proc eco_find_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    return $net
+  }
+  set plain [string map {\\ ""} $name]
+  foreach net [$block getNets] {
+    if {[string map {\\ ""} [$net getName]] eq $plain} {
+      return $net
+    }
+  }
+  return NULL
+}
+
+# Nets named in a violation report of the router
+proc eco_report_nets {report} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+    foreach source $sources {
+      set net [eco_find_net [string map {net: ""} $source]]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  close $handle
+  return [dict values $nets]
+}
+
+proc eco_violations {report} {
+  if {![file exists $report]} {
+    error "eco: the router wrote no report $report"
+  }
+  set handle [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+# Hold every net but the ones to route
+# The router rips up and routes again every regular net of a loaded database, which on a whole block takes as long as
+# the first routing, and it drops the regular wires of a special net. So every other net is made special, with its
+# wire detached, its guides kept aside and its cell pins disconnected, because the router stops on the pins of a
+# special net when it writes their access points (DRT-0300, or a crash). Ports stay connected, since the router
+# crashes on a port without a net. The shapes of held nets within 2 um of the guides to route are copied
+# into special wires, which the router reads as fixed; the others are left out, because the router checks every
+# fixed shape in each of its tiles and would otherwise take as long as a whole route. RECT patches cannot be
+# read from Tcl, so each is held as a square of twice the layer's width around its point.
+proc eco_hold_nets {routed} {
+  set block [ord::get_db_block]
+  set tile [expr {2 * [$block getDbUnitsPerMicron]}]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set near {}
+  dict for {name net} $routed {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      for {set tx [expr {([$box xMin] - $margin) / $tile}]} {$tx <= ([$box xMax] + $margin) / $tile} {incr tx} {
+        for {set ty [expr {([$box yMin] - $margin) / $tile}]} {$ty <= ([$box yMax] + $margin) / $tile} {incr ty} {
+          dict set near $tx,$ty 1
+        }
+      }
+    }
+  }
+  set held {}
+  set shapes 0
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $routed [$net getName]]} continue
+    set guides [eco_guides $net]
+    $net clearGuides
+    set wire [$net getWire]
+    set swire NULL
+    if {$wire ne "NULL"} {
+      set boxes {}
+      $decoder begin $wire
+      set layer NULL
+      set last ""
+      while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $::odb::dbWireDecoder_END_DECODE} break
+        switch -- $opcode \
+          $::odb::dbWireDecoder_PATH - $::odb::dbWireDecoder_JUNCTION - $::odb::dbWireDecoder_SHORT - \
+          $::odb::dbWireDecoder_VWIRE {
+            set layer [$decoder getLayer]
+            set width [$layer getWidth]
+            set last ""
+          } \
+          $::odb::dbWireDecoder_RULE {
+            set width [[$decoder getRule] getWidth]
+          } \
+          $::odb::dbWireDecoder_POINT - $::odb::dbWireDecoder_POINT_EXT {
+            if {$opcode == $::odb::dbWireDecoder_POINT} {
+              lassign [$decoder getPoint] x y
+              set extension [expr {$width / 2}]
+            } else {
+              lassign [$decoder getPoint_ext] x y extension
+            }
+            if {$last ne ""} {
+              lassign $last x0 y0 extension0
+              set half [expr {$width / 2}]
+              if {$x0 == $x && $y0 == $y} {
+                set last [list $x $y $extension]
+                continue
+              } elseif {$y0 == $y} {
+                lappend boxes [list $layer [expr {min($x0 - $extension0, $x - $extension)}] [expr {$y - $half}] \
+                  [expr {max($x0 + $extension0, $x + $extension)}] [expr {$y + $half}]]
+              } else {
+                lappend boxes [list $layer [expr {$x - $half}] [expr {min($y0 - $extension0, $y - $extension)}] \
+                  [expr {$x + $half}] [expr {max($y0 + $extension0, $y + $extension)}]]
+              }
+            }
+            set last [list $x $y $extension]
+          } \
+          $::odb::dbWireDecoder_TECH_VIA - $::odb::dbWireDecoder_VIA {
+            set via [expr {$opcode == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+            lassign $last x y
+            lappend boxes [list $via $x $y]
+            set layer [eco_via_layer $via $layer]
+            set width [$layer getWidth]
+          } \
+          $::odb::dbWireDecoder_RECT {
+            lassign $last x y
+            lappend boxes [list $layer [expr {$x - $width}] [expr {$y - $width}] [expr {$x + $width}] [expr {$y + $width}]]
+          }
+      }
+      foreach box $boxes {
+        if {[llength $box] == 3} {
+          lassign $box object x0 y0
+          set x1 $x0
+          set y1 $y0
+        } else {
+          lassign $box object x0 y0 x1 y1
+        }
+        set close 0
+        for {set tx [expr {$x0 / $tile}]} {$tx <= $x1 / $tile && !$close} {incr tx} {
+          for {set ty [expr {$y0 / $tile}]} {$ty <= $y1 / $tile} {incr ty} {
+            if {[dict exists $near $tx,$ty]} {
+              set close 1
+              break
+            }
+          }
+        }
+        if {!$close} continue
+        if {$swire eq "NULL"} {
+          set swire [odb::dbSWire_create $net ROUTED]
+        }
+        odb::dbSBox_create $swire {*}$box NONE
+        incr shapes
+      }
+      $wire detach
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      lappend terms $iterm
+      $iterm disconnect
+    }
+    $net setSpecial
+    lappend held [list $net $wire $swire $guides $terms]
+  }
+  puts "eco: [llength $held] nets held, with $shapes of their shapes fixed within 2 um of the guides to route"
+  return $held
+}
+
+# A net's global route guides, kept aside and put back
+proc eco_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+      [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  return $guides
+}
+
+proc eco_restore_guides {net guides} {
+  foreach guide $guides {
+    lassign $guide layer via box congested jumper term
+    set copy [odb::dbGuide_create $net $layer $via $box $congested]
+    $copy setIsJumper $jumper
+    $copy setIsConnectedToTerm $term
+  }
+}
+
+# The layer that a path takes after a via
+proc eco_via_layer {via layer} {
+  if {[[$via getBottomLayer] getName] eq [$layer getName]} {
+    return [$via getTopLayer]
+  }
+  return [$via getBottomLayer]
+}
+
+proc eco_release_nets {held} {
+  foreach entry $held {
+    lassign $entry net wire swire guides terms
+    if {$swire ne "NULL"} {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    foreach term $terms {
+      $term connect $net
+    }
+    if {$wire ne "NULL"} {
+      $wire attach $net
+    }
+    eco_restore_guides $net $guides
+  }
+}
+
+# Nets without wires, which the start database leaves so (nets of abutting pins, for one)
+proc eco_unwired {} {
+  set unwired {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+      dict set unwired [$net getName] 1
+    }
+  }
+  return $unwired
+}
+
+# Route the nets that lost their wires to zero violations, with every other net held
+# A pin whose neighbours got new wires can lose its access point (DRT-1231), and a violation can remain between
+# nets. In both cases the named nets lose their wires and the router runs again, up to four times. Each run stops
+# after DJE_ECO_ROUTE_ITERATIONS iterations, because the late ones of a run on the top each took minutes on a
+# single thread and rerouting the named nets does more.
+proc eco_route {unwired} {
+  set access {}
+  foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+      lappend access $flag $::env($variable)
+    }
+  }
+  set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  for {set attempt 1} {1} {incr attempt} {
+    set routed {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && [$net getWire] eq "NULL" && ![dict exists $unwired [$net getName]]} {
+        dict set routed [$net getName] $net
+      }
+    }
+    if {![dict size $routed]} {
+      puts "eco: no net to route"
+      return 0
+    }
+    set report $::env(REPORTS_DIR)/6_eco_drc_$attempt.rpt
+    file delete $report
+    puts "eco: detailed route, attempt $attempt, [dict size $routed] nets"
+    set guides {}
+    dict for {name net} $routed {
+      dict set guides $name [eco_guides $net]
+    }
+    set held [eco_hold_nets $routed]
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter $::env(DJE_ECO_ROUTE_ITERATIONS) -verbose 1 \
+      {*}$access} message]
+    eco_release_nets $held
+    # Give the routed nets their guides back, which the router drops, so that a later run can route them again
+    dict for {name net} $routed {
+      $net clearGuides
+      eco_restore_guides $net [dict get $guides $name]
+    }
+    set nets {}
+    if {$failed} {
+      if {$attempt == 4 || ![string match *DRT-1231* $message]} {
+        error $message
+      }
+      flush stdout
+      set handle [open $log_file]
+      set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+      close $handle
+      foreach {line pin} $pins {
+        lappend nets [[[ord::get_db_block] findITerm $pin] getNet]
+      }
+    } else {
+      set count [eco_violations $report]
+      puts "eco: attempt $attempt ended with $count router violations"
+      if {$count == 0} {
+        return 0
+      }
+      if {$attempt == 4} {
+        return $count
+      }
+      set nets [eco_report_nets $report]
+    }
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "eco: routing [$net getName] again"
+    }
+  }
+}
+
+# Pins over their slew limit at any corner, as the timer reads them on sign-off's parasitics
+proc eco_slew_violators {} {
+  set file [file join $::env(OBJECTS_DIR) eco_slew.txt]
+  report_check_types -max_slew -violators -digits 2 > $file
+  set handle [open $file]
+  set pins {}
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $handle
+  return [lsort -unique $pins]
+}
+
+# The next larger master of the same function and threshold, or nothing
+proc eco_larger_master {master} {
+  if {![regexp {^(.*?)x(p?[0-9]+(?:p[0-9]+)?)(f?)(_ASAP7_75t_[A-Z]+)$} $master -> function drive fast suffix]} {
+    return ""
+  }
+  set strength [expr {[string map {p .} [regsub {^p} $drive 0p]]}]
+  set best ""
+  set best_strength 0
+  foreach cell [get_lib_cells */${function}x*$suffix] {
+    set name [get_name $cell]
+    if {[catch {get_property $cell dont_use} barred]} {
+      set barred 0
+    }
+    if {$barred || ![regexp "^${function}x(p?\[0-9\]+(?:p\[0-9\]+)?)f?${suffix}\$" $name -> other]} continue
+    set other_strength [expr {[string map {p .} [regsub {^p} $other 0p]]}]
+    if {$other_strength > $strength && ($best eq "" || $other_strength < $best_strength)} {
+      set best $name
+      set best_strength $other_strength
+    }
+  }
+  return $best
+}
+
+# Upsize the drivers of the nets whose loads see too much slew
+# repair_design judges a net by its own estimate of the wire, which is shorter than the routed one, and so leaves
+# most of these. The drivers are resized in place, up to six steps, and each step is timed on the routed wires.
+proc eco_upsize_slew_drivers {} {
+  set block [ord::get_db_block]
+  for {set step 1} {$step <= 6} {incr step} {
+    set drivers {}
+    foreach pin [eco_slew_violators] {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        dict set drivers [[$driver getInst] getName] [$driver getInst]
+      }
+    }
+    set resized 0
+    dict for {name inst} $drivers {
+      set larger [eco_larger_master [[$inst getMaster] getName]]
+      if {$larger eq ""} continue
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$larger] 0]
+      incr resized
+    }
+    eco_report "slew step $step, $resized of [dict size $drivers] drivers upsized"
+    if {!$resized} break
+  }
+}

@@ -1,0 +1,107 @@
+# Timing ECO round on the routed top
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_routed.odb 6_0_routed.sdc
+source $::env(DJE_ROOT)/eco/eco_steps.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set setup_margin $::env(DJE_ECO_SETUP_MARGIN)
+set hold_margin $::env(DJE_ECO_HOLD_MARGIN)
+puts "eco: malaga_dje at $::env(DJE_CLK_PERIOD) ps, setup margin $setup_margin ps, hold margin $hold_margin ps"
+puts "eco: slice views $::env(SLICE_LIB_SS) and $::env(SLICE_LIB_FF)"
+
+# Write the flow's constraints at the ECO period
+eco_constraints flow
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Time func at SS and FF on sign-off's parasitics, with the ECO slice's views
+eco_constraints func
+eco_parasitics
+eco_report "before the round"
+eco_worst_paths "before the round"
+
+set before [eco_snapshot]
+set unwired [eco_unwired]
+
+# Open incremental global routing before the first edit, and keep the wires aside
+# A resize without it crashes in the global router's callback.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set kept [eco_detach_wires]
+
+# Swap LVT to SLVT on the failing paths
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -verbose
+eco_report "after the Vt swaps"
+
+# Repair slew and capacitance ahead of the other setup edits, which then time the new buffers
+# The slice inputs carry the views' max_transition of 60 ps, and the scan enable's tree feeds clock gates whose SE
+# pins are held in func.
+report_check_types -max_slew -max_capacitance -violators > /dev/null
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+  # Read sign-off's parasitics again after a placement estimate, so that the untouched nets keep them and
+  # repair_design estimates only the nets that it changes. Without that it builds its trees from the global
+  # routes and stops on a net whose guides reach only part of its pins (RSZ-0074).
+  estimate_parasitics -placement
+  eco_parasitics
+  repair_design -verbose
+  eco_report "after the slew repair"
+  eco_upsize_slew_drivers
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# Resize where the swaps fall short
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap,sizeup,swap -verbose
+  eco_report "after resizing"
+}
+
+# Buffer only the paths that still fail
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning -verbose
+  eco_report "after buffering"
+}
+
+# Repair hold at FF in func
+# The HB delay cells are freed for hold, as in the tree stage, and barred again after.
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  eco_report "after hold repair"
+}
+eco_report "after the edits, func"
+eco_worst_paths "after the edits"
+
+# Check hold in shift
+# New nets have no extracted wire here, which makes their cells faster, so this reading is on the safe side.
+eco_constraints shift
+eco_parasitics
+eco_report "after the edits, shift"
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  eco_report "after shift hold repair"
+}
+
+# Legalize the touched cells and route their nets again, with the nets named in DJE_ECO_REROUTE_NETS
+eco_legalize $before
+eco_attach_wires $kept
+eco_unroute $before $::env(DJE_ECO_REROUTE_NETS)
+set kept [eco_detach_wires]
+global_route -end_incremental
+eco_attach_wires $kept
+# Keep the database of a router run that stopped, for its diagnosis
+set stopped [catch {eco_route $unwired} violations]
+
+# Fill and connect the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Write the database where the final report expects the filled one
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+if {$stopped} {
+  error "eco: routing stopped: $violations"
+}
+if {$violations} {
+  error "eco: $violations router violations left"
+}
