@@ -33,6 +33,10 @@ uncertainty_ns = [0.008, 0.030]
 figure = "period_ns"
 max = 1.0417
 
+# The workload runs the bench at the ECO period, so that its activity gives the power at 960 MHz
+[power]
+workload = "test=workload +period_ns=1.0417"
+
 [frozen]
 start = "$slice_start/6_final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
