@@ -22,9 +22,9 @@ Revisions
      - build/handoff/960mhz
      - signoff/dje_slice_eco.toml, signoff/malaga_dje_eco.toml
 
-The 920 MHz figures in this guide come from two sign-off runs. The slice's run (run slice_route_third, at commit 10d74a7) fails only its routing check, on one end-of-line keep-out violation on M4. The top's run (run top_route_third, at commit af83625) passes 25 checks and meets setup and hold in both modes at every corner. It fails its levels check because the slice's run failed, and slew and clock slew are still open. The clock figures come from scripts/clock_tree_figures.py on the parasitics of both runs.
+The 920 MHz figures in this guide come from the whole sign-off run signoff_run10 (flow of commit db9837d). The slice's sign-off (run slice_route_fourth) is SIGNOFF OPEN, with routing open on one end-of-line keep-out violation on M4 that the kit's deck passes. The top's sign-off (run top_route_fourth) passes 26 checks and fails on slack: hold misses by 20.3 ps at FF on 8 scan paths and setup by 6.3 ps on 7 endpoints, and slew is over its limit at 2 slice pins. The clock figures come from scripts/clock_tree_figures.py on the parasitics of both levels of that run, and the hand-off folder build/handoff/920mhz is that run's stage handoff_920.
 
-The 960 MHz revision has not been measured yet. Its ECO databases and sign-off runs do not exist, so every 960 MHz figure below reads "not yet measured", and its hand-off folder cannot be built.
+The 960 MHz slice comes from one ECO round on that run's slice (run eco_slice_second), whose sign-off is SIGNOFF OPEN on the same router violation, with setup +12.1 ps at 1041.7 ps. The 960 MHz top has no signed-off database yet, so its figures below read "not yet measured", and its hand-off folder cannot be built.
 
 Instantiation
 -------------
@@ -57,39 +57,39 @@ Your clock tree must deliver clk to the block's pin early enough that the block'
 
    * - figure
      - limit
-     - 920 MHz (run top_route_third)
+     - 920 MHz (run signoff_run10)
      - 960 MHz
    * - insertion window of clk over every level, earliest early to latest late arrival
      -
-     - 404.5 to 533.3 ps
+     - 392.9 to 547.9 ps
      - not yet measured
    * - late arrivals at the top's own flops and macros
      -
-     - 464.0 to 527.9 ps, mean 490.5 ps
+     - 451.3 to 524.0 ps, mean 489.7 ps
      - not yet measured
    * - late arrivals in the slices
      -
-     - 493.3 to 533.3 ps, means 509.0 to 512.6 ps
+     - 498.5 to 547.9 ps, means 512.5 to 528.9 ps
      - not yet measured
    * - insertion delay, latest late arrival
      - at most 595 ps
-     - 533.3 ps
+     - 547.9 ps
      - not yet measured
    * - skew, latest late less earliest early arrival
      - at most 100 ps
-     - 128.9 ps, not met
+     - 155.1 ps, not met
      - not yet measured
    * - mean arrival at the clk port registers, SS, TT and FF
      -
-     - 458.1, 348.5 and 286.4 ps
+     - 457.1, 349.2 and 287.8 ps
      - not yet measured
    * - spread of the clk port registers around their mean, SS
      - sign-off's 54.3 ps
-     - 23.8 ps
+     - 28.5 ps
      - not yet measured
    * - mean arrival at the hclk port registers, SS, TT and FF
      -
-     - 153.1, 111.6 and 89.0 ps
+     - 155.5, 113.3 and 90.4 ps
      - not yet measured
 
 The mean arrivals and the spread of the port registers are sign-off's own (clocks check of the top's run). The skew is an open item of the block. It does not change what you must provide at the pin, because the slack of the block's own paths is measured on the same tree.
@@ -144,19 +144,19 @@ scan_en and test_mode stay constant within a mode and have no external delay. s_
    :header-rows: 1
 
    * - figure
-     - 920 MHz (run top_route_third)
+     - 920 MHz (run signoff_run10)
      - 960 MHz
    * - setup at SS, every path
-     - +0.7 ps
+     - -6.3 ps on 7 endpoints, not met
      - not yet measured
    * - setup at SS, paths to output ports
-     - +178.2 ps
+     - not read in signoff_run10
      - not yet measured
    * - hold at FF, every path
-     - +0.09 ps, from s_axis_probe_tdata[32]
+     - -20.3 ps on 8 scan endpoints, not met
      - not yet measured
    * - hold at FF, paths to output ports
-     - +43.0 ps
+     - not read in signoff_run10
      - not yet measured
 
 Note that the least hold slack of the block is on a probe input, so the early budget of 0 on s_axis_probe_* leaves no margin on your side.
@@ -203,19 +203,19 @@ The supply pins VDD and VSS are on M9, 21 straps of 1.6 um for each net that run
      - 960 MHz
    * - power on the workload at TT, whole block
      -
-     - 99.9 mW (run top_route_third)
+     - 99.9 mW (run signoff_run10)
      - not yet measured
    * - top's drop from the M9 pins, VDD and VSS
      - 2%
-     - 1.088% (7.62 mV) and 0.858% (6.00 mV) (run top_route_third)
+     - 0.371% (2.59 mV) and 0.377% (2.64 mV) (run signoff_run10)
      - not yet measured
    * - slice's drop from its M6 pins, VDD and VSS
      - 1%
-     - 0.437% (3.06 mV) and 0.412% (2.88 mV) (run slice_route_third)
+     - 0.437% (3.06 mV) and 0.412% (2.88 mV) (run signoff_run10)
      - not yet measured
    * - both levels added, at the block's M9 pins
      - 3%
-     - 1.52% VDD and 1.27% VSS (both runs)
+     - 0.81% VDD and 0.79% VSS (both runs)
      - not yet measured
 
 The two levels' worst points lie in different places, so their sum is an upper bound on the drop inside the block. The 960 MHz revision is made on the routed 920 MHz databases and keeps their grid. The grid that the flow now builds (run top_ir_grid) has other M5 and M7 to M9 straps and other pins, and it has not been routed, so it is in neither revision.

@@ -23,7 +23,7 @@ SLICE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_
 SLICE_CI_RESULTS = $(SLICE_CI_WORK)/results/asap7/dje_slice/base
 
 .PHONY: slice-synth slice-floorplan slice-place slice-report slice-picture slice-clean ci-slice ci-slice-selftest \
-	slice-netlist slice-repair slice-layout slice-cts slice-route slice-final slice-cts-report slice-final-report
+	slice-netlist slice-layout slice-cts slice-route slice-final slice-cts-report slice-final-report
 
 # Slice stages
 slice-synth:
@@ -87,24 +87,6 @@ slice-final:
 	$(ORFS) WORK_HOME=$(CURDIR)/$(SLICE_WORK) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/clock_trim_apply.tcl \
 		do-6_final.sdc do-6_report do-gds
 	$(MAKE) --no-print-directory -f flow/flow.mk slice-final-report
-
-# Timing repair on the routed database, in the variant "repair", then its extraction, final report and GDS
-SLICE_REPAIR_RESULTS = $(SLICE_WORK)/results/asap7/dje_slice/repair
-SLICE_REPAIR = $(ORFS) WORK_HOME=$(CURDIR)/$(SLICE_WORK) FLOW_VARIANT=repair CORNERS='slow fast'
-
-slice-repair:
-	mkdir -p $(SLICE_REPAIR_RESULTS)
-	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_REPAIR_RESULTS)/6_0_routed.odb
-	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_REPAIR_RESULTS)/6_0_routed.sdc
-	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_REPAIR_RESULTS)/6_0_routed.spef
-	$(SLICE_REPAIR) DJE_ECO_SETUP_MARGIN=10 HOLD_SLACK_MARGIN=12 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl \
-		RUN_LOG_NAME_STEM=6_0_repair run
-	$(SLICE_REPAIR) do-6_final.sdc do-6_report do-gds
-	mkdir -p $(SLICE_REPORTS)
-	$(SLICE_STAGE_REPORT) FLOW_VARIANT=repair RUN_LOG_NAME_STEM=slice_repair_report DJE_REPORT_ODB=6_final.odb \
-		DJE_REPORT_SDC=6_final.sdc DJE_REPORT_SPEF=$(CURDIR)/$(SLICE_REPAIR_RESULTS)/6_final.spef \
-		DJE_REPORT=$(CURDIR)/$(SLICE_REPORTS)/dje_slice_repair run
-	cat $(SLICE_REPORTS)/dje_slice_repair_summary.txt
 
 slice-final-report:
 	mkdir -p $(SLICE_REPORTS)

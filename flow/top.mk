@@ -26,7 +26,7 @@ SLICE_STAGES = 6_final 5_route 4_cts 3_place
 SLICE_ODB ?= $(firstword $(foreach stage,$(SLICE_STAGES),$(wildcard $(SLICE_RESULTS)/$(stage).odb)))
 
 .PHONY: top-abstract top-synth top-floorplan top-place top-report top-netlist top-early top-clean \
-	top-layout top-cts top-cts-report top-route top-final top-final-report top-eco top-slice-gds
+	top-layout top-cts top-cts-report top-route top-final top-final-report top-slice-gds
 
 # Slew at the slice's clock pin for each corner, in ps, as the top's pin driver delivers it
 SLICE_CLOCK_SLEW ?= SS 25 TT 20 FF 16
@@ -115,27 +115,6 @@ top-final-report:
 		DJE_REPORT_SPEF=$(CURDIR)/$(TOP_RESULTS)/6_final.spef DJE_REPORT=$(CURDIR)/$(TOP_REPORTS)/malaga_dje_final run
 	python3 flow/scripts/route_summary.py $(TOP_LOGS) >> $(TOP_REPORTS)/malaga_dje_final_summary.txt
 	cat $(TOP_REPORTS)/malaga_dje_final_summary.txt
-
-# Timing ECO on the routed top, in the flow variant "eco" (flow/scripts/top_eco.tcl)
-# It reads the routed database and the flow's extraction of it, and writes the ECO's database, its extraction,
-# final report and GDS in the variant's folder, which sign-off reads.
-TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/malaga_dje/eco
-TOP_ECO = $(TOP_ORFS) CORNERS='slow fast' FLOW_VARIANT=eco
-
-top-eco: top-slice-gds
-	mkdir -p $(TOP_ECO_RESULTS)
-	for kind in odb sdc spef; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_ECO_RESULTS)/6_0_routed.$$kind; done
-	$(TOP_ECO) SKIP_REPORT_METRICS=1 DJE_TOP_SDC=$(CURDIR)/constraints/malaga_dje.sdc \
-		RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-		DJE_ECO_CLOCK_SLEW=75 DJE_ECO_PIN_DRIVER=BUFx12_ASAP7_75t_L DJE_ECO_SLEW_MARGIN=10 DJE_ECO_CAP_MARGIN=10 \
-		SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=12 run
-	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
-	$(TOP_ECO) do-6_report do-gds
-	mkdir -p $(TOP_REPORTS)
-	$(TOP_STAGE_REPORT) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=top_eco_report DJE_REPORT_ODB=6_final.odb \
-		DJE_REPORT_SDC=6_final.sdc DJE_REPORT_SPEF=$(CURDIR)/$(TOP_ECO_RESULTS)/6_final.spef \
-		DJE_REPORT=$(CURDIR)/$(TOP_REPORTS)/malaga_dje_eco run
-	cat $(TOP_REPORTS)/malaga_dje_eco_summary.txt
 
 # Placement report at SS in func (or TOP_REPORT_MODE=flow or shift), and the layout picture
 TOP_REPORT_MODE ?= func

@@ -175,5 +175,69 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - 
      - 
      - 
+   * - `top_slew_repair <top_slew_repair.rst>`_
+     - global route of top_route_third, the slew repair's trials
+     - +10.1 to -15.3 (global route)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `slice_route_fourth <slice_route_fourth.rst>`_
+     - GDS, whole make signoff (OPEN on routing only)
+     - +23.2 (sign-off)
+     - 0
+     - +7.7 (FF, sign-off)
+     - 0
+     - 1 (router); deck passes
+     - 3,203.2
+   * - `top_route_fourth <top_route_fourth.rst>`_
+     - GDS, whole make signoff (FAIL on slack)
+     - -6.3 (sign-off); +10.76 flat
+     - -27.7 (flow)
+     - -20.3 (FF, sign-off); -20.26 flat
+     - 0
+     - 0 (router); deck passes
+     - 5,298.6 (sign-off)
+   * - `clock_trees_third <clock_trees_third.rst>`_
+     - the clock over every level, trimmed on the routed extraction
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `signoff_run10 <signoff_run10.rst>`_
+     - the first whole make signoff, resumed twice
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `eco_slice_first <eco_slice_first.rst>`_
+     - ECO to 960 MHz on the last round's slice
+     - +12.8 (round)
+     - 0
+     - +7.0
+     - 
+     - 1 (kept from the start)
+     - 
+   * - `eco_top_first <eco_top_first.rst>`_
+     - ECO to 960 MHz on the last round's top, not routed clean
+     - +10.3 (round)
+     - 0
+     - +7.0 (round)
+     - 
+     - 5 after 12 iterations, then DRT-0218
+     - 
+   * - `eco_slice_second <eco_slice_second.rst>`_
+     - ECO to 960 MHz on the slice of signoff_run10 (OPEN on routing only)
+     - +12.1 (sign-off)
+     - 0
+     - +7.7 (FF, sign-off)
+     - 0
+     - 1 (kept from the start)
+     - 3,203.2
 
-Runs that decided something without a layout: `mutants_part_select <mutants_part_select.rst>`_ (the bench through the Yosys path) `placement_check <placement_check.rst>`_ (the largest dictionary that always places), `tests_mutants <tests_mutants.rst>`_ (the bench against the mutant survivors, and two timing dependencies) and `top_drc_via_clash <top_drc_via_clash.rst>`_ (the M6 bends made by the GDS merge).
+Runs that decided something without a layout: `mutants_part_select <mutants_part_select.rst>`_ (the bench through the Yosys path) `placement_check <placement_check.rst>`_ (the largest dictionary that always places), `tests_mutants <tests_mutants.rst>`_ (the bench against the mutant survivors, and two timing dependencies) and `top_drc_via_clash <top_drc_via_clash.rst>`_ (the M6 bends made by the GDS merge) and `view_flat_difference <view_flat_difference.rst>`_ (the slice views against flat timing at every slice pin group).

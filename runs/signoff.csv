@@ -14,6 +14,21 @@ dje_slice,setup_slack_ns,0.019419
 dje_slice,synth_cells,15924
 dje_slice,timed_endpoints,19002
 dje_slice,wire_length_um,154702
+dje_slice_eco,bench_hit_latency_cycles,10
+dje_slice_eco,bench_misses_per_cycle,1
+dje_slice_eco,bench_spread_hits_per_cycle,4
+dje_slice_eco,cell_area_um2,3203.18
+dje_slice_eco,core_area_um2,8936.37
+dje_slice_eco,die_area_um2,9051.26
+dje_slice_eco,excepted_endpoints,0
+dje_slice_eco,exceptions,2
+dje_slice_eco,hold_slack_ns,0.007701
+dje_slice_eco,period_ns,1.0417
+dje_slice_eco,power_mw,15.967
+dje_slice_eco,setup_slack_ns,0.012096
+dje_slice_eco,synth_cells,15924
+dje_slice_eco,timed_endpoints,19002
+dje_slice_eco,wire_length_um,154699
 malaga_dje,bench_hit_latency_cycles,10
 malaga_dje,bench_misses_per_cycle,1
 malaga_dje,bench_spread_hits_per_cycle,4

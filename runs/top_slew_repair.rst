@@ -1,5 +1,5 @@
 top_slew_repair: why the flow left the top's slews, and the repair after global routing
-=====================================================================================
+=======================================================================================
 
 The routed top of top_route_third failed sign-off's electrical check at 90 pins at SS, 19 at TT and 16 at FF.
 The worst were a slice input and the scan enable pins of the clock gates:

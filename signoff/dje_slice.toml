@@ -3,7 +3,7 @@ design = "designs/dje_slice.json"
 
 [vars]
 slice_work = "build/flow/dje_slice"
-# "repair" once the timing repair on the routed database is a finished stage
+# The flow variant whose final database is signed off
 slice_variant = "base"
 
 [files]

@@ -5,8 +5,7 @@ design = "design.json"
 top_work = "build/topflow/malaga_dje"
 slice_abstract = "build/topflow/abstract"
 slice_work = "build/flow/dje_slice"
-# The flow variant whose final database is signed off: "base", the routed top of flow/top.mk top-layout.
-# The timing ECO's variant "eco" (flow/top.mk top-eco) did not route clean, so it is not signed off.
+# The flow variant whose final database is signed off: "base", the routed top of flow/top.mk top-layout
 top_variant = "base"
 
 [files]

@@ -10,25 +10,31 @@ The four slices (top row, hardened once as dje_slice and placed four times) stan
 
 ## Status
 
-The design is not signed off. RTL freeze is declared at commit 2521604 (see below). Both levels were rebuilt in this round with new clock trees and with timing repair in the sign-off modes. The slice (dje_slice) was rebuilt from its placed database at commit ffa2836's flow, and its whole sign-off run (`signoff run signoff/dje_slice.toml --record` at commit 10d74a7) gave SIGNOFF FAIL on one check only, routing, because the router left one end-of-line keep-out violation on M4; the kit's DRC deck passes (runs/slice_route_third.rst). The top (malaga_dje) was rebuilt from synthesis by commit 10d74a7's flow and routed with no violation (runs/top_route_third.rst); its whole sign-off run (`signoff run signoff/malaga_dje.toml --record` at commit af83625) gave SIGNOFF FAIL with 25 checks passing, among them power, IR, DRC (the M6 bends of the last round are gone, runs/top_drc_via_clash.rst), LVS, gate-level simulation and mutants. Setup and hold are met in both modes at every corner (+0.7 ps setup at SS, +0.09 ps hold at FF), so the slack check failed only because its pending row had nothing left under it; the row is now removed. The levels check fails because the slice's run failed. Slew (electrical) and clock slew (clocks) are open on pending rows, and the clock over every level meets its insertion limit but not its skew limit. Figures in runs/signoff.csv are of both levels' last recorded runs. A whole `make signoff` from a clean checkout has not run yet; it now runs by stage, keyed to its inputs' content, and its schedule is about 3.8 hours.
+The design is not signed off. RTL freeze is declared at commit 2521604 (see below). The first whole `make signoff` (run signoff_run10, runs/signoff_run10.rst) rebuilt both levels from an empty build folder to GDS and ran sign-off and the project's own checks on them. It started at commit b3e0418 and was resumed twice, the second time at commit db9837d after two flow faults were mended; every stage kept from before a resume had the same inputs at db9837d, as its stamp records, so its figures are those of db9837d's flow. It ran for about 4.7 hours in all, of which slice routing took 82 minutes and top routing 79 at 8 threads.
+
+- The slice (dje_slice) gave SIGNOFF OPEN: 28 checks pass, and routing stands open on one router violation between two macro pins that the kit's deck passes (runs/slice_route_fourth.rst).
+- The top (malaga_dje) gave SIGNOFF FAIL: 26 checks pass, among them DRC, LVS, routing (0 violations), IR (0.377%), power and gate-level simulation. Slew is down from 90 pins to 2, and clock slew is met. Hold misses by 20.3 ps at FF on 8 scan paths into the merge's FIFO and setup by 6.3 ps on 7 endpoints, and no post-route repair has run yet (runs/top_route_fourth.rst). The clocks check failed only on its pending row, which had nothing left under it and is removed.
+- The project's scripts on that run: the reset simulation, scan shift through every chain (both levels), SLVT share (slice 1.38%, top 2.03%) and the floorplan figures pass, and every self-test fails its damaged input. Flat timing fails on the same hold paths (-20.26 ps, 19 endpoints) with setup met (+10.76 ps). Insertion is 547.9 ps (met) and skew 155.1 ps (not met).
+- The 960 MHz ECO ran on the slice of that run: 17 threshold swaps (0.09% of its cells) took setup at 1041.7 ps from -22.0 to +12.1 ps, and its sign-off gave SIGNOFF OPEN, with 28 checks passing and the slice's router violation open (runs/eco_slice_second.rst). The top's round is described under "960 MHz revision" below.
 
 | item | state |
 |---|---|
 | specification, interface, design review | written (doc/), review rows R1 to R12, S1 to S4, P1 and P2, with a table of cells by unit at each level (scripts/unit_cells.py) |
 | protocol models (Murphi) | pass, and fail on each review fault put back (`make model`) |
-| RTL, reference model, testbench | complete; the bench's runs pass under sign-off at both levels with all three figures met, and the two checks that relied on chance timing now force it (runs/tests_mutants.rst) |
+| RTL, reference model, testbench | complete; the bench's runs pass under sign-off at both levels with all three figures met |
 | coverage | 100% of lines and branches at both levels, in CI |
 | mutants | slice 29 of 30 over all modules and 20 of 20 in control logic, top 29 of 30 and 20 of 20; the two survivors are proved to change no port (tests/formal, runs/tests_mutants.rst), and sign-off still lists them |
-| gate-level simulation | 24 of 24 at both levels (sign-off) |
-| scan | four chains in the slice and eight at the top; the shift simulation passes through every chain of the rebuilt routed slice and top (`make check-scan-top` on both 6_final databases) |
-| slice | sign-off FAIL on routing only: setup +19.4 ps at SS, hold +7.0 ps at FF, IR, DRC and LVS pass |
-| top floorplan | 446.7 x 235.2 um (1.90:1); the clk pin now stands in the channel east of value bank 1, 22 um from the middle of the south edge |
-| top clock tree | BUFx16f trunk with a driver on every leg and at each slice pin; the register tree balanced to the slices' mean latency written with the views; early groups delayed by BUFx6f cells beside their sinks (runs/clock_trees_second.rst) |
-| top routing, GDS, sign-off | 0 overflow, 0 router violations, GDS; SIGNOFF FAIL: 25 checks pass, slack met, slew and clock slew open, levels fails with the slice's run (runs/top_route_third.rst) |
-| power grid | sign-off's IR check passes at 0.992% on the routed top's grid; the grid now in the flow gives 0.358% on the same database (runs/top_ir_grid.rst) and has not yet been routed |
-| flat timing, insertion and skew over every level | setup -7.58 ps on one endpoint at SS, hold +0.62 ps at FF, shift fully constrained; insertion 533.3 ps (met), skew 128.9 ps (not met) |
-| hand-off views | `make handoff` ran in the last round; not run on this round's databases |
-| 960 MHz ECO | not started |
+| gate-level simulation | 24 of 24 at both levels (sign-off, signoff_run10) |
+| scan | four chains in the slice and eight at the top; the shift simulation passes through every chain of both routed levels of signoff_run10 |
+| slice | SIGNOFF OPEN on routing only: setup +23.2 ps at SS, hold +7.7 ps at FF (slice_route_fourth) |
+| top floorplan | 446.7 x 235.2 um (1.90:1); clk pin in the channel east of value bank 1 |
+| top clock tree | BUFx16f trunk with a driver on every leg and at each slice pin; the register tree balanced to the slices' mean latency; early groups delayed by BUFx6f cells; a trim on the routed extraction gives the latest groups SLVT drivers (runs/clock_trees_third.rst) |
+| top routing, GDS, sign-off | 0 overflow, 0 router violations, GDS; SIGNOFF FAIL on slack (hold -20.3 ps, setup -6.3 ps), slew open at 2 pins (top_route_fourth) |
+| power grid | the grid with M7 pairs over the slices, routed: IR 0.371% (VDD) and 0.377% (VSS) at sign-off, from 0.992% and 0.889% (runs/top_ir_grid.rst, top_route_fourth) |
+| flat timing, insertion and skew over every level | setup +10.76 ps, hold -20.26 ps at FF; insertion 547.9 ps (met), skew 155.1 ps (not met); the views and flat timing are compared at every slice pin group (runs/view_flat_difference.rst) |
+| make signoff | ran whole once, with two resumes (runs/signoff_run10.rst) |
+| hand-off views | `make handoff-920` builds on signoff_run10's databases; `handoff-960` waits for the ECO top |
+| 960 MHz ECO | slice: SIGNOFF OPEN (routing only); top: see below |
 
 ## RTL freeze
 
@@ -36,34 +42,43 @@ RTL freeze is declared at commit 2521604. Its last changes made the simulation c
 
 ## Targets and results
 
-Slice figures are from commit ffa2836's flow (run slice_route_third), signed off at commit 10d74a7. Top figures are from commit 10d74a7's flow (run top_route_third), signed off and measured at commit af83625. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% on the macros and 30 ps of setup uncertainty.
+The 920 MHz figures are from run signoff_run10 (flow of commit db9837d, sign-off runs of that run's stages slice_signoff and top_signoff). The 960 MHz slice figures are from the ECO round on that run's slice at commit 8e5e099 and its sign-off at commit baa757b. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% on the macros and 30 ps of setup uncertainty, and hold at FF.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| spread hits a cycle | at least 4.0 | 4.0 | bench test=workload |
-| misses a cycle, block-wide | at least 1.0 | 1.0 | bench test=workload |
-| hit latency | at most 10 cycles | 10 | bench test=workload |
-| slice setup and hold at 920 MHz, routed | at least 0 ps | +19.4 ps setup (SS), +7.0 ps hold (FF) | runs/slice_route_third.rst (sign-off) |
-| top setup and hold at 920 MHz, routed | at least 0 ps | sign-off: met in both modes at every corner; flat across the levels: setup -7.58 ps on 1 endpoint, hold +0.62 ps | runs/top_route_third.rst |
-| slice cells | about 21,000 (42,000 limit) | 15,924 synthesized, 19,043 logic cells routed | runs/slice_route_third.rst |
-| top's own cells | about 15,000 (30,000 limit) | 25,130 synthesized (doc/spec.rst, "Cells by unit"), 36,584 logic cells routed with tree and hold cells | runs/top_route_third.rst |
-| outline, die area | about 2:1; slice at most 9,052 um2, top at most 105,050 um2 | 446.7 x 235.2 um (1.90:1); slice 9,051.3 um2 | runs/top_floorplan_ratio.rst, runs/slice_route_third.rst |
-| channels between slices | at most 12 um | 10.4 um | scripts/floorplan_figures.py |
-| SLVT share | at most 20% at 920 MHz | slice 0.9%, top 1.31% of cells (scripts/slvt_share.py on the routed databases) | runs/slice_route_third.rst, runs/top_route_third.rst |
-| clk insertion delay | at most 595 ps | 533.3 ps over every level | runs/top_route_third.rst |
-| clk skew | at most 100 ps | 128.9 ps over every level | runs/top_route_third.rst |
-| static IR drop | 1% slice, 2% top | slice passes (sign-off); top 0.992% (VDD), 0.889% (VSS) | runs/slice_route_third.rst, runs/top_ir_grid.rst |
-| 960 MHz ECO | all targets | not started | |
+| target | limit | 920 MHz | 960 MHz | run |
+|---|---|---|---|---|
+| spread hits a cycle | at least 4.0 | 4.0 | 4.0 | bench test=workload |
+| misses a cycle, block-wide | at least 1.0 | 1.0 | 1.0 | bench test=workload |
+| hit latency | at most 10 cycles | 10 | 10 | bench test=workload |
+| slice setup and hold, routed | at least 0 ps | +23.2 ps setup, +7.7 ps hold | +12.1 ps setup, +7.7 ps hold | slice_route_fourth, eco_slice_second |
+| top setup and hold, routed (sign-off, with the slice views) | at least 0 ps | -6.3 ps setup (7 endpoints), -20.3 ps hold (8 endpoints) | not yet signed off | top_route_fourth |
+| top setup and hold, flat over every level | at least 0 ps | +10.76 ps setup, -20.26 ps hold (19 endpoints) | not run | top_route_fourth |
+| slice cells | about 21,000 (42,000 limit) | 15,924 synthesized, 19,051 logic cells routed | 19,054, 17 swapped | slice_route_fourth |
+| top's own cells | about 15,000 (30,000 limit) | 25,130 synthesized (doc/spec.rst, "Cells by unit"), 36,385 logic cells routed | not yet | top_route_fourth |
+| outline, die area | about 2:1; slice at most 9,052 um2, top at most 105,050 um2 | 446.7 x 235.2 um (1.90:1), top 105,050 um2; slice 9,051.3 um2 | the same | scripts/floorplan_figures.py |
+| channels between slices | at most 12 um | 10.4 um | the same | scripts/floorplan_figures.py |
+| SLVT share | at most 25% (the script holds 20%) | slice 1.38%, top 2.03% | slice 1.46% | scripts/slvt_share.py |
+| clk insertion delay | at most 595 ps | 547.9 ps over every level | not yet | scripts/clock_tree_figures.py, signoff_run10 |
+| clk skew | at most 100 ps | 155.1 ps over every level (best 128.9 ps, clock_trees_second) | not yet | scripts/clock_tree_figures.py, signoff_run10 |
+| static IR drop | 1% slice, 2% top | slice 0.437%, top 0.377% | slice 0.455% | sign-off ir |
+| slew and capacitance | the views' and Liberty's limits | slice met; top 2 pins over | slice met | sign-off electrical |
+| touched cells in the ECO | at most 4% | | slice 0.09% | eco/touched_count.py |
+
+## 960 MHz revision
+
+The ECO (eco/, eco/README.md) works on a copy of each level's routed 920 MHz database: threshold swaps first, then resizing, then buffers only where a path still fails, hold repair at FF, and incremental routing of the nets whose pins changed, with every other net held fixed. Each revision has its own sign-off configuration (signoff/dje_slice_eco.toml, signoff/malaga_dje_eco.toml) with a [frozen] table that starts from the 920 MHz database, clk at 1.0417 ns and a goal on period_ns.
+
+- Slice: 17 LVT to SLVT swaps; equiv and rtl prove the ECO netlist against the frozen RTL, and the frozen check passes (eco_slice_second).
+- Top: on signoff_run10's top, the round closed setup at 1041.7 ps from -51.5 to +10.1 ps and hold from -20.3 to +3.0 ps (44 endpoints) by its own timing, with 122 cells that changed their pins. Routing the 399 nets of those cells and of the wires that cross them did not converge: the router's runs stood at 19 violations over their late iterations (runs/eco_top_second.rst), so no ECO top has been written or signed off, and the 960 MHz hand-off waits for it.
+- The touched count is checked by eco/touched_count.py, whose self-test fails a copy with 5% of its cells swapped (`make eco-touched-selftest`).
 
 ## Open items
 
-- Skew over every level is 128.9 ps against 100 ps. The top's own sinks spread 63.9 ps once routed, against 29.9 ps at the tree's placement estimate, their mean stands 20 ps before the slices' flops, and each slice spreads 36 to 40 ps; the plan allows 38 ps in all (runs/clock_trees_second.rst). Two attempts are recorded (top_eco_trial, clock_trees_second). The third should balance on the routed database's extraction and narrow the slice's tree.
-- Slew at 90 pins at SS: the slice inputs now carry the views' max_transition of 60 ps, and the flow's repair left u_slice0/replay_enable at 232.9 ps, which also makes the one flat setup miss (-7.58 ps). Clock slew is 60.285 ps at 4 pins against 60 ps at TT. The cause of the unrepaired slice pins is not yet known.
-- The slice's routing check fails on one router violation; two reroutes on the routed database did not converge (runs/slice_route_third.rst).
-- The grid now in the flow (runs/top_ir_grid.rst) has not been through placement and routing; M5 in the clk pin's channel is the place to watch.
-- A whole `make signoff` from a clean checkout has not run. scripts/stage.py, its self-test and its schedule exist (about 3.8 hours); it has run only on stand-in stages.
-- This round's hand-off views were not built; the scan shift, SLVT and floorplan scripts pass on the rebuilt databases, and the self-tests of the reset, SLVT, floorplan, flat timing and clock scripts were run on them and failed their damaged inputs as they must.
-- The 960 MHz ECO has not started.
+- The top's hold (-20.3 ps) and setup (-6.3 ps) on the routed database: the repair after global routing left +15 ps of hold that the routed wires of one gated subtree took away. The ECO round's repair, run at 1086.9 ps as a stage of the flow, is the next step.
+- Skew over every level is 155.1 ps against 100 ps, after three recorded attempts (top_eco_trial, clock_trees_second, clock_trees_third); the best was 128.9 ps. The top's own sinks spread by 64 to 73 ps once routed, against about 30 ps at the tree's estimate, and the spread alone puts the skew above 120 ps (runs/clock_trees_third.rst).
+- The slice's one router violation at two macro pins (Lef58EolKeepOut on M4); the repair in the router's session is mended and has not run (runs/slice_route_fourth.rst).
+- Slew at 2 slice pins of u_slice1 (66.0 and 63.3 ps against 60 ps).
+- The whole `make signoff` ran with two resumes; a run at one commit from a clean checkout has not yet been made, and the ECO stages are not yet in it.
+- The views are optimistic by 10 to 27 ps on slice inputs and pessimistic by 19 to 50 ps on outputs against flat timing (runs/view_flat_difference.rst); sign-off of the top rests on the views.
 - The bench's two mutants that no port can see are proved only by the project's own formal runs (tests/formal), which are not in CI.
 - Verilator 5.046 truncates the negative start index of a part-select that Yosys writes (runs/mutants_part_select.rst); netlists for gate-level simulation need the same care.
 
@@ -80,10 +95,11 @@ The tools are the installed OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with rea
 | `make slice-place` | the slice from RTL to a placed database (build/flow/dje_slice) |
 | `make top-place` | the slice's abstract and the top to a placed database (build/topflow/malaga_dje) |
 | `make -f flow/flow.mk slice-layout`, `make -f flow/top.mk top-layout` | a level's clock tree, routing and GDS from its placed database |
-| `make -f flow/top.mk top-eco` | the timing ECO on the routed top, in the flow variant eco (not signed off: it did not route clean) |
+| `make -f eco/eco.mk eco-slice eco-slice-parasitics eco-slice-views`, then `eco-top-start-parasitics eco-top` | the 960 MHz timing ECO of each level on a copy of its routed 920 MHz database (eco/README.md) |
+| `make eco-touched eco-touched-selftest` | the cells that the ECO resized, swapped, added or moved at each level, which must stay within 4% |
 | `make signoff-selftest` | the stage runner of `make signoff` on stand-in stages |
 | `make -f scripts/flat.mk check-flat-timing check-clock-tree` | flat timing and the clock figures over every level, from both levels' sign-off output |
 | `make signoff` | every level to GDS, `signoff run` on each, the project's own checks (reset, scan, SLVT, floorplan, flat timing, insertion and skew) and the hand-off views, by stage and side by side; a stopped run resumes at its stage (about 3.8 hours planned) |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and each mode's SDC of both levels into build/handoff |
+| `make handoff` (or `handoff-920`, `handoff-960`) | GDS, LEF, Liberty, netlists, SPEF, each mode's SDC and sign-off's timing and IR reports of both levels, for each revision into build/handoff/920mhz and build/handoff/960mhz |
 
 build/ should be a link to a folder outside the checkout. doc/spec.rst is the specification with its floorplan and clocking, doc/interface.rst gives the ports and registers, doc/integration.rst what the chip must provide, doc/design_review.rst the review table, and runs/ the run records (runs/runs.rst is the table).
