@@ -32,5 +32,42 @@ setup, and the hold buffers are what needs routing.
 Routing
 -------
 
-The router's first run on the 399 nets, with every other net held, went 718, 209, 132, 27, 20, 19, 19, 4 violations
-over its first eight iterations.
+The router's first run on the 399 nets, with every other net held, went 718, 209, 132, 27, 20, 19, 19, 4 and then
+stayed at 4 violations until its 24th iteration. The round then took the wires off the 7 nets that its report named
+and ran the router again, which stopped at once:
+
+::
+
+   eco: attempt 1 ended with 4 router violations
+   eco: detailed route, attempt 2, 7 nets
+   [WARNING DRT-0215] Pin _36976_/Y not covered by guide.
+   [ERROR DRT-0218] Guide is not connected to design for net _19036_
+   Error: top_round.tcl, 104 eco: routing stopped: DRT-0218
+
+This is the stop of eco_top_first, on other nets. The pins of the nets of the second run are not covered by their
+guides there: the guides of the first run are not carried over to it, so those nets need their global routes made
+again (global_route -start_incremental and -end_incremental around the unrouting) before the second run. That has
+not been tried. No ECO top database was written past the round's 6_1_fill.odb, so there is no sign-off run, touched
+count or 960 MHz hand-off of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - start (920 MHz database at 1041.7 ps)
+     - after the edits (round's timing)
+   * - setup at SS
+     - -51.5 ps, 15 endpoints
+     - +10.1 ps
+   * - hold at FF
+     - -20.3 ps, 44 endpoints
+     - +3.0 ps
+   * - shift hold
+     -
+     - +13.8 ps
+   * - cells changed
+     -
+     - 19 Vt swaps, 2 buffers for slew, 119 hold buffers; 122 with new pins
+   * - router violations
+     -
+     - 4 after 24 iterations of the first run; the second run stopped (DRT-0218)

@@ -239,5 +239,13 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - 0
      - 1 (kept from the start)
      - 3,203.2
+   * - `eco_top_second <eco_top_second.rst>`_
+     - ECO to 960 MHz on the top of signoff_run10, not routed clean
+     - +10.1 (round)
+     - 0
+     - +3.0 (round)
+     - 
+     - 4 after 24 iterations, then DRT-0218
+     - 
 
 Runs that decided something without a layout: `mutants_part_select <mutants_part_select.rst>`_ (the bench through the Yosys path) `placement_check <placement_check.rst>`_ (the largest dictionary that always places), `tests_mutants <tests_mutants.rst>`_ (the bench against the mutant survivors, and two timing dependencies) and `top_drc_via_clash <top_drc_via_clash.rst>`_ (the M6 bends made by the GDS merge) and `view_flat_difference <view_flat_difference.rst>`_ (the slice views against flat timing at every slice pin group).

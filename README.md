@@ -10,7 +10,7 @@ The four slices (top row, hardened once as dje_slice and placed four times) stan
 
 ## Status
 
-The design is not signed off. RTL freeze is declared at commit 2521604 (see below). The first whole `make signoff` (run signoff_run10, runs/signoff_run10.rst) rebuilt both levels from an empty build folder to GDS and ran sign-off and the project's own checks on them. It started at commit b3e0418 and was resumed twice, the second time at commit db9837d after two flow faults were mended; every stage kept from before a resume had the same inputs at db9837d, as its stamp records, so its figures are those of db9837d's flow. It ran for about 4.7 hours in all, of which slice routing took 82 minutes and top routing 79 at 8 threads.
+The design is not signed off. RTL freeze is declared at commit 2521604 (see below). The first whole `make signoff` (run signoff_run10, runs/signoff_run10.rst) rebuilt both levels from an empty build folder to GDS and ran sign-off and the project's own checks on them. It started at commit b3e0418 and was resumed twice, the second time at commit db9837d after two flow faults were mended; every stage kept from before a resume had the same inputs at db9837d, as its stamp records, so its figures are those of db9837d's flow. It took about 4 hours of wall time (04:49 to 08:53), of which slice routing took 82 minutes and top routing 79 at 8 threads.
 
 - The slice (dje_slice) gave SIGNOFF OPEN: 28 checks pass, and routing stands open on one router violation between two macro pins that the kit's deck passes (runs/slice_route_fourth.rst).
 - The top (malaga_dje) gave SIGNOFF FAIL: 26 checks pass, among them DRC, LVS, routing (0 violations), IR (0.377%), power and gate-level simulation. Slew is down from 90 pins to 2, and clock slew is met. Hold misses by 20.3 ps at FF on 8 scan paths into the merge's FIFO and setup by 6.3 ps on 7 endpoints, and no post-route repair has run yet (runs/top_route_fourth.rst). The clocks check failed only on its pending row, which had nothing left under it and is removed.
@@ -67,12 +67,13 @@ The 920 MHz figures are from run signoff_run10 (flow of commit db9837d, sign-off
 
 The ECO (eco/, eco/README.md) works on a copy of each level's routed 920 MHz database: threshold swaps first, then resizing, then buffers only where a path still fails, hold repair at FF, and incremental routing of the nets whose pins changed, with every other net held fixed. Each revision has its own sign-off configuration (signoff/dje_slice_eco.toml, signoff/malaga_dje_eco.toml) with a [frozen] table that starts from the 920 MHz database, clk at 1.0417 ns and a goal on period_ns.
 
-- Slice: 17 LVT to SLVT swaps; equiv and rtl prove the ECO netlist against the frozen RTL, and the frozen check passes (eco_slice_second).
-- Top: on signoff_run10's top, the round closed setup at 1041.7 ps from -51.5 to +10.1 ps and hold from -20.3 to +3.0 ps (44 endpoints) by its own timing, with 122 cells that changed their pins. Routing the 399 nets of those cells and of the wires that cross them did not converge: the router's runs stood at 19 violations over their late iterations (runs/eco_top_second.rst), so no ECO top has been written or signed off, and the 960 MHz hand-off waits for it.
+- Slice: 17 LVT to SLVT swaps, and the frozen check passes (eco_slice_second). Sign-off's equiv proves the ECO netlist's 88 outputs and 4,450 registers equal to the synthesized netlist. Its rtl check proves the outputs and 4,030 of 4,414 registers' next states equal to the frozen RTL, and the other 384 compare points (u_miss.entry_hash and others) rest on 64 random runs of 20,000 cycles, so that is not a full proof.
+- Top: on signoff_run10's top, the round closed setup at 1041.7 ps from -51.5 to +10.1 ps and hold from -20.3 to +3.0 ps (44 endpoints) by its own timing, with 122 cells that changed their pins. Routing the 399 nets of those cells and of the wires that cross them, with every other net held, ended its first run on 4 router violations after 24 iterations, and the second run, on the 7 nets at those markers, stopped on DRT-0218 because their guides were not made again (runs/eco_top_second.rst). So no ECO top has been written or signed off, and the 960 MHz hand-off waits for it.
 - The touched count is checked by eco/touched_count.py, whose self-test fails a copy with 5% of its cells swapped (`make eco-touched-selftest`).
 
 ## Open items
 
+- The 960 MHz top: the ECO round's second router run needs the global routes of its nets made again (DRT-0218), and the top's ECO sign-off, touched count and hand-off follow it. Release 1.0 is not declared.
 - The top's hold (-20.3 ps) and setup (-6.3 ps) on the routed database: the repair after global routing left +15 ps of hold that the routed wires of one gated subtree took away. The ECO round's repair, run at 1086.9 ps as a stage of the flow, is the next step.
 - Skew over every level is 155.1 ps against 100 ps, after three recorded attempts (top_eco_trial, clock_trees_second, clock_trees_third); the best was 128.9 ps. The top's own sinks spread by 64 to 73 ps once routed, against about 30 ps at the tree's estimate, and the spread alone puts the skew above 120 ps (runs/clock_trees_third.rst).
 - The slice's one router violation at two macro pins (Lef58EolKeepOut on M4); the repair in the router's session is mended and has not run (runs/slice_route_fourth.rst).
