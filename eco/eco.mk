@@ -6,6 +6,9 @@ ECO_PERIOD ?= 1041.7
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 3
 ECO_ROUTE_ITERATIONS ?= 24
+# Runs of the round: each after the first starts again from the start database with the nets at the last one's
+# router violations freed too (eco_route in eco/eco_steps.tcl)
+ECO_RUNS ?= 1 2 3
 
 # Routed 920 MHz databases and the views that the top was built with
 ECO_SLICE_START ?= build/flow/dje_slice/results/asap7/dje_slice/base
@@ -29,6 +32,9 @@ ECO_SLICE_SPEF ?= $(ECO_SLICE_SIGNOFF)/parasitics
 # Nets to route again whatever the edits, such as the pair of a router violation left in a start database
 ECO_SLICE_REROUTE ?=
 ECO_TOP_REROUTE ?=
+# and the nets that a router report names, such as that of the start database's detailed routing
+ECO_SLICE_REROUTE_REPORT ?=
+ECO_TOP_REROUTE_REPORT ?=
 
 # The flows' lists of barred cells, repeated so that this file also works alone
 ECO_SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDFL*
@@ -60,25 +66,33 @@ define eco_round
 	rm -rf $(ECO_WORK)/$(1) $(ECO_OUT)/$(1)
 	mkdir -p $(ECO_WORK)/$(1)/results/asap7/$(1)/eco $(ECO_OUT)/$(1)
 	for kind in odb sdc; do cp $(2)/6_final.$$kind $(ECO_WORK)/$(1)/results/asap7/$(1)/eco/6_0_routed.$$kind; done
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-		WORK_HOME=$(abspath $(ECO_WORK))/$(1) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) CORNERS='slow fast' \
-		DONT_USE_CELLS='$(5)' DJE_CLK_PERIOD=$(ECO_PERIOD) SKIP_REPORT_METRICS=1 $(6) \
-		DJE_ECO_SDC=$(4) DJE_ECO_SPEF_DIR=$(abspath $(3)) \
-		DJE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) DJE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-		DJE_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
-		RUN_SCRIPT=$(CURDIR)/$(ECO_ROUND_$(1)) RUN_LOG_NAME_STEM=6_0_eco run
+	for run in $(ECO_RUNS); do \
+		rm -f $(ECO_WORK)/$(1)/eco_more_nets.txt.status; \
+		$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+			WORK_HOME=$(abspath $(ECO_WORK))/$(1) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) CORNERS='slow fast' \
+			DONT_USE_CELLS='$(5)' DJE_CLK_PERIOD=$(ECO_PERIOD) SKIP_REPORT_METRICS=1 $(6) \
+			DJE_ECO_SDC=$(4) DJE_ECO_SPEF_DIR=$(abspath $(3)) \
+			DJE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) DJE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+			DJE_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) DJE_ECO_MORE_NETS=$(abspath $(ECO_WORK))/$(1)/eco_more_nets.txt \
+			RUN_SCRIPT=$(CURDIR)/$(ECO_ROUND_$(1)) RUN_LOG_NAME_STEM=6_0_eco_$$run run && break; \
+		if [ $$run = $(lastword $(ECO_RUNS)) ] || ! grep -qx more $(ECO_WORK)/$(1)/eco_more_nets.txt.status 2>/dev/null; then \
+			exit 1; fi; \
+		echo "eco: $(1): run $$run of the round left router violations; running it again with the nets it listed"; \
+	done
 	cp $(ECO_WORK)/$(1)/results/asap7/$(1)/eco/6_1_fill.sdc $(ECO_WORK)/$(1)/results/asap7/$(1)/eco/6_final.sdc
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 		WORK_HOME=$(abspath $(ECO_WORK))/$(1) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) CORNERS='slow fast' \
 		DONT_USE_CELLS='$(5)' DJE_CLK_PERIOD=$(ECO_PERIOD) SKIP_REPORT_METRICS=1 $(6) do-6_report do-gds
 	cp $(addprefix $(ECO_WORK)/$(1)/results/asap7/$(1)/eco/,$(ECO_FILES)) $(ECO_OUT)/$(1)/
-	grep -E 'eco: |DRT-0195|DRT-0199' $(ECO_WORK)/$(1)/logs/asap7/$(1)/eco/6_0_eco.log > $(ECO_OUT)/$(1)/eco_round.txt
-	grep -E 'eco: (dje_slice|malaga_dje) at|eco: attempt|DRT-0195|DRT-0199' $(ECO_OUT)/$(1)/eco_round.txt
+	for log in $(ECO_WORK)/$(1)/logs/asap7/$(1)/eco/6_0_eco_*.log; do echo "== $$(basename $$log)"; \
+		grep -E 'eco: |DRT-0195|DRT-0199' $$log; done > $(ECO_OUT)/$(1)/eco_round.txt
+	grep -E '^==|eco: (dje_slice|malaga_dje) at|eco: the router|eco: detailed route|DRT-0195|DRT-0199' $(ECO_OUT)/$(1)/eco_round.txt
 endef
 
 eco-slice:
 	$(call eco_round,dje_slice,$(ECO_SLICE_START),$(ECO_SLICE_START_SPEF),constraints/dje_slice.sdc,$(ECO_SLICE_DONT_USE),\
-		DJE_ECO_REROUTE_NETS='$(ECO_SLICE_REROUTE)')
+		DJE_ECO_REROUTE_NETS='$(ECO_SLICE_REROUTE)' \
+		DJE_ECO_REROUTE_REPORT='$(ECO_SLICE_REROUTE_REPORT)')
 
 # Sign-off's parasitics of the ECO slice, which its views are written from
 eco-slice-parasitics:
@@ -93,6 +107,7 @@ eco-slice-views:
 	@echo "eco: the ECO slice's LEF equals $(ECO_START_VIEWS)/dje_slice.lef"
 
 # The top's round reads the ECO slice's views, and its GDS merges the ECO slice under renamed via cells
+# Its final report sets the mesh layers' resistance but applies no clock trim: the start database holds the swaps.
 ECO_SLICE_LAYOUT ?= $(ECO_OUT)/dje_slice/6_final.gds
 ECO_SLICE_GDS = $(ECO_WORK)/slice/dje_slice.gds
 
@@ -101,7 +116,9 @@ eco-top:
 	$(or $(KLAYOUT_CMD),klayout) -zz -rd in_gds=$(ECO_SLICE_LAYOUT) -rd out_gds=$(ECO_SLICE_GDS) \
 		-rd prefix=dje_slice_ -r flow/scripts/slice_gds_vias.py
 	$(call eco_round,malaga_dje,$(ECO_TOP_START),$(ECO_TOP_START_SPEF),constraints/malaga_dje.sdc,$(ECO_TOP_DONT_USE),\
-		SLICE_ABSTRACT=$(abspath $(ECO_VIEWS)) SLICE_GDS=$(abspath $(ECO_SLICE_GDS)) DJE_ECO_REROUTE_NETS='$(ECO_TOP_REROUTE)')
+		SLICE_ABSTRACT=$(abspath $(ECO_VIEWS)) SLICE_GDS=$(abspath $(ECO_SLICE_GDS)) DJE_ECO_REROUTE_NETS='$(ECO_TOP_REROUTE)' \
+		PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/top_layer_rc.tcl \
+		DJE_ECO_REROUTE_REPORT='$(ECO_TOP_REROUTE_REPORT)')
 
 eco-top-parasitics:
 	signoff run signoff/malaga_dje_eco.toml --only parasitics -j $(ECO_THREADS) --out $(ECO_TOP_SIGNOFF) $(ECO_TOP_SIGNOFF_VARS)

@@ -289,16 +289,24 @@ proc eco_find_net {name} {
 }
 
 # Nets named in a violation report of the router
+# A violation against a cell pin names the pin (iterm:), whose net is taken too, so that the router can move both
+# wires: a wire held fixed beside the one to route can leave no legal way into a row of dense macro pins.
 proc eco_report_nets {report} {
   set nets {}
   if {![file exists $report]} {
     return $nets
   }
+  set block [ord::get_db_block]
   set handle [open $report]
   foreach line [split [read $handle] \n] {
     if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
     foreach source $sources {
-      set net [eco_find_net [string map {net: ""} $source]]
+      if {[string match iterm:* $source]} {
+        set iterm [$block findITerm [string range $source 6 end]]
+        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      } else {
+        set net [eco_find_net [string map {net: ""} $source]]
+      }
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set nets [$net getName] $net
       }
@@ -306,6 +314,29 @@ proc eco_report_nets {report} {
   }
   close $handle
   return [dict values $nets]
+}
+
+# Names of the nets that a router report names, and of those with a pin near its violations, for eco_unroute;
+# none without a report. A report that is named must exist, since the start database's own report lists what the
+# router left.
+proc eco_report_net_names {report} {
+  if {$report eq ""} {
+    return {}
+  }
+  if {![file exists $report]} {
+    error "eco: no router report $report"
+  }
+  set names {}
+  foreach net [eco_report_nets $report] {
+    lappend names [$net getName]
+  }
+  puts "eco: [llength $names] nets named in $report"
+  foreach net [eco_nets_near $report 1.0] {
+    if {[$net getName] ni $names} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
 }
 
 proc eco_violations {report} {
@@ -443,10 +474,13 @@ proc eco_hold_nets {routed} {
 }
 
 # A net's global route guides, kept aside and put back
+# A box is kept as its coordinates, not as the Rect object that getBox returns.
 proc eco_guides {net} {
   set guides {}
   foreach guide [$net getGuides] {
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+      [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$guide isCongested] \
       [$guide isJumper] [$guide isConnectedToTerm]]
   }
   return $guides
@@ -455,10 +489,36 @@ proc eco_guides {net} {
 proc eco_restore_guides {net guides} {
   foreach guide $guides {
     lassign $guide layer via box congested jumper term
-    set copy [odb::dbGuide_create $net $layer $via $box $congested]
+    set copy [odb::dbGuide_create $net $layer $via [odb::new_Rect {*}$box] $congested]
     $copy setIsJumper $jumper
     $copy setIsConnectedToTerm $term
   }
+}
+
+# Widen the guides of the named nets by a margin (um) on every side, within the die
+# The nets at a router violation next to a row of dense macro pins get room to leave the pins another way: with
+# the global router's guides, the router's only ways out of those pins break an end-of-line rule.
+proc eco_widen_guides {names margin} {
+  set block [ord::get_db_block]
+  set grow [expr {round($margin * [$block getDbUnitsPerMicron])}]
+  set die [$block getDieArea]
+  set widened 0
+  foreach name $names {
+    set net [eco_find_net $name]
+    if {$net eq "NULL" || [llength [set guides [eco_guides $net]]] == 0} continue
+    set wide {}
+    foreach guide $guides {
+      lassign $guide layer via box congested jumper term
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {max($x0 - $grow, [$die xMin])}] [expr {max($y0 - $grow, [$die yMin])}] \
+        [expr {min($x1 + $grow, [$die xMax])}] [expr {min($y1 + $grow, [$die yMax])}]]
+      lappend wide [list $layer $via $box $congested $jumper $term]
+    }
+    $net clearGuides
+    eco_restore_guides $net $wide
+    incr widened
+  }
+  puts "eco: guides of $widened nets widened by $margin um"
 }
 
 # The layer that a path takes after a via
@@ -498,10 +558,12 @@ proc eco_unwired {} {
 }
 
 # Route the nets that lost their wires to zero violations, with every other net held
-# A pin whose neighbours got new wires can lose its access point (DRT-1231), and a violation can remain between
-# nets. In both cases the named nets lose their wires and the router runs again, up to four times. Each run stops
-# after DJE_ECO_ROUTE_ITERATIONS iterations, because the late ones of a run on the top each took minutes on a
-# single thread and rerouting the named nets does more.
+# The router runs once, for DJE_ECO_ROUTE_ITERATIONS iterations. A pin whose neighbours got new wires can lose its
+# access point (DRT-1231), and a violation can remain between a routed net and a held one. In both cases the nets
+# to free are added to the list DJE_ECO_MORE_NETS, and the round stops; eco/eco.mk then runs the whole round again
+# from the start database with those nets unrouted too. It is not done in the same session, because a net that was
+# held here routes no more: its pins, taken off and put back, are no longer covered by its guides (DRT-0215, then
+# DRT-0218), which stopped every second run of the router in one session.
 proc eco_route {unwired} {
   set access {}
   foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
@@ -510,64 +572,188 @@ proc eco_route {unwired} {
     }
   }
   set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-  for {set attempt 1} {1} {incr attempt} {
-    set routed {}
-    foreach net [[ord::get_db_block] getNets] {
-      if {![$net isSpecial] && [$net getWire] eq "NULL" && ![dict exists $unwired [$net getName]]} {
-        dict set routed [$net getName] $net
-      }
-    }
-    if {![dict size $routed]} {
-      puts "eco: no net to route"
-      return 0
-    }
-    set report $::env(REPORTS_DIR)/6_eco_drc_$attempt.rpt
-    file delete $report
-    puts "eco: detailed route, attempt $attempt, [dict size $routed] nets"
-    set guides {}
-    dict for {name net} $routed {
-      dict set guides $name [eco_guides $net]
-    }
-    set held [eco_hold_nets $routed]
-    set failed [catch {detailed_route -output_drc $report -droute_end_iter $::env(DJE_ECO_ROUTE_ITERATIONS) -verbose 1 \
-      {*}$access} message]
-    eco_release_nets $held
-    # Give the routed nets their guides back, which the router drops, so that a later run can route them again
-    dict for {name net} $routed {
-      $net clearGuides
-      eco_restore_guides $net [dict get $guides $name]
-    }
-    set nets {}
-    if {$failed} {
-      if {$attempt == 4 || ![string match *DRT-1231* $message]} {
-        error $message
-      }
-      flush stdout
-      set handle [open $log_file]
-      set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
-      close $handle
-      foreach {line pin} $pins {
-        lappend nets [[[ord::get_db_block] findITerm $pin] getNet]
-      }
-    } else {
-      set count [eco_violations $report]
-      puts "eco: attempt $attempt ended with $count router violations"
-      if {$count == 0} {
-        return 0
-      }
-      if {$attempt == 4} {
-        return $count
-      }
-      set nets [eco_report_nets $report]
-    }
-    foreach net $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      puts "eco: routing [$net getName] again"
+  set routed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && ![dict exists $unwired [$net getName]]} {
+      dict set routed [$net getName] $net
     }
   }
+  if {![dict size $routed]} {
+    puts "eco: no net to route"
+    return 0
+  }
+  set report $::env(REPORTS_DIR)/6_eco_drc.rpt
+  file delete $report
+  puts "eco: detailed route, [dict size $routed] nets"
+  set held [eco_hold_nets $routed]
+  set failed [catch {detailed_route -output_drc $report -droute_end_iter $::env(DJE_ECO_ROUTE_ITERATIONS) -verbose 1 \
+    {*}$access} message]
+  eco_release_nets $held
+  set nets {}
+  if {$failed} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    flush stdout
+    set handle [open $log_file]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+    close $handle
+    foreach {line pin} $pins {
+      lappend nets [[[ord::get_db_block] findITerm $pin] getNet]
+    }
+    set count [llength $nets]
+    puts "eco: the router stopped on $count pins without access"
+  } else {
+    set count [eco_violations $report]
+    puts "eco: the router ended with $count violations"
+    if {$count == 0} {
+      return 0
+    }
+    set nets [concat [eco_report_nets $report] [eco_nets_near $report 1.0]]
+  }
+  # Only a net that was held here is a reason for another run, since the same nets give the same result
+  set fresh {}
+  foreach net $nets {
+    if {![dict exists $routed [$net getName]]} {
+      lappend fresh $net
+    }
+  }
+  eco_more_nets $nets
+  if {[llength $fresh]} {
+    set handle [open $::env(DJE_ECO_MORE_NETS).status w]
+    puts $handle more
+    close $handle
+  } else {
+    puts "eco: no net beyond those routed here is at the violations, so another run would end the same"
+  }
+  return $count
+}
+
+# Add nets to the list that the next run of the round unroutes
+proc eco_more_nets {nets} {
+  set file $::env(DJE_ECO_MORE_NETS)
+  set names [eco_read_list $file]
+  set added 0
+  foreach net $nets {
+    set name [$net getName]
+    if {$name ni $names} {
+      lappend names $name
+      incr added
+    }
+  }
+  set handle [open $file w]
+  puts $handle [join $names \n]
+  close $handle
+  puts "eco: $added nets added to $file, [llength $names] in all"
+  return $added
+}
+
+proc eco_read_list {file} {
+  if {![file exists $file]} {
+    return {}
+  }
+  set handle [open $file]
+  set names [split [string trim [read $handle]] \n]
+  close $handle
+  return $names
+}
+
+# Nets listed by earlier runs of the round, none on the first
+proc eco_listed_nets {} {
+  set names [eco_read_list $::env(DJE_ECO_MORE_NETS)]
+  puts "eco: [llength $names] nets listed by earlier runs of the round in $::env(DJE_ECO_MORE_NETS)"
+  return $names
+}
+
+# Signal nets with a pin within the distance (um) of a violation's box in a router report
+# A violation beside a row of dense macro pins lies between the wires into them, so these nets are freed with it.
+proc eco_nets_near {report distance} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set margin [expr {round($distance * $unit)}]
+  set boxes {}
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list [expr {round($x0 * $unit) - $margin}] [expr {round($y0 * $unit) - $margin}] \
+        [expr {round($x1 * $unit) + $margin}] [expr {round($y1 * $unit) + $margin}]]
+    }
+  }
+  close $handle
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set near 0
+      foreach area $boxes {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        dict set nets [$net getName] $net
+        break
+      }
+    }
+  }
+  set pins [dict size $nets]
+  foreach net [eco_wires_in $boxes] {
+    dict set nets [$net getName] $net
+  }
+  puts "eco: [dict size $nets] nets with a pin ($pins) or a wire within $distance um of the violations"
+  return [dict values $nets]
+}
+
+# Signal nets with a wire segment or via on any layer inside one of a few boxes
+proc eco_wires_in {boxes} {
+  set found {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    set last ""
+    set hit 0
+    while {!$hit} {
+      set opcode [$decoder next]
+      if {$opcode == $::odb::dbWireDecoder_END_DECODE} break
+      if {$opcode == $::odb::dbWireDecoder_PATH || $opcode == $::odb::dbWireDecoder_JUNCTION ||
+          $opcode == $::odb::dbWireDecoder_SHORT} {
+        set last ""
+        continue
+      }
+      if {$opcode == $::odb::dbWireDecoder_POINT} {
+        set point [$decoder getPoint]
+      } elseif {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint_ext] 0 1]
+      } else {
+        continue
+      }
+      if {$last eq ""} {
+        set last $point
+      }
+      set sx0 [expr {min([lindex $last 0], [lindex $point 0])}]
+      set sy0 [expr {min([lindex $last 1], [lindex $point 1])}]
+      set sx1 [expr {max([lindex $last 0], [lindex $point 0])}]
+      set sy1 [expr {max([lindex $last 1], [lindex $point 1])}]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$sx0 <= $x1 && $sx1 >= $x0 && $sy0 <= $y1 && $sy1 >= $y0} {
+          set hit 1
+          break
+        }
+      }
+      set last $point
+    }
+    if {$hit} {
+      lappend found $net
+    }
+  }
+  return $found
 }
 
 # Pins over their slew limit at any corner, as the timer reads them on sign-off's parasitics

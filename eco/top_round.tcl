@@ -82,13 +82,17 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
   eco_report "after shift hold repair"
 }
 
-# Legalize the touched cells and route their nets again, with the nets named in DJE_ECO_REROUTE_NETS
+# Legalize the touched cells and route their nets again, with the nets named in DJE_ECO_REROUTE_NETS and in the
+# router report DJE_ECO_REROUTE_REPORT, and those that an earlier run of the round listed in DJE_ECO_MORE_NETS
 eco_legalize $before
 eco_attach_wires $kept
-eco_unroute $before $::env(DJE_ECO_REROUTE_NETS)
+set freed [concat [eco_report_net_names $::env(DJE_ECO_REROUTE_REPORT)] [eco_listed_nets]]
+eco_unroute $before [concat $::env(DJE_ECO_REROUTE_NETS) $freed]
 set kept [eco_detach_wires]
 global_route -end_incremental
 eco_attach_wires $kept
+# The nets freed at the router's violations get a gcell more of room on every side
+eco_widen_guides $freed 0.6
 # Keep the database of a router run that stopped, for its diagnosis
 set stopped [catch {eco_route $unwired} violations]
 

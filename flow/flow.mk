@@ -23,7 +23,7 @@ SLICE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_
 SLICE_CI_RESULTS = $(SLICE_CI_WORK)/results/asap7/dje_slice/base
 
 .PHONY: slice-synth slice-floorplan slice-place slice-report slice-picture slice-clean ci-slice ci-slice-selftest \
-	slice-netlist slice-layout slice-cts slice-route slice-final slice-cts-report slice-final-report
+	slice-netlist slice-layout slice-cts slice-route slice-final slice-repair slice-cts-report slice-final-report
 
 # Slice stages
 slice-synth:
@@ -86,7 +86,31 @@ slice-final:
 		RUN_LOG_NAME_STEM=clock_trim run
 	$(ORFS) WORK_HOME=$(CURDIR)/$(SLICE_WORK) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/clock_trim_apply.tcl \
 		do-6_final.sdc do-6_report do-gds
+	$(MAKE) --no-print-directory -f flow/flow.mk slice-repair
 	$(MAKE) --no-print-directory -f flow/flow.mk slice-final-report
+
+# Repair after detailed routing
+# The routed slice is timed at the 920 MHz period on sign-off's own parasitics, in func with shift checked, and
+# repaired by the round of the timing ECO (eco/slice_round.tcl): threshold swaps, sizing and hold buffers where
+# the paths need them, then an incremental route of the nets whose pins changed and of the nets that the router's
+# report names, with every other net held. A second detailed_route over the whole slice, in the router's session
+# or on the loaded database, routes every net again, so the router's own last violations are left to this round.
+# The repaired database becomes 6_final, and the routed one stays as 6_route.
+SLICE_REPAIR_PERIOD ?= 1086.9
+SLICE_REPAIR_SIGNOFF ?= build/signoff/dje_slice_route
+SLICE_REPAIR_OUT ?= build/flow/dje_slice_repair
+REPAIR_FILES = odb gds v sdc spef def
+
+slice-repair:
+	signoff run signoff/dje_slice.toml --only parasitics -j $(NUM_CORES) --out $(SLICE_REPAIR_SIGNOFF)
+	$(MAKE) --no-print-directory -f eco/eco.mk eco-slice ECO_THREADS=$(NUM_CORES) ECO_PERIOD=$(SLICE_REPAIR_PERIOD) \
+		ECO_SLICE_START=$(SLICE_RESULTS) ECO_SLICE_START_SIGNOFF=$(SLICE_REPAIR_SIGNOFF) ECO_OUT=$(SLICE_REPAIR_OUT) \
+		ECO_SLICE_REROUTE_REPORT=$(CURDIR)/$(SLICE_WORK)/reports/asap7/dje_slice/base/5_route_drc.rpt
+	for kind in $(REPAIR_FILES); do \
+		cp $(SLICE_RESULTS)/6_final.$$kind $(SLICE_RESULTS)/6_route.$$kind && \
+		cp $(SLICE_REPAIR_OUT)/dje_slice/6_final.$$kind $(SLICE_RESULTS)/6_final.$$kind || exit 1; done
+	mkdir -p $(SLICE_REPORTS)
+	cp $(SLICE_REPAIR_OUT)/dje_slice/eco_round.txt $(SLICE_REPORTS)/dje_slice_repair.txt
 
 slice-final-report:
 	mkdir -p $(SLICE_REPORTS)

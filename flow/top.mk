@@ -26,7 +26,7 @@ SLICE_STAGES = 6_final 5_route 4_cts 3_place
 SLICE_ODB ?= $(firstword $(foreach stage,$(SLICE_STAGES),$(wildcard $(SLICE_RESULTS)/$(stage).odb)))
 
 .PHONY: top-abstract top-synth top-floorplan top-place top-report top-netlist top-early top-clean \
-	top-layout top-cts top-cts-report top-route top-final top-final-report top-slice-gds
+	top-layout top-cts top-cts-report top-route top-final top-repair top-final-report top-slice-gds
 
 # Slew at the slice's clock pin for each corner, in ps, as the top's pin driver delivers it
 SLICE_CLOCK_SLEW ?= SS 25 TT 20 FF 16
@@ -107,7 +107,31 @@ top-final: top-slice-gds
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc
 	$(TOP_ORFS) CORNERS='slow fast' RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_trim.tcl RUN_LOG_NAME_STEM=clock_trim run
 	$(TOP_ORFS) do-6_final.sdc do-6_report do-gds
+	$(MAKE) --no-print-directory -f flow/top.mk top-repair
 	$(MAKE) --no-print-directory -f flow/top.mk top-final-report
+
+# Repair after detailed routing, as the slice's (flow/flow.mk slice-repair)
+# The routed wires leave hold misses that the repair after global routing could not see, and slice inputs over
+# their slew limit; the round of the timing ECO (eco/top_round.tcl) repairs them at the 920 MHz period on
+# sign-off's parasitics with the slice's views, and routes the changed nets incrementally. The hold margin is
+# 5 ps, since the round times its new nets on estimates.
+TOP_REPAIR_PERIOD ?= 1086.9
+TOP_REPAIR_HOLD_MARGIN ?= 5
+TOP_REPAIR_SIGNOFF ?= build/signoff/malaga_dje_route
+TOP_REPAIR_OUT ?= build/topflow/malaga_dje_repair
+REPAIR_FILES = odb gds v sdc spef def
+
+top-repair:
+	signoff run signoff/malaga_dje.toml --only parasitics -j $(NUM_CORES) --out $(TOP_REPAIR_SIGNOFF)
+	$(MAKE) --no-print-directory -f eco/eco.mk eco-top ECO_THREADS=$(NUM_CORES) ECO_PERIOD=$(TOP_REPAIR_PERIOD) \
+		ECO_HOLD_MARGIN=$(TOP_REPAIR_HOLD_MARGIN) ECO_TOP_START=$(TOP_RESULTS) ECO_TOP_START_SIGNOFF=$(TOP_REPAIR_SIGNOFF) \
+		ECO_OUT=$(TOP_REPAIR_OUT) ECO_VIEWS=$(SLICE_ABSTRACT) ECO_SLICE_LAYOUT=$(SLICE_RESULTS)/6_final.gds \
+		ECO_TOP_REROUTE_REPORT=$(CURDIR)/$(TOP_WORK)/reports/asap7/malaga_dje/base/5_route_drc.rpt
+	for kind in $(REPAIR_FILES); do \
+		cp $(TOP_RESULTS)/6_final.$$kind $(TOP_RESULTS)/6_route.$$kind && \
+		cp $(TOP_REPAIR_OUT)/malaga_dje/6_final.$$kind $(TOP_RESULTS)/6_final.$$kind || exit 1; done
+	mkdir -p $(TOP_REPORTS)
+	cp $(TOP_REPAIR_OUT)/malaga_dje/eco_round.txt $(TOP_REPORTS)/malaga_dje_repair.txt
 
 top-final-report:
 	mkdir -p $(TOP_REPORTS)

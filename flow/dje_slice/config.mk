@@ -63,8 +63,9 @@ export POST_CTS_TCL         = $(DJE_SCRIPTS)/slice_cts_repair.tcl
 export DJE_SLICE_SDC        = $(DJE_ROOT)/constraints/dje_slice.sdc
 
 # Global and detailed route
+# What the router leaves, and the timing that the routed wires change, the repair after routing takes up
+# (slice-repair and top-repair in flow/flow.mk and flow/top.mk).
 export POST_GLOBAL_ROUTE_TCL = $(DJE_SCRIPTS)/grt_repair.tcl
-export POST_DETAIL_ROUTE_TCL = $(DJE_SCRIPTS)/route_repair.tcl
 
 # Rerun a stage when one of its own scripts changes
 dje_results = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
@@ -78,4 +79,3 @@ $(dje_results)/3_5_place_dp.odb: $(DJE_SCRIPTS)/place_repair.tcl
 $(dje_results)/4_1_cts.odb: $(DJE_SCRIPTS)/cts_setup.tcl $(DJE_SCRIPTS)/cts_balance.tcl $(DJE_SCRIPTS)/scan_reorder.tcl \
                              $(DJE_SCRIPTS)/slice_cts_repair.tcl $(DJE_SCRIPTS)/mode_repair.tcl
 $(dje_results)/5_1_grt.odb: $(DJE_SCRIPTS)/grt_repair.tcl $(DJE_SCRIPTS)/mode_repair.tcl
-$(dje_results)/5_2_route.odb: $(DJE_SCRIPTS)/route_repair.tcl

@@ -83,8 +83,9 @@ export POST_CTS_TCL         = $(DJE_SCRIPTS)/top_cts_repair.tcl
 export DJE_TOP_SDC          = $(DJE_ROOT)/constraints/malaga_dje.sdc
 
 # Global and detailed route
+# What the router leaves, and the timing that the routed wires change, the repair after routing takes up
+# (slice-repair and top-repair in flow/flow.mk and flow/top.mk).
 export POST_GLOBAL_ROUTE_TCL = $(DJE_SCRIPTS)/grt_repair.tcl
-export POST_DETAIL_ROUTE_TCL = $(DJE_SCRIPTS)/route_repair.tcl
 
 # Final report
 # Its session sets the mesh layers' resistance and applies the clock trim's swaps first.
@@ -105,4 +106,3 @@ $(dje_results)/4_1_cts.odb: $(DJE_SCRIPTS)/top_cts.tcl $(DJE_SCRIPTS)/cts_setup.
                              $(DJE_SCRIPTS)/scan_reorder.tcl $(DJE_SCRIPTS)/top_cts_repair.tcl $(DJE_SCRIPTS)/mode_repair.tcl \
                              $(DJE_SCRIPTS)/top_clock_align.tcl
 $(dje_results)/5_1_grt.odb: $(DJE_SCRIPTS)/grt_repair.tcl $(DJE_SCRIPTS)/mode_repair.tcl
-$(dje_results)/5_2_route.odb: $(DJE_SCRIPTS)/route_repair.tcl
