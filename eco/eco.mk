@@ -5,10 +5,12 @@ ECO_THREADS ?= 4
 ECO_PERIOD ?= 1041.7
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 3
-ECO_ROUTE_ITERATIONS ?= 24
+ECO_ROUTE_ITERATIONS ?= 12
 # Runs of the round: each after the first starts again from the start database with the nets at the last one's
 # router violations freed too (eco_route in eco/eco_steps.tcl)
 ECO_RUNS ?= 1 2 3
+# 1: the router takes every net, with the wires and guides that it has, not only the nets that lost their wires
+ECO_ROUTE_ALL ?= 0
 
 # Routed 920 MHz databases and the views that the top was built with
 ECO_SLICE_START ?= build/flow/dje_slice/results/asap7/dje_slice/base
@@ -66,18 +68,28 @@ define eco_round
 	rm -rf $(ECO_WORK)/$(1) $(ECO_OUT)/$(1)
 	mkdir -p $(ECO_WORK)/$(1)/results/asap7/$(1)/eco $(ECO_OUT)/$(1)
 	for kind in odb sdc; do cp $(2)/6_final.$$kind $(ECO_WORK)/$(1)/results/asap7/$(1)/eco/6_0_routed.$$kind; done
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+		WORK_HOME=$(abspath $(ECO_WORK))/$(1) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) \
+		DONT_USE_CELLS='$(5)' SKIP_REPORT_METRICS=1 $(6) \
+		DJE_ECO_MORE_NETS=$(abspath $(ECO_WORK))/$(1)/eco_more_nets.txt \
+		RUN_SCRIPT=$(CURDIR)/eco/check_start.tcl RUN_LOG_NAME_STEM=6_0_eco_0_start run
 	for run in $(ECO_RUNS); do \
-		rm -f $(ECO_WORK)/$(1)/eco_more_nets.txt.status; \
+		rm -f $(ECO_WORK)/$(1)/eco_more_nets.txt.status $(ECO_WORK)/$(1)/eco_more_nets.txt.routed; \
 		$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 			WORK_HOME=$(abspath $(ECO_WORK))/$(1) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) CORNERS='slow fast' \
 			DONT_USE_CELLS='$(5)' DJE_CLK_PERIOD=$(ECO_PERIOD) SKIP_REPORT_METRICS=1 $(6) \
 			DJE_ECO_SDC=$(4) DJE_ECO_SPEF_DIR=$(abspath $(3)) \
 			DJE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) DJE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-			DJE_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) DJE_ECO_MORE_NETS=$(abspath $(ECO_WORK))/$(1)/eco_more_nets.txt \
-			RUN_SCRIPT=$(CURDIR)/$(ECO_ROUND_$(1)) RUN_LOG_NAME_STEM=6_0_eco_$$run run && break; \
+			DJE_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) DJE_ECO_ROUTE_ALL=$(ECO_ROUTE_ALL) DJE_ECO_MORE_NETS=$(abspath $(ECO_WORK))/$(1)/eco_more_nets.txt \
+			RUN_SCRIPT=$(CURDIR)/$(ECO_ROUND_$(1)) RUN_LOG_NAME_STEM=6_0_eco_$$run run && \
+		$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+			WORK_HOME=$(abspath $(ECO_WORK))/$(1) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) \
+			DONT_USE_CELLS='$(5)' SKIP_REPORT_METRICS=1 $(6) \
+			DJE_ECO_MORE_NETS=$(abspath $(ECO_WORK))/$(1)/eco_more_nets.txt \
+			RUN_SCRIPT=$(CURDIR)/eco/check_round.tcl RUN_LOG_NAME_STEM=6_0_eco_$${run}_check run && break; \
 		if [ $$run = $(lastword $(ECO_RUNS)) ] || ! grep -qx more $(ECO_WORK)/$(1)/eco_more_nets.txt.status 2>/dev/null; then \
 			exit 1; fi; \
-		echo "eco: $(1): run $$run of the round left router violations; running it again with the nets it listed"; \
+		echo "eco: $(1): run $$run of the round left violations; running it again with the nets it listed"; \
 	done
 	cp $(ECO_WORK)/$(1)/results/asap7/$(1)/eco/6_1_fill.sdc $(ECO_WORK)/$(1)/results/asap7/$(1)/eco/6_final.sdc
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \

@@ -19,6 +19,14 @@ proc eco_constraints {mode} {
   set_propagated_clock [all_clocks]
 }
 
+# A margin of the flow's config in percent, 0 where it sets none
+proc eco_margin {name} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return 0
+}
+
 proc eco_parasitics {} {
   foreach {corner name} {slow SS fast FF} {
     read_spef -corner $corner $::env(DJE_ECO_SPEF_DIR)/$name.spef
@@ -300,7 +308,7 @@ proc eco_report_nets {report} {
   set handle [open $report]
   foreach line [split [read $handle] \n] {
     if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
-    foreach source $sources {
+    foreach source [regexp -all -inline {\S+} $sources] {
       if {[string match iterm:* $source]} {
         set iterm [$block findITerm [string range $source 6 end]]
         set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
@@ -329,6 +337,7 @@ proc eco_report_net_names {report} {
   set names {}
   foreach net [eco_report_nets $report] {
     lappend names [$net getName]
+    dict set ::eco_widen [$net getName] 1
   }
   puts "eco: [llength $names] nets named in $report"
   foreach net [eco_nets_near $report 1.0] {
@@ -356,8 +365,10 @@ proc eco_violations {report} {
 # special net when it writes their access points (DRT-0300, or a crash). Ports stay connected, since the router
 # crashes on a port without a net. The shapes of held nets within 2 um of the guides to route are copied
 # into special wires, which the router reads as fixed; the others are left out, because the router checks every
-# fixed shape in each of its tiles and would otherwise take as long as a whole route. RECT patches cannot be
-# read from Tcl, so each is held as a square of twice the layer's width around its point.
+# fixed shape in each of its tiles and would otherwise take as long as a whole route. The shapes are the wire's
+# own (eco_wire_shapes), which took the top's router from 8 violations to 0 against a copy rebuilt from path points
+# with each RECT patch as a square. Even so the router does not hold its wires to the end-of-line and corner rules
+# against these nets, which sign-off then finds (runs/route_repair_first.rst); eco/check_round.tcl looks for them.
 proc eco_hold_nets {routed} {
   set block [ord::get_db_block]
   set tile [expr {2 * [$block getDbUnitsPerMicron]}]
@@ -383,58 +394,7 @@ proc eco_hold_nets {routed} {
     set wire [$net getWire]
     set swire NULL
     if {$wire ne "NULL"} {
-      set boxes {}
-      $decoder begin $wire
-      set layer NULL
-      set last ""
-      while {1} {
-        set opcode [$decoder next]
-        if {$opcode == $::odb::dbWireDecoder_END_DECODE} break
-        switch -- $opcode \
-          $::odb::dbWireDecoder_PATH - $::odb::dbWireDecoder_JUNCTION - $::odb::dbWireDecoder_SHORT - \
-          $::odb::dbWireDecoder_VWIRE {
-            set layer [$decoder getLayer]
-            set width [$layer getWidth]
-            set last ""
-          } \
-          $::odb::dbWireDecoder_RULE {
-            set width [[$decoder getRule] getWidth]
-          } \
-          $::odb::dbWireDecoder_POINT - $::odb::dbWireDecoder_POINT_EXT {
-            if {$opcode == $::odb::dbWireDecoder_POINT} {
-              lassign [$decoder getPoint] x y
-              set extension [expr {$width / 2}]
-            } else {
-              lassign [$decoder getPoint_ext] x y extension
-            }
-            if {$last ne ""} {
-              lassign $last x0 y0 extension0
-              set half [expr {$width / 2}]
-              if {$x0 == $x && $y0 == $y} {
-                set last [list $x $y $extension]
-                continue
-              } elseif {$y0 == $y} {
-                lappend boxes [list $layer [expr {min($x0 - $extension0, $x - $extension)}] [expr {$y - $half}] \
-                  [expr {max($x0 + $extension0, $x + $extension)}] [expr {$y + $half}]]
-              } else {
-                lappend boxes [list $layer [expr {$x - $half}] [expr {min($y0 - $extension0, $y - $extension)}] \
-                  [expr {$x + $half}] [expr {max($y0 + $extension0, $y + $extension)}]]
-              }
-            }
-            set last [list $x $y $extension]
-          } \
-          $::odb::dbWireDecoder_TECH_VIA - $::odb::dbWireDecoder_VIA {
-            set via [expr {$opcode == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
-            lassign $last x y
-            lappend boxes [list $via $x $y]
-            set layer [eco_via_layer $via $layer]
-            set width [$layer getWidth]
-          } \
-          $::odb::dbWireDecoder_RECT {
-            lassign $last x y
-            lappend boxes [list $layer [expr {$x - $width}] [expr {$y - $width}] [expr {$x + $width}] [expr {$y + $width}]]
-          }
-      }
+      set boxes [eco_wire_shapes $wire]
       foreach box $boxes {
         if {[llength $box] == 3} {
           lassign $box object x0 y0
@@ -473,6 +433,44 @@ proc eco_hold_nets {routed} {
   return $held
 }
 
+# The shapes of a wire: its segments and patches as dbWirePathItr gives them, exact with their extensions, as
+# {layer x0 y0 x1 y1}, and its vias at their points as {via x y}, from the decoder
+proc eco_wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set item [odb::new_dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [odb::dbWirePathShape_shape_get $item]
+      if {![$shape isVia]} {
+        lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  odb::delete_dbWirePathShape $item
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathItr $paths
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last ""
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $::odb::dbWireDecoder_END_DECODE} break
+    if {$opcode == $::odb::dbWireDecoder_POINT} {
+      set last [$decoder getPoint]
+    } elseif {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      set last [lrange [$decoder getPoint_ext] 0 1]
+    } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+      lappend shapes [list [$decoder getTechVia] {*}$last]
+    } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
+      lappend shapes [list [$decoder getVia] {*}$last]
+    }
+  }
+  return $shapes
+}
+
 # A net's global route guides, kept aside and put back
 # A box is kept as its coordinates, not as the Rect object that getBox returns.
 proc eco_guides {net} {
@@ -495,10 +493,14 @@ proc eco_restore_guides {net guides} {
   }
 }
 
-# Widen the guides of the named nets by a margin (um) on every side, within the die
+# Nets whose guides eco_widen_guides widens: those at a violation, or with a pin near one
+set ::eco_widen {}
+
+# Widen the guides of the named nets that ::eco_widen holds by a margin (um) on every side, within the die
 # The nets at a router violation next to a row of dense macro pins get room to leave the pins another way: with
 # the global router's guides, the router's only ways out of those pins break an end-of-line rule.
 proc eco_widen_guides {names margin} {
+  set names [lmap name $names {expr {[dict exists $::eco_widen $name] ? $name : [continue]}}]
   set block [ord::get_db_block]
   set grow [expr {round($margin * [$block getDbUnitsPerMicron])}]
   set die [$block getDieArea]
@@ -580,15 +582,24 @@ proc eco_route {unwired} {
   }
   if {![dict size $routed]} {
     puts "eco: no net to route"
+    eco_write_routed $routed
     return 0
   }
   set report $::env(REPORTS_DIR)/6_eco_drc.rpt
   file delete $report
-  puts "eco: detailed route, [dict size $routed] nets"
-  set held [eco_hold_nets $routed]
-  set failed [catch {detailed_route -output_drc $report -droute_end_iter $::env(DJE_ECO_ROUTE_ITERATIONS) -verbose 1 \
-    {*}$access} message]
-  eco_release_nets $held
+  if {[info exists ::env(DJE_ECO_ROUTE_ALL)] && $::env(DJE_ECO_ROUTE_ALL) eq 1} {
+    # Every net through the router, with the wires and guides that it has: the router holds all of them to every
+    # rule, and routes again what it must
+    puts "eco: detailed route of every net, [dict size $routed] of them without wires"
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter $::env(DJE_ECO_ROUTE_ITERATIONS) -verbose 1 \
+      {*}$access} message]
+  } else {
+    puts "eco: detailed route, [dict size $routed] nets"
+    set held [eco_hold_nets $routed]
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter $::env(DJE_ECO_ROUTE_ITERATIONS) -verbose 1 \
+      {*}$access} message]
+    eco_release_nets $held
+  }
   set nets {}
   if {$failed} {
     if {![string match *DRT-1231* $message]} {
@@ -607,6 +618,7 @@ proc eco_route {unwired} {
     set count [eco_violations $report]
     puts "eco: the router ended with $count violations"
     if {$count == 0} {
+      eco_write_routed $routed
       return 0
     }
     set nets [concat [eco_report_nets $report] [eco_nets_near $report 1.0]]
@@ -629,6 +641,86 @@ proc eco_route {unwired} {
   return $count
 }
 
+# The names of the nets that the router routed, for the check of eco/check_round.tcl
+proc eco_write_routed {routed} {
+  set handle [open $::env(DJE_ECO_MORE_NETS).routed w]
+  foreach name [dict keys $routed] {
+    puts $handle [list $name 0]
+  }
+  close $handle
+}
+
+# Check the routed nets against every other net, on the written database in a session of its own
+# The router does not hold the wires that it routes to every rule against the fixed shapes of the held nets: the
+# routing check of sign-off found Corner_Spacing and Lef58EolKeepOut violations between rerouted and held nets
+# where the router had reported none (runs/route_repair_first.rst). The router's own checker (drt::check_drc) over
+# the whole block finds those, but only in a session that has not routed: in the round's own session it reported
+# no marker at all. It also marks shapes that sign-off passes, in untouched nets too (45 markers between two nets
+# on the routed top of signoff_run10, whose sign-off routing check passed), so a marker counts only if the start
+# database's check (eco/check_start.tcl) has none of its type at the same box, and it lies between two nets of
+# which one was routed here. The kept markers are written in the router's report format.
+proc eco_check {routed start} {
+  set raw $::env(REPORTS_DIR)/6_eco_check_all.rpt
+  set kept $::env(REPORTS_DIR)/6_eco_check.rpt
+  file delete $raw $kept
+  drt::check_drc -output_file $raw
+  set before {}
+  foreach marker [eco_read_markers $start] {
+    dict set before [lrange $marker 0 1] 1
+  }
+  set out [open $kept w]
+  set all 0
+  set old 0
+  set count 0
+  foreach marker [eco_read_markers $raw] {
+    lassign $marker type box sources
+    incr all
+    if {[dict exists $before [list $type $box]]} {
+      incr old
+      continue
+    }
+    set names [string range $sources [string first : $sources]+1 end]
+    # Split on blanks, not as a Tcl list, which would drop the escapes of bus brackets that the names carry
+    set nets [lsort -unique [lmap source [regexp -all -inline {\S+} $names] \
+      {expr {[string match net:* $source] ? [string range $source 4 end] : [continue]}}]]
+    set ours 0
+    foreach name $nets {
+      if {[dict exists $routed $name]} {
+        set ours 1
+      }
+    }
+    if {[llength $nets] < 2 || !$ours} continue
+    puts $out "violation type: $type"
+    puts $out $sources
+    puts $out "\tbbox = $box"
+    incr count
+  }
+  close $out
+  puts "eco: check_drc: $all markers, $old of them as on the start database, $count new between two nets of which\
+    one was routed here"
+  return $kept
+}
+
+# The markers of a report of the router or of check_drc, as {type {bbox on layer} sources}
+proc eco_read_markers {report} {
+  if {![file exists $report]} {
+    error "eco: no marker report $report"
+  }
+  set handle [open $report]
+  set lines [split [read $handle] \n]
+  close $handle
+  set markers {}
+  for {set i 0} {$i < [llength $lines]} {incr i} {
+    if {![regexp {^violation type: (.*)$} [lindex $lines $i] -> type]} continue
+    set sources [lindex $lines [expr {$i + 1}]]
+    if {![regexp {^\s*srcs:} $sources] || ![regexp {^\s*bbox = (.*)$} [lindex $lines [expr {$i + 2}]] -> box]} {
+      error "eco: unread marker in $report: [lindex $lines $i]"
+    }
+    lappend markers [list $type $box [string trim $sources]]
+  }
+  return $markers
+}
+
 # Add nets to the list that the next run of the round unroutes
 proc eco_more_nets {nets} {
   set file $::env(DJE_ECO_MORE_NETS)
@@ -642,18 +734,29 @@ proc eco_more_nets {nets} {
     }
   }
   set handle [open $file w]
-  puts $handle [join $names \n]
+  foreach name $names {
+    puts $handle [list $name [dict exists $::eco_widen $name]]
+  }
   close $handle
   puts "eco: $added nets added to $file, [llength $names] in all"
   return $added
 }
 
+# The names of a list that eco_more_nets wrote, noting those to widen in ::eco_widen
 proc eco_read_list {file} {
   if {![file exists $file]} {
     return {}
   }
+  set names {}
   set handle [open $file]
-  set names [split [string trim [read $handle]] \n]
+  foreach line [split [string trim [read $handle]] \n] {
+    # Each line is a Tcl list, which keeps the escapes of bus brackets
+    lassign $line name widen
+    lappend names $name
+    if {$widen eq 1} {
+      dict set ::eco_widen $name 1
+    }
+  }
   close $handle
   return $names
 }
@@ -665,18 +768,23 @@ proc eco_listed_nets {} {
   return $names
 }
 
-# Signal nets with a pin within the distance (um) of a violation's box in a router report
+# Signal nets with a pin within the distance (um) of a violation's box in a router report, or a wire there on the
+# violation's layer or the layers next to it
 # A violation beside a row of dense macro pins lies between the wires into them, so these nets are freed with it.
+# The nets with pins there are noted in ::eco_widen, for eco_widen_guides.
 proc eco_nets_near {report distance} {
   set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
   set unit [$block getDbUnitsPerMicron]
   set margin [expr {round($distance * $unit)}]
   set boxes {}
   set handle [open $report]
   foreach line [split [read $handle] \n] {
-    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 name]} {
+      set layer [$tech findLayer $name]
+      set level [expr {$layer eq "NULL" ? 0 : [$layer getRoutingLevel]}]
       lappend boxes [list [expr {round($x0 * $unit) - $margin}] [expr {round($y0 * $unit) - $margin}] \
-        [expr {round($x1 * $unit) + $margin}] [expr {round($y1 * $unit) + $margin}]]
+        [expr {round($x1 * $unit) + $margin}] [expr {round($y1 * $unit) + $margin}] $level]
     }
   }
   close $handle
@@ -695,6 +803,7 @@ proc eco_nets_near {report distance} {
       }
       if {$near} {
         dict set nets [$net getName] $net
+        dict set ::eco_widen [$net getName] 1
         break
       }
     }
@@ -707,7 +816,8 @@ proc eco_nets_near {report distance} {
   return [dict values $nets]
 }
 
-# Signal nets with a wire segment or via on any layer inside one of a few boxes
+# Signal nets with a wire segment on a layer within one level of a box's, inside one of a few boxes
+# {x0 y0 x1 y1 level}; a box of level 0 takes every layer.
 proc eco_wires_in {boxes} {
   set found {}
   set decoder [odb::dbWireDecoder]
@@ -717,12 +827,14 @@ proc eco_wires_in {boxes} {
     if {$wire eq "NULL"} continue
     $decoder begin $wire
     set last ""
+    set level 0
     set hit 0
     while {!$hit} {
       set opcode [$decoder next]
       if {$opcode == $::odb::dbWireDecoder_END_DECODE} break
       if {$opcode == $::odb::dbWireDecoder_PATH || $opcode == $::odb::dbWireDecoder_JUNCTION ||
           $opcode == $::odb::dbWireDecoder_SHORT} {
+        set level [[$decoder getLayer] getRoutingLevel]
         set last ""
         continue
       }
@@ -741,7 +853,8 @@ proc eco_wires_in {boxes} {
       set sx1 [expr {max([lindex $last 0], [lindex $point 0])}]
       set sy1 [expr {max([lindex $last 1], [lindex $point 1])}]
       foreach box $boxes {
-        lassign $box x0 y0 x1 y1
+        lassign $box x0 y0 x1 y1 box_level
+        if {$box_level && abs($box_level - $level) > 1} continue
         if {$sx0 <= $x1 && $sx1 >= $x0 && $sy0 <= $y1 && $sy1 >= $y0} {
           set hit 1
           break

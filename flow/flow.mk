@@ -86,16 +86,15 @@ slice-final:
 		RUN_LOG_NAME_STEM=clock_trim run
 	$(ORFS) WORK_HOME=$(CURDIR)/$(SLICE_WORK) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/clock_trim_apply.tcl \
 		do-6_final.sdc do-6_report do-gds
-	$(MAKE) --no-print-directory -f flow/flow.mk slice-repair
 	$(MAKE) --no-print-directory -f flow/flow.mk slice-final-report
 
-# Repair after detailed routing
+# Repair after detailed routing, by hand; not part of slice-final
 # The routed slice is timed at the 920 MHz period on sign-off's own parasitics, in func with shift checked, and
 # repaired by the round of the timing ECO (eco/slice_round.tcl): threshold swaps, sizing and hold buffers where
 # the paths need them, then an incremental route of the nets whose pins changed and of the nets that the router's
-# report names, with every other net held. A second detailed_route over the whole slice, in the router's session
-# or on the loaded database, routes every net again, so the router's own last violations are left to this round.
-# The repaired database becomes 6_final, and the routed one stays as 6_route.
+# report names. The repaired database becomes 6_final, and the routed one stays as 6_route. The round's routing
+# still breaks end-of-line and corner rules against the nets that it holds (runs/route_repair_first.rst), so
+# make signoff does not run this.
 SLICE_REPAIR_PERIOD ?= 1086.9
 SLICE_REPAIR_SIGNOFF ?= build/signoff/dje_slice_route
 SLICE_REPAIR_OUT ?= build/flow/dje_slice_repair

@@ -107,14 +107,14 @@ top-final: top-slice-gds
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc
 	$(TOP_ORFS) CORNERS='slow fast' RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_trim.tcl RUN_LOG_NAME_STEM=clock_trim run
 	$(TOP_ORFS) do-6_final.sdc do-6_report do-gds
-	$(MAKE) --no-print-directory -f flow/top.mk top-repair
 	$(MAKE) --no-print-directory -f flow/top.mk top-final-report
 
-# Repair after detailed routing, as the slice's (flow/flow.mk slice-repair)
+# Repair after detailed routing, as the slice's (flow/flow.mk slice-repair), by hand; not part of top-final
 # The routed wires leave hold misses that the repair after global routing could not see, and slice inputs over
 # their slew limit; the round of the timing ECO (eco/top_round.tcl) repairs them at the 920 MHz period on
 # sign-off's parasitics with the slice's views, and routes the changed nets incrementally. The hold margin is
-# 5 ps, since the round times its new nets on estimates.
+# 5 ps, since the round times its new nets on estimates. On signoff_run10's top it closed setup and hold by
+# sign-off's timing, but its routing broke 70 rules (runs/route_repair_first.rst), so make signoff does not run it.
 TOP_REPAIR_PERIOD ?= 1086.9
 TOP_REPAIR_HOLD_MARGIN ?= 5
 TOP_REPAIR_SIGNOFF ?= build/signoff/malaga_dje_route

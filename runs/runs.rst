@@ -247,5 +247,13 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - 
      - 4 after 24 iterations, then DRT-0218
      - 
+   * - `route_repair_first <route_repair_first.rst>`_
+     - repair round at 920 MHz on signoff_run10's top (and slice), not routed clean
+     - +5.9 (sign-off)
+     - 0
+     - +3.6 (FF, sign-off)
+     - 
+     - 0 from the router; 70 at sign-off's routing check, against held nets
+     - 
 
 Runs that decided something without a layout: `mutants_part_select <mutants_part_select.rst>`_ (the bench through the Yosys path) `placement_check <placement_check.rst>`_ (the largest dictionary that always places), `tests_mutants <tests_mutants.rst>`_ (the bench against the mutant survivors, and two timing dependencies) and `top_drc_via_clash <top_drc_via_clash.rst>`_ (the M6 bends made by the GDS merge) and `view_flat_difference <view_flat_difference.rst>`_ (the slice views against flat timing at every slice pin group).

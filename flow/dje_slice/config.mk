@@ -63,8 +63,7 @@ export POST_CTS_TCL         = $(DJE_SCRIPTS)/slice_cts_repair.tcl
 export DJE_SLICE_SDC        = $(DJE_ROOT)/constraints/dje_slice.sdc
 
 # Global and detailed route
-# What the router leaves, and the timing that the routed wires change, the repair after routing takes up
-# (slice-repair and top-repair in flow/flow.mk and flow/top.mk).
+# The router's own repair passes are gone: a second detailed_route routes every net again (runs/route_repair_first.rst).
 export POST_GLOBAL_ROUTE_TCL = $(DJE_SCRIPTS)/grt_repair.tcl
 
 # Rerun a stage when one of its own scripts changes

@@ -1,0 +1,38 @@
+# Check of a round's routing, on the database that it wrote
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+source $::env(DJE_ROOT)/eco/eco_steps.tcl
+
+# The nets that the round's router routed
+set file $::env(DJE_ECO_MORE_NETS).routed
+if {![file exists $file]} {
+  error "eco: the round wrote no list of routed nets $file"
+}
+set routed {}
+foreach name [eco_read_list $file] {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: no routed net $name in the database"
+  }
+  dict set routed $name $net
+}
+puts "eco: checking the [dict size $routed] nets that the round routed"
+
+set check [eco_check $routed $::env(DJE_ECO_MORE_NETS).start]
+set count [eco_violations $check]
+if {$count} {
+  # As eco_route does for the router's violations: list the nets at them and near them for the next run
+  set nets [concat [eco_report_nets $check] [eco_nets_near $check 1.0]]
+  set fresh [lmap net $nets {expr {[dict exists $routed [$net getName]] ? [continue] : $net}}]
+  eco_more_nets $nets
+  if {[llength $fresh]} {
+    set handle [open $::env(DJE_ECO_MORE_NETS).status w]
+    puts $handle more
+    close $handle
+  } else {
+    puts "eco: no net beyond those routed is at the violations, so another run would end the same"
+  }
+  error "eco: $count violations at the routed nets"
+}
+puts "eco: the check finds no violation at the routed nets"

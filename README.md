@@ -16,6 +16,7 @@ The design is not signed off. RTL freeze is declared at commit 2521604 (see belo
 - The top (malaga_dje) gave SIGNOFF FAIL: 26 checks pass, among them DRC, LVS, routing (0 violations), IR (0.377%), power and gate-level simulation. Slew is down from 90 pins to 2, and clock slew is met. Hold misses by 20.3 ps at FF on 8 scan paths into the merge's FIFO and setup by 6.3 ps on 7 endpoints, and no post-route repair has run yet (runs/top_route_fourth.rst). The clocks check failed only on its pending row, which had nothing left under it and is removed.
 - The project's scripts on that run: the reset simulation, scan shift through every chain (both levels), SLVT share (slice 1.38%, top 2.03%) and the floorplan figures pass, and every self-test fails its damaged input. Flat timing fails on the same hold paths (-20.26 ps, 19 endpoints) with setup met (+10.76 ps). Insertion is 547.9 ps (met) and skew 155.1 ps (not met).
 - The 960 MHz ECO ran on the slice of that run: 17 threshold swaps (0.09% of its cells) took setup at 1041.7 ps from -22.0 to +12.1 ps, and its sign-off gave SIGNOFF OPEN, with 28 checks passing and the slice's router violation open (runs/eco_slice_second.rst). The top's round is described under "960 MHz revision" below.
+- A repair after detailed routing (the ECO round at 1086.9 ps) was developed on copies of signoff_run10's databases (runs/route_repair_first.rst). On the top it closed setup (-6.3 to +5.9 ps) and hold (-20.3 to +3.6 ps) by sign-off's own timing, but its incremental routing, which holds every other net fixed, broke 70 end-of-line and corner rules against the held nets that the router had not reported. On the slice it routed the kept violation clean but made new ones of the same kind. So the repair is not part of `make signoff`; the flow's figures stay those of signoff_run10.
 
 | item | state |
 |---|---|
@@ -68,16 +69,16 @@ The 920 MHz figures are from run signoff_run10 (flow of commit db9837d, sign-off
 The ECO (eco/, eco/README.md) works on a copy of each level's routed 920 MHz database: threshold swaps first, then resizing, then buffers only where a path still fails, hold repair at FF, and incremental routing of the nets whose pins changed, with every other net held fixed. Each revision has its own sign-off configuration (signoff/dje_slice_eco.toml, signoff/malaga_dje_eco.toml) with a [frozen] table that starts from the 920 MHz database, clk at 1.0417 ns and a goal on period_ns.
 
 - Slice: 17 LVT to SLVT swaps, and the frozen check passes (eco_slice_second). Sign-off's equiv proves the ECO netlist's 88 outputs and 4,450 registers equal to the synthesized netlist. Its rtl check proves the outputs and 4,030 of 4,414 registers' next states equal to the frozen RTL, and the other 384 compare points (u_miss.entry_hash and others) rest on 64 random runs of 20,000 cycles, so that is not a full proof.
-- Top: on signoff_run10's top, the round closed setup at 1041.7 ps from -51.5 to +10.1 ps and hold from -20.3 to +3.0 ps (44 endpoints) by its own timing, with 122 cells that changed their pins. Routing the 399 nets of those cells and of the wires that cross them, with every other net held, ended its first run on 4 router violations after 24 iterations, and the second run, on the 7 nets at those markers, stopped on DRT-0218 because their guides were not made again (runs/eco_top_second.rst). So no ECO top has been written or signed off, and the 960 MHz hand-off waits for it.
+- Top: on signoff_run10's top, the round closed setup at 1041.7 ps from -51.5 to +10.1 ps and hold from -20.3 to +3.0 ps (44 endpoints) by its own timing, with 122 cells that changed their pins. Routing the 399 nets of those cells and of the wires that cross them, with every other net held, ended its first run on 4 router violations after 24 iterations, and the second run, on the 7 nets at those markers, stopped on DRT-0218 (runs/eco_top_second.rst). The same stop was reproduced on the slice: it strikes nets that the first run held, whose guides come back unchanged (runs/route_repair_first.rst). The round now runs the router once and starts a fresh run for what is left; its remaining fault is the one above (rules against held nets). So no ECO top has been written or signed off, and the 960 MHz hand-off waits for it.
 - The touched count is checked by eco/touched_count.py, whose self-test fails a copy with 5% of its cells swapped (`make eco-touched-selftest`).
 
 ## Open items
 
-- The 960 MHz top: the ECO round's second router run needs the global routes of its nets made again (DRT-0218), and the top's ECO sign-off, touched count and hand-off follow it. Release 1.0 is not declared.
-- The top's hold (-20.3 ps) and setup (-6.3 ps) on the routed database: the repair after global routing left +15 ps of hold that the routed wires of one gated subtree took away. The ECO round's repair, run at 1086.9 ps as a stage of the flow, is the next step.
+- The ECO round's routing (both revisions): routing only the changed nets, with every other net held as fixed shapes, is fast and reaches 0 router violations on the top, but the router does not hold its new wires to the end-of-line and corner rules against the held nets (70 violations at sign-off on the top, runs/route_repair_first.rst). A second router run in one session stops on DRT-0218, so a run that leaves violations now hands its nets to a fresh run, and the round checks its own result with the router's checker against the start database's markers; on the slice that loop did not converge. Passing every net to the router instead (ECO_ROUTE_ALL=1) routes the whole level again, at about the pace of its first routing, and had not converged when this was written. The top's ECO sign-off, touched count and 960 MHz hand-off wait for this. Release 1.0 is not declared.
+- The top's hold (-20.3 ps) and setup (-6.3 ps) on the routed database: the repair after global routing left +15 ps of hold that the routed wires of one gated subtree took away. The repair round closes both by sign-off's timing, and waits for the routing above.
 - Skew over every level is 155.1 ps against 100 ps, after three recorded attempts (top_eco_trial, clock_trees_second, clock_trees_third); the best was 128.9 ps. The top's own sinks spread by 64 to 73 ps once routed, against about 30 ps at the tree's estimate, and the spread alone puts the skew above 120 ps (runs/clock_trees_third.rst).
-- The slice's one router violation at two macro pins (Lef58EolKeepOut on M4); the repair in the router's session is mended and has not run (runs/slice_route_fourth.rst).
-- Slew at 2 slice pins of u_slice1 (66.0 and 63.3 ps against 60 ps).
+- The slice's one router violation between the wire of table_read_data[47] and the pin of table_read_data[45], whose net has no other pin (Lef58EolKeepOut on M4). Attempts: the router's own repair passes (removed: a second detailed_route routes every net again), a reroute of the loaded database (runs/slice_route_fourth.rst), and the repair round with the nets near it freed and their guides widened, which cleared it but broke rules against held nets (runs/route_repair_first.rst).
+- Slew at 2 slice pins of u_slice1 (66.0 and 63.3 ps against 60 ps). The repair round cleared one and left u_slice1/rtn_bucket[126] at 66.0 ps once routed, since it repaired to the limit on the estimate; its repair_design now keeps the flow's slew and capacitance margins.
 - The whole `make signoff` ran with two resumes; a run at one commit from a clean checkout has not yet been made, and the ECO stages are not yet in it.
 - The views are optimistic by 10 to 27 ps on slice inputs and pessimistic by 19 to 50 ps on outputs against flat timing (runs/view_flat_difference.rst); sign-off of the top rests on the views.
 - The bench's two mutants that no port can see are proved only by the project's own formal runs (tests/formal), which are not in CI.
@@ -96,6 +97,7 @@ The tools are the installed OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with rea
 | `make slice-place` | the slice from RTL to a placed database (build/flow/dje_slice) |
 | `make top-place` | the slice's abstract and the top to a placed database (build/topflow/malaga_dje) |
 | `make -f flow/flow.mk slice-layout`, `make -f flow/top.mk top-layout` | a level's clock tree, routing and GDS from its placed database |
+| `make -f flow/flow.mk slice-repair`, `make -f flow/top.mk top-repair` | the repair round at 1086.9 ps on a level's routed database, by hand (not in `make signoff`, runs/route_repair_first.rst) |
 | `make -f eco/eco.mk eco-slice eco-slice-parasitics eco-slice-views`, then `eco-top-start-parasitics eco-top` | the 960 MHz timing ECO of each level on a copy of its routed 920 MHz database (eco/README.md) |
 | `make eco-touched eco-touched-selftest` | the cells that the ECO resized, swapped, added or moved at each level, which must stay within 4% |
 | `make signoff-selftest` | the stage runner of `make signoff` on stand-in stages |
