@@ -184,8 +184,8 @@ that all nets are held to every rule. That routes the whole level again, at the 
        the trap of 'signoff help closing'; the round lists the net for a next run
    * - slice (4)
      - 38
-     - 1,282 (22 min), 1,149 (17 min), ...
-     - SLICE_ALL_END
+     - 1,282 (22 min), 1,149 (17 min)
+     - stopped after its second iteration, at that pace a whole routing or more
 
 So neither form of the round's routing is a stage yet: the first is fast and breaks rules against held nets, the
 second costs a first routing per run and had not converged. Until one of them routes clean, make signoff keeps the
