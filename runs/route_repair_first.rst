@@ -189,6 +189,12 @@ that all nets are held to every rule. That routes the whole level again, at the 
 
 So neither form of the round's routing is a stage yet: the first is fast and breaks rules against held nets, the
 second costs a first routing per run and had not converged. Until one of them routes clean, make signoff keeps the
-router's own result at both levels, and the repair targets (slice-repair, top-repair) stand for use by hand. What
-remains to try: keep the held nets' cell pins connected (the disconnected pins are the other difference between a
-held net and a routed one), or free every net within a few microns of each changed cell rather than only its own.
+router's own result at both levels, and the repair targets (slice-repair, top-repair) stand for use by hand. 
+One more difference between a held net and a routed one was tried on the slice: the held nets' cell pins kept
+connected (the router then crashed at its end, with a segmentation fault, unless it ran with -no_pin_access, which
+reuses the access points in the database). The router again reached 0 violations (76, 1, 1, 0), and the round's
+check found the same kind of new markers, 25 between routed and held nets, all on M4 but one. One of them is a plain
+Metal Spacing marker between the routed net2020 and the held clock net clknet_leaf_4_clk at (32.53, 69.99) um, so
+the router did not see that held shape at all, though the copy takes every shape within 2 um of the guides to
+route. So the pins are not the cause, and the copy of the held shapes is where to look next (which shapes of a held
+clock net on M4 reach the router); that experiment's code was not kept.
