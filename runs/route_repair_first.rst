@@ -193,8 +193,8 @@ router's own result at both levels, and the repair targets (slice-repair, top-re
 One more difference between a held net and a routed one was tried on the slice: the held nets' cell pins kept
 connected (the router then crashed at its end, with a segmentation fault, unless it ran with -no_pin_access, which
 reuses the access points in the database). The router again reached 0 violations (76, 1, 1, 0), and the round's
-check found the same kind of new markers, 25 between routed and held nets, all on M4 but one. One of them is a plain
-Metal Spacing marker between the routed net2020 and the held clock net clknet_leaf_4_clk at (32.53, 69.99) um, so
-the router did not see that held shape at all, though the copy takes every shape within 2 um of the guides to
-route. So the pins are not the cause, and the copy of the held shapes is where to look next (which shapes of a held
-clock net on M4 reach the router); that experiment's code was not kept.
+check found the same kind of new markers, 25 between routed and held nets, all on M4 but one. Most are line-end rules;
+one is a Metal Spacing marker 4 nm wide between a line end of the routed net2020 and the held clock net
+clknet_leaf_4_clk on M4 at (32.53, 69.99) um. So the pins are not the cause. Where the router and the checker part
+on line ends against the held copies (how the router reads a held net's special wire, or a shape that the copy
+leaves out) was not traced; that experiment's code was not kept.
