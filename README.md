@@ -13,10 +13,10 @@ The four slices (top row, hardened once as dje_slice and placed four times) stan
 The design is not signed off. RTL freeze is declared at commit 2521604 (see below). The first whole `make signoff` (run signoff_run10, runs/signoff_run10.rst) rebuilt both levels from an empty build folder to GDS and ran sign-off and the project's own checks on them. It started at commit b3e0418 and was resumed twice, the second time at commit db9837d after two flow faults were mended; every stage kept from before a resume had the same inputs at db9837d, as its stamp records, so its figures are those of db9837d's flow. It took about 4 hours of wall time (04:49 to 08:53), of which slice routing took 82 minutes and top routing 79 at 8 threads.
 
 - The slice (dje_slice) gave SIGNOFF OPEN: 28 checks pass, and routing stands open on one router violation between two macro pins that the kit's deck passes (runs/slice_route_fourth.rst).
-- The top (malaga_dje) gave SIGNOFF FAIL: 26 checks pass, among them DRC, LVS, routing (0 violations), IR (0.377%), power and gate-level simulation. Slew is down from 90 pins to 2, and clock slew is met. Hold misses by 20.3 ps at FF on 8 scan paths into the merge's FIFO and setup by 6.3 ps on 7 endpoints, and no post-route repair has run yet (runs/top_route_fourth.rst). The clocks check failed only on its pending row, which had nothing left under it and is removed.
+- The top (malaga_dje) gave SIGNOFF FAIL: 26 checks pass, among them DRC, LVS, routing (0 violations), IR (0.377%), power and gate-level simulation. Slew is down from 90 pins to 2, and clock slew is met. Hold misses by 20.3 ps at FF on 8 scan paths into the merge's FIFO and setup by 6.3 ps on 7 endpoints (runs/top_route_fourth.rst); the repair after routing below closes both but does not yet route clean. The clocks check failed only on its pending row, which had nothing left under it and is removed.
 - The project's scripts on that run: the reset simulation, scan shift through every chain (both levels), SLVT share (slice 1.38%, top 2.03%) and the floorplan figures pass, and every self-test fails its damaged input. Flat timing fails on the same hold paths (-20.26 ps, 19 endpoints) with setup met (+10.76 ps). Insertion is 547.9 ps (met) and skew 155.1 ps (not met).
 - The 960 MHz ECO ran on the slice of that run: 17 threshold swaps (0.09% of its cells) took setup at 1041.7 ps from -22.0 to +12.1 ps, and its sign-off gave SIGNOFF OPEN, with 28 checks passing and the slice's router violation open (runs/eco_slice_second.rst). The top's round is described under "960 MHz revision" below.
-- A repair after detailed routing (the ECO round at 1086.9 ps) was developed on copies of signoff_run10's databases (runs/route_repair_first.rst). On the top it closed setup (-6.3 to +5.9 ps) and hold (-20.3 to +3.6 ps) by sign-off's own timing, but its incremental routing, which holds every other net fixed, broke 70 end-of-line and corner rules against the held nets that the router had not reported. On the slice it routed the kept violation clean but made new ones of the same kind. So the repair is not part of `make signoff`; the flow's figures stay those of signoff_run10.
+- A repair after detailed routing (the ECO round at 1086.9 ps) was developed on copies of signoff_run10's databases (runs/route_repair_first.rst). On the top it closed setup (-6.3 to +5.9 ps) and hold (-20.3 to +3.6 ps) by sign-off's own timing, but its incremental routing, which holds every other net fixed, broke 70 end-of-line and corner rules against the held nets that the router had not reported. On the slice it routed the kept violation clean but made new ones of the same kind. So the repair is not part of `make signoff`; the flow's figures stay those of signoff_run10. Since that run the flow's configs have lost the router's own repair passes (which had routed nothing in it) and the ECO round's routing has changed; `make signoff` has not run whole at the current commit.
 
 | item | state |
 |---|---|
