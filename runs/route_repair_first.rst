@@ -198,3 +198,21 @@ one is a Metal Spacing marker 4 nm wide between a line end of the routed net2020
 clknet_leaf_4_clk on M4 at (32.53, 69.99) um. So the pins are not the cause. Where the router and the checker part
 on line ends against the held copies (how the router reads a held net's special wire, or a shape that the copy
 leaves out) was not traced; that experiment's code was not kept.
+
+The 960 MHz slice round with this code
+--------------------------------------
+
+`make -f eco/eco.mk eco-slice` (1041.7 ps, 4 threads) ran again on signoff_run10's slice at commit 904b929's eco/
+code: setup -22.0 to +12.1 ps by threshold swaps alone, as in eco_slice_second, no net to route, and the check of
+its routing passed on the start database's own markers:
+
+::
+
+   eco: check_drc on the start database: 268 markers
+   eco: no net to route
+   eco: check_drc: 268 markers, 268 of them as on the start database, 0 new between two nets of which one was routed here
+   eco: the check finds no violation at the routed nets
+
+That is the path of make signoff's stage eco_slice. The top's stage eco_top takes the routing step above and is
+expected to stop on its check, with the listed nets, until that step routes clean.
+
