@@ -199,6 +199,15 @@ clknet_leaf_4_clk on M4 at (32.53, 69.99) um. So the pins are not the cause. Whe
 on line ends against the held copies (how the router reads a held net's special wire, or a shape that the copy
 leaves out) was not traced; that experiment's code was not kept.
 
+The router's single-step mode
+-----------------------------
+
+detailed_route -single_step_dr, then one drt::step_dr with the rip-up mode argument 3 and guides followed, on the
+slice's 38 freed nets with every other net regular and routed: the step took 19 minutes at 4 threads over the
+whole die and ended with 1,353 violations, and the round's check found 210 new markers between routed and other
+nets (510 in all, 267 as on the start database). The meaning of mode 3 was taken as the router's incremental
+mode without a document to confirm it; as run it is no better than routing every net.
+
 The 960 MHz slice round with this code
 --------------------------------------
 
