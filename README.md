@@ -74,7 +74,7 @@ The ECO (eco/, eco/README.md) works on a copy of each level's routed 920 MHz dat
 
 ## Open items
 
-- The ECO round's routing (both revisions): routing only the changed nets, with every other net held as fixed shapes, is fast and reaches 0 router violations on the top, but the router does not hold its new wires to the end-of-line and corner rules against the held nets (70 violations at sign-off on the top, runs/route_repair_first.rst). A second router run in one session stops on DRT-0218, so a run that leaves violations now hands its nets to a fresh run, and the round checks its own result with the router's checker against the start database's markers; on the slice that loop did not converge. Passing every net to the router instead (ECO_ROUTE_ALL=1) routes the whole level again, at about the pace of its first routing, and had not converged when this was written. The top's ECO sign-off, touched count and 960 MHz hand-off wait for this. Release 1.0 is not declared.
+- The ECO round's routing (both revisions): routing only the changed nets, with every other net held as fixed shapes, is fast and reaches 0 router violations on the top, but the router does not hold its new wires to the end-of-line and corner rules against the held nets (70 violations at sign-off on the top, runs/route_repair_first.rst). A second router run in one session stops on DRT-0218, so a run that leaves violations now hands its nets to a fresh run, and the round checks its own result with the router's checker against the start database's markers; on the slice that loop did not converge. Passing every net to the router instead (ECO_ROUTE_ALL=1) routes the whole level again, at about the pace of its first routing: the top stopped on DRT-1231 after two iterations (7,448 and 1,317 violations), and the slice was stopped after two (1,282 and 1,149). The router's single-step mode did no better. The top's ECO sign-off, touched count and 960 MHz hand-off wait for this. Release 1.0 is not declared.
 - The top's hold (-20.3 ps) and setup (-6.3 ps) on the routed database: the repair after global routing left +15 ps of hold that the routed wires of one gated subtree took away. The repair round closes both by sign-off's timing, and waits for the routing above.
 - Skew over every level is 155.1 ps against 100 ps, after three recorded attempts (top_eco_trial, clock_trees_second, clock_trees_third); the best was 128.9 ps. The top's own sinks spread by 64 to 73 ps once routed, against about 30 ps at the tree's estimate, and the spread alone puts the skew above 120 ps (runs/clock_trees_third.rst).
 - The slice's one router violation between the wire of table_read_data[47] and the pin of table_read_data[45], whose net has no other pin (Lef58EolKeepOut on M4). Attempts: the router's own repair passes (removed: a second detailed_route routes every net again), a reroute of the loaded database (runs/slice_route_fourth.rst), and the repair round with the nets near it freed and their guides widened, which cleared it but broke rules against held nets (runs/route_repair_first.rst).
