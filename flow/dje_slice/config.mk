@@ -65,6 +65,8 @@ export DJE_SLICE_SDC        = $(DJE_ROOT)/constraints/dje_slice.sdc
 # Global and detailed route
 # The router's own repair passes are gone: a second detailed_route routes every net again (runs/route_repair_first.rst).
 export POST_GLOBAL_ROUTE_TCL = $(DJE_SCRIPTS)/grt_repair.tcl
+# Keep other wires out of the end-of-line keep-outs of the translation table's unused output pins
+export PRE_DETAIL_ROUTE_TCL = $(DJE_SCRIPTS)/macro_pin_keepout.tcl
 
 # Rerun a stage when one of its own scripts changes
 dje_results = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
@@ -78,3 +80,4 @@ $(dje_results)/3_5_place_dp.odb: $(DJE_SCRIPTS)/place_repair.tcl
 $(dje_results)/4_1_cts.odb: $(DJE_SCRIPTS)/cts_setup.tcl $(DJE_SCRIPTS)/cts_balance.tcl $(DJE_SCRIPTS)/scan_reorder.tcl \
                              $(DJE_SCRIPTS)/slice_cts_repair.tcl $(DJE_SCRIPTS)/mode_repair.tcl
 $(dje_results)/5_1_grt.odb: $(DJE_SCRIPTS)/grt_repair.tcl $(DJE_SCRIPTS)/mode_repair.tcl
+$(dje_results)/5_2_route.odb: $(DJE_SCRIPTS)/macro_pin_keepout.tcl

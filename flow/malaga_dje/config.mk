@@ -64,14 +64,21 @@ export TNS_END_PERCENT      = 100
 
 # Clock tree
 # From the tree on, every stage times at SS for setup and at FF for hold, with the slice's view of each corner.
+# The margins cover what the routed extraction took from the global route's estimate on the top of signoff_run10:
+# hold at FF fell by 33 to 39 ps on the FIFO slots' scan inputs (+18.7 to -20.3 ps at g_fifo[7].entry[10]/SI,
+# the launching branch 24 ps earlier once routed) and setup at SS by 19 ps (+12.6 to -6.3 ps), where margins of
+# 15 and 10 ps had been met (runs/top_route_fifth.rst).
 ifneq ($(filter do-4% do-5% do-6%,$(MAKECMDGOALS)),)
 export CORNERS              = slow fast
-export SETUP_SLACK_MARGIN   = 10
-export HOLD_SLACK_MARGIN    = 15
+export SETUP_SLACK_MARGIN   = 30
+export HOLD_SLACK_MARGIN    = 45
 endif
 # Routed wires slowed 446 edges past the 320 ps limit at SS that the global route's estimate had passed, and two
-# drivers past their capacitance limit, so repair_design keeps margin on both.
-export SLEW_MARGIN          = 20
+# drivers past their capacitance limit, so repair_design keeps margin on both. At a margin of 20% the slice
+# inputs u_slice1/rtn_bucket[94] and [126], on 50 um nets from a BUFx6f, came to 66.0 and 63.3 ps once routed
+# against the views' 60 ps, at least 37% over the estimate that repair_design had held under 48 ps, so the
+# margin is 40%.
+export SLEW_MARGIN          = 40
 export CAP_MARGIN           = 15
 export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(SLICE_LIB_FF) \
