@@ -22,16 +22,14 @@ puts "eco: checking the [dict size $routed] nets that the round routed"
 set check [eco_check $routed $::env(DJE_ECO_MORE_NETS).start]
 set count [eco_violations $check]
 if {$count} {
-  # As eco_route does for the router's violations: list the nets at them and near them for the next run
-  set nets [concat [eco_report_nets $check] [eco_nets_near $check 1.0]]
-  set fresh [lmap net $nets {expr {[dict exists $routed [$net getName]] ? [continue] : $net}}]
-  eco_more_nets $nets
-  if {[llength $fresh]} {
+  # The router does not see these markers (eco_more_keepouts), so freeing their nets routes them the same way
+  # again: the next run of the round keeps its wires out of each marker's place instead
+  if {[eco_more_keepouts $check]} {
     set handle [open $::env(DJE_ECO_MORE_NETS).status w]
     puts $handle more
     close $handle
   } else {
-    puts "eco: no net beyond those routed is at the violations, so another run would end the same"
+    puts "eco: every marker already had a keep-out, so another run would end the same"
   }
   error "eco: $count violations at the routed nets"
 }

@@ -595,10 +595,12 @@ proc eco_route {unwired} {
       {*}$access} message]
   } else {
     puts "eco: detailed route, [dict size $routed] nets"
+    set keepouts [eco_keepouts_create]
     set held [eco_hold_nets $routed]
     set failed [catch {detailed_route -output_drc $report -droute_end_iter $::env(DJE_ECO_ROUTE_ITERATIONS) -verbose 1 \
       {*}$access} message]
     eco_release_nets $held
+    eco_keepouts_destroy $keepouts
   }
   set nets {}
   if {$failed} {
@@ -719,6 +721,95 @@ proc eco_read_markers {report} {
     lappend markers [list $type $box [string trim $sources]]
   }
   return $markers
+}
+
+# Keep-outs at the markers that the router left between a routed and a held net
+# The router does not hold its wires to the end-of-line and corner rules of a shape that it holds fixed: on the
+# slice of signoff_run10, check_drc found a Lef58EolKeepOut marker between two nets with both regular, and none
+# once the net that owned the line end was made special or turned into obstructions (runs/route_repair_second.rst).
+# So each such marker becomes a routing obstruction on its layer for the next run of the round, which the router
+# does hold its wires clear of. It is the marker's box grown by half the layer's minimum width, and no wider than
+# that width in its narrower direction, since a wider obstruction counts as wide metal and pushes the wires of
+# every neighbour 72 nm away. The list is kept in DJE_ECO_MORE_NETS.keepouts as {layer x0 y0 x1 y1} in um.
+proc eco_more_keepouts {report} {
+  set file $::env(DJE_ECO_MORE_NETS).keepouts
+  set boxes [eco_read_keepouts]
+  set added 0
+  foreach marker [eco_read_markers $report] {
+    set box [lindex $marker 1]
+    if {![regexp {^\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $box -> x0 y0 x1 y1 layer]} {
+      error "eco: unread marker box in $report: $box"
+    }
+    set entry [list $layer $x0 $y0 $x1 $y1]
+    if {$entry ni $boxes} {
+      lappend boxes $entry
+      incr added
+    }
+  }
+  set handle [open $file w]
+  foreach entry $boxes {
+    puts $handle $entry
+  }
+  close $handle
+  puts "eco: $added keep-outs added to $file, [llength $boxes] in all"
+  return $added
+}
+
+proc eco_read_keepouts {} {
+  set file $::env(DJE_ECO_MORE_NETS).keepouts
+  if {![file exists $file]} {
+    return {}
+  }
+  set handle [open $file]
+  set boxes [lsearch -all -inline -not [split [string trim [read $handle]] \n] {}]
+  close $handle
+  return $boxes
+}
+
+# Put the keep-outs in as obstructions, and return them for eco_keepouts_destroy
+proc eco_keepouts_create {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set made {}
+  foreach entry [eco_read_keepouts] {
+    lassign $entry name x0 y0 x1 y1
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+      error "eco: keep-out on $name, which is no routing layer"
+    }
+    set width [$layer getWidth]
+    set half [expr {$width / 2}]
+    set box {}
+    foreach value [list $x0 $y0 $x1 $y1] {
+      lappend box [expr {round($value * $dbu)}]
+    }
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {$x0 - $half}]
+    set y0 [expr {$y0 - $half}]
+    set x1 [expr {$x1 + $half}]
+    set y1 [expr {$y1 + $half}]
+    if {$x1 - $x0 > $width && $y1 - $y0 > $width} {
+      if {$x1 - $x0 <= $y1 - $y0} {
+        set middle [expr {($x0 + $x1) / 2}]
+        set x0 [expr {$middle - $half}]
+        set x1 [expr {$x0 + $width}]
+      } else {
+        set middle [expr {($y0 + $y1) / 2}]
+        set y0 [expr {$middle - $half}]
+        set y1 [expr {$y0 + $width}]
+      }
+    }
+    lappend made [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+  }
+  puts "eco: [llength $made] keep-outs at markers of earlier runs put in as obstructions"
+  return $made
+}
+
+proc eco_keepouts_destroy {made} {
+  foreach obstruction $made {
+    odb::dbObstruction_destroy $obstruction
+  }
 }
 
 # Add nets to the list that the next run of the round unroutes

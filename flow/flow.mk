@@ -23,7 +23,8 @@ SLICE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_
 SLICE_CI_RESULTS = $(SLICE_CI_WORK)/results/asap7/dje_slice/base
 
 .PHONY: slice-synth slice-floorplan slice-place slice-report slice-picture slice-clean ci-slice ci-slice-selftest \
-	slice-netlist slice-layout slice-cts slice-route slice-final slice-repair slice-cts-report slice-final-report
+	slice-netlist slice-layout slice-cts slice-route slice-final slice-repair slice-repair-if-needed slice-cts-report \
+	slice-final-report
 
 # Slice stages
 slice-synth:
@@ -87,14 +88,16 @@ slice-final:
 	$(ORFS) WORK_HOME=$(CURDIR)/$(SLICE_WORK) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/clock_trim_apply.tcl \
 		do-6_final.sdc do-6_report do-gds
 	$(MAKE) --no-print-directory -f flow/flow.mk slice-final-report
+	$(MAKE) --no-print-directory -f flow/flow.mk slice-repair-if-needed
 
-# Repair after detailed routing, by hand; not part of slice-final
+# Repair after detailed routing, where the routed slice needs it
 # The routed slice is timed at the 920 MHz period on sign-off's own parasitics, in func with shift checked, and
 # repaired by the round of the timing ECO (eco/slice_round.tcl): threshold swaps, sizing and hold buffers where
 # the paths need them, then an incremental route of the nets whose pins changed and of the nets that the router's
-# report names. The repaired database becomes 6_final, and the routed one stays as 6_route. The round's routing
-# still breaks end-of-line and corner rules against the nets that it holds (runs/route_repair_first.rst), so
-# make signoff does not run this.
+# report names, with keep-outs at the markers that the router does not see (runs/route_repair_second.rst). The
+# repaired database becomes 6_final, and the routed one stays as 6_route. slice-final runs it only when its final
+# report shows a setup or hold miss or a router violation, and keeps the routed database if the round fails; the
+# outcome is in build/flow/dje_slice_repair_status.txt (flow/scripts/repair_if_needed.sh).
 SLICE_REPAIR_PERIOD ?= 1086.9
 SLICE_REPAIR_SIGNOFF ?= build/signoff/dje_slice_route
 SLICE_REPAIR_OUT ?= build/flow/dje_slice_repair
@@ -110,6 +113,9 @@ slice-repair:
 		cp $(SLICE_REPAIR_OUT)/dje_slice/6_final.$$kind $(SLICE_RESULTS)/6_final.$$kind || exit 1; done
 	mkdir -p $(SLICE_REPORTS)
 	cp $(SLICE_REPAIR_OUT)/dje_slice/eco_round.txt $(SLICE_REPORTS)/dje_slice_repair.txt
+
+slice-repair-if-needed:
+	bash flow/scripts/repair_if_needed.sh slice $(NUM_CORES)
 
 slice-final-report:
 	mkdir -p $(SLICE_REPORTS)

@@ -26,7 +26,8 @@ SLICE_STAGES = 6_final 5_route 4_cts 3_place
 SLICE_ODB ?= $(firstword $(foreach stage,$(SLICE_STAGES),$(wildcard $(SLICE_RESULTS)/$(stage).odb)))
 
 .PHONY: top-abstract top-synth top-floorplan top-place top-report top-netlist top-early top-clean \
-	top-layout top-cts top-cts-report top-route top-final top-repair top-final-report top-slice-gds
+	top-layout top-cts top-cts-report top-route top-final top-repair top-repair-if-needed top-final-report \
+	top-slice-gds
 
 # Slew at the slice's clock pin for each corner, in ps, as the top's pin driver delivers it
 SLICE_CLOCK_SLEW ?= SS 25 TT 20 FF 16
@@ -108,13 +109,16 @@ top-final: top-slice-gds
 	$(TOP_ORFS) CORNERS='slow fast' RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_trim.tcl RUN_LOG_NAME_STEM=clock_trim run
 	$(TOP_ORFS) do-6_final.sdc do-6_report do-gds
 	$(MAKE) --no-print-directory -f flow/top.mk top-final-report
+	$(MAKE) --no-print-directory -f flow/top.mk top-repair-if-needed
 
-# Repair after detailed routing, as the slice's (flow/flow.mk slice-repair), by hand; not part of top-final
-# The routed wires leave hold misses that the repair after global routing could not see, and slice inputs over
-# their slew limit; the round of the timing ECO (eco/top_round.tcl) repairs them at the 920 MHz period on
-# sign-off's parasitics with the slice's views, and routes the changed nets incrementally. The hold margin is
-# 5 ps, since the round times its new nets on estimates. On signoff_run10's top it closed setup and hold by
-# sign-off's timing, but its routing broke 70 rules (runs/route_repair_first.rst), so make signoff does not run it.
+# Repair after detailed routing, as the slice's (flow/flow.mk slice-repair), where the routed top needs it
+# The routed wires can leave hold misses that the repair after global routing could not see; the round of the
+# timing ECO (eco/top_round.tcl) repairs them at the 920 MHz period on sign-off's parasitics with the slice's views,
+# and routes the changed nets incrementally with keep-outs at the markers that the router does not see. The hold
+# margin is 5 ps, since the round times its new nets on estimates. On signoff_run10's top it closed setup and hold
+# by sign-off's timing (runs/route_repair_first.rst). top-final runs it only when its final report shows a setup
+# or hold miss or a router violation, and keeps the routed database if the round fails; the outcome is in
+# build/topflow/malaga_dje_repair_status.txt (flow/scripts/repair_if_needed.sh).
 TOP_REPAIR_PERIOD ?= 1086.9
 TOP_REPAIR_HOLD_MARGIN ?= 5
 TOP_REPAIR_SIGNOFF ?= build/signoff/malaga_dje_route
@@ -132,6 +136,9 @@ top-repair:
 		cp $(TOP_REPAIR_OUT)/malaga_dje/6_final.$$kind $(TOP_RESULTS)/6_final.$$kind || exit 1; done
 	mkdir -p $(TOP_REPORTS)
 	cp $(TOP_REPAIR_OUT)/malaga_dje/eco_round.txt $(TOP_REPORTS)/malaga_dje_repair.txt
+
+top-repair-if-needed:
+	bash flow/scripts/repair_if_needed.sh top $(NUM_CORES)
 
 top-final-report:
 	mkdir -p $(TOP_REPORTS)
