@@ -5,6 +5,10 @@ ECO_THREADS ?= 4
 ECO_PERIOD ?= 1041.7
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 3
+# repair_design's margins in the round, in percent of the limits: a net that the round repairs is routed after it,
+# and a repaired slice input came 10% over its limit once routed (runs/route_repair_first.rst)
+ECO_SLEW_MARGIN ?= 15
+ECO_CAP_MARGIN ?= 10
 ECO_ROUTE_ITERATIONS ?= 12
 # Runs of the round: each after the first starts again from the start database with the nets at the last one's
 # router violations freed too (eco_route in eco/eco_steps.tcl)
@@ -80,6 +84,7 @@ define eco_round
 			DONT_USE_CELLS='$(5)' DJE_CLK_PERIOD=$(ECO_PERIOD) SKIP_REPORT_METRICS=1 $(6) \
 			DJE_ECO_SDC=$(4) DJE_ECO_SPEF_DIR=$(abspath $(3)) \
 			DJE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) DJE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+			DJE_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) DJE_ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 			DJE_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) DJE_ECO_ROUTE_ALL=$(ECO_ROUTE_ALL) DJE_ECO_MORE_NETS=$(abspath $(ECO_WORK))/$(1)/eco_more_nets.txt \
 			RUN_SCRIPT=$(CURDIR)/$(ECO_ROUND_$(1)) RUN_LOG_NAME_STEM=6_0_eco_$$run run && \
 		$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \

@@ -61,10 +61,8 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0
   # routes and stops on a net whose guides reach only part of its pins (RSZ-0074).
   estimate_parasitics -placement
   eco_parasitics
-  # With the flow's margins (SLEW_MARGIN, CAP_MARGIN), since a net that the round changes is routed only after it,
-  # and its routed wire can be longer than the estimate: on signoff_run10's top, a slice input repaired to the
-  # limit read 66.0 ps against 60 ps at sign-off once routed (runs/route_repair_first.rst)
-  repair_design -slew_margin [eco_margin SLEW_MARGIN] -cap_margin [eco_margin CAP_MARGIN]
+  # With the round's own margins, as the top's round (eco/top_round.tcl)
+  repair_design -slew_margin [eco_margin DJE_ECO_SLEW_MARGIN] -cap_margin [eco_margin DJE_ECO_CAP_MARGIN]
 }
 eco_report "after the edits, func"
 eco_worst_paths "after the edits"

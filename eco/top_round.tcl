@@ -43,10 +43,11 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0
   # routes and stops on a net whose guides reach only part of its pins (RSZ-0074).
   estimate_parasitics -placement
   eco_parasitics
-  # With the flow's margins (SLEW_MARGIN, CAP_MARGIN), since a net that the round changes is routed only after it,
-  # and its routed wire can be longer than the estimate: on signoff_run10's top, a slice input repaired to the
-  # limit read 66.0 ps against 60 ps at sign-off once routed (runs/route_repair_first.rst)
-  repair_design -slew_margin [eco_margin SLEW_MARGIN] -cap_margin [eco_margin CAP_MARGIN] -verbose
+  # With the round's own margins (DJE_ECO_SLEW_MARGIN, DJE_ECO_CAP_MARGIN), since a net that the round changes is
+  # routed only after it, and its routed wire can be longer than the estimate: on signoff_run10's top, a slice
+  # input repaired to the limit read 66.0 ps against 60 ps at sign-off once routed, 10% over (runs/route_repair_first.rst).
+  # The flow's 40% margin, which covers a whole estimate, found 1,370 nets to buffer there (runs/route_repair_second.rst).
+  repair_design -slew_margin [eco_margin DJE_ECO_SLEW_MARGIN] -cap_margin [eco_margin DJE_ECO_CAP_MARGIN] -verbose
   eco_report "after the slew repair"
   eco_upsize_slew_drivers
   report_check_types -max_slew -max_capacitance -violators

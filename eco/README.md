@@ -22,15 +22,15 @@ Every input is a variable of eco/eco.mk with a default (ECO_SLICE_START, ECO_TOP
 
 ## A round
 
-A round (eco/slice_round.tcl, eco/top_round.tcl, with the steps in eco/eco_steps.tcl) times func at SS and FF on sign-off's parasitics, with both corners loaded and the period from DJE_CLK_PERIOD. It swaps LVT to SLVT on the failing paths first, then resizes, and buffers only what still fails. The top repairs slew before the setup edits. Hold is repaired at FF in func, and shift hold is read afterwards. Only the cells with new pins are legalized, and the nets of touched cells and the nets whose M1 or M2 wires cross them lose their wires.
+A round (eco/slice_round.tcl, eco/top_round.tcl, with the steps in eco/eco_steps.tcl) times func at SS and FF on sign-off's parasitics, with both corners loaded and the period from DJE_CLK_PERIOD. It swaps LVT to SLVT on the failing paths first, then resizes, and buffers only what still fails. The top repairs slew before the setup edits, where there is a violation, with margins of its own (ECO_SLEW_MARGIN 15%, ECO_CAP_MARGIN 10%), not the flow's, which cover a whole estimate. Hold is repaired at FF in func, and shift hold is read afterwards. Only the cells with new pins are legalized, and the nets of touched cells and the nets whose M1 or M2 wires cross them lose their wires.
 
 The router rips up every regular net of a loaded database, so a plain detailed_route on a routed level takes as long as its first routing. The round therefore routes only the nets that lost their wires: every other net is made special for the router's run, with its wire detached, its cell pins disconnected and its guides kept aside, and its shapes within 2 um of the guides to route (the wire's own segments and patches, read with dbWirePathItr, and its vias) are copied into special wires, which the router holds fixed. Everything is put back after the router.
 
-The router runs once, for ECO_ROUTE_ITERATIONS (12) iterations. It does not hold its new wires to every rule against the held shapes, so the round then checks the whole block with the router's own checker (drt::check_drc), all nets regular again, and keeps each marker between two nets of which one was routed here. If the router's report or that check has violations, the nets at them, the nets with a pin within 1 um of them and the nets with a wire there on the same or a neighbouring layer are listed, and eco/eco.mk runs the whole round again from the start database with those nets unrouted too (ECO_RUNS, three runs). The nets at a violation and those with pins near it get their guides widened by 0.6 um. A second router run in one session is not used: it stopped on DRT-0218 for nets that the first run had held.
+The router runs once, for ECO_ROUTE_ITERATIONS (12) iterations. It does not hold its new wires to the end-of-line and corner rules of a line end that belongs to a held shape (runs/route_repair_second.rst), so the round then checks the whole block with the router's own checker (drt::check_drc), all nets regular again, and keeps each marker between two nets of which one was routed here. Each such marker becomes a keep-out, a routing obstruction of the layer's minimum width at the marker, which the next run puts in for its router run and takes out after. If the router's own report has violations, the nets at them, the nets with a pin within 1 um of them and the nets with a wire there on the same or a neighbouring layer are listed instead. eco/eco.mk then runs the whole round again from the start database (ECO_RUNS, three runs). The nets at a violation and those with pins near it get their guides widened by 0.6 um. A second router run in one session is not used: it stopped on DRT-0218 for nets that the first run had held.
 
-That check shows the routing's open fault: the router does not hold its new wires to the end-of-line and corner rules against the held nets, and on the top a round whose router reported 0 violations had 70 at sign-off's routing check (runs/route_repair_first.rst). ECO_ROUTE_ALL=1 passes every net to the router with its wires and guides instead, which holds all of them to every rule but routes the whole level again, at the pace of its first routing.
+On signoff_run10's top, a round whose router reported 0 violations had 70 at sign-off's routing check before the keep-outs (runs/route_repair_first.rst); on its slice, the keep-outs took the 22 markers of the first run to none in the second, and sign-off's routing check passed (runs/route_repair_second.rst). ECO_ROUTE_ALL=1 passes every net to the router with its wires and guides instead, which holds all of them to every rule but routes the whole level again, at the pace of its first routing.
 
-The same round, at 1086.9 ps, is the 920 MHz flow's repair after detailed routing, run by hand and not yet by make signoff (slice-repair in flow/flow.mk, top-repair in flow/top.mk), where it also frees the nets that the router's own report names (ECO_SLICE_REROUTE_REPORT, ECO_TOP_REROUTE_REPORT).
+The same round, at 1086.9 ps, is the 920 MHz flow's repair after detailed routing (slice-repair in flow/flow.mk, top-repair in flow/top.mk), where it also frees the nets that the router's own report names (ECO_SLICE_REROUTE_REPORT, ECO_TOP_REROUTE_REPORT). slice-final and top-final run it when their final report shows a timing miss or a router violation (flow/scripts/repair_if_needed.sh).
 
 eco_round.txt in each output folder holds the round's own lines and the router's violation count by iteration. The touched count leaves out fillers, taps and decaps, because every round removes and refills them.
 
