@@ -64,4 +64,33 @@ no keep-out. The GDS does not carry the obstructions (the kit's layer map leaves
 Result
 ------
 
-The slice of the whole run signoff_run12 is routed with the keep-outs; its figures are in runs/signoff_run12.rst.
+The slice of the whole run signoff_run12 (commit dbd4089, 8 threads) was routed with the keep-outs, from the same
+global route as signoff_run10's (the same worst setup and hold slack after the repair at global route, +20.2 and +12.0 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff_run10 (slice_route_fourth)
+     - signoff_run12
+   * - router violations by iteration
+     - 9,478, 1,479, 941, 43, 6, 6, 1 ... 1 (64 iterations)
+     - 9,359, 1,412, 1,065, 51, 3, 3, 0 (7 iterations)
+   * - the stage slice_route (global and detailed routing)
+     - 82 minutes
+     - 80 minutes, beside other runs
+   * - setup at SS, hold at FF (flow's extraction)
+     - +23.2 ps, +7.7 ps
+     - +28.6 ps, +6.9 ps
+   * - repair after routing (flow/scripts/repair_if_needed.sh)
+     - not in the flow
+     - not needed: "needs_repair: none (setup +28.6 ps, hold +6.9 ps, 0 router violations)"
+   * - sign-off
+     - SIGNOFF OPEN (routing)
+     - SIGNOFF PASS, 29 checks (setup +28.6 ps, hold +6.9 ps, power 15.54 mW)
+
+::
+
+   SIGNOFF PASS dje_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The rest of that run is in runs/signoff_run12.rst.
