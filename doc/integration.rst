@@ -22,17 +22,9 @@ Revisions
      - build/handoff/960mhz
      - signoff/dje_slice_eco.toml, signoff/malaga_dje_eco.toml
 
-The 920 MHz figures in this guide come from the whole sign-off run signoff_run10 (flow of commit db9837d). The slice's sign-off (run slice_route_fourth) is SIGNOFF OPEN, with routing open on one end-of-line keep-out violation on M4 that the kit's deck passes. The top's sign-off (run top_route_fourth) passes 26 checks and fails on slack: hold misses by 20.3 ps at FF on 8 scan paths and setup by 6.3 ps on 7 endpoints, and slew is over its limit at 2 slice pins. The clock figures come from scripts/clock_tree_figures.py on the parasitics of both levels of that run, and the hand-off folder build/handoff/920mhz is that run's stage handoff_920.
+The 920 MHz figures in this guide come from the whole sign-off run signoff_run12 (commit dbd4089). The slice's sign-off is SIGNOFF PASS. The top's sign-off passes 28 checks, among them slack (setup +31.5 ps at SS, hold +10.9 ps at FF) and slew, and fails on the port skew of clk (64.7 ps against 54.3 ps on 20 of 669 port registers) and on the record of its figures, which is renewed. The clock figures come from scripts/clock_tree_figures.py on the parasitics of both levels of that run and from the top's clocks check, and the hand-off folder build/handoff/920mhz is that run's stage handoff_920. The scan chain lengths below are still those read in signoff_run10.
 
-The 960 MHz slice comes from one ECO round on that run's slice (run eco_slice_second), whose sign-off is SIGNOFF OPEN on the same router violation, with setup +12.1 ps at 1041.7 ps. The 960 MHz top has no signed-off database yet, so its figures below read "not yet measured", and its hand-off folder cannot be built.
-
-Instantiation
--------------
-
-The block has no parameters. MISS_ENTRIES is fixed at 12 inside the slice and is not visible at the ports. Tie scan_en and test_mode low in functional use. The RTL in rtl/ is the reference for simulation of both revisions, with the macro models in models/ and the kit's ICG cell, and the file list is design.json's "files".
-
-Clocks
-------
+The 960 MHz slice comes from the ECO round of the same run, whose sign-off is SIGNOFF PASS, with setup +19.1 ps at 1041.7 ps. The 960 MHz top was not built in that run, so its figures below read "not yet measured", and its hand-off folder cannot be built.
 
 .. list-table::
    :header-rows: 1
@@ -57,39 +49,39 @@ Your clock tree must deliver clk to the block's pin early enough that the block'
 
    * - figure
      - limit
-     - 920 MHz (run signoff_run10)
+     - 920 MHz (run signoff_run12)
      - 960 MHz
    * - insertion window of clk over every level, earliest early to latest late arrival
      -
-     - 392.9 to 547.9 ps
+     - 387.4 to 549.0 ps
      - not yet measured
    * - late arrivals at the top's own flops and macros
      -
-     - 451.3 to 524.0 ps, mean 489.7 ps
+     - 449.5 to 549.0 ps, mean 483.6 ps
      - not yet measured
    * - late arrivals in the slices
      -
-     - 498.5 to 547.9 ps, means 512.5 to 528.9 ps
+     - 503.7 to 542.9 ps, means 518.3 to 522.5 ps
      - not yet measured
    * - insertion delay, latest late arrival
      - at most 595 ps
-     - 547.9 ps
+     - 549.0 ps
      - not yet measured
    * - skew, latest late less earliest early arrival
      - at most 100 ps
-     - 155.1 ps, not met
+     - 161.6 ps, not met
      - not yet measured
    * - mean arrival at the clk port registers, SS, TT and FF
      -
-     - 457.1, 349.2 and 287.8 ps
+     - 451.4, 342.8 and 281.0 ps
      - not yet measured
-   * - spread of the clk port registers around their mean, SS
+   * - largest distance of a clk port register from their mean, SS
      - sign-off's 54.3 ps
-     - 28.5 ps
+     - 64.7 ps (u_reset_sync.release_second), not met on 20 of 669
      - not yet measured
    * - mean arrival at the hclk port registers, SS, TT and FF
      -
-     - 155.5, 113.3 and 90.4 ps
+     - 157.6, 114.9 and 91.8 ps
      - not yet measured
 
 The mean arrivals and the spread of the port registers are sign-off's own (clocks check of the top's run). The skew is an open item of the block. It does not change what you must provide at the pin, because the slack of the block's own paths is measured on the same tree.
@@ -144,22 +136,20 @@ scan_en and test_mode stay constant within a mode and have no external delay. s_
    :header-rows: 1
 
    * - figure
-     - 920 MHz (run signoff_run10)
+     - 920 MHz (run signoff_run12)
      - 960 MHz
    * - setup at SS, every path
-     - -6.3 ps on 7 endpoints, not met
+     - +31.5 ps
      - not yet measured
    * - setup at SS, paths to output ports
-     - not read in signoff_run10
+     - not read in signoff_run12
      - not yet measured
    * - hold at FF, every path
-     - -20.3 ps on 8 scan endpoints, not met
+     - +10.9 ps (u_dict_load.beat_value_bank/D)
      - not yet measured
    * - hold at FF, paths to output ports
-     - not read in signoff_run10
+     - not read in signoff_run12
      - not yet measured
-
-Note that the least hold slack of the block is on a probe input, so the early budget of 0 on s_axis_probe_* leaves no margin on your side.
 
 Resets
 ------
@@ -192,7 +182,7 @@ When hresetn is asserted alone, every hclk-domain register returns to its reset 
 Power
 -----
 
-The supply pins VDD and VSS are on M9, 21 straps of 1.6 um for each net that run the full height of the block at a pitch of 21.6 um. M8 and M9 carry the block's own mesh, and your bumps or straps must feed every M9 pin. The static drop limit of 3% a rail is shared as 1% inside a slice and 2% at the top, and the drops of the two levels add. Sign-off computes each level's drop with ideal supplies at that level's own pins, so any drop in your grid up to the block's M9 pins comes on top of the figures below. The drop is computed with 3 mW for each 256x256 macro, 2 mW for each 256x128 and 1 mW for each 64x64 at full access, added to the macros' Liberty power.
+The supply pins VDD and VSS are on M9, 19 straps of 1.6 um for each net that run the full height of the block at a pitch of 24.192 um. M8 and M9 carry the block's own mesh, and your bumps or straps must feed every M9 pin. The static drop limit of 3% a rail is shared as 1% inside a slice and 2% at the top, and the drops of the two levels add. Sign-off computes each level's drop with ideal supplies at that level's own pins, so any drop in your grid up to the block's M9 pins comes on top of the figures below. The drop is computed with 3 mW for each 256x256 macro, 2 mW for each 256x128 and 1 mW for each 64x64 at full access, added to the macros' Liberty power.
 
 .. list-table::
    :header-rows: 1
@@ -203,22 +193,22 @@ The supply pins VDD and VSS are on M9, 21 straps of 1.6 um for each net that run
      - 960 MHz
    * - power on the workload at TT, whole block
      -
-     - 99.9 mW (run signoff_run10)
+     - 101.08 mW (run signoff_run12)
      - not yet measured
    * - top's drop from the M9 pins, VDD and VSS
      - 2%
-     - 0.371% (2.59 mV) and 0.377% (2.64 mV) (run signoff_run10)
+     - 0.52% (3.62 mV) and 0.44% (3.10 mV) (run signoff_run12)
      - not yet measured
    * - slice's drop from its M6 pins, VDD and VSS
      - 1%
-     - 0.437% (3.06 mV) and 0.412% (2.88 mV) (run signoff_run10)
-     - not yet measured
+     - 0.437% (3.06 mV) and 0.41% (2.88 mV) (run signoff_run12)
+     - 0.455% (3.19 mV), VDD (run signoff_run12, ECO slice)
    * - both levels added, at the block's M9 pins
      - 3%
-     - 0.81% VDD and 0.79% VSS (both runs)
+     - 0.96% VDD and 0.85% VSS
      - not yet measured
 
-The two levels' worst points lie in different places, so their sum is an upper bound on the drop inside the block. The 960 MHz revision is made on the routed 920 MHz databases and keeps their grid. The grid that the flow now builds (run top_ir_grid) has other M5 and M7 to M9 straps and other pins, and it has not been routed, so it is in neither revision.
+The two levels' worst points lie in different places, so their sum is an upper bound on the drop inside the block. The 960 MHz revision is made on the routed 920 MHz databases and keeps their grid (run top_ir_grid, routed in signoff_run12).
 
 Routing layers
 --------------

@@ -255,5 +255,37 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - 
      - 0 from the router; 70 at sign-off's routing check, against held nets
      - 
+   * - `route_repair_second <route_repair_second.rst>`_
+     - repair round at 920 MHz with keep-outs at the checker's markers: signoff_run10's slice routed clean, its top not
+     - +23.2 (slice, round's timing)
+     - 0
+     - +7.2 (slice)
+     - 
+     - slice: 22 new markers, then 0, and sign-off's routing check passes; top: 4, then 57 router violations
+     - 
+   * - `slice_route_fifth <slice_route_fifth.rst>`_
+     - slice of signoff_run12, keep-outs beside the translation table's unused pins
+     - +28.6 (sign-off)
+     - 0
+     - +6.9 (FF, sign-off)
+     - 0
+     - 0 router violations (7 iterations); SIGNOFF PASS
+     - 3,203.2
+   * - `top_route_fifth <top_route_fifth.rst>`_
+     - top of signoff_run12, margins of 45 ps hold, 30 ps setup and 40% slew from the estimate's measured loss
+     - +31.5 (sign-off)
+     - 0
+     - +10.9 (FF, sign-off)
+     - 0
+     - 0 router violations; SIGNOFF FAIL on the port skew of clk and the record
+     - 6,465.9
+   * - `signoff_run12 <signoff_run12.rst>`_
+     - the second whole make signoff, at one commit (dbd4089)
+     - slice +28.6, top +31.5
+     - 0
+     - slice +6.9, top +10.9
+     - 0
+     - slice and 960 MHz slice SIGNOFF PASS; top SIGNOFF FAIL (clocks, record); 960 MHz top not run
+     - 
 
 Runs that decided something without a layout: `mutants_part_select <mutants_part_select.rst>`_ (the bench through the Yosys path) `placement_check <placement_check.rst>`_ (the largest dictionary that always places), `tests_mutants <tests_mutants.rst>`_ (the bench against the mutant survivors, and two timing dependencies) and `top_drc_via_clash <top_drc_via_clash.rst>`_ (the M6 bends made by the GDS merge) and `view_flat_difference <view_flat_difference.rst>`_ (the slice views against flat timing at every slice pin group).
