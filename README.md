@@ -83,7 +83,7 @@ The ECO (eco/, eco/README.md) works on a copy of each level's routed 920 MHz dat
 - The hold margin of 45 ps is one figure for every endpoint of the top, set from the paths that lost 33 to 39 ps between the estimate and the routed extraction (runs/top_route_fifth.rst). It cost 8,100 hold buffers and 22% of the top's standard cell area; a margin aimed at those paths, or an estimate fitted to the extraction, would cost less.
 - The repair after routing is in `make signoff` as a fallback that neither level needed in signoff_run12. Its routing converged on the slice with keep-outs, and did not on signoff_run10's top, where it changed the pins of 249 cells.
 - The views are optimistic by 10 to 27 ps on slice inputs and pessimistic by 19 to 50 ps on outputs against flat timing (runs/view_flat_difference.rst); sign-off of the top rests on the views. Flat timing now passes (setup +3.30 ps, hold +7.35 ps).
-- The run's memory plan gave the top's sign-off 16 GB, which it exceeded beside the ECO's 26 GB check (scripts/signoff_stages.toml).
+- The run's memory plan gave the top's sign-off 16 GB, which it exceeded beside the ECO's 26 GB check; the plan now gives it 22 GB, so that the two no longer run together (scripts/signoff_stages.toml). That change comes after signoff_run12.
 - The bench's two mutants that no port can see are proved only by the project's own formal runs (tests/formal), which are not in CI.
 - Verilator 5.046 truncates the negative start index of a part-select that Yosys writes (runs/mutants_part_select.rst); netlists for gate-level simulation need the same care.
 
