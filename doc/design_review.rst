@@ -53,17 +53,17 @@ Severity is one of: breaks function, breaks a requirement, risks closure, minor.
      - The skew budget left out OCV. Two sinks that share only the root spread by about 50 ps from the 5% derate at 500 ps of insertion, so sinks planned within 40 ps of the mean gave 130 ps.
      - breaks a requirement
      - Skew is the latest late arrival less the earliest early arrival. The nominal spread is planned as 50 ps (25 in a slice, 10 between slice pins, 15 for the top's own sinks), and insertion as 480 ps nominal, 504 ps late.
-     - runs slice_route_final (slice alone 314.1 ps and 71.0 ps at SS) and top_route_first (top's own sinks 582.5 ps and 147.0 ps after the tree); over every level of the routed top, scripts/clock_tree_figures.py gave 612.6 ps and 183.4 ps (run top_eco_trial) and gives 533.3 ps and 128.9 ps after the rebuilt trees (runs clock_trees_second and top_route_third): skew not met, with a nominal spread of 69.3 ps against the 38 ps that P2 allows
+     - runs slice_route_final (slice alone 314.1 ps and 71.0 ps at SS) and top_route_first (top's own sinks 582.5 ps and 147.0 ps after the tree); over every level of the routed top, scripts/clock_tree_figures.py gave 612.6 ps and 183.4 ps (run top_eco_trial) and gives 533.3 ps and 128.9 ps after the rebuilt trees (runs clock_trees_second and top_route_third), and 549.0 ps and 161.6 ps in the whole run signoff_run12, whose top's sign-off also fails the port skew of clk (64.7 ps against 54.3 ps): skew not met, with a nominal spread of 69.3 ps (top_route_third) against the 38 ps that P2 allows
    * - R9
      - Macro input hold at FF failed even with a 40 ps macro clock advance. A flop's clock-to-output of 42 to 50 ps at FF against 50 ps of hold plus 8 ps of uncertainty, with 24 ps of OCV on split branches, leaves -12 to -20 ps.
      - risks closure
      - Macros are clocked with their flops, with no advance, and the macro channels keep rows for about one delay cell a flop-fed macro input.
-     - runs slice_route_final (hold at FF +7.2 ps at sign-off, 1,252 hold cells of which 117 before macro inputs) and top_cts_trial (1,704 hold cells); the routed top has 2,019 hold cells, one before a macro input, and missed hold at FF by up to 13.4 ps on 60 endpoints at sign-off (run top_signoff_first); rebuilt with repair in the sign-off modes it meets hold at every corner with 2,584 hold cells, 3 before macro inputs, and flat timing gives +0.62 ps at FF (run top_route_third)
+     - runs slice_route_final (hold at FF +7.2 ps at sign-off, 1,252 hold cells of which 117 before macro inputs) and top_cts_trial (1,704 hold cells); the routed top has 2,019 hold cells, one before a macro input, and missed hold at FF by up to 13.4 ps on 60 endpoints at sign-off (run top_signoff_first); rebuilt with repair in the sign-off modes it meets hold at every corner with 2,584 hold cells, 3 before macro inputs, and flat timing gives +0.62 ps at FF (run top_route_third); in the whole run signoff_run12, with a 45 ps hold margin at the top, hold at FF is +6.9 ps in the slice and +10.9 ps at the top at sign-off and +7.35 ps in flat timing, with 61 of the top's 10,505 hold cells before macro inputs
    * - R10
      - Sign-off adds the requirements' macro powers to the power that the macros' Liberty gives (about 2.5 mW a clock pin at 920 MHz), so the drop is computed with more macro power than the requirements state.
      - minor
      - The requirements' figures stand and the drop is computed on the high side. The register file's write clock is gated.
-     - sign-off's ir check, with the macro power of the table below: the slice drops 0.442% (run slice_route_second) and passes again in slice_route_third; the top, which counts 3 mW for each 256x256 macro and each slice at its own run's power (15.5 mW), drops 0.992% (VDD) and 0.889% (VSS) on the routed top of top_route_third and 0.358% and 0.383% on the grid of top_ir_grid
+     - sign-off's ir check, with the macro power of the table below: the slice drops 0.442% (run slice_route_second) and passes again in slice_route_third; the top, which counts 3 mW for each 256x256 macro and each slice at its own run's power (15.5 mW), drops 0.992% (VDD) and 0.889% (VSS) on the routed top of top_route_third and 0.358% and 0.383% on the grid of top_ir_grid before routing; routed in signoff_run12, that grid drops 0.52% and 0.44%, and the slice 0.437% and 0.41%
    * - R11
      - The die did not fit its own floorplan. Four slices of 96 um with 12 um channels need 420 um of a 415 um die, and the macro row left only 5 um under it.
      - minor
