@@ -199,16 +199,22 @@ flow's extraction). Sign-off's own timing, with the slice's views:
 The margins did what they were set for: the scan endpoints into the FIFO slots that missed by 20.3 ps stood at
 +55 to +78 ps after global routing (against +18.7 to +26.6 ps in signoff_run10), and setup kept 31.5 ps. Their
 cost is in the table: the hold repair at the tree stage, at 45 ps, added 9,423 hold buffers (2,193 in
-signoff_run10), and the standard cell area grew 22%. The worst hold after global routing stayed at +15.5 ps, on D
+signoff_run10), and with the slew margin's buffers the standard cell area grew 22%. The worst hold after global routing stayed at +15.5 ps, on D
 pins in u_dict_load that the hold repair did not raise to its margin (why was not read from its log); at sign-off
 the worst hold is +10.9 ps at u_dict_load.beat_value_bank/D.
 
-The tree's spread grew with them. After the tree stage's repairs the top's register sinks spread 59.2 ps at the
-estimate (31.2 ps in signoff_run10), and 99.6 ps once routed (72.7 ps). The latest sinks are the reset
-synchronizer and u_dict_load's beat registers at 549.0 ps, the earliest u_probe_in's lane rows at 387.4 ps (early).
-The port registers' spread is what sign-off's clocks check now fails on. The tree is built before the hold repair
-and balanced on the placement of that time; the cause of the extra spread, probably the cells that legalization
-moved to make room for the hold buffers, has not been traced. It is the next attempt at the clock class.
+The tree's spread grew, and not from the hold buffers. The tree stage's own balancing log shows it before any
+repair: the tree builder's latest branch came out at 509.8 ps against a balancing target of 460.8 ps (round 0;
+454.6 against 434.5 ps in signoff_run10), and the balancing, which only delays early groups, ended with the
+register sinks from 452.4 to 509.8 ps (424.2 to 454.6 ps in signoff_run10). The placement it was built on had
+changed: SLEW_MARGIN is read by every repair_design of the flow, so the 40% meant for the repair after global
+routing also drove the placement's repair, which found 1,123 nets over 60% of their limit and inserted 1,193
+buffers (419 nets and 432 buffers at 20% in signoff_run10). After the tree stage's repairs the register sinks
+spread 59.2 ps at the estimate (31.2 ps in signoff_run10) and 99.6 ps once routed (72.7 ps). The latest sinks are
+the reset synchronizer and u_dict_load's beat registers at 549.0 ps, the earliest u_probe_in's lane rows at
+387.4 ps (early). The port registers' spread is what sign-off's clocks check now fails on. The next run should
+keep the 40% to the repair after global routing and leave placement at 20%; why the tree builder's latest branch
+lies 49 ps above its target on this placement has not been traced.
 
 Own checks
 ----------

@@ -95,7 +95,10 @@ The top of the whole run signoff_run12 (commit dbd4089) was built with these mar
      - 31.2 ps, 72.7 ps
      - 59.2 ps, 99.6 ps
 
-Timing, slew and flat timing now pass at the top. The cost is 8,100 more hold buffers and a wider spread of the
-register tree, which breaks sign-off's port skew of clk (64.7 ps against 54.3 ps on 20 of 669 port registers). A
-hold margin aimed at the paths that lose it (the launching branches that the estimate makes slow), in place of one
-margin for every endpoint, is the way to get both.
+Timing, slew and flat timing now pass at the top, at the cost of 8,100 more hold buffers. The slew margin did
+more than it was meant to: SLEW_MARGIN is read by every repair_design of the flow, so the placement's repair also
+ran at 40% (1,193 buffers, against 432 at 20%), and on that placement the tree builder's latest branch came out
+49 ps above its balancing target. The register tree's wider spread breaks sign-off's port skew of clk (64.7 ps
+against 54.3 ps on 20 of 669 port registers, runs/signoff_run12.rst). The next run should keep the 40% to the
+repair after global routing. A hold margin aimed at the paths that lose hold (the launching branches that the
+estimate makes slow), in place of one margin for every endpoint, would also cost fewer buffers.

@@ -14,7 +14,7 @@ The design is not signed off. RTL freeze is declared at commit 2521604 (see belo
 
 - The slice (dje_slice) gives SIGNOFF PASS at 920 MHz: 29 checks pass, setup +28.6 ps at SS, hold +6.9 ps at FF. Its last router violation, beside an unused pin of the translation table, is gone: the flow now keeps wires out of the end-of-line keep-outs of unused macro pins (runs/slice_route_fifth.rst).
 - The 960 MHz slice (dje_slice_eco) gives SIGNOFF PASS: 30 checks pass, among them frozen, equiv and rtl; 29 threshold swaps took setup at 1041.7 ps from -16.6 to +19.1 ps, and no net was routed.
-- The top (malaga_dje) gives SIGNOFF FAIL: 28 checks pass, among them slack (setup +31.5 ps, hold +10.9 ps), electrical, routing, DRC, LVS, IR (0.52% VDD, 0.44% VSS), power (101.08 mW), levels, gatesim and mutants. It fails on the clocks check's port skew (64.7 ps against 54.3 ps on 20 of 669 port registers, pending) and on the record of its figures, which moved with the new margins and are recorded again from this run. The margins that closed hold and setup (runs/top_route_fifth.rst) added 8,100 hold buffers and widened the register tree's spread, which is what the port skew now fails on.
+- The top (malaga_dje) gives SIGNOFF FAIL: 28 checks pass, among them slack (setup +31.5 ps, hold +10.9 ps), electrical, routing, DRC, LVS, IR (0.52% VDD, 0.44% VSS), power (101.08 mW), levels, gatesim and mutants. It fails on the clocks check's port skew (64.7 ps against 54.3 ps on 20 of 669 port registers, pending) and on the record of its figures, which moved with the new margins and are recorded again from this run. The margins closed hold and setup (runs/top_route_fifth.rst), at the cost of 8,100 more hold buffers. The port skew comes from the register tree: on a placement that the 40% slew margin changed (the flow reads it in every repair_design, placement's too), the tree builder's latest branch came out 49 ps above its balancing target, and the routed register sinks spread 99.6 ps (72.7 ps in signoff_run10).
 - The project's scripts on that run: the reset simulation, the scan shift through every chain of both levels, the SLVT share (slice 1.38%, top 1.75%), the floorplan figures and flat timing across the hierarchy (setup +3.30 ps at SS, hold +7.35 ps at FF) pass, and every self-test fails its damaged input. Insertion over every level is 549.0 ps (met) and skew 161.6 ps (not met).
 - The 960 MHz top was not built: the ECO stage's check of its start database was killed for memory beside the top's sign-off, so the top's ECO, its sign-off, the touched count and the 960 MHz hand-off did not run. Release 1.0 is not declared.
 - The repair after routing (the ECO round at 1086.9 ps) is now in `make signoff`, where a level's final report shows a timing miss or a router violation; neither level needed it in signoff_run12. Its routing now turns each marker that the router missed into a keep-out for its next run, which routed signoff_run10's slice clean at sign-off's routing check, but on signoff_run10's top it did not converge (runs/route_repair_second.rst).
@@ -78,9 +78,9 @@ The ECO (eco/, eco/README.md) works on a copy of each level's routed 920 MHz dat
 ## Open items
 
 - The 960 MHz top: its ECO round, sign-off, touched count and hand-off did not run in signoff_run12. A resume of that run (the same commit and build folder) runs them. The round's routing, if the top needs edits that move pins, is its risk: on signoff_run10's top it did not converge (runs/route_repair_second.rst). Release 1.0 is not declared.
-- The top's port skew of clk: 64.7 ps against 54.3 ps on 20 of 669 port registers at SS (pending row malaga_dje:clocks). It passed in signoff_run10; the 45 ps hold margin's 9,423 tree-stage hold buffers came with a wider spread of the register tree (59.2 ps after the tree stage, 99.6 ps routed, against 31.2 and 72.7 ps), whose cause has not been traced (runs/signoff_run12.rst).
+- The top's port skew of clk: 64.7 ps against 54.3 ps on 20 of 669 port registers at SS (pending row malaga_dje:clocks). It passed in signoff_run10. The register tree's latest branch came out at 509.8 ps against a balancing target of 460.8 ps already at the tree stage, on a placement whose repair used the 40% slew margin meant for the repair after global routing (1,193 buffers against 432); the routed register sinks spread 99.6 ps against 72.7 ps (runs/signoff_run12.rst). The next run should keep placement at 20%.
 - Skew over every level is 161.6 ps against 100 ps (signoff_run12), after three recorded attempts (top_eco_trial, clock_trees_second, clock_trees_third); the best was 128.9 ps. Insertion is met (549.0 ps).
-- The hold margin of 45 ps is one figure for every endpoint of the top, set from the paths that lost 33 to 39 ps between the estimate and the routed extraction (runs/top_route_fifth.rst). It cost 8,100 hold buffers and 22% of the top's standard cell area; a margin aimed at those paths, or an estimate fitted to the extraction, would cost less.
+- The hold margin of 45 ps is one figure for every endpoint of the top, set from the paths that lost 33 to 39 ps between the estimate and the routed extraction (runs/top_route_fifth.rst). It cost 8,100 hold buffers, and with the slew margin's buffers the top's standard cell area grew 22%; a margin aimed at those paths, or an estimate fitted to the extraction, would cost less.
 - The repair after routing is in `make signoff` as a fallback that neither level needed in signoff_run12. Its routing converged on the slice with keep-outs, and did not on signoff_run10's top, where it changed the pins of 249 cells.
 - The views are optimistic by 10 to 27 ps on slice inputs and pessimistic by 19 to 50 ps on outputs against flat timing (runs/view_flat_difference.rst); sign-off of the top rests on the views. Flat timing now passes (setup +3.30 ps, hold +7.35 ps).
 - The run's memory plan gave the top's sign-off 16 GB, which it exceeded beside the ECO's 26 GB check; the plan now gives it 22 GB, so that the two no longer run together (scripts/signoff_stages.toml). That change comes after signoff_run12.
