@@ -77,8 +77,13 @@ endif
 # drivers past their capacitance limit, so repair_design keeps margin on both. At a margin of 20% the slice
 # inputs u_slice1/rtn_bucket[94] and [126], on 50 um nets from a BUFx6f, came to 66.0 and 63.3 ps once routed
 # against the views' 60 ps, at least 37% over the estimate that repair_design had held under 48 ps, so the
-# margin is 40%.
+# repair after global routing keeps 40%. Placement and the tree keep 20%: every repair_design reads SLEW_MARGIN,
+# and at 40% placement's repair inserted 1,193 buffers (432 at 20%), and the tree built on that placement had its
+# latest branch 49 ps above its balancing target (runs/signoff_run12.rst).
+export SLEW_MARGIN          = 20
+ifneq ($(filter do-5_1%,$(MAKECMDGOALS)),)
 export SLEW_MARGIN          = 40
+endif
 export CAP_MARGIN           = 15
 export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(SLICE_LIB_FF) \
