@@ -78,7 +78,7 @@ The ECO (eco/, eco/README.md) works on a copy of each level's routed 920 MHz dat
 ## Open items
 
 - The 960 MHz top: its ECO round, sign-off, touched count and hand-off did not run in signoff_run12. A resume of that run (the same commit and build folder) runs them. The round's routing, if the top needs edits that move pins, is its risk: on signoff_run10's top it did not converge (runs/route_repair_second.rst). Release 1.0 is not declared.
-- The top's port skew of clk: 64.7 ps against 54.3 ps on 20 of 669 port registers at SS (pending row malaga_dje:clocks). It passed in signoff_run10. The register tree's latest branch came out at 509.8 ps against a balancing target of 460.8 ps already at the tree stage, on a placement whose repair used the 40% slew margin meant for the repair after global routing (1,193 buffers against 432); the routed register sinks spread 99.6 ps against 72.7 ps (runs/signoff_run12.rst). Since that run, the flow keeps the 40% to the repair after global routing and placement and the tree at 20%; no run has been made with it yet.
+- The top's port skew of clk: 64.7 ps against 54.3 ps on 20 of 669 port registers at SS in signoff_run12. It passed in signoff_run10. The register tree's latest branch came out at 509.8 ps against a balancing target of 460.8 ps already at the tree stage, on a placement whose repair used the 40% slew margin meant for the repair after global routing (1,193 buffers against 432); the routed register sinks spread 99.6 ps against 72.7 ps (runs/signoff_run12.rst). Since that run, the flow keeps the 40% to the repair after global routing and placement and the tree at 20%; no run has been made with it yet. The pending row is removed ahead of signoff_run13, which tests the change: a row under which nothing fails is itself a failure.
 - Skew over every level is 161.6 ps against 100 ps (signoff_run12), after three recorded attempts (top_eco_trial, clock_trees_second, clock_trees_third); the best was 128.9 ps. Insertion is met (549.0 ps).
 - The hold margin of 45 ps is one figure for every endpoint of the top, set from the paths that lost 33 to 39 ps between the estimate and the routed extraction (runs/top_route_fifth.rst). It cost 8,100 hold buffers, and with the slew margin's buffers the top's standard cell area grew 22%; a margin aimed at those paths, or an estimate fitted to the extraction, would cost less.
 - The repair after routing is in `make signoff` as a fallback that neither level needed in signoff_run12. Its routing converged on the slice with keep-outs, and did not on signoff_run10's top, where it changed the pins of 249 cells.
