@@ -287,5 +287,13 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - 0
      - slice and 960 MHz slice SIGNOFF PASS; top SIGNOFF FAIL (clocks, record); 960 MHz top not run
      - 
+   * - `eco_top_third <eco_top_third.rst>`_
+     - 960 MHz ECO of signoff_run12's top, by hand (8 threshold swaps, 0.02% touched)
+     - +10.4 (sign-off, 1041.7 ps)
+     - 0
+     - +10.9 (FF, sign-off)
+     - 0
+     - 0 router violations, 0 new check markers after 2 runs; SIGNOFF FAIL on the inherited port skew and the record
+     - 6,465.9
 
 Runs that decided something without a layout: `mutants_part_select <mutants_part_select.rst>`_ (the bench through the Yosys path) `placement_check <placement_check.rst>`_ (the largest dictionary that always places), `tests_mutants <tests_mutants.rst>`_ (the bench against the mutant survivors, and two timing dependencies) and `top_drc_via_clash <top_drc_via_clash.rst>`_ (the M6 bends made by the GDS merge) and `view_flat_difference <view_flat_difference.rst>`_ (the slice views against flat timing at every slice pin group).
