@@ -295,5 +295,13 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - 0
      - 0 router violations, 0 new check markers after 2 runs; SIGNOFF FAIL on the inherited port skew and the record
      - 6,465.9
+   * - `signoff_run13 <signoff_run13.rst>`_
+     - the third whole make signoff, at one commit (b05d00a), placement back at the 20% slew margin
+     - slice +28.6, top -3.2
+     - top -3.2
+     - slice +6.9, top +14.2
+     - 0
+     - slice and 960 MHz slice SIGNOFF PASS; top SIGNOFF FAIL (slack on the beat gate's enable, record), port skew 28.6 ps; 960 MHz top stopped at -40.1 ps
+     - 6,345.0
 
 Runs that decided something without a layout: `mutants_part_select <mutants_part_select.rst>`_ (the bench through the Yosys path) `placement_check <placement_check.rst>`_ (the largest dictionary that always places), `tests_mutants <tests_mutants.rst>`_ (the bench against the mutant survivors, and two timing dependencies) and `top_drc_via_clash <top_drc_via_clash.rst>`_ (the M6 bends made by the GDS merge) and `view_flat_difference <view_flat_difference.rst>`_ (the slice views against flat timing at every slice pin group).
