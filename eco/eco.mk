@@ -147,3 +147,31 @@ eco-touched:
 
 eco-touched-selftest:
 	python3 eco/touched_count.py --selftest --start $(ECO_SLICE_START)/6_final.odb --work $(ECO_WORK)/touched_selftest
+
+# The project's own checks on the 960 MHz databases, as on the 920 MHz ones (scripts/checks.mk, scripts/flat.mk)
+# Flat timing and the clock over every level read the two ECO sign-off runs, at the ECO period; the SLVT share is
+# held to 25% at 960 MHz; the scan shift runs through every chain of the ECO slice and the ECO top. The reset
+# simulation runs on the RTL, which the ECO does not change, so check-reset serves both revisions.
+ECO_CHECKS ?= build/checks/eco
+ECO_FLAT_JOBS ?= 4
+ECO_TOP_SIGNOFF_RUN ?= build/signoff/malaga_dje_eco
+ECO_SLICE_SIGNOFF_RUN ?= build/signoff/dje_slice_eco
+
+.PHONY: eco-check-flat-timing eco-check-clock-tree eco-check-slvt eco-check-scan
+
+eco-check-flat-timing:
+	DJE_CLK_PERIOD=$(ECO_PERIOD) python3 scripts/flat_timing.py --top $(ECO_TOP_SIGNOFF_RUN) \
+		--slice $(ECO_SLICE_SIGNOFF_RUN) --views $(ECO_VIEWS) --jobs $(ECO_FLAT_JOBS) --out $(ECO_CHECKS)/flat_timing
+
+eco-check-clock-tree:
+	DJE_CLK_PERIOD=$(ECO_PERIOD) python3 scripts/clock_tree_figures.py --top $(ECO_TOP_SIGNOFF_RUN) \
+		--slice $(ECO_SLICE_SIGNOFF_RUN) --out $(ECO_CHECKS)/clock_tree
+
+eco-check-slvt:
+	python3 scripts/slvt_share.py $(ECO_OUT)/dje_slice/6_final.odb 25% && \
+		python3 scripts/slvt_share.py $(ECO_OUT)/malaga_dje/6_final.odb 25%
+
+eco-check-scan:
+	python3 scripts/scan_shift.py $(ECO_OUT)/dje_slice/6_final.odb --work $(ECO_CHECKS)/scan/dje_slice
+	python3 scripts/scan_shift.py $(ECO_OUT)/malaga_dje/6_final.odb --extra $(ECO_CHECKS)/scan/dje_slice/netlist.v \
+		--work $(ECO_CHECKS)/scan/malaga_dje --time-limit 3600
