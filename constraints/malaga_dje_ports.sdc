@@ -7,6 +7,12 @@ set_load 10 [all_outputs]
 # Budget against the mean clock arrival
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
+# The timing ECO's round may count the budgets of clk from another register of the top, the one nearest the mean
+# arrival over every level, for one repair step (eco/eco_steps.tcl, eco_flat_reference_pin). Sign-off and the flow
+# never set ::dje_clk_reference_pin.
+if {[info exists ::dje_clk_reference_pin]} {
+  set clk_outside [list -clock clk -reference_pin [get_pins $::dje_clk_reference_pin]]
+}
 set hclk_outside [at_mean_arrival hclk]
 
 # Probe stream, 40% of clk

@@ -24,12 +24,22 @@ set count [eco_violations $check]
 if {$count} {
   # The router does not see these markers (eco_more_keepouts), so freeing their nets routes them the same way
   # again: the next run of the round keeps its wires out of each marker's place instead
-  if {[eco_more_keepouts $check]} {
+  set more [eco_more_keepouts $check]
+  if {!$more} {
+    # A marker that its keep-out did not clear lies where the routed net reaches a pin of a cell whose other pin is
+    # on a held net (an M1 short between the two input pins of a NAND2 on the beat gate's path, runs/eco_top_fourth.rst):
+    # the next run frees the held nets at the markers too, so that the router sees both
+    if {![info exists ::eco_widen]} {
+      set ::eco_widen {}
+    }
+    set more [eco_more_nets [eco_report_nets $check]]
+  }
+  if {$more} {
     set handle [open $::env(DJE_ECO_MORE_NETS).status w]
     puts $handle more
     close $handle
   } else {
-    puts "eco: every marker already had a keep-out, so another run would end the same"
+    puts "eco: every marker already had a keep-out and its nets were freed, so another run would end the same"
   }
   error "eco: $count violations at the routed nets"
 }

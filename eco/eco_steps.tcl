@@ -19,6 +19,58 @@ proc eco_constraints {mode} {
   set_propagated_clock [all_clocks]
 }
 
+# The top's register whose clock pin lies nearest the mean late arrival of clk at SS over every level
+# Sign-off's SDC counts the port budgets from the register nearest the mean arrival of the registers that it sees; with
+# the slices as views, their registers are not among them. Here each slice counts with the sinks and the mean late
+# latency from its clock pin that its views were written with (dje_slice_clock_SS.txt beside the views). The corners
+# are slow and fast, so a pin's largest late arrival is its arrival at SS.
+proc eco_flat_reference_pin {} {
+  set file [file join [file dirname $::env(SLICE_LIB_SS)] dje_slice_clock_SS.txt]
+  set handle [open $file]
+  set view {}
+  foreach line [split [read -nonewline $handle] \n] {
+    if {[llength $line] == 2} { dict set view {*}$line }
+  }
+  close $handle
+  foreach key {late_mean sinks} {
+    if {![dict exists $view $key]} { error "eco: $file has no $key" }
+  }
+  set top_sum 0.0
+  set top_pins {}
+  foreach pin [get_pins -quiet [all_registers -clock [get_clocks clk] -clock_pins]] {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {$ref in {dje_slice fakeram7_256x256}} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
+    lappend top_pins [list $arrival [get_full_name $pin]]
+    set top_sum [expr {$top_sum + $arrival}]
+  }
+  set slices [get_cells -quiet -filter "ref_name == dje_slice" *]
+  if {![llength $top_pins] || [llength $slices] != 4} {
+    error "eco: [llength $top_pins] registers of clk at the top and [llength $slices] slices"
+  }
+  set sinks [dict get $view sinks]
+  set flat_sum $top_sum
+  foreach slice $slices {
+    set pin [get_pins [get_full_name $slice]/clk]
+    set flat_sum [expr {$flat_sum + $sinks * ([get_property $pin arrival_max_rise] + [dict get $view late_mean])}]
+  }
+  set count [llength $top_pins]
+  set flat_count [expr {$count + 4 * $sinks}]
+  set top_mean [expr {$top_sum / $count}]
+  set flat_mean [expr {$flat_sum / $flat_count}]
+  set best {}
+  foreach entry $top_pins {
+    set off [expr {abs([lindex $entry 0] - $flat_mean)}]
+    if {$best eq "" || $off < [lindex $best 0]} { set best [list $off {*}$entry] }
+  }
+  lassign $best off arrival name
+  puts [format "eco: mean late arrival of clk at SS: %.1f ps over the top's %d registers, %.1f ps over %d on every level" \
+    $top_mean $count $flat_mean $flat_count]
+  puts [format "eco: budgets of clk from %s at %.1f ps" $name $arrival]
+  return $name
+}
+
 # A margin of the flow's config in percent, 0 where it sets none
 proc eco_margin {name} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {

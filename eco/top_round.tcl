@@ -33,6 +33,29 @@ set kept [eco_detach_wires]
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -verbose
 eco_report "after the Vt swaps"
 
+# Swap again with the budgets of clk counted from the mean arrival over every level
+# Sign-off's SDC counts them from the top's register nearest the mean of the registers that it sees, which leaves out
+# the slices' registers behind their views; these sit later than the top's own, so flat timing counts the budgets
+# from a register 28.5 ps later at SS, and the inputs of clk lose that much of their budget there (eco_top_third:
+# flat setup -10.1 ps on 10 dictionary load inputs that the views give +18.4 ps). Setup is repaired against both
+# references; the later steps, and hold above all, time with sign-off's.
+set ::dje_clk_reference_pin [eco_flat_reference_pin]
+eco_constraints func
+eco_parasitics
+eco_report "with the budgets of clk from the mean over every level"
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -verbose
+eco_report "after the Vt swaps, budgets of clk from the mean over every level"
+# The clock gate enables of the dictionary load's beat gate are driven from s_axis_dict_tvalid through cells that
+# are SLVT already, so the rest takes sizing (eco_top_fourth: -7.6 ps left after the swaps alone)
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap,sizeup,swap -verbose
+  eco_report "after resizing, budgets of clk from the mean over every level"
+}
+unset ::dje_clk_reference_pin
+eco_constraints func
+eco_parasitics
+eco_report "after the repair against both references, with sign-off's budgets"
+
 # Repair slew and capacitance ahead of the other setup edits, which then time the new buffers
 # The slice inputs carry the views' max_transition of 60 ps, and the scan enable's tree feeds clock gates whose SE
 # pins are held in func.

@@ -5,8 +5,10 @@ The ECO raises clk from 1086.9 ps to 1041.7 ps on the routed 920 MHz database of
     make -f eco/eco.mk eco-slice eco-slice-parasitics eco-slice-views
     make -f eco/eco.mk eco-top-start-parasitics eco-top
     make -f eco/eco.mk eco-touched eco-touched-selftest
+    make -f eco/eco.mk eco-check-slvt eco-check-scan
     signoff run signoff/dje_slice_eco.toml
     signoff run signoff/malaga_dje_eco.toml
+    make -f eco/eco.mk eco-check-flat-timing eco-check-clock-tree
 
 Every input is a variable of eco/eco.mk with a default (ECO_SLICE_START, ECO_TOP_START, ECO_START_VIEWS, the start parasitics and ECO_OUT). The slice's start parasitics are those of the stage slice_parasitics of `make signoff`.
 
@@ -19,10 +21,16 @@ Every input is a variable of eco/eco.mk with a default (ECO_SLICE_START, ECO_TOP
 | eco-top | build/eco/malaga_dje/6_final.* and eco_round.txt |
 | eco-touched | the touched count of each level, which fails over 4% |
 | eco-touched-selftest | the count on a copy of the slice with 5% of its cells swapped, which must fail |
+| eco-check-flat-timing | flat timing over every level of the two ECO sign-off runs at 1041.7 ps, in build/checks/eco/flat_timing |
+| eco-check-clock-tree | insertion and skew of clk over every level of the two ECO sign-off runs, in build/checks/eco/clock_tree |
+| eco-check-slvt | the SLVT share of each ECO level against 25% |
+| eco-check-scan | the scan shift through every chain of the ECO slice and the ECO top, in build/checks/eco/scan |
+
+The reset simulation runs on the RTL, which the ECO does not change, so `make check-reset` serves both revisions. `make signoff` runs these checks as stages of their own (eco_flat_timing, eco_clock_tree, eco_slvt_share, eco_scan_shift).
 
 ## A round
 
-A round (eco/slice_round.tcl, eco/top_round.tcl, with the steps in eco/eco_steps.tcl) times func at SS and FF on sign-off's parasitics, with both corners loaded and the period from DJE_CLK_PERIOD. It swaps LVT to SLVT on the failing paths first, then resizes, and buffers only what still fails. The top repairs slew before the setup edits, where there is a violation, with margins of its own (ECO_SLEW_MARGIN 15%, ECO_CAP_MARGIN 10%), not the flow's, which cover a whole estimate. Hold is repaired at FF in func, and shift hold is read afterwards. Only the cells with new pins are legalized, and the nets of touched cells and the nets whose M1 or M2 wires cross them lose their wires.
+A round (eco/slice_round.tcl, eco/top_round.tcl, with the steps in eco/eco_steps.tcl) times func at SS and FF on sign-off's parasitics, with both corners loaded and the period from DJE_CLK_PERIOD. It swaps LVT to SLVT on the failing paths first, then resizes, and buffers only what still fails. The top repairs slew before the setup edits, where there is a violation, with margins of its own (ECO_SLEW_MARGIN 15%, ECO_CAP_MARGIN 10%), not the flow's, which cover a whole estimate. At the top, the swaps run a second time with the budgets of clk counted from the top's register nearest the mean arrival over every level (eco_flat_reference_pin): sign-off's SDC counts them from the register nearest the mean of the registers it sees, and with the slices as views their 17,808 registers, which sit about 30 ps later than the top's own at SS, are not among them, so flat timing gives the inputs of clk that much less of their budget (runs/eco_top_fourth.rst). Where swaps do not reach the margin there, that pass resizes too; every later step, hold above all, times with sign-off's budgets. Hold is repaired at FF in func, and shift hold is read afterwards. Only the cells with new pins are legalized, and the nets of touched cells and the nets whose M1 or M2 wires cross them lose their wires.
 
 The router rips up every regular net of a loaded database, so a plain detailed_route on a routed level takes as long as its first routing. The round therefore routes only the nets that lost their wires: every other net is made special for the router's run, with its wire detached, its cell pins disconnected and its guides kept aside, and its shapes within 2 um of the guides to route (the wire's own segments and patches, read with dbWirePathItr, and its vias) are copied into special wires, which the router holds fixed. Everything is put back after the router.
 
@@ -36,4 +44,4 @@ eco_round.txt in each output folder holds the round's own lines and the router's
 
 ## Records
 
-runs/route_repair_first.rst develops the routing step on the databases of signoff_run10; runs/eco_top_first.rst and runs/eco_top_second.rst are the top's earlier rounds, which stopped on DRT-0218.
+runs/route_repair_first.rst develops the routing step on the databases of signoff_run10; runs/eco_top_first.rst and runs/eco_top_second.rst are the top's earlier rounds, which stopped on DRT-0218. runs/eco_top_third.rst is the round on signoff_run12's top, and runs/eco_top_fourth.rst the pass against the mean over every level.
