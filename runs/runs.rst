@@ -295,6 +295,14 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - 0
      - 0 router violations, 0 new check markers after 2 runs; SIGNOFF FAIL on the inherited port skew and the record
      - 6,465.9
+   * - `eco_top_fourth <eco_top_fourth.rst>`_
+     - 960 MHz ECO of signoff_run12's top with a second pass against the mean clock arrival over every level, by hand
+     - +10.4 (sign-off, run 1); flat -7.61
+     - flat -7.61
+     - +7.4 (FF, sign-off, run 1)
+     - 0
+     - run 1: 29 sign-off checks pass; run 2 (with resizing): 1 then 1 new check markers in the round's three runs
+     - 6,466.0
    * - `signoff_run13 <signoff_run13.rst>`_
      - the third whole make signoff, at one commit (b05d00a), placement back at the 20% slew margin
      - slice +28.6, top -3.2
