@@ -11,8 +11,10 @@ ECO_SLEW_MARGIN ?= 15
 ECO_CAP_MARGIN ?= 10
 ECO_ROUTE_ITERATIONS ?= 12
 # Runs of the round: each after the first starts again from the start database with the nets at the last one's
-# router violations freed too (eco_route in eco/eco_steps.tcl)
-ECO_RUNS ?= 1 2 3
+# router violations freed too (eco_route in eco/eco_steps.tcl), and keep-outs at its check's markers or, where a
+# keep-out already stood, their held nets freed (eco/check_round.tcl). On signoff_run12's top the pass against the
+# mean arrival needed four: 5, 1, 1 and 0 new markers (runs/eco_top_fourth.rst).
+ECO_RUNS ?= 1 2 3 4
 # 1: the router takes every net, with the wires and guides that it has, not only the nets that lost their wires
 ECO_ROUTE_ALL ?= 0
 

@@ -143,5 +143,12 @@ margin and of zero. Its routing did not converge within the round's three runs:
 
 The M1 short is gone once both nets route together. signoff_run13's ECO top stopped on the same two nets at the
 same NAND2 (2 markers), so the short comes from the cell's pin geometry with one of its input nets held, not from
-one database. A fourth run, beyond the round's ECO_RUNS, was started by hand; its outcome is in the next section
-if it finished before this record was written.
+one database. A fourth run, beyond the round's three, was run by hand from the same loop (for run in 4), with the 6 keep-outs
+and the 2 freed nets: 72 nets routed, 0 router violations, and its check found no new marker:
+
+::
+
+   eco: check_drc: 614 markers, 614 of them as on the start database, 0 new between two nets of which one was routed here
+   eco: the check finds no violation at the routed nets
+
+The round's runs are now four (ECO_RUNS in eco/eco.mk).

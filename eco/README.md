@@ -34,7 +34,7 @@ A round (eco/slice_round.tcl, eco/top_round.tcl, with the steps in eco/eco_steps
 
 The router rips up every regular net of a loaded database, so a plain detailed_route on a routed level takes as long as its first routing. The round therefore routes only the nets that lost their wires: every other net is made special for the router's run, with its wire detached, its cell pins disconnected and its guides kept aside, and its shapes within 2 um of the guides to route (the wire's own segments and patches, read with dbWirePathItr, and its vias) are copied into special wires, which the router holds fixed. Everything is put back after the router.
 
-The router runs once, for ECO_ROUTE_ITERATIONS (12) iterations. It does not hold its new wires to the end-of-line and corner rules of a line end that belongs to a held shape (runs/route_repair_second.rst), so the round then checks the whole block with the router's own checker (drt::check_drc), all nets regular again, and keeps each marker between two nets of which one was routed here. Each such marker becomes a keep-out, a routing obstruction of the layer's minimum width at the marker, which the next run puts in for its router run and takes out after. If the router's own report has violations, the nets at them, the nets with a pin within 1 um of them and the nets with a wire there on the same or a neighbouring layer are listed instead. eco/eco.mk then runs the whole round again from the start database (ECO_RUNS, three runs). The nets at a violation and those with pins near it get their guides widened by 0.6 um. A second router run in one session is not used: it stopped on DRT-0218 for nets that the first run had held.
+The router runs once, for ECO_ROUTE_ITERATIONS (12) iterations. It does not hold its new wires to the end-of-line and corner rules of a line end that belongs to a held shape (runs/route_repair_second.rst), so the round then checks the whole block with the router's own checker (drt::check_drc), all nets regular again, and keeps each marker between two nets of which one was routed here. Each such marker becomes a keep-out, a routing obstruction of the layer's minimum width at the marker, which the next run puts in for its router run and takes out after. If the router's own report has violations, the nets at them, the nets with a pin within 1 um of them and the nets with a wire there on the same or a neighbouring layer are listed instead. eco/eco.mk then runs the whole round again from the start database (ECO_RUNS, four runs). Where a marker lies at a keep-out that an earlier run already put in, the check lists its held nets instead, so that the next run routes them too (an M1 short at a cell whose other input net was held, runs/eco_top_fourth.rst). The nets at a violation and those with pins near it get their guides widened by 0.6 um. A second router run in one session is not used: it stopped on DRT-0218 for nets that the first run had held.
 
 On signoff_run10's top, a round whose router reported 0 violations had 70 at sign-off's routing check before the keep-outs (runs/route_repair_first.rst); on its slice, the keep-outs took the 22 markers of the first run to none in the second, and sign-off's routing check passed (runs/route_repair_second.rst). ECO_ROUTE_ALL=1 passes every net to the router with its wires and guides instead, which holds all of them to every rule but routes the whole level again, at the pace of its first routing.
 
