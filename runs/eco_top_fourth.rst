@@ -152,3 +152,19 @@ and the 2 freed nets: 72 nets routed, 0 router violations, and its check found n
    eco: the check finds no violation at the routed nets
 
 The round's runs are now four (ECO_RUNS in eco/eco.mk).
+
+On the database of that fourth run (final report and GDS by the round's own make steps, run by hand after it; 34
+cells touched, 0.07%: 1 resized, 12 swapped, 20 replaced, 1 added), sign-off's parasitics
+(`signoff run signoff/malaga_dje_eco.toml --only parasitics`) and the flat timing check over every level:
+
+::
+
+   flat_timing: view func SS: setup 10.36 ps, hold 33.78 ps        (the top with the slice views)
+   flat_timing: view func FF: setup 183.23 ps, hold 6.78 ps
+   flat_timing: FAIL: func SS: setup slack -0.56 ps is below 0 ps, 1 endpoints violate
+
+Flat timing went from -10.08 ps on 10 endpoints (eco_top_third) to -7.61 ps on 1 (swaps) and to -0.56 ps on 1
+(resizing), the beat gate's enable each time; the views give +10.36 ps setup and +6.78 ps hold. The enable is as far
+as threshold swaps and sizing take it: the rest is in the 920 MHz database (the gate's clock pin early against the
+budget's reference and the hold buffers on the input's shared net, runs/signoff_run13.rst). A whole sign-off run of
+this database was not made.

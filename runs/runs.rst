@@ -301,7 +301,7 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - flat -7.61
      - +7.4 (FF, sign-off, run 1)
      - 0
-     - run 1: 29 sign-off checks pass; run 2 (with resizing): 1 then 1 new check markers in the round's three runs
+     - run 1: 29 sign-off checks pass; with resizing: 5, 1, 1 and 0 new check markers in four runs of the round, flat -0.56 ps
      - 6,466.0
    * - `signoff_run13 <signoff_run13.rst>`_
      - the third whole make signoff, at one commit (b05d00a), placement back at the 20% slew margin

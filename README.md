@@ -82,7 +82,7 @@ The ECO (eco/, eco/README.md) works on a copy of each level's routed 920 MHz dat
 - Skew over every level is 149.4 ps against 100 ps (signoff_run13), after three recorded attempts (top_eco_trial, clock_trees_second, clock_trees_third); the best was 128.9 ps. Insertion is met (569.8 ps).
 - The 960 MHz top has no database that passes: its sign-off, touched count and hand-off have run only by hand, on signoff_run12's top, and malaga_dje_eco has no recorded figures. Release 1.0 is not declared.
 - The record check needs the run before the one it judges: a whole run at a commit whose runs/signoff.csv holds the figures of a run of the same flow. The top's figures are recorded from signoff_run13.
-- The ECO round's routing stopped twice on an M1 short at a pin whose other net was held, which a keep-out does not clear (signoff_run13's top, and eco_top_fourth run 2). The check now frees the held net at such a marker for the next run. By hand on signoff_run12's top (eco_top_fourth, with the pass's resizing) that cleared the short, the round's third run left one new M3 corner marker, and a fourth run, by hand, left none; the round now has four runs (ECO_RUNS). Its database's flat timing and sign-off after the fourth run are not recorded here.
+- The ECO round's routing stopped twice on an M1 short at a pin whose other net was held, which a keep-out does not clear (signoff_run13's top, and eco_top_fourth run 2). The check now frees the held net at such a marker for the next run. By hand on signoff_run12's top (eco_top_fourth, with the pass's resizing) that cleared the short, the round's third run left one new M3 corner marker, and a fourth run, by hand, left none; the round now has four runs (ECO_RUNS). Flat timing of that database is -0.56 ps on the beat gate's enable (+10.36 ps with the views); its whole sign-off run was not made.
 - The hold margin of 45 ps is one figure for every endpoint of the top (runs/top_route_fifth.rst); it costs about 8,000 hold buffers, and three of them are on the failing path above.
 - The views are optimistic by 10 to 27 ps on slice inputs and pessimistic by 19 to 50 ps on outputs against flat timing (runs/view_flat_difference.rst); sign-off of the top rests on the views, and flat timing counts the port budgets from a later register than sign-off (runs/eco_top_fourth.rst).
 - The bench's two mutants that no port can see are proved only by the project's own formal runs (tests/formal), which are not in CI.
