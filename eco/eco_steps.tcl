@@ -1076,3 +1076,93 @@ proc eco_upsize_slew_drivers {} {
     if {!$resized} break
   }
 }
+
+# Take a failing path off the hold buffers of a shared stem
+# Hold repair delays a net ahead of its fan-out when some of its loads need the delay, and the tree stage's margin
+# put three of them (48 ps) on s_axis_dict_tvalid ahead of the dictionary load's beat gate enables, whose clock gate
+# is clocked 169 ps before the budget's reference register and needs no delay for hold (signoff_run13: setup
+# -3.2 ps at sign-off, -17.3 ps in flat timing). For each endpoint under the margin whose path runs through a chain
+# of hold buffers (cells named hold*, each output with one load) into a net of more loads, a buffer of the same
+# master as that net's driver is added beside the chain's first cell, fed from the net ahead of the chain, and the
+# path's load is moved to it. The chain stays for the other loads; hold is repaired after this, by sign-off's
+# timing, where the moved load needs it. Returns the nets whose pins changed, which must be routed again.
+proc eco_split_hold_stems {margin} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set changed {}
+  set moved {}
+  set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max \
+    $margin -sort_by_slack]
+  foreach end $ends {
+    # The path's pins come from the endpoint back
+    set pins [lreverse [[$end path] pins]]
+    # The last hold buffer on the path, by its output pin
+    set last -1
+    for {set i 0} {$i < [llength $pins]} {incr i} {
+      set pin [lindex $pins $i]
+      if {[$pin is_top_level_port]} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[regexp {^hold[0-9]+$} [$inst getName]] && [[sta::sta_to_db_pin $pin] isOutputSignal]} {
+        set last $i
+      }
+    }
+    if {$last < 0} continue
+    # Follow the path from it through drivers of one load to the first net of more loads
+    set i $last
+    set load ""
+    while {$i + 1 < [llength $pins]} {
+      set drive [sta::sta_to_db_pin [lindex $pins $i]]
+      set net [$drive getNet]
+      set loads 0
+      foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+      incr loads [llength [$net getBTerms]]
+      if {$loads > 1} {
+        set load [sta::sta_to_db_pin [lindex $pins [expr {$i + 1}]]]
+        break
+      }
+      # A one-load net: the next pin is that load, and the pin after it the load's output
+      incr i 2
+    }
+    if {$load eq "" || [$load isOutputSignal]} continue
+    set key "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    if {[dict exists $moved $key]} continue
+    # Back from the last hold buffer through the buffers of the chain to the net ahead of it
+    set first [sta::sta_to_db_inst [[lindex $pins $last] instance]]
+    while 1 {
+      set input [$first findITerm A]
+      set stem [$input getNet]
+      set driver [$stem getFirstOutput]
+      if {$driver eq "NULL"} break
+      set previous [$driver getInst]
+      if {![regexp {^hold[0-9]+$} [$previous getName]]} break
+      set loads 0
+      foreach iterm [$stem getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+      if {$loads != 1} break
+      set first $previous
+    }
+    set stem [[$first findITerm A] getNet]
+    set fanout [$load getNet]
+    set source [[$fanout getFirstOutput] getInst]
+    set master [$source getMaster]
+    if {![string match BUF* [$master getName]]} {
+      set master [$db findMaster BUFx6f_ASAP7_75t_SL]
+    }
+    set index [dict size $moved]
+    set name "hold_split$index"
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block "net_hold_split$index"]
+    $inst setLocation {*}[$first getLocation]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $stem
+    $load disconnect
+    $load connect $net
+    [$inst findITerm Y] connect $net
+    puts [format "eco: %s (%s) drives %s from %s ahead of the hold buffers from %s, for %s at %.1f ps" $name \
+      [$master getName] $key [$stem getName] [$first getName] [get_full_name [$end pin]] \
+      [sta::time_sta_ui [$end slack]]]
+    dict set moved $key $name
+    lappend changed [$stem getName] [$fanout getName] [$net getName]
+  }
+  puts "eco: [dict size $moved] loads taken off hold buffers"
+  return [lsort -unique $changed]
+}

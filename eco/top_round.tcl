@@ -14,6 +14,11 @@ eco_constraints flow
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # Time func at SS and FF on sign-off's parasitics, with the ECO slice's views
+# The constraints are read twice: the budgets count from the register nearest the mean clock arrival, which the
+# first reading measures without the extracted wires (signoff_run13's top: setup -22.0 ps at the first reading,
+# -3.2 ps at the second and at sign-off).
+eco_constraints func
+eco_parasitics
 eco_constraints func
 eco_parasitics
 eco_report "before the round"
@@ -43,6 +48,9 @@ set ::dje_clk_reference_pin [eco_flat_reference_pin]
 eco_constraints func
 eco_parasitics
 eco_report "with the budgets of clk from the mean over every level"
+# Take the failing paths off hold buffers that other loads of their stem need (eco_split_hold_stems)
+set ::eco_split_nets [eco_split_hold_stems $setup_margin]
+eco_report "after the loads were taken off hold buffers, budgets of clk from the mean over every level"
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -verbose
 eco_report "after the Vt swaps, budgets of clk from the mean over every level"
 # The clock gate enables of the dictionary load's beat gate are driven from s_axis_dict_tvalid through cells that
@@ -55,6 +63,7 @@ unset ::dje_clk_reference_pin
 eco_constraints func
 eco_parasitics
 eco_report "after the repair against both references, with sign-off's budgets"
+lappend ::eco_split_nets {*}[eco_split_hold_stems $setup_margin]
 
 # Repair slew and capacitance ahead of the other setup edits, which then time the new buffers
 # The slice inputs carry the views' max_transition of 60 ps, and the scan enable's tree feeds clock gates whose SE
@@ -114,7 +123,7 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
 eco_legalize $before
 eco_attach_wires $kept
 set freed [concat [eco_report_net_names $::env(DJE_ECO_REROUTE_REPORT)] [eco_listed_nets]]
-eco_unroute $before [concat $::env(DJE_ECO_REROUTE_NETS) $freed]
+eco_unroute $before [concat $::env(DJE_ECO_REROUTE_NETS) $freed $::eco_split_nets]
 set kept [eco_detach_wires]
 global_route -end_incremental
 eco_attach_wires $kept

@@ -26,7 +26,7 @@ SLICE_STAGES = 6_final 5_route 4_cts 3_place
 SLICE_ODB ?= $(firstword $(foreach stage,$(SLICE_STAGES),$(wildcard $(SLICE_RESULTS)/$(stage).odb)))
 
 .PHONY: top-abstract top-synth top-floorplan top-place top-report top-netlist top-early top-clean \
-	top-layout top-cts top-cts-report top-route top-final top-repair top-repair-if-needed top-final-report \
+	top-layout top-cts top-cts-report top-route top-final top-repair top-repair-timing top-repair-if-needed top-final-report \
 	top-slice-gds
 
 # Slew at the slice's clock pin for each corner, in ps, as the top's pin driver delivers it
@@ -116,8 +116,12 @@ top-final: top-slice-gds
 # timing ECO (eco/top_round.tcl) repairs them at the 920 MHz period on sign-off's parasitics with the slice's views,
 # and routes the changed nets incrementally with keep-outs at the markers that the router does not see. The hold
 # margin is 5 ps, since the round times its new nets on estimates. On signoff_run10's top it closed setup and hold
-# by sign-off's timing (runs/route_repair_first.rst). top-final runs it only when its final report shows a setup
-# or hold miss or a router violation, and keeps the routed database if the round fails; the outcome is in
+# by sign-off's timing (runs/route_repair_first.rst). top-final runs it only when sign-off's timing of the routed
+# top (top-repair-timing), with sign-off's port budgets or flat timing's, shows a setup, hold, slew or capacitance
+# miss, or its final report a router violation, and keeps the routed database if the round fails. The decision
+# read the flow's final report until signoff_run13, whose +13.3 ps of setup was -3.2 ps at sign-off. The round
+# also takes failing paths off hold buffers that their stem's other loads need (eco_split_hold_stems in
+# eco/eco_steps.tcl). The outcome is in
 # build/topflow/malaga_dje_repair_status.txt (flow/scripts/repair_if_needed.sh).
 TOP_REPAIR_PERIOD ?= 1086.9
 TOP_REPAIR_HOLD_MARGIN ?= 5
@@ -125,8 +129,20 @@ TOP_REPAIR_SIGNOFF ?= build/signoff/malaga_dje_route
 TOP_REPAIR_OUT ?= build/topflow/malaga_dje_repair
 REPAIR_FILES = odb gds v sdc spef def
 
-top-repair:
+TOP_REPAIR_TIMING ?= $(TOP_REPORTS)/malaga_dje_signoff_timing.txt
+
+# Sign-off's parasitics of the routed top, and its timing by them in func at the repair's period with the budgets of
+# sign-off and of flat timing (eco/start_timing.tcl); top-repair reads the same parasitics
+top-repair-timing:
 	signoff run signoff/malaga_dje.toml --only parasitics -j $(NUM_CORES) --out $(TOP_REPAIR_SIGNOFF)
+	mkdir -p $(TOP_REPORTS)
+	$(TOP_ORFS) CORNERS='slow fast' DJE_CLK_PERIOD=$(TOP_REPAIR_PERIOD) DJE_ECO_SDC=constraints/malaga_dje.sdc \
+		DJE_ECO_SPEF_DIR=$(abspath $(TOP_REPAIR_SIGNOFF))/parasitics DJE_TIMING_SUMMARY=$(abspath $(TOP_REPAIR_TIMING)) \
+		SKIP_REPORT_METRICS=1 RUN_SCRIPT=$(CURDIR)/eco/start_timing.tcl RUN_LOG_NAME_STEM=signoff_timing run
+	cat $(TOP_REPAIR_TIMING)
+
+top-repair:
+	test -f $(TOP_REPAIR_SIGNOFF)/parasitics/SS.spef
 	$(MAKE) --no-print-directory -f eco/eco.mk eco-top ECO_THREADS=$(NUM_CORES) ECO_PERIOD=$(TOP_REPAIR_PERIOD) \
 		ECO_HOLD_MARGIN=$(TOP_REPAIR_HOLD_MARGIN) ECO_TOP_START=$(TOP_RESULTS) ECO_TOP_START_SIGNOFF=$(TOP_REPAIR_SIGNOFF) \
 		ECO_OUT=$(TOP_REPAIR_OUT) ECO_VIEWS=$(SLICE_ABSTRACT) ECO_SLICE_LAYOUT=$(SLICE_RESULTS)/6_final.gds \
@@ -138,7 +154,8 @@ top-repair:
 	cp $(TOP_REPAIR_OUT)/malaga_dje/eco_round.txt $(TOP_REPORTS)/malaga_dje_repair.txt
 
 top-repair-if-needed:
-	bash flow/scripts/repair_if_needed.sh top $(NUM_CORES)
+	$(MAKE) --no-print-directory -f flow/top.mk top-repair-timing
+	bash flow/scripts/repair_if_needed.sh top $(NUM_CORES) $(TOP_REPAIR_TIMING)
 
 top-final-report:
 	mkdir -p $(TOP_REPORTS)
