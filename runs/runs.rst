@@ -311,5 +311,13 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - 0
      - slice and 960 MHz slice SIGNOFF PASS; top SIGNOFF FAIL (slack on the beat gate's enable, record), port skew 28.6 ps; 960 MHz top stopped at -40.1 ps
      - 6,345.0
+   * - `top_repair_hold_stems <top_repair_hold_stems.rst>`_
+     - the top's repair after routing on signoff_run13's top, decided on sign-off's timing, with the failing paths taken off shared hold buffers; then the 960 MHz round on it, by hand
+     - +32.3 (sign-off, 1086.9 ps); flat +18.80; 960 MHz: +11.8 by the round's timing
+     - 0
+     - +14.2 (FF, sign-off)
+     - 0
+     - 3 runs of the round (2, 2, 0 new check markers); the 960 MHz round routed clean in one run
+     - 6,345.3
 
 Runs that decided something without a layout: `mutants_part_select <mutants_part_select.rst>`_ (the bench through the Yosys path) `placement_check <placement_check.rst>`_ (the largest dictionary that always places), `tests_mutants <tests_mutants.rst>`_ (the bench against the mutant survivors, and two timing dependencies) and `top_drc_via_clash <top_drc_via_clash.rst>`_ (the M6 bends made by the GDS merge) and `view_flat_difference <view_flat_difference.rst>`_ (the slice views against flat timing at every slice pin group).

@@ -32,16 +32,23 @@ dje_slice_eco,wire_length_um,154699
 malaga_dje,bench_hit_latency_cycles,10
 malaga_dje,bench_misses_per_cycle,1
 malaga_dje,bench_spread_hits_per_cycle,4
-malaga_dje,cell_area_um2,6345.03
+malaga_dje,cell_area_um2,6350.07
 malaga_dje,core_area_um2,103579
 malaga_dje,die_area_um2,105048
 malaga_dje,excepted_endpoints,1584
 malaga_dje,exceptions,11
-malaga_dje,hold_slack_ns,0.014171
+malaga_dje,hold_slack_ns,0.012931
 malaga_dje,max_delays_ns,11.0869
 malaga_dje,period_ns,1.0869
 malaga_dje,power_mw,99.8985
-malaga_dje,setup_slack_ns,-0.003199
+malaga_dje,setup_slack_ns,0.023878
 malaga_dje,synth_cells,25130
 malaga_dje,timed_endpoints,34001
-malaga_dje,wire_length_um,731615
+malaga_dje,wire_length_um,734114
+malaga_dje_eco,cell_area_um2,6350.07
+malaga_dje_eco,core_area_um2,103579
+malaga_dje_eco,die_area_um2,105048
+malaga_dje_eco,hold_slack_ns,0.012931
+malaga_dje_eco,period_ns,1.0417
+malaga_dje_eco,setup_slack_ns,0.003622
+malaga_dje_eco,wire_length_um,734120
