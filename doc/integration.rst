@@ -22,9 +22,9 @@ Revisions
      - build/handoff/960mhz
      - signoff/dje_slice_eco.toml, signoff/malaga_dje_eco.toml
 
-The 920 MHz figures in this guide come from the whole sign-off run signoff_run12 (commit dbd4089). The slice's sign-off is SIGNOFF PASS. The top's sign-off passes 28 checks, among them slack (setup +31.5 ps at SS, hold +10.9 ps at FF) and slew, and fails on the port skew of clk (64.7 ps against 54.3 ps on 20 of 669 port registers) and on the record of its figures, which is renewed. The clock figures come from scripts/clock_tree_figures.py on the parasitics of both levels of that run and from the top's clocks check, and the hand-off folder build/handoff/920mhz is that run's stage handoff_920. The scan chain lengths below are still those read in signoff_run10.
+The figures in this guide come from the sign-off run signoff_run14 (commit 1ffb592, resumed from signoff_run13's build), unless a row names another run. The slice's sign-off is SIGNOFF PASS at both revisions. The top's sign-off passed 29 checks at 920 MHz and 30 at 960 MHz, among them slack, clocks and slew, and failed on the record of its figures alone, which is recorded since. The design is not signed off: flat timing over every level misses on the beat gate's enables (-1.28 ps at 920 MHz, -21.55 ps at 960 MHz), and the skew over every level misses its target (see the README). The clock figures come from scripts/clock_tree_figures.py on the parasitics of both levels of that run and from the top's clocks check, and the hand-off folders build/handoff/920mhz and build/handoff/960mhz are that run's stages handoff_920 and handoff_960. The scan chain lengths below are those read in the same run.
 
-The 960 MHz slice comes from the ECO round of the same run, whose sign-off is SIGNOFF PASS, with setup +19.1 ps at 1041.7 ps. The 960 MHz top was not built in that run, so its figures below read "not yet measured", and its hand-off folder cannot be built.
+The 960 MHz revision comes from the ECO round of the same run on both levels: threshold swaps, sizing and hold buffer replacements on the routed 920 MHz databases, with the clock tree, the grid, the pins and the outline unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -49,40 +49,40 @@ Your clock tree must deliver clk to the block's pin early enough that the block'
 
    * - figure
      - limit
-     - 920 MHz (run signoff_run12)
-     - 960 MHz
+     - 920 MHz (run signoff_run14)
+     - 960 MHz (run signoff_run14)
    * - insertion window of clk over every level, earliest early to latest late arrival
      -
-     - 387.4 to 549.0 ps
-     - not yet measured
+     - 422.1 to 570.7 ps
+     - 422.1 to 570.7 ps
    * - late arrivals at the top's own flops and macros
      -
-     - 449.5 to 549.0 ps, mean 483.6 ps
-     - not yet measured
+     - 484.0 to 542.3 ps, mean 514.9 ps
+     - 484.0 to 542.3 ps, mean 514.9 ps
    * - late arrivals in the slices
      -
-     - 503.7 to 542.9 ps, means 518.3 to 522.5 ps
-     - not yet measured
+     - 529.1 to 570.7 ps, means 543.7 to 550.3 ps
+     - 529.1 to 570.7 ps, means 543.7 to 550.3 ps
    * - insertion delay, latest late arrival
      - at most 595 ps
-     - 549.0 ps
-     - not yet measured
+     - 570.7 ps
+     - 570.7 ps
    * - skew, latest late less earliest early arrival
      - at most 100 ps
-     - 161.6 ps, not met
-     - not yet measured
+     - 148.6 ps, not met
+     - 148.6 ps, not met
    * - mean arrival at the clk port registers, SS, TT and FF
      -
-     - 451.4, 342.8 and 281.0 ps
-     - not yet measured
+     - 481.7, 365.6 and 300.0 ps
+     - 481.7, 365.6 and 300.0 ps
    * - largest distance of a clk port register from their mean, SS
-     - sign-off's 54.3 ps
-     - 64.7 ps (u_reset_sync.release_second), not met on 20 of 669
-     - not yet measured
+     - sign-off's 54.3 ps (52.1 ps at 960 MHz)
+     - 22.1 ps (u_cdc.u_request_sync.q), met
+     - 22.1 ps, met
    * - mean arrival at the hclk port registers, SS, TT and FF
      -
-     - 157.6, 114.9 and 91.8 ps
-     - not yet measured
+     - 156.8, 114.3 and 91.2 ps
+     - 156.8, 114.3 and 91.2 ps
 
 The mean arrivals and the spread of the port registers are sign-off's own (clocks check of the top's run). The skew is an open item of the block. It does not change what you must provide at the pin, because the slack of the block's own paths is measured on the same tree.
 
@@ -136,20 +136,20 @@ scan_en and test_mode stay constant within a mode and have no external delay. s_
    :header-rows: 1
 
    * - figure
-     - 920 MHz (run signoff_run12)
-     - 960 MHz
+     - 920 MHz (run signoff_run14)
+     - 960 MHz (run signoff_run14)
    * - setup at SS, every path
-     - +31.5 ps
-     - not yet measured
+     - +23.9 ps
+     - +3.6 ps
    * - setup at SS, paths to output ports
-     - not read in signoff_run12
-     - not yet measured
+     - not read in signoff_run14
+     - not read in signoff_run14
    * - hold at FF, every path
-     - +10.9 ps (u_dict_load.beat_value_bank/D)
-     - not yet measured
+     - +12.9 ps
+     - +12.9 ps
    * - hold at FF, paths to output ports
-     - not read in signoff_run12
-     - not yet measured
+     - not read in signoff_run14
+     - not read in signoff_run14
 
 Resets
 ------
@@ -193,22 +193,22 @@ The supply pins VDD and VSS are on M9, 19 straps of 1.6 um for each net that run
      - 960 MHz
    * - power on the workload at TT, whole block
      -
-     - 101.08 mW (run signoff_run12)
-     - not yet measured
+     - 101.03 mW (run signoff_run14)
+     - 103.72 mW (run signoff_run14)
    * - top's drop from the M9 pins, VDD and VSS
      - 2%
-     - 0.52% (3.62 mV) and 0.44% (3.10 mV) (run signoff_run12)
-     - not yet measured
+     - 0.44% (3.08 mV) and 0.338% (2.36 mV) (run signoff_run14)
+     - 0.458% (3.20 mV) and 0.351% (2.46 mV) (run signoff_run14)
    * - slice's drop from its M6 pins, VDD and VSS
      - 1%
      - 0.437% (3.06 mV) and 0.41% (2.88 mV) (run signoff_run12)
      - 0.455% (3.19 mV), VDD (run signoff_run12, ECO slice)
    * - both levels added, at the block's M9 pins
      - 3%
-     - 0.96% VDD and 0.85% VSS
-     - not yet measured
+     - 0.88% VDD and 0.75% VSS
+     - 0.91% VDD
 
-The two levels' worst points lie in different places, so their sum is an upper bound on the drop inside the block. The 960 MHz revision is made on the routed 920 MHz databases and keeps their grid (run top_ir_grid, routed in signoff_run12).
+The two levels' worst points lie in different places, so their sum is an upper bound on the drop inside the block. The 960 MHz revision is made on the routed 920 MHz databases and keeps their grid (run top_ir_grid, routed in signoff_run12 and since). The slice's figures are signoff_run12's: the slice's databases have not changed since.
 
 Routing layers
 --------------
@@ -234,7 +234,7 @@ The 920 MHz sign-off runs found no signal net above M6 in the slice and none abo
 Test
 ----
 
-In scan shift, drive scan_en and test_mode high, run clk and hclk at 100 MHz and hold rst_n high. The block has eight chains, scan_in[n] to scan_out[n]. Chains 0 to 6 are on clk and chain 7 on hclk. The chains use scan flops with only an inverted output, so a chain may invert its data. The scan shift simulation of the routed 920 MHz databases (`make check-scan-top`) found chains 0 to 3 with 3,336 flops each and chains 4 to 7 with 4,326, 4,326, 2,100 and 244, and none of them inverts at the block's ports. For the 960 MHz revision these figures are not yet measured.
+In scan shift, drive scan_en and test_mode high, run clk and hclk at 100 MHz and hold rst_n high. The block has eight chains, scan_in[n] to scan_out[n]. Chains 0 to 6 are on clk and chain 7 on hclk. The chains use scan flops with only an inverted output, so a chain may invert its data. The scan shift simulation of the routed databases of both revisions (`make check-scan-top` and `make -f eco/eco.mk eco-check-scan`, run signoff_run14) found chains 0 to 3 with 3,336 flops each and chains 4 to 7 with 4,326, 4,326, 2,100 and 244, and none of them inverts at the block's ports.
 
 Views
 -----
