@@ -319,5 +319,13 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - 0
      - 3 runs of the round (2, 2, 0 new check markers); the 960 MHz round routed clean in one run
      - 6,345.3
+   * - `signoff_run14 <signoff_run14.rst>`_
+     - make signoff at 1ffb592, resumed from signoff_run13's build (the top from synthesis on), with the top's repair after routing decided on sign-off's timing
+     - slice +28.6, top +23.9; 960 MHz top +3.6; flat -1.28 and -21.55
+     - 0 (sign-off)
+     - slice +6.9, top +12.9
+     - 0
+     - slice and 960 MHz slice SIGNOFF PASS; top 29 and 960 MHz top 30 checks pass, each failing on its record (recorded at 812b299); skew 148.6 ps
+     - 6,350.1
 
 Runs that decided something without a layout: `mutants_part_select <mutants_part_select.rst>`_ (the bench through the Yosys path) `placement_check <placement_check.rst>`_ (the largest dictionary that always places), `tests_mutants <tests_mutants.rst>`_ (the bench against the mutant survivors, and two timing dependencies) and `top_drc_via_clash <top_drc_via_clash.rst>`_ (the M6 bends made by the GDS merge) and `view_flat_difference <view_flat_difference.rst>`_ (the slice views against flat timing at every slice pin group).
