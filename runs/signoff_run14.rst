@@ -137,5 +137,18 @@ SLVT: slice 1.53%, top 1.71% (limit 25%). The scan shift passes through every ch
 Resumed at 812b299
 ------------------
 
-See the README's table of targets for the sign-off verdicts of this resumption, which ran slice_signoff,
-eco_slice_signoff, top_signoff and eco_top_signoff again on the same databases with the recorded figures.
+The resumption ran slice_signoff, eco_slice_signoff, top_signoff and eco_top_signoff again on the same databases,
+and the own checks that read them (flat_timing, clock_tree, handoff_920, handoff_960, flat_selftest):
+
+::
+
+   SIGNOFF PASS dje_slice_eco: 30 passed
+   SIGNOFF PASS dje_slice: 29 passed
+   FAIL  record       fail listed: 9 figures are not in runs/signoff.csv (--record writes them): bench_hit_latency_cycles, ...
+   SIGNOFF FAIL malaga_dje_eco (not signed off): 30 passed; failed: record
+   SIGNOFF PASS malaga_dje: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The 960 MHz top's recording run had read placement, routing, parasitics and slack only, so 9 of its 16 figures
+had no row. They were recorded at 7eae9a4 (bench, power, exceptions, constrained, sdc, size, design and structure
+with --record on the same databases), and malaga_dje_eco was signed off again at that commit by hand, outside the
+stage runner (``signoff run signoff/malaga_dje_eco.toml -j 8``): SIGNOFF PASS malaga_dje_eco, 31 passed, record 18 of 18.

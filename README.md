@@ -10,11 +10,11 @@ Both pictures are of the routed databases of run signoff_run12 (flow/scripts/top
 
 ## Status
 
-The design is not signed off, and release 1.0 is not declared. RTL freeze is declared at commit 2521604 (see below). The figures below come from run signoff_run14 (runs/signoff_run14.rst): `make signoff` at commit 1ffb592, in a checkout whose build folder was a copy of signoff_run13's, from 01:55 to 05:51. Its stage runner kept the slice's stages up to routing, whose inputs had not changed, and ran everything else again, the top from synthesis on; so it is not a run from an empty build folder. The top's figures and the 960 MHz top's were then recorded from that run (commit 812b299), and the run was resumed at that commit, which ran the four sign-off stages again on the same databases (the verdicts below marked "at 812b299"). The last run from an empty build folder is signoff_run13 (commit b05d00a, 245 minutes).
+Sign-off gives SIGNOFF PASS at both levels at 920 MHz (signoff_run14's databases, at 812b299). The design is still not signed off, since flat timing and the skew over every level miss their targets at both revisions, and release 1.0 is not declared. RTL freeze is declared at commit 2521604 (see below). The figures below come from run signoff_run14 (runs/signoff_run14.rst): `make signoff` at commit 1ffb592, in a checkout whose build folder was a copy of signoff_run13's, from 01:55 to 05:51. Its stage runner kept the slice's stages up to routing, whose inputs had not changed, and ran everything else again, the top from synthesis on; so it is not a run from an empty build folder. The top's figures and the 960 MHz top's were then recorded from that run (commit 812b299), and the run was resumed at that commit, which ran the four sign-off stages again on the same databases (the verdicts below marked "at 812b299"). The last run from an empty build folder is signoff_run13 (commit b05d00a, 245 minutes).
 
 - The slice (dje_slice) gives SIGNOFF PASS at 920 MHz (29 checks; setup +28.6 ps at SS, hold +6.9 ps at FF), and the 960 MHz slice (dje_slice_eco) SIGNOFF PASS (30 checks, frozen, equiv and rtl among them; 29 threshold swaps; setup +19.1 ps at 1041.7 ps), as in signoff_run12 and 13.
-- The top (malaga_dje) passed 29 checks in signoff_run14 and failed only on the record of its figures (setup moved from the recorded -3.2 ps to +23.9 ps); at 812b299: RESUMED_TOP. Setup +23.9 ps at SS, hold +12.9 ps at FF, port skew of clk 22.1 ps (at most 54.3 ps), clock slew 49.8 ps, IR 0.44% (VDD) and 0.338% (VSS), power 101.03 mW, DRC, LVS and routing clean. The setup miss of signoff_run13 is closed at its cause: the repair after routing is now decided on sign-off's timing of the routed top, with sign-off's port budgets and with flat timing's, and it takes a failing path off hold buffers that other loads of its stem need (runs/top_repair_hold_stems.rst).
-- The 960 MHz top (malaga_dje_eco) passed 30 checks in signoff_run14 (slack with setup +3.6 ps at 1041.7 ps and hold +12.9 ps, frozen, clocks with port skew 22.1 ps against 52.1 ps, IR 0.458%, DRC, LVS) and failed only on the record, which had no row for it; at 812b299: RESUMED_ECO. Its round swapped 12 cells and replaced 2 (14 touched, 0.03% of 45,910) and routed clean in its third run.
+- The top (malaga_dje) passed 29 checks in signoff_run14 and failed only on the record of its figures (setup moved from the recorded -3.2 ps to +23.9 ps); at 812b299, with the figures recorded from it: SIGNOFF PASS (30 checks). This is the first SIGNOFF PASS of the top. Setup +23.9 ps at SS, hold +12.9 ps at FF, port skew of clk 22.1 ps (at most 54.3 ps), clock slew 49.8 ps, IR 0.44% (VDD) and 0.338% (VSS), power 101.03 mW, DRC, LVS and routing clean. The setup miss of signoff_run13 is closed at its cause: the repair after routing is now decided on sign-off's timing of the routed top, with sign-off's port budgets and with flat timing's, and it takes a failing path off hold buffers that other loads of its stem need (runs/top_repair_hold_stems.rst).
+- The 960 MHz top (malaga_dje_eco) passed 30 checks in signoff_run14 (slack with setup +3.6 ps at 1041.7 ps and hold +12.9 ps, frozen, clocks with port skew 22.1 ps against 52.1 ps, IR 0.458%, DRC, LVS) and failed only on the record, which had no row for it. At 812b299 it failed on the record again, because the recording run had read only placement, routing, parasitics and slack, so 9 of its 16 figures had no row; they were recorded at 7eae9a4, where a sign-off run of malaga_dje_eco on the same databases, by hand outside the stage runner, gave SIGNOFF PASS (31 checks, record among them). Its round swapped 12 cells and replaced 2 (14 touched, 0.03% of 45,910) and routed clean in its third run.
 - The project's scripts on signoff_run14: the reset simulation, the scan shift through every chain of both levels at both revisions, the SLVT share (920 MHz: slice 1.38%, top 1.68%; 960 MHz: 1.53% and 1.71%), the floorplan figures and the touched count pass, and every self-test fails its damaged input. Flat timing across the hierarchy fails: by 1.28 ps on 2 endpoints at 920 MHz and by 21.55 ps on 4 endpoints at 960 MHz, all of them enables of the dictionary load's beat gate copies (hold +7.33 ps at both). The skew over every level is 148.6 ps against 100 ps (insertion 570.7 ps, met). Both stand in signoff/pending.
 - Hand-off: `make handoff-920` and `make handoff-960` both ran in signoff_run14 (build/handoff/920mhz, build/handoff/960mhz).
 
@@ -30,12 +30,12 @@ The design is not signed off, and release 1.0 is not declared. RTL freeze is dec
 | slice | SIGNOFF PASS at 920 MHz and at 960 MHz (signoff_run14) |
 | top floorplan | 446.7 x 235.2 um (1.90:1); clk pin in the channel east of value bank 1 |
 | top clock tree | BUFx16f trunk with a driver on every leg and at each slice pin; the register tree balanced to the slices' mean latency; early groups delayed by BUFx6f cells; a trim on the routed extraction gives the latest groups SLVT drivers (runs/clock_trees_third.rst) |
-| top routing, GDS, sign-off | 0 overflow, 0 router violations, GDS; the repair after routing ran on sign-off's timing; 29 checks pass, the record failed and is recorded since (signoff_run14); RESUMED_TOP at 812b299 |
+| top routing, GDS, sign-off | 0 overflow, 0 router violations, GDS; the repair after routing ran on sign-off's timing; SIGNOFF PASS (30 checks) at 812b299 on signoff_run14's databases, after 29 checks passed and the record failed at 1ffb592 |
 | power grid | the grid of runs/top_ir_grid.rst (M7 and M9 pairs over each slice, M8 between the pin rows): IR 0.44% (VDD) and 0.338% (VSS) at sign-off (signoff_run14) |
 | flat timing, insertion and skew over every level | 920 MHz: flat setup -1.28 ps, hold +7.33 ps; 960 MHz: flat setup -21.55 ps; insertion 570.7 ps (met), skew 148.6 ps (not met); the views and flat timing are compared at every slice pin group in each run's flat_timing log |
 | make signoff | signoff_run14 resumed from signoff_run13's build and ran every stage whose inputs changed, 236 minutes; the last run from an empty build is signoff_run13 (245 minutes) |
 | hand-off views | `make handoff-920` and `make handoff-960` built in signoff_run14 |
-| 960 MHz ECO | slice: SIGNOFF PASS; top: 30 checks pass, record failed for want of a row in signoff_run14, RESUMED_ECO at 812b299; flat timing fails |
+| 960 MHz ECO | slice: SIGNOFF PASS; top: 30 checks pass, the record failed for want of rows at 1ffb592 and 812b299, SIGNOFF PASS (31 checks) at 7eae9a4 by hand on the same databases; flat timing fails |
 
 ## RTL freeze
 
