@@ -1147,7 +1147,11 @@ proc eco_split_hold_stems {margin} {
     if {![string match BUF* [$master getName]]} {
       set master [$db findMaster BUFx6f_ASAP7_75t_SL]
     }
+    # Names that no earlier round or call has used
     set index [dict size $moved]
+    while {[$block findInst "hold_split$index"] ne "NULL" || [$block findNet "net_hold_split$index"] ne "NULL"} {
+      incr index
+    }
     set name "hold_split$index"
     set inst [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block "net_hold_split$index"]
@@ -1164,5 +1168,91 @@ proc eco_split_hold_stems {margin} {
     lappend changed [$stem getName] [$fanout getName] [$net getName]
   }
   puts "eco: [dict size $moved] loads taken off hold buffers"
+  return [lsort -unique $changed]
+}
+
+# Put a repeater on the long wires of failing paths
+# An ICG's setup grows with the slew at its enable, and a long wire on the lower metals gives both delay and slew
+# that repair_timing does not see, since it estimates wires from the placement: in signoff_run14's top the enable
+# u_dict_load.accept ran about 100 um from its driver _20843_ (CKINVDCx16) to the beat gate's copy 2, with 45 ps
+# of wire delay and 138 ps of slew at ENA, which took the gate's setup to 59.8 ps (flat timing -1.28 ps at 920 MHz,
+# -21.55 ps at 960 MHz on copies 2, 1 and 0, the other two behind the same wire). For each endpoint under the
+# margin, every net on its data path whose wire delay from driver to the path's load is over $threshold ps gets a
+# buffer halfway between the two; the net's loads nearer that load than the driver move to it. A new net is timed
+# on the placement's estimate until it is routed and extracted. Returns the nets whose pins changed.
+proc eco_repeat_long_wires {margin threshold} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set master [$db findMaster BUFx12f_ASAP7_75t_SL]
+  set changed {}
+  set done {}
+  set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max \
+    $margin -sort_by_slack]
+  # Read every path first: a pin's arrival, and any edit, leave the paths found stale
+  set paths {}
+  foreach end $ends {
+    lappend paths [list [get_full_name [$end pin]] [sta::time_sta_ui [$end slack]] [lreverse [[$end path] pins]]]
+  }
+  foreach path $paths {
+    lassign $path end_name slack pins
+    for {set i 0} {$i + 1 < [llength $pins]} {incr i} {
+      set drive [lindex $pins $i]
+      set load [lindex $pins [expr {$i + 1}]]
+      if {[$drive is_top_level_port] || [$load is_top_level_port]} continue
+      set driver [sta::sta_to_db_pin $drive]
+      set loaded [sta::sta_to_db_pin $load]
+      if {![$driver isOutputSignal] || ![$loaded isInputSignal]} continue
+      set net [$driver getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$loaded getNet] ne $net} continue
+      if {[dict exists $done [$net getName]]} continue
+      set wire 0.0
+      foreach edge {rise fall} {
+        set a [get_property $drive arrival_max_$edge]
+        set b [get_property $load arrival_max_$edge]
+        if {[string is double -strict $a] && [string is double -strict $b] && $b - $a > $wire} {
+          set wire [expr {$b - $a}]
+        }
+      }
+      if {$wire <= $threshold} continue
+      dict set done [$net getName] [list $driver $loaded $wire [get_full_name $drive] $end_name $slack]
+    }
+  }
+  set index 0
+  dict for {key entry} $done {
+    lassign $entry driver loaded wire drive_name end_name slack
+    set net [$driver getNet]
+    lassign [[$driver getInst] getLocation] dx dy
+    lassign [[$loaded getInst] getLocation] lx ly
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $lx) + abs($y - $ly) < abs($x - $dx) + abs($y - $dy)} { lappend far $iterm }
+    }
+    # Names that no earlier round or call has used
+    while {[$block findInst "wire_repeat$index"] ne "NULL" || [$block findNet "net_wire_repeat$index"] ne "NULL"} {
+      incr index
+    }
+    set name "wire_repeat$index"
+    set inst [odb::dbInst_create $block $master $name]
+    set new [odb::dbNet_create $block "net_wire_repeat$index"]
+    $inst setLocation [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $new
+    }
+    [$inst findITerm Y] connect $new
+    puts [format "eco: %s (%s) repeats %s after %.1f ps of wire from %s, driving %d of its loads, for %s at %.1f ps" \
+      $name [$master getName] [$net getName] $wire $drive_name [llength $far] $end_name $slack]
+    lappend changed [$net getName] [$new getName]
+  }
+  puts "eco: [dict size $done] long wires repeated"
+  if {[dict size $done]} {
+    # The new nets take the placement's estimate, every other net sign-off's extraction
+    estimate_parasitics -placement
+    eco_parasitics
+  }
   return [lsort -unique $changed]
 }

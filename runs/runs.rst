@@ -327,5 +327,13 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - 0
      - slice and 960 MHz slice SIGNOFF PASS; top 29 and 960 MHz top 30 checks pass, each failing on its record (recorded at 812b299); skew 148.6 ps
      - 6,350.1
+   * - `top_repair_long_wires <top_repair_long_wires.rst>`_
+     - the top's repair after routing on signoff_run14's top with a repeater on long wires of failing paths (the beat gate's enable); then the 960 MHz round on it, by hand
+     - +30.0 (sign-off, 1086.9 ps); flat +15.07; 960 MHz: +10.5 (sign-off), flat -12.29
+     - 0
+     - +12.9 (FF, sign-off)
+     - 0
+     - 920 MHz: routed clean in one run, 3 cells added; 960 MHz: 14 touched, clean in three runs (1, 5, 0 new check markers)
+     - not measured (sign-off's size check not run)
 
 Runs that decided something without a layout: `mutants_part_select <mutants_part_select.rst>`_ (the bench through the Yosys path) `placement_check <placement_check.rst>`_ (the largest dictionary that always places), `tests_mutants <tests_mutants.rst>`_ (the bench against the mutant survivors, and two timing dependencies) and `top_drc_via_clash <top_drc_via_clash.rst>`_ (the M6 bends made by the GDS merge) and `view_flat_difference <view_flat_difference.rst>`_ (the slice views against flat timing at every slice pin group).
