@@ -22,9 +22,9 @@ Revisions
      - build/handoff/960mhz
      - signoff/dje_slice_eco.toml, signoff/malaga_dje_eco.toml
 
-The figures in this guide come from the sign-off run signoff_run14 (commit 1ffb592, resumed from signoff_run13's build), unless a row names another run. The slice's sign-off is SIGNOFF PASS at both revisions. The top's sign-off passed 29 checks at 920 MHz and 30 at 960 MHz, among them slack, clocks and slew, and failed on the record of its figures alone, which is recorded since. The design is not signed off: flat timing over every level misses on the beat gate's enables (-1.28 ps at 920 MHz, -21.55 ps at 960 MHz), and the skew over every level misses its target (see the README). The clock figures come from scripts/clock_tree_figures.py on the parasitics of both levels of that run and from the top's clocks check, and the hand-off folders build/handoff/920mhz and build/handoff/960mhz are that run's stages handoff_920 and handoff_960. The scan chain lengths below are those read in the same run.
+The figures in this guide come from the sign-off run signoff_run15 (commit 0535cd6, one `make signoff` from an empty build folder), unless a row names another run. Sign-off gives SIGNOFF PASS on the slice and on the top at both revisions. The design is not signed off: the skew over every level misses its target, and flat timing over every level misses by 8.74 ps at 960 MHz on one path into a slice (see the README). The clock figures come from scripts/clock_tree_figures.py on the parasitics of both levels of that run and from the top's clocks check, and the hand-off folders build/handoff/920mhz and build/handoff/960mhz are that run's stages handoff_920 and handoff_960. The scan chain lengths below are those read in the same run.
 
-The 960 MHz revision comes from the ECO round of the same run on both levels: threshold swaps, sizing and hold buffer replacements on the routed 920 MHz databases, with the clock tree, the grid, the pins and the outline unchanged.
+The 960 MHz revision comes from the ECO round of the same run on both levels: threshold swaps, hold buffer replacements and two buffers added at the top (11 cells touched at the top, 29 swaps in the slice) on the routed 920 MHz databases, with the clock tree, the grid, the pins and the outline unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -49,40 +49,40 @@ Your clock tree must deliver clk to the block's pin early enough that the block'
 
    * - figure
      - limit
-     - 920 MHz (run signoff_run14)
-     - 960 MHz (run signoff_run14)
+     - 920 MHz (run signoff_run15)
+     - 960 MHz (run signoff_run15)
    * - insertion window of clk over every level, earliest early to latest late arrival
      -
-     - 422.1 to 570.7 ps
-     - 422.1 to 570.7 ps
+     - 424.9 to 575.3 ps
+     - 424.9 to 575.3 ps
    * - late arrivals at the top's own flops and macros
      -
-     - 484.0 to 542.3 ps, mean 514.9 ps
-     - 484.0 to 542.3 ps, mean 514.9 ps
+     - 484.8 to 545.0 ps, mean 511.8 ps
+     - 484.8 to 545.0 ps, mean 511.8 ps
    * - late arrivals in the slices
      -
-     - 529.1 to 570.7 ps, means 543.7 to 550.3 ps
-     - 529.1 to 570.7 ps, means 543.7 to 550.3 ps
+     - 525.0 to 575.3 ps, means 539.6 to 554.9 ps
+     - 525.0 to 575.3 ps, means 539.6 to 554.9 ps
    * - insertion delay, latest late arrival
      - at most 595 ps
-     - 570.7 ps
-     - 570.7 ps
+     - 575.3 ps
+     - 575.3 ps
    * - skew, latest late less earliest early arrival
      - at most 100 ps
-     - 148.6 ps, not met
-     - 148.6 ps, not met
+     - 150.5 ps, not met
+     - 150.5 ps, not met
    * - mean arrival at the clk port registers, SS, TT and FF
      -
-     - 481.7, 365.6 and 300.0 ps
-     - 481.7, 365.6 and 300.0 ps
+     - 478.8, 362.9 and 297.4 ps
+     - 478.8, 362.9 and 297.4 ps
    * - largest distance of a clk port register from their mean, SS
      - sign-off's 54.3 ps (52.1 ps at 960 MHz)
-     - 22.1 ps (u_cdc.u_request_sync.q), met
-     - 22.1 ps, met
+     - 31.2 ps (u_merge.g_fifo[4].entry[99]), met
+     - 31.2 ps, met
    * - mean arrival at the hclk port registers, SS, TT and FF
      -
-     - 156.8, 114.3 and 91.2 ps
-     - 156.8, 114.3 and 91.2 ps
+     - 156.8, 114.2 and 91.2 ps
+     - 156.8, 114.2 and 91.2 ps
 
 The mean arrivals and the spread of the port registers are sign-off's own (clocks check of the top's run). The skew is an open item of the block. It does not change what you must provide at the pin, because the slack of the block's own paths is measured on the same tree.
 
@@ -136,20 +136,20 @@ scan_en and test_mode stay constant within a mode and have no external delay. s_
    :header-rows: 1
 
    * - figure
-     - 920 MHz (run signoff_run14)
-     - 960 MHz (run signoff_run14)
+     - 920 MHz (run signoff_run15)
+     - 960 MHz (run signoff_run15)
    * - setup at SS, every path
-     - +23.9 ps
-     - +3.6 ps
+     - +35.0 ps
+     - +11.0 ps
    * - setup at SS, paths to output ports
-     - not read in signoff_run14
-     - not read in signoff_run14
+     - not read in signoff_run15
+     - not read in signoff_run15
    * - hold at FF, every path
-     - +12.9 ps
-     - +12.9 ps
+     - +15.3 ps
+     - +15.3 ps
    * - hold at FF, paths to output ports
-     - not read in signoff_run14
-     - not read in signoff_run14
+     - not read in signoff_run15
+     - not read in signoff_run15
 
 Resets
 ------
@@ -193,22 +193,22 @@ The supply pins VDD and VSS are on M9, 19 straps of 1.6 um for each net that run
      - 960 MHz
    * - power on the workload at TT, whole block
      -
-     - 101.03 mW (run signoff_run14)
-     - 103.72 mW (run signoff_run14)
+     - 101.00 mW (run signoff_run15)
+     - 103.7 mW (run signoff_run15)
    * - top's drop from the M9 pins, VDD and VSS
      - 2%
-     - 0.44% (3.08 mV) and 0.338% (2.36 mV) (run signoff_run14)
-     - 0.458% (3.20 mV) and 0.351% (2.46 mV) (run signoff_run14)
+     - 0.518% (3.63 mV) and 0.316% (2.21 mV) (run signoff_run15)
+     - 0.539% (3.78 mV) and 0.329% (2.31 mV) (run signoff_run15)
    * - slice's drop from its M6 pins, VDD and VSS
      - 1%
-     - 0.437% (3.06 mV) and 0.41% (2.88 mV) (run signoff_run12)
-     - 0.455% (3.19 mV), VDD (run signoff_run12, ECO slice)
+     - 0.437% (3.06 mV) and 0.412% (2.88 mV) (run signoff_run15)
+     - 0.455% (3.19 mV) and 0.429% (3.00 mV) (run signoff_run15)
    * - both levels added, at the block's M9 pins
      - 3%
-     - 0.88% VDD and 0.75% VSS
-     - 0.91% VDD
+     - 0.96% VDD and 0.73% VSS
+     - 0.99% VDD and 0.76% VSS
 
-The two levels' worst points lie in different places, so their sum is an upper bound on the drop inside the block. The 960 MHz revision is made on the routed 920 MHz databases and keeps their grid (run top_ir_grid, routed in signoff_run12 and since). The slice's figures are signoff_run12's: the slice's databases have not changed since.
+The two levels' worst points lie in different places, so their sum is an upper bound on the drop inside the block. The 960 MHz revision is made on the routed 920 MHz databases and keeps their grid (run top_ir_grid, routed in signoff_run12 and since).
 
 Routing layers
 --------------
@@ -234,7 +234,7 @@ The 920 MHz sign-off runs found no signal net above M6 in the slice and none abo
 Test
 ----
 
-In scan shift, drive scan_en and test_mode high, run clk and hclk at 100 MHz and hold rst_n high. The block has eight chains, scan_in[n] to scan_out[n]. Chains 0 to 6 are on clk and chain 7 on hclk. The chains use scan flops with only an inverted output, so a chain may invert its data. The scan shift simulation of the routed databases of both revisions (`make check-scan-top` and `make -f eco/eco.mk eco-check-scan`, run signoff_run14) found chains 0 to 3 with 3,336 flops each and chains 4 to 7 with 4,326, 4,326, 2,100 and 244, and none of them inverts at the block's ports.
+In scan shift, drive scan_en and test_mode high, run clk and hclk at 100 MHz and hold rst_n high. The block has eight chains, scan_in[n] to scan_out[n]. Chains 0 to 6 are on clk and chain 7 on hclk. The chains use scan flops with only an inverted output, so a chain may invert its data. The scan shift simulation of the routed databases of both revisions (`make check-scan-top` and `make -f eco/eco.mk eco-check-scan`, run signoff_run15) found chains 0 to 3 with 3,336 flops each and chains 4 to 7 with 4,326, 4,326, 2,100 and 244, and none of them inverts at the block's ports.
 
 Views
 -----

@@ -335,5 +335,13 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - 0
      - 920 MHz: routed clean in one run, 3 cells added; 960 MHz: 14 touched, clean in three runs (1, 5, 0 new check markers)
      - not measured (sign-off's size check not run)
+   * - `signoff_run15 <signoff_run15.rst>`_
+     - make signoff from an empty build folder at 0535cd6, one run at one commit, 323 minutes
+     - slice +28.6, top +35.0; 960 MHz top +11.0; flat +6.99 and -8.74
+     - 0 (sign-off)
+     - slice +6.9, top +15.3
+     - 0
+     - SIGNOFF PASS on all four configurations; no repair after routing needed; skew 150.5 ps; --release passes on both slices
+     - 6,347.2
 
 Runs that decided something without a layout: `mutants_part_select <mutants_part_select.rst>`_ (the bench through the Yosys path) `placement_check <placement_check.rst>`_ (the largest dictionary that always places), `tests_mutants <tests_mutants.rst>`_ (the bench against the mutant survivors, and two timing dependencies) and `top_drc_via_clash <top_drc_via_clash.rst>`_ (the M6 bends made by the GDS merge) and `view_flat_difference <view_flat_difference.rst>`_ (the slice views against flat timing at every slice pin group).

@@ -125,8 +125,8 @@ eco/eco.mk eco-check-flat-timing`` and ``make -f eco/eco.mk eco-touched``.
 Flat timing at 960 MHz still fails, on two kinds of path, neither of which has a long wire now:
 
 - u_merge.issue_history[1] to u_slice0/u_replay.replay_starved, -12.29 ps, the same figure as in signoff_run14 (its
-  fourth endpoint there). The top's part of the path is a string of five placement buffers (place17411 to 17415,
-  BUFx2 and BUFx3, 48 to 63 ps each) into the slice's pin replay_enable, and the slice's part a hold buffer of 91 ps
+  fourth endpoint there). The top's part of the path is a string of six placement buffers and a wire buffer
+  (place17411 to 17416 and wire18348, BUFx2 to BUFx10, 38 to 63 ps each) into the slice's pin replay_enable, and the slice's part a hold buffer of 91 ps
   and a BUFx2 driving 28 loads (124 ps edge). The slice's view is 28 ps more optimistic than flat timing at that pin
   (the pin group table of flat timing), so neither round sees the path fail.
 - The beat gate copies 2 and 1, -5.25 and -2.01 ps: the enable's edge is sharp now (26 ps), but the gates are

@@ -6,17 +6,18 @@ Malaga-DJE is the dictionary-translated join engine of a columnar analytics acce
 
 ![The routed slice](runs/dje_slice_route.png)
 
-Both pictures are of the routed databases of run signoff_run12 (flow/scripts/top_picture.tcl); the tops of signoff_run13 and 14 look the same at this scale. The four slices (top row, hardened once as dje_slice and placed four times) stand over the spine, which holds the lookup unit's five 256x256 macros at its centre, the dispatcher at its west end and the result merge at its east end.
+The top's picture is of the routed top of run signoff_run15 (flow/scripts/top_picture.tcl), the slice's of the routed slice of signoff_run12 (not redrawn since; the slice's sign-off figures have not changed since that run). The four slices (top row, hardened once as dje_slice and placed four times) stand over the spine, which holds the lookup unit's five 256x256 macros at its centre, the dispatcher at its west end and the result merge at its east end.
 
 ## Status
 
-Sign-off gives SIGNOFF PASS at both levels at 920 MHz (signoff_run14's databases, at 812b299). The design is still not signed off, since flat timing and the skew over every level miss their targets at both revisions, and release 1.0 is not declared. RTL freeze is declared at commit 2521604 (see below). The figures below come from run signoff_run14 (runs/signoff_run14.rst): `make signoff` at commit 1ffb592, in a checkout whose build folder was a copy of signoff_run13's, from 01:55 to 05:51. Its stage runner kept the slice's stages up to routing, whose inputs had not changed, and ran everything else again, the top from synthesis on; so it is not a run from an empty build folder. The top's figures and the 960 MHz top's were then recorded from that run (commit 812b299), and the run was resumed at that commit, which ran the four sign-off stages again on the same databases (the verdicts below marked "at 812b299"). The last run from an empty build folder is signoff_run13 (commit b05d00a, 245 minutes).
+One `make signoff` from an empty build folder, at one commit, gives SIGNOFF PASS on all four configurations: run signoff_run15 (runs/signoff_run15.rst), commit 0535cd6, from 07:22 to 12:45, with no stage kept from an earlier run and no resumption. The README's figures come from that run. The design is still not signed off: the clock skew over every level misses its target (150.5 ps against 100 ps, pending after three recorded attempts), and flat timing over every level misses at 960 MHz (-8.74 ps on one endpoint). Release 1.0 is not declared yet: `signoff run --release` passed on the slice at both revisions on this run's databases, and has not been run on the two tops. RTL freeze is declared at commit 2521604 (see below).
 
-- The slice (dje_slice) gives SIGNOFF PASS at 920 MHz (29 checks; setup +28.6 ps at SS, hold +6.9 ps at FF), and the 960 MHz slice (dje_slice_eco) SIGNOFF PASS (30 checks, frozen, equiv and rtl among them; 29 threshold swaps; setup +19.1 ps at 1041.7 ps), as in signoff_run12 and 13.
-- The top (malaga_dje) passed 29 checks in signoff_run14 and failed only on the record of its figures (setup moved from the recorded -3.2 ps to +23.9 ps); at 812b299, with the figures recorded from it: SIGNOFF PASS (30 checks). This is the first SIGNOFF PASS of the top. Setup +23.9 ps at SS, hold +12.9 ps at FF, port skew of clk 22.1 ps (at most 54.3 ps), clock slew 49.8 ps, IR 0.44% (VDD) and 0.338% (VSS), power 101.03 mW, DRC, LVS and routing clean. The setup miss of signoff_run13 is closed at its cause: the repair after routing is now decided on sign-off's timing of the routed top, with sign-off's port budgets and with flat timing's, and it takes a failing path off hold buffers that other loads of its stem need (runs/top_repair_hold_stems.rst).
-- The 960 MHz top (malaga_dje_eco) passed 30 checks in signoff_run14 (slack with setup +3.6 ps at 1041.7 ps and hold +12.9 ps, frozen, clocks with port skew 22.1 ps against 52.1 ps, IR 0.458%, DRC, LVS) and failed only on the record, which had no row for it. At 812b299 it failed on the record again, because the recording run had read only placement, routing, parasitics and slack, so 9 of its 16 figures had no row; they were recorded at 7eae9a4, where a sign-off run of malaga_dje_eco on the same databases, by hand outside the stage runner, gave SIGNOFF PASS (31 checks, record among them). Its round swapped 12 cells and replaced 2 (14 touched, 0.03% of 45,910) and routed clean in its third run.
-- The project's scripts on signoff_run14: the reset simulation, the scan shift through every chain of both levels at both revisions, the SLVT share (920 MHz: slice 1.38%, top 1.68%; 960 MHz: 1.53% and 1.71%), the floorplan figures and the touched count pass, and every self-test fails its damaged input. Flat timing across the hierarchy fails: by 1.28 ps on 2 endpoints at 920 MHz and by 21.55 ps on 4 endpoints at 960 MHz, all of them enables of the dictionary load's beat gate copies (hold +7.33 ps at both). The skew over every level is 148.6 ps against 100 ps (insertion 570.7 ps, met). Both stand in signoff/pending.
-- Hand-off: `make handoff-920` and `make handoff-960` both ran in signoff_run14 (build/handoff/920mhz, build/handoff/960mhz).
+- The slice (dje_slice) gives SIGNOFF PASS at 920 MHz (29 checks; setup +28.6 ps at SS, hold +6.9 ps at FF), and the 960 MHz slice (dje_slice_eco) SIGNOFF PASS (30 checks, frozen, equiv and rtl among them; 29 threshold swaps; setup +19.1 ps at 1041.7 ps). The slice came out byte for byte as in signoff_run14 (and signoff_run13, whose slice stages that run kept).
+- The top (malaga_dje) gives SIGNOFF PASS (30 checks, record among them): setup +35.0 ps at SS, hold +15.3 ps at FF, port skew of clk 31.2 ps (at most 54.3 ps), clock slew 55.5 ps at TT, IR 0.518% (VDD) and 0.316% (VSS), power 101.0 mW, DRC, LVS and routing clean. Sign-off's timing of the routed top (setup +34.7 ps, +5.1 ps against flat timing's budgets, hold +15.3 ps) needed no repair after routing.
+- The 960 MHz top (malaga_dje_eco) gives SIGNOFF PASS (31 checks, frozen and record among them): setup +11.0 ps at 1041.7 ps, hold +15.3 ps, port skew of clk 31.2 ps (at most 52.1 ps), IR 0.539% (VDD) and 0.329% (VSS), power 103.7 mW, DRC and LVS clean. Its round touched 11 cells (5 swapped, 4 hold buffers replaced, 2 added: 0.02% of 45,923) and routed clean in its second run.
+- The project's scripts on signoff_run15: flat timing across the hierarchy passes at 920 MHz (setup +6.99 ps, hold +7.35 ps); at 960 MHz it fails by 8.74 ps on one endpoint (u_merge.issue_history[1] into u_slice0 through its pin replay_enable, where the slice's view reads 28 ps more slack than flat timing), with hold +7.35 ps. The reset simulation, the scan shift through every chain of both levels at both revisions, the SLVT share (920 MHz: slice 1.38%, top 1.53%; 960 MHz: slice 1.53%, top 1.55%), the floorplan figures and the touched count pass, and every self-test fails its damaged input. The clock check fails on skew: 150.5 ps over every level against 100 ps (insertion 575.3 ps, met); it stands in signoff/pending.
+- Hand-off: `make handoff-920` and `make handoff-960` both ran in signoff_run15 (build/handoff/920mhz, build/handoff/960mhz).
+- After the run, commit 6427b87 adds a repeater on a failing path's long wire to the top's repair after routing (runs/top_repair_long_wires.rst). Run by hand on signoff_run14's top, it took flat timing from -1.28 to +15.07 ps at 920 MHz and from -21.55 to -12.29 ps at 960 MHz. No whole run has used it yet.
 
 | item | state |
 |---|---|
@@ -25,17 +26,17 @@ Sign-off gives SIGNOFF PASS at both levels at 920 MHz (signoff_run14's databases
 | RTL, reference model, testbench | complete; the bench's runs pass under sign-off at both levels with all three figures met |
 | coverage | 100% of lines and branches at both levels, in CI |
 | mutants | slice 29 of 30 over all modules and 20 of 20 in control logic, top 29 of 30 and 20 of 20; the two survivors are proved to change no port (tests/formal, runs/tests_mutants.rst), and sign-off still lists them |
-| gate-level simulation | 24 of 24 at both levels and both revisions (sign-off, signoff_run14) |
-| scan | four chains in the slice and eight at the top; the shift simulation passes through every chain of both routed levels and of both 960 MHz levels of signoff_run14 |
-| slice | SIGNOFF PASS at 920 MHz and at 960 MHz (signoff_run14) |
+| gate-level simulation | 24 of 24 at both levels and both revisions (sign-off, signoff_run15) |
+| scan | four chains in the slice and eight at the top; the shift simulation passes through every chain of both routed levels and of both 960 MHz levels of signoff_run15 |
+| slice | SIGNOFF PASS at 920 MHz and at 960 MHz (signoff_run15); `signoff run --release` passes at both |
 | top floorplan | 446.7 x 235.2 um (1.90:1); clk pin in the channel east of value bank 1 |
 | top clock tree | BUFx16f trunk with a driver on every leg and at each slice pin; the register tree balanced to the slices' mean latency; early groups delayed by BUFx6f cells; a trim on the routed extraction gives the latest groups SLVT drivers (runs/clock_trees_third.rst) |
-| top routing, GDS, sign-off | 0 overflow, 0 router violations, GDS; the repair after routing ran on sign-off's timing; SIGNOFF PASS (30 checks) at 812b299 on signoff_run14's databases, after 29 checks passed and the record failed at 1ffb592 |
-| power grid | the grid of runs/top_ir_grid.rst (M7 and M9 pairs over each slice, M8 between the pin rows): IR 0.44% (VDD) and 0.338% (VSS) at sign-off (signoff_run14) |
-| flat timing, insertion and skew over every level | 920 MHz: flat setup -1.28 ps, hold +7.33 ps; 960 MHz: flat setup -21.55 ps; insertion 570.7 ps (met), skew 148.6 ps (not met); the views and flat timing are compared at every slice pin group in each run's flat_timing log |
-| make signoff | signoff_run14 resumed from signoff_run13's build and ran every stage whose inputs changed, 236 minutes; the last run from an empty build is signoff_run13 (245 minutes) |
-| hand-off views | `make handoff-920` and `make handoff-960` built in signoff_run14 |
-| 960 MHz ECO | slice: SIGNOFF PASS; top: 30 checks pass, the record failed for want of rows at 1ffb592 and 812b299, SIGNOFF PASS (31 checks) at 7eae9a4 by hand on the same databases; flat timing fails |
+| top routing, GDS, sign-off | 0 overflow, 0 router violations, GDS; the repair after routing is decided on sign-off's timing (not needed in signoff_run15); SIGNOFF PASS (30 checks) in signoff_run15 |
+| power grid | the grid of runs/top_ir_grid.rst (M7 and M9 pairs over each slice, M8 between the pin rows): IR 0.518% (VDD) and 0.316% (VSS) at sign-off (signoff_run15) |
+| flat timing, insertion and skew over every level | 920 MHz: flat setup +6.99 ps, hold +7.35 ps (pass); 960 MHz: flat setup -8.74 ps (1 endpoint), hold +7.35 ps; insertion 575.3 ps (met), skew 150.5 ps (not met); the views and flat timing are compared at every slice pin group in each run's flat_timing log |
+| make signoff | signoff_run15: from an empty build folder at 0535cd6, every stage of both revisions, 323 minutes, no resumption |
+| hand-off views | `make handoff-920` and `make handoff-960` built in signoff_run15 |
+| 960 MHz ECO | slice: SIGNOFF PASS; top: SIGNOFF PASS (31 checks) (signoff_run15); flat timing flat setup -8.74 ps (1 endpoint), hold +7.35 ps |
 
 ## RTL freeze
 
@@ -43,48 +44,48 @@ RTL freeze is declared at commit 2521604. Its last changes made the simulation c
 
 ## Targets and results
 
-The figures are from run signoff_run14 at commit 1ffb592 (its sign-off stages slice_signoff, eco_slice_signoff, top_signoff and eco_top_signoff, and its own-check stages), unless a row names another run. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% on the macros and 30 ps of setup uncertainty, and hold at FF.
+The figures are from run signoff_run15 at commit 0535cd6 (its sign-off stages slice_signoff, eco_slice_signoff, top_signoff and eco_top_signoff, and its own-check stages), unless a row names another run. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% on the macros and 30 ps of setup uncertainty, and hold at FF.
 
 | target | limit | 920 MHz | 960 MHz | run |
 |---|---|---|---|---|
 | spread hits a cycle | at least 4.0 | 4.0 | 4.0 | bench test=workload |
 | misses a cycle, block-wide | at least 1.0 | 1.0 | 1.0 | bench test=workload |
 | hit latency | at most 10 cycles | 10 | 10 | bench test=workload |
-| slice setup and hold, routed | at least 0 ps | +28.6 ps setup, +6.9 ps hold | +19.1 ps setup, +6.9 ps hold | signoff_run14 (as signoff_run13) |
-| top setup and hold, routed (sign-off, with the slice views) | at least 0 ps | +23.9 ps setup, +12.9 ps hold | +3.6 ps setup, +12.9 ps hold | signoff_run14 |
-| top setup and hold, flat over every level | at least 0 ps | -1.28 ps setup (2 endpoints), +7.33 ps hold | -21.55 ps setup (4 endpoints), +7.33 ps hold | signoff_run14 |
-| port skew of clk (sign-off clocks) | at most 54.3 ps (52.1 ps at 960 MHz) | 22.1 ps | 22.1 ps | signoff_run14 |
-| slice cells | about 21,000 (42,000 limit) | 15,924 synthesized, 19,051 logic cells routed | 19,051, 29 swapped | signoff_run14 |
-| top's own cells | about 15,000 (30,000 limit) | 25,130 synthesized (doc/spec.rst, "Cells by unit"), 45,910 cells routed and repaired | 14 touched | signoff_run14 |
+| slice setup and hold, routed | at least 0 ps | +28.6 ps setup, +6.9 ps hold | +19.1 ps setup, +6.9 ps hold | signoff_run15 (as signoff_run13 and 14) |
+| top setup and hold, routed (sign-off, with the slice views) | at least 0 ps | +35.0 ps setup, +15.3 ps hold | +11.0 ps setup, +15.3 ps hold | signoff_run15 |
+| top setup and hold, flat over every level | at least 0 ps | +6.99 ps setup, +7.35 ps hold | -8.74 ps setup (1 endpoint), +7.35 ps hold | signoff_run15 |
+| port skew of clk (sign-off clocks) | at most 54.3 ps (52.1 ps at 960 MHz) | 31.2 ps | 31.2 ps | signoff_run15 |
+| slice cells | about 21,000 (42,000 limit) | 15,924 synthesized, 19,051 logic cells routed | 19,051, 29 swapped | signoff_run15 |
+| top's own cells | about 15,000 (30,000 limit) | 25,130 synthesized (doc/spec.rst, "Cells by unit"), 45,923 cells routed (eco/touched_count.py's count) | 11 touched | signoff_run15 |
 | outline, die area | about 2:1; slice at most 9,052 um2, top at most 105,050 um2 | 446.7 x 235.2 um (1.90:1), top 105,048 um2; slice 9,051.3 um2 | the same | scripts/floorplan_figures.py |
 | channels between slices | at most 12 um | 10.4 um | the same | scripts/floorplan_figures.py |
-| SLVT share | at most 25% (the script holds 20% at 920 MHz) | slice 1.38%, top 1.68% | slice 1.53%, top 1.71% | scripts/slvt_share.py, signoff_run14 |
-| clk insertion delay | at most 595 ps | 570.7 ps over every level | 570.7 ps (the same tree) | scripts/clock_tree_figures.py, signoff_run14 |
-| clk skew | at most 100 ps | 148.6 ps over every level (best 128.9 ps, clock_trees_second) | 148.6 ps | scripts/clock_tree_figures.py, signoff_run14 |
-| static IR drop | 1% slice, 2% top | slice 0.437%, top 0.44% (VDD), 0.338% (VSS) | slice 0.455%, top 0.458% (VDD), 0.351% (VSS) | sign-off ir |
+| SLVT share | at most 25% (the script holds 20% at 920 MHz) | slice 1.38%, top 1.53% | slice 1.53%, top 1.55% | scripts/slvt_share.py, signoff_run15 |
+| clk insertion delay | at most 595 ps | 575.3 ps over every level | 575.3 ps (the same tree) | scripts/clock_tree_figures.py, signoff_run15 |
+| clk skew | at most 100 ps | 150.5 ps over every level (best 128.9 ps, clock_trees_second) | 150.5 ps | scripts/clock_tree_figures.py, signoff_run15 |
+| static IR drop | 1% slice, 2% top | slice 0.437%, top 0.518% (VDD), 0.316% (VSS) | slice 0.455%, top 0.539% (VDD), 0.329% (VSS) | sign-off ir |
 | slew and capacitance | the views' and Liberty's limits | met at both levels | met at both levels | sign-off electrical |
-| power | | slice 15.54 mW, top 101.03 mW | slice 15.97 mW, top 103.72 mW | sign-off power |
-| touched cells in the ECO | at most 4% | | slice 29 swapped, 0.15% of 19,054; top 12 swapped and 2 replaced, 0.03% of 45,910 | eco/touched_count.py, signoff_run14 |
+| power | | slice 15.54 mW, top 101.0 mW | slice 15.97 mW, top 103.7 mW | sign-off power |
+| touched cells in the ECO | at most 4% | | slice 29 swapped, 0.15% of 19,054; top 5 swapped, 4 replaced and 2 added, 0.02% of 45,923 | eco/touched_count.py, signoff_run15 |
 
 ## 960 MHz revision
 
 The ECO (eco/, eco/README.md) works on a copy of each level's routed 920 MHz database: threshold swaps first, then resizing, then buffers only where a path still fails, hold repair at FF, and incremental routing of the nets whose pins changed, with every other net held fixed and keep-outs at the markers that the router missed in an earlier run. Each revision has its own sign-off configuration (signoff/dje_slice_eco.toml, signoff/malaga_dje_eco.toml) with a [frozen] table that starts from the 920 MHz database, clk at 1.0417 ns and a goal on period_ns.
 
-- Slice (signoff_run14, as in signoff_run12 and 13): 29 LVT to SLVT swaps, no net routed, SIGNOFF PASS with 30 checks. The frozen check passes (6 of 6). Sign-off's equiv proves the ECO netlist equal to the synthesized netlist (with scan_en and test_mode at 0, the scan outputs left out). Its rtl check compares it with the frozen RTL and passes, but 384 of 13,744 compare points (u_miss.entry_hash and others) rest on 20,000 random cycles, so that is not a full proof.
-- Top (signoff_run14): the round on the repaired 920 MHz top took setup from -15.2 to +6.1 ps by its own timing with 12 threshold swaps and 2 hold buffers replaced, and routed clean in its third run (1 and 5 new check markers, then none). Sign-off: 30 checks pass (setup +3.6 ps, hold +12.9 ps, frozen, clocks, IR, DRC, LVS); the record failed for want of a row, recorded since. Against flat timing's budgets the beat gate's enables stay at -21.7 ps by the round's timing (-21.55 ps by scripts/flat_timing.py): their cells are SLVT already, and the round buffers only what fails with sign-off's budgets.
-- The touched count is checked by eco/touched_count.py, whose self-test fails a copy with 5% of its cells swapped (`make eco-touched-selftest`, passed in signoff_run14).
+- Slice (signoff_run15, as in signoff_run12 to 14): 29 LVT to SLVT swaps, no net routed, SIGNOFF PASS with 30 checks, and `signoff run --release` passes. The frozen check passes (6 of 6). Sign-off's equiv proves the ECO netlist equal to the synthesized netlist (with scan_en and test_mode at 0, the scan outputs left out). Its rtl check compares it with the frozen RTL and passes, but 384 of 13,744 compare points (u_miss.entry_hash and others) rest on 20,000 random cycles, so that is not a full proof.
+- Top (signoff_run15): the round on the routed 920 MHz top took setup from -4.5 to +11.0 ps by its own timing with sign-off's budgets, and from -15.3 to +3.9 ps with flat timing's, with 5 threshold swaps, 4 hold buffers replaced and 2 buffers added where failing paths shared hold buffers, and routed clean in its second run (2 new check markers, then none). Sign-off: SIGNOFF PASS with 31 checks (setup +11.0 ps, hold +15.3 ps; frozen with 0 changes to logic, ports, pins, pin order, outline and clock tree; clocks, IR, DRC, LVS and record). Against flat timing one path into u_slice0's replay_enable stays at -8.74 ps: the round times with the slice's views, which read +19.2 ps there.
+- The touched count is checked by eco/touched_count.py, whose self-test fails a copy with 5% of its cells swapped (`make eco-touched-selftest`, passed in signoff_run15).
 
 ## Open items
 
-- Flat timing across the hierarchy: -1.28 ps at 920 MHz and -21.55 ps at 960 MHz, on the enables of the dictionary load's beat gate copies from s_axis_dict_tvalid (pending row flat_timing). The enable net from _20843_ reaches copy 2 with a 138 ps edge, which costs the clock gate 59.8 ps of setup; the gate's clock pin is about 170 ps before the register that the port budget counts from. A probe on signoff_run14's routed top added repair_timing's buffering to the round's pass against flat timing's budgets: it found no move (+3.8 ps before and after, by the round's timing), and was not kept. The next step is a buffer placed by the round itself on u_dict_load.accept beside the far copies; it has not run.
-- Skew over every level is 148.6 ps against 100 ps (signoff_run14), after three recorded attempts (top_eco_trial, clock_trees_second, clock_trees_third); the best was 128.9 ps. Insertion is met (570.7 ps).
-- The top came out differently in signoff_run14 and 13 from the same top scripts (537 against 659 router check markers, setup +12.3 against -3.2 ps before the repair), while the slice repeats exactly; the cause is not traced. The top's tree also varies with its placement (balancing target 434.5, 460.8 and 515.1 ps in signoff_run10, 12 and 13).
-- No run from an empty build folder has run at the current scripts: signoff_run14 resumed from signoff_run13's build. Release 1.0 is not declared: flat timing and skew miss at both revisions.
-- The hold margin of 45 ps is one figure for every endpoint of the top (runs/top_route_fifth.rst); it costs about 8,000 hold buffers. The repair after routing now takes a failing path off the ones that sit on its stem, but the tree stage still puts them there.
-- The views are optimistic by 10 to 27 ps on slice inputs and pessimistic by 19 to 50 ps on outputs against flat timing (runs/view_flat_difference.rst); sign-off of the top rests on the views, and flat timing counts the port budgets from a later register than sign-off (runs/eco_top_fourth.rst).
+- Skew over every level is 150.5 ps against 100 ps (signoff_run15), after three recorded attempts (top_eco_trial, clock_trees_second, clock_trees_third); the best was 128.9 ps. Insertion is met (575.3 ps). Pending row clock_insertion_skew.
+- Flat timing across the hierarchy at 960 MHz: -8.74 ps on 1 endpoint (signoff_run15), u_merge.issue_history[1] to u_slice0/u_replay.replay_starved. The top's part of the path is six placement buffers and a wire buffer (BUFx2 to BUFx10, 36 to 59 ps each) into the slice pin replay_enable, and the slice's part a 91 ps hold buffer and a BUFx2 driving 28 loads. The slice's view reads 28 ps more setup slack at that pin than flat timing, so the ECO round, which times with the views, leaves the path alone. Pending row flat_timing; at 920 MHz flat timing passes (+6.99 ps). What the path calls for, the top's buffer string sized against flat timing, is not in the round.
+- Release 1.0 is not declared: `signoff run --release` has passed on dje_slice and dje_slice_eco on signoff_run15's databases and RELEASE_TOPS.
+- The top differs from run to run at the same scripts, while the slice repeats byte for byte. signoff_run15's top was placed, cell for cell, as signoff_run14's, but its global placement database differs in a part that the comparisons do not read, and the repair at placement then gave two new buffers swapped net ids; the global router, which takes nets in id order, routed differently from there on (runs/signoff_run15.rst, "Repeatability"). The step that differs did not recur in three tries by hand, so its cause is not found.
+- Flat timing at 960 MHz and the long-wire repeater of 6427b87: the repeater has run only by hand on signoff_run14's top (runs/top_repair_long_wires.rst), not in a whole run.
+- The hold margin of 45 ps is one figure for every endpoint of the top (runs/top_route_fifth.rst); it costs about 8,000 hold buffers. The repair after routing takes a failing path off the ones that sit on its stem, but the tree stage still puts them there.
+- The views are optimistic by 7 to 40 ps on slice inputs and pessimistic by 26 to 62 ps on outputs in setup against flat timing (signoff_run15) (the pin group table of each run's flat timing; runs/view_flat_difference.rst). The view's setup arc at replay_enable is a single value (232.7 ps rise, 244.4 ps fall), not a table over the input edge. Sign-off of the top rests on the views, and flat timing counts the port budgets from a later register than sign-off (runs/eco_top_fourth.rst).
 - The bench's two mutants that no port can see are proved only by the project's own formal runs (tests/formal), which are not in CI.
 - Verilator 5.046 truncates the negative start index of a part-select that Yosys writes (runs/mutants_part_select.rst); netlists for gate-level simulation need the same care.
-- doc/integration.rst takes its figures from signoff_run14, but for the slice's IR drop, which is signoff_run12's (the slice's databases have not changed since).
 
 ## Using the repository
 
@@ -99,13 +100,13 @@ The tools are the installed OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with rea
 | `make slice-place` | the slice from RTL to a placed database (build/flow/dje_slice) |
 | `make top-place` | the slice's abstract and the top to a placed database (build/topflow/malaga_dje) |
 | `make -f flow/flow.mk slice-layout`, `make -f flow/top.mk top-layout` | a level's clock tree, routing and GDS from its placed database |
-| `make -f flow/flow.mk slice-repair`, `make -f flow/top.mk top-repair-timing top-repair` | the repair round at 1086.9 ps on a level's routed database; slice-final runs it where its final report shows a timing miss or a router violation (runs/route_repair_second.rst), top-final where sign-off's timing of the routed top, with sign-off's port budgets or flat timing's, shows a miss (runs/top_repair_hold_stems.rst) |
+| `make -f flow/flow.mk slice-repair`, `make -f flow/top.mk top-repair-timing top-repair` | the repair round at 1086.9 ps on a level's routed database; slice-final runs it where its final report shows a timing miss or a router violation (runs/route_repair_second.rst), top-final where sign-off's timing of the routed top, with sign-off's port budgets or flat timing's, shows a miss (runs/top_repair_hold_stems.rst, runs/top_repair_long_wires.rst) |
 | `make -f eco/eco.mk eco-slice eco-slice-parasitics eco-slice-views`, then `eco-top-start-parasitics eco-top` | the 960 MHz timing ECO of each level on a copy of its routed 920 MHz database (eco/README.md) |
 | `make eco-touched eco-touched-selftest` | the cells that the ECO resized, swapped, added or moved at each level, which must stay within 4% |
 | `make -f eco/eco.mk eco-check-flat-timing eco-check-clock-tree eco-check-slvt eco-check-scan` | the project's own checks on the 960 MHz databases and their sign-off runs |
 | `make signoff-selftest` | the stage runner of `make signoff` on stand-in stages |
 | `make -f scripts/flat.mk check-flat-timing check-clock-tree` | flat timing and the clock figures over every level, from both levels' sign-off output |
-| `make signoff` | every level to GDS, `signoff run` on each, the project's own checks (reset, scan, SLVT, floorplan, flat timing, insertion and skew), the 960 MHz ECO of both levels with their sign-off, touched count and own checks, and the hand-off views of both revisions, by stage and side by side; a stopped run resumes at its stage. The whole run took 245 minutes from an empty build in signoff_run13; signoff_run14, resumed from that build, 236 minutes |
+| `make signoff` | every level to GDS, `signoff run` on each, the project's own checks (reset, scan, SLVT, floorplan, flat timing, insertion and skew), the 960 MHz ECO of both levels with their sign-off, touched count and own checks, and the hand-off views of both revisions, by stage and side by side; a stopped run resumes at its stage. The whole run took 323 minutes from an empty build folder in signoff_run15, on 15 cores |
 | `make handoff` (or `handoff-920`, `handoff-960`) | GDS, LEF, Liberty, netlists, SPEF, each mode's SDC and sign-off's timing and IR reports of both levels, for each revision into build/handoff/920mhz and build/handoff/960mhz |
 
 build/ should be a link to a folder outside the checkout. doc/spec.rst is the specification with its floorplan and clocking, doc/interface.rst gives the ports and registers, doc/integration.rst what the chip must provide, doc/design_review.rst the review table, and runs/ the run records (runs/runs.rst is the table).
