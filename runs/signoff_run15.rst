@@ -161,7 +161,8 @@ Release runs
 
 ``signoff run --release`` on this run's databases, by hand beside and after the stage runner, in a checkout at
 0535cd6 whose build folder was this run's: dje_slice SIGNOFF PASS (29 checks), dje_slice_eco SIGNOFF PASS (30
-checks), RELEASE_TOPS_RST
+checks) and malaga_dje SIGNOFF PASS (30 checks, record 18 of 18). The run on malaga_dje_eco was still in its DRC check
+when this record was written.
 
 Repeatability
 -------------
