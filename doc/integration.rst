@@ -22,7 +22,7 @@ Revisions
      - build/handoff/960mhz
      - signoff/dje_slice_eco.toml, signoff/malaga_dje_eco.toml
 
-The figures in this guide come from the sign-off run signoff_run15 (commit 0535cd6, one `make signoff` from an empty build folder), unless a row names another run. Sign-off gives SIGNOFF PASS on the slice and on the top at both revisions. The design is not signed off: the skew over every level misses its target, and flat timing over every level misses by 8.74 ps at 960 MHz on one path into a slice (see the README). The clock figures come from scripts/clock_tree_figures.py on the parasitics of both levels of that run and from the top's clocks check, and the hand-off folders build/handoff/920mhz and build/handoff/960mhz are that run's stages handoff_920 and handoff_960. The scan chain lengths below are those read in the same run.
+The figures in this guide come from the sign-off run signoff_run15 (commit 0535cd6, one `make signoff` from an empty build folder), unless a row names another run. That commit is release 1.0 of both revisions: the run gave SIGNOFF PASS on all four configurations, and `signoff run --release` passed on each. Sign-off gives SIGNOFF PASS on the slice and on the top at both revisions. The design is not signed off: the skew over every level misses its target, and flat timing over every level misses by 8.74 ps at 960 MHz on one path into a slice (see the README). The clock figures come from scripts/clock_tree_figures.py on the parasitics of both levels of that run and from the top's clocks check, and the hand-off folders build/handoff/920mhz and build/handoff/960mhz are that run's stages handoff_920 and handoff_960. The scan chain lengths below are those read in the same run.
 
 The 960 MHz revision comes from the ECO round of the same run on both levels: threshold swaps, hold buffer replacements and two buffers added at the top (11 cells touched at the top, 29 swaps in the slice) on the routed 920 MHz databases, with the clock tree, the grid, the pins and the outline unchanged.
 
@@ -266,7 +266,7 @@ The macros are the kit's fakeram7_256x256, fakeram_256x128 and fakeregfile_64x64
 Rebuilding
 ----------
 
-The 920 MHz revision is built from the RTL. `make signoff` runs every step below by stage and resumes at the stage where it stopped (about 3.8 hours).
+The 920 MHz revision is built from the RTL. `make signoff` runs every step below by stage and resumes at the stage where it stopped; with the 960 MHz revision and both hand-offs it took 323 minutes on 15 cores in signoff_run15.
 
 .. list-table::
    :header-rows: 1

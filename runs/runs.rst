@@ -341,7 +341,7 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - 0 (sign-off)
      - slice +6.9, top +15.3
      - 0
-     - SIGNOFF PASS on all four configurations; no repair after routing needed; skew 150.5 ps; --release passes on both slices
+     - SIGNOFF PASS on all four configurations; no repair after routing needed; skew 150.5 ps; --release passes on all four: release 1.0
      - 6,347.2
 
 Runs that decided something without a layout: `mutants_part_select <mutants_part_select.rst>`_ (the bench through the Yosys path) `placement_check <placement_check.rst>`_ (the largest dictionary that always places), `tests_mutants <tests_mutants.rst>`_ (the bench against the mutant survivors, and two timing dependencies) and `top_drc_via_clash <top_drc_via_clash.rst>`_ (the M6 bends made by the GDS merge) and `view_flat_difference <view_flat_difference.rst>`_ (the slice views against flat timing at every slice pin group).

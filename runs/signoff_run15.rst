@@ -161,8 +161,11 @@ Release runs
 
 ``signoff run --release`` on this run's databases, by hand beside and after the stage runner, in a checkout at
 0535cd6 whose build folder was this run's: dje_slice SIGNOFF PASS (29 checks), dje_slice_eco SIGNOFF PASS (30
-checks) and malaga_dje SIGNOFF PASS (30 checks, record 18 of 18). The run on malaga_dje_eco was still in its DRC check
-when this record was written.
+checks) and malaga_dje SIGNOFF PASS (30 checks, record 18 of 18). The first run on malaga_dje_eco was stopped in its
+DRC check, 1,738 s in and with every earlier check passed, when the session that ran it ended. It was run again
+from the start on the same databases and passed: SIGNOFF PASS with 31 checks (DRC 3 of 3 after 1,674 s, record 18
+of 18; setup +11.0 ps, hold +15.3 ps, power 103.69 mW). With that, every configuration passes ``signoff run
+--release`` on this run's databases, and release 1.0 is commit 0535cd6 from this run.
 
 Repeatability
 -------------

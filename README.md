@@ -10,7 +10,7 @@ The top's picture is of the routed top of run signoff_run15 (flow/scripts/top_pi
 
 ## Status
 
-One `make signoff` from an empty build folder, at one commit, gives SIGNOFF PASS on all four configurations: run signoff_run15 (runs/signoff_run15.rst), commit 0535cd6, from 07:22 to 12:45, with no stage kept from an earlier run and no resumption. The README's figures come from that run. The design is still not signed off: the clock skew over every level misses its target (150.5 ps against 100 ps, pending after three recorded attempts), and flat timing over every level misses at 960 MHz (-8.74 ps on one endpoint). Release 1.0 is not declared yet: `signoff run --release` on this run's databases passed on dje_slice, dje_slice_eco and malaga_dje; on malaga_dje_eco it was still running when this was written. RTL freeze is declared at commit 2521604 (see below).
+One `make signoff` from an empty build folder, at one commit, gives SIGNOFF PASS on all four configurations: run signoff_run15 (runs/signoff_run15.rst), commit 0535cd6, from 07:22 to 12:45, with no stage kept from an earlier run and no resumption. The README's figures come from that run. The design is still not signed off: the clock skew over every level misses its target (150.5 ps against 100 ps, pending after three recorded attempts), and flat timing over every level misses at 960 MHz (-8.74 ps on one endpoint). **Release 1.0 is commit 0535cd6, from run signoff_run15.** That run gave SIGNOFF PASS on all four configurations, and `signoff run --release` on its databases passed on each: dje_slice (29 checks), dje_slice_eco (30), malaga_dje (30) and malaga_dje_eco (31) (runs/signoff_run15.rst, "Release runs"). The release ships with the two misses above, listed under Open items. RTL freeze is declared at commit 2521604 (see below).
 
 - The slice (dje_slice) gives SIGNOFF PASS at 920 MHz (29 checks; setup +28.6 ps at SS, hold +6.9 ps at FF), and the 960 MHz slice (dje_slice_eco) SIGNOFF PASS (30 checks, frozen, equiv and rtl among them; 29 threshold swaps; setup +19.1 ps at 1041.7 ps). The slice came out byte for byte as in signoff_run14 (and signoff_run13, whose slice stages that run kept).
 - The top (malaga_dje) gives SIGNOFF PASS (30 checks, record among them): setup +35.0 ps at SS, hold +15.3 ps at FF, port skew of clk 31.2 ps (at most 54.3 ps), clock slew 55.5 ps at TT, IR 0.518% (VDD) and 0.316% (VSS), power 101.0 mW, DRC, LVS and routing clean. Sign-off's timing of the routed top (setup +34.7 ps, +5.1 ps against flat timing's budgets, hold +15.3 ps) needed no repair after routing.
@@ -31,12 +31,13 @@ One `make signoff` from an empty build folder, at one commit, gives SIGNOFF PASS
 | slice | SIGNOFF PASS at 920 MHz and at 960 MHz (signoff_run15); `signoff run --release` passes at both |
 | top floorplan | 446.7 x 235.2 um (1.90:1); clk pin in the channel east of value bank 1 |
 | top clock tree | BUFx16f trunk with a driver on every leg and at each slice pin; the register tree balanced to the slices' mean latency; early groups delayed by BUFx6f cells; a trim on the routed extraction gives the latest groups SLVT drivers (runs/clock_trees_third.rst) |
-| top routing, GDS, sign-off | 0 overflow, 0 router violations, GDS; the repair after routing is decided on sign-off's timing (not needed in signoff_run15); SIGNOFF PASS (30 checks) in signoff_run15 |
+| top routing, GDS, sign-off | 0 overflow, 0 router violations, GDS; the repair after routing is decided on sign-off's timing (not needed in signoff_run15); SIGNOFF PASS (30 checks) in signoff_run15; `signoff run --release` passes |
 | power grid | the grid of runs/top_ir_grid.rst (M7 and M9 pairs over each slice, M8 between the pin rows): IR 0.518% (VDD) and 0.316% (VSS) at sign-off (signoff_run15) |
 | flat timing, insertion and skew over every level | 920 MHz: flat setup +6.99 ps, hold +7.35 ps (pass); 960 MHz: flat setup -8.74 ps (1 endpoint), hold +7.35 ps; insertion 575.3 ps (met), skew 150.5 ps (not met); the views and flat timing are compared at every slice pin group in each run's flat_timing log |
 | make signoff | signoff_run15: from an empty build folder at 0535cd6, every stage of both revisions, 323 minutes, no resumption |
+| release 1.0 | commit 0535cd6, from signoff_run15: SIGNOFF PASS and `signoff run --release` passes on all four configurations; misses: skew over every level, flat timing at 960 MHz |
 | hand-off views | `make handoff-920` and `make handoff-960` built in signoff_run15 |
-| 960 MHz ECO | slice: SIGNOFF PASS; top: SIGNOFF PASS (31 checks) (signoff_run15); flat timing flat setup -8.74 ps (1 endpoint), hold +7.35 ps |
+| 960 MHz ECO | slice: SIGNOFF PASS; top: SIGNOFF PASS (31 checks) (signoff_run15), `signoff run --release` passes at both; flat timing flat setup -8.74 ps (1 endpoint), hold +7.35 ps |
 
 ## RTL freeze
 
@@ -79,7 +80,6 @@ The ECO (eco/, eco/README.md) works on a copy of each level's routed 920 MHz dat
 
 - Skew over every level is 150.5 ps against 100 ps (signoff_run15), after three recorded attempts (top_eco_trial, clock_trees_second, clock_trees_third); the best was 128.9 ps. Insertion is met (575.3 ps). Pending row clock_insertion_skew.
 - Flat timing across the hierarchy at 960 MHz: -8.74 ps on 1 endpoint (signoff_run15), u_merge.issue_history[1] to u_slice0/u_replay.replay_starved. The top's part of the path is six placement buffers and a wire buffer (BUFx2 to BUFx10, 36 to 59 ps each) into the slice pin replay_enable, and the slice's part a 91 ps hold buffer and a BUFx2 driving 28 loads. The slice's view reads 28 ps more setup slack at that pin than flat timing, so the ECO round, which times with the views, leaves the path alone. Pending row flat_timing; at 920 MHz flat timing passes (+6.99 ps). What the path calls for, the top's buffer string sized against flat timing, is not in the round.
-- Release 1.0 is not declared: `signoff run --release` has passed on dje_slice and dje_slice_eco on signoff_run15's databases and malaga_dje (SIGNOFF PASS, 30 checks); the run on malaga_dje_eco had not finished when this was written, and release 1.0 waits for it.
 - The top differs from run to run at the same scripts, while the slice repeats byte for byte. signoff_run15's top was placed, cell for cell, as signoff_run14's, but its global placement database differs in a part that the comparisons do not read, and the repair at placement then gave two new buffers swapped net ids; the global router, which takes nets in id order, routed differently from there on (runs/signoff_run15.rst, "Repeatability"). The step that differs did not recur in three tries by hand, so its cause is not found.
 - Flat timing at 960 MHz and the long-wire repeater of 6427b87: the repeater has run only by hand on signoff_run14's top (runs/top_repair_long_wires.rst), not in a whole run.
 - The hold margin of 45 ps is one figure for every endpoint of the top (runs/top_route_fifth.rst); it costs about 8,000 hold buffers. The repair after routing takes a failing path off the ones that sit on its stem, but the tree stage still puts them there.
