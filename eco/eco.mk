@@ -53,9 +53,9 @@ ECO_TOP_SIGNOFF_VARS = -D eco=$(ECO_OUT) -D top_start=$(ECO_TOP_START)
 ECO_FILES = 6_final.odb 6_final.gds 6_final.v 6_final.sdc 6_final.spef 6_final.def
 
 .PHONY: eco eco-slice-start-parasitics eco-top-start-parasitics eco-slice eco-slice-parasitics eco-slice-views \
-	eco-top eco-top-parasitics eco-touched eco-touched-selftest
+	eco-top-start-flat eco-top eco-top-parasitics eco-touched eco-touched-selftest
 
-eco: eco-slice eco-slice-parasitics eco-slice-views eco-top-start-parasitics eco-top eco-touched
+eco: eco-slice eco-slice-parasitics eco-slice-views eco-top-start-parasitics eco-top-start-flat eco-top eco-touched
 
 # Sign-off's parasitics of the 920 MHz databases
 eco-slice-start-parasitics:
@@ -125,17 +125,34 @@ eco-slice-views:
 	cmp $(ECO_VIEWS)/dje_slice.lef $(ECO_START_VIEWS)/dje_slice.lef
 	@echo "eco: the ECO slice's LEF equals $(ECO_START_VIEWS)/dje_slice.lef"
 
+# Flat timing of the start database with the ECO slice, and the views' input checks raised to it
+# write_timing_model leaves the timing derates out of the views, so that their input checks read up to 28 ps more
+# setup slack than flat timing (signoff_run15's 960 MHz top: -8.74 ps flat on u_slice0/replay_enable, where the
+# views read +19.2 ps). The round times with the views and these corrections (eco/view_corrections.py).
+ECO_START_FLAT ?= $(ECO_WORK)/start_flat
+ECO_VIEW_CORRECTIONS ?= $(ECO_WORK)/view_corrections.tcl
+
+eco-top-start-flat:
+	rm -rf $(ECO_START_FLAT) $(ECO_VIEW_CORRECTIONS)
+	DJE_CLK_PERIOD=$(ECO_PERIOD) python3 scripts/flat_timing.py --top $(ECO_TOP_START_SIGNOFF) \
+		--slice $(ECO_SLICE_SIGNOFF) --views $(ECO_VIEWS) --modes func --jobs $(ECO_FLAT_JOBS) \
+		--out $(ECO_START_FLAT) --table-only
+	python3 eco/view_corrections.py --table $(ECO_START_FLAT)/groups.txt --groups $(ECO_START_FLAT)/pin_groups.txt \
+		--slow $(ECO_VIEWS)/dje_slice_SS.lib --fast $(ECO_VIEWS)/dje_slice_FF.lib --out $(ECO_VIEW_CORRECTIONS)
+
 # The top's round reads the ECO slice's views, and its GDS merges the ECO slice under renamed via cells
 # Its final report sets the mesh layers' resistance but applies no clock trim: the start database holds the swaps.
 ECO_SLICE_LAYOUT ?= $(ECO_OUT)/dje_slice/6_final.gds
 ECO_SLICE_GDS = $(ECO_WORK)/slice/dje_slice.gds
 
 eco-top:
+	test -s $(ECO_VIEW_CORRECTIONS)
 	mkdir -p $(dir $(ECO_SLICE_GDS))
 	$(or $(KLAYOUT_CMD),klayout) -zz -rd in_gds=$(ECO_SLICE_LAYOUT) -rd out_gds=$(ECO_SLICE_GDS) \
 		-rd prefix=dje_slice_ -r flow/scripts/slice_gds_vias.py
 	$(call eco_round,malaga_dje,$(ECO_TOP_START),$(ECO_TOP_START_SPEF),constraints/malaga_dje.sdc,$(ECO_TOP_DONT_USE),\
 		SLICE_ABSTRACT=$(abspath $(ECO_VIEWS)) SLICE_GDS=$(abspath $(ECO_SLICE_GDS)) DJE_ECO_REROUTE_NETS='$(ECO_TOP_REROUTE)' \
+		DJE_ECO_VIEW_CORRECTIONS=$(abspath $(ECO_VIEW_CORRECTIONS)) \
 		PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/top_layer_rc.tcl \
 		DJE_ECO_REROUTE_REPORT='$(ECO_TOP_REROUTE_REPORT)')
 

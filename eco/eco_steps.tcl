@@ -85,6 +85,34 @@ proc eco_parasitics {} {
   }
 }
 
+# Raise the slice views' input checks by the difference from flat timing, from the file of eco/view_corrections.py
+# The checks are set on the timing graph, so they stay through later readings of the constraints and parasitics.
+# The 960 MHz round always names the file (eco/eco.mk); the 920 MHz flow's repair after routing, which runs the
+# same round, names none and times with the views as written.
+proc eco_view_corrections {} {
+  if {![info exists ::env(DJE_ECO_VIEW_CORRECTIONS)] || $::env(DJE_ECO_VIEW_CORRECTIONS) eq ""} {
+    puts "eco: the views' checks as written, since DJE_ECO_VIEW_CORRECTIONS is not set"
+    return
+  }
+  set file $::env(DJE_ECO_VIEW_CORRECTIONS)
+  if {![file exists $file]} {
+    error "eco: the view corrections $file do not exist"
+  }
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set count 0
+  foreach line [split $text \n] {
+    if {[string match "set_assigned_check *" $line]} {
+      eval $line
+      incr count
+    } elseif {[string match "# u_slice*" $line]} {
+      puts "eco: view check raised: [string range $line 2 end]"
+    }
+  }
+  puts "eco: $count view checks raised to flat timing's from $file"
+}
+
 proc eco_report {label} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]

@@ -21,6 +21,9 @@ eco_constraints func
 eco_parasitics
 eco_constraints func
 eco_parasitics
+eco_report "with the views as written"
+# Raise the views' input checks to flat timing's (eco/view_corrections.py): the views leave out the derates
+eco_view_corrections
 eco_report "before the round"
 eco_worst_paths "before the round"
 

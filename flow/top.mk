@@ -121,8 +121,7 @@ top-final: top-slice-gds
 # miss, or its final report a router violation, and keeps the routed database if the round fails. The decision
 # read the flow's final report until signoff_run13, whose +13.3 ps of setup was -3.2 ps at sign-off. The round
 # also takes failing paths off hold buffers that their stem's other loads need (eco_split_hold_stems in
-# eco/eco_steps.tcl), and puts a repeater halfway along a failing path's wire of over 20 ps, which the placement's
-# estimate does not show (eco_repeat_long_wires). The outcome is in
+# eco/eco_steps.tcl). The outcome is in
 # build/topflow/malaga_dje_repair_status.txt (flow/scripts/repair_if_needed.sh).
 TOP_REPAIR_PERIOD ?= 1086.9
 TOP_REPAIR_HOLD_MARGIN ?= 5

@@ -355,6 +355,9 @@ def main():
     parser.add_argument("--time-limit", type=int, default=3600, help="seconds for each session")
     parser.add_argument("--min-slack", type=float, default=0.0, help="least slack in ps, raised only by the self-test")
     parser.add_argument("--link-only", action="store_true", help="link the netlists and stop")
+    parser.add_argument("--table-only", action="store_true",
+                        help="make the pin group table of the top and pass once it is made, whatever the slack; "
+                        "for the ECO round, which starts from a database that misses the ECO period")
     parser.add_argument("--selftest", action="store_true", help="run on damaged inputs, each of which must fail")
     args = parser.parse_args()
 
@@ -366,6 +369,8 @@ def main():
         if args.link_only:
             link_check(args, out)
             return 0
+        if args.table_only and not (args.top and "func" in args.modes and {"SS", "FF"} <= set(args.corners)):
+            raise CheckError("--table-only needs --top and the func mode at SS and FF")
 
         # Check every input before the first session
         liberty = {}
@@ -409,6 +414,10 @@ def main():
 
     # Summarize
     lines, failures = judge(results, args.min_slack)
+    if args.table_only:
+        # The slack does not decide here, but a session that did not run does
+        failures = [f"{mode} {corner}: {found}" for (mode, corner), found in results.items()
+                    if isinstance(found, CheckError)]
     if views:
         (out / "groups.txt").unlink(missing_ok=True)
         try:
@@ -428,6 +437,9 @@ def main():
         say(f"FAIL: {failure}")
     if failures:
         return 1
+    if args.table_only:
+        say(f"PASS: the pin group table is made, {out / 'groups.txt'}; its slack was not judged")
+        return 0
     say(f"PASS: every mode and corner meets timing, reports in {out}")
     return 0
 

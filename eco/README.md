@@ -3,7 +3,7 @@
 The ECO raises clk from 1086.9 ps to 1041.7 ps on the routed 920 MHz database of each level, by Vt swaps, resizing and buffers alone. You run it from the repository's root, the slice first:
 
     make -f eco/eco.mk eco-slice eco-slice-parasitics eco-slice-views
-    make -f eco/eco.mk eco-top-start-parasitics eco-top
+    make -f eco/eco.mk eco-top-start-parasitics eco-top-start-flat eco-top
     make -f eco/eco.mk eco-touched eco-touched-selftest
     make -f eco/eco.mk eco-check-slvt eco-check-scan
     signoff run signoff/dje_slice_eco.toml
@@ -18,6 +18,7 @@ Every input is a variable of eco/eco.mk with a default (ECO_SLICE_START, ECO_TOP
 | eco-slice-parasitics | sign-off's parasitics of the ECO slice, in build/eco/signoff/dje_slice_parasitics |
 | eco-slice-views | build/eco/abstract: dje_slice.lef (which must equal the 920 MHz one), dje_slice_SS/TT/FF.lib, dje_slice_clock_*.txt |
 | eco-top-start-parasitics | sign-off's parasitics of the 920 MHz top, in build/eco/signoff/malaga_dje_start |
+| eco-top-start-flat | flat timing of the 920 MHz top with the ECO slice at 1041.7 ps, with its table of slack by slice pin group (build/eco/work/start_flat), and build/eco/work/view_corrections.tcl from it (eco/view_corrections.py) |
 | eco-top | build/eco/malaga_dje/6_final.* and eco_round.txt |
 | eco-touched | the touched count of each level, which fails over 4% |
 | eco-touched-selftest | the count on a copy of the slice with 5% of its cells swapped, which must fail |
@@ -30,7 +31,9 @@ The reset simulation runs on the RTL, which the ECO does not change, so `make ch
 
 ## A round
 
-A round (eco/slice_round.tcl, eco/top_round.tcl, with the steps in eco/eco_steps.tcl) times func at SS and FF on sign-off's parasitics, with both corners loaded and the period from DJE_CLK_PERIOD. It swaps LVT to SLVT on the failing paths first, then resizes, and buffers only what still fails. The top repairs slew before the setup edits, where there is a violation, with margins of its own (ECO_SLEW_MARGIN 15%, ECO_CAP_MARGIN 10%), not the flow's, which cover a whole estimate. At the top, the swaps run a second time with the budgets of clk counted from the top's register nearest the mean arrival over every level (eco_flat_reference_pin): sign-off's SDC counts them from the register nearest the mean of the registers it sees, and with the slices as views their 17,808 registers, which sit about 30 ps later than the top's own at SS, are not among them, so flat timing gives the inputs of clk that much less of their budget (runs/eco_top_fourth.rst). Where swaps do not reach the margin there, that pass resizes too; every later step, hold above all, times with sign-off's budgets. Hold is repaired at FF in func, and shift hold is read afterwards. Only the cells with new pins are legalized, and the nets of touched cells and the nets whose M1 or M2 wires cross them lose their wires.
+A round (eco/slice_round.tcl, eco/top_round.tcl, with the steps in eco/eco_steps.tcl) times func at SS and FF on sign-off's parasitics, with both corners loaded and the period from DJE_CLK_PERIOD. It swaps LVT to SLVT on the failing paths first, then resizes, and buffers only what still fails. The top repairs slew before the setup edits, where there is a violation, with margins of its own (ECO_SLEW_MARGIN 15%, ECO_CAP_MARGIN 10%), not the flow's, which cover a whole estimate. At the top, the swaps run a second time with the budgets of clk counted from the top's register nearest the mean arrival over every level (eco_flat_reference_pin): sign-off's SDC counts them from the register nearest the mean of the registers it sees, and with the slices as views their 17,808 registers, which sit about 30 ps later than the top's own at SS, are not among them, so flat timing gives the inputs of clk that much less of their budget (runs/eco_top_fourth.rst). Where swaps do not reach the margin there, that pass resizes too; every later step, hold above all, times with sign-off's budgets.
+
+The top's round also raises the slice views' input checks to flat timing's before its first edit (eco_view_corrections). The views come from OpenSTA's write_timing_model, which leaves out the timing derates: a view of the slice written with the 5% OCV derates and one written without them came out the same, so a view's setup and hold values are those of the slice's paths without OCV, while sign-off and flat timing derate every cell and wire inside the slice. eco-top-start-flat times the start database flat with the ECO slice's netlist and parasitics and, for each slice placement and pin group, with the views; where the views read more slack, eco/view_corrections.py writes a set_assigned_check for each pin of that group with the view's value plus the difference, setup at the slow corner and hold at the fast corner. Where the views read less slack, and at output pins, whose arcs are delays, the views stay as written. On signoff_run15's top the setup differences were 7 to 40 ps, the largest at the scan inputs and at replay_enable (26.5 to 28.1 ps), and the hold differences 3 to 30 ps (runs/eco_view_corrections.rst). Sign-off itself reads the views as written; the corrections only tighten the round's own targets. Hold is repaired at FF in func, and shift hold is read afterwards. Only the cells with new pins are legalized, and the nets of touched cells and the nets whose M1 or M2 wires cross them lose their wires.
 
 The router rips up every regular net of a loaded database, so a plain detailed_route on a routed level takes as long as its first routing. The round therefore routes only the nets that lost their wires: every other net is made special for the router's run, with its wire detached, its cell pins disconnected and its guides kept aside, and its shapes within 2 um of the guides to route (the wire's own segments and patches, read with dbWirePathItr, and its vias) are copied into special wires, which the router holds fixed. Everything is put back after the router.
 
