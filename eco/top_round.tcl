@@ -54,9 +54,10 @@ eco_report "with the budgets of clk from the mean over every level"
 # Take the failing paths off hold buffers that other loads of their stem need (eco_split_hold_stems)
 set ::eco_split_nets [eco_split_hold_stems $setup_margin]
 eco_report "after the loads were taken off hold buffers, budgets of clk from the mean over every level"
-# Repeat the long wires of the failing paths (eco_repeat_long_wires): over 20 ps of wire from one driver to one
-# load, about the delay of a buffer stage here, a repeater halfway gains more than it costs
-lappend ::eco_split_nets {*}[eco_repeat_long_wires $setup_margin 20]
+# Repeat the long wires of the failing paths (eco_repeat_long_wires): over 50 ps of wire from one driver to one
+# load, twice the delay of a buffer stage here, or over 20 ps with an edge of over 100 ps at the load, a repeater
+# halfway gains more than it costs
+lappend ::eco_split_nets {*}[eco_repeat_long_wires $setup_margin 50 20 100]
 eco_report "after the long wires were repeated, budgets of clk from the mean over every level"
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -verbose
 eco_report "after the Vt swaps, budgets of clk from the mean over every level"
@@ -71,7 +72,7 @@ eco_constraints func
 eco_parasitics
 eco_report "after the repair against both references, with sign-off's budgets"
 lappend ::eco_split_nets {*}[eco_split_hold_stems $setup_margin]
-lappend ::eco_split_nets {*}[eco_repeat_long_wires $setup_margin 20]
+lappend ::eco_split_nets {*}[eco_repeat_long_wires $setup_margin 50 20 100]
 eco_report "after the long wires were repeated, with sign-off's budgets"
 
 # Repair slew and capacitance ahead of the other setup edits, which then time the new buffers
