@@ -344,4 +344,13 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - SIGNOFF PASS on all four configurations; no repair after routing needed; skew 150.5 ps; --release passes on all four: release 1.0
      - 6,347.2
 
+   * - `eco_view_corrections <eco_view_corrections.rst>`_
+     - the 960 MHz round on signoff_run15's databases with the slice views' input checks raised to flat timing's, and the long-wire repeater rule of a6b169e, by hand
+     - +11.0 (sign-off, 1041.7 ps); flat -19.33 at the start, +2.31 after (try 1: -7.53)
+     - 0
+     - +15.3 (sign-off), flat +7.35
+     - 0
+     - SIGNOFF PASS, 31 checks; 21 cells touched (0.05%); routed clean in two runs
+     - 6,347.6
+
 Runs that decided something without a layout: `mutants_part_select <mutants_part_select.rst>`_ (the bench through the Yosys path) `placement_check <placement_check.rst>`_ (the largest dictionary that always places), `tests_mutants <tests_mutants.rst>`_ (the bench against the mutant survivors, and two timing dependencies) and `top_drc_via_clash <top_drc_via_clash.rst>`_ (the M6 bends made by the GDS merge) and `view_flat_difference <view_flat_difference.rst>`_ (the slice views against flat timing at every slice pin group).
