@@ -34,6 +34,8 @@ SLICE_CLOCK_SLEW ?= SS 25 TT 20 FF 16
 # Slew at the slice's data inputs that each corner's view is written for, and the limit that the views set on them
 SLICE_INPUT_SLEW ?= SS 60 TT 40 FF 0
 SLICE_MAX_TRANSITION ?= 60
+# 1: the slice views' setup and hold values at the data inputs carry the 5% derates (flow/scripts/views.tcl)
+SLICE_VIEW_DERATED_CHECKS ?= 1
 
 # Slice abstract: the LEF once, and the Liberty of each corner in a session of its own
 SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -42,7 +44,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DJE_VIEW_ODB=$(abspath $(SLICE_ABSTRACT))/slice.odb DJE_VIEW_STAGE=$(notdir $(SLICE_ODB)) \
 	DJE_VIEW_DIR=$(abspath $(SLICE_ABSTRACT)) DJE_VIEW_SDC=constraints/dje_slice.sdc \
 	DJE_VIEW_CLOCK_SLEW='$(SLICE_CLOCK_SLEW)' DJE_VIEW_INPUT_SLEW='$(SLICE_INPUT_SLEW)' \
-	DJE_VIEW_MAX_TRANSITION=$(SLICE_MAX_TRANSITION) \
+	DJE_VIEW_MAX_TRANSITION=$(SLICE_MAX_TRANSITION) DJE_VIEW_DERATED_CHECKS=$(SLICE_VIEW_DERATED_CHECKS) \
 	$(if $(SLICE_SPEF_DIR),DJE_VIEW_SPEF_DIR=$(abspath $(SLICE_SPEF_DIR)))
 
 top-abstract:

@@ -142,6 +142,67 @@ Sign-off of try 2
 and record among them. Setup +11.0 ps at 1041.7 ps, hold +15.3 ps, port skew of clk 31.2 ps, IR 0.539% (VDD) and
 0.329% (VSS), power 103.7 mW, cell area 6,347.6 um2; DRC 3 of 3, LVS, routing and gatesim pass.
 
+Views with the derates in their checks
+--------------------------------------
+
+flow/scripts/views.tcl now gives the input checks the derates itself (SLICE_VIEW_DERATED_CHECKS = 1 in flow/top.mk,
+the default): in each view's session, after write_timing_model, it sets an input delay of 0 on clk at every data
+input, reads each pin's setup and hold slack by edge with the constraints' derates and again after
+unset_timing_derate, and adds the difference to the pin's setup_rising and hold_rising values. It stops if the
+level has another clock than clk, or if no check was changed. The ECO slice's views written so (``make -f
+flow/top.mk top-abstract`` with the ECO slice and its sign-off parasitics, 2,216 checks changed in each corner; the
+LEF is the same) were compared with flat timing on try 2's top, by the pin group table of scripts/flat_timing.py
+(difference views less flat; positive is optimistic):
+
+.. list-table:: Views against flat timing at the slice's input groups, ps, over the four placements
+   :header-rows: 1
+
+   * - group
+     - setup, views as written
+     - setup, derated checks
+     - hold, views as written
+     - hold, derated checks
+   * - ld_*
+     - +7.04 to +11.94
+     - -6.16 to -2.52
+     - +4.24 to +6.42
+     - -5.78 to -3.15
+   * - prb_*
+     - +12.44 to +13.61
+     - -8.21 to -7.04
+     - +2.81 to +7.91
+     - -6.56 to -2.91
+   * - replay_enable
+     - +26.47 to +27.73
+     - -9.35 to -8.09
+     - +9.16 to +9.94
+     - -4.01 to -3.24
+   * - req_credit
+     - +12.47 to +12.76
+     - -7.91 to -7.62
+     - +7.63 to +7.85
+     - -2.53 to -2.31
+   * - rst_n
+     - +21.34 to +23.17
+     - -9.11 to -7.28
+     - +8.23 to +9.06
+     - -4.09 to -3.26
+   * - rtn_*
+     - +7.10 to +9.71
+     - -10.62 to -7.96
+     - +5.91 to +7.23
+     - -4.24 to -2.86
+   * - scan_*
+     - +37.98 to +39.19
+     - +18.22 to +19.87
+     - -13.72 to +29.88
+     - -25.13 to +18.84
+
+Every functional input group goes from optimistic to 2 to 11 ps pessimistic. The scan inputs stay optimistic in
+func (where scan_en is held at 0 and they have over 180 ps of slack); that was not examined further. The output
+groups do not change. The change reaches the 920 MHz top's flow through its slice views, and no whole run has used
+it; the round's corrections stay, and with these views they would raise only the scan inputs' checks.
+
 What stays open
 ---------------
 
@@ -150,10 +211,9 @@ What stays open
 - The corrections take each group's worst difference for every pin of the group, from the start database; the
   round's edits change the top's part of the paths, not the slice, so the differences hold, but a pin of a large
   group can be corrected by more or less than its own difference.
-- The views themselves still leave out the derates, and sign-off of the top reads them as written. Writing checks
-  with the derates into the views (from each input pin's derated slack in the view's session) would make the top's
-  sign-off and its flow's repairs see what flat timing sees, at both revisions; it changes the 920 MHz revision's
-  top, so it waits for a whole run.
+- The views with derated checks (above) are in the flow since this section was written, but no whole run
+  has used them; signoff_run15 and signoff_run16 used the views as written. The top's own hand-off views, which
+  have two clocks, are still written without the derates.
 - At the output pins the views read less setup slack than flat timing (25 to 62 ps) and more hold slack (15 to
   30 ps, and 91 to 94 ps at the idle pins). Flat hold at 960 MHz passes by 7.35 ps, so nothing fails there now, but
   the round does not correct those arcs.

@@ -94,6 +94,76 @@ if {[info exists ::env(DJE_VIEW_MAX_TRANSITION)]} {
   close $handle
   puts "Views: max_transition $::env(DJE_VIEW_MAX_TRANSITION) ps on $count input pins and buses"
 }
+# Give the input checks the derates that write_timing_model leaves out
+# write_timing_model writes each check from the slice's paths without the constraints' derates (a view written with
+# and one written without them are the same), so the views read 7 to 40 ps more setup slack at the slice inputs
+# than flat timing (runs/eco_view_corrections.rst). For each data input, the slack at the pin with an input delay
+# of 0 on clk is read with the derates and again without them; the difference, for each edge, is added to the pin's
+# setup and hold values. Only for a level with the one clock clk, as the slice (DJE_VIEW_DERATED_CHECKS).
+if {[info exists ::env(DJE_VIEW_DERATED_CHECKS)] && $::env(DJE_VIEW_DERATED_CHECKS)} {
+  if {[llength [all_clocks]] != 1 || [get_full_name [all_clocks]] ne "clk"} {
+    error "views.tcl: derated checks need a level whose one clock is clk, not [get_full_name [all_clocks]]"
+  }
+  set data_inputs [get_ports -filter "direction == input && name != clk" *]
+  set_input_delay 0 -clock [get_clocks clk] $data_inputs
+  proc view_slacks {ports} {
+    set slacks {}
+    foreach port $ports {
+      set name [get_full_name $port]
+      foreach key {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+        dict set slacks $name $key [get_property $port $key]
+      }
+    }
+    return $slacks
+  }
+  set derated [view_slacks $data_inputs]
+  unset_timing_derate
+  set plain [view_slacks $data_inputs]
+  set handle [open $views/${name}_$corner.lib]
+  set text [read $handle]
+  close $handle
+  set count 0
+  set out {}
+  set position 0
+  foreach {whole start} [regexp -all -inline -indices {\n\s*pin\("([^"]+)"\)} $text] {
+    set pin [string range $text {*}$start]
+    lappend out [string range $text $position [lindex $whole 1]]
+    set position [expr {[lindex $whole 1] + 1}]
+    if {![dict exists $derated $pin]} continue
+    # The pin's group reaches to the next pin or bus
+    set rest [string range $text $position end]
+    if {[regexp -indices {\n\s*(pin|bus)\(} $rest next]} {
+      set body [string range $rest 0 [lindex $next 0]-1]
+    } else {
+      set body $rest
+    }
+    set length [string length $body]
+    foreach {kind role} {setup max hold min} {
+      foreach edge {rise fall} {
+        set a [dict get $derated $pin slack_${role}_$edge]
+        set b [dict get $plain $pin slack_${role}_$edge]
+        if {![string is double -strict $a] || ![string is double -strict $b]} continue
+        set delta [expr {$b - $a}]
+        if {$delta <= 0} continue
+        set pattern "(timing_type : ${kind}_rising;.*?${edge}_constraint\\(scalar\\) \\\x7b\\s*values\\(\")(\[-0-9.\]+)(\")"
+        if {[regexp $pattern $body -> head value tail]} {
+          regsub $pattern $body "\\1[format %.5f [expr {$value + $delta}]]\\3" body
+          incr count
+        }
+      }
+    }
+    lappend out $body
+    set position [expr {$position + $length}]
+  }
+  lappend out [string range $text $position end]
+  set handle [open $views/${name}_$corner.lib w]
+  puts -nonewline $handle [join $out ""]
+  close $handle
+  if {!$count} {
+    error "views.tcl: no input check of ${name}_$corner.lib was given the derates"
+  }
+  puts "Views: $count input checks given the derates"
+}
 puts "Views: wrote ${name}_$corner.lib"
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$name.lef
