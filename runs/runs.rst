@@ -353,4 +353,13 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - SIGNOFF PASS, 31 checks; 21 cells touched (0.05%); routed clean in two runs
      - 6,347.6
 
+   * - `signoff_run16 <signoff_run16.rst>`_
+     - make signoff at a6b169e, resumed in signoff_run15's build folder: the top from synthesis, both ECO rounds with the view corrections, all four sign-off runs, 249 minutes
+     - slice +28.6, top +34.0; 960 MHz top +13.4; flat +7.78 and -1.33
+     - 0 (sign-off)
+     - slice +6.9, top +15.0
+     - 0
+     - SIGNOFF PASS on all four configurations; skew 171.2 ps; 960 MHz flat misses on one input budget; --release not run
+     - 6,339.9
+
 Runs that decided something without a layout: `mutants_part_select <mutants_part_select.rst>`_ (the bench through the Yosys path) `placement_check <placement_check.rst>`_ (the largest dictionary that always places), `tests_mutants <tests_mutants.rst>`_ (the bench against the mutant survivors, and two timing dependencies) and `top_drc_via_clash <top_drc_via_clash.rst>`_ (the M6 bends made by the GDS merge) and `view_flat_difference <view_flat_difference.rst>`_ (the slice views against flat timing at every slice pin group).

@@ -17,7 +17,12 @@ One `make signoff` from an empty build folder, at one commit, gives SIGNOFF PASS
 - The 960 MHz top (malaga_dje_eco) gives SIGNOFF PASS (31 checks, frozen and record among them): setup +11.0 ps at 1041.7 ps, hold +15.3 ps, port skew of clk 31.2 ps (at most 52.1 ps), IR 0.539% (VDD) and 0.329% (VSS), power 103.7 mW, DRC and LVS clean. Its round touched 11 cells (5 swapped, 4 hold buffers replaced, 2 added: 0.02% of 45,923) and routed clean in its second run.
 - The project's scripts on signoff_run15: flat timing across the hierarchy passes at 920 MHz (setup +6.99 ps, hold +7.35 ps); at 960 MHz it fails by 8.74 ps on one endpoint (u_merge.issue_history[1] into u_slice0 through its pin replay_enable, where the slice's view reads 28 ps more slack than flat timing), with hold +7.35 ps. The reset simulation, the scan shift through every chain of both levels at both revisions, the SLVT share (920 MHz: slice 1.38%, top 1.53%; 960 MHz: slice 1.53%, top 1.55%), the floorplan figures and the touched count pass, and every self-test fails its damaged input. The clock check fails on skew: 150.5 ps over every level against 100 ps (insertion 575.3 ps, met); it stands in signoff/pending.
 - Hand-off: `make handoff-920` and `make handoff-960` both ran in signoff_run15 (build/handoff/920mhz, build/handoff/960mhz).
-- After the run, commit 6427b87 adds a repeater on a failing path's long wire to the top's repair after routing (runs/top_repair_long_wires.rst). Run by hand on signoff_run14's top, it took flat timing from -1.28 to +15.07 ps at 920 MHz and from -21.55 to -12.29 ps at 960 MHz. No whole run has used it yet.
+
+### After release 1.0
+
+- The 960 MHz round now raises the slice views' input checks to flat timing's before its first edit (commit 9b8f63f, stage eco_top_start_flat, eco/view_corrections.py), and the top's long-wire repeater takes only a wire of over 50 ps, or over 20 ps into an edge of over 100 ps, and only where its endpoint gains (commit a6b169e). The cause: write_timing_model leaves the derates out of the views, so their input checks read 7 to 40 ps more setup slack than flat timing (runs/eco_view_corrections.rst). By hand on signoff_run15's databases, the round took flat timing at 960 MHz from -8.74 ps to +2.31 ps (hold +7.35 ps), touched 21 cells (0.05%), and the top passed sign-off (SIGNOFF PASS, 31 checks, setup +11.0 ps).
+- signoff_run16 (runs/signoff_run16.rst) is `make signoff` at a6b169e resumed in signoff_run15's build folder, from 14:24 to 18:33 (249 minutes). The stage runner kept only the slice's stages up to routing (their inputs had not changed) and ran everything else again: the slice's final stage (the same database), the whole top from synthesis, both ECO rounds, all four sign-off runs, the project's checks and both hand-offs. The checkout moved from 9b8f63f to a6b169e at 15:42, during the top's detailed routing; the two commits differ only in eco/eco_steps.tcl and eco/top_round.tcl, which only the later stages top_final and eco_top run. Results: SIGNOFF PASS on all four configurations. The 920 MHz top passes with 30 checks (setup +34.0 ps, hold +15.0 ps, port skew 20.9 ps, IR 0.519%/0.315%, power 100.98 mW) and needed no repair after routing; flat timing at 920 MHz passes (+7.78 ps setup, +7.35 ps hold). The 960 MHz top passes with 31 checks (setup +13.4 ps, hold +15.0 ps, IR 0.540%/0.328%, power 103.68 mW; 16 cells touched, 0.03%; routed clean in its third run). Flat timing at 960 MHz misses by 1.33 ps on one dictionary data input (s_axis_dict_tdata[71]), whose budget the round counts from a register 15.0 ps earlier than flat timing does; the replay_enable paths pass (+51.57 ps). Skew over every level is 171.2 ps (insertion 586.3 ps). Scan, SLVT (1.38%/1.49%, 1.53%/1.53%), floorplan, touched count and both hand-offs pass. `signoff run --release` was not run on it.
+- Commit 154ea04 writes the slice views with the derates in their input checks (flow/scripts/views.tcl): measured on signoff_run15's ECO slice, the functional input groups go from 7 to 28 ps optimistic to 2 to 11 ps pessimistic against flat timing. It changes the 920 MHz top's flow through the views, and no whole run has used it.
 
 | item | state |
 |---|---|
@@ -36,6 +41,7 @@ One `make signoff` from an empty build folder, at one commit, gives SIGNOFF PASS
 | flat timing, insertion and skew over every level | 920 MHz: flat setup +6.99 ps, hold +7.35 ps (pass); 960 MHz: flat setup -8.74 ps (1 endpoint), hold +7.35 ps; insertion 575.3 ps (met), skew 150.5 ps (not met); the views and flat timing are compared at every slice pin group in each run's flat_timing log |
 | make signoff | signoff_run15: from an empty build folder at 0535cd6, every stage of both revisions, 323 minutes, no resumption |
 | release 1.0 | commit 0535cd6, from signoff_run15: SIGNOFF PASS and `signoff run --release` passes on all four configurations; misses: skew over every level, flat timing at 960 MHz |
+| after release 1.0 | signoff_run16 at a6b169e (resumed in signoff_run15's build folder): SIGNOFF PASS on all four configurations; flat timing at 960 MHz -1.33 ps (1 endpoint), skew 171.2 ps; the derated slice views (154ea04) not yet in a run |
 | hand-off views | `make handoff-920` and `make handoff-960` built in signoff_run15 |
 | 960 MHz ECO | slice: SIGNOFF PASS; top: SIGNOFF PASS (31 checks) (signoff_run15), `signoff run --release` passes at both; flat timing flat setup -8.74 ps (1 endpoint), hold +7.35 ps |
 
@@ -78,12 +84,12 @@ The ECO (eco/, eco/README.md) works on a copy of each level's routed 920 MHz dat
 
 ## Open items
 
-- Skew over every level is 150.5 ps against 100 ps (signoff_run15), after three recorded attempts (top_eco_trial, clock_trees_second, clock_trees_third); the best was 128.9 ps. Insertion is met (575.3 ps). Pending row clock_insertion_skew.
-- Flat timing across the hierarchy at 960 MHz: -8.74 ps on 1 endpoint (signoff_run15), u_merge.issue_history[1] to u_slice0/u_replay.replay_starved. The top's part of the path is six placement buffers and a wire buffer (BUFx2 to BUFx10, 36 to 59 ps each) into the slice pin replay_enable, and the slice's part a 91 ps hold buffer and a BUFx2 driving 28 loads. The slice's view reads 28 ps more setup slack at that pin than flat timing, so the ECO round, which times with the views, leaves the path alone. Pending row flat_timing; at 920 MHz flat timing passes (+6.99 ps). What the path calls for, the top's buffer string sized against flat timing, is not in the round.
-- The top differs from run to run at the same scripts, while the slice repeats byte for byte. signoff_run15's top was placed, cell for cell, as signoff_run14's, but its global placement database differs in a part that the comparisons do not read, and the repair at placement then gave two new buffers swapped net ids; the global router, which takes nets in id order, routed differently from there on (runs/signoff_run15.rst, "Repeatability"). The step that differs did not recur in three tries by hand, so its cause is not found.
-- Flat timing at 960 MHz and the long-wire repeater of 6427b87: the repeater has run only by hand on signoff_run14's top (runs/top_repair_long_wires.rst), not in a whole run.
+- Skew over every level is 150.5 ps against 100 ps in release 1.0 (signoff_run15) and 171.2 ps in signoff_run16, after three recorded attempts (top_eco_trial, clock_trees_second, clock_trees_third); the best was 128.9 ps. Insertion is met (575.3 ps, 586.3 ps). With the latest sink near 575 ps, OCV alone spreads early from late arrivals by about 72 ps, and each slice spreads by about 35 ps inside, so the target needs a shorter and tighter tree at both levels. Pending row clock_insertion_skew.
+- Flat timing across the hierarchy at 960 MHz: -8.74 ps on 1 endpoint in release 1.0 (signoff_run15), u_merge.issue_history[1] into u_slice0's pin replay_enable, where the views read 28 ps too much slack because they leave out the derates. The round's view corrections (9b8f63f) mend that path: +2.31 ps flat by hand on signoff_run15's databases, and the replay_enable paths pass in signoff_run16 (+51.57 ps). signoff_run16 misses by 1.33 ps on another endpoint, the dictionary data input s_axis_dict_tdata[71]: the round counts the inputs' budgets from the top's latest register (531.8 ps), since all the top's registers sit before the mean over every level, while flat timing counts them from a slice register at that mean (546.8 ps). The round needs that arrival, not the nearest top register; not written. Pending row flat_timing; at 920 MHz flat timing passes (+6.99 ps in signoff_run15, +7.78 ps in signoff_run16).
+- The top differs from run to run at the same scripts, while the slice repeats byte for byte (signoff_run16's top, rebuilt from the same inputs but for the ECO scripts, which its flow stages do not run before the repair after routing, came out with 45,886 cells against 45,923 and a skew of 171.2 ps against 150.5 ps). signoff_run15's top was placed, cell for cell, as signoff_run14's, but its global placement database differs in a part that the comparisons do not read, and the repair at placement then gave two new buffers swapped net ids; the global router, which takes nets in id order, routed differently from there on (runs/signoff_run15.rst, "Repeatability"). The step that differs did not recur in three tries by hand, so its cause is not found.
+- The long-wire repeater (6427b87, limited in a6b169e) ran in signoff_run16's round but found no wire to repeat there; where it did repeat, by hand, the rule of a6b169e was needed to keep it from costing more than it gained (runs/eco_view_corrections.rst).
 - The hold margin of 45 ps is one figure for every endpoint of the top (runs/top_route_fifth.rst); it costs about 8,000 hold buffers. The repair after routing takes a failing path off the ones that sit on its stem, but the tree stage still puts them there.
-- The views are optimistic by 7 to 40 ps on slice inputs and pessimistic by 26 to 62 ps on outputs in setup against flat timing (signoff_run15) (the pin group table of each run's flat timing; runs/view_flat_difference.rst). The view's setup arc at replay_enable is a single value (232.7 ps rise, 244.4 ps fall), not a table over the input edge. Sign-off of the top rests on the views, and flat timing counts the port budgets from a later register than sign-off (runs/eco_top_fourth.rst).
+- The views are optimistic by 7 to 40 ps on slice inputs and pessimistic by 25 to 62 ps on outputs in setup against flat timing (signoff_run15, signoff_run16) (the pin group table of each run's flat timing; runs/view_flat_difference.rst). At the inputs the cause is that write_timing_model leaves the derates out (runs/eco_view_corrections.rst); commit 154ea04 writes the derates into the slice views' input checks, which measured 2 to 11 ps pessimistic at the functional inputs (the scan inputs stay 18 to 20 ps optimistic in func), but no whole run has used it, and the top's hand-off views are still written without them. At the outputs the views read 15 to 30 ps more hold slack than flat timing, which flat hold (+7.35 ps) still covers. Sign-off of the top rests on the views, and flat timing counts the port budgets from a later register than sign-off (runs/eco_top_fourth.rst).
 - The bench's two mutants that no port can see are proved only by the project's own formal runs (tests/formal), which are not in CI.
 - Verilator 5.046 truncates the negative start index of a part-select that Yosys writes (runs/mutants_part_select.rst); netlists for gate-level simulation need the same care.
 
