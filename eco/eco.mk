@@ -128,7 +128,8 @@ eco-slice-views:
 # Flat timing of the start database with the ECO slice, and the views' input checks raised to it
 # write_timing_model leaves the timing derates out of the views, so that their input checks read up to 28 ps more
 # setup slack than flat timing (signoff_run15's 960 MHz top: -8.74 ps flat on u_slice0/replay_enable, where the
-# views read +19.2 ps). The round times with the views and these corrections (eco/view_corrections.py).
+# views read +19.2 ps). The round times with the views and these corrections (eco/view_corrections.py), and counts
+# the budgets of clk from flat timing's reference arrival (references.txt, eco_flat_reference_offset).
 ECO_START_FLAT ?= $(ECO_WORK)/start_flat
 ECO_VIEW_CORRECTIONS ?= $(ECO_WORK)/view_corrections.tcl
 
@@ -147,12 +148,14 @@ ECO_SLICE_GDS = $(ECO_WORK)/slice/dje_slice.gds
 
 eco-top:
 	test -s $(ECO_VIEW_CORRECTIONS)
+	test -s $(ECO_START_FLAT)/references.txt
 	mkdir -p $(dir $(ECO_SLICE_GDS))
 	$(or $(KLAYOUT_CMD),klayout) -zz -rd in_gds=$(ECO_SLICE_LAYOUT) -rd out_gds=$(ECO_SLICE_GDS) \
 		-rd prefix=dje_slice_ -r flow/scripts/slice_gds_vias.py
 	$(call eco_round,malaga_dje,$(ECO_TOP_START),$(ECO_TOP_START_SPEF),constraints/malaga_dje.sdc,$(ECO_TOP_DONT_USE),\
 		SLICE_ABSTRACT=$(abspath $(ECO_VIEWS)) SLICE_GDS=$(abspath $(ECO_SLICE_GDS)) DJE_ECO_REROUTE_NETS='$(ECO_TOP_REROUTE)' \
 		DJE_ECO_VIEW_CORRECTIONS=$(abspath $(ECO_VIEW_CORRECTIONS)) \
+		DJE_ECO_FLAT_REFERENCE=$(abspath $(ECO_START_FLAT)/references.txt) \
 		PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/top_layer_rc.tcl \
 		DJE_ECO_REROUTE_REPORT='$(ECO_TOP_REROUTE_REPORT)')
 

@@ -150,6 +150,22 @@ def figures(lines, label):
     return found
 
 
+def references(lines, label):
+    """{clock: (pin, late, early)}: each clock's port budget reference pin and its arrivals, in ps."""
+    found = {}
+    for line in lines:
+        if not line.startswith("reference "):
+            continue
+        fields = line.split()
+        try:
+            found[fields[1]] = (fields[2], float(fields[3]), float(fields[4]))
+        except (IndexError, ValueError):
+            raise CheckError(f"{label}: unparsed line: {line}")
+        if len(fields) != 5:
+            raise CheckError(f"{label}: unparsed line: {line}")
+    return found
+
+
 def setup_findings(path, label):
     findings = {}
     for line in path.read_text().splitlines():
@@ -225,6 +241,7 @@ def time_one(args, mode, corner, liberty, out, view=None, groups=None):
     if set(found) != set(names):
         raise CheckError(f"{label}: the session printed {sorted(found)} instead of {names}")
     found["findings"] = setup_findings(Path(inputs["FLAT_CHECKS"]), label)
+    found["references"] = references(lines, label)
     if groups:
         found["groups"] = pin_groups(lines, label)
     found["seconds"] = time.time() - started
@@ -430,6 +447,11 @@ def main():
                 *(os.path.relpath(path, ROOT) for path in (args.top, args.slice, args.views)))
             (out / "groups.txt").write_text("\n".join([source, f"{title}, difference view - flat", "", *table]) + "\n")
             lines += ["", f"{title}, difference view - flat", *table, ""]
+    # The budgets' reference pins of every flat session, for the top's timing ECO round
+    reference_lines = [f"{mode} {corner} {clock} {pin} {late:.3f} {early:.3f}"
+                       for (mode, corner), found in results.items() if isinstance(found, dict)
+                       for clock, (pin, late, early) in sorted(found["references"].items())]
+    (out / "references.txt").write_text("".join(f"{line}\n" for line in reference_lines))
     (out / "summary.txt").write_text("\n".join(lines + failures) + "\n")
     for line in lines:
         say(line)

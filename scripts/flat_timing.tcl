@@ -70,10 +70,25 @@ foreach name $::env(FLAT_TYPICAL_ONLY) {
 }
 puts "flat: read $::env(FLAT_SDC) in mode $::env(SIGNOFF_MODE)"
 
-# Name the port budgets' reference pins
+# Name the port budgets' reference pins, with the late and early arrival of their rising edge at this corner
+# The top's timing ECO round counts the budgets of clk from this arrival (eco/eco_steps.tcl, eco_flat_reference_pin).
+sta::worst_slack_cmd max
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   lassign [split $key ,] clock pin
   puts "flat: port budgets of $clock count from $pin"
+  set vertex [lindex [$::clock_arrival::chosen($key) vertices] 0]
+  set arrival {}
+  foreach side {max min} {
+    dict for {found seconds} [::clock_arrival::edges $vertex rise $side] {
+      if {[lindex $found 0] eq $clock && [lindex $found 2] eq "rise"} {
+        dict set arrival $side [sta::time_sta_ui $seconds]
+      }
+    }
+  }
+  if {[dict size $arrival] != 2} {
+    error "no late and early arrival of $clock at the reference pin $pin"
+  }
+  puts [format "reference %s %s %.3f %.3f" $clock $pin [dict get $arrival max] [dict get $arrival min]]
 }
 
 # Stop here when the clock tree figures source this session
