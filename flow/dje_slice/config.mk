@@ -38,7 +38,9 @@ export MACRO_ROWS_HALO_X    = 1.0
 export MACRO_ROWS_HALO_Y    = 1.0
 export PDN_TCL              = $(DJE_SCRIPTS)/slice_pdn.tcl
 export MAX_ROUTING_LAYER    = M6
-export MIN_CLK_ROUTING_LAYER = M4
+# The clock is routed on M5 and M6 alone, the layers that its estimate takes (flow/scripts/cts_setup.tcl)
+export DJE_CLOCK_LAYERS     = M5 M6
+export MIN_CLK_ROUTING_LAYER = $(firstword $(DJE_CLOCK_LAYERS))
 
 # Placement
 export PLACE_DENSITY        = 0.62
@@ -56,8 +58,13 @@ export HOLD_SLACK_MARGIN    = 12
 endif
 export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export PRE_CTS_TCL          = $(DJE_SCRIPTS)/cts_setup.tcl
+export PRE_CTS_TCL          = $(DJE_SCRIPTS)/slice_cts.tcl
 export CTS_BUF_LIST         = BUFx12_ASAP7_75t_L
+# Only clk gets a tree: each clock gate drives its flops directly (flow/scripts/slice_cts.tcl)
+# The builder takes the gates' clock pins for macro sinks, which it clusters by four over up to 168 um unless
+# told otherwise; here they are clustered by eight over at most 20 um, near the flops' clusters.
+export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -clk_nets clk \
+                              -macro_clustering_size 8 -macro_clustering_max_diameter 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(DJE_SCRIPTS)/slice_cts_repair.tcl
 export DJE_SLICE_SDC        = $(DJE_ROOT)/constraints/dje_slice.sdc
@@ -77,7 +84,7 @@ $(dje_results)/2_1_floorplan.odb: $(DJE_SCRIPTS)/slice_outline.tcl $(DJE_SCRIPTS
                                   $(DJE_FLOORPLAN_CONFIG)
 $(dje_results)/3_3_place_gp.odb: $(DJE_SCRIPTS)/scan_stitch.tcl $(DJE_SCRIPTS)/scan_port_buffer.tcl
 $(dje_results)/3_5_place_dp.odb: $(DJE_SCRIPTS)/place_repair.tcl
-$(dje_results)/4_1_cts.odb: $(DJE_SCRIPTS)/cts_setup.tcl $(DJE_SCRIPTS)/cts_balance.tcl $(DJE_SCRIPTS)/scan_reorder.tcl \
+$(dje_results)/4_1_cts.odb: $(DJE_SCRIPTS)/slice_cts.tcl $(DJE_SCRIPTS)/cts_setup.tcl $(DJE_SCRIPTS)/cts_balance.tcl $(DJE_SCRIPTS)/scan_reorder.tcl \
                              $(DJE_SCRIPTS)/slice_cts_repair.tcl $(DJE_SCRIPTS)/mode_repair.tcl
 $(dje_results)/5_1_grt.odb: $(DJE_SCRIPTS)/grt_repair.tcl $(DJE_SCRIPTS)/mode_repair.tcl
 $(dje_results)/5_2_route.odb: $(DJE_SCRIPTS)/macro_pin_keepout.tcl

@@ -51,7 +51,9 @@ export MACRO_ROWS_HALO_X    = 1.0
 export MACRO_ROWS_HALO_Y    = 1.0
 export PDN_TCL              = $(DJE_SCRIPTS)/top_pdn.tcl
 export MAX_ROUTING_LAYER    = M7
-export MIN_CLK_ROUTING_LAYER = M4
+# The clock is routed on M4 to M7, the layers that its estimate takes (flow/scripts/cts_setup.tcl)
+export DJE_CLOCK_LAYERS     = M4 M5 M6 M7
+export MIN_CLK_ROUTING_LAYER = $(firstword $(DJE_CLOCK_LAYERS))
 
 # Placement
 # Leave routability mode off. In the first runs it counted half of the routing tiles as overflowed and global

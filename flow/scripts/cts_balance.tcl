@@ -54,6 +54,103 @@ proc cts_feed_macros {block pins leaf_pattern {levels_up 0}} {
   }
 }
 
+# Clone the clock gates whose registers spread widely
+# Each gate is split by halving its registers' box along the longer side until every part spans at most the given
+# distance or holds at most the given number of flops, or with rule "both", until every part does both. Every part
+# gets a copy of the gate at its centre, with the same clock, enable and test enable, and its own output net.
+# Returns the number of copies.
+proc cts_gate_parts {sinks limit most rule} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set small [expr {$width <= $limit && $height <= $limit}]
+  set few [expr {[llength $sinks] <= $most}]
+  if {[llength $sinks] < 2 || ($rule eq "both" ? $small && $few : $small || $few)} {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [cts_gate_parts [lrange $sorted 0 [expr {$half - 1}]] $limit $most $rule] \
+    [cts_gate_parts [lrange $sorted $half end] $limit $most $rule]]
+}
+
+proc cts_clone_gates {block label limit_um most {rule either}} {
+  set limit [ord::microns_to_dbu $limit_um]
+  set clone_count 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set output_net [[$gate findITerm GCLK] getNet]
+    if {$output_net eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$output_net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+    set parts [cts_gate_parts $sinks $limit $most $rule]
+    if {[llength $parts] < 2} continue
+
+    # Keep the first part on the gate and give every other part a copy
+    set number 0
+    foreach part $parts {
+      set x 0
+      set y 0
+      foreach sink $part {
+        incr x [lindex $sink 1]
+        incr y [lindex $sink 2]
+      }
+      set x [expr {$x / [llength $part]}]
+      set y [expr {$y / [llength $part]}]
+      if {$number == 0} {
+        $gate setLocation $x $y
+      } else {
+        set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$number]
+        set net [odb::dbNet_create $block [$output_net getName]_copy$number]
+        $net setSigType CLOCK
+        foreach terminal {CLK ENA SE} {
+          [$copy findITerm $terminal] connect [[$gate findITerm $terminal] getNet]
+        }
+        [$copy findITerm GCLK] connect $net
+        foreach sink $part {
+          [lindex $sink 0] connect $net
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr clone_count
+      }
+      incr number
+    }
+    puts "$label: split [$gate getName] into [llength $parts] parts of [llength $sinks] flops"
+  }
+  puts "$label: $clone_count clock gate copies"
+  return $clone_count
+}
+
+# Size each clock gate for the flops that it drives directly
+# A gate that drives its flops without a tree below it gets one size for each given number of flops, from ICGx1
+# up to ICGx5. A macro's clock pin (25 fF) counts as 48 flops (0.46 fF each).
+proc cts_size_gates {block label per_size} {
+  set sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+  set resized 0
+  foreach gate [$block getInsts] {
+    set master [[$gate getMaster] getName]
+    if {![regexp {^ICGx[0-9]+_(ASAP7_75t_.*)$} $master -> flavour]} continue
+    set count 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { incr count [expr {[[[$iterm getInst] getMaster] isBlock] ? 48 : 1}] }
+    }
+    set index [expr {min([llength $sizes] - 1, max(0, ($count - 1) / $per_size))}]
+    set wanted [lindex $sizes $index]_$flavour
+    if {$wanted ne $master} {
+      $gate swapMaster [[ord::get_db] findMaster $wanted]
+      incr resized
+    }
+  }
+  puts "$label: $resized clock gates resized for their flops"
+}
+
 # Late arrival of clk at SS on a pin, or nothing for a pin of another clock
 proc cts_late_arrival {pin_name} {
   set vertex [lindex [[get_pins $pin_name] vertices] 0]

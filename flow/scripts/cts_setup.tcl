@@ -1,8 +1,13 @@
 # Clock tree setup
 
-# Estimate clock wires on M5
-# The platform's clock estimate is 51 ohm/um, well above the M4 to M6 wires that the tree is routed on.
-set_wire_rc -clock -layer M5
+# Estimate clock wires on the layers that they are routed on
+# The platform's clock estimate is 51 ohm/um, well above the layers that the tree is routed on. The global router
+# takes clock nets from MIN_CLK_ROUTING_LAYER to MAX_ROUTING_LAYER (the platform's fastroute.tcl), and each level's
+# config sets DJE_CLOCK_LAYERS to that range, which the tree stage does not otherwise see. The estimate takes each
+# direction at the resistance and capacitance of its own layers in the range.
+set clock_layers $::env(DJE_CLOCK_LAYERS)
+set_wire_rc -clock -layers $clock_layers
+puts "cts_setup: clock wires estimated on $clock_layers"
 
 # Take the macro clock pins off clk
 # The tree builder gives macros and hardened blocks a tree of their own and clocks them well ahead of the flops.

@@ -4,10 +4,10 @@ set block [ord::get_db_block]
 
 # Hang the macro clock pins on the register tree
 source $::env(DJE_ROOT)/flow/scripts/cts_balance.tcl
-# Each macro buffer is fed one level above the nearest leaf buffer's input. Fed from that input itself, the macros
-# ended up 25 ps behind the flops at the placement estimate and 8 ps behind once routed (the latest sinks of the
-# slice). One level up they come about 5 ps ahead of the flops' median at the estimate.
-cts_feed_macros $block $::cts_macro_clock_pins {^clknet_leaf_[0-9]+_clk_regs$} 1
+# Each macro buffer is fed from the nearest leaf buffer's input. In the tree of the builder's own gated branches,
+# fed from there the macros ended up 25 ps behind the flops at the placement estimate, and were fed one level up;
+# in the tree with the gates at its leaves, one level up put them 80 ps ahead of the flops.
+cts_feed_macros $block $::cts_macro_clock_pins {^clknet_leaf_[0-9]+_clk(_regs)?$} 0
 detailed_placement
 global_connect
 
@@ -17,7 +17,9 @@ source /opt/signoff/sdc.tcl
 estimate_parasitics -placement
 
 # Delay the early groups
-cts_delay_early_groups $block slice_cts
+# With the gates at the tree's leaves, the ungated groups start some 50 ps before the gated ones and take up to
+# four rounds to come up to the target.
+cts_delay_early_groups $block slice_cts 5
 
 # Reorder the scan chains along the tree
 source $::env(DJE_ROOT)/flow/scripts/scan_reorder.tcl
