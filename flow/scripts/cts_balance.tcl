@@ -201,7 +201,8 @@ proc cts_sink_groups {block} {
 # between the driver and the group's own sinks, so that a driver that also feeds later branches (a clock gate
 # with flops on its output and on its subtree) does not delay those twice, and they are BUFx6f cells, so that
 # the leaf nets keep a fast edge. With place "auto" they go in front of the driver as BUFx2 cells, except at such
-# a clock gate.
+# a clock gate. With place "gates" a clock gate's group gets BUFx6f cells in front of the gate's clock pin, and
+# every other group gets them next to its sinks.
 proc cts_delay_early_groups {block label {rounds 3} {most 1} {percentile 90} {place driver} {step 15.0}} {
   set buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
   set sinks_cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_L] 0]
@@ -235,6 +236,12 @@ proc cts_delay_early_groups {block label {rounds 3} {most 1} {percentile 90} {pl
       set location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]]
       set group_place $place
       set cell [expr {$place eq "sinks" ? $sinks_cell : $buffer_cell}]
+      if {$place eq "gates"} {
+        # In front of a clock gate's clock pin, so that its enable keeps the time that its flops wait; other
+        # groups between their driver and their sinks
+        set group_place [expr {$input eq "CLK" ? "driver" : "sinks"}]
+        set cell $sinks_cell
+      }
       if {$place eq "auto"} {
         # Delay at the driver's input, unless the driver is a clock gate that also feeds buffers below it
         set group_place driver

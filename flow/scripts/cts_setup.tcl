@@ -5,8 +5,13 @@
 # takes clock nets from MIN_CLK_ROUTING_LAYER to MAX_ROUTING_LAYER (the platform's fastroute.tcl), and each level's
 # config sets DJE_CLOCK_LAYERS to that range, which the tree stage does not otherwise see. The estimate takes each
 # direction at the resistance and capacitance of its own layers in the range.
+# set_wire_rc -layers wants both directions (EST-0016), so a single layer is given as -layer.
 set clock_layers $::env(DJE_CLOCK_LAYERS)
-set_wire_rc -clock -layers $clock_layers
+if {[llength $clock_layers] == 1} {
+  set_wire_rc -clock -layer $clock_layers
+} else {
+  set_wire_rc -clock -layers $clock_layers
+}
 puts "cts_setup: clock wires estimated on $clock_layers"
 
 # Take the macro clock pins off clk

@@ -15,9 +15,14 @@ if {[info exists ::env(DJE_REPORT_SPEF)] && $::env(DJE_REPORT_SPEF) ne ""} {
   }
   set parasitics "extracted ([file tail $::env(DJE_REPORT_SPEF)])"
 } else {
-  set_wire_rc -clock -layer M5
+  # Clock wires on the layers of the level's clock routing (DJE_CLOCK_LAYERS, as flow/scripts/cts_setup.tcl)
+  if {[llength $::env(DJE_CLOCK_LAYERS)] == 1} {
+    set_wire_rc -clock -layer $::env(DJE_CLOCK_LAYERS)
+  } else {
+    set_wire_rc -clock -layers $::env(DJE_CLOCK_LAYERS)
+  }
   estimate_parasitics -placement
-  set parasitics "placement estimate, clock wires on M5"
+  set parasitics "placement estimate, clock wires on $::env(DJE_CLOCK_LAYERS)"
 }
 
 # Collect the clock sinks

@@ -131,7 +131,10 @@ estimate_parasitics -placement
 # sinks stayed up to 50 ps behind the rest. The cells go next to each group's sinks as BUFx6f, which keeps the
 # leaf edges fast (BUFx2 cells there left 109 ps at TT), and each is counted as 30 ps, so that the groups come up
 # from below. In front of the drivers they delayed nested branches twice: the latest sinks went from 479 to 562 ps.
-set balance_target [cts_delay_early_groups $block top_cts 8 12 98 sinks 30.0]
+# With gates that drive their flops directly (DJE_TOP_GATE_RULE both), DJE_TOP_BALANCE_PLACE gates puts a gate's
+# delay in front of its clock pin instead, so that the gate's enable keeps the time that its flops wait.
+set balance_place [expr {[info exists ::env(DJE_TOP_BALANCE_PLACE)] ? $::env(DJE_TOP_BALANCE_PLACE) : "sinks"}]
+set balance_target [cts_delay_early_groups $block top_cts 8 12 98 $balance_place 30.0]
 cts_trim_late_groups $block top_cts $balance_target
 
 # Upsize the balancing cells with a slow edge at their sinks
