@@ -23,7 +23,7 @@ SLICE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_
 SLICE_CI_RESULTS = $(SLICE_CI_WORK)/results/asap7/dje_slice/base
 
 .PHONY: slice-synth slice-floorplan slice-place slice-report slice-picture slice-clean ci-slice ci-slice-selftest \
-	slice-netlist slice-layout slice-cts slice-route slice-final slice-repair slice-repair-if-needed slice-cts-report \
+	slice-netlist slice-figure slice-layout slice-cts slice-route slice-final slice-repair slice-repair-if-needed slice-cts-report \
 	slice-final-report
 
 # Slice stages
@@ -53,6 +53,12 @@ slice-picture:
 	openroad -no_init -exit $(SLICE_WORK)/picture.tcl
 	klayout -zz -r flow/scripts/layout_picture.py -rd def_file=$(SLICE_WORK)/3_place.def \
 		-rd lefs='$(SLICE_LEFS)' -rd png=$(SLICE_REPORTS)/dje_slice_place.png -rd width=800 -rd height=960
+
+# Picture of the routed slice, with its cells, macros and clock tree (flow/scripts/layout_figure.py)
+slice-figure:
+	mkdir -p $(SLICE_REPORTS)
+	DJE_FIGURE_ODB=$(SLICE_RESULTS)/6_final.odb DJE_FIGURE_PNG=$(SLICE_REPORTS)/dje_slice_route.png DJE_FIGURE_WIDTH=430 \
+		openroad -python -no_init -exit flow/scripts/layout_figure.py
 
 # Stages after placement
 # Each runs its own steps on the databases already in SLICE_WORK and rebuilds no earlier stage, so that an edit

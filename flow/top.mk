@@ -26,7 +26,7 @@ SLICE_STAGES = 6_final 5_route 4_cts 3_place
 SLICE_ODB ?= $(firstword $(foreach stage,$(SLICE_STAGES),$(wildcard $(SLICE_RESULTS)/$(stage).odb)))
 
 .PHONY: top-abstract top-synth top-floorplan top-place top-report top-netlist top-early top-clean \
-	top-layout top-cts top-cts-report top-route top-final top-repair top-repair-timing top-repair-if-needed top-final-report \
+	top-figure top-layout top-cts top-cts-report top-route top-final top-repair top-repair-timing top-repair-if-needed top-final-report \
 	top-slice-gds
 
 # Slew at the slice's clock pin for each corner, in ps, as the top's pin driver delivers it
@@ -72,6 +72,13 @@ top-slice-gds:
 	mkdir -p $(dir $(TOP_SLICE_GDS))
 	$(or $(KLAYOUT_CMD),klayout) -zz -rd in_gds=$(SLICE_RESULTS)/6_final.gds -rd out_gds=$(TOP_SLICE_GDS) \
 		-rd prefix=dje_slice_ -r flow/scripts/slice_gds_vias.py
+
+# Picture of the routed top, with the cells, macros and clock trees of both levels (flow/scripts/layout_figure.py)
+top-figure:
+	mkdir -p $(TOP_REPORTS)
+	DJE_FIGURE_ODB=$(TOP_RESULTS)/6_final.odb DJE_FIGURE_SLICE_ODB=$(SLICE_RESULTS)/6_final.odb \
+		DJE_FIGURE_PNG=$(TOP_REPORTS)/malaga_dje_route.png DJE_FIGURE_WIDTH=900 \
+		openroad -python -no_init -exit flow/scripts/layout_figure.py
 
 # Top stages
 top-synth:
