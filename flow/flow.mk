@@ -23,7 +23,7 @@ SLICE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_
 SLICE_CI_RESULTS = $(SLICE_CI_WORK)/results/asap7/dje_slice/base
 
 .PHONY: slice-synth slice-floorplan slice-place slice-report slice-picture slice-clean ci-slice ci-slice-selftest \
-	slice-netlist slice-figure slice-layout slice-cts slice-route slice-final slice-repair slice-repair-if-needed slice-cts-report \
+	slice-netlist slice-figure slice-clock-groups slice-layout slice-cts slice-route slice-final slice-repair slice-repair-if-needed slice-cts-report \
 	slice-final-report
 
 # Slice stages
@@ -59,6 +59,14 @@ slice-figure:
 	mkdir -p $(SLICE_REPORTS)
 	DJE_FIGURE_ODB=$(SLICE_RESULTS)/6_final.odb DJE_FIGURE_PNG=$(SLICE_REPORTS)/dje_slice_route.png DJE_FIGURE_WIDTH=430 \
 		openroad -python -no_init -exit flow/scripts/layout_figure.py
+
+# Each clock group's late arrival on the placement estimate and on the routed extraction (flow/scripts/clock_groups.tcl)
+slice-clock-groups:
+	mkdir -p $(SLICE_REPORTS)
+	$(ORFS) WORK_HOME=$(CURDIR)/$(SLICE_WORK) CORNERS='slow fast' RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_groups.tcl \
+		RUN_LOG_NAME_STEM=slice_clock_groups DJE_REPORT_ODB=6_final.odb DJE_REPORT_SDC=6_final.sdc \
+		DJE_REPORT_SPEF=$(CURDIR)/$(SLICE_RESULTS)/6_final.spef DJE_REPORT=$(CURDIR)/$(SLICE_REPORTS)/dje_slice_clock_groups run
+	cat $(SLICE_REPORTS)/dje_slice_clock_groups.txt
 
 # Stages after placement
 # Each runs its own steps on the databases already in SLICE_WORK and rebuilds no earlier stage, so that an edit

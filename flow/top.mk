@@ -26,7 +26,7 @@ SLICE_STAGES = 6_final 5_route 4_cts 3_place
 SLICE_ODB ?= $(firstword $(foreach stage,$(SLICE_STAGES),$(wildcard $(SLICE_RESULTS)/$(stage).odb)))
 
 .PHONY: top-abstract top-synth top-floorplan top-place top-report top-netlist top-early top-clean \
-	top-figure top-layout top-cts top-cts-report top-route top-final top-repair top-repair-timing top-repair-if-needed top-final-report \
+	top-figure top-clock-groups top-layout top-cts top-cts-report top-route top-final top-repair top-repair-timing top-repair-if-needed top-final-report \
 	top-slice-gds
 
 # Slew at the slice's clock pin for each corner, in ps, as the top's pin driver delivers it
@@ -79,6 +79,14 @@ top-figure:
 	DJE_FIGURE_ODB=$(TOP_RESULTS)/6_final.odb DJE_FIGURE_SLICE_ODB=$(SLICE_RESULTS)/6_final.odb \
 		DJE_FIGURE_PNG=$(TOP_REPORTS)/malaga_dje_route.png DJE_FIGURE_WIDTH=900 \
 		openroad -python -no_init -exit flow/scripts/layout_figure.py
+
+# Each clock group's late arrival on the placement estimate and on the routed extraction (flow/scripts/clock_groups.tcl)
+top-clock-groups:
+	mkdir -p $(TOP_REPORTS)
+	$(TOP_ORFS) CORNERS='slow fast' RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_groups.tcl RUN_LOG_NAME_STEM=top_clock_groups \
+		DJE_REPORT_ODB=6_final.odb DJE_REPORT_SDC=6_final.sdc DJE_REPORT_SPEF=$(CURDIR)/$(TOP_RESULTS)/6_final.spef \
+		DJE_REPORT=$(CURDIR)/$(TOP_REPORTS)/malaga_dje_clock_groups run
+	cat $(TOP_REPORTS)/malaga_dje_clock_groups.txt
 
 # Top stages
 top-synth:
