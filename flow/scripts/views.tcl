@@ -98,14 +98,41 @@ if {[info exists ::env(DJE_VIEW_MAX_TRANSITION)]} {
 # write_timing_model writes each check from the slice's paths without the constraints' derates (a view written with
 # and one written without them are the same), so the views read 7 to 40 ps more setup slack at the slice inputs
 # than flat timing (runs/eco_view_corrections.rst). For each data input, the slack at the pin with an input delay
-# of 0 on clk is read with the derates and again without them; the difference, for each edge, is added to the pin's
-# setup and hold values. Only for a level with the one clock clk, as the slice (DJE_VIEW_DERATED_CHECKS).
+# of 0 on its own clock is read with the derates and again without them; the difference, for each edge, is added
+# to the pin's setup and hold values (DJE_VIEW_DERATED_CHECKS). An input's clock is the start clock of its worst
+# path under the level's own constraints, so that a level with two clocks, as the top, gets each input's checks on
+# its own clock; an input that starts no path, or only an unclocked one (the reset), is left as written.
 if {[info exists ::env(DJE_VIEW_DERATED_CHECKS)] && $::env(DJE_VIEW_DERATED_CHECKS)} {
-  if {[llength [all_clocks]] != 1 || [get_full_name [all_clocks]] ne "clk"} {
-    error "views.tcl: derated checks need a level whose one clock is clk, not [get_full_name [all_clocks]]"
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
   }
-  set data_inputs [get_ports -filter "direction == input && name != clk" *]
-  set_input_delay 0 -clock [get_clocks clk] $data_inputs
+  set data_inputs {}
+  set clocked {}
+  set unclocked {}
+  foreach port [get_ports -filter "direction == input" *] {
+    if {[get_full_name $port] in $clock_ports} continue
+    set paths [find_timing_paths -from $port -path_delay max -group_path_count 1]
+    set start_clock [expr {[llength $paths] ? [get_property [lindex $paths 0] startpoint_clock] : ""}]
+    if {$start_clock in {"" NULL}} {
+      lappend unclocked [get_full_name $port]
+      continue
+    }
+    lappend data_inputs $port
+    dict lappend clocked [get_full_name $start_clock] $port
+  }
+  if {![llength $data_inputs]} {
+    error "views.tcl: no data input of $name starts a path"
+  }
+  dict for {clock ports} $clocked {
+    set_input_delay 0 -clock [get_clocks $clock] $ports
+    puts "Views: [llength $ports] data inputs on $clock"
+  }
+  if {[llength $unclocked]} {
+    puts "Views: [llength $unclocked] inputs start no clocked path and keep their checks as written: [lrange $unclocked 0 9]"
+  }
   proc view_slacks {ports} {
     set slacks {}
     foreach port $ports {
