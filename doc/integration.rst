@@ -263,7 +263,7 @@ Views
 
 The macros are the kit's fakeram7_256x256, fakeram_256x128 and fakeregfile_64x64. They have no layout in the kit, so the GDS holds them as empty cells, and their Liberty is typical only, so every figure that depends on them is an estimate. The slice's Liberty and LEF are the views that the top was built with, and you need them only to time the top's netlist with the slice's own netlist and SPEF.
 
-The Liberty models carry no on-chip variation. OpenSTA's write_timing_model, which writes them, leaves the timing derates out (a slice model written with the 5% derates and one written without them came out the same, runs/eco_view_corrections.rst). Their setup and hold values at the input pins are those of the block's own paths without the derate; your derates on the block's delay arcs do not reach them. Against flat timing with the 5% derate, the slice's models read 7 to 40 ps more setup slack and 3 to 30 ps more hold slack at its input pins (signoff_run15, 960 MHz, by pin group). The top's models are written the same way, so they leave out the same share; that was not measured. Where your margins do not cover it, time the block from its netlists and SPEF, flat.
+OpenSTA's write_timing_model, which writes the Liberty models, leaves the timing derates out (a slice model written with the 5% derates and one written without them came out the same, runs/eco_view_corrections.rst), so that the setup and hold values at the input pins would be those of the block's own paths without the derate, which your derates on the block's delay arcs do not reach. Against flat timing with the 5% derate, the slice's models written so read 7 to 40 ps more setup slack and 3 to 30 ps more hold slack at its input pins (signoff_run15, 960 MHz, by pin group). The models are now written with each data input's setup and hold values raised by what the derates take from its paths (flow/scripts/views.tcl): the slice's since commit 154ea04 (measured on signoff_run15's 960 MHz slice, the functional inputs then read 2 to 11 ps less setup slack than flat timing, and the scan inputs still 18 to 20 ps more in the functional mode), and the top's, each input on its own clock, clk or hclk, since commit 4935522; inputs that start no clocked path, the reset among them, keep their values as written. The delay arcs to the output pins are written from the block's late paths, and your own derates apply to them as to any cell; for hold they read 15 to 30 ps more slack than flat timing at the slice's outputs (signoff_run15). No hand-off has yet been built with the derated top models. Where your margins do not cover this, time the block from its netlists and SPEF, flat.
 
 Rebuilding
 ----------

@@ -51,8 +51,8 @@ export MACRO_ROWS_HALO_X    = 1.0
 export MACRO_ROWS_HALO_Y    = 1.0
 export PDN_TCL              = $(DJE_SCRIPTS)/top_pdn.tcl
 export MAX_ROUTING_LAYER    = M7
-# The clock is routed on M4 to M7, the layers that its estimate takes (flow/scripts/cts_setup.tcl)
-export DJE_CLOCK_LAYERS     = M4 M5 M6 M7
+# The clock is routed on M6 and M7 alone, the layers that its estimate takes (flow/scripts/cts_setup.tcl)
+export DJE_CLOCK_LAYERS     = M6 M7
 export MIN_CLK_ROUTING_LAYER = $(firstword $(DJE_CLOCK_LAYERS))
 
 # Placement
@@ -92,6 +92,16 @@ export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fake
                               $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
 export PRE_CTS_TCL          = $(DJE_SCRIPTS)/top_cts.tcl
 export CTS_BUF_LIST         = BUFx12_ASAP7_75t_L
+# As in the slice, every clock gate drives its flops directly: split into parts of at most 16 flops within 15 um,
+# each sized for its flops, and only clk gets a tree, with the gates' clock pins clustered by eight within 20 um.
+# A gate's balancing delay stands in front of its clock pin (flow/scripts/top_cts.tcl, top_cts_repair.tcl).
+export DJE_TOP_GATE_SPAN    = 15
+export DJE_TOP_GATE_FLOPS   = 16
+export DJE_TOP_GATE_RULE    = both
+export DJE_TOP_GATE_SIZE    = 6
+export DJE_TOP_BALANCE_PLACE = gates
+export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -clk_nets clk \
+                              -macro_clustering_size 8 -macro_clustering_max_diameter 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(DJE_SCRIPTS)/top_cts_repair.tcl
 export DJE_TOP_SDC          = $(DJE_ROOT)/constraints/malaga_dje.sdc
