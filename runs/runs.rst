@@ -362,4 +362,22 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - SIGNOFF PASS on all four configurations; skew 171.2 ps; 960 MHz flat misses on one input budget; --release not run
      - 6,339.9
 
+   * - `clock_trees_fourth <clock_trees_fourth.rst>`_
+     - the clock gates at the tree's leaves and the clock on the layers of its estimate, slice (s_cts3) and top (t1c) from signoff_run17's placed databases, through routing
+     - slice +34.2, top +0.3 (flow's reports)
+     - 0
+     - slice +6.8, top +17.7
+     - 0
+     - slice: insertion 246.1 ps, spread 28.5 ps, routed in 18 minutes with 0 violations; top with the clock on M6 and M7: 0 violations, insertion over every level 479.3 ps, skew 154.0 ps; the top's leaf nets up to 63 ps slower than their estimate, the west slice pins 40 ps late
+     - slice 3,232.5, top 6,190.1
+
+   * - `signoff_run17 <signoff_run17.rst>`_
+     - make signoff at a77a8ca from an empty build folder on a new machine
+     - slice +28.6 (sign-off), the same as signoff_run15; 960 MHz slice +19.1
+     - 0 (sign-off)
+     - slice +6.9
+     - 0
+     - both slice configurations SIGNOFF PASS; stopped in top_route for memory, so no top figures beyond its tree stage
+     - 3,203.2 (slice)
+
 Runs that decided something without a layout: `mutants_part_select <mutants_part_select.rst>`_ (the bench through the Yosys path) `placement_check <placement_check.rst>`_ (the largest dictionary that always places), `tests_mutants <tests_mutants.rst>`_ (the bench against the mutant survivors, and two timing dependencies) and `top_drc_via_clash <top_drc_via_clash.rst>`_ (the M6 bends made by the GDS merge) and `view_flat_difference <view_flat_difference.rst>`_ (the slice views against flat timing at every slice pin group).

@@ -6,11 +6,11 @@ Malaga-DJE is the dictionary-translated join engine of a columnar analytics acce
 
 ![The routed slice](runs/dje_slice_route.png)
 
-The top's picture is of the routed top of run signoff_run15 (flow/scripts/top_picture.tcl), the slice's of the routed slice of signoff_run12 (not redrawn since; the slice's sign-off figures have not changed since that run). The four slices (top row, hardened once as dje_slice and placed four times) stand over the spine, which holds the lookup unit's five 256x256 macros at its centre, the dispatcher at its west end and the result merge at its east end.
+Both pictures are of the experiments of runs/clock_trees_fourth.rst, the routed top of t1c and the routed slice of s_cts3, drawn by flow/scripts/layout_figure.py: cells grey, hold buffers blue, clock buffers and gates red with a line from each clock driver to each clock cell and macro that it drives, macros green, and each slice outlined with its own contents. The four slices (top row, hardened once as dje_slice and placed four times) stand over the spine, which holds the lookup unit's five 256x256 macros at its centre, the dispatcher at its west end and the result merge at its east end.
 
 ## Status
 
-One `make signoff` from an empty build folder, at one commit, gives SIGNOFF PASS on all four configurations: run signoff_run15 (runs/signoff_run15.rst), commit 0535cd6, from 07:22 to 12:45, with no stage kept from an earlier run and no resumption. The README's figures come from that run. The design is still not signed off: the clock skew over every level misses its target (150.5 ps against 100 ps, pending after three recorded attempts), and flat timing over every level misses at 960 MHz (-8.74 ps on one endpoint). **Release 1.0 is commit 0535cd6, from run signoff_run15.** That run gave SIGNOFF PASS on all four configurations, and `signoff run --release` on its databases passed on each: dje_slice (29 checks), dje_slice_eco (30), malaga_dje (30) and malaga_dje_eco (31) (runs/signoff_run15.rst, "Release runs"). The release ships with the two misses above, listed under Open items. RTL freeze is declared at commit 2521604 (see below).
+One `make signoff` from an empty build folder, at one commit, gives SIGNOFF PASS on all four configurations: run signoff_run15 (runs/signoff_run15.rst), commit 0535cd6, from 07:22 to 12:45, with no stage kept from an earlier run and no resumption. The README's figures come from that run. The design is still not signed off: the clock skew over every level misses its target (150.5 ps against 100 ps, pending after four recorded attempts), and flat timing over every level misses at 960 MHz (-8.74 ps on one endpoint). **Release 1.0 is commit 0535cd6, from run signoff_run15.** That run gave SIGNOFF PASS on all four configurations, and `signoff run --release` on its databases passed on each: dje_slice (29 checks), dje_slice_eco (30), malaga_dje (30) and malaga_dje_eco (31) (runs/signoff_run15.rst, "Release runs"). The release ships with the two misses above, listed under Open items. Release 1.0 rebuilds from its commit: check out 0535cd6, make build/ a link to an empty folder outside the checkout, and run `make signoff` (about 5.5 hours on 15 cores). RTL freeze is declared at commit 2521604 (see below).
 
 - The slice (dje_slice) gives SIGNOFF PASS at 920 MHz (29 checks; setup +28.6 ps at SS, hold +6.9 ps at FF), and the 960 MHz slice (dje_slice_eco) SIGNOFF PASS (30 checks, frozen, equiv and rtl among them; 29 threshold swaps; setup +19.1 ps at 1041.7 ps). The slice came out byte for byte as in signoff_run14 (and signoff_run13, whose slice stages that run kept).
 - The top (malaga_dje) gives SIGNOFF PASS (30 checks, record among them): setup +35.0 ps at SS, hold +15.3 ps at FF, port skew of clk 31.2 ps (at most 54.3 ps), clock slew 55.5 ps at TT, IR 0.518% (VDD) and 0.316% (VSS), power 101.0 mW, DRC, LVS and routing clean. Sign-off's timing of the routed top (setup +34.7 ps, +5.1 ps against flat timing's budgets, hold +15.3 ps) needed no repair after routing.
@@ -24,6 +24,16 @@ One `make signoff` from an empty build folder, at one commit, gives SIGNOFF PASS
 - signoff_run16 (runs/signoff_run16.rst) is `make signoff` at a6b169e resumed in signoff_run15's build folder, from 14:24 to 18:33 (249 minutes). The stage runner kept only the slice's stages up to routing (their inputs had not changed) and ran everything else again: the slice's final stage (the same database), the whole top from synthesis, both ECO rounds, all four sign-off runs, the project's checks and both hand-offs. The checkout moved from 9b8f63f to a6b169e at 15:42, during the top's detailed routing; the two commits differ only in eco/eco_steps.tcl and eco/top_round.tcl, which only the later stages top_final and eco_top run. Results: SIGNOFF PASS on all four configurations. The 920 MHz top passes with 30 checks (setup +34.0 ps, hold +15.0 ps, port skew 20.9 ps, IR 0.519%/0.315%, power 100.98 mW) and needed no repair after routing; flat timing at 920 MHz passes (+7.78 ps setup, +7.35 ps hold). The 960 MHz top passes with 31 checks (setup +13.4 ps, hold +15.0 ps, IR 0.540%/0.328%, power 103.68 mW; 16 cells touched, 0.03%; routed clean in its third run). Flat timing at 960 MHz misses by 1.33 ps on one dictionary data input (s_axis_dict_tdata[71]), whose budget the round counts from a register 15.0 ps earlier than flat timing does; the replay_enable paths pass (+51.57 ps). Skew over every level is 171.2 ps (insertion 586.3 ps). Scan, SLVT (1.38%/1.49%, 1.53%/1.53%), floorplan, touched count and both hand-offs pass. `signoff run --release` was not run on it.
 - Commit 154ea04 writes the slice views with the derates in their input checks (flow/scripts/views.tcl): measured on signoff_run15's ECO slice, the functional input groups go from 7 to 28 ps optimistic to 2 to 11 ps pessimistic against flat timing. It changes the 920 MHz top's flow through the views, and no whole run has used it.
 
+### Toward release 1.1
+
+Release 1.1 is not declared, and the design is still not signed off. What has landed since release 1.0, and what it measured:
+
+- The fourth attempt at the skew over every level (runs/clock_trees_fourth.rst) reads each level's tree and mends it at its cause before balancing. The slice's tree builder gave each of the 93 clock gates a tree of its own and delayed the ungated branch by up to five buffers to match. The slice's flow now clones every gate into parts of at most 16 flops within 12 um, sizes each copy for its flops, builds a tree for clk alone with the gates' clock pins among its sinks, and routes the clock on M5 and M6 only, which its estimate now takes by direction (commits 762be98, 9ceacae). On a copy of signoff_run17's placed slice (experiment s_cts3), routed: insertion 246.1 ps against 318.2 ps, spread 28.5 ps against 35.0 ps (19.3 ps against 29.2 ps from 2% to 98% of the sinks), the slice alone's skew 60.6 ps against 74.8 ps, each clock group within 2.7 ps (standard deviation) of its estimate's offset against 5.5 ps, 1,015 clock cells against 1,648, 1,071 hold buffers against 1,192, setup +34.2 ps and hold +6.8 ps by the flow's report, and detailed routing in 18 minutes against 84. The top's flow takes the same structure, with each gate's balancing delay in front of its clock pin so that its enable keeps its time (commits 9ceacae, 4352edf). Experiment t1c built the top that way from s_cts3's slice views, with its clock on M6 and M7 alone: at the tree stage setup +11.3 ps and hold +33.5 ps, the top's own sinks at 374.2 to 410.1 ps against signoff_run17's 483.6 to 515.5 ps, 1,511 clock cells against 2,794; routed with 0 violations, insertion over every level 479.3 ps against 575.3 ps in release 1.0, but skew 154.0 ps against 150.5 ps, because the routed top did not follow its estimate: its leaf nets came out 23 to 63 ps slower (each sink reached by a via stack from M1 to M6), and the west slices' pins 40 ps after the east ones. The top's clock is therefore back on M4 to M7 (the combination with the new structure has not been routed). No whole run has used either level's new tree.
+- The 960 MHz round counts the budgets of clk from flat timing's own reference arrival, from the references.txt that flat timing writes in stage eco_top_start_flat (commit 37a826a): signoff_run16's round counted the dictionary inputs' budgets from a register 15 ps earlier than flat timing. Not yet in a run.
+- The views' input checks carry the derates on each input's own clock, so the top's hand-off views, with clk and hclk, now carry them as well (commit 4935522). The views' output arcs still read more hold slack than flat timing.
+- flow/scripts/clock_groups.tcl (`make -f flow/flow.mk slice-clock-groups`, `make -f flow/top.mk top-clock-groups`) gives each clock group's late arrival on the estimate and on the routed extraction; flow/scripts/layout_figure.py (`slice-figure`, `top-figure`) draws each level's cells, macros and clock tree at README size, as in both pictures above.
+- signoff_run17 (runs/signoff_run17.rst) is `make signoff` at a77a8ca (release 1.0's flow with the work after it up to that commit) from an empty build folder on a new machine. Both slice configurations gave SIGNOFF PASS with every figure as in signoff_run15 (setup +28.6 ps and hold +6.9 ps; 960 MHz setup +19.1 ps). The run was stopped at 05:31 in the top's detailed routing, to give experiment t1c's routing the memory that it needed, so it gives no top figures beyond the tree stage.
+
 | item | state |
 |---|---|
 | specification, interface, design review | written (doc/), review rows R1 to R12, S1 to S4, P1 and P2, with a table of cells by unit at each level (scripts/unit_cells.py) |
@@ -35,13 +45,13 @@ One `make signoff` from an empty build folder, at one commit, gives SIGNOFF PASS
 | scan | four chains in the slice and eight at the top; the shift simulation passes through every chain of both routed levels and of both 960 MHz levels of signoff_run15 |
 | slice | SIGNOFF PASS at 920 MHz and at 960 MHz (signoff_run15); `signoff run --release` passes at both |
 | top floorplan | 446.7 x 235.2 um (1.90:1); clk pin in the channel east of value bank 1 |
-| top clock tree | BUFx16f trunk with a driver on every leg and at each slice pin; the register tree balanced to the slices' mean latency; early groups delayed by BUFx6f cells; a trim on the routed extraction gives the latest groups SLVT drivers (runs/clock_trees_third.rst) |
+| top clock tree | BUFx16f trunk with a driver on every leg and at each slice pin; the register tree balanced to the slices' mean latency; early groups delayed by BUFx6f cells; a trim on the routed extraction gives the latest groups SLVT drivers (runs/clock_trees_third.rst). Since 4352edf the clock gates drive their flops directly at both levels (runs/clock_trees_fourth.rst), not yet in a whole run |
 | top routing, GDS, sign-off | 0 overflow, 0 router violations, GDS; the repair after routing is decided on sign-off's timing (not needed in signoff_run15); SIGNOFF PASS (30 checks) in signoff_run15; `signoff run --release` passes |
 | power grid | the grid of runs/top_ir_grid.rst (M7 and M9 pairs over each slice, M8 between the pin rows): IR 0.518% (VDD) and 0.316% (VSS) at sign-off (signoff_run15) |
 | flat timing, insertion and skew over every level | 920 MHz: flat setup +6.99 ps, hold +7.35 ps (pass); 960 MHz: flat setup -8.74 ps (1 endpoint), hold +7.35 ps; insertion 575.3 ps (met), skew 150.5 ps (not met); the views and flat timing are compared at every slice pin group in each run's flat_timing log |
 | make signoff | signoff_run15: from an empty build folder at 0535cd6, every stage of both revisions, 323 minutes, no resumption |
 | release 1.0 | commit 0535cd6, from signoff_run15: SIGNOFF PASS and `signoff run --release` passes on all four configurations; misses: skew over every level, flat timing at 960 MHz |
-| after release 1.0 | signoff_run16 at a6b169e (resumed in signoff_run15's build folder): SIGNOFF PASS on all four configurations; flat timing at 960 MHz -1.33 ps (1 endpoint), skew 171.2 ps; the derated slice views (154ea04) not yet in a run |
+| after release 1.0 | signoff_run16 at a6b169e (resumed in signoff_run15's build folder): SIGNOFF PASS on all four configurations; flat timing at 960 MHz -1.33 ps (1 endpoint), skew 171.2 ps. signoff_run17 at a77a8ca from an empty build folder on a new machine: both slice configurations SIGNOFF PASS as in signoff_run15, stopped in the top's routing. The fourth clock attempt (clock_trees_fourth): slice in the flow, top experiment at skew 154.0 ps |
 | hand-off views | `make handoff-920` and `make handoff-960` built in signoff_run15 |
 | 960 MHz ECO | slice: SIGNOFF PASS; top: SIGNOFF PASS (31 checks) (signoff_run15), `signoff run --release` passes at both; flat timing flat setup -8.74 ps (1 endpoint), hold +7.35 ps |
 
@@ -84,12 +94,14 @@ The ECO (eco/, eco/README.md) works on a copy of each level's routed 920 MHz dat
 
 ## Open items
 
-- Skew over every level is 150.5 ps against 100 ps in release 1.0 (signoff_run15) and 171.2 ps in signoff_run16, after three recorded attempts (top_eco_trial, clock_trees_second, clock_trees_third); the best was 128.9 ps. Insertion is met (575.3 ps, 586.3 ps). With the latest sink near 575 ps, OCV alone spreads early from late arrivals by about 72 ps, and each slice spreads by about 35 ps inside, so the target needs a shorter and tighter tree at both levels. Pending row clock_insertion_skew.
-- Flat timing across the hierarchy at 960 MHz: -8.74 ps on 1 endpoint in release 1.0 (signoff_run15), u_merge.issue_history[1] into u_slice0's pin replay_enable, where the views read 28 ps too much slack because they leave out the derates. The round's view corrections (9b8f63f) mend that path: +2.31 ps flat by hand on signoff_run15's databases, and the replay_enable paths pass in signoff_run16 (+51.57 ps). signoff_run16 misses by 1.33 ps on another endpoint, the dictionary data input s_axis_dict_tdata[71]: the round counts the inputs' budgets from the top's latest register (531.8 ps), since all the top's registers sit before the mean over every level, while flat timing counts them from a slice register at that mean (546.8 ps). The round needs that arrival, not the nearest top register; not written. Pending row flat_timing; at 920 MHz flat timing passes (+6.99 ps in signoff_run15, +7.78 ps in signoff_run16).
-- The top differs from run to run at the same scripts, while the slice repeats byte for byte (signoff_run16's top, rebuilt from the same inputs but for the ECO scripts, which its flow stages do not run before the repair after routing, came out with 45,886 cells against 45,923 and a skew of 171.2 ps against 150.5 ps). signoff_run15's top was placed, cell for cell, as signoff_run14's, but its global placement database differs in a part that the comparisons do not read, and the repair at placement then gave two new buffers swapped net ids; the global router, which takes nets in id order, routed differently from there on (runs/signoff_run15.rst, "Repeatability"). The step that differs did not recur in three tries by hand, so its cause is not found.
+- Skew over every level is 150.5 ps against 100 ps in release 1.0 (signoff_run15) and 171.2 ps in signoff_run16, after three recorded attempts (top_eco_trial, clock_trees_second, clock_trees_third); the best was 128.9 ps. Insertion is met (575.3 ps, 586.3 ps). The fourth attempt (runs/clock_trees_fourth.rst) put the clock gates at both levels' leaves and the clock on the layers of its estimate: the slice's routed tree is 72 ps shorter and 6.5 ps tighter and follows its estimate within 2.7 ps, and is in the flow; the top's experiment t1c came to 479.3 ps of insertion and 154.0 ps of skew, because its leaf nets on M6 and M7 came out up to 63 ps slower than their estimate and its west slice pins 40 ps late. Not met; no whole run has used the new trees. Pending row clock_insertion_skew.
+- Flat timing across the hierarchy at 960 MHz: -8.74 ps on 1 endpoint in release 1.0 (signoff_run15), u_merge.issue_history[1] into u_slice0's pin replay_enable, where the views read 28 ps too much slack because they leave out the derates. The round's view corrections (9b8f63f) mend that path: +2.31 ps flat by hand on signoff_run15's databases, and the replay_enable paths pass in signoff_run16 (+51.57 ps). signoff_run16 misses by 1.33 ps on another endpoint, the dictionary data input s_axis_dict_tdata[71]: the round counted the inputs' budgets from the top's latest register (531.8 ps), since all the top's registers sit before the mean over every level, while flat timing counts them from a slice register at that mean (546.8 ps). The round now adds the difference between flat timing's own reference arrival and that register's to every budget of clk (commit 37a826a, eco_flat_reference_offset), but no run has used it. Pending row flat_timing; at 920 MHz flat timing passes (+6.99 ps in signoff_run15, +7.78 ps in signoff_run16).
+- The dictionary loader's beat gate enable, from s_axis_dict_tvalid, has been the top's worst path since signoff_run14. In the new tree each gate's balancing delay stands in front of its clock pin, which met it at the tree stage of experiment t1c (+11.3 ps, where delay next to the sinks left it at -23.1 ps); routed, the top's worst setup there was +0.3 ps by the flow's report. Not yet in a whole run.
+- The hold margin of the top (45 ps at every endpoint) is unchanged; t1c's routed top has 9,851 hold buffers against 8,667 at its tree stage, and its routed hold at FF is +17.7 ps by the flow's report. The margin has not been set from the new tree's measured loss.
+- The top differs from run to run at the same scripts, while the slice repeats byte for byte (signoff_run16's top, rebuilt from the same inputs but for the ECO scripts, which its flow stages do not run before the repair after routing, came out with 45,886 cells against 45,923 and a skew of 171.2 ps against 150.5 ps). signoff_run15's top was placed, cell for cell, as signoff_run14's, but its global placement database differs in a part that the comparisons do not read, and the repair at placement then gave two new buffers swapped net ids; the global router, which takes nets in id order, routed differently from there on (runs/signoff_run15.rst, "Repeatability"). The step that differs did not recur in three tries by hand, so its cause is not found, and it has not been looked at again since; two builds of the top from the same placed inputs have not been made. The slice rebuilt on a new machine in signoff_run17 with every sign-off figure as in signoff_run15.
 - The long-wire repeater (6427b87, limited in a6b169e) ran in signoff_run16's round but found no wire to repeat there; where it did repeat, by hand, the rule of a6b169e was needed to keep it from costing more than it gained (runs/eco_view_corrections.rst).
 - The hold margin of 45 ps is one figure for every endpoint of the top (runs/top_route_fifth.rst); it costs about 8,000 hold buffers. The repair after routing takes a failing path off the ones that sit on its stem, but the tree stage still puts them there.
-- The views are optimistic by 7 to 40 ps on slice inputs and pessimistic by 25 to 62 ps on outputs in setup against flat timing (signoff_run15, signoff_run16) (the pin group table of each run's flat timing; runs/view_flat_difference.rst). At the inputs the cause is that write_timing_model leaves the derates out (runs/eco_view_corrections.rst); commit 154ea04 writes the derates into the slice views' input checks, which measured 2 to 11 ps pessimistic at the functional inputs (the scan inputs stay 18 to 20 ps optimistic in func), but no whole run has used it, and the top's hand-off views are still written without them. At the outputs the views read 15 to 30 ps more hold slack than flat timing, which flat hold (+7.35 ps) still covers. Sign-off of the top rests on the views, and flat timing counts the port budgets from a later register than sign-off (runs/eco_top_fourth.rst).
+- The views are optimistic by 7 to 40 ps on slice inputs and pessimistic by 25 to 62 ps on outputs in setup against flat timing (signoff_run15, signoff_run16) (the pin group table of each run's flat timing; runs/view_flat_difference.rst). At the inputs the cause is that write_timing_model leaves the derates out (runs/eco_view_corrections.rst); commit 154ea04 writes the derates into the slice views' input checks, which measured 2 to 11 ps pessimistic at the functional inputs (the scan inputs stay 18 to 20 ps optimistic in func); signoff_run17 wrote its views so but stopped before the top's sign-off and flat timing, so no whole run has measured them there. Since commit 4935522 the top's hand-off views carry the same, each input on its own clock (not yet built in a hand-off). At the outputs the views read 15 to 30 ps more hold slack than flat timing, which flat hold (+7.35 ps) still covers. Sign-off of the top rests on the views, and flat timing counts the port budgets from a later register than sign-off (runs/eco_top_fourth.rst).
 - The bench's two mutants that no port can see are proved only by the project's own formal runs (tests/formal), which are not in CI.
 - Verilator 5.046 truncates the negative start index of a part-select that Yosys writes (runs/mutants_part_select.rst); netlists for gate-level simulation need the same care.
 
@@ -110,6 +122,8 @@ The tools are the installed OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with rea
 | `make -f eco/eco.mk eco-slice eco-slice-parasitics eco-slice-views`, then `eco-top-start-parasitics eco-top-start-flat eco-top` | the 960 MHz timing ECO of each level on a copy of its routed 920 MHz database (eco/README.md) |
 | `make eco-touched eco-touched-selftest` | the cells that the ECO resized, swapped, added or moved at each level, which must stay within 4% |
 | `make -f eco/eco.mk eco-check-flat-timing eco-check-clock-tree eco-check-slvt eco-check-scan` | the project's own checks on the 960 MHz databases and their sign-off runs |
+| `make -f flow/flow.mk slice-clock-groups`, `make -f flow/top.mk top-clock-groups` | each clock group's late arrival at SS on the placement estimate and on the routed extraction of a level's final database (flow/scripts/clock_groups.tcl) |
+| `make -f flow/flow.mk slice-figure`, `make -f flow/top.mk top-figure` | a picture of a level's final database with its cells, macros and clock tree (flow/scripts/layout_figure.py) |
 | `make signoff-selftest` | the stage runner of `make signoff` on stand-in stages |
 | `make -f scripts/flat.mk check-flat-timing check-clock-tree` | flat timing and the clock figures over every level, from both levels' sign-off output |
 | `make signoff` | every level to GDS, `signoff run` on each, the project's own checks (reset, scan, SLVT, floorplan, flat timing, insertion and skew), the 960 MHz ECO of both levels with their sign-off, touched count and own checks, and the hand-off views of both revisions, by stage and side by side; a stopped run resumes at its stage. The whole run took 323 minutes from an empty build folder in signoff_run15, on 15 cores |
