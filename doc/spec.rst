@@ -344,7 +344,7 @@ The split below follows from measured stage delays at SS (run clock_trees_second
 
 Inside the slice every clock gate is copied, one copy for each part of at most 16 flops within 12 um, and each copy is sized for its flops (ICGx1 to ICGx5), so that a gate drives its flops without a tree below it. Only clk gets a tree, with the gates' clock pins among its sinks; the builder clusters them by eight within 20 um. The slice's clock is routed on M5 and M6 alone, and the tree is estimated on those layers' resistance and capacitance by direction, so that the routed arrivals follow the estimate group by group (2.7 ps of standard deviation over 748 groups, against 5.5 ps over 485 in the earlier tree). The macros' clock pins are taken off the tree before it is built and hung on the register tree afterwards, each behind its own buffer fed from the nearest leaf buffer's input, because the tree builder otherwise puts every macro on a tree of its own that arrives well before the flops. Groups of flops that arrive early (a leaf buffer's, a clock gate's or a macro buffer's) are then delayed by BUFx2 cells in front of their driver toward the 90th percentile of all sinks, and the scan chains are restrung so that neighbours share a clock net (run slice_cts_scan_reorder).
 
-The slice's views are written with its clock pin at the trunk's slew, and its mean late latency is written beside them. The top builds its tree the same way, with three additions. Its clock gates are copied into parts of at most 16 flops within 15 um, each sized for its flops, and its clock is routed on M6 and M7 alone (run clock_trees_fourth; in release 1.0, one copy for each part of at most 50 um, because one deep gate branch otherwise set the latency of the whole tree, run top_cts_trial). The four slice pins are driven by the trunk described above. The register tree's first stage is lengthened until the top's mean late arrival matches that of the slices' flops, which is the slice pin's arrival plus the slice's mean late latency. The early groups of the top are delayed toward the 98th percentile by BUFx6f cells, next to their sinks for a leaf buffer's group and in front of the gate's clock pin for a clock gate's, so that a gate's enable keeps the time that its flops wait.
+The slice's views are written with its clock pin at the trunk's slew, and its mean late latency is written beside them. The top builds its tree the same way, with three additions. Its clock gates are copied into parts of at most 16 flops within 15 um, each sized for its flops, and its clock is routed on M4 to M7 (run clock_trees_fourth, where M6 and M7 alone made the leaf nets up to 63 ps slower than their estimate; in release 1.0, one copy for each part of at most 50 um, because one deep gate branch otherwise set the latency of the whole tree, run top_cts_trial). The four slice pins are driven by the trunk described above. The register tree's first stage is lengthened until the top's mean late arrival matches that of the slices' flops, which is the slice pin's arrival plus the slice's mean late latency. The early groups of the top are delayed toward the 98th percentile by BUFx6f cells, next to their sinks for a leaf buffer's group and in front of the gate's clock pin for a clock gate's, so that a gate's enable keeps the time that its flops wait.
 
 Timing budgets
 --------------
