@@ -276,6 +276,24 @@ What follows from it
   tools give one clock layer range for every clock net, so this needs the leaf nets taken out of it), balance the
   trunk on the routed extraction, and find why the west legs come out 40 ps late.
 
+Flat timing and the views on t1c
+--------------------------------
+
+scripts/flat_timing.py on the sign-off parasitics of t1c and s_cts3, in func at 920 MHz with ``--table-only``
+(the pin group table, with the slice views that t1c was built with, which carry the derates in their input
+checks, commit 154ea04): flat setup +14.02 ps at SS and hold +6.79 ps at FF. Against flat timing the views read,
+at every slice placement, 2.6 to 9.3 ps less setup slack and 2.5 to 5.8 ps less hold slack at the functional
+input groups (pessimistic, where release 1.0's views read 7 to 40 ps more), 26 to 28 ps less setup slack and about
+20 ps more hold slack at the output groups, and at the scan inputs up to 12.2 ps more setup slack and up to
+19.1 ps less hold slack in func.
+
+The same run wrote references.txt: flat timing's budgets of clk count from u_dict_load.bus_data[19] (late 437.1 ps,
+early 376.0 ps at SS) and u_lookup.return_bucket[51] at FF. eco/start_timing.tcl with DJE_ECO_FLAT_REFERENCE set
+to it (commit 37a826a) chose u_lookup.result_bucket[230] (late 440.3 ps) as the top's register and added -3.2 ps
+to the max budgets and +1.1 ps to the min budgets of clk; setup with those budgets was +0.3 ps, as with sign-off's.
+On this tree the top's registers reach the mean over every level, so the offsets are small; the run that showed
+the 15 ps gap (signoff_run16) had the top's registers all before it.
+
 Pictures
 --------
 
