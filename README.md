@@ -28,9 +28,9 @@ One `make signoff` from an empty build folder, at one commit, gives SIGNOFF PASS
 
 Release 1.1 is not declared, and the design is still not signed off. What has landed since release 1.0, and what it measured:
 
-- The fourth attempt at the skew over every level (runs/clock_trees_fourth.rst) reads each level's tree and mends it at its cause before balancing. The slice's tree builder gave each of the 93 clock gates a tree of its own and delayed the ungated branch by up to five buffers to match. The slice's flow now clones every gate into parts of at most 16 flops within 12 um, sizes each copy for its flops, builds a tree for clk alone with the gates' clock pins among its sinks, and routes the clock on M5 and M6 only, which its estimate now takes by direction (commits 762be98, 9ceacae). On a copy of signoff_run17's placed slice (experiment s_cts3), routed: insertion 246.1 ps against 318.2 ps, spread 28.5 ps against 35.0 ps (19.3 ps against 29.2 ps from 2% to 98% of the sinks), the slice alone's skew 60.6 ps against 74.8 ps, each clock group within 2.7 ps (standard deviation) of its estimate's offset against 5.5 ps, 1,015 clock cells against 1,648, 1,071 hold buffers against 1,192, setup +34.2 ps and hold +6.8 ps by the flow's report, and detailed routing in 18 minutes against 84. The top's flow takes the same structure, with each gate's balancing delay in front of its clock pin so that its enable keeps its time (commits 9ceacae, 4352edf). Experiment t1c built the top that way from s_cts3's slice views, with its clock on M6 and M7 alone: at the tree stage setup +11.3 ps and hold +33.5 ps, the top's own sinks at 374.2 to 410.1 ps against signoff_run17's 483.6 to 515.5 ps, 1,511 clock cells against 2,794; routed with 0 violations, insertion over every level 479.3 ps against 575.3 ps in release 1.0, but skew 154.0 ps against 150.5 ps, because the routed top did not follow its estimate: its leaf nets came out 23 to 63 ps slower (each sink reached by a via stack from M1 to M6), and the west slices' pins 40 ps after the east ones. The top's clock is therefore back on M4 to M7 (the combination with the new structure has not been routed). No whole run has used either level's new tree.
-- The 960 MHz round counts the budgets of clk from flat timing's own reference arrival, from the references.txt that flat timing writes in stage eco_top_start_flat (commit 37a826a): signoff_run16's round counted the dictionary inputs' budgets from a register 15 ps earlier than flat timing. Not yet in a run.
-- The views' input checks carry the derates on each input's own clock, so the top's hand-off views, with clk and hclk, now carry them as well (commit 4935522). The views' output arcs still read more hold slack than flat timing.
+- The fourth attempt at the skew over every level (runs/clock_trees_fourth.rst) reads each level's tree and mends it at its cause before balancing. The slice's tree builder gave each of the 93 clock gates a tree of its own and delayed the ungated branch by up to five buffers to match. The slice's flow now clones every gate into parts of at most 16 flops within 12 um, sizes each copy for its flops, builds a tree for clk alone with the gates' clock pins among its sinks, and routes the clock on M5 and M6 only, which its estimate now takes by direction (commits 762be98, 9ceacae). On a copy of signoff_run17's placed slice (experiment s_cts3), routed: insertion 246.1 ps against 318.2 ps, spread 28.5 ps against 35.0 ps (19.3 ps against 29.2 ps from 2% to 98% of the sinks), the slice alone's skew 60.6 ps against 74.8 ps, each clock group within 2.7 ps (standard deviation) of its estimate's offset against 5.5 ps, 1,015 clock cells against 1,648, 1,071 hold buffers against 1,192, setup +34.2 ps and hold +6.8 ps by the flow's report, and detailed routing in 18 minutes against 84. The top's flow takes the same structure, with each gate's balancing delay in front of its clock pin so that its enable keeps its time (commits 9ceacae, 4352edf). Experiment t1c built the top that way from s_cts3's slice views, with its clock on M6 and M7 alone: at the tree stage setup +11.3 ps and hold +33.5 ps, the top's own sinks at 374.2 to 410.1 ps against signoff_run17's 483.6 to 515.5 ps, 1,511 clock cells against 2,794; routed with 0 violations, insertion over every level 479.3 ps against 575.3 ps in release 1.0, but skew 154.0 ps against 150.5 ps, because the routed top did not follow its estimate: its leaf nets came out 23 to 63 ps slower (each sink reached by a via stack from M1 to M6), and the west slices' pins 40 ps after the east ones. Flat timing of t1c at 920 MHz passes (setup +14.02 ps, hold +6.79 ps). The top's clock is therefore back on M4 to M7 (the combination with the new structure has not been routed). No whole run has used either level's new tree.
+- The 960 MHz round counts the budgets of clk from flat timing's own reference arrival, from the references.txt that flat timing writes in stage eco_top_start_flat (commit 37a826a): signoff_run16's round counted the dictionary inputs' budgets from a register 15 ps earlier than flat timing. Tried on t1c's routed top at 920 MHz (offsets -3.2 ps and +1.1 ps there, runs/clock_trees_fourth.rst); no ECO round has used it.
+- The views' input checks carry the derates on each input's own clock, so the top's hand-off views, with clk and hclk, now carry them as well (commit 4935522). On t1c, the derated slice views read 2.6 to 9.3 ps less setup slack than flat timing at the functional inputs (pessimistic), but still about 20 ps more hold slack at the outputs, and up to 12.2 ps more setup slack at the scan inputs.
 - flow/scripts/clock_groups.tcl (`make -f flow/flow.mk slice-clock-groups`, `make -f flow/top.mk top-clock-groups`) gives each clock group's late arrival on the estimate and on the routed extraction; flow/scripts/layout_figure.py (`slice-figure`, `top-figure`) draws each level's cells, macros and clock tree at README size, as in both pictures above.
 - signoff_run17 (runs/signoff_run17.rst) is `make signoff` at a77a8ca (release 1.0's flow with the work after it up to that commit) from an empty build folder on a new machine. Both slice configurations gave SIGNOFF PASS with every figure as in signoff_run15 (setup +28.6 ps and hold +6.9 ps; 960 MHz setup +19.1 ps). The run was stopped at 05:31 in the top's detailed routing, to give experiment t1c's routing the memory that it needed, so it gives no top figures beyond the tree stage.
 
