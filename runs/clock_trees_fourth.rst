@@ -7,9 +7,13 @@ it. This one first reads where each level's insertion delay and spread come from
 then measures how far the routed clock follows its estimate, group by group
 (flow/scripts/clock_groups.tcl, ``make -f flow/flow.mk slice-clock-groups``).
 
-The experiments ran on copies of signoff_run17's placed databases (``make signoff`` at a77a8ca from an empty build
-folder on this machine, runs/signoff_run17.rst), with the project's own make targets and scripts at the commits
-named below; only the placed database is shared with that run.
+The slice's experiments ran on copies of signoff_run17's placed slice (``make signoff`` at a77a8ca from an empty
+build folder on a new machine, runs/signoff_run17.rst), with the project's own make targets and scripts at the
+commits named below. The top's experiments were built from s_cts3's routed slice: its views (``make -f flow/top.mk
+top-abstract``), then the top's own synthesis, floorplan and placement (scripts/stages.mk stage-top-synth,
+stage-top-floorplan, stage-top-place), then ``top-cts`` and ``top-route`` with the settings named below on make's
+command line, and the final report's steps (do-6_1_fill, the clock trim, do-6_report) without the GDS and the
+repair after routing.
 
 Where the slice's insertion came from
 -------------------------------------
