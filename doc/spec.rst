@@ -342,9 +342,9 @@ Insertion delay is the late arrival at SS, from the clk pin to every flop and ma
 
 The split below follows from measured stage delays at SS (run clock_trees_second). A BUFx16f that drives one trunk leg of 100 um takes 40 to 50 ps, the clk pin's own stage 32 ps, and a BUFx16f that drives a slice's pin alone 30 ps. The farthest slice pin is 295 um of trunk from the clk pin, so the trunk is planned at 210 ps with the four slice pins within 1 ps. Inside the slice, the tree builder's own trees below each of the 93 clock gates, and the delay buffers that it then put on the ungated branch, gave nine or ten levels of BUFx12 and clock gates at 25 to 46 ps each and about 285 ps of mean late latency at the pin slew that the trunk delivers (25 ps); the slice's routed spread measured 35 to 36.5 ps, so that tree was the binding part of the plan. The slice's tree now has the clock gates at its leaves (run clock_trees_fourth): clk in, four levels of BUFx12 and a gate or a leaf buffer, about 235 ps of mean late latency and 28.5 ps of routed spread (19.3 ps from 2% to 98% of the sinks) at the slice's own pin slew. That puts the latest sink of every level near 460 ps and leaves about 45 ps for the nominal spread: about 20 ps inside a slice with its macros, 5 ps between the slice pins, and the top's own sinks within the slices' spread.
 
-Inside the slice every clock gate is copied, one copy for each part of at most 16 flops within 12 um, and each copy is sized for its flops (ICGx1 to ICGx5), so that a gate drives its flops without a tree below it. Only clk gets a tree, with the gates' clock pins among its sinks; the builder clusters them by eight within 20 um. The slice's clock is routed on M5 and M6 alone, and the tree is estimated on those layers' resistance and capacitance by direction, so that the routed arrivals follow the estimate group by group (2.7 ps of standard deviation over 748 groups, against 5.5 ps over 485 in the earlier tree). The macros' clock pins are taken off the tree before it is built and hung on the register tree afterwards, each behind its own buffer fed from the nearest leaf buffer's input, because the tree builder otherwise puts every macro on a tree of its own that arrives well before the flops. Groups of flops that arrive early (a leaf buffer's, a clock gate's or a macro buffer's) are then delayed by BUFx2 cells in front of their driver toward the 90th percentile of all sinks, and the scan chains are restrung so that neighbours share a clock net (run slice_cts_scan_reorder).
+Inside the slice every clock gate is copied, one copy for each part of at most 16 flops within 12 um, and each copy is sized for its flops (ICGx1 to ICGx5), so that a gate drives its flops without a tree below it. Only clk gets a tree, with the gates' clock pins among its sinks; the builder clusters them by eight within 20 um. The slice's clock is routed on M4 to M6, and the tree is estimated by direction on M5 and M6's resistance and capacitance, so that the routed arrivals follow the estimate group by group (2.7 ps of standard deviation over 748 groups, against 5.5 ps over 485 in the earlier tree). The macros' clock pins are taken off the tree before it is built and hung on the register tree afterwards, each behind its own buffer fed from the nearest leaf buffer's input, because the tree builder otherwise puts every macro on a tree of its own that arrives well before the flops. Groups of flops that arrive early (a leaf buffer's, a clock gate's or a macro buffer's) are then delayed by BUFx2 cells in front of their driver toward the 90th percentile of all sinks, and the scan chains are restrung so that neighbours share a clock net (run slice_cts_scan_reorder).
 
-The slice's views are written with its clock pin at the trunk's slew, and its mean late latency is written beside them. The top builds its tree the same way, with three additions. Its clock gates are copied into parts of at most 16 flops within 15 um, each sized for its flops, and its clock is routed on M4 to M7 (run clock_trees_fourth, where M6 and M7 alone made the leaf nets up to 63 ps slower than their estimate; in release 1.0, one copy for each part of at most 50 um, because one deep gate branch otherwise set the latency of the whole tree, run top_cts_trial). The four slice pins are driven by the trunk described above. The register tree's first stage is lengthened until the top's mean late arrival matches that of the slices' flops, which is the slice pin's arrival plus the slice's mean late latency. The early groups of the top are delayed toward the 98th percentile by BUFx6f cells, next to their sinks for a leaf buffer's group and in front of the gate's clock pin for a clock gate's, so that a gate's enable keeps the time that its flops wait.
+The slice's views are written with its clock pin at the trunk's slew, and its mean late latency is written beside them. The top builds its tree the same way, with three additions. Its clock gates are copied into parts of at most 16 flops within 15 um, each sized for its flops, and its tree is estimated on M4 to M7, the layers that it is routed on (run clock_trees_fourth, where an estimate on M6 and M7 alone left the routed leaf nets up to 63 ps slower than it; in release 1.0, one copy for each part of at most 50 um, because one deep gate branch otherwise set the latency of the whole tree, run top_cts_trial). The four slice pins are driven by the trunk described above. The register tree's first stage is lengthened until the top's mean late arrival matches that of the slices' flops, which is the slice pin's arrival plus the slice's mean late latency. The early groups of the top are delayed toward the 98th percentile by BUFx6f cells, next to their sinks for a leaf buffer's group and in front of the gate's clock pin for a clock gate's, so that a gate's enable keeps the time that its flops wait.
 
 Timing budgets
 --------------

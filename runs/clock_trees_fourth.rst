@@ -1,5 +1,5 @@
-clock_trees_fourth: the clock gates at the tree's leaves, and the clock routed on the layers it is estimated on
-===============================================================================================================
+clock_trees_fourth: the clock gates at the tree's leaves, and the tree estimated on its clock layers
+====================================================================================================
 
 This is the fourth attempt at the skew over every level (the first three: top_eco_trial, clock_trees_second,
 clock_trees_third). Each of those balanced the tree on the placement estimate, and the routed clock did not follow
@@ -37,8 +37,12 @@ Commit 762be98, with the balancing rounds of 9ceacae:
 - Only clk gets a tree (CTS_ARGS -clk_nets clk), so each gate drives its flops directly, and the gates' clock
   pins, which the builder takes for macro sinks, are clustered by eight within 20 um (it clusters such sinks by
   four over up to 168 um unless told).
-- The clock is routed on M5 and M6 alone (DJE_CLOCK_LAYERS, MIN_CLK_ROUTING_LAYER), and estimated by direction on
-  those layers' resistance and capacitance (set_wire_rc -clock -layers M5 M6).
+- The tree is estimated by direction on M5 and M6's resistance and capacitance (DJE_CLOCK_LAYERS, set_wire_rc
+  -clock -layers M5 M6), where it was estimated on M5 alone. The commit also meant to route the clock on M5 and M6
+  alone (MIN_CLK_ROUTING_LAYER M5), but the router takes its clock layers from the floorplan stage, which stores
+  them in the database, and these experiments started from release 1.0's placed slice: s_cts3 was routed on M4 to
+  M6, as release 1.0's slice. The config now keeps M4 (commit after 7e0ce5b), so that a whole run builds what
+  s_cts3 measured; a clock held to M5 and M6 has not been routed.
 - The macros are fed from the leaf level (one level up put them 80 ps ahead of the flops in the new tree), and
   the early groups are delayed in up to five rounds.
 
@@ -80,7 +84,7 @@ and fill):
      - 964
      - 3,231.8
    * - s_cts3 (kept)
-     - the gates' pins clustered by eight within 20 um, macros from the leaf level, five rounds, clock on M5 and M6
+     - the gates' pins clustered by eight within 20 um, macros from the leaf level, five rounds, estimate on M5 and M6
      - 257.4 ps
      - 26.9 ps
      - 1,015
@@ -156,16 +160,16 @@ own extraction and final report, and from flow/scripts/clock_groups.tcl; the clo
 
 What is left in the slice: the register tree's leaves come out 13 to 17 ps earlier once routed than on the
 estimate, and the gates' groups only 3 to 10 ps earlier. The routed register tree's long nets are faster than
-their estimate, and each gate's short net to its flops slower (via stacks from M1 to M5 that the estimate does
-not see). The earliest sinks once routed are thus the ungated registers' groups and the macros (217.6 to 226 ps),
+their estimate, and each gate's short net to its flops slower. The earliest sinks once routed are thus the ungated registers' groups and the macros (217.6 to 226 ps),
 which the clock trim, which only speeds up late groups, cannot move.
 
 The top
 -------
 
 The same structure at the top (experiment t1: top_cts.tcl with DJE_TOP_GATE_SPAN 15, DJE_TOP_GATE_FLOPS 16,
-DJE_TOP_GATE_RULE both, DJE_TOP_GATE_SIZE 6; CTS_ARGS with -clk_nets clk and the gate clustering; the clock on M6
-and M7), built from the slice views of s_cts3 through the top's own synthesis, floorplan and placement:
+DJE_TOP_GATE_RULE both, DJE_TOP_GATE_SIZE 6; CTS_ARGS with -clk_nets clk and the gate clustering; DJE_CLOCK_LAYERS
+M6 M7 on make's command line from the tree stage on, so the tree was estimated on M6 and M7, while the floorplan,
+made at an earlier commit, had stored M4 to M7 as the clock's routing layers), built from the slice views of s_cts3 through the top's own synthesis, floorplan and placement:
 
 - t1, with the balancing cells next to each group's sinks as in release 1.0: 554 gate copies; the top's own sinks
   at 389.0 to 444.7 ps at the tree stage, but the dictionary loader's beat gate enable failed by 23.1 ps: each
@@ -177,7 +181,7 @@ and M7), built from the slice views of s_cts3 through the top's own synthesis, f
   the sinks for the others. Rounds converged (latest 385.6 ps), the registers were aligned to the slices' mean
   with one BUFx4 (394.8 ps against the slices' flops at 404.1 ps), and the tree stage met timing: setup +11.3 ps
   at SS, hold +33.5 ps at FF (hold margin 45 ps), the top's own sinks at 374.2 to 410.1 ps (35.9 ps of spread,
-  on M6 and M7), 1,511 clock cells and 8,667 hold buffers.
+  on the estimate on M6 and M7), 1,511 clock cells and 8,667 hold buffers.
 
 The top's tree stage against signoff_run17's (release 1.0's top flow, estimate on M5; t1c's on M6 and M7), the
 top's own sinks only (the stage report leaves the slices out):
@@ -259,12 +263,12 @@ the gain in insertion is real, but the routed top does not follow its estimate, 
 - The top's own groups: on the estimate 381.4 to 406.7 ps (25.3 ps), routed 375.8 to 466.9 ps (91.1 ps). Routed less
   estimate is +24.3 ps on average with 15.4 ps of standard deviation over 650 groups (-12.9 to +62.9 ps; 126 within
   5 ps of the average). The latest are the 45 groups behind balancing cells next to their sinks (+47.2 ps on
-  average, up to +62.9 ps), then the gates' groups (+22.6 ps on average over 605). Each of these is a short net
-  from one cell to up to 16 flops, and with the clock held to M6 and M7 each sink is reached by a via stack from M1
-  to M6, which the estimate does not count. In the slice, with the clock on M5 and M6, the same nets came out only
-  about 5 ps slower than their estimate.
+  average, up to +62.9 ps), then the gates' groups (+22.6 ps on average over 605). The estimate took M6 and M7
+  (about 12 ohm/um), and the router, free to use M4 to M7, put much of the clock on M4 and M5 (about 20 ohm/um).
 - The slice pins: slices 0 and 1 (west) start 37 to 41 ps after slices 2 and 3 (east) once routed, where the trunk
-  was balanced within a picosecond on the estimate. Not traced further.
+  was balanced within a picosecond on the estimate. The trunk's arrivals, on the estimate and routed: at the fork
+  above the lookup macros 103.9 and 119.7 ps; at the west branch buffer 151.4 and 204.1 ps, at the east one 150.7
+  and 169.8 ps. The west leg (96 um) was routed on M4 (94 um) and M5 (33 um), the east leg on M6 (95 um).
 
 Timing of the routed top by the flow's report: setup +0.3 ps at SS, hold +17.7 ps at FF; 9,851 hold buffers
 (8,667 at the tree stage); standard cell area 6,190.1 um2; 1,511 clock cells; routed wire 720,637 um.
@@ -273,12 +277,12 @@ What follows from it
 --------------------
 
 - The slice's new tree is in the flow (the rebuild of the slice in a whole run will use it).
-- The top keeps the new structure (gates at the leaves, balancing in front of a gate's clock pin), but its clock
-  goes back to M4 to M7, with the estimate on M4 to M7, since M6 and M7 alone made the leaf nets slower than their
-  estimate by up to 63 ps (flow/malaga_dje/config.mk). That combination has not been routed.
-- Still to do: route the top's leaf nets on the low layers and only its trunk and upper levels on M6 and M7 (the
-  tools give one clock layer range for every clock net, so this needs the leaf nets taken out of it), balance the
-  trunk on the routed extraction, and find why the west legs come out 40 ps late.
+- The top keeps the new structure (gates at the leaves, balancing in front of a gate's clock pin), and its tree is
+  now estimated on M4 to M7, the layers that its floorplan routes it on (flow/malaga_dje/config.mk). That
+  combination has not been routed.
+- Still to do: hold the trunk to M6 and M7 (a non-default rule, or the trunk's nets routed first), so that its legs
+  match, balance the trunk and the groups on the routed extraction, and route a clock held to the layers of its
+  estimate from a floorplan that stores them.
 
 Flat timing and the views on t1c
 --------------------------------

@@ -363,12 +363,12 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - 6,339.9
 
    * - `clock_trees_fourth <clock_trees_fourth.rst>`_
-     - the clock gates at the tree's leaves and the clock on the layers of its estimate, slice (s_cts3) and top (t1c) from signoff_run17's placed databases, through routing
+     - the clock gates at the tree's leaves and the tree estimated by direction on its layers, slice (s_cts3) and top (t1c) from signoff_run17's placed databases, through routing
      - slice +34.2, top +0.3 (flow's reports)
      - 0
      - slice +6.8, top +17.7
      - 0
-     - slice: insertion 246.1 ps, spread 28.5 ps, routed in 18 minutes with 0 violations; top with the clock on M6 and M7: 0 violations, insertion over every level 479.3 ps, skew 154.0 ps; the top's leaf nets up to 63 ps slower than their estimate, the west slice pins 40 ps late
+     - slice: insertion 246.1 ps, spread 28.5 ps, routed in 18 minutes with 0 violations; top estimated on M6 and M7 and routed on M4 to M7: 0 violations, insertion over every level 479.3 ps, skew 154.0 ps; the top's leaf nets up to 63 ps slower than their estimate, the west slice pins 40 ps late (west trunk leg on M4 and M5)
      - slice 3,232.5, top 6,190.1
 
    * - `signoff_run17 <signoff_run17.rst>`_

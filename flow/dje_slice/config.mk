@@ -38,9 +38,12 @@ export MACRO_ROWS_HALO_X    = 1.0
 export MACRO_ROWS_HALO_Y    = 1.0
 export PDN_TCL              = $(DJE_SCRIPTS)/slice_pdn.tcl
 export MAX_ROUTING_LAYER    = M6
-# The clock is routed on M5 and M6 alone, the layers that its estimate takes (flow/scripts/cts_setup.tcl)
+# The tree is estimated on M5 and M6 by direction (flow/scripts/cts_setup.tcl), and the clock routed on M4 to M6.
+# The router takes its clock layers from the floorplan stage, which stores them in the database, so that the
+# experiment s_cts3 (runs/clock_trees_fourth.rst), whose placed slice came from release 1.0's floorplan, was
+# routed on M4 to M6 with this estimate: its groups came within 2.7 ps of the estimate's offset.
 export DJE_CLOCK_LAYERS     = M5 M6
-export MIN_CLK_ROUTING_LAYER = $(firstword $(DJE_CLOCK_LAYERS))
+export MIN_CLK_ROUTING_LAYER = M4
 
 # Placement
 export PLACE_DENSITY        = 0.62

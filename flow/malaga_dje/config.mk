@@ -51,9 +51,11 @@ export MACRO_ROWS_HALO_X    = 1.0
 export MACRO_ROWS_HALO_Y    = 1.0
 export PDN_TCL              = $(DJE_SCRIPTS)/top_pdn.tcl
 export MAX_ROUTING_LAYER    = M7
-# The clock is routed on M4 to M7, the layers that its estimate takes (flow/scripts/cts_setup.tcl). On M6 and M7
-# alone (experiment t1c, runs/clock_trees_fourth.rst) the leaf nets came out 23 ps (gates) to 58 ps (balancing
-# cells) later than their estimate once routed, and the west slices' pins 40 ps after the east ones.
+# The clock is routed on M4 to M7 and estimated on those layers by direction (flow/scripts/cts_setup.tcl). The
+# router takes its clock layers from the floorplan stage, which stores them in the database. Experiment t1c
+# (runs/clock_trees_fourth.rst) estimated the tree on M6 and M7 alone while its floorplan routed it on M4 to M7:
+# its leaf nets came out 23 ps (gates) to 47 ps (balancing cells) later than their estimate on average, and the
+# west trunk leg, routed on M4 and M5, 34 ps later than the east one on M6.
 export DJE_CLOCK_LAYERS     = M4 M5 M6 M7
 export MIN_CLK_ROUTING_LAYER = $(firstword $(DJE_CLOCK_LAYERS))
 

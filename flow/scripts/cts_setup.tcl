@@ -2,9 +2,10 @@
 
 # Estimate clock wires on the layers that they are routed on
 # The platform's clock estimate is 51 ohm/um, well above the layers that the tree is routed on. The global router
-# takes clock nets from MIN_CLK_ROUTING_LAYER to MAX_ROUTING_LAYER (the platform's fastroute.tcl), and each level's
-# config sets DJE_CLOCK_LAYERS to that range, which the tree stage does not otherwise see. The estimate takes each
-# direction at the resistance and capacitance of its own layers in the range.
+# takes clock nets from MIN_CLK_ROUTING_LAYER to MAX_ROUTING_LAYER (the platform's fastroute.tcl, sourced at the
+# floorplan stage, which stores the range in the database), and each level's config names the layers of the
+# estimate in DJE_CLOCK_LAYERS, which the tree stage does not otherwise see. The estimate takes each direction at
+# the resistance and capacitance of its own layers among them.
 # set_wire_rc -layers wants both directions (EST-0016), so a single layer is given as -layer.
 set clock_layers $::env(DJE_CLOCK_LAYERS)
 if {[llength $clock_layers] == 1} {

@@ -28,7 +28,7 @@ One `make signoff` from an empty build folder, at one commit, gives SIGNOFF PASS
 
 Release 1.1 is not declared, and the design is still not signed off. What has landed since release 1.0, and what it measured:
 
-- The fourth attempt at the skew over every level (runs/clock_trees_fourth.rst) reads each level's tree and mends it at its cause before balancing. The slice's tree builder gave each of the 93 clock gates a tree of its own and delayed the ungated branch by up to five buffers to match. The slice's flow now clones every gate into parts of at most 16 flops within 12 um, sizes each copy for its flops, builds a tree for clk alone with the gates' clock pins among its sinks, and routes the clock on M5 and M6 only, which its estimate now takes by direction (commits 762be98, 9ceacae). On a copy of signoff_run17's placed slice (experiment s_cts3), routed: insertion 246.1 ps against 318.2 ps, spread 28.5 ps against 35.0 ps (19.3 ps against 29.2 ps from 2% to 98% of the sinks), the slice alone's skew 60.6 ps against 74.8 ps, each clock group within 2.7 ps (standard deviation) of its estimate's offset against 5.5 ps, 1,015 clock cells against 1,648, 1,071 hold buffers against 1,192, setup +34.2 ps and hold +6.8 ps by the flow's report, and detailed routing in 18 minutes against 84. The top's flow takes the same structure, with each gate's balancing delay in front of its clock pin so that its enable keeps its time (commits 9ceacae, 4352edf). Experiment t1c built the top that way from s_cts3's slice views, with its clock on M6 and M7 alone: at the tree stage setup +11.3 ps and hold +33.5 ps, the top's own sinks at 374.2 to 410.1 ps against signoff_run17's 483.6 to 515.5 ps, 1,511 clock cells against 2,794; routed with 0 violations, insertion over every level 479.3 ps against 575.3 ps in release 1.0, but skew 154.0 ps against 150.5 ps, because the routed top did not follow its estimate: its leaf nets came out 23 to 63 ps slower (each sink reached by a via stack from M1 to M6), and the west slices' pins 40 ps after the east ones. Flat timing of t1c at 920 MHz passes (setup +14.02 ps, hold +6.79 ps). The top's clock is therefore back on M4 to M7 (the combination with the new structure has not been routed). No whole run has used either level's new tree.
+- The fourth attempt at the skew over every level (runs/clock_trees_fourth.rst) reads each level's tree and mends it at its cause before balancing. The slice's tree builder gave each of the 93 clock gates a tree of its own and delayed the ungated branch by up to five buffers to match. The slice's flow now clones every gate into parts of at most 16 flops within 12 um, sizes each copy for its flops, builds a tree for clk alone with the gates' clock pins among its sinks, and estimates the clock wires by direction on M5 and M6, routed on M4 to M6 as before (commits 762be98, 9ceacae; the router takes its clock layers from the floorplan, so the experiment's clock was routed on M4 to M6, and the config keeps that). On a copy of signoff_run17's placed slice (experiment s_cts3), routed: insertion 246.1 ps against 318.2 ps, spread 28.5 ps against 35.0 ps (19.3 ps against 29.2 ps from 2% to 98% of the sinks), the slice alone's skew 60.6 ps against 74.8 ps, each clock group within 2.7 ps (standard deviation) of its estimate's offset against 5.5 ps, 1,015 clock cells against 1,648, 1,071 hold buffers against 1,192, setup +34.2 ps and hold +6.8 ps by the flow's report, and detailed routing in 18 minutes against 84. The top's flow takes the same structure, with each gate's balancing delay in front of its clock pin so that its enable keeps its time (commits 9ceacae, 4352edf). Experiment t1c built the top that way from s_cts3's slice views, with its tree estimated on M6 and M7 (its floorplan routed the clock on M4 to M7): at the tree stage setup +11.3 ps and hold +33.5 ps, the top's own sinks at 374.2 to 410.1 ps against signoff_run17's 483.6 to 515.5 ps, 1,511 clock cells against 2,794; routed with 0 violations, insertion over every level 479.3 ps against 575.3 ps in release 1.0, but skew 154.0 ps against 150.5 ps, because the routed top did not follow its estimate: its leaf nets, estimated on M6 and M7 but routed largely on M4 and M5, came out 23 to 47 ps slower on average (up to 63 ps), and the west trunk leg, routed on M4 and M5 where the east one ran on M6, put the west slices' pins 40 ps after the east ones. Flat timing of t1c at 920 MHz passes (setup +14.02 ps, hold +6.79 ps). The top's tree is now estimated on M4 to M7, the layers it is routed on (not yet routed so). No whole run has used either level's new tree.
 - The 960 MHz round counts the budgets of clk from flat timing's own reference arrival, from the references.txt that flat timing writes in stage eco_top_start_flat (commit 37a826a): signoff_run16's round counted the dictionary inputs' budgets from a register 15 ps earlier than flat timing. Tried on t1c's routed top at 920 MHz (offsets -3.2 ps and +1.1 ps there, runs/clock_trees_fourth.rst); no ECO round has used it.
 - The views' input checks carry the derates on each input's own clock, so the top's hand-off views, with clk and hclk, now carry them as well (commit 4935522). On t1c, the derated slice views read 2.6 to 9.3 ps less setup slack than flat timing at the functional inputs (pessimistic), but still about 20 ps more hold slack at the outputs, and up to 12.2 ps more setup slack at the scan inputs.
 - flow/scripts/clock_groups.tcl (`make -f flow/flow.mk slice-clock-groups`, `make -f flow/top.mk top-clock-groups`) gives each clock group's late arrival on the estimate and on the routed extraction; flow/scripts/layout_figure.py (`slice-figure`, `top-figure`) draws each level's cells, macros and clock tree at README size, as in both pictures above.
@@ -94,7 +94,7 @@ The ECO (eco/, eco/README.md) works on a copy of each level's routed 920 MHz dat
 
 ## Open items
 
-- Skew over every level is 150.5 ps against 100 ps in release 1.0 (signoff_run15) and 171.2 ps in signoff_run16, after three recorded attempts (top_eco_trial, clock_trees_second, clock_trees_third); the best was 128.9 ps. Insertion is met (575.3 ps, 586.3 ps). The fourth attempt (runs/clock_trees_fourth.rst) put the clock gates at both levels' leaves and the clock on the layers of its estimate: the slice's routed tree is 72 ps shorter and 6.5 ps tighter and follows its estimate within 2.7 ps, and is in the flow; the top's experiment t1c came to 479.3 ps of insertion and 154.0 ps of skew, because its leaf nets on M6 and M7 came out up to 63 ps slower than their estimate and its west slice pins 40 ps late. Not met; no whole run has used the new trees. Pending row clock_insertion_skew.
+- Skew over every level is 150.5 ps against 100 ps in release 1.0 (signoff_run15) and 171.2 ps in signoff_run16, after three recorded attempts (top_eco_trial, clock_trees_second, clock_trees_third); the best was 128.9 ps. Insertion is met (575.3 ps, 586.3 ps). The fourth attempt (runs/clock_trees_fourth.rst) put the clock gates at both levels' leaves and estimated the clock by direction on its layers: the slice's routed tree is 72 ps shorter and 6.5 ps tighter and follows its estimate within 2.7 ps, and is in the flow; the top's experiment t1c came to 479.3 ps of insertion and 154.0 ps of skew, because its leaf nets came out up to 63 ps slower than their estimate on M6 and M7 (routed largely on M4 and M5) and its west slice pins 40 ps late (the west trunk leg on M4 and M5). Not met; no whole run has used the new trees. Pending row clock_insertion_skew.
 - Flat timing across the hierarchy at 960 MHz: -8.74 ps on 1 endpoint in release 1.0 (signoff_run15), u_merge.issue_history[1] into u_slice0's pin replay_enable, where the views read 28 ps too much slack because they leave out the derates. The round's view corrections (9b8f63f) mend that path: +2.31 ps flat by hand on signoff_run15's databases, and the replay_enable paths pass in signoff_run16 (+51.57 ps). signoff_run16 misses by 1.33 ps on another endpoint, the dictionary data input s_axis_dict_tdata[71]: the round counted the inputs' budgets from the top's latest register (531.8 ps), since all the top's registers sit before the mean over every level, while flat timing counts them from a slice register at that mean (546.8 ps). The round now adds the difference between flat timing's own reference arrival and that register's to every budget of clk (commit 37a826a, eco_flat_reference_offset), but no run has used it. Pending row flat_timing; at 920 MHz flat timing passes (+6.99 ps in signoff_run15, +7.78 ps in signoff_run16).
 - The dictionary loader's beat gate enable, from s_axis_dict_tvalid, has been the top's worst path since signoff_run14. In the new tree each gate's balancing delay stands in front of its clock pin, which met it at the tree stage of experiment t1c (+11.3 ps, where delay next to the sinks left it at -23.1 ps); routed, the top's worst setup there was +0.3 ps by the flow's report. Not yet in a whole run.
 - The hold margin of the top (45 ps at every endpoint) is unchanged; t1c's routed top has 9,851 hold buffers against 8,667 at its tree stage, and its routed hold at FF is +17.7 ps by the flow's report. The margin has not been set from the new tree's measured loss.
