@@ -363,7 +363,7 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - 6,339.9
 
    * - `clock_trees_fourth <clock_trees_fourth.rst>`_
-     - the clock gates at the tree's leaves and the tree estimated by direction on its layers, slice (s_cts3) and top (t1c) from signoff_run17's placed databases, through routing
+     - the clock gates at the tree's leaves and the tree estimated by direction on its layers, slice (s_cts3) from signoff_run17's placed slice and top (t1c) built from s_cts3's views, both through routing
      - slice +34.2, top +0.3 (flow's reports)
      - 0
      - slice +6.8, top +17.7
