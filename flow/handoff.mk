@@ -59,7 +59,7 @@ TOP_VIEW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' SLICE_ABSTRACT=$(abspath $(HANDOFF_VIEWS)) \
 	DJE_VIEW_ODB=$(abspath $(HANDOFF_TOP)).odb DJE_VIEW_STAGE=6_final.odb \
 	DJE_VIEW_SPEF_DIR=$(abspath $(HANDOFF_TOP_SIGNOFF))/parasitics DJE_VIEW_SDC=constraints/malaga_dje.sdc \
-	DJE_VIEW_DERATED_CHECKS=1
+	DJE_VIEW_DERATED_CHECKS=1 DJE_VIEW_OUTPUT_ARCS='SS max TT max FF min'
 top_view_libs = ADDITIONAL_LIBS='$(KIT_LIB)/fakeram7_256x256.lib $(abspath $(HANDOFF_VIEWS))/dje_slice_$(1).lib \
 	$(KIT_LIB)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz'
 SLICE_VIEW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

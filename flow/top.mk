@@ -36,6 +36,9 @@ SLICE_INPUT_SLEW ?= SS 60 TT 40 FF 0
 SLICE_MAX_TRANSITION ?= 60
 # 1: the slice views' setup and hold values at the data inputs carry the 5% derates (flow/scripts/views.tcl)
 SLICE_VIEW_DERATED_CHECKS ?= 1
+# The check that each corner's view serves: its output arcs are written from the block's latest paths (max) or from
+# its earliest (min) without the derates (flow/scripts/views.tcl). The fast corner is where hold binds.
+SLICE_VIEW_OUTPUT_ARCS ?= SS max TT max FF min
 
 # Slice abstract: the LEF once, and the Liberty of each corner in a session of its own
 SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -45,6 +48,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DJE_VIEW_DIR=$(abspath $(SLICE_ABSTRACT)) DJE_VIEW_SDC=constraints/dje_slice.sdc \
 	DJE_VIEW_CLOCK_SLEW='$(SLICE_CLOCK_SLEW)' DJE_VIEW_INPUT_SLEW='$(SLICE_INPUT_SLEW)' \
 	DJE_VIEW_MAX_TRANSITION=$(SLICE_MAX_TRANSITION) DJE_VIEW_DERATED_CHECKS=$(SLICE_VIEW_DERATED_CHECKS) \
+	DJE_VIEW_OUTPUT_ARCS='$(SLICE_VIEW_OUTPUT_ARCS)' \
 	$(if $(SLICE_SPEF_DIR),DJE_VIEW_SPEF_DIR=$(abspath $(SLICE_SPEF_DIR)))
 
 top-abstract:

@@ -58,6 +58,23 @@ if {[info exists ::env(DJE_VIEW_INPUT_SLEW)] && [dict exists $::env(DJE_VIEW_INP
   puts "Views: data inputs driven with a slew of [dict get $::env(DJE_VIEW_INPUT_SLEW) $corner] ps"
 }
 
+# Write the views
+# The model is written before any arrival is read in this session: written after the clock arrivals below had been
+# read, at the early side too, the slice's output arcs came out 10 to 13 ps longer than its latest paths (res_valid
+# at FF: 225.9 ps against 212.8 ps at the smallest load), while its input checks stayed the same.
+set views $::env(DJE_VIEW_DIR)
+write_timing_model -library_name ${name}_$corner $views/${name}_$corner.lib
+if {[info exists ::env(DJE_VIEW_MAX_TRANSITION)]} {
+  set handle [open $views/${name}_$corner.lib]
+  set text [read $handle]
+  close $handle
+  set count [regsub -all {\n(\s*)direction : input;} $text \
+    "\n\\1direction : input;\n\\1max_transition : $::env(DJE_VIEW_MAX_TRANSITION);" text]
+  set handle [open $views/${name}_$corner.lib w]
+  puts -nonewline $handle $text
+  close $handle
+  puts "Views: max_transition $::env(DJE_VIEW_MAX_TRANSITION) ps on $count input pins and buses"
+}
 # Write the late and early arrival of clk at the flops and macro clock pins
 # The top balances its own registers to the mean late arrival.
 sta::worst_slack_cmd max
@@ -80,20 +97,6 @@ close $latency
 puts [format "Views: clk late arrival %.1f to %.1f ps, mean %.1f ps, at %d sinks" [tcl::mathfunc::min {*}$late] \
   [tcl::mathfunc::max {*}$late] $mean [llength $late]]
 
-# Write the views
-set views $::env(DJE_VIEW_DIR)
-write_timing_model -library_name ${name}_$corner $views/${name}_$corner.lib
-if {[info exists ::env(DJE_VIEW_MAX_TRANSITION)]} {
-  set handle [open $views/${name}_$corner.lib]
-  set text [read $handle]
-  close $handle
-  set count [regsub -all {\n(\s*)direction : input;} $text \
-    "\n\\1direction : input;\n\\1max_transition : $::env(DJE_VIEW_MAX_TRANSITION);" text]
-  set handle [open $views/${name}_$corner.lib w]
-  puts -nonewline $handle $text
-  close $handle
-  puts "Views: max_transition $::env(DJE_VIEW_MAX_TRANSITION) ps on $count input pins and buses"
-}
 # Give the input checks the derates that write_timing_model leaves out
 # write_timing_model writes each check from the slice's paths without the constraints' derates (a view written with
 # and one written without them are the same), so the views read 7 to 40 ps more setup slack at the slice inputs
@@ -190,6 +193,128 @@ if {[info exists ::env(DJE_VIEW_DERATED_CHECKS)] && $::env(DJE_VIEW_DERATED_CHEC
     error "views.tcl: no input check of ${name}_$corner.lib was given the derates"
   }
   puts "Views: $count input checks given the derates"
+}
+# Write the output arcs from the block's own paths at this corner's check
+# write_timing_model writes each output's arc from the latest path to it, without the derates, which the level that
+# reads the view applies to the arc as to any cell. With DJE_VIEW_OUTPUT_ARCS "min" for a corner (the fast corner,
+# where hold binds), each clock-to-output arc's rise and fall delay tables are moved so that, at the table's smallest
+# load, they give the earliest path from a register of that clock to the output without the derates; with "max",
+# the latest. The earliest path to an output can start from a register clocked well before the latest one, and a
+# view of the latest path read up to 30 ps more hold slack at the slice's outputs than flat timing
+# (runs/view_flat_difference.rst). Paths from the inputs are left out (their input delays are removed), and an
+# output that no register of the arc's clock reaches keeps the arc as written. Transition tables stay as written.
+if {[info exists ::env(DJE_VIEW_OUTPUT_ARCS)] && [dict exists $::env(DJE_VIEW_OUTPUT_ARCS) $corner]} {
+  set role [dict get $::env(DJE_VIEW_OUTPUT_ARCS) $corner]
+  if {$role ni {min max}} {
+    error "views.tcl: DJE_VIEW_OUTPUT_ARCS gives $role for $corner, not min or max"
+  }
+  set handle [open $views/${name}_$corner.lib]
+  set text [read $handle]
+  close $handle
+  # Each output pin's group, and in it each clock-to-output arc: the clock pin, the edge and the table
+  proc view_pin_groups {text} {
+    set groups {}
+    set starts [regexp -all -inline -indices {\n\s*(?:pin|bus)\("[^"]+"\)} $text]
+    for {set i 0} {$i < [llength $starts]} {incr i} {
+      set first [lindex $starts $i 0]
+      set last [expr {$i + 1 < [llength $starts] ? [lindex $starts [expr {$i + 1}] 0] - 1 : [string length $text] - 1}]
+      lappend groups [list $first $last]
+    }
+    return $groups
+  }
+  set arc_pattern {timing\(\) \{\s*related_pin : "([^"]+)";\s*timing_type : rising_edge;\s*cell_(rise|fall)\(\w+\) \{\s*index_1\("\s*([-0-9.]+)}
+  set loads {}
+  foreach group [view_pin_groups $text] {
+    set body [string range $text {*}$group]
+    if {![regexp {\n\s*pin\("([^"]+)"\)\s*\{\s*direction : output;} $body -> pin]} continue
+    foreach {whole clock_pin edge load} [regexp -all -inline $arc_pattern $body] {
+      dict set loads $pin $load
+    }
+  }
+  if {![dict size $loads]} {
+    error "views.tcl: no clock-to-output arc found in ${name}_$corner.lib"
+  }
+  unset_timing_derate
+  foreach port [get_ports -filter "direction == input" *] {
+    unset_input_delay $port
+  }
+  dict for {pin load} $loads {
+    set_load $load [get_ports $pin]
+  }
+  set outputs [get_ports [dict keys $loads]]
+  # Arrival at each output for each launching clock and edge, from the path reports (the report's actual delay)
+  set arrivals {}
+  foreach clock [all_clocks] {
+    set sources [get_property $clock sources]
+    if {[llength $sources] != 1} continue
+    set clock_pin [get_full_name [lindex $sources 0]]
+    foreach edge {rise fall} {
+      set file [file join $views ${name}_${corner}_outputs.rpt]
+      report_checks -from $clock -${edge}_to $outputs -path_delay $role -format end -group_path_count 100000 \
+        -endpoint_path_count 1 -digits 5 > $file
+      set handle [open $file]
+      foreach line [split [read $handle] "\n"] {
+        if {[regexp {^(\S+) \(output\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin required actual slack]} {
+          dict set arrivals [list $pin $clock_pin $edge] $actual
+        } elseif {[regexp {\(output\)} $line]} {
+          close $handle
+          error "views.tcl: cannot read the output arrival line: $line"
+        }
+      }
+      close $handle
+      file delete $file
+    }
+  }
+  set count 0
+  set moved {}
+  set moves {}
+  set out {}
+  set position 0
+  foreach group [view_pin_groups $text] {
+    lassign $group first last
+    lappend out [string range $text $position [expr {$first - 1}]]
+    set body [string range $text $first $last]
+    set position [expr {$last + 1}]
+    if {[regexp {\n\s*pin\("([^"]+)"\)\s*\{\s*direction : output;} $body -> pin]} {
+      set pieces {}
+      set from 0
+      foreach range [regexp -all -inline -indices {timing\(\) \{\s*related_pin : "[^"]+";\s*timing_type : rising_edge;.*?\n\s*\}\s*\n\s*\}} $body] {
+        lassign $range arc_first arc_last
+        set arc [string range $body $arc_first $arc_last]
+        regexp {related_pin : "([^"]+)"} $arc -> clock_pin
+        foreach edge {rise fall} {
+          set key [list $pin $clock_pin $edge]
+          if {![dict exists $arrivals $key]} continue
+          set table_pattern "(cell_${edge}\\(\\w+\\) \\\x7b\\s*index_1\\(\"\[^\"\]+\"\\);\\s*values\\(\")(\[^\"\]+)(\")"
+          if {![regexp $table_pattern $arc -> head values tail]} continue
+          set values [split $values ,]
+          set delta [expr {[dict get $arrivals $key] - [string trim [lindex $values 0]]}]
+          set values [join [lmap value $values {format %.5f [expr {[string trim $value] + $delta}]}] ,]
+          regsub $table_pattern $arc "\\1$values\\3" arc
+          lappend moved $delta
+          lappend moves [list $delta $pin $clock_pin $edge]
+          incr count
+        }
+        append pieces [string range $body $from [expr {$arc_first - 1}]] $arc
+        set from [expr {$arc_last + 1}]
+      }
+      set body "$pieces[string range $body $from end]"
+    }
+    lappend out $body
+  }
+  lappend out [string range $text $position end]
+  if {!$count} {
+    error "views.tcl: no output arc of ${name}_$corner.lib was written from the $role paths"
+  }
+  set handle [open $views/${name}_$corner.lib w]
+  puts -nonewline $handle [join $out ""]
+  close $handle
+  puts [format "Views: %d clock-to-output tables of %d outputs written from the %s paths, moved by %+.1f to %+.1f ps" \
+    $count [dict size $loads] $role [tcl::mathfunc::min {*}$moved] [tcl::mathfunc::max {*}$moved]]
+  set moves [lsort -real -index 0 $moves]
+  foreach move [concat [lrange $moves 0 2] [lrange $moves end-2 end]] {
+    puts [format "Views:   %+.1f ps at %s from %s, %s" {*}$move]
+  }
 }
 puts "Views: wrote ${name}_$corner.lib"
 if {$corner eq "SS"} {
