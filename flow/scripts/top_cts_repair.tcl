@@ -178,8 +178,10 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 source $::env(DJE_ROOT)/flow/scripts/mode_repair.tcl
 mode_repair $::env(DJE_TOP_SDC) top_cts
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+# No optimize_mirroring here: after the repairs of this session it mirrored 16,230 cells in one build and 16,231
+# in another from the same placed database at the same thread count, a few balancing cells differing, and the
+# macros' clock arrivals then differed by 0.1 ps (runs/clock_trees_fifth.rst).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
