@@ -263,7 +263,7 @@ Views
 
 The macros are the kit's fakeram7_256x256, fakeram_256x128 and fakeregfile_64x64. They have no layout in the kit, so the GDS holds them as empty cells, and their Liberty is typical only, so every figure that depends on them is an estimate. The slice's Liberty and LEF are the views that the top was built with, and you need them only to time the top's netlist with the slice's own netlist and SPEF.
 
-OpenSTA's write_timing_model, which writes the Liberty models, leaves the timing derates out (a slice model written with the 5% derates and one written without them came out the same, runs/eco_view_corrections.rst), so that the setup and hold values at the input pins would be those of the block's own paths without the derate, which your derates on the block's delay arcs do not reach. Against flat timing with the 5% derate, the slice's models written so read 7 to 40 ps more setup slack and 3 to 30 ps more hold slack at its input pins (signoff_run15, 960 MHz, by pin group). The models are now written with each data input's setup and hold values raised by what the derates take from its paths (flow/scripts/views.tcl): the slice's since commit 154ea04 (measured on signoff_run15's 960 MHz slice, the functional inputs then read 2 to 11 ps less setup slack than flat timing, and the scan inputs still 18 to 20 ps more in the functional mode), and the top's, each input on its own clock, clk or hclk, since commit 4935522; inputs that start no clocked path, the reset among them, keep their values as written. The delay arcs to the output pins are written from the block's late paths, and your own derates apply to them as to any cell; for hold they read 15 to 30 ps more slack than flat timing at the slice's outputs (signoff_run15). No hand-off has yet been built with the derated top models. Where your margins do not cover this, time the block from its netlists and SPEF, flat.
+OpenSTA's write_timing_model, which writes the Liberty models, leaves the timing derates out (a slice model written with the 5% derates and one written without them came out the same, runs/eco_view_corrections.rst), so that the setup and hold values at the input pins would be those of the block's own paths without the derate, which your derates on the block's delay arcs do not reach. Against flat timing with the 5% derate, the slice's models written so read 7 to 40 ps more setup slack and 3 to 30 ps more hold slack at its input pins (signoff_run15, 960 MHz, by pin group). The models are now written with each data input's setup and hold values raised by what the derates take from its paths (flow/scripts/views.tcl): the slice's since commit 154ea04 (measured on signoff_run15's 960 MHz slice, the functional inputs then read 2 to 11 ps less setup slack than flat timing, and the scan inputs still 18 to 20 ps more in the functional mode), and the top's, each input on its own clock, clk or hclk, since commit 4935522; inputs that start no clocked path, the reset among them, keep their values as written. The clock-to-output arcs are written without the derates, and your own derates apply to them as to any cell. write_timing_model writes them from the block's latest paths, so at the fast corner, where hold binds, they read 15 to 30 ps more hold slack than flat timing at the slice's outputs (signoff_run15). Since commit c6a6280 each model's clock-to-output tables are moved, at each table's smallest load, to the block's own paths from the registers of the arc's clock without the derates: the latest at SS and TT and the earliest at FF (flow/scripts/views.tcl). The FF model thus serves hold, and setup at FF through a block's outputs reads up to the spread between its earliest and latest paths too much slack (up to 90 ps at the slice's output idle, which has the most paths); setup is judged at SS. On the top of experiment t1c with the slice's views written so, against flat timing, the slice's outputs read from 6.6 ps less to 1.1 ps more setup slack and at most 3.1 ps more hold slack (runs/clock_trees_fifth.rst). The same step showed that write_timing_model leaves out the wire between a top output's driver and its pin: a top output's SS arc lay up to 26 ps under its path, so the top's models were optimistic for setup by that much before this commit. The model is written before the session reads any arrival, since it came out 10 to 13 ps longer at the slice's outputs once the clock's early arrivals had been read. Where your margins do not cover what remains, time the block from its netlists and SPEF, flat.
 
 Rebuilding
 ----------

@@ -380,4 +380,13 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - both slice configurations SIGNOFF PASS; stopped in top_route for memory, so no top figures beyond its tree stage
      - 3,203.2 (slice)
 
+   * - `clock_trees_fifth <clock_trees_fifth.rst>`_
+     - the top's clock layers at global route (t2: tree on M4 to M7; t1c's tree held to M6 and M7), the views' output arcs against flat timing on t1c, the top's tree stage built twice from one placed database (t2, t3; t4, t5 without the last mirroring)
+     - top tree stage +6.8 (t2), +11.8 (t4, t5)
+     - 0
+     - top +29.6 (t2), +38.8 (t4, t5)
+     - 0 (global route, both layer ranges)
+     - groups against estimate at global route: 16.5 ps standard deviation on M4 to M7, 5.7 ps on M6 and M7; slice pins 21 ps against 4.6 ps apart; t4 and t5 byte for byte the same, spread on the estimate 27.2 ps against 43.5 ps mirrored; slice outputs' views from 28 to 34 ps pessimistic setup and up to 79 ps optimistic hold to at most 6.6 ps and 3.1 ps
+     - top 5,819.4 (t2, t4)
+
 Runs that decided something without a layout: `mutants_part_select <mutants_part_select.rst>`_ (the bench through the Yosys path) `placement_check <placement_check.rst>`_ (the largest dictionary that always places), `tests_mutants <tests_mutants.rst>`_ (the bench against the mutant survivors, and two timing dependencies) and `top_drc_via_clash <top_drc_via_clash.rst>`_ (the M6 bends made by the GDS merge) and `view_flat_difference <view_flat_difference.rst>`_ (the slice views against flat timing at every slice pin group).
