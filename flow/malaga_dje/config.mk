@@ -99,14 +99,16 @@ export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fake
 export PRE_CTS_TCL          = $(DJE_SCRIPTS)/top_cts.tcl
 export CTS_BUF_LIST         = BUFx12_ASAP7_75t_L
 # As in the slice, every clock gate drives its flops directly: split into parts of at most 16 flops within 15 um,
-# each sized for its flops, and only clk gets a tree, with the gates' clock pins clustered by eight within 20 um.
+# each sized for its flops, and only clk and hclk get a tree, with the gates' clock pins clustered by eight within
+# 20 um. With clk alone listed, hclk was left without a tree: its 48 AHB registers saw a 427 ps clock edge at TT and
+# its port met logic with no buffer (signoff_run18).
 # A gate's balancing delay stands in front of its clock pin (flow/scripts/top_cts.tcl, top_cts_repair.tcl).
 export DJE_TOP_GATE_SPAN    = 15
 export DJE_TOP_GATE_FLOPS   = 16
 export DJE_TOP_GATE_RULE    = both
 export DJE_TOP_GATE_SIZE    = 6
 export DJE_TOP_BALANCE_PLACE = gates
-export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -clk_nets clk \
+export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -clk_nets {clk hclk} \
                               -macro_clustering_size 8 -macro_clustering_max_diameter 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(DJE_SCRIPTS)/top_cts_repair.tcl
