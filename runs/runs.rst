@@ -389,4 +389,13 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - groups against estimate at global route: 16.5 ps standard deviation on M4 to M7, 5.7 ps on M6 and M7; slice pins 21 ps against 4.6 ps apart; t4 and t5 byte for byte the same, spread on the estimate 27.2 ps against 43.5 ps mirrored; slice outputs' views from 28 to 34 ps pessimistic setup and up to 79 ps optimistic hold to at most 6.6 ps and 3.1 ps
      - top 5,819.4 (t2, t4)
 
+   * - `signoff_run18 <signoff_run18.rst>`_
+     - make signoff at 1ffa5ec from an empty build folder: the new trees at both levels, the top's clock on M6 and M7, the new views; then each configuration signed off by hand with --record
+     - slice +32.4, top +19.0 (sign-off); 960 MHz slice +13.5, top +11.0; flat +22.08 and +10.99
+     - 0 (sign-off)
+     - slice +7.3, top +22.2
+     - 0
+     - SIGNOFF FAIL on record at all four (the trees moved power, endpoints and the top's area), and at the top on hclk's missing tree (fixed in 8006fc5); skew 173.7 ps (the top's leaf clock nets on M2 and M3), insertion 525.7 ps; power slice 17.79 mW, top 112.4 mW
+     - slice 3,232.5, top 6,164.0
+
 Runs that decided something without a layout: `mutants_part_select <mutants_part_select.rst>`_ (the bench through the Yosys path) `placement_check <placement_check.rst>`_ (the largest dictionary that always places), `tests_mutants <tests_mutants.rst>`_ (the bench against the mutant survivors, and two timing dependencies) and `top_drc_via_clash <top_drc_via_clash.rst>`_ (the M6 bends made by the GDS merge) and `view_flat_difference <view_flat_difference.rst>`_ (the slice views against flat timing at every slice pin group).

@@ -2,49 +2,49 @@ name,figure,value
 dje_slice,bench_hit_latency_cycles,10
 dje_slice,bench_misses_per_cycle,1
 dje_slice,bench_spread_hits_per_cycle,4
-dje_slice,cell_area_um2,3202.22
+dje_slice,cell_area_um2,3232.46
 dje_slice,core_area_um2,8936.37
 dje_slice,die_area_um2,9051.26
 dje_slice,excepted_endpoints,0
 dje_slice,exceptions,2
-dje_slice,hold_slack_ns,0.006969
+dje_slice,hold_slack_ns,0.007331
 dje_slice,period_ns,1.0869
-dje_slice,power_mw,15.5276
-dje_slice,setup_slack_ns,0.019419
+dje_slice,power_mw,17.7852
+dje_slice,setup_slack_ns,0.032444
 dje_slice,synth_cells,15924
-dje_slice,timed_endpoints,19002
-dje_slice,wire_length_um,154702
+dje_slice,timed_endpoints,20214
+dje_slice,wire_length_um,154054
 dje_slice_eco,bench_hit_latency_cycles,10
 dje_slice_eco,bench_misses_per_cycle,1
 dje_slice_eco,bench_spread_hits_per_cycle,4
-dje_slice_eco,cell_area_um2,3203.18
+dje_slice_eco,cell_area_um2,3232.46
 dje_slice_eco,core_area_um2,8936.37
 dje_slice_eco,die_area_um2,9051.26
 dje_slice_eco,excepted_endpoints,0
 dje_slice_eco,exceptions,2
-dje_slice_eco,hold_slack_ns,0.007701
+dje_slice_eco,hold_slack_ns,0.007331
 dje_slice_eco,period_ns,1.0417
-dje_slice_eco,power_mw,15.967
-dje_slice_eco,setup_slack_ns,0.012096
+dje_slice_eco,power_mw,18.3089
+dje_slice_eco,setup_slack_ns,0.01352
 dje_slice_eco,synth_cells,15924
-dje_slice_eco,timed_endpoints,19002
-dje_slice_eco,wire_length_um,154699
+dje_slice_eco,timed_endpoints,20214
+dje_slice_eco,wire_length_um,154054
 malaga_dje,bench_hit_latency_cycles,10
 malaga_dje,bench_misses_per_cycle,1
 malaga_dje,bench_spread_hits_per_cycle,4
-malaga_dje,cell_area_um2,6350.07
+malaga_dje,cell_area_um2,6164
 malaga_dje,core_area_um2,103579
 malaga_dje,die_area_um2,105048
 malaga_dje,excepted_endpoints,1584
 malaga_dje,exceptions,11
-malaga_dje,hold_slack_ns,0.012931
+malaga_dje,hold_slack_ns,0.02219
 malaga_dje,max_delays_ns,11.0869
 malaga_dje,period_ns,1.0869
-malaga_dje,power_mw,99.8985
-malaga_dje,setup_slack_ns,0.023878
+malaga_dje,power_mw,112.433
+malaga_dje,setup_slack_ns,0.018964
 malaga_dje,synth_cells,25130
-malaga_dje,timed_endpoints,34001
-malaga_dje,wire_length_um,734114
+malaga_dje,timed_endpoints,35051
+malaga_dje,wire_length_um,727319
 malaga_dje_eco,bench_hit_latency_cycles,10
 malaga_dje_eco,bench_misses_per_cycle,1
 malaga_dje_eco,bench_spread_hits_per_cycle,4

@@ -6,17 +6,26 @@ Malaga-DJE is the dictionary-translated join engine of a columnar analytics acce
 
 ![The routed slice](runs/dje_slice_route.png)
 
-Both pictures are of the experiments of runs/clock_trees_fourth.rst, the routed top of t1c and the routed slice of s_cts3, drawn by flow/scripts/layout_figure.py: cells grey, hold buffers blue, clock buffers and gates red with a line from each clock driver to each clock cell and macro that it drives, macros green, and each slice outlined with its own contents. The four slices (top row, hardened once as dje_slice and placed four times) stand over the spine, which holds the lookup unit's five 256x256 macros at its centre, the dispatcher at its west end and the result merge at its east end.
+Both pictures are of run signoff_run18 (commit 1ffa5ec), its routed top and its routed slice, drawn by flow/scripts/layout_figure.py: cells grey, hold buffers blue, clock buffers and gates red with a line from each clock driver to each clock cell and macro that it drives, macros green, and each slice outlined with its own contents. The four slices (top row, hardened once as dje_slice and placed four times) stand over the spine, which holds the lookup unit's five 256x256 macros at its centre, the dispatcher at its west end and the result merge at its east end. The long red lines over the spine are the top's clock nets, some of which reach clock gates and registers far from their driver.
 
 ## Status
 
-One `make signoff` from an empty build folder, at one commit, gives SIGNOFF PASS on all four configurations: run signoff_run15 (runs/signoff_run15.rst), commit 0535cd6, from 07:22 to 12:45, with no stage kept from an earlier run and no resumption. The README's figures come from that run. The design is still not signed off: the clock skew over every level misses its target (150.5 ps against 100 ps, pending after four recorded attempts), and flat timing over every level misses at 960 MHz (-8.74 ps on one endpoint). **Release 1.0 is commit 0535cd6, from run signoff_run15.** That run gave SIGNOFF PASS on all four configurations, and `signoff run --release` on its databases passed on each: dje_slice (29 checks), dje_slice_eco (30), malaga_dje (30) and malaga_dje_eco (31) (runs/signoff_run15.rst, "Release runs"). The release ships with the two misses above, listed under Open items. Release 1.0 rebuilds from its commit: check out 0535cd6, make build/ a link to an empty folder outside the checkout, and run `make signoff` (about 5.5 hours on 15 cores). RTL freeze is declared at commit 2521604 (see below).
+**Release 1.0 (commit 0535cd6, run signoff_run15) is still the latest release; release 1.1 is not declared, and the design is not signed off.** signoff_run15 gave SIGNOFF PASS on all four configurations and `signoff run --release` passed on each (runs/signoff_run15.rst). It ships with two misses: clk skew over every level (150.5 ps against 100 ps) and flat timing at 960 MHz (-8.74 ps on one endpoint). The table of targets below gives its figures. Release 1.0 rebuilds from its commit: check out 0535cd6, make build/ a link to an empty folder outside the checkout, and run `make signoff` (about 5.5 hours on 15 cores). RTL freeze is declared at commit 2521604.
 
-- The slice (dje_slice) gives SIGNOFF PASS at 920 MHz (29 checks; setup +28.6 ps at SS, hold +6.9 ps at FF), and the 960 MHz slice (dje_slice_eco) SIGNOFF PASS (30 checks, frozen, equiv and rtl among them; 29 threshold swaps; setup +19.1 ps at 1041.7 ps). The slice came out byte for byte as in signoff_run14 (and signoff_run13, whose slice stages that run kept).
-- The top (malaga_dje) gives SIGNOFF PASS (30 checks, record among them): setup +35.0 ps at SS, hold +15.3 ps at FF, port skew of clk 31.2 ps (at most 54.3 ps), clock slew 55.5 ps at TT, IR 0.518% (VDD) and 0.316% (VSS), power 101.0 mW, DRC, LVS and routing clean. Sign-off's timing of the routed top (setup +34.7 ps, +5.1 ps against flat timing's budgets, hold +15.3 ps) needed no repair after routing.
-- The 960 MHz top (malaga_dje_eco) gives SIGNOFF PASS (31 checks, frozen and record among them): setup +11.0 ps at 1041.7 ps, hold +15.3 ps, port skew of clk 31.2 ps (at most 52.1 ps), IR 0.539% (VDD) and 0.329% (VSS), power 103.7 mW, DRC and LVS clean. Its round touched 11 cells (5 swapped, 4 hold buffers replaced, 2 added: 0.02% of 45,923) and routed clean in its second run.
-- The project's scripts on signoff_run15: flat timing across the hierarchy passes at 920 MHz (setup +6.99 ps, hold +7.35 ps); at 960 MHz it fails by 8.74 ps on one endpoint (u_merge.issue_history[1] into u_slice0 through its pin replay_enable, where the slice's view reads 28 ps more slack than flat timing), with hold +7.35 ps. The reset simulation, the scan shift through every chain of both levels at both revisions, the SLVT share (920 MHz: slice 1.38%, top 1.53%; 960 MHz: slice 1.53%, top 1.55%), the floorplan figures and the touched count pass, and every self-test fails its damaged input. The clock check fails on skew: 150.5 ps over every level against 100 ps (insertion 575.3 ps, met); it stands in signoff/pending.
-- Hand-off: `make handoff-920` and `make handoff-960` both ran in signoff_run15 (build/handoff/920mhz, build/handoff/960mhz).
+### signoff_run18: the new clock trees in a whole run (commit 1ffa5ec, not a release)
+
+signoff_run18 (runs/signoff_run18.rst) is `make signoff` at 1ffa5ec from an empty build folder, from 08:11 to 12:24 (253 minutes, no stop or resumption), the first whole run with both levels' new clock trees (gates at the leaves), the top's clock layers and balancing of runs/clock_trees_fifth.rst, the new views and the 960 MHz round's budgets from flat timing's reference arrival. It is no release, for two reasons:
+
+- Sign-off's record check failed every configuration: the new trees moved power (slice 15.53 to 17.79 mW, top 99.9 to 112.4 mW), the timed endpoints (clock gate copies) and the top's cell area past 2% of the figures recorded from release 1.0. Each configuration was then signed off again by hand with `--record` on this run's databases, which wrote the new figures into runs/signoff.csv; a whole run at a commit that holds them is needed before a release.
+- The top's tree was built for clk alone (-clk_nets clk), so hclk had no tree and the top's sign-off failed clocks and electrical on hclk's registers and gates. Fixed in commit 8006fc5 (both clocks listed; tree stage on this run's placement: hclk's registers at a 20.6 ps edge, clk's tree unchanged), not yet in a whole run.
+
+What it measured (at SS unless said):
+
+- Slice: every sign-off check but record passed at both revisions (dje_slice 28 checks, setup +32.4 ps, hold +7.3 ps; dje_slice_eco 29 checks, +13.5 ps at 1041.7 ps). Routed insertion 245.0 ps (318.2 ps in release 1.0), spread 27.9 ps, the slice alone's skew 60.1 ps, 1,015 clock cells (1,648), 1,071 hold buffers (1,192), cell area 3,232.5 um2 (3,203.2 um2), power 17.79 mW (15.54 mW): the clock buffers above the gates now toggle every cycle, 3.13 mW against 1.00 mW. slice_route took 19 minutes (84).
+- Top at 920 MHz: routed with 0 violations; sign-off setup +19.0 ps and hold +22.2 ps, IR 0.427%, power 112.4 mW; 26 of its checks passed, and it failed clocks and electrical (hclk), levels (the slice's report) and record. 44,387 placed cells (45,923), 6,164.0 um2 (6,347.2 um2), 1,244 clock cells at the tree stage (2,794 in signoff_run17), 9,788 hold buffers routed (10,505 in top_route_fifth). Flat timing at 920 MHz passes: setup +22.08 ps, hold +7.34 ps (+6.99 and +7.35 ps in release 1.0). The slice views against flat timing, by pin group: setup 0.6 to 11.8 ps pessimistic at every group, hold from 8.2 ps pessimistic to 3.25 ps optimistic (the outputs).
+- clk over every level: insertion 525.7 ps (met), skew 173.7 ps (not met). The four slices lie within 7 ps of one another (419.0 to 453.6 ps late) and the top's own mean equals theirs (440.8 ps), but 952 of the top's sinks come after 455 ps, 918 of them in the lookup unit, up to 525.7 ps. The router held to M6 and M7 only the clock nets that drive buffers; the nets that drive registers, clock gates and macro pins (14.3 mm) went 88% on M2 and M3, while the tree was estimated on M6 and M7, so the top's routed groups came 28.3 ps after their estimate on average with 16.1 ps of scatter, +40.8 ps in the lookup unit.
+- The project's other checks: reset, scan shift through every chain, SLVT share, floorplan, the self-tests and the 920 MHz hand-off passed.
+- 960 MHz: the slice's round swapped threshold voltages as before (setup +13.5 ps at 1041.7 ps); the top's round started at -23.1 ps by flat timing, counted the budgets of clk from flat timing's reference arrival (offsets -2.5 ps and -3.3 ps), touched 11 cells (0.02%) and routed clean in its first run. Sign-off of the 960 MHz top: setup +11.0 ps, hold +22.2 ps, frozen passed, power 115.6 mW; it failed record, levels, and clocks and electrical on hclk, as at 920 MHz. **Flat timing at 960 MHz passes: setup +10.99 ps, hold +7.34 ps** (-8.74 ps in release 1.0). SLVT 1.34%, touched count, scan shift and the 960 MHz hand-off passed; the clock check failed on skew (173.3 ps).
 
 ### After release 1.0
 
@@ -28,9 +37,10 @@ One `make signoff` from an empty build folder, at one commit, gives SIGNOFF PASS
 
 Release 1.1 is not declared, and the design is still not signed off. What has landed since release 1.0, and what it measured:
 
-- The fourth attempt at the skew over every level (runs/clock_trees_fourth.rst) reads each level's tree and mends it at its cause before balancing. The slice's tree builder gave each of the 93 clock gates a tree of its own and delayed the ungated branch by up to five buffers to match. The slice's flow now clones every gate into parts of at most 16 flops within 12 um, sizes each copy for its flops, builds a tree for clk alone with the gates' clock pins among its sinks, and estimates the clock wires by direction on M5 and M6, routed on M4 to M6 as before (commits 762be98, 9ceacae; the router takes its clock layers from the floorplan, so the experiment's clock was routed on M4 to M6, and the config keeps that). On a copy of signoff_run17's placed slice (experiment s_cts3), routed: insertion 246.1 ps against 318.2 ps, spread 28.5 ps against 35.0 ps (19.3 ps against 29.2 ps from 2% to 98% of the sinks), the slice alone's skew 60.6 ps against 74.8 ps, each clock group within 2.7 ps (standard deviation) of its estimate's offset against 5.5 ps, 1,015 clock cells against 1,648, 1,071 hold buffers against 1,192, setup +34.2 ps and hold +6.8 ps by the flow's report, and detailed routing in 18 minutes against 84. The top's flow takes the same structure, with each gate's balancing delay in front of its clock pin so that its enable keeps its time (commits 9ceacae, 4352edf). Experiment t1c built the top that way from s_cts3's slice views, with its tree estimated on M6 and M7 (its floorplan routed the clock on M4 to M7): at the tree stage setup +11.3 ps and hold +33.5 ps, the top's own sinks at 374.2 to 410.1 ps against signoff_run17's 483.6 to 515.5 ps, 1,511 clock cells against 2,794; routed with 0 violations, insertion over every level 479.3 ps against 575.3 ps in release 1.0, but skew 154.0 ps against 150.5 ps, because the routed top did not follow its estimate: its leaf nets, estimated on M6 and M7 but routed largely on M4 and M5, came out 23 to 47 ps slower on average (up to 63 ps), and the west trunk leg, routed on M4 and M5 where the east one ran on M6, put the west slices' pins 40 ps after the east ones. Flat timing of t1c at 920 MHz passes (setup +14.02 ps, hold +6.79 ps). The top's tree is now estimated on M4 to M7, the layers it is routed on (not yet routed so). No whole run has used either level's new tree.
+- The fourth attempt at the skew over every level (runs/clock_trees_fourth.rst) reads each level's tree and mends it at its cause before balancing. The slice's tree builder gave each of the 93 clock gates a tree of its own and delayed the ungated branch by up to five buffers to match. The slice's flow now clones every gate into parts of at most 16 flops within 12 um, sizes each copy for its flops, builds a tree for clk alone with the gates' clock pins among its sinks, and estimates the clock wires by direction on M5 and M6, routed on M4 to M6 as before (commits 762be98, 9ceacae; the router takes its clock layers from the floorplan, so the experiment's clock was routed on M4 to M6, and the config keeps that). On a copy of signoff_run17's placed slice (experiment s_cts3), routed: insertion 246.1 ps against 318.2 ps, spread 28.5 ps against 35.0 ps (19.3 ps against 29.2 ps from 2% to 98% of the sinks), the slice alone's skew 60.6 ps against 74.8 ps, each clock group within 2.7 ps (standard deviation) of its estimate's offset against 5.5 ps, 1,015 clock cells against 1,648, 1,071 hold buffers against 1,192, setup +34.2 ps and hold +6.8 ps by the flow's report, and detailed routing in 18 minutes against 84. The top's flow takes the same structure, with each gate's balancing delay in front of its clock pin so that its enable keeps its time (commits 9ceacae, 4352edf). Experiment t1c built the top that way from s_cts3's slice views, with its tree estimated on M6 and M7 (its floorplan routed the clock on M4 to M7): at the tree stage setup +11.3 ps and hold +33.5 ps, the top's own sinks at 374.2 to 410.1 ps against signoff_run17's 483.6 to 515.5 ps, 1,511 clock cells against 2,794; routed with 0 violations, insertion over every level 479.3 ps against 575.3 ps in release 1.0, but skew 154.0 ps against 150.5 ps, because the routed top did not follow its estimate: its leaf nets, estimated on M6 and M7 but routed largely on M4 and M5, came out 23 to 47 ps slower on average (up to 63 ps), and the west trunk leg, routed on M4 and M5 where the east one ran on M6, put the west slices' pins 40 ps after the east ones. Flat timing of t1c at 920 MHz passes (setup +14.02 ps, hold +6.79 ps). The top's tree is now estimated on M6 and M7, and its floorplan holds the clock to them (runs/clock_trees_fifth.rst); signoff_run18 is the first whole run of both levels' new trees.
 - The 960 MHz round counts the budgets of clk from flat timing's own reference arrival, from the references.txt that flat timing writes in stage eco_top_start_flat (commit 37a826a): signoff_run16's round counted the dictionary inputs' budgets from a register 15 ps earlier than flat timing. Tried on t1c's routed top at 920 MHz (offsets -3.2 ps and +1.1 ps there, runs/clock_trees_fourth.rst); no ECO round has used it.
 - The views' input checks carry the derates on each input's own clock, so the top's hand-off views, with clk and hclk, now carry them as well (commit 4935522). On t1c, the derated slice views read 2.6 to 9.3 ps less setup slack than flat timing at the functional inputs (pessimistic), but still about 20 ps more hold slack at the outputs, and up to 12.2 ps more setup slack at the scan inputs.
+- runs/clock_trees_fifth.rst (commit c6a6280): write_timing_model wrote the slice's output arcs 10 to 13 ps long once the session had read the clock's early arrivals, so each view is now written first; each view's clock-to-output tables are then moved to the block's latest paths (SS, TT) or earliest (FF) without the derates. On t1c the slice outputs then read 6.6 ps less to 1.1 ps more setup slack and at most 3.1 ps more hold slack than flat timing (28 to 34 ps pessimistic and up to 79 ps optimistic before); the top's hand-off views, whose SS arcs left out the wire to each output pin, gain up to 26 ps. The same record judged the top's clock layers at global route (M6 and M7: groups within 5.7 ps of their estimate's offset on t1c's tree, against 16.5 ps on M4 to M7), and found the tree stage's last optimize_mirroring to differ between two builds from one placed database; without it (commit 1ffa5ec) two builds wrote the same database byte for byte and the tree's spread on the estimate fell from 43.5 to 27.2 ps.
 - flow/scripts/clock_groups.tcl (`make -f flow/flow.mk slice-clock-groups`, `make -f flow/top.mk top-clock-groups`) gives each clock group's late arrival on the estimate and on the routed extraction; flow/scripts/layout_figure.py (`slice-figure`, `top-figure`) draws each level's cells, macros and clock tree at README size, as in both pictures above.
 - signoff_run17 (runs/signoff_run17.rst) is `make signoff` at a77a8ca (release 1.0's flow with the work after it up to that commit) from an empty build folder on a new machine. Both slice configurations gave SIGNOFF PASS with every figure as in signoff_run15 (setup +28.6 ps and hold +6.9 ps; 960 MHz setup +19.1 ps). The run was stopped at 05:31 in the top's detailed routing, to give experiment t1c's routing the memory that it needed, so it gives no top figures beyond the tree stage.
 
@@ -45,11 +55,11 @@ Release 1.1 is not declared, and the design is still not signed off. What has la
 | scan | four chains in the slice and eight at the top; the shift simulation passes through every chain of both routed levels and of both 960 MHz levels of signoff_run15 |
 | slice | SIGNOFF PASS at 920 MHz and at 960 MHz (signoff_run15); `signoff run --release` passes at both |
 | top floorplan | 446.7 x 235.2 um (1.90:1); clk pin in the channel east of value bank 1 |
-| top clock tree | BUFx16f trunk with a driver on every leg and at each slice pin; the register tree balanced to the slices' mean latency; early groups delayed by BUFx6f cells; a trim on the routed extraction gives the latest groups SLVT drivers (runs/clock_trees_third.rst). Since 4352edf the clock gates drive their flops directly at both levels (runs/clock_trees_fourth.rst), not yet in a whole run |
+| top clock tree | BUFx16f trunk with a driver on every leg and at each slice pin; the register tree balanced to the slices' mean latency; early groups delayed by BUFx6f cells; a trim on the routed extraction gives the latest groups SLVT drivers (runs/clock_trees_third.rst). Since 4352edf the clock gates drive their flops directly at both levels (runs/clock_trees_fourth.rst); in signoff_run18 the top's own sinks 408.6 to 525.7 ps and the slices' 419.0 to 453.6 ps late, skew 173.7 ps; hclk's tree is built again since 8006fc5 (not yet in a whole run) |
 | top routing, GDS, sign-off | 0 overflow, 0 router violations, GDS; the repair after routing is decided on sign-off's timing (not needed in signoff_run15); SIGNOFF PASS (30 checks) in signoff_run15; `signoff run --release` passes |
 | power grid | the grid of runs/top_ir_grid.rst (M7 and M9 pairs over each slice, M8 between the pin rows): IR 0.518% (VDD) and 0.316% (VSS) at sign-off (signoff_run15) |
 | flat timing, insertion and skew over every level | 920 MHz: flat setup +6.99 ps, hold +7.35 ps (pass); 960 MHz: flat setup -8.74 ps (1 endpoint), hold +7.35 ps; insertion 575.3 ps (met), skew 150.5 ps (not met); the views and flat timing are compared at every slice pin group in each run's flat_timing log |
-| make signoff | signoff_run15: from an empty build folder at 0535cd6, every stage of both revisions, 323 minutes, no resumption |
+| make signoff | signoff_run15: from an empty build folder at 0535cd6, every stage of both revisions, 323 minutes, no resumption. signoff_run18 at 1ffa5ec, from an empty build folder: every stage ran; flat timing passed at both revisions; SIGNOFF FAIL on record at all four configurations (figures moved by the new trees) and on hclk's missing tree at the top |
 | release 1.0 | commit 0535cd6, from signoff_run15: SIGNOFF PASS and `signoff run --release` passes on all four configurations; misses: skew over every level, flat timing at 960 MHz |
 | after release 1.0 | signoff_run16 at a6b169e (resumed in signoff_run15's build folder): SIGNOFF PASS on all four configurations; flat timing at 960 MHz -1.33 ps (1 endpoint), skew 171.2 ps. signoff_run17 at a77a8ca from an empty build folder on a new machine: both slice configurations SIGNOFF PASS as in signoff_run15, stopped in the top's routing. The fourth clock attempt (clock_trees_fourth): slice in the flow, top experiment at skew 154.0 ps |
 | hand-off views | `make handoff-920` and `make handoff-960` built in signoff_run15 |
@@ -94,14 +104,16 @@ The ECO (eco/, eco/README.md) works on a copy of each level's routed 920 MHz dat
 
 ## Open items
 
-- Skew over every level is 150.5 ps against 100 ps in release 1.0 (signoff_run15) and 171.2 ps in signoff_run16, after three recorded attempts (top_eco_trial, clock_trees_second, clock_trees_third); the best was 128.9 ps. Insertion is met (575.3 ps, 586.3 ps). The fourth attempt (runs/clock_trees_fourth.rst) put the clock gates at both levels' leaves and estimated the clock by direction on its layers: the slice's routed tree is 72 ps shorter and 6.5 ps tighter and follows its estimate within 2.7 ps, and is in the flow; the top's experiment t1c came to 479.3 ps of insertion and 154.0 ps of skew, because its leaf nets came out up to 63 ps slower than their estimate on M6 and M7 (routed largely on M4 and M5) and its west slice pins 40 ps late (the west trunk leg on M4 and M5). Not met; no whole run has used the new trees. Pending row clock_insertion_skew.
-- Flat timing across the hierarchy at 960 MHz: -8.74 ps on 1 endpoint in release 1.0 (signoff_run15), u_merge.issue_history[1] into u_slice0's pin replay_enable, where the views read 28 ps too much slack because they leave out the derates. The round's view corrections (9b8f63f) mend that path: +2.31 ps flat by hand on signoff_run15's databases, and the replay_enable paths pass in signoff_run16 (+51.57 ps). signoff_run16 misses by 1.33 ps on another endpoint, the dictionary data input s_axis_dict_tdata[71]: the round counted the inputs' budgets from the top's latest register (531.8 ps), since all the top's registers sit before the mean over every level, while flat timing counts them from a slice register at that mean (546.8 ps). The round now adds the difference between flat timing's own reference arrival and that register's to every budget of clk (commit 37a826a, eco_flat_reference_offset), but no run has used it. Pending row flat_timing; at 920 MHz flat timing passes (+6.99 ps in signoff_run15, +7.78 ps in signoff_run16).
-- The dictionary loader's beat gate enable, from s_axis_dict_tvalid, has been the top's worst path since signoff_run14. In the new tree each gate's balancing delay stands in front of its clock pin, which met it at the tree stage of experiment t1c (+11.3 ps, where delay next to the sinks left it at -23.1 ps); routed, the top's worst setup there was +0.3 ps by the flow's report. Not yet in a whole run.
-- The hold margin of the top (45 ps at every endpoint) is unchanged; t1c's routed top has 9,851 hold buffers against 8,667 at its tree stage, and its routed hold at FF is +17.7 ps by the flow's report. The margin has not been set from the new tree's measured loss.
-- The top differs from run to run at the same scripts, while the slice repeats byte for byte (signoff_run16's top, rebuilt from the same inputs but for the ECO scripts, which its flow stages do not run before the repair after routing, came out with 45,886 cells against 45,923 and a skew of 171.2 ps against 150.5 ps). signoff_run15's top was placed, cell for cell, as signoff_run14's, but its global placement database differs in a part that the comparisons do not read, and the repair at placement then gave two new buffers swapped net ids; the global router, which takes nets in id order, routed differently from there on (runs/signoff_run15.rst, "Repeatability"). The step that differs did not recur in three tries by hand, so its cause is not found, and it has not been looked at again since; two builds of the top from the same placed inputs have not been made. The slice rebuilt on a new machine in signoff_run17 with every sign-off figure as in signoff_run15.
+- Skew over every level: 150.5 ps against 100 ps in release 1.0 (signoff_run15), 171.2 ps in signoff_run16, and 173.7 ps in signoff_run18 with the new trees (insertion 525.7 ps, met). Four attempts are recorded (top_eco_trial, clock_trees_second, clock_trees_third, clock_trees_fourth) and the fifth record (clock_trees_fifth) judged the top's clock layers. In signoff_run18 the slices lie within 7 ps of one another and spread by 28 ps each, and the miss is the top's late tail: the router held to M6 and M7 only the clock nets that drive buffers, while the nets to registers, gates and macro pins went 88% on M2 and M3, and the tree was balanced on an estimate with M6 and M7 for every clock net; the lookup unit's groups came 40.8 ps after their estimate on average. Not met. Next: balance the top's groups on the routed extraction in a scripted stage, or estimate the leaf nets on their own layers. Pending row clock_insertion_skew.
+- Release 1.1 needs a whole `make signoff` at a commit whose runs/signoff.csv holds the new trees' figures (written from signoff_run18 by `--record`) and that builds hclk's tree (8006fc5); neither has been in a whole run together.
+- The new trees cost power: each slice 17.79 mW against 15.54 mW, the top 112.4 mW against 101.0 mW (signoff_run18), because the clock buffers above the gates, 753 of them BUFx2 balancing cells in each slice, now toggle every cycle. No limit binds power, but fewer balancing cells (one shared by the gates of a leaf where they are all early) would cut most of it; not tried.
+- Flat timing across the hierarchy at 960 MHz: -8.74 ps on 1 endpoint in release 1.0 (signoff_run15), -1.33 ps in signoff_run16 on s_axis_dict_tdata[71], whose budget the round counted from the top's latest register. The round now counts the budgets of clk from flat timing's reference arrival (commit 37a826a); in signoff_run18 it took offsets of -2.5 ps (max) and -3.3 ps (min) from it, and flat timing at 960 MHz passed there (setup +10.99 ps, hold +7.34 ps), as at 920 MHz (+22.08 ps, +7.34 ps). So the pending row flat_timing is closed; release 1.0 still ships with its -8.74 ps, and the pass has not yet come from a run that gives SIGNOFF PASS.
+- The hold margin of the top (45 ps at every endpoint) is unchanged and has not been set from the new tree's measured loss: signoff_run18's top has 9,788 hold buffers routed (8,672 at its tree stage) and hold +22.2 ps at sign-off, and each slice 1,071.
+- The top's tree stage now repeats (runs/clock_trees_fifth.rst: two builds from one placed database wrote the same database once its last mirroring was taken out, commit 1ffa5ec), and the slice has rebuilt with the same figures in every whole run since signoff_run13. Two builds of the top from the same placed inputs through routing have not been made, so the routed top's repeatability is not shown; signoff_run15's global placement differed from signoff_run14's in a part that the comparisons do not read (runs/signoff_run15.rst, "Repeatability").
+- The views against flat timing (signoff_run18, by slice pin group): setup 0.6 to 11.8 ps pessimistic at every group, hold from 8.2 ps pessimistic to 3.25 ps optimistic at the outputs. The optimism left at the outputs is small but not zero. The FF views' output arcs carry the earliest paths, so setup at FF through a block's outputs reads too much slack by up to the spread of its paths (90 ps at the slice's idle); setup is judged at SS. The top's hand-off views have not been compared with flat timing.
 - The long-wire repeater (6427b87, limited in a6b169e) ran in signoff_run16's round but found no wire to repeat there; where it did repeat, by hand, the rule of a6b169e was needed to keep it from costing more than it gained (runs/eco_view_corrections.rst).
-- The hold margin of 45 ps is one figure for every endpoint of the top (runs/top_route_fifth.rst); it costs about 8,000 hold buffers. The repair after routing takes a failing path off the ones that sit on its stem, but the tree stage still puts them there.
-- The views are optimistic by 7 to 40 ps on slice inputs and pessimistic by 25 to 62 ps on outputs in setup against flat timing (signoff_run15, signoff_run16) (the pin group table of each run's flat timing; runs/view_flat_difference.rst). At the inputs the cause is that write_timing_model leaves the derates out (runs/eco_view_corrections.rst); commit 154ea04 writes the derates into the slice views' input checks, which measured 2 to 11 ps pessimistic at the functional inputs (the scan inputs stay 18 to 20 ps optimistic in func); signoff_run17 wrote its views so but stopped before the top's sign-off and flat timing, so no whole run has measured them there. Since commit 4935522 the top's hand-off views carry the same, each input on its own clock (not yet built in a hand-off). At the outputs the views read 15 to 30 ps more hold slack than flat timing, which flat hold (+7.35 ps) still covers. Sign-off of the top rests on the views, and flat timing counts the port budgets from a later register than sign-off (runs/eco_top_fourth.rst).
+- Before signoff_run18 the views were optimistic by 7 to 40 ps on slice inputs and pessimistic by 25 to 62 ps on outputs in setup against flat timing (signoff_run15, signoff_run16; runs/view_flat_difference.rst, runs/eco_view_corrections.rst), and read 15 to 30 ps more hold slack at the outputs; the input checks now carry the derates (154ea04, 4935522) and the output arcs the block's own latest or earliest paths (c6a6280). Sign-off of the top rests on the views, and flat timing counts the port budgets from a later register than sign-off (runs/eco_top_fourth.rst).
+- The dictionary loader's beat gate enable, from s_axis_dict_tvalid, was the top's worst path from signoff_run14 to release 1.0. With each gate's balancing delay in front of its clock pin, signoff_run18's top met sign-off setup at +19.0 ps with no repair after routing, and flat timing at 920 MHz at +22.08 ps.
 - The bench's two mutants that no port can see are proved only by the project's own formal runs (tests/formal), which are not in CI.
 - Verilator 5.046 truncates the negative start index of a part-select that Yosys writes (runs/mutants_part_select.rst); netlists for gate-level simulation need the same care.
 
