@@ -31,14 +31,14 @@ What it measured (at SS unless said):
 
 - The 960 MHz round now raises the slice views' input checks to flat timing's before its first edit (commit 9b8f63f, stage eco_top_start_flat, eco/view_corrections.py), and the top's long-wire repeater takes only a wire of over 50 ps, or over 20 ps into an edge of over 100 ps, and only where its endpoint gains (commit a6b169e). The cause: write_timing_model leaves the derates out of the views, so their input checks read 7 to 40 ps more setup slack than flat timing (runs/eco_view_corrections.rst). By hand on signoff_run15's databases, the round took flat timing at 960 MHz from -8.74 ps to +2.31 ps (hold +7.35 ps), touched 21 cells (0.05%), and the top passed sign-off (SIGNOFF PASS, 31 checks, setup +11.0 ps).
 - signoff_run16 (runs/signoff_run16.rst) is `make signoff` at a6b169e resumed in signoff_run15's build folder, from 14:24 to 18:33 (249 minutes). The stage runner kept only the slice's stages up to routing (their inputs had not changed) and ran everything else again: the slice's final stage (the same database), the whole top from synthesis, both ECO rounds, all four sign-off runs, the project's checks and both hand-offs. The checkout moved from 9b8f63f to a6b169e at 15:42, during the top's detailed routing; the two commits differ only in eco/eco_steps.tcl and eco/top_round.tcl, which only the later stages top_final and eco_top run. Results: SIGNOFF PASS on all four configurations. The 920 MHz top passes with 30 checks (setup +34.0 ps, hold +15.0 ps, port skew 20.9 ps, IR 0.519%/0.315%, power 100.98 mW) and needed no repair after routing; flat timing at 920 MHz passes (+7.78 ps setup, +7.35 ps hold). The 960 MHz top passes with 31 checks (setup +13.4 ps, hold +15.0 ps, IR 0.540%/0.328%, power 103.68 mW; 16 cells touched, 0.03%; routed clean in its third run). Flat timing at 960 MHz misses by 1.33 ps on one dictionary data input (s_axis_dict_tdata[71]), whose budget the round counts from a register 15.0 ps earlier than flat timing does; the replay_enable paths pass (+51.57 ps). Skew over every level is 171.2 ps (insertion 586.3 ps). Scan, SLVT (1.38%/1.49%, 1.53%/1.53%), floorplan, touched count and both hand-offs pass. `signoff run --release` was not run on it.
-- Commit 154ea04 writes the slice views with the derates in their input checks (flow/scripts/views.tcl): measured on signoff_run15's ECO slice, the functional input groups go from 7 to 28 ps optimistic to 2 to 11 ps pessimistic against flat timing. It changes the 920 MHz top's flow through the views, and no whole run has used it.
+- Commit 154ea04 writes the slice views with the derates in their input checks (flow/scripts/views.tcl): measured on signoff_run15's ECO slice, the functional input groups go from 7 to 28 ps optimistic to 2 to 11 ps pessimistic against flat timing. It changes the 920 MHz top's flow through the views; signoff_run18 is the first whole run to use it.
 
 ### Toward release 1.1
 
 Release 1.1 is not declared, and the design is still not signed off. What has landed since release 1.0, and what it measured:
 
 - The fourth attempt at the skew over every level (runs/clock_trees_fourth.rst) reads each level's tree and mends it at its cause before balancing. The slice's tree builder gave each of the 93 clock gates a tree of its own and delayed the ungated branch by up to five buffers to match. The slice's flow now clones every gate into parts of at most 16 flops within 12 um, sizes each copy for its flops, builds a tree for clk alone with the gates' clock pins among its sinks, and estimates the clock wires by direction on M5 and M6, routed on M4 to M6 as before (commits 762be98, 9ceacae; the router takes its clock layers from the floorplan, so the experiment's clock was routed on M4 to M6, and the config keeps that). On a copy of signoff_run17's placed slice (experiment s_cts3), routed: insertion 246.1 ps against 318.2 ps, spread 28.5 ps against 35.0 ps (19.3 ps against 29.2 ps from 2% to 98% of the sinks), the slice alone's skew 60.6 ps against 74.8 ps, each clock group within 2.7 ps (standard deviation) of its estimate's offset against 5.5 ps, 1,015 clock cells against 1,648, 1,071 hold buffers against 1,192, setup +34.2 ps and hold +6.8 ps by the flow's report, and detailed routing in 18 minutes against 84. The top's flow takes the same structure, with each gate's balancing delay in front of its clock pin so that its enable keeps its time (commits 9ceacae, 4352edf). Experiment t1c built the top that way from s_cts3's slice views, with its tree estimated on M6 and M7 (its floorplan routed the clock on M4 to M7): at the tree stage setup +11.3 ps and hold +33.5 ps, the top's own sinks at 374.2 to 410.1 ps against signoff_run17's 483.6 to 515.5 ps, 1,511 clock cells against 2,794; routed with 0 violations, insertion over every level 479.3 ps against 575.3 ps in release 1.0, but skew 154.0 ps against 150.5 ps, because the routed top did not follow its estimate: its leaf nets, estimated on M6 and M7 but routed largely on M4 and M5, came out 23 to 47 ps slower on average (up to 63 ps), and the west trunk leg, routed on M4 and M5 where the east one ran on M6, put the west slices' pins 40 ps after the east ones. Flat timing of t1c at 920 MHz passes (setup +14.02 ps, hold +6.79 ps). The top's tree is now estimated on M6 and M7, and its floorplan holds the clock to them (runs/clock_trees_fifth.rst); signoff_run18 is the first whole run of both levels' new trees.
-- The 960 MHz round counts the budgets of clk from flat timing's own reference arrival, from the references.txt that flat timing writes in stage eco_top_start_flat (commit 37a826a): signoff_run16's round counted the dictionary inputs' budgets from a register 15 ps earlier than flat timing. Tried on t1c's routed top at 920 MHz (offsets -3.2 ps and +1.1 ps there, runs/clock_trees_fourth.rst); no ECO round has used it.
+- The 960 MHz round counts the budgets of clk from flat timing's own reference arrival, from the references.txt that flat timing writes in stage eco_top_start_flat (commit 37a826a): signoff_run16's round counted the dictionary inputs' budgets from a register 15 ps earlier than flat timing. Tried on t1c's routed top at 920 MHz (offsets -3.2 ps and +1.1 ps there, runs/clock_trees_fourth.rst); signoff_run18's round used it (offsets -2.5 ps and -3.3 ps), and flat timing at 960 MHz passed there (+10.99 ps).
 - The views' input checks carry the derates on each input's own clock, so the top's hand-off views, with clk and hclk, now carry them as well (commit 4935522). On t1c, the derated slice views read 2.6 to 9.3 ps less setup slack than flat timing at the functional inputs (pessimistic), but still about 20 ps more hold slack at the outputs, and up to 12.2 ps more setup slack at the scan inputs.
 - runs/clock_trees_fifth.rst (commit c6a6280): write_timing_model wrote the slice's output arcs 10 to 13 ps long once the session had read the clock's early arrivals, so each view is now written first; each view's clock-to-output tables are then moved to the block's latest paths (SS, TT) or earliest (FF) without the derates. On t1c the slice outputs then read 6.6 ps less to 1.1 ps more setup slack and at most 3.1 ps more hold slack than flat timing (28 to 34 ps pessimistic and up to 79 ps optimistic before); the top's hand-off views, whose SS arcs left out the wire to each output pin, gain up to 26 ps. The same record judged the top's clock layers at global route (M6 and M7: groups within 5.7 ps of their estimate's offset on t1c's tree, against 16.5 ps on M4 to M7), and found the tree stage's last optimize_mirroring to differ between two builds from one placed database; without it (commit 1ffa5ec) two builds wrote the same database byte for byte and the tree's spread on the estimate fell from 43.5 to 27.2 ps.
 - flow/scripts/clock_groups.tcl (`make -f flow/flow.mk slice-clock-groups`, `make -f flow/top.mk top-clock-groups`) gives each clock group's late arrival on the estimate and on the routed extraction; flow/scripts/layout_figure.py (`slice-figure`, `top-figure`) draws each level's cells, macros and clock tree at README size, as in both pictures above.
