@@ -51,13 +51,14 @@ export MACRO_ROWS_HALO_X    = 1.0
 export MACRO_ROWS_HALO_Y    = 1.0
 export PDN_TCL              = $(DJE_SCRIPTS)/top_pdn.tcl
 export MAX_ROUTING_LAYER    = M7
-# The clock is routed on M6 and M7 and estimated on those layers by direction (flow/scripts/cts_setup.tcl). The
-# router takes its clock layers from the floorplan stage, which stores them in the database. Global routes of two
-# trees built on the placement of experiment t1c (runs/clock_trees_fifth.rst), against their estimates: estimated
-# and routed on M4 to M7, the groups came 18 to 81 ps later than their estimate (16.5 ps standard deviation) and the
-# slice clock pins 21 ps apart, since the router put some legs on M4 and M5; estimated on M6 and M7 and held to
-# them, the groups came 29 to 59 ps later (5.7 ps standard deviation) and the slice clock pins within 4.6 ps of one
-# another, with no overflow.
+# The clock is estimated on M6 and M7 by direction (flow/scripts/cts_setup.tcl), and the floorplan stage stores
+# M6 and M7 as the clock's routing layers. Global routes of two trees built on the placement of experiment t1c
+# (runs/clock_trees_fifth.rst): estimated and routed on M4 to M7, the groups came 18 to 81 ps later than their
+# estimate (16.5 ps standard deviation) and the slice clock pins 21 ps apart; estimated on M6 and M7 and held to
+# them, 29 to 59 ps later (5.7 ps) and the pins within 4.6 ps, with no overflow. The router holds to those layers
+# only the clock nets that drive buffers: in signoff_run18 the nets that drive registers, clock gates and macro
+# pins lay 88% on M2 and M3, and the top's routed groups came 28.3 ps after their estimate on average with 16.1 ps
+# of scatter (runs/signoff_run18.rst).
 export DJE_CLOCK_LAYERS     = M6 M7
 export MIN_CLK_ROUTING_LAYER = $(firstword $(DJE_CLOCK_LAYERS))
 
