@@ -48,16 +48,16 @@ malaga_dje,wire_length_um,727319
 malaga_dje_eco,bench_hit_latency_cycles,10
 malaga_dje_eco,bench_misses_per_cycle,1
 malaga_dje_eco,bench_spread_hits_per_cycle,4
-malaga_dje_eco,cell_area_um2,6350.07
+malaga_dje_eco,cell_area_um2,6165.34
 malaga_dje_eco,core_area_um2,103579
 malaga_dje_eco,die_area_um2,105048
 malaga_dje_eco,excepted_endpoints,1584
 malaga_dje_eco,exceptions,11
-malaga_dje_eco,hold_slack_ns,0.012931
+malaga_dje_eco,hold_slack_ns,0.02219
 malaga_dje_eco,max_delays_ns,11.0417
 malaga_dje_eco,period_ns,1.0417
-malaga_dje_eco,power_mw,103.725
-malaga_dje_eco,setup_slack_ns,0.003622
+malaga_dje_eco,power_mw,115.61
+malaga_dje_eco,setup_slack_ns,0.010991
 malaga_dje_eco,synth_cells,25130
-malaga_dje_eco,timed_endpoints,34001
-malaga_dje_eco,wire_length_um,734120
+malaga_dje_eco,timed_endpoints,35051
+malaga_dje_eco,wire_length_um,727157

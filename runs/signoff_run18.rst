@@ -57,7 +57,7 @@ new figures into runs/signoff.csv; its record check then reads N/A, and every ot
      - +19.0 ps at SS, +22.2 ps at FF
      - 112.43 mW
    * - malaga_dje_eco
-     - started at 12:19 by hand; its verdict is added below when it ends
+     - SIGNOFF FAIL, 27 passed (record N/A); failed clocks and electrical (hclk) and levels (the ECO slice's report in the run's folder, which failed on record)
      - +11.0 ps at 1041.7 ps, +22.2 ps
      - 115.61 mW
 
