@@ -214,9 +214,6 @@ module dje_cdc (
     if (!hresetn) begin
       settle <= '0;
       request <= 1'b0;
-      send_write <= 1'b0;
-      send_run <= 1'b0;
-      send_clear <= 1'b0;
       held_valid <= 1'b0;
       held_run <= 1'b0;
       held_clear <= 1'b0;
@@ -227,9 +224,6 @@ module dje_cdc (
       held_run <= take_run;
       if (launch) begin
         request <= 1'b1;
-        send_write <= take_valid;
-        send_run <= take_run;
-        send_clear <= take_clear;
         write_in_flight <= take_valid;
         held_valid <= 1'b0;
         held_clear <= 1'b0;
@@ -242,6 +236,16 @@ module dje_cdc (
         write_in_flight <= 1'b0;
         snapshot_valid <= 1'b1;
       end
+    end
+  end
+
+  // Crossing data, kept out of hresetn because clk may still see the
+  // request for two edges after hresetn clears it
+  always_ff @(posedge hclk) begin
+    if (hresetn && launch) begin
+      send_write <= take_valid;
+      send_run <= take_run;
+      send_clear <= take_clear;
     end
   end
 
@@ -267,5 +271,35 @@ module dje_cdc (
 
   // Invariants
   idle_before_change: assert property (@(posedge clk) disable iff (!rst_n) !change || engine_idle);
+
+`ifndef SYNTHESIS
+  // Crossing data held while the other side sees its request or acknowledge.
+  // Check from each side's first reset on, because both start at random.
+  // verilator lint_off PROCASSINIT
+  logic                     clk_checks = 1'b0;
+  logic                     hclk_checks = 1'b0;
+  // verilator lint_on PROCASSINIT
+  logic [2:0]               send_seen;
+  logic [SNAPSHOT_BITS-1:0] holding_seen;
+
+  always_ff @(posedge clk) begin
+    send_seen <= {send_write, send_run, send_clear};
+    if (!rst_n) begin
+      clk_checks <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    holding_seen <= holding;
+    if (!hresetn) begin
+      hclk_checks <= 1'b1;
+    end
+  end
+
+  send_stable: assert property (@(posedge clk) disable iff (!rst_n || !clk_checks)
+    !request_sync || {send_write, send_run, send_clear} === send_seen);
+  holding_stable: assert property (@(posedge hclk) disable iff (!hresetn || !hclk_checks)
+    !acknowledge_sync || holding === holding_seen);
+`endif
 
 endmodule

@@ -17,9 +17,11 @@ module dje_dispatch (
   input  logic [3:0][9:0]  beat_lane_code,
   input  logic [3:0][31:0] beat_lane_row,
 
-  // Mode and output credit
+  // Mode and result path
   input  logic             probe_mode,
   input  logic             issue_allow,
+  input  logic             result_ready,
+  input  logic             result_fifo_empty,
 
   // Slices
   output logic [3:0]       slice_probe_valid,
@@ -51,6 +53,7 @@ module dje_dispatch (
   logic [SLICES-1:0]           port_four;
   logic [SLICES-1:0]           room_without_port;
   logic [SLICES-1:0]           room_with_lane;
+  logic [SLICES-1:0]           queue_on_time;
   logic                        ready_base;
   logic                        port_fits;
   logic [SLICES-1:0]           slice_empty;
@@ -195,10 +198,14 @@ module dje_dispatch (
     assign queue_count_next = queue_count + {1'b0, beat_count} - {3'd0, probe_valid};
     assign storage_count_next = storage_count + {1'b0, beat_count} - {3'd0, take_first} - {3'd0, head_free && storage_ready};
 
-    // Room for four more lanes and four more credits after the beats already
-    // accepted, with none or one more lane from the beat at the port
-    assign room_without_port[slice] = queue_count_next <= 4'd4 && credits_next >= 5'd4;
-    assign room_with_lane[slice] = queue_count_next <= 4'd3 && credits_next >= 5'd5;
+    // Four more credits after the beats already accepted, with none or one
+    // more lane from the beat at the port
+    assign room_without_port[slice] = credits_next >= 5'd4;
+    assign room_with_lane[slice] = credits_next >= 5'd5;
+
+    // At most the lane that issues next left in the queue, or two in the
+    // hold's last cycle, so that no lanes from a stop of the queues remain
+    assign queue_on_time[slice] = queue_count_next <= 4'd1 + {3'd0, hold_count[0]};
     assign slice_empty[slice] = queue_count == 4'd0;
 
     always_ff @(posedge clk) begin
@@ -265,9 +272,13 @@ module dje_dispatch (
   // last and shallow, because the port's input delay takes 40% of the period
   // and replay_starved crosses the spine. A beat with two lanes for one slice
   // closes tready through the hold anyway.
-  assign ready_base = probe_mode && hold_count <= 2'd1 && room_without_port == 4'hF;
+  // A stalled result stream closes tready until the output FIFO and the
+  // queues have worked off the backlog, so that a beat taken afterwards
+  // meets the hit latency.
+  assign ready_base = probe_mode && hold_count <= 2'd1 && room_without_port == 4'hF && queue_on_time == 4'hF
+                    && issue_allow && result_fifo_empty;
   assign port_fits = port_two == 4'd0 && (room_with_lane | ~port_one) == 4'hF;
-  assign ready_next = ready_base && slice_replay_starved == 4'd0 && (!port_accept || port_fits);
+  assign ready_next = ready_base && slice_replay_starved == 4'd0 && result_ready && (!port_accept || port_fits);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -20,6 +20,7 @@ module dje_merge (
 
   // Output credit and status
   output logic             issue_allow,
+  output logic             fifo_empty,
   output logic [2:0]       result_lanes,
   output logic             idle
 );
@@ -42,7 +43,6 @@ module dje_merge (
   logic [3:0]                      occupancy_if_incoming;
   logic [3:0]                      occupancy_if_none;
   logic                            output_valid_if_none;
-  logic                            fifo_empty;
   logic [BEAT_BITS-1:0]            fifo_head;
   logic [BEAT_BITS-1:0]            output_beat;
   logic [LANES-1:0][LANE_BITS:0]   output_lane_beat;

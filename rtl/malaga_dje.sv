@@ -74,6 +74,7 @@ module malaga_dje (
   logic [3:0][9:0]          beat_lane_code;
   logic [3:0][31:0]         beat_lane_row;
   logic                     issue_allow;
+  logic                     result_fifo_empty;
 
   // Slice pins
   logic [SLICES-1:0]        prb_valid;
@@ -218,6 +219,8 @@ module malaga_dje (
     .beat_lane_row        (beat_lane_row),
     .probe_mode           (run_mode_next && run_request_next),
     .issue_allow          (issue_allow),
+    .result_ready         (m_axis_result_tready),
+    .result_fifo_empty    (result_fifo_empty),
     .slice_probe_valid    (prb_valid),
     .slice_probe_code     (prb_code),
     .slice_probe_row      (prb_row),
@@ -482,6 +485,7 @@ module malaga_dje (
     .result_keep          (m_axis_result_tkeep),
     .result_ready         (m_axis_result_tready),
     .issue_allow          (issue_allow),
+    .fifo_empty           (result_fifo_empty),
     .result_lanes         (result_lanes),
     .idle                 (merge_idle)
   );
