@@ -153,7 +153,7 @@ Each dictionary beat writes one line of one table. s_axis_dict_tuser selects the
      -
      - the beat is accepted and ignored
 
-Line bits above the ranges given are ignored. A translation beat takes four cycles of the slices' load bus and the build and value store beats take two, so s_axis_dict_tready stays low for three or one cycles after such a beat. A beat for the bucket table or a value bank takes one cycle. A packet is a run of beats ending with a beat that has s_axis_dict_tlast set. Packets matter only for mode changes (see `Load and run`_).
+Line bits above the ranges given are ignored. A translation beat takes four cycles of the slices' load bus and the build and value store beats take two, so s_axis_dict_tready stays low for three or one cycles after such a beat. A beat for the bucket table, a value bank or tables 5 to 15 takes one cycle, so such beats are taken back to back. A packet is a run of beats ending with a beat that has s_axis_dict_tlast set. Packets matter only for mode changes (see `Load and run`_).
 
 Table formats
 -------------
@@ -196,7 +196,7 @@ Hash and bucket placement
 
 The hash h[31:0] of a 16-byte value is its CRC-32C: reflected polynomial 0x82F63B78, initial value 0xFFFFFFFF, bytes taken from byte 0 to byte 15 with the least significant bit first, and the result inverted. The CRC-32C of the ASCII string "123456789" is 0xE3069283. A value's first bucket is h[7:0], its second bucket h[15:8] and its tag h[31:13].
 
-The host places the build values into buckets in ascending order of build code. A value goes to the lowest free slot of its first bucket. If that bucket is full, the first bucket gets its overflow mark and the value goes to the lowest free slot of its second bucket. If both are full, the dictionary cannot be loaded, and the host must use another arrangement of codes or a smaller dictionary. The reference model implements this placement. The largest build dictionary that the reference placement always loaded is 512 values. In its check of 2,000 random dictionaries of each size, none of 512 values failed to place, 24 of 768 failed and 477 of 1,024 failed. A larger dictionary can still be used when its placement succeeds, and the host must check that it does.
+The host places the build values into buckets in ascending order of build code. A value goes to the lowest free slot of its first bucket. If that bucket is full, the first bucket gets its overflow mark and the value goes to the lowest free slot of its second bucket. If both are full, the dictionary cannot be loaded, and the host must use another arrangement of codes or a smaller dictionary. The reference model implements this placement. Placement can fail for any dictionary of more than 16 values (17 values that share both buckets), so the host must check every placement. In random samples, placement failed for 6 and for 8 of two sets of 20,000 dictionaries of 512 values (about three in ten thousand), for 24 of 2,000 of 768 values and for 477 of 2,000 of 1,024 values.
 
 Translation of a probe
 ----------------------
@@ -278,14 +278,14 @@ Each slice has 16 replay places. A waiting probe keeps its place, tagged with th
 - A fill of entry e makes every place tagged e ready, and a fill of any entry makes every place tagged "any" ready.
 - A probe that enters the queue at the edge at which its fill is written enters as ready. For a probe tagged "any" that is any fill of its slice.
 - A replay keeps its place from its issue to its decision, and the place cannot issue again in between. Its ready bit is cleared at issue.
-- The round-robin search starts at the place after the one that issued last.
+- The round-robin search starts at the place after the one that issued last (place 0 after reset).
 - Ready places issue in round-robin order of place number, at edges at which the slice's input register is empty and the top allows replays.
 - A replayed probe that must wait again keeps its place with its new tag.
 
 Miss entries
 ~~~~~~~~~~~~
 
-The slice has MISS_ENTRIES miss entries (8; a parameter of dje_slice from 4 to 12). An entry is pending from the decision that opens it until its fill. Fills never wait for issue slots or for the result stream. A slice writes at most one fill a cycle, and the lookup unit returns at most one lookup a cycle for the whole block.
+The slice has MISS_ENTRIES miss entries, 12 in the delivered block (a parameter of dje_slice from 4 to 12). An entry is pending from the decision that opens it until its fill. Fills never wait for issue slots or for the result stream. A slice writes at most one fill a cycle, and the lookup unit returns at most one lookup a cycle for the whole block.
 
 Lookup unit
 -----------
@@ -299,13 +299,14 @@ s_axis_probe_tready is a registered output, gated by the clk domain's synchroniz
 
 - the block is in run and no change to load is requested;
 - the hold after the previous beat has ended: a beat whose largest count of valid lanes for one slice is k holds tready low for the k - 1 cycles after it;
-- every slice queue can take four more lanes after the beats already accepted are written;
+- no slice queue holds more than one lane, or two in the first cycle after a hold;
 - every slice has at least four replay credits left after the beats already accepted (a slice has 16 credits, one a replay place, taken when a probe lane is accepted and returned when a probe leaves the slice's decision with its result or leaves its replay place);
-- no slice has a ready replay that has waited eight cycles or more.
+- no slice has a ready replay that has waited eight cycles or more;
+- in the cycle before, m_axis_result_tready was high, the output FIFO held no beat and the queues were free to send (see below).
 
-The queues stop sending probes to the slices, and the slices stop issuing replays, while the output FIFO cannot take every result that is already in flight. While m_axis_result_tready is low the queues keep sending probes until the output FIFO holds at least seven beats. With m_axis_result_tready held high the FIFO never stops them.
+The queues stop sending probes to the slices, and the slices stop issuing replays, while the output FIFO cannot take every result that is already in flight. While m_axis_result_tready is low the queues keep sending probes until the output FIFO holds at least seven beats. With m_axis_result_tready held high the FIFO never stops them. A beat is never accepted at the edge after one at which m_axis_result_tready is low, and a stalled result stream keeps s_axis_probe_tready low until the output FIFO and the queues have worked off the backlog.
 
-While m_axis_result_tready is high and the lookup unit serves no other slice, a probe that misses gets its result within 120 cycles of its beat's acceptance, even when hit beats of its own slice follow at full rate, because a ready replay that has waited eight cycles stops new beats. A hit, or a probe whose entry reads absent, leaves within 10 cycles of its beat's acceptance while m_axis_result_tready is high: a beat of k lanes for one slice delivers its last result at edge 7 + k - 1.
+Take a beat accepted at edge A and a probe of it that is the j-th valid lane for its slice in the beat, with m_axis_result_tready high at every clk edge from A through the probe's transfer. A hit, or a probe whose entry reads absent, is transferred at edge A + 7 + j - 1, within 10 cycles. A probe that misses and takes n lookups (at most 16) is transferred at edge A + 11 + 11n + j when no other probe in the block waits for a fill. Hit beats of its own slice, even at full rate, delay it by at most 15 cycles more, because a ready replay that has waited eight cycles stops new beats. With 16 lookups and j = 1 that is 188 cycles, or 203 with hit beats. These figures hold for the delivered 12 miss entries. With MISS_ENTRIES at 4, a flood of distinct unknown codes into one slice can keep probes waiting under rule 5 for several hundred cycles, because new probes, which issue first, take every freed entry.
 
 Load and run
 ------------
@@ -343,7 +344,7 @@ The AHB-Lite slave has no wait states (ahb_hreadyout is always 1) and always res
    * - 0x008
      - STATUS
      - RO
-     - [0] MODE (1 run), [1] PENDING, [2] IDLE, [3] PACKET (a dictionary packet is in progress), [4] CLK_RESET (the clk domain is in reset)
+     - [0] MODE (1 run), [1] PENDING, [2] IDLE, [3] PACKET (a dictionary packet is in progress), [4] CLK_RESET (the clk domain is in reset, through a synchronizer of its own)
    * - 0x010
      - CYCLE_COUNT
      - RO
@@ -369,12 +370,12 @@ The AHB-Lite slave has no wait states (ahb_hreadyout is always 1) and always res
      - RO
      - dictionary beats accepted
 
-Every counter is 32 bits, wraps, and is cleared by rst_n and by CLEAR. The clk domain copies the counters, MODE, IDLE and PACKET into a snapshot at one edge, so the figures of one snapshot are consistent with each other. The hclk domain fetches snapshots continuously, each with one request and acknowledge crossing, and every read returns the newest snapshot. A CONTROL write rides on the next crossing, and the snapshot of that crossing is taken after the write has been applied. If several writes land before the crossing leaves, the last RUN value and the OR of the CLEAR bits are sent. While the clk domain is in reset, the crossing waits for it, so every write that you issue after a read has returned CLK_RESET set, and before rst_n rises, lands before the next crossing leaves. PENDING reads 1 while a CONTROL write has not yet been applied and while the requested mode differs from the mode in effect, and from hresetn until the first snapshot arrives.
+Every counter is 32 bits, wraps, and is cleared by rst_n and by CLEAR. The clk domain copies the counters, MODE, IDLE and PACKET into a snapshot at one edge, so the figures of one snapshot are consistent with each other. The hclk domain fetches snapshots continuously, each with one request and acknowledge crossing, and every read returns the newest snapshot, taken at most 7 clk and 9 hclk cycles before the end of the read's address phase (30.1 ns at 920 MHz and 400 MHz). A CONTROL write rides on the next crossing and is applied at a clk edge at most 10 clk and 6 hclk cycles after the start of its data phase (25.9 ns), and the snapshot of that crossing is taken after the write has been applied. If several writes land before the crossing leaves, the last RUN value and the OR of the CLEAR bits are sent. While the clk domain is in reset, the crossing waits for it, so every write that you issue after a read has returned CLK_RESET set, and before rst_n rises, lands before the next crossing leaves. PENDING reads 1 from the data phase of a CONTROL write until the snapshot taken after the write arrives, so a read of STATUS whose address phase is that data phase reads 1. PENDING also reads 1 while the requested mode differs from the mode in effect, and from hresetn until the first snapshot arrives.
 
 Clocks and resets
 -----------------
 
-clk and hclk are asynchronous. The only paths between them are the control and snapshot crossing (a four-phase request and acknowledge with two-flop synchronizers, and data held stable while its request is up) and the CLK_RESET status bit.
+clk and hclk are asynchronous. The only paths between them are the control and snapshot crossing (a four-phase request and acknowledge with two-flop synchronizers, and data that is loaded only when a crossing is launched and held while the other side can see its request) and the CLK_RESET status bit.
 
 .. list-table::
    :header-rows: 1
@@ -385,10 +386,10 @@ clk and hclk are asynchronous. The only paths between them are the control and s
      - effect
    * - rst_n
      - 8 clk cycles
-     - Every clk-domain register returns to its reset state: mode load, counters zero, queues, miss entries, replay places, lookup pipeline and FIFOs empty, and a packet in progress forgotten. Every probe, miss and result in flight is lost, and the table contents become undefined. Assertion is asynchronous and s_axis_probe_tready, s_axis_dict_tready and m_axis_result_tvalid drop at once. Release is synchronized to clk. The hclk domain keeps working. Reads return the last snapshot with CLK_RESET set, and a CONTROL write is taken and held. A write not yet applied when rst_n is asserted is applied once the clk domain leaves reset.
+     - Every clk-domain register returns to its reset state: mode and requested mode load, counters zero, queues, miss entries, replay places, lookup pipeline and FIFOs empty, and a packet in progress forgotten. Every probe, miss and result in flight is lost, and the table contents become undefined. Assertion is asynchronous and s_axis_probe_tready, s_axis_dict_tready and m_axis_result_tvalid drop at once. Release is synchronized to clk. The hclk domain keeps working. Reads return the last snapshot with CLK_RESET set, and a CONTROL write is taken and held. A write not yet applied when rst_n is asserted is applied once the clk domain leaves reset. Without such a write, the first snapshot after the reset shows PENDING 0. CLK_RESET clears before the first snapshot taken after the reset arrives, so reads can still show the mode and counters from before the reset for up to two hclk cycles after a read returns CLK_RESET 0. A read whose address phase ends three or more hclk cycles after that of a read that returned CLK_RESET 0 shows the block after the reset.
    * - hresetn
      - 2 hclk cycles
-     - Every hclk-domain register returns to its reset state, and a CONTROL write not yet sent is lost. The clk domain keeps working and keeps its mode. The slave takes a transfer in the first cycle after hresetn rises. Until the first snapshot arrives, PENDING reads 1 and the counters and the other STATUS fields read zero.
+     - Every hclk-domain register except the crossing's data returns to its reset state. A CONTROL write not yet sent is lost, and one that was sent is applied whole, or lost whole if hresetn clears its request before clk sees it. The clk domain keeps working and keeps its mode. The slave takes a transfer in the first cycle after hresetn rises. Until the first snapshot arrives, PENDING reads 1, and CONTROL.RUN, the counters and the other STATUS fields read zero.
 
 After rst_n rises, s_axis_dict_tready rises at the fourth clk edge, counting the first edge after the release as edge 1, so the first dictionary beat can be accepted at the fifth edge. Both resets together return the block to its state after power-up. No port takes a transfer while the logic behind it is in reset.
 
@@ -459,7 +460,7 @@ The slice dje_slice is placed four times with identical pins, so it has no index
      - lookup return; rtn_valid for this slice alone
    * - ld_valid, ld_table[1:0], ld_address[7:0], ld_data[127:0]
      - in
-     - load bus: table 0 translation (address [5:0], data [63:0]), 1 build, 2 value store
+     - load bus: table 0 translation (address [5:0], data [63:0], the other bits ignored), 1 build, 2 value store
    * - fill_event, idle
      - out
      - a fill was written; the slice has nothing in flight
