@@ -98,16 +98,16 @@ That is 12 macros in the slices and 5 at the top. The macros of one slice take 3
 Hit pipeline and latency
 ------------------------
 
-A hit takes seven edges from its beat's acceptance to its transfer, as the table of *Malaga-DJE interface*, "Slice pipeline", shows. The lanes of one beat that go to one slice issue one a cycle, so the last of k lanes leaves at edge 7 + (k - 1), which is edge 10 for four lanes. The registered s_axis_probe_tready holds for k - 1 cycles after such a beat, so the next beat's lanes never queue behind it. A new probe always issues ahead of a replay and fills use the register file's own write port, so nothing inside the slice delays a hit. The largest hit latency is therefore 10 cycles while the result stream is ready.
+A hit takes seven edges from its beat's acceptance to its transfer, as the table of *Malaga-DJE interface*, "Slice pipeline", shows. The lanes of one beat that go to one slice issue one a cycle, so the j-th of them leaves at edge 7 + j - 1, which is edge 10 for the fourth. The registered s_axis_probe_tready holds for k - 1 cycles after a beat with k lanes for one slice, and it opens only when no slice queue holds more than one lane (two in the first cycle after a hold), so a new beat's lanes never queue behind earlier ones. It also opens only when, in the cycle before, m_axis_result_tready was high, the output FIFO was empty and the queues were free to send, so no earlier result stands in the output path. A new probe always issues ahead of a replay and fills use the register file's own write port, so nothing inside the slice delays a hit. The largest hit latency is therefore 10 cycles when m_axis_result_tready is high at every edge from the beat's acceptance through the transfer. The registered admission sees m_axis_result_tready only up to the edge before the acceptance, so the condition starts at the acceptance edge.
 
 The path from the translation read to the build table address (edge 3 to edge 4) is one cycle on purpose. At SS it holds the register file's clock-to-output of 218 ps (240 ps with the 10% derate on typical-only views), the 4:1 entry select, the fill forward, the compare against the pending miss entries and 55 ps of address setup, in 1041.7 ps less 30 ps of uncertainty. The top's two long hops, edges 1 to 2 and 5 to 6, cross up to 350 um of the spine.
 
 Miss path and throughput
 ------------------------
 
-A miss opens an entry at edge 4, reads the value store in the same cycle as a hit would read the build table, registers the value, hashes it and sends its request when the slice holds one of its two request credits. The lookup unit takes one request a cycle over the four slices, reads the bucket, compares the tags, reads the value bank and returns the result to every slice. The slice compares the value and writes the fill. The round trip from the opening decision to the fill is about 12 cycles when the lookup unit is free.
+A miss opens an entry at edge 4, reads the value store in the same cycle as a hit would read the build table, registers the value, hashes it and sends its request when the slice holds one of its two request credits. The lookup unit takes one request a cycle over the four slices, reads the bucket, compares the tags, reads the value bank and returns the result to every slice. The slice compares the value and writes the fill. With the lookup unit free, the request leaves the slice at edge 7, its return reaches the slice's return register at edge 16 and the fill is written at edge 18, 14 cycles after the opening decision. A second lookup of the same miss is sent two edges after the return, so every lookup after the first adds 11 cycles. The waiting probe is ready at the fill edge and, with the slice's input register empty, is transferred five edges later, at edge 12 + 11n for n lookups.
 
-One miss entry therefore resolves about one miss in 12 cycles, and with MISS_ENTRIES = 8 one slice resolves about 0.67 misses a cycle. Four slices ask for about 2.7 lookups a cycle, more than the one that the lookup unit takes, so the lookup unit stays busy and the block resolves one miss a cycle as long as misses keep coming. That needs the miss entries to be opened again soon after their fills. Each slice has 16 replay places, so after its eight entries are busy it still has room for eight probes that wait for the next fill (rule 5), and those issue as soon as a fill frees an entry. The admission rule stops new beats only when replay credits run short or a ready replay has waited eight cycles, because stopping for every ready replay would leave the lookup unit idle while the queues drain.
+An entry freed by its fill can be opened again at the next edge, so one miss entry resolves one miss in 15 cycles, and with MISS_ENTRIES = 12 one slice could resolve 0.8 misses a cycle. Each of a slice's two request credits can be used at most once every four cycles, which holds a slice to 0.5 lookups a cycle. Four slices therefore ask for up to 2 lookups a cycle, more than the one that the lookup unit takes, so the lookup unit stays busy and the block resolves one miss a cycle as long as misses keep coming. That needs the miss entries to be opened again soon after their fills. Each slice has 16 replay places, so after its 12 entries are busy it still has room for four probes that wait for the next fill (rule 5), and those issue as soon as a fill frees an entry. The admission rule holds new beats back for a ready replay only after the replay has waited eight cycles, because stopping for every ready replay would leave the lookup unit idle while the queues drain.
 
 Protocol models
 ---------------
@@ -344,7 +344,7 @@ The split below follows from measured stage delays at SS (run clock_trees_second
 
 Inside the slice every clock gate is copied, one copy for each part of at most 16 flops within 12 um, and each copy is sized for its flops (ICGx1 to ICGx5), so that a gate drives its flops without a tree below it. Only clk gets a tree, with the gates' clock pins among its sinks; the builder clusters them by eight within 20 um. The slice's clock is routed on M4 to M6, and the tree is estimated by direction on M5 and M6's resistance and capacitance, so that the routed arrivals follow the estimate group by group (2.7 ps of standard deviation over 748 groups, against 5.5 ps over 485 in the earlier tree). The macros' clock pins are taken off the tree before it is built and hung on the register tree afterwards, each behind its own buffer fed from the nearest leaf buffer's input, because the tree builder otherwise puts every macro on a tree of its own that arrives well before the flops. Groups of flops that arrive early (a leaf buffer's, a clock gate's or a macro buffer's) are then delayed by BUFx2 cells in front of their driver toward the 90th percentile of all sinks, and the scan chains are restrung so that neighbours share a clock net (run slice_cts_scan_reorder).
 
-The slice's views are written with its clock pin at the trunk's slew, and its mean late latency is written beside them. The top builds its tree the same way, with three additions. Its clock gates are copied into parts of at most 16 flops within 15 um, each sized for its flops, and its tree is estimated on M4 to M7, the layers that it is routed on (run clock_trees_fourth, where an estimate on M6 and M7 alone left the routed leaf nets up to 63 ps slower than it; in release 1.0, one copy for each part of at most 50 um, because one deep gate branch otherwise set the latency of the whole tree, run top_cts_trial). The four slice pins are driven by the trunk described above. The register tree's first stage is lengthened until the top's mean late arrival matches that of the slices' flops, which is the slice pin's arrival plus the slice's mean late latency. The early groups of the top are delayed toward the 98th percentile by BUFx6f cells, next to their sinks for a leaf buffer's group and in front of the gate's clock pin for a clock gate's, so that a gate's enable keeps the time that its flops wait.
+The slice's views are written with its clock pin at the trunk's slew, and its mean late latency is written beside them. The top builds its tree the same way, with three additions. Its clock gates are copied into parts of at most 16 flops within 15 um, each sized for its flops (in release 1.0, one copy for each part of at most 50 um, because one deep gate branch otherwise set the latency of the whole tree, run top_cts_trial). Every clock net of the top is estimated with the resistance and capacitance of M6 and M7, by direction. The router holds the clock nets that drive clock buffers, the trunk and the branches, to M6 and M7, and routes the nets from the last clock cells to the registers, clock gates and macro clock pins like signal nets, mostly on M2 and M3 (run signoff_run18). The four slice pins are driven by the trunk described above. The register tree's first stage is lengthened until the top's mean late arrival matches that of the slices' flops, which is the slice pin's arrival plus the slice's mean late latency. The early groups of the top are delayed toward the 98th percentile by BUFx6f cells, next to their sinks for a leaf buffer's group and in front of the gate's clock pin for a clock gate's, so that a gate's enable keeps the time that its flops wait.
 
 Timing budgets
 --------------
