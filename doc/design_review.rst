@@ -37,7 +37,7 @@ Severity is one of: breaks function, breaks a requirement, risks closure, minor.
    * - R5
      - A full bucket gave a false absent. With one bucket of eight slots a value, 2,048 build values leave about 285 without a slot (about 8 at 1,024), and every probe of such a value gets match 0.
      - breaks function
-     - Two candidate buckets a value, an overflow mark on the first, and the second asked only when the first is marked. The specification states 512 values as the largest build dictionary that always places, from the reference model's placement check.
+     - Two candidate buckets a value, an overflow mark on the first, and the second asked only when the first is marked. The host must check every placement, and the specification gives the failure rates of random dictionaries from the reference model's placement check.
      - bench run test=big_dictionary; the reference model's placement check (model/check_placement.py)
    * - R6
      - Reset edges took or lost transfers. A two-flop synchronizer on hresetn held the AHB slave in reset for the master's first transfer, so that write was lost. On rst_n assertion a registered tready was still high at the edge that reset the logic, so a beat was taken and dropped.

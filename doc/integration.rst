@@ -175,9 +175,9 @@ Resets
 
 Either reset can be applied alone, and both together return the block to its state after power-up. No port takes a transfer while the logic behind it is in reset.
 
-When rst_n is asserted alone, every clk-domain register returns to its reset state. The block goes to load mode, the counters clear, the queues, miss entries, replay places, lookup pipeline and FIFOs empty, and a dictionary packet in progress is forgotten. Every probe, miss and result in flight is lost and the table contents become undefined, so you must load the tables again before the next run. s_axis_probe_tready, s_axis_dict_tready and m_axis_result_tvalid drop at once. The hclk domain keeps working. Reads return the last snapshot with CLK_RESET set, and a CONTROL write is taken and held, then applied once the clk domain leaves reset. After rst_n rises, s_axis_dict_tready rises at the fourth clk edge, counting the first edge after the release as edge 1, so the first dictionary beat can be accepted at the fifth edge.
+When rst_n is asserted alone, every clk-domain register returns to its reset state. The block goes to load mode, and so does the requested mode, the counters clear, the queues, miss entries, replay places, lookup pipeline and FIFOs empty, and a dictionary packet in progress is forgotten. Every probe, miss and result in flight is lost and the table contents become undefined, so you must load the tables again before the next run. s_axis_probe_tready, s_axis_dict_tready and m_axis_result_tvalid drop at once. The hclk domain keeps working. Reads return the last snapshot with CLK_RESET set, and a CONTROL write is taken and held, then applied once the clk domain leaves reset. Reads can still show the snapshot from before the reset for up to two hclk cycles after a read returns CLK_RESET 0 (*Malaga-DJE interface*, "Clocks and resets"). After rst_n rises, s_axis_dict_tready rises at the fourth clk edge, counting the first edge after the release as edge 1, so the first dictionary beat can be accepted at the fifth edge.
 
-When hresetn is asserted alone, every hclk-domain register returns to its reset state and a CONTROL write not yet sent is lost. The clk domain keeps working and keeps its mode. The slave takes a transfer in the first cycle after hresetn rises. Until the first snapshot arrives, PENDING reads 1 and the counters and the other STATUS fields read zero.
+When hresetn is asserted alone, every hclk-domain register except the crossing's data returns to its reset state. A CONTROL write not yet sent is lost, and one that was sent is applied whole, or lost whole if hresetn clears its request before clk sees it. The clk domain keeps working and keeps its mode. The slave takes a transfer in the first cycle after hresetn rises. Until the first snapshot arrives, PENDING reads 1, and CONTROL.RUN, the counters and the other STATUS fields read zero.
 
 Power
 -----

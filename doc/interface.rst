@@ -299,12 +299,12 @@ s_axis_probe_tready is a registered output, gated by the clk domain's synchroniz
 
 - the block is in run and no change to load is requested;
 - the hold after the previous beat has ended: a beat whose largest count of valid lanes for one slice is k holds tready low for the k - 1 cycles after it;
-- no slice queue holds more than one lane, or two in the first cycle after a hold;
+- after the beats already accepted are written, no slice queue holds more than one lane, or two in the first cycle after a hold;
 - every slice has at least four replay credits left after the beats already accepted (a slice has 16 credits, one a replay place, taken when a probe lane is accepted and returned when a probe leaves the slice's decision with its result or leaves its replay place);
 - no slice has a ready replay that has waited eight cycles or more;
 - in the cycle before, m_axis_result_tready was high, the output FIFO held no beat and the queues were free to send (see below).
 
-The queues stop sending probes to the slices, and the slices stop issuing replays, while the output FIFO cannot take every result that is already in flight. While m_axis_result_tready is low the queues keep sending probes until the output FIFO holds at least seven beats. With m_axis_result_tready held high the FIFO never stops them. A beat is never accepted at the edge after one at which m_axis_result_tready is low, and a stalled result stream keeps s_axis_probe_tready low until the output FIFO and the queues have worked off the backlog.
+The queues stop sending probes to the slices, and the slices stop issuing replays, while the output FIFO cannot take every result that is already in flight. With m_axis_result_tready held high the FIFO never stops them. A beat is never accepted at the edge after one at which m_axis_result_tready is low, and a stalled result stream keeps s_axis_probe_tready low until the output FIFO and the queues have worked off the backlog.
 
 Take a beat accepted at edge A and a probe of it that is the j-th valid lane for its slice in the beat, with m_axis_result_tready high at every clk edge from A through the probe's transfer. A hit, or a probe whose entry reads absent, is transferred at edge A + 7 + j - 1, within 10 cycles. A probe that misses and takes n lookups (at most 16) is transferred at edge A + 11 + 11n + j when no other probe in the block waits for a fill. Hit beats of its own slice, even at full rate, delay it by at most 15 cycles more, because a ready replay that has waited eight cycles stops new beats. With 16 lookups and j = 1 that is 188 cycles, or 203 with hit beats. These figures hold for the delivered 12 miss entries. With MISS_ENTRIES at 4, a flood of distinct unknown codes into one slice can keep probes waiting under rule 5 for several hundred cycles, because new probes, which issue first, take every freed entry.
 
