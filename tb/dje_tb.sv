@@ -160,7 +160,6 @@ module dje_tb;
   logic [15:0] row_expect [ROWS];
   logic [1:0]  row_state [ROWS];
   logic        row_known [ROWS];
-  logic        row_timed [ROWS];
   logic [1:0]  row_position [ROWS];
   longint      row_accept [ROWS];
   longint      row_done [ROWS];
@@ -181,7 +180,6 @@ module dje_tb;
   longint      probe_beats_accepted;
   longint      last_probe_accept;
   longint      last_ready_low;
-  logic        output_drained;
   longint      result_lanes;
   longint      last_result_cycle;
   int          phase_latency_max;
@@ -294,7 +292,6 @@ module dje_tb;
       row_code[index] = '0;
       row_expect[index] = '0;
       row_known[index] = 1'b0;
-      row_timed[index] = 1'b0;
       row_position[index] = 2'd0;
       row_accept[index] = 0;
       row_done[index] = 0;
@@ -306,8 +303,7 @@ module dje_tb;
     clear_expected_counters();
     probe_beats_accepted = 0;
     last_probe_accept = 0;
-    last_ready_low = 0;
-    output_drained = 1'b0;
+    last_ready_low = -1;
     result_lanes = 0;
     last_result_cycle = 0;
     phase_latency_max = 0;
@@ -383,14 +379,10 @@ module dje_tb;
       end
     end
 
-    // Hit latency is held to its limit once the result path has drained with
-    // m_axis_result_tready high, because a stall leaves a backlog in the
-    // output FIFO that full-rate traffic never works off.
+    // Results are timed only with m_axis_result_tready high at every edge
+    // from their beat's acceptance through their transfer
     if (!m_axis_result_tready) begin
       last_ready_low = cycle;
-      output_drained = 1'b0;
-    end else if (outstanding == 0) begin
-      output_drained = 1'b1;
     end
 
     // While no queue sends, every lane accepted is still queued, and tready
@@ -436,7 +428,6 @@ module dje_tb;
           row_expect[index] = outcome[code][15:0];
           row_known[index] = outcome[code][20];
           row_accept[index] = cycle;
-          row_timed[index] = output_drained;
           outstanding++;
           expect_probes++;
           if (outcome[code][20]) begin
@@ -537,7 +528,7 @@ module dje_tb;
           end
           void'(ordered[lane].pop_front());
           latency = int'(cycle - row_accept[index]);
-          if (row_timed[index] && last_ready_low <= row_accept[index]) begin
+          if (last_ready_low < row_accept[index]) begin
             if (latency > HIT_LATENCY_LIMIT) begin
               fail($sformatf("hit of code %0d row %h took %0d cycles", row_code[index], data[31:0],
                              latency));
@@ -555,8 +546,7 @@ module dje_tb;
             end
           end
         end
-        if (!row_known[index] && sparse_miss_phase && row_timed[index]
-            && last_ready_low <= row_accept[index]) begin
+        if (!row_known[index] && sparse_miss_phase && last_ready_low < row_accept[index]) begin
           if (cycle - row_accept[index] > SPARSE_MISS_LIMIT) begin
             fail($sformatf("miss of code %0d row %h in a hit stream took %0d cycles", row_code[index],
                            data[31:0], cycle - row_accept[index]));
@@ -593,7 +583,6 @@ module dje_tb;
     end
     expect_probe_ready_low = 1'b1;
     expect_dict_ready_low = 1'b0;
-    output_drained = 1'b0;
     clear_expected_counters();
     forget_fills();
     reset_seen_since_edge = 1'b1;
