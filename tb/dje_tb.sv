@@ -30,10 +30,6 @@ module dje_tb;
 
   localparam int HIT_LATENCY_LIMIT = 10;
 
-  // Lanes of a slice queue, and result beats held by the output FIFO and
-  // the output register together
-  localparam int QUEUE_LANES = 8;
-  localparam int HELD_BEATS = 9;
   localparam int HIT_TRANSFER_EDGE = 7;
 
   // A miss in a hit stream, with no other miss near it, must be answered
@@ -44,6 +40,18 @@ module dje_tb;
   localparam real MISSES_GOAL = 1.0;
   localparam int RESET_CLK_CYCLES = 8;
   localparam int RESET_HCLK_CYCLES = 2;
+
+  // Streams with a stall of the result stream. The port must reopen within
+  // RECOVERY_LIMIT cycles of the first high edge after the stall, which
+  // leaves room for the eight beats of the output FIFO, the queues behind
+  // them and the registered tready.
+  localparam int STALL_LEAD = 150;
+  localparam int STALL_TAIL = 300;
+  localparam int RECOVERY_LIMIT = 16;
+  localparam int WARMUP_BEATS = 8;
+  localparam int ADMISSION_LEAD = 40;
+  localparam int ADMISSION_STALL = 64;
+  localparam int ADMISSION_TAIL = 60;
 
   // The dictionary port opens at this clk edge after rst_n rises, counting
   // the first edge after the release as edge 1. The two flops of the reset
@@ -180,6 +188,8 @@ module dje_tb;
   longint      probe_beats_accepted;
   longint      last_probe_accept;
   longint      last_ready_low;
+  int          edge_stall_hits;
+  int          edge_stall_late;
   longint      result_lanes;
   longint      last_result_cycle;
   int          phase_latency_max;
@@ -206,13 +216,17 @@ module dje_tb;
   int          ready_policy;
   int          ready_low_percent;
 
+  // Edges at which ready policy 5 holds m_axis_result_tready low
+  localparam longint STALL_NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+  longint      stall_first;
+  int          stall_cycles;
+
   longint      release_cycle;
   logic        release_tracked;
   logic        dict_open_seen;
   int          dict_open_edge;
 
-  logic        room_check;
-  int          room_floor [4];
+  logic        admission_check;
 
   // Inputs change this long after a clock edge, so no input moves at an edge
   localparam real DRIVE_NS = 0.1;
@@ -304,6 +318,8 @@ module dje_tb;
     probe_beats_accepted = 0;
     last_probe_accept = 0;
     last_ready_low = -1;
+    edge_stall_hits = 0;
+    edge_stall_late = 0;
     result_lanes = 0;
     last_result_cycle = 0;
     phase_latency_max = 0;
@@ -335,10 +351,9 @@ module dje_tb;
     release_tracked = 1'b0;
     dict_open_seen = 1'b0;
     dict_open_edge = DICT_OPEN_EDGE;
-    room_check = 1'b0;
-    for (int s = 0; s < 4; s++) begin
-      room_floor[s] = 0;
-    end
+    admission_check = 1'b0;
+    stall_first = STALL_NEVER;
+    stall_cycles = 0;
     late_beats = 0;
     case_start = 0;
   endtask
@@ -379,27 +394,17 @@ module dje_tb;
       end
     end
 
+    // Admission takes m_axis_result_tready of the cycle before, so no beat
+    // is taken at the edge after a low edge
+    if (admission_check && rst_n && s_axis_probe_tvalid && s_axis_probe_tready
+        && last_ready_low == cycle - 1) begin
+      fail("a probe beat was taken at the edge after m_axis_result_tready was low");
+    end
+
     // Results are timed only with m_axis_result_tready high at every edge
     // from their beat's acceptance through their transfer
     if (!m_axis_result_tready) begin
       last_ready_low = cycle;
-    end
-
-    // While no queue sends, every lane accepted is still queued, and tready
-    // needs room for four more lanes in each queue
-    if (room_check && rst_n) begin
-      for (int s = 0; s < 4; s++) begin
-        if (s_axis_probe_tready && room_floor[s] > QUEUE_LANES - 4) begin
-          fail($sformatf("s_axis_probe_tready high with %0d lanes in the queue of slice %0d", room_floor[s], s));
-        end
-      end
-      if (s_axis_probe_tvalid && s_axis_probe_tready) begin
-        for (int lane = 0; lane < 4; lane++) begin
-          if (s_axis_probe_tkeep[8 * lane]) begin
-            room_floor[s_axis_probe_tdata[64 * lane + 32 +: 2]]++;
-          end
-        end
-      end
     end
 
     // probe acceptance
@@ -544,6 +549,11 @@ module dje_tb;
             if (latency_figure_phase && latency > figure_latency_max) begin
               figure_latency_max = latency;
             end
+          end else if (last_ready_low == row_accept[index]) begin
+            edge_stall_hits++;
+            if (latency != HIT_TRANSFER_EDGE + int'(row_position[index])) begin
+              edge_stall_late++;
+            end
           end
         end
         if (!row_known[index] && sparse_miss_phase && last_ready_low < row_accept[index]) begin
@@ -623,6 +633,7 @@ module dje_tb;
       2: m_axis_result_tready = 1'b0;
       3: m_axis_result_tready = (cycle % 64) >= 48;
       4: m_axis_result_tready = 1'($urandom());
+      5: m_axis_result_tready = cycle < stall_first || cycle >= stall_first + stall_cycles;
       default: m_axis_result_tready = 1'b1;
     endcase
   end
@@ -1238,60 +1249,157 @@ module dje_tb;
     s_axis_probe_tvalid = 1'b0;
   endtask
 
-  // With the results held, one filler lane more than the output path can
-  // hold stays in its queue, which shows that the queues have stopped. The
-  // tested slice's lanes then stay queued as well, and tready must stay low
-  // once five of them are waiting.
-  task automatic check_queue_room(input int tested);
-    int         filler;
-    logic [9:0] tested_codes [$];
-    logic [9:0] filler_codes [$];
-    filler = (tested + 1) % 4;
-    for (int code = 0; code < CODES; code++) begin
-      if (outcome[code][20] && code % 4 == tested) begin
-        tested_codes.push_back(10'(code));
-      end
-      if (outcome[code][20] && code % 4 == filler) begin
-        filler_codes.push_back(10'(code));
-      end
-    end
-    if (tested_codes.size() < 5 || filler_codes.size() < HELD_BEATS + 1) begin
-      fail("too few known codes for the queue room check");
-    end
+  // Generated streams, built from the known codes of the loaded outcome table
+  logic [9:0] known_code [4][$];
+  longint     stream_accept [$];
+  int         stream_row [$];
 
-    // fill the output path from the filler slice
-    ready_policy = 2;
-    clk_cycles(2);
-    for (int beat = 0; beat < HELD_BEATS + 1; beat++) begin
-      offer_one(4'(1 << filler), {4{6'd0, filler_codes[beat]}}, "filler beat");
-    end
-    clk_cycles(64);
-
-    // queue four lanes of the tested slice, then a fifth
-    room_check = 1'b1;
+  task automatic collect_known_codes();
     for (int s = 0; s < 4; s++) begin
-      room_floor[s] = 0;
+      known_code[s].delete();
     end
-    offer_one(4'hF, {6'd0, tested_codes[3], 6'd0, tested_codes[2], 6'd0, tested_codes[1], 6'd0,
-                     tested_codes[0]}, "four lanes of the tested slice");
-    offer_one(4'h1, {48'd0, 6'd0, tested_codes[4]}, "fifth lane of the tested slice");
-    clk_cycles(16);
-    room_check = 1'b0;
-
-    // release the results
-    ready_policy = 0;
-    wait_drain(5000);
-    note($sformatf("slice %0d: tready stayed low with five lanes queued behind held results", tested));
+    for (int code = 0; code < CODES; code++) begin
+      if (outcome[code][20]) begin
+        known_code[code % 4].push_back(10'(code));
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (known_code[s].size() < 4) begin
+        fail($sformatf("slice %0d has %0d known codes, too few for a generated stream", s, known_code[s].size()));
+      end
+    end
   endtask
 
-  // Queue room, and ready replays behind a slice's continuous hit stream
+  // Four lanes of one slice, or one lane in each slice
+  function automatic logic [63:0] generated_codes(input logic spread, input int slice, input int beat);
+    logic [63:0] codes;
+    codes = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      int s;
+      s = spread ? lane : slice;
+      codes[16 * lane +: 10] = known_code[s][(4 * beat + lane) % known_code[s].size()];
+    end
+    return codes;
+  endfunction
+
+  // Offer beats back to back, with m_axis_result_tready low for length edges
+  // from lead edges after the first acceptance, and stop tail edges after
+  // the stall. Records the acceptance edge and first row of every beat.
+  task automatic stalled_stream(input logic spread, input int slice, input int lead, input int length,
+                                input int tail);
+    int beat;
+    stream_accept.delete();
+    stream_row.delete();
+    stall_first = STALL_NEVER;
+    stall_cycles = length;
+    ready_policy = 5;
+    beat = 0;
+    forever begin
+      stream_row.push_back(next_row);
+      present_probe(probe_line_of(4'hF, generated_codes(spread, slice, beat)));
+      for (int waited = 0; ; waited++) begin
+        clk_edge();
+        if (probe_taken) begin
+          break;
+        end
+        if (waited > 1000) begin
+          fail($sformatf("generated beat %0d not accepted in 1000 cycles", beat));
+        end
+      end
+      stream_accept.push_back(cycle - 1);
+      if (beat == 0) begin
+        stall_first = cycle - 1 + lead;
+      end
+      beat++;
+      if (cycle - 1 >= stall_first + length + tail) begin
+        break;
+      end
+    end
+    s_axis_probe_tvalid = 1'b0;
+    wait_drain(5000);
+    ready_policy = 0;
+  endtask
+
+  // Index of the first beat accepted after the stall
+  function automatic int first_beat_after_stall();
+    for (int beat = 0; beat < stream_accept.size(); beat++) begin
+      if (stream_accept[beat] >= stall_first + stall_cycles) begin
+        return beat;
+      end
+    end
+    return -1;
+  endfunction
+
+  // The stream runs at full rate up to the stall and again once the port
+  // has reopened after it: a beat of four lanes for one slice every four
+  // cycles, a spread beat every cycle
+  task automatic check_stream_rate(input logic spread, input string what);
+    int     gap;
+    int     after;
+    longint reopened;
+    gap = spread ? 1 : 4;
+    after = first_beat_after_stall();
+    if (after < 0 || stream_accept.size() - after < 8) begin
+      fail($sformatf("%s: too few beats after the stall", what));
+    end
+    reopened = stream_accept[after] - (stall_first + stall_cycles);
+    if (reopened > RECOVERY_LIMIT) begin
+      fail($sformatf("%s: the first beat after the stall was taken %0d cycles after it, the limit is %0d", what,
+                     reopened, RECOVERY_LIMIT));
+    end
+    for (int beat = WARMUP_BEATS; beat < stream_accept.size(); beat++) begin
+      if ((stream_accept[beat] <= stall_first || beat > after)
+          && stream_accept[beat] - stream_accept[beat - 1] != gap) begin
+        fail($sformatf("%s: beat %0d taken %0d cycles after the one before, at full rate %0d", what, beat,
+                       stream_accept[beat] - stream_accept[beat - 1], gap));
+      end
+    end
+    note($sformatf("%s: port open %0d cycles after the stall, %0d beats at full rate after it", what, reopened,
+                   stream_accept.size() - after));
+  endtask
+
+  // Hold the results of a full-rate stream until the queues stop, then
+  // release them. Every result of a beat taken before the stall must leave
+  // ahead of the first result due from the first beat taken after it.
+  task automatic check_queue_bound(input logic spread, input int slice);
+    string  what;
+    int     after;
+    longint due;
+    longint last_done;
+    what = spread ? "spread beats" : $sformatf("slice %0d", slice);
+    admission_check = 1'b1;
+    stalled_stream(spread, slice, ADMISSION_LEAD, ADMISSION_STALL, ADMISSION_TAIL);
+    admission_check = 1'b0;
+    after = first_beat_after_stall();
+    if (after < 0) begin
+      fail($sformatf("%s: no beat taken after the stall", what));
+    end
+    due = stream_accept[after] + HIT_TRANSFER_EDGE;
+    last_done = 0;
+    for (int row = stream_row[0]; row < stream_row[after]; row++) begin
+      if (row_done[row] >= due) begin
+        fail($sformatf("%s: row %h of a beat taken before the stall left at edge %0d of the first beat after it",
+                       what, row_id(row), row_done[row] - stream_accept[after]));
+      end
+      if (row_done[row] > last_done) begin
+        last_done = row_done[row];
+      end
+    end
+    note($sformatf("%s: first beat %0d cycles after a stall of %0d, backlog done at its edge %0d", what,
+                   stream_accept[after] - (stall_first + stall_cycles), ADMISSION_STALL,
+                   last_done - stream_accept[after]));
+  endtask
+
+  // Admission after a stall, and ready replays behind a slice's continuous hit stream
   task automatic run_admission();
     bring_up();
     load_tables("dict_values.hex", "dict_trans_mixed.hex", "outcome_mixed.hex");
     enter_run();
+    collect_known_codes();
     for (int s = 0; s < 4; s++) begin
-      check_queue_room(s);
+      check_queue_bound(1'b0, s);
     end
+    check_queue_bound(1'b1, 0);
     sparse_miss_phase = 1'b1;
     sparse_miss_max = 0;
     phase("misses in long single-slice hit streams", "ad_long_single.hex", 1'b0);
@@ -1300,6 +1408,31 @@ module dje_tb;
                    SPARSE_MISS_LIMIT));
     protocol_case("replay_starve");
     check_counters("admission");
+  endtask
+
+  // Full-rate streams with one stall of the result stream. Every hit of a
+  // beat taken after the stall is timed, and the stream keeps its rate.
+  task automatic run_result_stall();
+    int lengths [8];
+    lengths = '{1, 2, 3, 5, 8, 13, 21, 30};
+    bring_up();
+    load_tables("dict_values.hex", "dict_trans_mixed.hex", "outcome_mixed.hex");
+    enter_run();
+    collect_known_codes();
+    admission_check = 1'b1;
+    for (int spread = 0; spread < 2; spread++) begin
+      for (int index = 0; index < 8; index++) begin
+        string what;
+        what = $sformatf("%s, stall of %0d", spread ? "spread beats" : $sformatf("slice %0d", index % 4),
+                         lengths[index]);
+        stalled_stream(1'(spread), index % 4, STALL_LEAD, lengths[index], STALL_TAIL);
+        check_stream_rate(1'(spread), what);
+      end
+    end
+    admission_check = 1'b0;
+    note($sformatf("hits with m_axis_result_tready low at their acceptance edge alone: %0d, %0d of them off their edge",
+                   edge_stall_hits, edge_stall_late));
+    check_counters("result stall");
   endtask
 
   task automatic run_repeat();
@@ -2647,6 +2780,7 @@ module dje_tb;
       "reset_clk":      run_reset_clk();
       "reset_hclk":     run_reset_hclk();
       "admission":      run_admission();
+      "result_stall":   run_result_stall();
       default:          fail({"unknown run ", test_name});
     endcase
     if (outstanding != 0) begin
