@@ -53,6 +53,12 @@ module dje_tb;
   localparam int ADMISSION_STALL = 64;
   localparam int ADMISSION_TAIL = 60;
 
+  // CONTROL writes with hresetn in each of the first hclk cycles after the
+  // launch. The crossing's launches fall on few clk phases, so each round
+  // first moves clk by a fraction of its period against hclk.
+  localparam int LAUNCH_RESET_CASES = 8;
+  localparam int LAUNCH_RESET_ROUNDS = 4;
+
   // The dictionary port opens at this clk edge after rst_n rises, counting
   // the first edge after the release as edge 1. The two flops of the reset
   // synchronizer take edges 1 and 2, and the port's gating is released two
@@ -138,6 +144,7 @@ module dje_tb;
   string test_name;
   real   clk_period_ns;
   real   clk_half_ns;
+  real   clk_stretch_ns;
 
   initial begin
     clk = 1'b0;
@@ -146,10 +153,17 @@ module dje_tb;
       clk_period_ns = 1.0869;
     end
     clk_half_ns = clk_period_ns / 2.0;
+    clk_stretch_ns = 0.0;
     #0.31;
     forever begin
       #(clk_half_ns);
       clk = ~clk;
+
+      // one longer low phase moves clk against hclk
+      if (!clk && clk_stretch_ns > 0.0) begin
+        #(clk_stretch_ns);
+        clk_stretch_ns = 0.0;
+      end
     end
   end
 
@@ -2624,6 +2638,33 @@ module dje_tb;
     ahb_execute(count);
   endtask
 
+  // Write CONTROL and assert hresetn at the after-th hclk edge after the
+  // write's launch, for the minimum length. The launch is the edge at which
+  // the crossing's request rises carrying the write.
+  task automatic write_with_launch_reset(input logic [31:0] data, input int after);
+    fork
+      ahb_write(ADDRESS_CONTROL, data);
+      begin
+        logic request_before;
+        request_before = dut.u_cdc.request;
+        for (int waited = 0; ; waited++) begin
+          hclk_edge();
+          if (dut.u_cdc.request && !request_before && dut.u_cdc.send_write) begin
+            break;
+          end
+          request_before = dut.u_cdc.request;
+          if (waited > 64) begin
+            fail("CONTROL write not launched in 64 hclk cycles");
+          end
+        end
+        repeat (after - 1) hclk_edge();
+        hresetn = 1'b0;
+        repeat (RESET_HCLK_CYCLES) hclk_edge();
+        hresetn = 1'b1;
+      end
+    join
+  endtask
+
   task automatic run_reset_hclk();
     logic [31:0] status;
     longint accepted_before;
@@ -2724,6 +2765,61 @@ module dje_tb;
       fail("hresetn 24 hclk cycles after a write of run lost the write");
     end
     note({"hresetn 0 to 24 hclk cycles after a write of run (R sent, L lost): ", pattern});
+    expect_probe_ready_low = 1'b1;
+
+    // hresetn in each hclk cycle after a write of load with CLEAR is launched
+    enter_run();
+    collect_known_codes();
+    check_counters("before the launch cases");
+    for (int index = 0; index < LAUNCH_RESET_CASES * LAUNCH_RESET_ROUNDS; index++) begin
+      int          after;
+      logic [31:0] cycles;
+      logic [31:0] value;
+      logic        applied;
+      longint      write_cycle;
+      after = index % LAUNCH_RESET_CASES + 1;
+      if (after == 1 && index > 0) begin
+        clk_stretch_ns = clk_period_ns / real'(LAUNCH_RESET_ROUNDS);
+        clk_cycles(2);
+      end
+      offer_one(4'hF, generated_codes(1'b1, 0, index), "beat ahead of the write");
+      wait_drain(5000);
+      expect_dict_ready_low = 1'b0;
+      write_cycle = cycle;
+      write_with_launch_reset(32'h2, after);
+      for (int attempt = 0; attempt < 400; attempt++) begin
+        read_status(status);
+        if (!status[STATUS_PENDING]) begin
+          break;
+        end
+      end
+      if (status[STATUS_PENDING]) begin
+        fail($sformatf("hresetn %0d hclk edges after a launch: STATUS stays %h", after, status));
+      end
+      applied = !status[STATUS_MODE];
+      read_consistent(ADDRESS_CYCLE, cycles, value);
+      if (applied != (longint'(cycles) <= cycle - write_cycle)) begin
+        fail($sformatf("hresetn %0d hclk edges after a launch: mode %s but CYCLE_COUNT %0d, %0d cycles after the write",
+                       after, applied ? "load" : "run", cycles, cycle - write_cycle));
+      end
+      if (applied) begin
+        clear_expected_counters();
+        expect_probe_ready_low = 1'b1;
+      end else begin
+        expect_dict_ready_low = 1'b1;
+      end
+      check_counters($sformatf("hresetn %0d hclk edges after a launch", after));
+      expect_register(ADDRESS_CONTROL, {31'd0, !applied}, "CONTROL after hresetn behind a launch");
+
+      // hresetn loses only a write not yet sent
+      if (!applied) begin
+        fail($sformatf("write of load with CLEAR lost to hresetn %0d hclk edges after its launch", after));
+      end
+      enter_run();
+    end
+    note($sformatf("hresetn 1 to %0d hclk edges after the launch of a write of load with CLEAR, %0d rounds: each applied whole",
+                   LAUNCH_RESET_CASES, LAUNCH_RESET_ROUNDS));
+    enter_load();
     expect_probe_ready_low = 1'b1;
 
     // hresetn drops a write that waits for the clk domain to leave reset
