@@ -58,7 +58,8 @@
    "+test=registers",
    "+test=reset_clk +verilator+rand+reset+2 +verilator+seed+7",
    "+test=reset_hclk",
-   "+test=admission"
+   "+test=admission",
+   "+test=result_stall"
   ]
  },
  "spec": "doc/spec.rst",
