@@ -117,6 +117,7 @@ export DJE_TOP_SDC          = $(DJE_ROOT)/constraints/malaga_dje.sdc
 
 # Global and detailed route
 # The router's own repair passes are gone: a second detailed_route routes every net again (runs/route_repair_first.rst).
+export PRE_GLOBAL_ROUTE_TCL  = $(DJE_SCRIPTS)/top_grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DJE_SCRIPTS)/grt_repair.tcl
 
 # Final report
