@@ -58,8 +58,7 @@
    "+test=registers",
    "+test=reset_clk +verilator+rand+reset+2 +verilator+seed+7",
    "+test=reset_hclk",
-   "+test=admission",
-   "+test=result_stall"
+   "+test=admission"
   ]
  },
  "spec": "doc/spec.rst",

@@ -53,11 +53,15 @@ module dje_tb;
   localparam int ADMISSION_STALL = 64;
   localparam int ADMISSION_TAIL = 60;
 
-  // CONTROL writes with hresetn in each of the first hclk cycles after the
-  // launch. The crossing's launches fall on few clk phases, so each round
-  // first moves clk by a fraction of its period against hclk.
-  localparam int LAUNCH_RESET_CASES = 8;
+  // CONTROL writes with hresetn first seen at each hclk edge from the end of
+  // the data phase to past the latest apply, 10 clk and 6 hclk cycles after
+  // the data phase starts. The launch cannot be seen at the ports and falls
+  // on few clk phases, so each round first moves clk against hclk by a
+  // fraction of its period.
+  localparam int LAUNCH_RESET_CASES = 12;
   localparam int LAUNCH_RESET_ROUNDS = 4;
+  localparam int APPLY_LIMIT_CLK = 10;
+  localparam int APPLY_LIMIT_HCLK = 6;
 
   // The dictionary port opens at this clk edge after rst_n rises, counting
   // the first edge after the release as edge 1. The two flops of the reset
@@ -1426,13 +1430,12 @@ module dje_tb;
 
   // Full-rate streams with one stall of the result stream. Every hit of a
   // beat taken after the stall is timed, and the stream keeps its rate.
-  task automatic run_result_stall();
+  task automatic result_stall_cases();
     int lengths [8];
     lengths = '{1, 2, 3, 5, 8, 13, 21, 30};
-    bring_up();
-    load_tables("dict_values.hex", "dict_trans_mixed.hex", "outcome_mixed.hex");
-    enter_run();
     collect_known_codes();
+    edge_stall_hits = 0;
+    edge_stall_late = 0;
     admission_check = 1'b1;
     for (int spread = 0; spread < 2; spread++) begin
       for (int index = 0; index < 8; index++) begin
@@ -1603,6 +1606,8 @@ module dje_tb;
       end
     join
     check_counters("backpressure");
+
+    result_stall_cases();
   endtask
 
   // Directed cases from the protocol models' counterexamples
@@ -2638,31 +2643,41 @@ module dje_tb;
     ahb_execute(count);
   endtask
 
-  // Write CONTROL and assert hresetn at the after-th hclk edge after the
-  // write's launch, for the minimum length. The launch is the edge at which
-  // the crossing's request rises carrying the write.
-  task automatic write_with_launch_reset(input logic [31:0] data, input int after);
+  // Write CONTROL and assert hresetn for its minimum length, first seen at
+  // the reset_edge-th hclk edge after the start of the data phase. sent is
+  // set when the ports show that the write was applied before that edge.
+  task automatic write_with_reset(input logic [31:0] data, input int reset_edge, output logic sent);
+    real  address_ns;
+    real  data_ns;
+    real  reset_ns;
+    real  apply_limit_ns;
+    logic load_seen;
+    load_seen = 1'b0;
     fork
       ahb_write(ADDRESS_CONTROL, data);
       begin
-        logic request_before;
-        request_before = dut.u_cdc.request;
-        for (int waited = 0; ; waited++) begin
-          hclk_edge();
-          if (dut.u_cdc.request && !request_before && dut.u_cdc.send_write) begin
-            break;
-          end
-          request_before = dut.u_cdc.request;
-          if (waited > 64) begin
-            fail("CONTROL write not launched in 64 hclk cycles");
-          end
-        end
-        repeat (after - 1) hclk_edge();
+        hclk_edge();
+        address_ns = $realtime;
+        hclk_edge();
+        data_ns = $realtime;
+        repeat (reset_edge - 1) hclk_edge();
         hresetn = 1'b0;
-        repeat (RESET_HCLK_CYCLES) hclk_edge();
+        hclk_edge();
+        reset_ns = $realtime;
+        repeat (RESET_HCLK_CYCLES - 1) hclk_edge();
         hresetn = 1'b1;
       end
+
+      // mode load on the dictionary port before hresetn
+      while (hresetn) begin
+        clk_edge();
+        if (hresetn && s_axis_dict_tready) begin
+          load_seen = 1'b1;
+        end
+      end
     join
+    apply_limit_ns = APPLY_LIMIT_CLK * clk_period_ns + APPLY_LIMIT_HCLK * (data_ns - address_ns);
+    sent = load_seen || reset_ns - data_ns > apply_limit_ns;
   endtask
 
   task automatic run_reset_hclk();
@@ -2767,58 +2782,67 @@ module dje_tb;
     note({"hresetn 0 to 24 hclk cycles after a write of run (R sent, L lost): ", pattern});
     expect_probe_ready_low = 1'b1;
 
-    // hresetn in each hclk cycle after a write of load with CLEAR is launched
+    // hresetn in each hclk cycle of the crossing of a write of load with CLEAR
     enter_run();
     collect_known_codes();
     check_counters("before the launch cases");
-    for (int index = 0; index < LAUNCH_RESET_CASES * LAUNCH_RESET_ROUNDS; index++) begin
-      int          after;
-      logic [31:0] cycles;
-      logic [31:0] value;
-      logic        applied;
-      longint      write_cycle;
-      after = index % LAUNCH_RESET_CASES + 1;
-      if (after == 1 && index > 0) begin
+    for (int round = 0; round < LAUNCH_RESET_ROUNDS; round++) begin
+      string outcomes;
+      outcomes = "";
+      if (round > 0) begin
         clk_stretch_ns = clk_period_ns / real'(LAUNCH_RESET_ROUNDS);
         clk_cycles(2);
       end
-      offer_one(4'hF, generated_codes(1'b1, 0, index), "beat ahead of the write");
-      wait_drain(5000);
-      expect_dict_ready_low = 1'b0;
-      write_cycle = cycle;
-      write_with_launch_reset(32'h2, after);
-      for (int attempt = 0; attempt < 400; attempt++) begin
-        read_status(status);
-        if (!status[STATUS_PENDING]) begin
-          break;
+      for (int reset_edge = 1; reset_edge <= LAUNCH_RESET_CASES; reset_edge++) begin
+        string       what;
+        logic [31:0] cycles;
+        logic [31:0] value;
+        logic        applied;
+        logic        sent;
+        longint      write_cycle;
+        what = $sformatf("hresetn at hclk edge %0d of a write", reset_edge);
+        offer_one(4'hF, generated_codes(1'b1, 0, round * LAUNCH_RESET_CASES + reset_edge),
+                  "beat ahead of the write");
+        wait_drain(5000);
+        expect_dict_ready_low = 1'b0;
+        write_cycle = cycle;
+        write_with_reset(32'h2, reset_edge, sent);
+        for (int attempt = 0; attempt < 400; attempt++) begin
+          read_status(status);
+          if (!status[STATUS_PENDING]) begin
+            break;
+          end
         end
-      end
-      if (status[STATUS_PENDING]) begin
-        fail($sformatf("hresetn %0d hclk edges after a launch: STATUS stays %h", after, status));
-      end
-      applied = !status[STATUS_MODE];
-      read_consistent(ADDRESS_CYCLE, cycles, value);
-      if (applied != (longint'(cycles) <= cycle - write_cycle)) begin
-        fail($sformatf("hresetn %0d hclk edges after a launch: mode %s but CYCLE_COUNT %0d, %0d cycles after the write",
-                       after, applied ? "load" : "run", cycles, cycle - write_cycle));
-      end
-      if (applied) begin
-        clear_expected_counters();
-        expect_probe_ready_low = 1'b1;
-      end else begin
-        expect_dict_ready_low = 1'b1;
-      end
-      check_counters($sformatf("hresetn %0d hclk edges after a launch", after));
-      expect_register(ADDRESS_CONTROL, {31'd0, !applied}, "CONTROL after hresetn behind a launch");
+        if (status[STATUS_PENDING]) begin
+          fail($sformatf("%s: STATUS stays %h", what, status));
+        end
 
-      // hresetn loses only a write not yet sent
-      if (!applied) begin
-        fail($sformatf("write of load with CLEAR lost to hresetn %0d hclk edges after its launch", after));
+        // whole or not at all
+        applied = !status[STATUS_MODE];
+        read_consistent(ADDRESS_CYCLE, cycles, value);
+        if (applied != (longint'(cycles) <= cycle - write_cycle)) begin
+          fail($sformatf("%s: mode %s but CYCLE_COUNT %0d, %0d cycles after the write",
+                         what, applied ? "load" : "run", cycles, cycle - write_cycle));
+        end
+        if (applied) begin
+          clear_expected_counters();
+          expect_probe_ready_low = 1'b1;
+        end else begin
+          expect_dict_ready_low = 1'b1;
+        end
+        check_counters(what);
+        expect_register(ADDRESS_CONTROL, {31'd0, !applied}, {"CONTROL after ", what});
+
+        // hresetn loses only a write not yet sent
+        if (!applied && sent) begin
+          fail($sformatf("%s: the write was lost, but it had been applied before hresetn", what));
+        end
+        outcomes = {outcomes, applied ? "A" : "L"};
+        enter_run();
       end
-      enter_run();
+      note($sformatf("round %0d, hresetn at hclk edges 1 to %0d of a write of load with CLEAR (A applied, L lost): %s",
+                     round, LAUNCH_RESET_CASES, outcomes));
     end
-    note($sformatf("hresetn 1 to %0d hclk edges after the launch of a write of load with CLEAR, %0d rounds: each applied whole",
-                   LAUNCH_RESET_CASES, LAUNCH_RESET_ROUNDS));
     enter_load();
     expect_probe_ready_low = 1'b1;
 
@@ -2876,7 +2900,6 @@ module dje_tb;
       "reset_clk":      run_reset_clk();
       "reset_hclk":     run_reset_hclk();
       "admission":      run_admission();
-      "result_stall":   run_result_stall();
       default:          fail({"unknown run ", test_name});
     endcase
     if (outstanding != 0) begin
