@@ -54,14 +54,11 @@ module dje_tb;
   localparam int ADMISSION_TAIL = 60;
 
   // CONTROL writes with hresetn first seen at each hclk edge from the end of
-  // the data phase to past the latest apply, 10 clk and 6 hclk cycles after
-  // the data phase starts. The launch cannot be seen at the ports and falls
-  // on few clk phases, so each round first moves clk against hclk by a
-  // fraction of its period.
+  // the data phase to past the latest apply. The launch cannot be seen at the
+  // ports and falls on few clk phases, so each round first moves clk against
+  // hclk by a fraction of its period.
   localparam int LAUNCH_RESET_CASES = 12;
   localparam int LAUNCH_RESET_ROUNDS = 4;
-  localparam int APPLY_LIMIT_CLK = 10;
-  localparam int APPLY_LIMIT_HCLK = 6;
 
   // The dictionary port opens at this clk edge after rst_n rises, counting
   // the first edge after the release as edge 1. The two flops of the reset
@@ -73,8 +70,11 @@ module dje_tb;
   // only the loader's own ready flop is left and the port opens at edge 2
   localparam int BYPASS_DICT_OPEN_EDGE = 2;
 
-  // A CONTROL write is taken to be applied within this many clk cycles. The
-  // specification gives no figure, and one crossing takes about 20.
+  // A CONTROL write is applied at most APPLY_LIMIT_CLK clk and
+  // APPLY_LIMIT_HCLK hclk cycles after its data phase starts. Waits for a
+  // write to take effect allow a wide margin of APPLY_CYCLES clk cycles.
+  localparam int APPLY_LIMIT_CLK = 10;
+  localparam int APPLY_LIMIT_HCLK = 6;
   localparam int APPLY_CYCLES = 100;
 
   // Ports
@@ -2788,7 +2788,9 @@ module dje_tb;
     check_counters("before the launch cases");
     for (int round = 0; round < LAUNCH_RESET_ROUNDS; round++) begin
       string outcomes;
+      int    shown;
       outcomes = "";
+      shown = 0;
       if (round > 0) begin
         clk_stretch_ns = clk_period_ns / real'(LAUNCH_RESET_ROUNDS);
         clk_cycles(2);
@@ -2838,10 +2840,11 @@ module dje_tb;
           fail($sformatf("%s: the write was lost, but it had been applied before hresetn", what));
         end
         outcomes = {outcomes, applied ? "A" : "L"};
+        shown += int'(sent);
         enter_run();
       end
-      note($sformatf("round %0d, hresetn at hclk edges 1 to %0d of a write of load with CLEAR (A applied, L lost): %s",
-                     round, LAUNCH_RESET_CASES, outcomes));
+      note($sformatf("round %0d, hresetn at hclk edges 1 to %0d of a write of load with CLEAR (A applied, L lost): %s, %0d shown applied before hresetn",
+                     round, LAUNCH_RESET_CASES, outcomes, shown));
     end
     enter_load();
     expect_probe_ready_low = 1'b1;
