@@ -1,0 +1,108 @@
+rtl_result_stall_crossing: admission after a stalled result stream, and the control crossing under hresetn
+===========================================================================================================
+
+Two faults of the top's own logic, both mended in commit ba5bf7b, with the bench runs that show them on the RTL
+before it (commit 24e601c, with the new crossing assertions added) and after it. The slice's RTL is unchanged.
+
+Hit latency after a stall of the result stream
+----------------------------------------------
+
+With one-slice beats of four lanes offered back to back and m_axis_result_tready held low for two cycles about
+150 cycles into the stream, every later beat delivered its fourth lane at edge 12 instead of 10, for the rest of
+the stream; with spread beats every later hit left at edge 9 instead of 7. Results that reached the merge during
+the stall stayed in its output FIFO, and dje_dispatch's admission (ready_base, ready_next) did not look at the
+FIFO, so beats were then taken exactly at the rate at which the output drained and the backlog was never worked
+off. The bench did not see it, because it timed a hit only after the result path had drained completely, which
+under sustained traffic never happened again after the first stall.
+
+The mend makes s_axis_probe_tready also need, in the cycle before: m_axis_result_tready high, the output FIFO
+empty, the queues free to send (the merge's issue_allow), and at most one lane left in each slice queue (two in
+the hold's last cycle). The last condition replaces the room checks for four and three lanes, which it implies.
+With m_axis_result_tready held high none of them ever closes tready. A beat is therefore never taken at the
+edge after an edge at which m_axis_result_tready was low, and a hit of a beat accepted at edge A is transferred
+at edge A + 7 + j - 1 whenever m_axis_result_tready is high at every edge from A through the transfer. The
+bench now times every hit (and every miss of the sparse-miss phase) under that condition.
+
+Control write torn by hresetn
+-----------------------------
+
+dje_cdc reset send_write, send_run and send_clear with hresetn while clk could still see the synchronized
+request for two more edges, and the clk side reads them directly behind request_sync. A write launched one
+hclk edge before hresetn could then be applied torn (some counter bits cleared, RUN = 1 taken as 0). A zero-delay
+simulation shows such a write only as applied or lost, so the fault is caught by an assertion instead:
+send_stable checks at clk that the three bits are unchanged at every edge at which request_sync is high, and
+holding_stable checks at hclk that the snapshot holding register is unchanged at every edge at which
+acknowledge_sync is high. The mend takes the three registers out of hresetn (they are loaded only at a launch).
+The snapshot direction needs no change: the holding register has no reset and is loaded only at a capture,
+which a reset of rst_n's minimum eight cycles keeps until acknowledge_sync has fallen.
+
+Bench runs
+----------
+
+tb/run.sh on each RTL (Verilator 5.046, 1086.9 ps clk, 2.5 ns hclk). The runs workload, streams, repeat,
+fill_timing, miss_flood, big_dictionary, registers and reset_clk pass on both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL before the mend
+     - RTL of ba5bf7b
+   * - backpressure (with new cases: stalls of 1 to 30 edges in one-slice and spread streams)
+     - FAIL: hit of code 320, lane 0 of its slice in the beat, left at edge 8, not 7 (the stall cases alone, as a
+       run of their own: hit of code 344, lane 0, left at edge 8, not 7)
+     - PASS
+   * - mode
+     - FAIL: hit of code 4, lane 0 of its slice in the beat, left at edge 8, not 7
+     - PASS
+   * - admission (results held for 64 edges in a full-rate stream)
+     - FAIL: a probe beat was taken at the edge after m_axis_result_tready was low
+     - PASS
+   * - reset_hclk (new: hresetn first seen at each hclk edge from 1 to 12 after a CONTROL write, in four
+       rounds with clk moved a quarter period against hclk between them)
+     - FAIL: Assertion failed in dje_tb.dut.u_cdc.send_stable (also with the earlier parts of the run left out,
+       at hclk edge 5 of the first round)
+     - PASS
+
+The bench uses the design's ports only, as sign-off requires, so reset_hclk cannot see a write's launch. It
+asserts hresetn at every hclk edge from the write's data phase to edge 12 (30 ns, past the interface's latest
+apply of 10 clk and 6 hclk cycles). A scratch copy of the crossing that printed its launches showed hresetn first
+seen in every hclk cycle from 1 to 10 after the launch across the four rounds. A write lost to hresetn fails the
+run only when the ports showed it applied before the reset.
+
+test=workload still gives 4.000 spread hits a cycle, 1.000 misses a cycle and a largest hit latency of
+10 cycles. The bench's own whole-or-nothing check of reset_hclk failed on a scratch crossing that reset only
+send_clear under hresetn (mode load with CYCLE_COUNT at 543, 45 cycles after the write). On the old crossing
+with its assertions compiled out, reset_hclk passes: that crossing drops the write whole in these cases, which
+the ports cannot tell from a write that was never sent, so only the assertion send_stable sees the fault there.
+The four-state reset simulation (make check-reset) passes on the new RTL.
+
+Mutants
+-------
+
+Sign-off's mutant draws on the top (lock, design, bench, mutants, coverage) catch 29 of 30 over all modules and
+20 of 20 in control logic; the survivor is u_dispatch.g_slice[3].lane_store's take_first term stuck at 0, which tests/formal/dispatch_stale_slot.sby proves to change no port (runs/tests_mutants.rst).
+
+Four mutants of the new admission terms were built by hand in scratch copies of dje_dispatch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - killed by
+   * - result_fifo_empty taken as 1
+     - backpressure, result_stall
+   * - m_axis_result_tready dropped from ready_next
+     - backpressure, admission, result_stall
+   * - issue_allow dropped from ready_base
+     - none
+   * - the queue bound taken as met
+     - none
+
+Both survivors are listed as weaknesses. issue_allow is implied by an empty FIFO: the occupancy moves by at most
+one beat a cycle and at most seven beats are counted in flight, so an empty FIFO in one cycle means that the
+merge allowed issue for it (a SymbiYosys run on dje_merge, abc pdr, passed this, not kept in the repository).
+The queue bound is conservative by one lane outside a hold: in about 12,000 random beats with misses and short
+stalls it alone held tready low once or twice, with two lanes queued, and a beat taken there would still have
+met its edge, so no check at the ports sees it. A bench check that predicts tready exactly from a model of the
+queues would kill it; none is written.

@@ -10,39 +10,22 @@ Both pictures are of run signoff_run18 (commit 1ffa5ec), its routed top and its 
 
 ## Status
 
-**Release 1.0 (commit 0535cd6, run signoff_run15) is still the latest release; release 1.1 is not declared, and the design is not signed off.** signoff_run15 gave SIGNOFF PASS on all four configurations and `signoff run --release` passed on each (runs/signoff_run15.rst). It ships with two misses: clk skew over every level (150.5 ps against 100 ps) and flat timing at 960 MHz (-8.74 ps on one endpoint). The table of targets below gives its figures. Release 1.0 rebuilds from its commit: check out 0535cd6, make build/ a link to an empty folder outside the checkout, and run `make signoff` (about 5.5 hours on 15 cores). RTL freeze is declared at commit 2521604.
+**Release 1.0 (commit 0535cd6, run signoff_run15) is still the latest release, and the design is not signed off.** signoff_run15 gave SIGNOFF PASS on all four configurations and `signoff run --release` passed on each (runs/signoff_run15.rst). It ships with two misses, clk skew over every level (150.5 ps against 100 ps) and flat timing at 960 MHz (-8.74 ps on one endpoint), and with the two RTL faults below. Release 1.0 rebuilds from its commit: check out 0535cd6, make build/ a link to an empty folder outside the checkout, and run `make signoff` (about 5.5 hours on 15 cores).
 
-### signoff_run18: the new clock trees in a whole run (commit 1ffa5ec, not a release)
+### RTL mends after release 1.0 (commit ba5bf7b)
 
-signoff_run18 (runs/signoff_run18.rst) is `make signoff` at 1ffa5ec from an empty build folder, from 08:11 to 12:24 (253 minutes, no stop or resumption), the first whole run with both levels' new clock trees (gates at the leaves), the top's clock layers and balancing of runs/clock_trees_fifth.rst, the new views and the 960 MHz round's budgets from flat timing's reference arrival. It is no release, for two reasons:
+Two faults of the top's own logic are mended at their cause (runs/rtl_result_stall_crossing.rst). The slice's RTL is unchanged.
 
-- Sign-off's record check failed every configuration: the new trees moved power (slice 15.53 to 17.79 mW, top 99.9 to 112.4 mW), the timed endpoints (clock gate copies) and the top's cell area past 2% of the figures recorded from release 1.0. Each configuration was then signed off again by hand with `--record` on this run's databases, which wrote the new figures into runs/signoff.csv; a whole run at a commit that holds them is needed before a release.
-- The top's tree was built for clk alone (-clk_nets clk), so hclk had no tree and the top's sign-off failed clocks and electrical on hclk's registers and gates. Fixed in commit 8006fc5 (both clocks listed; tree stage on this run's placement: hclk's registers at a 20.6 ps edge, clk's tree unchanged), not yet in a whole run.
+- After any stall of m_axis_result_tready, full-rate hits left two cycles late for as long as the stream lasted, because results held in the merge's output FIFO were never worked off. s_axis_probe_tready now also needs, in the cycle before, m_axis_result_tready high, an empty output FIFO, the queues free to send, and at most one lane in each slice queue (two in the hold's last cycle). A hit of a beat accepted at edge A is transferred at edge A + 7 + j - 1 (within 10 cycles) whenever m_axis_result_tready is high at every edge from A through the transfer (*Malaga-DJE interface*, "Dispatcher admission"). With m_axis_result_tready held high none of the new conditions closes tready, so the workload figures are unchanged.
+- hresetn in the hclk cycle after a CONTROL write's launch could tear the write in the clk domain, because it cleared the crossing's data while clk could still see the request. The data registers are now out of hresetn. Simulation assertions check each side's crossing data while the other side sees its request or acknowledge.
 
-What it measured (at SS unless said):
+The bench times every hit (and every miss of the sparse-miss phase) whose result stream stayed ready from acceptance to transfer, runs stalls of 1 to 30 edges in one-slice and spread streams (test=backpressure), holds the results of a full-rate stream (test=admission), and applies hresetn in every hclk cycle after a CONTROL write (test=reset_hclk). On the RTL before the mends these runs fail; on ba5bf7b all twelve pass, with 4.0 spread hits a cycle, 1.0 misses a cycle and a largest hit latency of 10 cycles. The interface and the specification now also give the miss latency by the number of lookups, the crossing's timing, the resets' effect on STATUS and CONTROL, and the 12 miss entries of the delivered slice.
 
-- Slice: every sign-off check but record passed at both revisions (dje_slice 28 checks, setup +32.4 ps, hold +7.3 ps; dje_slice_eco 29 checks, +13.5 ps at 1041.7 ps). Routed insertion 245.0 ps (318.2 ps in release 1.0), spread 27.9 ps, the slice alone's skew 60.1 ps, 1,015 clock cells (1,648), 1,071 hold buffers (1,192), cell area 3,232.5 um2 (3,203.2 um2), power 17.79 mW (15.54 mW): the clock buffers above the gates now toggle every cycle, 3.13 mW against 1.00 mW. slice_route took 19 minutes (84).
-- Top at 920 MHz: routed with 0 violations; sign-off setup +19.0 ps and hold +22.2 ps, IR 0.427%, power 112.4 mW; 26 of its checks passed, and it failed clocks and electrical (hclk), levels (the slice's report) and record. 44,387 placed cells (45,923), 6,164.0 um2 (6,347.2 um2), 1,244 clock cells at the tree stage (2,794 in signoff_run17), 9,788 hold buffers routed (10,505 in top_route_fifth). Flat timing at 920 MHz passes: setup +22.08 ps, hold +7.34 ps (+6.99 and +7.35 ps in release 1.0). The slice views against flat timing, by pin group: setup 0.6 to 11.8 ps pessimistic at every group, hold from 8.2 ps pessimistic to 3.25 ps optimistic (the outputs).
-- clk over every level: insertion 525.7 ps (met), skew 173.7 ps (not met). The four slices lie within 7 ps of one another (419.0 to 453.6 ps late) and the top's own mean equals theirs (440.8 ps), but 952 of the top's sinks come after 455 ps, 918 of them in the lookup unit, up to 525.7 ps. The router held to M6 and M7 only the clock nets that drive buffers; the nets that drive registers, clock gates and macro pins (14.3 mm) went 88% on M2 and M3, while the tree was estimated on M6 and M7, so the top's routed groups came 28.3 ps after their estimate on average with 16.1 ps of scatter, +40.8 ps in the lookup unit.
-- The project's other checks: reset, scan shift through every chain, SLVT share, floorplan, the self-tests and the 920 MHz hand-off passed.
-- 960 MHz: the slice's round swapped threshold voltages as before (setup +13.5 ps at 1041.7 ps); the top's round started at -23.1 ps by flat timing, counted the budgets of clk from flat timing's reference arrival (offsets -2.5 ps and -3.3 ps), touched 11 cells (0.02%) and routed clean in its first run. Sign-off of the 960 MHz top: setup +11.0 ps, hold +22.2 ps, frozen passed, power 115.6 mW; it failed record, levels, and clocks and electrical on hclk, as at 920 MHz. **Flat timing at 960 MHz passes: setup +10.99 ps, hold +7.34 ps** (-8.74 ps in release 1.0). SLVT 1.34%, touched count, scan shift and the 960 MHz hand-off passed; the clock check failed on skew (173.3 ps).
+RUN19_SECTION
 
-### After release 1.0
+### Earlier runs
 
-- The 960 MHz round now raises the slice views' input checks to flat timing's before its first edit (commit 9b8f63f, stage eco_top_start_flat, eco/view_corrections.py), and the top's long-wire repeater takes only a wire of over 50 ps, or over 20 ps into an edge of over 100 ps, and only where its endpoint gains (commit a6b169e). The cause: write_timing_model leaves the derates out of the views, so their input checks read 7 to 40 ps more setup slack than flat timing (runs/eco_view_corrections.rst). By hand on signoff_run15's databases, the round took flat timing at 960 MHz from -8.74 ps to +2.31 ps (hold +7.35 ps), touched 21 cells (0.05%), and the top passed sign-off (SIGNOFF PASS, 31 checks, setup +11.0 ps).
-- signoff_run16 (runs/signoff_run16.rst) is `make signoff` at a6b169e resumed in signoff_run15's build folder, from 14:24 to 18:33 (249 minutes). The stage runner kept only the slice's stages up to routing (their inputs had not changed) and ran everything else again: the slice's final stage (the same database), the whole top from synthesis, both ECO rounds, all four sign-off runs, the project's checks and both hand-offs. The checkout moved from 9b8f63f to a6b169e at 15:42, during the top's detailed routing; the two commits differ only in eco/eco_steps.tcl and eco/top_round.tcl, which only the later stages top_final and eco_top run. Results: SIGNOFF PASS on all four configurations. The 920 MHz top passes with 30 checks (setup +34.0 ps, hold +15.0 ps, port skew 20.9 ps, IR 0.519%/0.315%, power 100.98 mW) and needed no repair after routing; flat timing at 920 MHz passes (+7.78 ps setup, +7.35 ps hold). The 960 MHz top passes with 31 checks (setup +13.4 ps, hold +15.0 ps, IR 0.540%/0.328%, power 103.68 mW; 16 cells touched, 0.03%; routed clean in its third run). Flat timing at 960 MHz misses by 1.33 ps on one dictionary data input (s_axis_dict_tdata[71]), whose budget the round counts from a register 15.0 ps earlier than flat timing does; the replay_enable paths pass (+51.57 ps). Skew over every level is 171.2 ps (insertion 586.3 ps). Scan, SLVT (1.38%/1.49%, 1.53%/1.53%), floorplan, touched count and both hand-offs pass. `signoff run --release` was not run on it.
-- Commit 154ea04 writes the slice views with the derates in their input checks (flow/scripts/views.tcl): measured on signoff_run15's ECO slice, the functional input groups go from 7 to 28 ps optimistic to 2 to 11 ps pessimistic against flat timing. It changes the 920 MHz top's flow through the views; signoff_run18 is the first whole run to use it.
-
-### Toward release 1.1
-
-Release 1.1 is not declared, and the design is still not signed off. What has landed since release 1.0, and what it measured:
-
-- The fourth attempt at the skew over every level (runs/clock_trees_fourth.rst) reads each level's tree and mends it at its cause before balancing. The slice's tree builder gave each of the 93 clock gates a tree of its own and delayed the ungated branch by up to five buffers to match. The slice's flow now clones every gate into parts of at most 16 flops within 12 um, sizes each copy for its flops, builds a tree for clk alone with the gates' clock pins among its sinks, and estimates the clock wires by direction on M5 and M6, routed on M4 to M6 as before (commits 762be98, 9ceacae; the router takes its clock layers from the floorplan, so the experiment's clock was routed on M4 to M6, and the config keeps that). On a copy of signoff_run17's placed slice (experiment s_cts3), routed: insertion 246.1 ps against 318.2 ps, spread 28.5 ps against 35.0 ps (19.3 ps against 29.2 ps from 2% to 98% of the sinks), the slice alone's skew 60.6 ps against 74.8 ps, each clock group within 2.7 ps (standard deviation) of its estimate's offset against 5.5 ps, 1,015 clock cells against 1,648, 1,071 hold buffers against 1,192, setup +34.2 ps and hold +6.8 ps by the flow's report, and detailed routing in 18 minutes against 84. The top's flow takes the same structure, with each gate's balancing delay in front of its clock pin so that its enable keeps its time (commits 9ceacae, 4352edf). Experiment t1c built the top that way from s_cts3's slice views, with its tree estimated on M6 and M7 (its floorplan routed the clock on M4 to M7): at the tree stage setup +11.3 ps and hold +33.5 ps, the top's own sinks at 374.2 to 410.1 ps against signoff_run17's 483.6 to 515.5 ps, 1,511 clock cells against 2,794; routed with 0 violations, insertion over every level 479.3 ps against 575.3 ps in release 1.0, but skew 154.0 ps against 150.5 ps, because the routed top did not follow its estimate: its leaf nets, estimated on M6 and M7 but routed largely on M4 and M5, came out 23 to 47 ps slower on average (up to 63 ps), and the west trunk leg, routed on M4 and M5 where the east one ran on M6, put the west slices' pins 40 ps after the east ones. Flat timing of t1c at 920 MHz passes (setup +14.02 ps, hold +6.79 ps). The top's tree is now estimated on M6 and M7, and its floorplan holds the clock to them (runs/clock_trees_fifth.rst); signoff_run18 is the first whole run of both levels' new trees.
-- The 960 MHz round counts the budgets of clk from flat timing's own reference arrival, from the references.txt that flat timing writes in stage eco_top_start_flat (commit 37a826a): signoff_run16's round counted the dictionary inputs' budgets from a register 15 ps earlier than flat timing. Tried on t1c's routed top at 920 MHz (offsets -3.2 ps and +1.1 ps there, runs/clock_trees_fourth.rst); signoff_run18's round used it (offsets -2.5 ps and -3.3 ps), and flat timing at 960 MHz passed there (+10.99 ps).
-- The views' input checks carry the derates on each input's own clock, so the top's hand-off views, with clk and hclk, now carry them as well (commit 4935522). On t1c, the derated slice views read 2.6 to 9.3 ps less setup slack than flat timing at the functional inputs (pessimistic), but still about 20 ps more hold slack at the outputs, and up to 12.2 ps more setup slack at the scan inputs.
-- runs/clock_trees_fifth.rst (commit c6a6280): write_timing_model wrote the slice's output arcs 10 to 13 ps long once the session had read the clock's early arrivals, so each view is now written first; each view's clock-to-output tables are then moved to the block's latest paths (SS, TT) or earliest (FF) without the derates. On t1c the slice outputs then read 6.6 ps less to 1.1 ps more setup slack and at most 3.1 ps more hold slack than flat timing (28 to 34 ps pessimistic and up to 79 ps optimistic before); the top's hand-off views, whose SS arcs left out the wire to each output pin, gain up to 26 ps. The same record judged the top's clock layers at global route (M6 and M7: groups within 5.7 ps of their estimate's offset on t1c's tree, against 16.5 ps on M4 to M7), and found the tree stage's last optimize_mirroring to differ between two builds from one placed database; without it (commit 1ffa5ec) two builds wrote the same database byte for byte and the tree's spread on the estimate fell from 43.5 to 27.2 ps.
-- flow/scripts/clock_groups.tcl (`make -f flow/flow.mk slice-clock-groups`, `make -f flow/top.mk top-clock-groups`) gives each clock group's late arrival on the estimate and on the routed extraction; flow/scripts/layout_figure.py (`slice-figure`, `top-figure`) draws each level's cells, macros and clock tree at README size, as in both pictures above.
-- signoff_run17 (runs/signoff_run17.rst) is `make signoff` at a77a8ca (release 1.0's flow with the work after it up to that commit) from an empty build folder on a new machine. Both slice configurations gave SIGNOFF PASS with every figure as in signoff_run15 (setup +28.6 ps and hold +6.9 ps; 960 MHz setup +19.1 ps). The run was stopped at 05:31 in the top's detailed routing, to give experiment t1c's routing the memory that it needed, so it gives no top figures beyond the tree stage.
+signoff_run18 (runs/signoff_run18.rst, commit 1ffa5ec) was the first whole run with both levels' new clock trees (clock gates at the leaves, runs/clock_trees_fourth.rst and runs/clock_trees_fifth.rst). It passed flat timing at both revisions (+22.08 ps at 920 MHz, +10.99 ps at 960 MHz), and failed sign-off's record check at all four configurations, because the new trees moved power, timed endpoints and the top's area, and the top's clocks and electrical checks on hclk, which had no tree (fixed in 8006fc5). Its figures were recorded into runs/signoff.csv by hand with `--record`. Its skew over every level was 173.7 ps, from the top's late tail: the router held to M6 and M7 only the clock nets that drive buffers, while the nets to registers, gates and macro pins went 88% on M2 and M3. signoff_run16 and signoff_run17 (runs/) are the runs between release 1.0 and it.
 
 | item | state |
 |---|---|
@@ -67,7 +50,7 @@ Release 1.1 is not declared, and the design is still not signed off. What has la
 
 ## RTL freeze
 
-RTL freeze is declared at commit 2521604. Its last changes made the simulation checks of the slice's modules, the dispatcher, the lookup unit and the merge wait for a full reset of eight cycles, because gate simulation from a random start (test=reset_clk) tripped them after a reset of one or two cycles. The die's measured outline at freeze is 446.688 x 235.170 um, with each slice 86.400 x 104.760 um. After freeze, an RTL change needs a reason from a report, a review or a failing test. No RTL has changed since.
+RTL freeze is declared at commit ba5bf7b, which mends the admission after a stalled result stream and the control crossing under hresetn (runs/rtl_result_stall_crossing.rst). Release 1.0 was built from the RTL of the earlier freeze, commit 2521604. The die's measured outline is 446.688 x 235.170 um, with each slice 86.400 x 104.760 um, and did not change. After freeze, an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
