@@ -12,7 +12,9 @@ source $::env(DJE_ROOT)/flow/scripts/cts_balance.tcl
 set gate_span [expr {[info exists ::env(DJE_SLICE_GATE_SPAN)] ? $::env(DJE_SLICE_GATE_SPAN) : 12.0}]
 set gate_flops [expr {[info exists ::env(DJE_SLICE_GATE_FLOPS)] ? $::env(DJE_SLICE_GATE_FLOPS) : 16}]
 cts_clone_gates $block slice_cts $gate_span $gate_flops both
-cts_size_gates $block slice_cts 6
+# Give every four flops a size step, because an ICGx1 with six flops reached 61 ps of clock slew at TT once
+# routed, against sign-off's 60 ps, and one with five 58.8 ps (runs/slice_gate_size.rst)
+cts_size_gates $block slice_cts 4
 detailed_placement
 global_connect
 
