@@ -398,4 +398,22 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - SIGNOFF FAIL on record at all four (the trees moved power, endpoints and the top's area), and at the top on hclk's missing tree (fixed in 8006fc5); skew 173.7 ps (the top's leaf clock nets on M2 and M3), insertion 525.7 ps; power slice 17.79 mW, top 112.4 mW
      - slice 3,232.5, top 6,164.0
 
-Runs that decided something without a layout: `mutants_part_select <mutants_part_select.rst>`_ (the bench through the Yosys path) `placement_check <placement_check.rst>`_ (the largest dictionary that always places), `tests_mutants <tests_mutants.rst>`_ (the bench against the mutant survivors, and two timing dependencies) and `top_drc_via_clash <top_drc_via_clash.rst>`_ (the M6 bends made by the GDS merge) and `view_flat_difference <view_flat_difference.rst>`_ (the slice views against flat timing at every slice pin group).
+   * - `signoff_run19 <signoff_run19.rst>`_
+     - make signoff from an empty build folder at ba5bf7b (the RTL mends), slice stages started at 24e601c; top built again at 7a1126d after global routing stopped; stopped before the top's sign-off
+     - slice +34.2 (sign-off); top +7.1 after global route (flow)
+     - 0 (slice sign-off)
+     - slice +6.8; top +45.0 after global route (flow)
+     - first build M6 40, M7 96 (GRT-0116); second build 0
+     - slice SIGNOFF FAIL on clocks (61.3 ps of clock slew at TT against 60 ps) and on the bench of ba5bf7b (admission run of the old rule)
+     - slice 3,232.5, top 5,808.9 (tree stage)
+
+   * - `slice_gate_size <slice_gate_size.rst>`_
+     - signoff_run19's placed slice with one gate size step for every five flops: tree, routing, final stage, sign-off's clocks and timing checks
+     - +24.7 (sign-off)
+     - 0
+     - +8.5
+     - not run
+     - clocks passed, 58.8 ps of clock slew at TT on an ICGx1 with five flops; the flow then takes a step for every four flops (not yet routed)
+     - not read
+
+Runs that decided something without a layout: `rtl_result_stall_crossing <rtl_result_stall_crossing.rst>`_ (the two faults of the top's RTL mended in ba5bf7b, and the bench runs that show them), `mutants_part_select <mutants_part_select.rst>`_ (the bench through the Yosys path) `placement_check <placement_check.rst>`_ (the placement of random dictionaries), `tests_mutants <tests_mutants.rst>`_ (the bench against the mutant survivors, and two timing dependencies) and `top_drc_via_clash <top_drc_via_clash.rst>`_ (the M6 bends made by the GDS merge) and `view_flat_difference <view_flat_difference.rst>`_ (the slice views against flat timing at every slice pin group).

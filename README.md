@@ -21,7 +21,14 @@ Two faults of the top's own logic are mended at their cause (runs/rtl_result_sta
 
 The bench times every hit (and every miss of the sparse-miss phase) whose result stream stayed ready from acceptance to transfer, runs stalls of 1 to 30 edges in one-slice and spread streams (test=backpressure), holds the results of a full-rate stream (test=admission), and applies hresetn in every hclk cycle after a CONTROL write (test=reset_hclk). On the RTL before the mends these runs fail; on ba5bf7b all twelve pass, with 4.0 spread hits a cycle, 1.0 misses a cycle and a largest hit latency of 10 cycles. The interface and the specification now also give the miss latency by the number of lookups, the crossing's timing, the resets' effect on STATUS and CONTROL, and the 12 miss entries of the delivered slice.
 
-RUN19_SECTION
+### signoff_run19: the mended RTL laid out again (incomplete, no sign-off of the top)
+
+signoff_run19 (runs/signoff_run19.rst) is `make signoff` from an empty build folder on a new machine of the same kind, started at ba5bf7b. It is incomplete, and nothing in it is signed off:
+
+- The slice (RTL unchanged) routed with the same cell area and power as in signoff_run18 but differently in detail (setup +34.2 ps, hold +6.8 ps), and its sign-off failed the clocks check: 61.3 ps of clock slew at TT against 60 ps, on the flops of two ICGx1 gate copies with six flops each. Its bench, coverage, mutants and gate-level runs failed too, because that stage ran the bench of ba5bf7b, whose admission run still expected the old rule. A copy of the slice rebuilt with one gate size step for every five flops passed clocks at 58.8 ps (runs/slice_gate_size.rst). The flow now takes one step for every four flops (commit 4283093), which has not been through routing.
+- The top stopped in global routing (GRT-0116): the layer assignment overflowed M6 (40) and M7 (96), both under 18% used over the die. Commit 7a1126d lowers the global router's adjustment on M6 and M7 from 25% to 10%, and the top was built again from synthesis at that commit: global routing then ended with no overflow (779,901 um of wire). Its detailed routing had not ended when this was written.
+- The 960 MHz round, the top's sign-off at both revisions, flat timing, the clock figures and the hand-off views were not reached.
+
 
 ### Earlier runs
 
@@ -31,9 +38,9 @@ signoff_run18 (runs/signoff_run18.rst, commit 1ffa5ec) was the first whole run w
 |---|---|
 | specification, interface, design review | written (doc/), review rows R1 to R12, S1 to S4, P1 and P2, with a table of cells by unit at each level (scripts/unit_cells.py) |
 | protocol models (Murphi) | pass, and fail on each review fault put back (`make model`) |
-| RTL, reference model, testbench | complete; the bench's runs pass under sign-off at both levels with all three figures met |
+| RTL, reference model, testbench | complete, RTL freeze at ba5bf7b; the bench's twelve runs pass on it under sign-off's bench check at both levels, with all three figures met (the landing checks of cb271a0) |
 | coverage | 100% of lines and branches at both levels, in CI |
-| mutants | slice 29 of 30 over all modules and 20 of 20 in control logic, top 29 of 30 and 20 of 20; the two survivors are proved to change no port (tests/formal, runs/tests_mutants.rst), and sign-off still lists them |
+| mutants | top 29 of 30 over all modules and 20 of 20 in control logic on ba5bf7b (landing checks); slice 29 of 30 and 20 of 20 in signoff_run15; the survivors are proved to change no port (tests/formal, passed again on ba5bf7b; runs/tests_mutants.rst), and sign-off still lists them. Two hand-made mutants of the new admission survive (Open items) |
 | gate-level simulation | 24 of 24 at both levels and both revisions (sign-off, signoff_run15) |
 | scan | four chains in the slice and eight at the top; the shift simulation passes through every chain of both routed levels and of both 960 MHz levels of signoff_run15 |
 | slice | SIGNOFF PASS at 920 MHz and at 960 MHz (signoff_run15); `signoff run --release` passes at both |
@@ -42,7 +49,7 @@ signoff_run18 (runs/signoff_run18.rst, commit 1ffa5ec) was the first whole run w
 | top routing, GDS, sign-off | 0 overflow, 0 router violations, GDS; the repair after routing is decided on sign-off's timing (not needed in signoff_run15); SIGNOFF PASS (30 checks) in signoff_run15; `signoff run --release` passes |
 | power grid | the grid of runs/top_ir_grid.rst (M7 and M9 pairs over each slice, M8 between the pin rows): IR 0.518% (VDD) and 0.316% (VSS) at sign-off (signoff_run15) |
 | flat timing, insertion and skew over every level | 920 MHz: flat setup +6.99 ps, hold +7.35 ps (pass); 960 MHz: flat setup -8.74 ps (1 endpoint), hold +7.35 ps; insertion 575.3 ps (met), skew 150.5 ps (not met); the views and flat timing are compared at every slice pin group in each run's flat_timing log |
-| make signoff | signoff_run15: from an empty build folder at 0535cd6, every stage of both revisions, 323 minutes, no resumption. signoff_run18 at 1ffa5ec, from an empty build folder: every stage ran; flat timing passed at both revisions; SIGNOFF FAIL on record at all four configurations (figures moved by the new trees) and on hclk's missing tree at the top |
+| make signoff | signoff_run15: from an empty build folder at 0535cd6, every stage of both revisions, 323 minutes, no resumption. signoff_run18 at 1ffa5ec, from an empty build folder: every stage ran; flat timing passed at both revisions; SIGNOFF FAIL on record at all four configurations (figures moved by the new trees) and on hclk's missing tree at the top ; signoff_run19 at ba5bf7b (top again at 7a1126d): stopped before the top's sign-off, slice FAIL on clock slew at TT |
 | release 1.0 | commit 0535cd6, from signoff_run15: SIGNOFF PASS and `signoff run --release` passes on all four configurations; misses: skew over every level, flat timing at 960 MHz |
 | after release 1.0 | signoff_run16 at a6b169e (resumed in signoff_run15's build folder): SIGNOFF PASS on all four configurations; flat timing at 960 MHz -1.33 ps (1 endpoint), skew 171.2 ps. signoff_run17 at a77a8ca from an empty build folder on a new machine: both slice configurations SIGNOFF PASS as in signoff_run15, stopped in the top's routing. The fourth clock attempt (clock_trees_fourth): slice in the flow, top experiment at skew 154.0 ps |
 | hand-off views | `make handoff-920` and `make handoff-960` built in signoff_run15 |
@@ -60,7 +67,7 @@ The figures are from run signoff_run15 at commit 0535cd6 (its sign-off stages sl
 |---|---|---|---|---|
 | spread hits a cycle | at least 4.0 | 4.0 | 4.0 | bench test=workload |
 | misses a cycle, block-wide | at least 1.0 | 1.0 | 1.0 | bench test=workload |
-| hit latency | at most 10 cycles | 10 | 10 | bench test=workload |
+| hit latency | at most 10 cycles | 10, for every hit whose m_axis_result_tready was high at every edge from its beat's acceptance through its transfer, in every run (RTL of ba5bf7b; the RTL of release 1.0 leaves hits two cycles late after a stall) | 10 | bench, every run; the figure from test=workload |
 | slice setup and hold, routed | at least 0 ps | +28.6 ps setup, +6.9 ps hold | +19.1 ps setup, +6.9 ps hold | signoff_run15 (as signoff_run13 and 14) |
 | top setup and hold, routed (sign-off, with the slice views) | at least 0 ps | +35.0 ps setup, +15.3 ps hold | +11.0 ps setup, +15.3 ps hold | signoff_run15 |
 | top setup and hold, flat over every level | at least 0 ps | +6.99 ps setup, +7.35 ps hold | -8.74 ps setup (1 endpoint), +7.35 ps hold | signoff_run15 |
@@ -88,7 +95,9 @@ The ECO (eco/, eco/README.md) works on a copy of each level's routed 920 MHz dat
 ## Open items
 
 - Skew over every level: 150.5 ps against 100 ps in release 1.0 (signoff_run15), 171.2 ps in signoff_run16, and 173.7 ps in signoff_run18 with the new trees (insertion 525.7 ps, met). Four attempts are recorded (top_eco_trial, clock_trees_second, clock_trees_third, clock_trees_fourth) and the fifth record (clock_trees_fifth) judged the top's clock layers. In signoff_run18 the slices lie within 7 ps of one another and spread by 28 ps each, and the miss is the top's late tail: the router held to M6 and M7 only the clock nets that drive buffers, while the nets to registers, gates and macro pins went 88% on M2 and M3, and the tree was balanced on an estimate with M6 and M7 for every clock net; the lookup unit's groups came 40.8 ps after their estimate on average. Not met. Next: balance the top's groups on the routed extraction in a scripted stage, or estimate the leaf nets on their own layers. Pending row clock_insertion_skew.
-- Release 1.1 needs a whole `make signoff` at a commit whose runs/signoff.csv holds the new trees' figures (written from signoff_run18 by `--record`) and that builds hclk's tree (8006fc5); neither has been in a whole run together.
+- The mended RTL (ba5bf7b) has no signed-off layout. The next step is one whole `make signoff` from an empty build folder at the current commit, with the slice's new gate sizing (4283093, not yet routed) and the top's global routing adjustment (7a1126d, routed to the end of global routing in signoff_run19). Sign-off's record check may then fail on moved figures, as in signoff_run18, and runs/signoff.csv be written again with `--record`. Release 1.1 waits for that run.
+- The slice rebuilt on a new machine routed differently from signoff_run18 and failed the clock slew at TT by 1.3 ps, so a slice build does not repeat across machines of one kind; the gate sizing now leaves more margin (runs/slice_gate_size.rst). The top's own gate copies keep one size step for every six flops (DJE_TOP_GATE_SIZE), whose slew at TT has not been read since signoff_run18.
+- Two hand-made mutants of the new admission survive every run (runs/rtl_result_stall_crossing.rst): dropping issue_allow, which an empty output FIFO implies (shown by a SymbiYosys run that is not kept), and dropping the queue bound, which outside a hold is one lane more conservative than a new beat's latency needs, so no check at the ports sees it. With the assertions compiled out, the bench cannot tell the old crossing's lost write from a lawful loss; the assertion send_stable catches it.
 - The new trees cost power: each slice 17.79 mW against 15.54 mW, the top 112.4 mW against 101.0 mW (signoff_run18), because the clock buffers above the gates, 753 of them BUFx2 balancing cells in each slice, now toggle every cycle. No limit binds power, but fewer balancing cells (one shared by the gates of a leaf where they are all early) would cut most of it; not tried.
 - Flat timing across the hierarchy at 960 MHz: -8.74 ps on 1 endpoint in release 1.0 (signoff_run15), -1.33 ps in signoff_run16 on s_axis_dict_tdata[71], whose budget the round counted from the top's latest register. The round now counts the budgets of clk from flat timing's reference arrival (commit 37a826a); in signoff_run18 it took offsets of -2.5 ps (max) and -3.3 ps (min) from it, and flat timing at 960 MHz passed there (setup +10.99 ps, hold +7.34 ps), as at 920 MHz (+22.08 ps, +7.34 ps). So the pending row flat_timing is closed; release 1.0 still ships with its -8.74 ps, and the pass has not yet come from a run that gives SIGNOFF PASS.
 - The hold margin of the top (45 ps at every endpoint) is unchanged and has not been set from the new tree's measured loss: signoff_run18's top has 9,788 hold buffers routed (8,672 at its tree stage) and hold +22.2 ps at sign-off, and each slice 1,071.
