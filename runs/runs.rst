@@ -413,7 +413,7 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - 0
      - +8.5
      - not run
-     - clocks passed, 58.8 ps of clock slew at TT on an ICGx1 with five flops; the flow then takes a step for every four flops (not yet routed)
+     - clocks passed, 58.8 ps of clock slew at TT on an ICGx1 with five flops; with a step for every four flops (the flow's setting now, a second experiment) 44.0 ps, setup +20.7 ps, hold +6.0 ps, 0 route violations
      - not read
 
 Runs that decided something without a layout: `rtl_result_stall_crossing <rtl_result_stall_crossing.rst>`_ (the two faults of the top's RTL mended in ba5bf7b, and the bench runs that show them), `mutants_part_select <mutants_part_select.rst>`_ (the bench through the Yosys path) `placement_check <placement_check.rst>`_ (the placement of random dictionaries), `tests_mutants <tests_mutants.rst>`_ (the bench against the mutant survivors, and two timing dependencies) and `top_drc_via_clash <top_drc_via_clash.rst>`_ (the M6 bends made by the GDS merge) and `view_flat_difference <view_flat_difference.rst>`_ (the slice views against flat timing at every slice pin group).

@@ -64,7 +64,9 @@ The top, second build (7a1126d)
 The configuration is an input of every top stage, so the top was built again from synthesis (21:45), with the
 same placement and tree figures as the first build. Global routing ended with no overflow on any layer and
 779,901 um of wire (844,079 um in the failed build), and the repair after it left setup at +7.1 ps and hold at
-+45.0 ps by the flow's measure. Detailed routing started at 23:18 and had not ended when this record was written.
++45.0 ps by the flow's measure. Detailed routing started at 23:18. Its first pass ended at about 23:55 with 16,635 violations, and its first
+optimization pass was at 90% with 6,301 at 00:28, when this record was written (20 GB of memory); signoff_run18's
+top had taken 42 minutes for the whole of detailed routing.
 
 Not reached
 -----------

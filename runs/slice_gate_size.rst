@@ -57,6 +57,34 @@ clocks passed, with the worst pin at 58.81 ps (u_miss.g_entry[10].value_bank[81]
 
 Five flops on an ICGx1 then came within 1.2 ps of the limit, while the two builds above moved one gate's pins by
 1.4 ps, so the flow now gives one size step for every four flops (flow/scripts/slice_cts.tcl): ICGx1 keeps at most
-four flops (42.9 ps at most above), five to eight go to ICGx2 (under 40 ps at six to eight above), and nine to
-twelve to ICGx3. That setting has not been through routing yet; the next whole run is its test. The top sizes
-its own gate copies with DJE_TOP_GATE_SIZE (6), which this record does not change.
+four flops, five to eight go to ICGx2 and nine to twelve to ICGx3. A second experiment built the same placed slice
+that way (416 gates resized, 6 threads) and passed the same checks with room to spare:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, clocks and timing checks)
+     - signoff_run19, a step a six flops
+     - experiment, a step a five flops
+     - experiment, a step a four flops
+   * - clock slew at TT, worst pin
+     - 61.3 ps (12 pins over 60 ps)
+     - 58.8 ps
+     - 44.0 ps (an ICGx1 with four flops)
+   * - setup, hold
+     - +34.2 ps, +6.8 ps
+     - +24.7 ps, +8.5 ps
+     - +20.7 ps, +6.0 ps
+   * - mean late latency at SS, port skew
+     - 215.3 ps, 9.3 ps
+     - 214.5 ps, 9.1 ps
+     - 210.5 ps, 11.3 ps
+   * - detailed routing violations
+     - 0
+     - 0
+     - 0
+
+With a step for every four flops, ICGx2 with five flops reach 33.4 ps at most and ICGx3 with ten 36.5 ps. The
+experiments ran only the clocks and timing checks of sign-off, not the whole sign-off, and the slice's views and
+the top were not built from them. The top sizes its own gate copies with DJE_TOP_GATE_SIZE (6), which this record
+does not change.

@@ -25,8 +25,8 @@ The bench times every hit (and every miss of the sparse-miss phase) whose result
 
 signoff_run19 (runs/signoff_run19.rst) is `make signoff` from an empty build folder on a new machine of the same kind, started at ba5bf7b. It is incomplete, and nothing in it is signed off:
 
-- The slice (RTL unchanged) routed with the same cell area and power as in signoff_run18 but differently in detail (setup +34.2 ps, hold +6.8 ps), and its sign-off failed the clocks check: 61.3 ps of clock slew at TT against 60 ps, on the flops of two ICGx1 gate copies with six flops each. Its bench, coverage, mutants and gate-level runs failed too, because that stage ran the bench of ba5bf7b, whose admission run still expected the old rule. A copy of the slice rebuilt with one gate size step for every five flops passed clocks at 58.8 ps (runs/slice_gate_size.rst). The flow now takes one step for every four flops (commit 4283093), which has not been through routing.
-- The top stopped in global routing (GRT-0116): the layer assignment overflowed M6 (40) and M7 (96), both under 18% used over the die. Commit 7a1126d lowers the global router's adjustment on M6 and M7 from 25% to 10%, and the top was built again from synthesis at that commit: global routing then ended with no overflow (779,901 um of wire). Its detailed routing had not ended when this was written.
+- The slice (RTL unchanged) routed with the same cell area and power as in signoff_run18 but differently in detail (setup +34.2 ps, hold +6.8 ps), and its sign-off failed the clocks check: 61.3 ps of clock slew at TT against 60 ps, on the flops of two ICGx1 gate copies with six flops each. Its bench, coverage, mutants and gate-level runs failed too, because that stage ran the bench of ba5bf7b, whose admission run still expected the old rule. Copies of the slice rebuilt with one gate size step for every five flops, and for every four, passed clocks at 58.8 ps and 44.0 ps (runs/slice_gate_size.rst). The flow now takes one step for every four flops (commit 4283093); that slice passed sign-off's clocks and timing checks (setup +20.7 ps, hold +6.0 ps), but not yet a whole sign-off, and no top has been built on it.
+- The top stopped in global routing (GRT-0116): the layer assignment overflowed M6 (40) and M7 (96), both under 18% used over the die. Commit 7a1126d lowers the global router's adjustment on M6 and M7 from 25% to 10%, and the top was built again from synthesis at that commit: global routing then ended with no overflow (779,901 um of wire). Its detailed routing was still running when this was written (6,301 violations left in the first optimization pass at 00:28, against 16,635 after the first pass).
 - The 960 MHz round, the top's sign-off at both revisions, flat timing, the clock figures and the hand-off views were not reached.
 
 
@@ -95,7 +95,7 @@ The ECO (eco/, eco/README.md) works on a copy of each level's routed 920 MHz dat
 ## Open items
 
 - Skew over every level: 150.5 ps against 100 ps in release 1.0 (signoff_run15), 171.2 ps in signoff_run16, and 173.7 ps in signoff_run18 with the new trees (insertion 525.7 ps, met). Four attempts are recorded (top_eco_trial, clock_trees_second, clock_trees_third, clock_trees_fourth) and the fifth record (clock_trees_fifth) judged the top's clock layers. In signoff_run18 the slices lie within 7 ps of one another and spread by 28 ps each, and the miss is the top's late tail: the router held to M6 and M7 only the clock nets that drive buffers, while the nets to registers, gates and macro pins went 88% on M2 and M3, and the tree was balanced on an estimate with M6 and M7 for every clock net; the lookup unit's groups came 40.8 ps after their estimate on average. Not met. Next: balance the top's groups on the routed extraction in a scripted stage, or estimate the leaf nets on their own layers. Pending row clock_insertion_skew.
-- The mended RTL (ba5bf7b) has no signed-off layout. The next step is one whole `make signoff` from an empty build folder at the current commit, with the slice's new gate sizing (4283093, not yet routed) and the top's global routing adjustment (7a1126d, routed to the end of global routing in signoff_run19). Sign-off's record check may then fail on moved figures, as in signoff_run18, and runs/signoff.csv be written again with `--record`. Release 1.1 waits for that run.
+- The mended RTL (ba5bf7b) has no signed-off layout. The next step is one whole `make signoff` from an empty build folder at the current commit, with the slice's new gate sizing (4283093, routed only in an experiment) and the top's global routing adjustment (7a1126d, routed to the end of global routing in signoff_run19). Sign-off's record check may then fail on moved figures, as in signoff_run18, and runs/signoff.csv be written again with `--record`. Release 1.1 waits for that run.
 - The slice rebuilt on a new machine routed differently from signoff_run18 and failed the clock slew at TT by 1.3 ps, so a slice build does not repeat across machines of one kind; the gate sizing now leaves more margin (runs/slice_gate_size.rst). The top's own gate copies keep one size step for every six flops (DJE_TOP_GATE_SIZE), whose slew at TT has not been read since signoff_run18.
 - Two hand-made mutants of the new admission survive every run (runs/rtl_result_stall_crossing.rst): dropping issue_allow, which an empty output FIFO implies (shown by a SymbiYosys run that is not kept), and dropping the queue bound, which outside a hold is one lane more conservative than a new beat's latency needs, so no check at the ports sees it. With the assertions compiled out, the bench cannot tell the old crossing's lost write from a lawful loss; the assertion send_stable catches it.
 - The new trees cost power: each slice 17.79 mW against 15.54 mW, the top 112.4 mW against 101.0 mW (signoff_run18), because the clock buffers above the gates, 753 of them BUFx2 balancing cells in each slice, now toggle every cycle. No limit binds power, but fewer balancing cells (one shared by the gates of a leaf where they are all early) would cut most of it; not tried.
