@@ -19,7 +19,7 @@ Two faults of the top's own logic are mended at their cause (runs/rtl_result_sta
 - After any stall of m_axis_result_tready, full-rate hits left two cycles late for as long as the stream lasted, because results held in the merge's output FIFO were never worked off. s_axis_probe_tready now also needs, in the cycle before, m_axis_result_tready high, an empty output FIFO, the queues free to send, and at most one lane in each slice queue (two in the hold's last cycle). A hit of a beat accepted at edge A is transferred at edge A + 7 + j - 1 (within 10 cycles) whenever m_axis_result_tready is high at every edge from A through the transfer (*Malaga-DJE interface*, "Dispatcher admission"). With m_axis_result_tready held high none of the new conditions closes tready, so the workload figures are unchanged.
 - hresetn in the hclk cycle after a CONTROL write's launch could tear the write in the clk domain, because it cleared the crossing's data while clk could still see the request. The data registers are now out of hresetn. Simulation assertions check each side's crossing data while the other side sees its request or acknowledge.
 
-The bench times every hit (and every miss of the sparse-miss phase) whose result stream stayed ready from acceptance to transfer, runs stalls of 1 to 30 edges in one-slice and spread streams (test=backpressure), holds the results of a full-rate stream (test=admission), and applies hresetn in every hclk cycle after a CONTROL write (test=reset_hclk). On the RTL before the mends these runs fail; on ba5bf7b all twelve pass, with 4.0 spread hits a cycle, 1.0 misses a cycle and a largest hit latency of 10 cycles. The interface and the specification now also give the miss latency by the number of lookups, the crossing's timing, the resets' effect on STATUS and CONTROL, and the 12 miss entries of the delivered slice.
+The bench times every hit (and every miss of the sparse-miss phase) whose result stream stayed ready from acceptance to transfer, runs stalls of 1 to 30 edges in one-slice and spread streams (test=backpressure), holds the results of a full-rate stream (test=admission), and applies hresetn at every hclk edge from 1 to 12 after a CONTROL write, at four phases of clk against hclk (test=reset_hclk). On the RTL before the mends these runs fail; on the RTL of ba5bf7b all twelve runs of the bench pass, with 4.0 spread hits a cycle, 1.0 misses a cycle and a largest hit latency of 10 cycles. The interface and the specification now also give the miss latency by the number of lookups, the crossing's timing, the resets' effect on STATUS and CONTROL, and the 12 miss entries of the delivered slice.
 
 ### signoff_run19: the mended RTL laid out again (incomplete, no sign-off of the top)
 
