@@ -148,6 +148,7 @@ TOP_REPAIR_PERIOD ?= 1086.9
 TOP_REPAIR_HOLD_MARGIN ?= 5
 TOP_REPAIR_SIGNOFF ?= build/signoff/malaga_dje_route
 TOP_REPAIR_OUT ?= build/topflow/malaga_dje_repair
+TOP_REPAIR_SLICE_SIGNOFF ?= build/signoff/dje_slice_parasitics
 REPAIR_FILES = odb gds v sdc spef def
 
 TOP_REPAIR_TIMING ?= $(TOP_REPORTS)/malaga_dje_signoff_timing.txt
@@ -162,8 +163,12 @@ top-repair-timing:
 		SKIP_REPORT_METRICS=1 RUN_SCRIPT=$(CURDIR)/eco/start_timing.tcl RUN_LOG_NAME_STEM=signoff_timing run
 	cat $(TOP_REPAIR_TIMING)
 
+# Give the round flat timing's corrections of the views and its reference arrival, as the 960 MHz round has them
 top-repair:
 	test -f $(TOP_REPAIR_SIGNOFF)/parasitics/SS.spef
+	$(MAKE) --no-print-directory -f eco/eco.mk eco-top-start-flat ECO_FLAT_JOBS=$(NUM_CORES) \
+		ECO_PERIOD=$(TOP_REPAIR_PERIOD) ECO_TOP_START_SIGNOFF=$(TOP_REPAIR_SIGNOFF) \
+		ECO_SLICE_SIGNOFF=$(TOP_REPAIR_SLICE_SIGNOFF) ECO_VIEWS=$(SLICE_ABSTRACT) ECO_OUT=$(TOP_REPAIR_OUT)
 	$(MAKE) --no-print-directory -f eco/eco.mk eco-top ECO_THREADS=$(NUM_CORES) ECO_PERIOD=$(TOP_REPAIR_PERIOD) \
 		ECO_HOLD_MARGIN=$(TOP_REPAIR_HOLD_MARGIN) ECO_TOP_START=$(TOP_RESULTS) ECO_TOP_START_SIGNOFF=$(TOP_REPAIR_SIGNOFF) \
 		ECO_OUT=$(TOP_REPAIR_OUT) ECO_VIEWS=$(SLICE_ABSTRACT) ECO_SLICE_LAYOUT=$(SLICE_RESULTS)/6_final.gds \
