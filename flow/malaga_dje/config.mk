@@ -107,7 +107,9 @@ export CTS_BUF_LIST         = BUFx12_ASAP7_75t_L
 export DJE_TOP_GATE_SPAN    = 15
 export DJE_TOP_GATE_FLOPS   = 16
 export DJE_TOP_GATE_RULE    = both
-export DJE_TOP_GATE_SIZE    = 6
+# One size step for every four flops, as in the slice: with one for every six, ten flops of a dispatcher slot gate
+# reached 60.7 ps of clock slew at TT once routed, against sign-off's 60 ps (runs/top_gate_size.rst).
+export DJE_TOP_GATE_SIZE    = 4
 export DJE_TOP_BALANCE_PLACE = gates
 export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -clk_nets {clk hclk} \
                               -macro_clustering_size 8 -macro_clustering_max_diameter 20
