@@ -416,4 +416,13 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - clocks passed, 58.8 ps of clock slew at TT on an ICGx1 with five flops; with a step for every four flops (the flow's setting now, a second experiment) 44.0 ps, setup +20.7 ps, hold +6.0 ps, 0 route violations
      - not read
 
+   * - `clock_trees_sixth <clock_trees_sixth.rst>`_
+     - copies of signoff_run20's routed top (59f652d, before the repair after routing): the clock at global route against the routed extraction, and two fixes at global route (balancing cells off the late groups; the upper clock nets routed again)
+     - top -3.4 (global route, flow's measure); +4.3 with both fixes
+     - not read
+     - top +45.0 (global route); +37.0 and +32.6 with the fixes
+     - not read
+     - skew over every level 117.4 ps at global route, 122.7 ps routed (trim undone, flow's extraction); 97.0 and 101.7 ps at global route with the fixes, 122.7 ps projected routed for the first; cause: four upper BUFx12 nets with far-end edges of 120 to 158 ps
+     - not read
+
 Runs that decided something without a layout: `rtl_result_stall_crossing <rtl_result_stall_crossing.rst>`_ (the two faults of the top's RTL mended in ba5bf7b, and the bench runs that show them), `mutants_part_select <mutants_part_select.rst>`_ (the bench through the Yosys path) `placement_check <placement_check.rst>`_ (the placement of random dictionaries), `tests_mutants <tests_mutants.rst>`_ (the bench against the mutant survivors, and two timing dependencies) and `top_drc_via_clash <top_drc_via_clash.rst>`_ (the M6 bends made by the GDS merge) and `view_flat_difference <view_flat_difference.rst>`_ (the slice views against flat timing at every slice pin group).
