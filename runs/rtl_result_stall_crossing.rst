@@ -95,14 +95,104 @@ Four mutants of the new admission terms were built by hand in scratch copies of 
    * - m_axis_result_tready dropped from ready_next
      - backpressure, admission, result_stall
    * - issue_allow dropped from ready_base
-     - none
+     - none (changes no port, see below)
    * - the queue bound taken as met
      - none
 
-Both survivors are listed as weaknesses. issue_allow is implied by an empty FIFO: the occupancy moves by at most
-one beat a cycle and at most seven beats are counted in flight, so an empty FIFO in one cycle means that the
-merge allowed issue for it (a SymbiYosys run on dje_merge, abc pdr, passed this, not kept in the repository).
-The queue bound is conservative by one lane outside a hold: in about 12,000 random beats with misses and short
-stalls it alone held tready low once or twice, with two lanes queued, and a beat taken there would still have
-met its edge, so no check at the ports sees it. A bench check that predicts tready exactly from a model of the
-queues would kill it; none is written.
+Dropping issue_allow changes no port, which three formal jobs in tests/formal show together. The term can
+matter only in a cycle in which probe_mode is high, the output FIFO is empty and issue_allow is low, and
+ready_base has no load but ready_q, which rst_n clears. An empty FIFO does not imply issue_allow in every cycle,
+as this record said before. In the first cycle after a reset the FIFO is empty and issue_allow still holds its
+reset value 0. probe_mode is low in that cycle, because pending_history in dje_cdc restarts at 00.
+
+.. list-table::
+   :header-rows: 1
+
+   * - job
+     - design
+     - proves
+     - assumes
+   * - cdc_first_cycle
+     - dje_cdc
+     - probe_mode (run_mode_next and run_request_next) is low in the first cycle after a reset
+     - nothing
+   * - merge_issue_allow
+     - dje_merge
+     - from the second cycle after a reset, an empty FIFO implies issue_allow, and from the first,
+       fifo_no_overflow holds
+     - a result beat reaches the merge only in a cycle in which issue_history[5] or issue_history[4] is set, that
+       is with issue_allow high five or six cycles before
+   * - result_landing
+     - the top, with the slices' miss and replay units, the SRAMs, the lookup unit, the loader, the registers
+       and dje_cdc cut out
+     - merge_issue_allow's assumption, from the second cycle after a reset
+     - nothing
+
+The landing rule comes from the slices' fixed result timing. A probe head leaves the dispatcher one cycle after
+issue_allow and reaches the merge four cycles later. A replay is enabled by issue_enable, one cycle after
+issue_allow, and reaches the merge three cycles later. The slices leave reset one edge after the merge, so after
+a reset of one cycle, which test mode allows because it bypasses the synchronizer, a beat from before the reset
+can still land in the merge's first cycle. The rule and its assumption therefore start in the second cycle.
+
+With fifo_no_overflow assumed in place of the landing rule, dje_merge passes the same check. That assertion is
+only simulated, though. Every bench run compiles it (Verilator 5.046 checks it without --assert) and arms it at
+the power-up reset, and it shows no more than the runs reach. The landing rule was taken because a proof backs
+it, and merge_issue_allow now proves fifo_no_overflow from it. The three results are joined by the argument
+above, not by one proof. Like the other jobs they start from zeros and claim nothing before the first reset, and
+the cut units' outputs are left free.
+
+Each new prove task fails on a broken copy of its RTL or checker (scratch copies, not kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - job
+     - broken copy
+     - verdict
+   * - merge_issue_allow
+     - dje_merge allows issue up to six beats instead of eight
+     - FAIL, the implication at step 27
+   * - merge_issue_allow
+     - the check also in the first cycle after a reset
+     - FAIL, the implication at step 3
+   * - result_landing
+     - dje_dispatch with issue_enable held at 1
+     - FAIL, the landing rule at step 19
+   * - result_landing
+     - the check also in the first cycle after a reset
+     - FAIL, the landing rule at step 19, after a reset of one cycle in test mode
+   * - cdc_first_cycle
+     - dje_cdc with run_mode and run_request reset to 1
+     - FAIL, probe_mode high at step 1
+
+In merge_issue_allow and result_landing clk changes at every solver step, so a cycle takes two steps.
+`tests/formal/run.sh` passes all ten tasks, old and new, in 3 min 27 s on one thread. Every cover task reaches
+all of its covers, among them an empty FIFO with issue allowed, a non-empty FIFO with issue held, an occupancy of
+eight, the first cycle after a reset, and beats that land at either end of the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - job
+     - cover
+     - prove
+   * - load_bus_reset
+     - PASS, 9 s
+     - PASS, 8 s
+   * - dispatch_stale_slot
+     - PASS, 10 s
+     - PASS, 47 s
+   * - result_landing
+     - PASS, 113 s
+     - PASS, 10 s
+   * - merge_issue_allow
+     - PASS, 7 s
+     - PASS, 2 s
+   * - cdc_first_cycle
+     - PASS, 0 s
+     - PASS, 1 s
+
+The second survivor stays listed as a weakness. The queue bound is conservative by one lane outside a hold: in
+about 12,000 random beats with misses and short stalls it alone held tready low once or twice, with two lanes
+queued, and a beat taken there would still have met its edge, so no check at the ports sees it. A bench check that
+predicts tready exactly from a model of the queues would kill it; none is written.
