@@ -98,6 +98,8 @@ Four mutants of the new admission terms were built by hand in scratch copies of 
      - none (changes no port, see below)
    * - the queue bound taken as met
      - none
+   * - the queue bound taken as met, against the bench with the queue check below
+     - admission
 
 Dropping issue_allow changes no port, which three formal jobs in tests/formal show together. The term can
 matter only in a cycle in which probe_mode is high, the output FIFO is empty and issue_allow is low, and
@@ -192,7 +194,54 @@ eight, the first cycle after a reset, and beats that land at either end of the w
      - PASS, 0 s
      - PASS, 1 s
 
-The second survivor stays listed as a weakness. The queue bound is conservative by one lane outside a hold: in
-about 12,000 random beats with misses and short stalls it alone held tready low once or twice, with two lanes
-queued, and a beat taken there would still have met its edge, so no check at the ports sees it. A bench check that
-predicts tready exactly from a model of the queues would kill it; none is written.
+The queue bound is conservative by one lane outside a hold, and a beat taken there would still meet its edge,
+so no latency check sees its mutant. The bench's queue check below kills it.
+
+Queue check
+~~~~~~~~~~~
+
+The bench now checks the queue bound from the ports. After every generated hit stream of test=admission and
+test=backpressure it rebuilds each slice queue: a lane is queued from the edge after its beat's acceptance until
+it enters its slice, one lane an edge and never before edge 2, and a hit whose result went straight through the
+output register entered five edges before its transfer. s_axis_probe_tready must then be low after every edge at
+which a rebuilt queue holds more than one lane, or two in the first cycle after a hold. Every lane that is not
+placed by its transfer gets its earliest entry, so the rebuilt queues never hold more than the real ones. The
+output register's rule that this relies on, that the FIFO holds no beat in a cycle without m_axis_result_tvalid,
+is now stated in *Malaga-DJE interface*, "Result stream".
+
+A scratch bench that ran the mutant in lockstep with the RTL found no difference in s_axis_probe_tready in any of
+the twelve runs, nor in 16 random streams of 12,000 beats each with misses and stalls of 1 to 10 edges. A stop of
+the queues that outlasts a hold needs an exact alignment, which a new directed case in test=admission gives for
+each slice:
+
+- a beat of three lanes for the next slice, accepted at edge A - 7;
+- a beat of four lanes for the slice, accepted at edge A;
+- m_axis_result_tready low at edges A and A + 1.
+
+The first beat's results are held, the output FIFO takes two of them, and the queues stop for one cycle, so the
+four lanes are transferred at edges A + 7, A + 8, A + 10 and A + 11, one edge late for the last two. Two lanes are
+therefore still queued after edge A + 4, in the second cycle after the hold, and s_axis_probe_tready must be low
+in that cycle. The RTL holds it low; with the bound taken as met the admission run fails at once:
+
+::
+
+    BENCH FAIL: queue stop in slice 0: s_axis_probe_tready high after edge 3747 with 2 lanes queued for slice 0, at most 1 (run admission, clk cycle 3755, time 4078000)
+
+The case also fails if its queue never stands over the bound outside a hold, so it cannot pass without testing
+the bound. Each stream's note gives the edges rebuilt and the hits placed by their transfer (19 edges, one of them
+over the bound outside a hold, and 4 hits in each directed case).
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off bench check, twelve runs
+     - bench before the queue check
+     - bench with it
+   * - RTL of ba5bf7b
+     - PASS, 16 of 16 items
+     - PASS, 16 of 16 items
+   * - the queue bound taken as met
+     - PASS, 16 of 16 items
+     - FAIL, 15 of 16 items: test=admission
+
+Sign-off's mutant draws and coverage were not run again with the new bench.

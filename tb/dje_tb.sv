@@ -32,6 +32,10 @@ module dje_tb;
 
   localparam int HIT_TRANSFER_EDGE = 7;
 
+  // A hit enters its slice's input register at edge 2 and is transferred at
+  // edge 7 when nothing holds it in the result path
+  localparam int HIT_ENTRY_TO_TRANSFER = 5;
+
   // A miss in a hit stream, with no other miss near it, must be answered
   // within this many cycles, because a ready replay may wait only eight
   // cycles before the dispatcher lets it issue. The rest covers the lookup
@@ -187,6 +191,7 @@ module dje_tb;
   logic [1:0]  row_state [ROWS];
   logic        row_known [ROWS];
   logic [1:0]  row_position [ROWS];
+  logic        row_straight [ROWS];
   longint      row_accept [ROWS];
   longint      row_done [ROWS];
   int          next_row;
@@ -245,6 +250,12 @@ module dje_tb;
   int          dict_open_edge;
 
   logic        admission_check;
+
+  // Result path and admission record for the queue check
+  logic        result_path_clear;
+  logic        queue_watch;
+  longint      watch_first_edge;
+  logic        watch_ready [$];
 
   // Inputs change this long after a clock edge, so no input moves at an edge
   localparam real DRIVE_NS = 0.1;
@@ -325,6 +336,7 @@ module dje_tb;
       row_expect[index] = '0;
       row_known[index] = 1'b0;
       row_position[index] = 2'd0;
+      row_straight[index] = 1'b0;
       row_accept[index] = 0;
       row_done[index] = 0;
     end
@@ -370,6 +382,10 @@ module dje_tb;
     dict_open_seen = 1'b0;
     dict_open_edge = DICT_OPEN_EDGE;
     admission_check = 1'b0;
+    result_path_clear = 1'b0;
+    queue_watch = 1'b0;
+    watch_first_edge = 0;
+    watch_ready.delete();
     stall_first = STALL_NEVER;
     stall_cycles = 0;
     late_beats = 0;
@@ -417,6 +433,14 @@ module dje_tb;
     if (admission_check && rst_n && s_axis_probe_tvalid && s_axis_probe_tready
         && last_ready_low == cycle - 1) begin
       fail("a probe beat was taken at the edge after m_axis_result_tready was low");
+    end
+
+    // s_axis_probe_tready of the cycle that ends at this edge
+    if (queue_watch) begin
+      if (watch_ready.size() == 0) begin
+        watch_first_edge = cycle;
+      end
+      watch_ready.push_back(rst_n && s_axis_probe_tready);
     end
 
     // Results are timed only with m_axis_result_tready high at every edge
@@ -493,8 +517,19 @@ module dje_tb;
       if (m_axis_result_tvalid && m_axis_result_tready) begin
         check_result_beat();
       end
+
+      // The output register is loaded from the FIFO whenever it is free, so
+      // the FIFO is empty in a cycle without m_axis_result_tvalid, and stays
+      // empty while the output register is free at every edge. A beat
+      // transferred then went straight from the slices to the output register.
+      if (!m_axis_result_tvalid) begin
+        result_path_clear = 1'b1;
+      end else if (!m_axis_result_tready) begin
+        result_path_clear = 1'b0;
+      end
     end else begin
       result_stalled = 1'b0;
+      result_path_clear = 1'b0;
     end
     reset_seen_since_edge = 1'b0;
   end
@@ -585,6 +620,7 @@ module dje_tb;
         end
         row_state[index] = 2'd2;
         row_done[index] = cycle;
+        row_straight[index] = result_path_clear;
         outstanding--;
         expect_results++;
       end
@@ -1305,7 +1341,12 @@ module dje_tb;
   // the stall. Records the acceptance edge and first row of every beat.
   task automatic stalled_stream(input logic spread, input int slice, input int lead, input int length,
                                 input int tail);
-    int beat;
+    int    beat;
+    int    first_row;
+    int    over_edges;
+    string what;
+    first_row = next_row;
+    start_queue_watch();
     stream_accept.delete();
     stream_row.delete();
     stall_first = STALL_NEVER;
@@ -1336,6 +1377,8 @@ module dje_tb;
     s_axis_probe_tvalid = 1'b0;
     wait_drain(5000);
     ready_policy = 0;
+    what = spread ? "spread beats" : $sformatf("slice %0d", slice);
+    check_queue_occupancy($sformatf("%s, stall of %0d", what, length), first_row, over_edges);
   endtask
 
   // Index of the first beat accepted after the stall
@@ -1408,6 +1451,178 @@ module dje_tb;
                    last_done - stream_accept[after]));
   endtask
 
+  task automatic start_queue_watch();
+    watch_ready.delete();
+    queue_watch = 1'b1;
+  endtask
+
+  // Rebuild each slice queue from the ports and hold s_axis_probe_tready to the
+  // queue bound of the admission rule. A lane is queued from the edge after its
+  // beat's acceptance until it enters the slice, one lane an edge in order and
+  // never before edge 2. A hit whose result went straight through the output
+  // register entered exactly five edges before its transfer. Every other lane
+  // gets its earliest entry, so the rebuilt queues never hold more than the
+  // real ones. Returns the edges outside a hold at which a queue stood over
+  // its bound.
+  task automatic check_queue_occupancy(input string what, input int first_row, output int over_edges);
+    longint last_edge;
+    int     span;
+    int     placed;
+    int     beat_lanes;
+    int     queued [4][];
+    logic   after_hold [];
+    logic   in_hold [];
+
+    // Sample i is tready of the cycle after edge watch_first_edge + i - 1,
+    // and queued[s][i] the lanes held by slice s after that edge
+    queue_watch = 1'b0;
+    last_edge = watch_first_edge + longint'(watch_ready.size()) - 1;
+    span = watch_ready.size() + 1;
+    for (int s = 0; s < 4; s++) begin
+      queued[s] = new[span];
+      for (int index = 0; index < span; index++) begin
+        queued[s][index] = 0;
+      end
+    end
+    after_hold = new[span];
+    in_hold = new[span];
+    for (int index = 0; index < span; index++) begin
+      after_hold[index] = 1'b0;
+      in_hold[index] = 1'b0;
+    end
+
+    // Entry edge of every lane
+    placed = 0;
+    for (int s = 0; s < 4; s++) begin
+      longint entry;
+      entry = -1;
+      for (int row = first_row; row < next_row; row++) begin
+        longint earliest;
+        int     first;
+        int     last;
+        if (row_state[row] != 2'd2 || row_code[row][1:0] != 2'(s)) begin
+          continue;
+        end
+        if (row_accept[row] < watch_first_edge) begin
+          fail($sformatf("%s: row %h was accepted before the record starts", what, row_id(row)));
+        end
+        earliest = row_accept[row] + 2;
+        if (entry + 1 > earliest) begin
+          earliest = entry + 1;
+        end
+        entry = earliest;
+        if (row_known[row] && row_straight[row]) begin
+          entry = row_done[row] - HIT_ENTRY_TO_TRANSFER;
+          if (entry < earliest) begin
+            fail($sformatf("%s: hit of row %h was transferred at edge %0d, before its queue could send it",
+                           what, row_id(row), row_done[row]));
+          end
+          placed++;
+        end
+        first = int'(row_accept[row] - watch_first_edge) + 2;
+        last = int'(entry - watch_first_edge);
+        if (last > span - 1) begin
+          last = span - 1;
+        end
+        for (int index = first; index <= last; index++) begin
+          queued[s][index] = queued[s][index] + 1;
+        end
+      end
+    end
+
+    // Hold of each beat with k lanes for one slice, sampled at the k - 1 edges
+    // after its acceptance, and the first cycle after it
+    beat_lanes = 0;
+    for (int row = first_row; row < next_row; row++) begin
+      if (row_state[row] != 2'd2) begin
+        continue;
+      end
+      if (int'(row_position[row]) + 1 > beat_lanes) begin
+        beat_lanes = int'(row_position[row]) + 1;
+      end
+      if (row + 1 == next_row || row_accept[row + 1] != row_accept[row]) begin
+        int sample;
+        sample = int'(row_accept[row] - watch_first_edge) + beat_lanes;
+        for (int index = sample - beat_lanes + 1; index < sample && index < span; index++) begin
+          in_hold[index] = 1'b1;
+        end
+        if (beat_lanes > 1 && sample < span) begin
+          after_hold[sample] = 1'b1;
+        end
+        beat_lanes = 0;
+      end
+    end
+
+    // tready of each cycle against the queues at its start
+    over_edges = 0;
+    for (int index = 0; index < watch_ready.size(); index++) begin
+      logic over;
+      int   bound;
+      over = 1'b0;
+      bound = after_hold[index] ? 2 : 1;
+      for (int s = 0; s < 4; s++) begin
+        if (queued[s][index] > bound) begin
+          over = 1'b1;
+          if (watch_ready[index]) begin
+            fail($sformatf("%s: s_axis_probe_tready high after edge %0d with %0d lanes queued for slice %0d, at most %0d",
+                           what, watch_first_edge + index - 1, queued[s][index], s, bound));
+          end
+        end
+      end
+      over_edges += int'(over && !in_hold[index]);
+    end
+    note($sformatf("%s: queues rebuilt over %0d edges (%0d over the bound outside a hold), %0d hits placed by their transfer",
+                   what, watch_ready.size(), over_edges, placed));
+  endtask
+
+  // Hold three results for two edges just as a beat of four lanes for one slice
+  // is taken. The queues stop for one cycle while the output FIFO holds two of
+  // the results, so two of the beat's lanes are still queued after the hold,
+  // and s_axis_probe_tready must stay low one cycle longer.
+  task automatic queue_stop_case(input int slice);
+    string       what;
+    int          first_row;
+    int          row;
+    int          over_edges;
+    longint      first_accept;
+    longint      second_accept;
+    logic [63:0] codes;
+    what = $sformatf("queue stop in slice %0d", slice);
+    wait_drain(5000);
+    clk_cycles(8);
+    first_row = next_row;
+    start_queue_watch();
+
+    // Three lanes for the next slice
+    codes = '0;
+    for (int lane = 0; lane < 3; lane++) begin
+      codes[16 * lane +: 10] = known_code[(slice + 1) % 4][lane];
+    end
+    offer_at(cycle, probe_line_of(4'b0111, codes), first_accept, row);
+
+    // Four lanes for this slice seven edges later, results held at its edge and the next
+    for (int lane = 0; lane < 4; lane++) begin
+      codes[16 * lane +: 10] = known_code[slice][lane];
+    end
+    stall_first = first_accept + 7;
+    stall_cycles = 2;
+    ready_policy = 5;
+    offer_at(first_accept + 7, probe_line_of(4'hF, codes), second_accept, row);
+    if (second_accept != first_accept + 7) begin
+      fail($sformatf("%s: the beat of four lanes was taken %0d edges after the first, not 7", what,
+                     second_accept - first_accept));
+    end
+    wait_drain(5000);
+    ready_policy = 0;
+    stall_first = STALL_NEVER;
+
+    note($sformatf("%s: beats of three and four lanes taken at edges %0d and %0d", what, first_accept, second_accept));
+    check_queue_occupancy(what, first_row, over_edges);
+    if (over_edges == 0) begin
+      fail($sformatf("%s: no queue stood over its bound, so the case checks nothing", what));
+    end
+  endtask
+
   // Admission after a stall, and ready replays behind a slice's continuous hit stream
   task automatic run_admission();
     bring_up();
@@ -1418,6 +1633,9 @@ module dje_tb;
       check_queue_bound(1'b0, s);
     end
     check_queue_bound(1'b1, 0);
+    for (int s = 0; s < 4; s++) begin
+      queue_stop_case(s);
+    end
     sparse_miss_phase = 1'b1;
     sparse_miss_max = 0;
     phase("misses in long single-slice hit streams", "ad_long_single.hex", 1'b0);

@@ -40,7 +40,7 @@ signoff_run18 (runs/signoff_run18.rst, commit 1ffa5ec) was the first whole run w
 | protocol models (Murphi) | pass, and fail on each review fault put back (`make model`) |
 | RTL, reference model, testbench | complete, RTL freeze at ba5bf7b; the bench's twelve runs pass on it under sign-off's bench check at both levels, with all three figures met (the landing checks of cb271a0) |
 | coverage | 100% of lines and branches at both levels, in CI |
-| mutants | top 29 of 30 over all modules and 20 of 20 in control logic on ba5bf7b (landing checks); slice 29 of 30 and 20 of 20 in signoff_run15; the survivors are proved to change no port (tests/formal, passed again on ba5bf7b; runs/tests_mutants.rst), and sign-off still lists them. Two hand-made mutants of the new admission survive (Open items) |
+| mutants | top 29 of 30 over all modules and 20 of 20 in control logic on ba5bf7b (landing checks); slice 29 of 30 and 20 of 20 in signoff_run15; the survivors are proved to change no port (tests/formal, passed again on ba5bf7b; runs/tests_mutants.rst), and sign-off still lists them. the hand-made mutants of the new admission are killed by the bench or proved to change no port (Open items) |
 | gate-level simulation | 24 of 24 at both levels and both revisions (sign-off, signoff_run15) |
 | scan | four chains in the slice and eight at the top; the shift simulation passes through every chain of both routed levels and of both 960 MHz levels of signoff_run15 |
 | slice | SIGNOFF PASS at 920 MHz and at 960 MHz (signoff_run15); `signoff run --release` passes at both |
@@ -97,7 +97,7 @@ The ECO (eco/, eco/README.md) works on a copy of each level's routed 920 MHz dat
 - Skew over every level: 150.5 ps against 100 ps in release 1.0 (signoff_run15), 171.2 ps in signoff_run16, and 173.7 ps in signoff_run18 with the new trees (insertion 525.7 ps, met). Four attempts are recorded (top_eco_trial, clock_trees_second, clock_trees_third, clock_trees_fourth) and the fifth record (clock_trees_fifth) judged the top's clock layers. In signoff_run18 the slices lie within 7 ps of one another and spread by 28 ps each, and the miss is the top's late tail: the router held to M6 and M7 only the clock nets that drive buffers, while the nets to registers, gates and macro pins went 88% on M2 and M3, and the tree was balanced on an estimate with M6 and M7 for every clock net; the lookup unit's groups came 40.8 ps after their estimate on average. Not met. Next: balance the top's groups on the routed extraction in a scripted stage, or estimate the leaf nets on their own layers. Pending row clock_insertion_skew.
 - The mended RTL (ba5bf7b) has no signed-off layout. The next step is one whole `make signoff` from an empty build folder at the current commit, with the slice's new gate sizing (4283093, routed only in an experiment) and the top's global routing adjustment (7a1126d, routed to the end of global routing in signoff_run19). Sign-off's record check may then fail on moved figures, as in signoff_run18, and runs/signoff.csv be written again with `--record`. Release 1.1 waits for that run.
 - The slice rebuilt on a new machine routed differently from signoff_run18 and failed the clock slew at TT by 1.3 ps, so a slice build does not repeat across machines of one kind; the gate sizing now leaves more margin (runs/slice_gate_size.rst). The top's own gate copies keep one size step for every six flops (DJE_TOP_GATE_SIZE), whose slew at TT has not been read since signoff_run18.
-- Two hand-made mutants of the new admission survive every run (runs/rtl_result_stall_crossing.rst): dropping issue_allow, which changes no port, as the formal jobs cdc_first_cycle and merge_issue_allow prove under the assumption that result beats reach the merge only as its issue history allows (proved on the top by result_landing), and dropping the queue bound, which outside a hold is one lane more conservative than a new beat's latency needs, so no check at the ports sees it. With the assertions compiled out, the bench cannot tell the old crossing's lost write from a lawful loss; the assertion send_stable catches it.
+- The hand-made mutants of the new admission are settled (runs/rtl_result_stall_crossing.rst). Dropping issue_allow changes no port, as the formal jobs cdc_first_cycle and merge_issue_allow prove under the assumption that result beats reach the merge only as its issue history allows, which result_landing proves on the top; these jobs run by tests/formal/run.sh, not in CI. Dropping the queue bound, which outside a hold is one lane more conservative than a new beat's latency needs, is killed by test=admission, whose queue check rebuilds each slice queue from the ports and finds s_axis_probe_tready high with two lanes still queued after a one-cycle stop of the queues. With the assertions compiled out, the bench cannot tell the old crossing's lost write from a lawful loss; the assertion send_stable catches it.
 - The new trees cost power: each slice 17.79 mW against 15.54 mW, the top 112.4 mW against 101.0 mW (signoff_run18), because the clock buffers above the gates, 753 of them BUFx2 balancing cells in each slice, now toggle every cycle. No limit binds power, but fewer balancing cells (one shared by the gates of a leaf where they are all early) would cut most of it; not tried.
 - Flat timing across the hierarchy at 960 MHz: -8.74 ps on 1 endpoint in release 1.0 (signoff_run15), -1.33 ps in signoff_run16 on s_axis_dict_tdata[71], whose budget the round counted from the top's latest register. The round now counts the budgets of clk from flat timing's reference arrival (commit 37a826a); in signoff_run18 it took offsets of -2.5 ps (max) and -3.3 ps (min) from it, and flat timing at 960 MHz passed there (setup +10.99 ps, hold +7.34 ps), as at 920 MHz (+22.08 ps, +7.34 ps). So the pending row flat_timing is closed; release 1.0 still ships with its -8.74 ps, and the pass has not yet come from a run that gives SIGNOFF PASS.
 - The hold margin of the top (45 ps at every endpoint) is unchanged and has not been set from the new tree's measured loss: signoff_run18's top has 9,788 hold buffers routed (8,672 at its tree stage) and hold +22.2 ps at sign-off, and each slice 1,071.
