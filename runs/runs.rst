@@ -425,4 +425,22 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - skew over every level 117.4 ps at global route, 122.7 ps routed (trim undone, flow's extraction); 97.0 and 101.7 ps at global route with the fixes, 122.7 ps projected routed for the first; cause: four upper BUFx12 nets with far-end edges of 120 to 158 ps
      - not read
 
+   * - `signoff_run20 <signoff_run20.rst>`_
+     - make signoff from an empty build folder at 59f652d (resumed at 8cdc9db from top_final); stopped in the top's repair after routing; the top signed off by hand before the repair
+     - slice +24.5, 960 MHz +10.2 (sign-off); top -10.4 (sign-off, 7 endpoints), flat -6.82
+     - top -53.6 (sign-off)
+     - slice +5.9, 960 MHz +5.5; top +23.1 (flow)
+     - 0
+     - slice SIGNOFF PASS at both revisions; top: 0 router violations, sign-off FAIL on slack (merge FIFO slot gate enables) and clocks (60.7 ps slew at TT); the repair's incremental routing did not converge in four runs; skew over every level 118.4 ps, insertion 445.7 ps
+     - slice 3,223.2, top 6,116.9
+
+   * - `top_gate_size <top_gate_size.rst>`_
+     - signoff_run20's placed top, tree stage with one gate size step for every four flops
+     - +8.6 (tree stage, flow)
+     - 0
+     - +40.4
+     - not run
+     - largest clock pin slew on the estimate 69.3 ps against 90.8 ps, pins over 55 ps 37 against 2,764; not routed
+     - 5,804.7
+
 Runs that decided something without a layout: `rtl_result_stall_crossing <rtl_result_stall_crossing.rst>`_ (the two faults of the top's RTL mended in ba5bf7b, and the bench runs that show them), `mutants_part_select <mutants_part_select.rst>`_ (the bench through the Yosys path) `placement_check <placement_check.rst>`_ (the placement of random dictionaries), `tests_mutants <tests_mutants.rst>`_ (the bench against the mutant survivors, and two timing dependencies) and `top_drc_via_clash <top_drc_via_clash.rst>`_ (the M6 bends made by the GDS merge) and `view_flat_difference <view_flat_difference.rst>`_ (the slice views against flat timing at every slice pin group).

@@ -19,20 +19,21 @@ Two faults of the top's own logic are mended at their cause (runs/rtl_result_sta
 - After any stall of m_axis_result_tready, full-rate hits left two cycles late for as long as the stream lasted, because results held in the merge's output FIFO were never worked off. s_axis_probe_tready now also needs, in the cycle before, m_axis_result_tready high, an empty output FIFO, the queues free to send, and at most one lane in each slice queue (two in the hold's last cycle). A hit of a beat accepted at edge A is transferred at edge A + 7 + j - 1 (within 10 cycles) whenever m_axis_result_tready is high at every edge from A through the transfer (*Malaga-DJE interface*, "Dispatcher admission"). With m_axis_result_tready held high none of the new conditions closes tready, so the workload figures are unchanged.
 - hresetn in the hclk cycle after a CONTROL write's launch could tear the write in the clk domain, because it cleared the crossing's data while clk could still see the request. The data registers are now out of hresetn. Simulation assertions check each side's crossing data while the other side sees its request or acknowledge.
 
-The bench times every hit (and every miss of the sparse-miss phase) whose result stream stayed ready from acceptance to transfer, runs stalls of 1 to 30 edges in one-slice and spread streams (test=backpressure), holds the results of a full-rate stream (test=admission), and applies hresetn at every hclk edge from 1 to 12 after a CONTROL write, at four phases of clk against hclk (test=reset_hclk). On the RTL before the mends these runs fail; on the RTL of ba5bf7b all twelve runs of the bench pass, with 4.0 spread hits a cycle, 1.0 misses a cycle and a largest hit latency of 10 cycles. The interface and the specification now also give the miss latency by the number of lookups, the crossing's timing, the resets' effect on STATUS and CONTROL, and the 12 miss entries of the delivered slice.
+The bench times every hit (and every miss of the sparse-miss phase) whose result stream stayed ready from acceptance to transfer, runs stalls of 1 to 30 edges in one-slice and spread streams (test=backpressure), holds the results of a full-rate stream (test=admission), rebuilds each slice queue from the ports to hold s_axis_probe_tready to the queue bound after every hit stream of test=admission and test=backpressure, and applies hresetn at every hclk edge from 1 to 12 after a CONTROL write, at four phases of clk against hclk (test=reset_hclk). On the RTL before the mends these runs fail; on the RTL of ba5bf7b all twelve runs of the bench pass, with 4.0 spread hits a cycle, 1.0 misses a cycle and a largest hit latency of 10 cycles. The interface and the specification now also give the miss latency by the number of lookups, the crossing's timing, the resets' effect on STATUS and CONTROL, and the 12 miss entries of the delivered slice.
 
-### signoff_run19: the mended RTL laid out again (incomplete, no sign-off of the top)
+### signoff_run20: the mended RTL laid out again (the top not signed off)
 
-signoff_run19 (runs/signoff_run19.rst) is `make signoff` from an empty build folder on a new machine of the same kind, started at ba5bf7b. It is incomplete, and nothing in it is signed off:
+signoff_run20 (runs/signoff_run20.rst) is `make signoff` from an empty build folder on a new machine of the same kind, started at 59f652d and resumed at 8cdc9db from the top's final stage. Nothing of the top in it is signed off:
 
-- The slice (RTL unchanged) routed with the same cell area and power as in signoff_run18 but differently in detail (setup +34.2 ps, hold +6.8 ps), and its sign-off failed the clocks check: 61.3 ps of clock slew at TT against 60 ps, on the flops of two ICGx1 gate copies with six flops each. Its bench, coverage, mutants and gate-level runs failed too, because that stage ran the bench of ba5bf7b, whose admission run still expected the old rule. Copies of the slice rebuilt with one gate size step for every five flops, and for every four, passed clocks at 58.8 ps and 44.0 ps (runs/slice_gate_size.rst). The flow now takes one step for every four flops (commit 4283093); that slice passed sign-off's clocks and timing checks (setup +20.7 ps, hold +6.0 ps), but not yet a whole sign-off, and no top has been built on it.
-- The top stopped in global routing (GRT-0116): the layer assignment overflowed M6 (40) and M7 (96), both under 18% used over the die. Commit 7a1126d lowers the global router's adjustment on M6 and M7 from 25% to 10%, and the top was built again from synthesis at that commit: global routing then ended with no overflow (779,901 um of wire). Its detailed routing was still running when this was written (6,301 violations left in the first optimization pass at 00:28, against 16,635 after the first pass).
-- The 960 MHz round, the top's sign-off at both revisions, flat timing, the clock figures and the hand-off views were not reached.
-
+- The slice gave SIGNOFF PASS at 920 MHz (setup +24.5 ps, hold +5.9 ps, clock slew at TT 44.1 ps with the gate sizing of 4283093) and at 960 MHz (+10.2 ps, +5.5 ps, 13 cells resized), and both passed sign-off's record check against runs/signoff.csv.
+- The top routed with no global routing overflow and 0 router violations (93 minutes). Sign-off's timing of the routed top read setup -10.4 ps on seven enables of the merge FIFO's slot gates, from u_slice0's res_valid. The repair after routing first stopped on a missing input, because it calls the 960 MHz round, which needs flat timing's view corrections since 9b8f63f; commit 8cdc9db gives it them. The round's Vt swaps then met setup (+10.8 ps), but its incremental routing of the changed nets did not converge in four runs (8 new markers, then 3, then 70 router violations, then a reroute of the region), and the run was stopped.
+- Sign-off of the routed top before its repair, run by hand, failed only slack (-10.4 ps) and clocks (60.7 ps of clock slew at TT against 60 ps on ten flops of a dispatcher slot gate with one size step for every six flops) among the checks that reported; DRC, mutants, levels and record were still running. The top now takes one size step for every four flops (54b1c92, runs/top_gate_size.rst), which lowers the largest clock pin slew on the tree stage's estimate from 90.8 to 69.3 ps; it has not been routed.
+- On that sign-off output, skew over every level is 118.4 ps (insertion 445.7 ps), the lowest of any routed top, and flat timing at 920 MHz misses by 6.82 ps on the same slot gate enables. runs/clock_trees_sixth.rst, on copies of this top, finds the late groups behind four long upper clock nets with slow far-end edges.
+- The 960 MHz round of the top, its sign-off, the scan shift and the hand-off views were not reached.
 
 ### Earlier runs
 
-signoff_run18 (runs/signoff_run18.rst, commit 1ffa5ec) was the first whole run with both levels' new clock trees (clock gates at the leaves, runs/clock_trees_fourth.rst and runs/clock_trees_fifth.rst). It passed flat timing at both revisions (+22.08 ps at 920 MHz, +10.99 ps at 960 MHz), and failed sign-off's record check at all four configurations, because the new trees moved power, timed endpoints and the top's area, and the top's clocks and electrical checks on hclk, which had no tree (fixed in 8006fc5). Its figures were recorded into runs/signoff.csv by hand with `--record`. Its skew over every level was 173.7 ps, from the top's late tail: the router held to M6 and M7 only the clock nets that drive buffers, while the nets to registers, gates and macro pins went 88% on M2 and M3. signoff_run16 and signoff_run17 (runs/) are the runs between release 1.0 and it.
+signoff_run18 (runs/signoff_run18.rst, commit 1ffa5ec) was the first whole run with both levels' new clock trees (clock gates at the leaves, runs/clock_trees_fourth.rst and runs/clock_trees_fifth.rst). It passed flat timing at both revisions (+22.08 ps at 920 MHz, +10.99 ps at 960 MHz), and failed sign-off's record check at all four configurations, because the new trees moved power, timed endpoints and the top's area, and the top's clocks and electrical checks on hclk, which had no tree (fixed in 8006fc5). Its figures were recorded into runs/signoff.csv by hand with `--record`. Its skew over every level was 173.7 ps, from the top's late tail: the router held to M6 and M7 only the clock nets that drive buffers, while the nets to registers, gates and macro pins went 88% on M2 and M3. signoff_run16 and signoff_run17 (runs/) are the runs between release 1.0 and it. signoff_run19 (runs/signoff_run19.rst, ba5bf7b) laid out the mended RTL first: its slice failed the clock slew at TT by 1.3 ps, and its top stopped in global routing (GRT-0116 on M6 and M7, mended in 7a1126d).
 
 | item | state |
 |---|---|
@@ -40,16 +41,16 @@ signoff_run18 (runs/signoff_run18.rst, commit 1ffa5ec) was the first whole run w
 | protocol models (Murphi) | pass, and fail on each review fault put back (`make model`) |
 | RTL, reference model, testbench | complete, RTL freeze at ba5bf7b; the bench's twelve runs pass on it under sign-off's bench check at both levels, with all three figures met (the landing checks of cb271a0) |
 | coverage | 100% of lines and branches at both levels, in CI |
-| mutants | top 29 of 30 over all modules and 20 of 20 in control logic on ba5bf7b (landing checks); slice 29 of 30 and 20 of 20 in signoff_run15; the survivors are proved to change no port (tests/formal, passed again on ba5bf7b; runs/tests_mutants.rst), and sign-off still lists them. the hand-made mutants of the new admission are killed by the bench or proved to change no port (Open items) |
+| mutants | top 29 of 30 over all modules and 20 of 20 in control logic on ba5bf7b (landing checks); slice 29 of 30 and 20 of 20 in signoff_run15; the survivors are proved to change no port (tests/formal, passed again on ba5bf7b; runs/tests_mutants.rst), and sign-off still lists them. The hand-made mutants of the new admission are killed by the bench or proved to change no port (Open items) |
 | gate-level simulation | 24 of 24 at both levels and both revisions (sign-off, signoff_run15) |
 | scan | four chains in the slice and eight at the top; the shift simulation passes through every chain of both routed levels and of both 960 MHz levels of signoff_run15 |
 | slice | SIGNOFF PASS at 920 MHz and at 960 MHz (signoff_run15); `signoff run --release` passes at both |
 | top floorplan | 446.7 x 235.2 um (1.90:1); clk pin in the channel east of value bank 1 |
-| top clock tree | BUFx16f trunk with a driver on every leg and at each slice pin; the register tree balanced to the slices' mean latency; early groups delayed by BUFx6f cells; a trim on the routed extraction gives the latest groups SLVT drivers (runs/clock_trees_third.rst). Since 4352edf the clock gates drive their flops directly at both levels (runs/clock_trees_fourth.rst); in signoff_run18 the top's own sinks 408.6 to 525.7 ps and the slices' 419.0 to 453.6 ps late, skew 173.7 ps; hclk's tree is built again since 8006fc5 (not yet in a whole run) |
+| top clock tree | BUFx16f trunk with a driver on every leg and at each slice pin; the register tree balanced to the slices' mean latency; early groups delayed by BUFx6f cells; a trim on the routed extraction gives the latest groups SLVT drivers (runs/clock_trees_third.rst). Since 4352edf the clock gates drive their flops directly at both levels (runs/clock_trees_fourth.rst); in signoff_run18 the top's own sinks 408.6 to 525.7 ps and the slices' 419.0 to 453.6 ps late, skew 173.7 ps; hclk's tree is built again since 8006fc5. In signoff_run20 (before the repair after routing) the top's own sinks 379.7 to 445.7 ps and the slices' 405.7 to 439.1 ps late, skew 118.4 ps; since 54b1c92 the top's gates take one size step for every four flops (not yet routed) |
 | top routing, GDS, sign-off | 0 overflow, 0 router violations, GDS; the repair after routing is decided on sign-off's timing (not needed in signoff_run15); SIGNOFF PASS (30 checks) in signoff_run15; `signoff run --release` passes |
 | power grid | the grid of runs/top_ir_grid.rst (M7 and M9 pairs over each slice, M8 between the pin rows): IR 0.518% (VDD) and 0.316% (VSS) at sign-off (signoff_run15) |
 | flat timing, insertion and skew over every level | 920 MHz: flat setup +6.99 ps, hold +7.35 ps (pass); 960 MHz: flat setup -8.74 ps (1 endpoint), hold +7.35 ps; insertion 575.3 ps (met), skew 150.5 ps (not met); the views and flat timing are compared at every slice pin group in each run's flat_timing log |
-| make signoff | signoff_run15: from an empty build folder at 0535cd6, every stage of both revisions, 323 minutes, no resumption. signoff_run18 at 1ffa5ec, from an empty build folder: every stage ran; flat timing passed at both revisions; SIGNOFF FAIL on record at all four configurations (figures moved by the new trees) and on hclk's missing tree at the top ; signoff_run19 at ba5bf7b (top again at 7a1126d): stopped before the top's sign-off, slice FAIL on clock slew at TT |
+| make signoff | signoff_run15: from an empty build folder at 0535cd6, every stage of both revisions, 323 minutes, no resumption. signoff_run18 at 1ffa5ec, from an empty build folder: every stage ran; flat timing passed at both revisions; SIGNOFF FAIL on record at all four configurations (figures moved by the new trees) and on hclk's missing tree at the top ; signoff_run19 at ba5bf7b (top again at 7a1126d): stopped before the top's sign-off, slice FAIL on clock slew at TT; signoff_run20 at 59f652d and 8cdc9db: slice SIGNOFF PASS at both revisions, stopped in the top's repair after routing |
 | release 1.0 | commit 0535cd6, from signoff_run15: SIGNOFF PASS and `signoff run --release` passes on all four configurations; misses: skew over every level, flat timing at 960 MHz |
 | after release 1.0 | signoff_run16 at a6b169e (resumed in signoff_run15's build folder): SIGNOFF PASS on all four configurations; flat timing at 960 MHz -1.33 ps (1 endpoint), skew 171.2 ps. signoff_run17 at a77a8ca from an empty build folder on a new machine: both slice configurations SIGNOFF PASS as in signoff_run15, stopped in the top's routing. The fourth clock attempt (clock_trees_fourth): slice in the flow, top experiment at skew 154.0 ps |
 | hand-off views | `make handoff-920` and `make handoff-960` built in signoff_run15 |
@@ -94,9 +95,9 @@ The ECO (eco/, eco/README.md) works on a copy of each level's routed 920 MHz dat
 
 ## Open items
 
-- Skew over every level: 150.5 ps against 100 ps in release 1.0 (signoff_run15), 171.2 ps in signoff_run16, and 173.7 ps in signoff_run18 with the new trees (insertion 525.7 ps, met). Four attempts are recorded (top_eco_trial, clock_trees_second, clock_trees_third, clock_trees_fourth) and the fifth record (clock_trees_fifth) judged the top's clock layers. In signoff_run18 the slices lie within 7 ps of one another and spread by 28 ps each, and the miss is the top's late tail: the router held to M6 and M7 only the clock nets that drive buffers, while the nets to registers, gates and macro pins went 88% on M2 and M3, and the tree was balanced on an estimate with M6 and M7 for every clock net; the lookup unit's groups came 40.8 ps after their estimate on average. Not met. Next: balance the top's groups on the routed extraction in a scripted stage, or estimate the leaf nets on their own layers. Pending row clock_insertion_skew.
-- The mended RTL (ba5bf7b) has no signed-off layout. The next step is one whole `make signoff` from an empty build folder at the current commit, with the slice's new gate sizing (4283093, routed only in an experiment) and the top's global routing adjustment (7a1126d, routed to the end of global routing in signoff_run19). Sign-off's record check may then fail on moved figures, as in signoff_run18, and runs/signoff.csv be written again with `--record`. Release 1.1 waits for that run.
-- The slice rebuilt on a new machine routed differently from signoff_run18 and failed the clock slew at TT by 1.3 ps, so a slice build does not repeat across machines of one kind; the gate sizing now leaves more margin (runs/slice_gate_size.rst). The top's own gate copies keep one size step for every six flops (DJE_TOP_GATE_SIZE), whose slew at TT has not been read since signoff_run18.
+- Skew over every level: 118.4 ps against 100 ps on signoff_run20's routed top before its repair (insertion 445.7 ps, met), 173.7 ps in signoff_run18 and 150.5 ps in release 1.0 (signoff_run15). Six attempts are recorded (top_eco_trial, clock_trees_second to clock_trees_sixth). On signoff_run20's top (runs/clock_trees_sixth.rst) the leaf nets are short and add under a picosecond; the late groups hang on four upper BUFx12 nets of 160 to 232 um whose far-end edges reach 90 to 158 ps routed against 72 to 87 ps on the tree's estimate, partly on M4 and M5 below the clock layers, and the earliest sinks are the dispatcher's slot gates of slice 2 (327.3 ps early). Taking the late groups' balancing cells off at global route reached 97.0 ps there but is projected to leave 122.7 ps routed. Not met. Next: split or repeat the upper nets whose far-end edge is slow at the tree stage, and let the trim after routing slow the earliest groups. Pending row clock_insertion_skew.
+- The mended RTL (ba5bf7b) has no signed-off top. In signoff_run20 the top's repair after routing met setup by Vt swaps but its incremental routing did not converge, and the top failed the clock slew at TT. The next step is one whole `make signoff` at the current commit, which builds the top again from synthesis with the new gate sizing (54b1c92); the repair's routing failure is not understood, and the top's first sign-off timing will show whether it is needed again. Sign-off's record check may then fail on moved figures, and runs/signoff.csv be written again with `--record`. Release 1.1 waits for that run.
+- The slice rebuilt on a new machine routed differently from signoff_run18, so a slice build does not repeat across machines of one kind. With one gate size step for every four flops it passed the clock slew at TT at 44.1 ps in signoff_run20 (61.3 ps in signoff_run19 with six).
 - The hand-made mutants of the new admission are settled (runs/rtl_result_stall_crossing.rst). Dropping issue_allow changes no port, as the formal jobs cdc_first_cycle and merge_issue_allow prove under the assumption that result beats reach the merge only as its issue history allows, which result_landing proves on the top; these jobs run by tests/formal/run.sh, not in CI. Dropping the queue bound, which outside a hold is one lane more conservative than a new beat's latency needs, is killed by test=admission, whose queue check rebuilds each slice queue from the ports and finds s_axis_probe_tready high with two lanes still queued after a one-cycle stop of the queues. With the assertions compiled out, the bench cannot tell the old crossing's lost write from a lawful loss; the assertion send_stable catches it.
 - The new trees cost power: each slice 17.79 mW against 15.54 mW, the top 112.4 mW against 101.0 mW (signoff_run18), because the clock buffers above the gates, 753 of them BUFx2 balancing cells in each slice, now toggle every cycle. No limit binds power, but fewer balancing cells (one shared by the gates of a leaf where they are all early) would cut most of it; not tried.
 - Flat timing across the hierarchy at 960 MHz: -8.74 ps on 1 endpoint in release 1.0 (signoff_run15), -1.33 ps in signoff_run16 on s_axis_dict_tdata[71], whose budget the round counted from the top's latest register. The round now counts the budgets of clk from flat timing's reference arrival (commit 37a826a); in signoff_run18 it took offsets of -2.5 ps (max) and -3.3 ps (min) from it, and flat timing at 960 MHz passed there (setup +10.99 ps, hold +7.34 ps), as at 920 MHz (+22.08 ps, +7.34 ps). So the pending row flat_timing is closed; release 1.0 still ships with its -8.74 ps, and the pass has not yet come from a run that gives SIGNOFF PASS.
