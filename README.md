@@ -6,7 +6,7 @@ Malaga-DJE is the dictionary-translated join engine of a columnar analytics acce
 
 ![The routed slice](runs/dje_slice_route.png)
 
-Both pictures are of run signoff_run18 (commit 1ffa5ec), its routed top and its routed slice, drawn by flow/scripts/layout_figure.py: cells grey, hold buffers blue, clock buffers and gates red with a line from each clock driver to each clock cell and macro that it drives, macros green, and each slice outlined with its own contents. The four slices (top row, hardened once as dje_slice and placed four times) stand over the spine, which holds the lookup unit's five 256x256 macros at its centre, the dispatcher at its west end and the result merge at its east end. The long red lines over the spine are the top's clock nets, some of which reach clock gates and registers far from their driver.
+Both pictures are of run signoff_run20 (commit 59f652d), its routed top before the repair after routing and its routed slice, drawn by flow/scripts/layout_figure.py: cells grey, hold buffers blue, clock buffers and gates red with a line from each clock driver to each clock cell and macro that it drives, macros green, and each slice outlined with its own contents. The four slices (top row, hardened once as dje_slice and placed four times) stand over the spine, which holds the lookup unit's five 256x256 macros at its centre, the dispatcher at its west end and the result merge at its east end. The long red lines over the spine are the top's clock nets, some of which reach clock gates and registers far from their driver.
 
 ## Status
 
