@@ -431,7 +431,7 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - top -53.6 (sign-off)
      - slice +5.9, 960 MHz +5.5; top +23.1 (flow)
      - 0
-     - slice SIGNOFF PASS at both revisions; top: 0 router violations, sign-off FAIL on slack (merge FIFO slot gate enables) and clocks (60.7 ps slew at TT); the repair's incremental routing did not converge in four runs; skew over every level 118.4 ps, insertion 445.7 ps
+     - slice SIGNOFF PASS at both revisions; top: 0 router violations, sign-off FAIL on slack (merge FIFO slot gate enables), clocks (60.7 ps slew at TT) and record (setup slack, wire length); the repair's incremental routing did not converge in four runs; skew over every level 118.4 ps, insertion 445.7 ps
      - slice 3,223.2, top 6,116.9
 
    * - `top_gate_size <top_gate_size.rst>`_

@@ -98,7 +98,18 @@ build/signoff/malaga_dje_unrepaired``, the same 6_final that top_final had kept 
 Every other check that ended before this record passed: lock, size, placement, structure, design, grid, equiv,
 crossings (7 of 7), parasitics, electrical (13 of 13, so hclk's tree of 8006fc5 holds), corners, rtl, lvs, power,
 macros, constrained, exceptions, sdc, coverage, bench (16 of 16, the bench of 59f652d), IR, gatesim (24 of 24) and
-routing. DRC, mutants, levels and record had not reported when this record was written. The clock slew at TT is
+routing, DRC (3 of 3, 2,899 s), mutants (2 of 2), levels and goals. The record check failed on two figures, as
+it is written to when a figure moves:
+
+.. code-block:: text
+
+   FAIL  record       16 of 18 items passed, 0 s
+           fail setup_slack_ns: -0.010418, recorded as 0.018964 (within 0.0217)
+           fail wire_length_um: 6.9959e+05, recorded as 7.2732e+05 (within 1.45e+04)
+   SIGNOFF FAIL malaga_dje (not signed off): 27 passed; failed: slack, clocks, record; not applicable: frozen, antenna, rebuilt, faults
+
+Power is 112.39 mW, as in signoff_run18 (112.4 mW). runs/signoff.csv was not written again, since the top is to
+be built again. The clock slew at TT is
 the slice's fault of signoff_run19 at the top, on a gate copy with one size step for every six flops; the flow
 now takes one step for every four at the top too (runs/top_gate_size.rst, 54b1c92, not yet routed).
 

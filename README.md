@@ -27,7 +27,7 @@ signoff_run20 (runs/signoff_run20.rst) is `make signoff` from an empty build fol
 
 - The slice gave SIGNOFF PASS at 920 MHz (setup +24.5 ps, hold +5.9 ps, clock slew at TT 44.1 ps with the gate sizing of 4283093) and at 960 MHz (+10.2 ps, +5.5 ps, 13 cells resized), and both passed sign-off's record check against runs/signoff.csv.
 - The top routed with no global routing overflow and 0 router violations (93 minutes). Sign-off's timing of the routed top read setup -10.4 ps on seven enables of the merge FIFO's slot gates, from u_slice0's res_valid. The repair after routing first stopped on a missing input, because it calls the 960 MHz round, which needs flat timing's view corrections since 9b8f63f; commit 8cdc9db gives it them. The round's Vt swaps then met setup (+10.8 ps), but its incremental routing of the changed nets did not converge in four runs (8 new markers, then 3, then 70 router violations, then a reroute of the region), and the run was stopped.
-- Sign-off of the routed top before its repair, run by hand, failed only slack (-10.4 ps) and clocks (60.7 ps of clock slew at TT against 60 ps on ten flops of a dispatcher slot gate with one size step for every six flops) among the checks that reported; DRC, mutants, levels and record were still running. The top now takes one size step for every four flops (54b1c92, runs/top_gate_size.rst), which lowers the largest clock pin slew on the tree stage's estimate from 90.8 to 69.3 ps; it has not been routed.
+- Sign-off of the routed top before its repair, run by hand, failed slack (-10.4 ps), clocks (60.7 ps of clock slew at TT against 60 ps on ten flops of a dispatcher slot gate with one size step for every six flops) and the record check, on the moved setup slack and wire length (699,590 um against 727,320 um). DRC, LVS, IR, electrical (hclk's tree holds), crossings, equiv, bench, gatesim, mutants and levels passed. The top now takes one size step for every four flops (54b1c92, runs/top_gate_size.rst), which lowers the largest clock pin slew on the tree stage's estimate from 90.8 to 69.3 ps; it has not been routed.
 - On that sign-off output, skew over every level is 118.4 ps (insertion 445.7 ps), the lowest of any routed top, and flat timing at 920 MHz misses by 6.82 ps on the same slot gate enables. runs/clock_trees_sixth.rst, on copies of this top, finds the late groups behind four long upper clock nets with slow far-end edges.
 - The 960 MHz round of the top, its sign-off, the scan shift and the hand-off views were not reached.
 
