@@ -281,6 +281,7 @@ module dje_cdc (
   // verilator lint_on PROCASSINIT
   logic [2:0]               send_seen;
   logic [SNAPSHOT_BITS-1:0] holding_seen;
+  logic                     scan_seen;
 
   always_ff @(posedge clk) begin
     send_seen <= {send_write, send_run, send_clear};
@@ -291,6 +292,7 @@ module dje_cdc (
 
   always_ff @(posedge hclk) begin
     holding_seen <= holding;
+    scan_seen <= scan_en;
     if (!hresetn) begin
       hclk_checks <= 1'b1;
     end
@@ -298,7 +300,9 @@ module dje_cdc (
 
   send_stable: assert property (@(posedge clk) disable iff (!rst_n || !clk_checks)
     !request_sync || {send_write, send_run, send_clear} === send_seen);
-  holding_stable: assert property (@(posedge hclk) disable iff (!hresetn || !hclk_checks)
+  // Scan shift opens the holding register's gate at every clk edge, so its check stops at scan_en and for
+  // the first hclk edge after it, whose last copy was taken in the shift.
+  holding_stable: assert property (@(posedge hclk) disable iff (!hresetn || !hclk_checks || scan_en || scan_seen)
     !acknowledge_sync || holding === holding_seen);
 `endif
 

@@ -231,13 +231,14 @@ module dje_dispatch (
 `ifndef SYNTHESIS
     // Start the checks after the first full reset, because the slices' credit returns
     // can hold any value until a reset of the specification's eight cycles has flushed them.
+    // Scan shift opens every clock gate, so the checks stop at scan_en and wait for the next full reset.
     // verilator lint_off PROCASSINIT
     logic [3:0] reset_cycles = 4'd0;
     logic       checks_on = 1'b0;
     // verilator lint_on PROCASSINIT
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n || scan_en) begin
         reset_cycles <= 4'd0;
       end else if (reset_cycles != 4'd8) begin
         reset_cycles <= reset_cycles + 4'd1;
@@ -245,13 +246,16 @@ module dje_dispatch (
       if (!rst_n && reset_cycles == 4'd7) begin
         checks_on <= 1'b1;
       end
+      if (scan_en) begin
+        checks_on <= 1'b0;
+      end
     end
 
     // Invariants
-    queue_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) queue_count_next <= 4'd8);
-    head_before_storage: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) head_valid || storage_count == 4'd0);
-    storage_ready_exact: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) storage_ready == (storage_count != 4'd0));
-    credits_in_range: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) credits <= CREDITS);
+    queue_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_on || scan_en) queue_count_next <= 4'd8);
+    head_before_storage: assert property (@(posedge clk) disable iff (!rst_n || !checks_on || scan_en) head_valid || storage_count == 4'd0);
+    storage_ready_exact: assert property (@(posedge clk) disable iff (!rst_n || !checks_on || scan_en) storage_ready == (storage_count != 4'd0));
+    credits_in_range: assert property (@(posedge clk) disable iff (!rst_n || !checks_on || scan_en) credits <= CREDITS);
 `endif
   end
 

@@ -5,6 +5,7 @@ module dje_issue #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Queue head
   input  logic         prb_valid,
@@ -149,13 +150,14 @@ module dje_issue #(
   // Start the checks after the first full reset, because the reset pin is a register of the top and holds any value
   // before its first edge. From a random start the top's synchronizer can give a reset of a cycle or two that clears
   // only part of the state, so the checks wait for the specification's shortest reset of eight cycles.
+  // Scan shift opens every clock gate, so the checks stop at scan_en and wait for the next full reset.
   // verilator lint_off PROCASSINIT
   logic [3:0] reset_cycles = 4'd0;
   logic       checks_on = 1'b0;
   // verilator lint_on PROCASSINIT
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n || scan_en) begin
       reset_cycles <= 4'd0;
     end else if (reset_cycles != 4'd8) begin
       reset_cycles <= reset_cycles + 4'd1;
@@ -163,13 +165,16 @@ module dje_issue #(
     if (!rst_n && reset_cycles == 4'd7) begin
       checks_on <= 1'b1;
     end
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end
   end
 
   // A code has at most one pending entry
   assign match_set = {pending_match, last_match};
 
   always_ff @(posedge clk) begin
-    if (rst_n && checks_on && read_valid) begin
+    if (rst_n && checks_on && !scan_en && read_valid) begin
       assert ((match_set & (match_set - 1'b1)) == '0);
     end
   end

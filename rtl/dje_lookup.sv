@@ -175,13 +175,14 @@ module dje_lookup (
 `ifndef SYNTHESIS
     // Start the checks after the first full reset, because the slices' requests can hold
     // any value until a reset of the specification's eight cycles has flushed them.
+    // Scan shift opens every clock gate, so the checks stop at scan_en and wait for the next full reset.
     // verilator lint_off PROCASSINIT
     logic [3:0] reset_cycles = 4'd0;
     logic       checks_on = 1'b0;
     // verilator lint_on PROCASSINIT
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n || scan_en) begin
         reset_cycles <= 4'd0;
       end else if (reset_cycles != 4'd8) begin
         reset_cycles <= reset_cycles + 4'd1;
@@ -189,10 +190,13 @@ module dje_lookup (
       if (!rst_n && reset_cycles == 4'd7) begin
         checks_on <= 1'b1;
       end
+      if (scan_en) begin
+        checks_on <= 1'b0;
+      end
     end
 
     // Invariants
-    place_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) place_count <= 2'd2);
+    place_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_on || scan_en) place_count <= 2'd2);
 `endif
   end
 
@@ -424,13 +428,14 @@ module dje_lookup (
 `ifndef SYNTHESIS
   // Start the checks after the first full reset, because the slices' requests can hold any
   // value until a reset of the specification's eight cycles has flushed them.
+  // Scan shift opens every clock gate, so the checks stop at scan_en and wait for the next full reset.
   // verilator lint_off PROCASSINIT
   logic [3:0] reset_cycles = 4'd0;
   logic       checks_on = 1'b0;
   // verilator lint_on PROCASSINIT
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n || scan_en) begin
       reset_cycles <= 4'd0;
     end else if (reset_cycles != 4'd8) begin
       reset_cycles <= reset_cycles + 4'd1;
@@ -438,10 +443,13 @@ module dje_lookup (
     if (!rst_n && reset_cycles == 4'd7) begin
       checks_on <= 1'b1;
     end
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end
   end
 
   // Invariants
-  load_not_during_lookup: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+  load_not_during_lookup: assert property (@(posedge clk) disable iff (!rst_n || !checks_on || scan_en)
     !((load_bucket_write || load_value_write != 4'd0) && (grant_valid || compare_valid)));
 `endif
 

@@ -183,13 +183,14 @@ module dje_merge (
 `ifndef SYNTHESIS
   // Start the checks after the first full reset, because the slices' results can hold any value until a reset of
   // the specification's eight cycles has flushed them.
+  // Scan shift opens every clock gate, so the checks stop at scan_en and wait for the next full reset.
   // verilator lint_off PROCASSINIT
   logic [3:0] reset_cycles = 4'd0;
   logic       checks_on = 1'b0;
   // verilator lint_on PROCASSINIT
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n || scan_en) begin
       reset_cycles <= 4'd0;
     end else if (reset_cycles != 4'd8) begin
       reset_cycles <= reset_cycles + 4'd1;
@@ -197,10 +198,13 @@ module dje_merge (
     if (!rst_n && reset_cycles == 4'd7) begin
       checks_on <= 1'b1;
     end
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end
   end
 
   // Invariants
-  fifo_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+  fifo_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_on || scan_en)
     !incoming_valid || occupancy < 4'd8 || output_load);
 `endif
 

@@ -192,13 +192,14 @@ module dje_replay (
   // Start the checks after the first full reset, because the reset pin is a register of the top and holds any value
   // before its first edge. From a random start the top's synchronizer can give a reset of a cycle or two that clears
   // only part of the state, so the checks wait for the specification's shortest reset of eight cycles.
+  // Scan shift opens every clock gate, so the checks stop at scan_en and wait for the next full reset.
   // verilator lint_off PROCASSINIT
   logic [3:0] reset_cycles = 4'd0;
   logic       checks_on = 1'b0;
   // verilator lint_on PROCASSINIT
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n || scan_en) begin
       reset_cycles <= 4'd0;
     end else if (reset_cycles != 4'd8) begin
       reset_cycles <= reset_cycles + 4'd1;
@@ -206,11 +207,14 @@ module dje_replay (
     if (!rst_n && reset_cycles == 4'd7) begin
       checks_on <= 1'b1;
     end
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end
   end
 
   // Credits bound the probes in the slice, so a new waiting probe always finds a place
   always_ff @(posedge clk) begin
-    if (rst_n && checks_on) begin
+    if (rst_n && checks_on && !scan_en) begin
       assert (!wait_new || !(&occupied));
       assert (!(wait_new && wait_again));
     end

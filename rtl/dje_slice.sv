@@ -158,6 +158,7 @@ module dje_slice #(
   ) u_issue (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .prb_valid          (prb_valid),
     .prb_code           (prb_code),
     .prb_row            (prb_row),
@@ -341,13 +342,14 @@ module dje_slice #(
   // Start the checks after the first full reset, because the reset pin is a register of the top and holds any value
   // before its first edge. From a random start the top's synchronizer can give a reset of a cycle or two that clears
   // only part of the state, so the checks wait for the specification's shortest reset of eight cycles.
+  // Scan shift opens every clock gate, so the checks stop at scan_en and wait for the next full reset.
   // verilator lint_off PROCASSINIT
   logic [3:0] reset_cycles = 4'd0;
   logic       checks_on = 1'b0;
   // verilator lint_on PROCASSINIT
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n || scan_en) begin
       reset_cycles <= 4'd0;
     end else if (reset_cycles != 4'd8) begin
       reset_cycles <= reset_cycles + 4'd1;
@@ -355,11 +357,14 @@ module dje_slice #(
     if (!rst_n && reset_cycles == 4'd7) begin
       checks_on <= 1'b1;
     end
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end
   end
 
   // Loads come only while the slice is idle, and a probe that waits on an entry never meets that entry's fill at its decision edge
   always_ff @(posedge clk) begin
-    if (rst_n && checks_on) begin
+    if (rst_n && checks_on && !scan_en) begin
       assert (!(load_valid && (read_valid || fill_valid)));
       assert (!((wait_new || wait_again) && !wait_any && fill_valid && fill_entry == wait_entry));
     end
