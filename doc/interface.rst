@@ -113,7 +113,7 @@ Lane i of a result beat is m_axis_result_tdata[64i+63:64i] and carries a result 
 
 Every accepted probe lane gives exactly one result. Results of one slice leave in the order in which the slice resolves them, and results of different slices are not ordered against each other. A result is identified by its row ID.
 
-m_axis_result_tready drives only the output register's load enable and the output FIFO's read side, so its input path ends at flops beside the east pins. The output FIFO holds eight beats. In every cycle in which the output register is empty or its beat is transferred, it takes the oldest beat of the FIFO, or the slices' new beat when the FIFO is empty, so the FIFO holds no beat in a cycle in which m_axis_result_tvalid is low.
+m_axis_result_tready drives the output register's load enable, the output FIFO's read side and the dispatcher's registered admission (s_axis_probe_tready). The output FIFO holds eight beats. In every cycle in which the output register is empty or its beat is transferred, it takes the oldest beat of the FIFO, or the slices' new beat when the FIFO is empty, so the FIFO holds no beat in a cycle in which m_axis_result_tvalid is low.
 
 Dictionary load stream
 ----------------------
