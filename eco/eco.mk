@@ -17,6 +17,8 @@ ECO_ROUTE_ITERATIONS ?= 12
 ECO_RUNS ?= 1 2 3 4
 # 1: the router takes every net, with the wires and guides that it has, not only the nets that lost their wires
 ECO_ROUTE_ALL ?= 0
+# 1: the top's round only swaps Vt twins, routes nothing, and fails unless timing is then met (eco/top_round.tcl)
+ECO_SWAPS_ONLY ?= 0
 
 # Routed 920 MHz databases and the views that the top was built with
 ECO_SLICE_START ?= build/flow/dje_slice/results/asap7/dje_slice/base
@@ -154,7 +156,7 @@ eco-top:
 		-rd prefix=dje_slice_ -r flow/scripts/slice_gds_vias.py
 	$(call eco_round,malaga_dje,$(ECO_TOP_START),$(ECO_TOP_START_SPEF),constraints/malaga_dje.sdc,$(ECO_TOP_DONT_USE),\
 		SLICE_ABSTRACT=$(abspath $(ECO_VIEWS)) SLICE_GDS=$(abspath $(ECO_SLICE_GDS)) DJE_ECO_REROUTE_NETS='$(ECO_TOP_REROUTE)' \
-		DJE_ECO_VIEW_CORRECTIONS=$(abspath $(ECO_VIEW_CORRECTIONS)) \
+		DJE_ECO_VIEW_CORRECTIONS=$(abspath $(ECO_VIEW_CORRECTIONS)) DJE_ECO_SWAPS_ONLY=$(ECO_SWAPS_ONLY) \
 		DJE_ECO_FLAT_REFERENCE=$(abspath $(ECO_START_FLAT)/references.txt) \
 		PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/top_layer_rc.tcl \
 		DJE_ECO_REROUTE_REPORT='$(ECO_TOP_REROUTE_REPORT)')

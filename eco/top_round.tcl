@@ -7,6 +7,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 set setup_margin $::env(DJE_ECO_SETUP_MARGIN)
 set hold_margin $::env(DJE_ECO_HOLD_MARGIN)
 puts "eco: malaga_dje at $::env(DJE_CLK_PERIOD) ps, setup margin $setup_margin ps, hold margin $hold_margin ps"
+# With DJE_ECO_SWAPS_ONLY at 1 the round only swaps Vt twins, which keep every wire, so it routes nothing and its
+# timing is sign-off's parasitics throughout. It then fails unless setup, hold, slew and capacitance are met at 0.
+set swaps_only [expr {[info exists ::env(DJE_ECO_SWAPS_ONLY)] && $::env(DJE_ECO_SWAPS_ONLY) eq 1}]
+if {$swaps_only} {
+  puts "eco: Vt swaps only"
+}
 puts "eco: slice views $::env(SLICE_LIB_SS) and $::env(SLICE_LIB_FF)"
 
 # Write the flow's constraints at the ECO period
@@ -51,19 +57,23 @@ set ::dje_clk_reference_pin [eco_flat_reference_pin]
 eco_constraints func
 eco_parasitics
 eco_report "with the budgets of clk from the mean over every level"
-# Take the failing paths off hold buffers that other loads of their stem need (eco_split_hold_stems)
-set ::eco_split_nets [eco_split_hold_stems $setup_margin]
-eco_report "after the loads were taken off hold buffers, budgets of clk from the mean over every level"
-# Repeat the long wires of the failing paths (eco_repeat_long_wires): over 50 ps of wire from one driver to one
-# load, twice the delay of a buffer stage here, or over 20 ps with an edge of over 100 ps at the load, a repeater
-# halfway gains more than it costs
-lappend ::eco_split_nets {*}[eco_repeat_long_wires $setup_margin 50 20 100]
-eco_report "after the long wires were repeated, budgets of clk from the mean over every level"
+set ::eco_split_nets {}
+if {!$swaps_only} {
+  # Take the failing paths off hold buffers that other loads of their stem need (eco_split_hold_stems)
+  set ::eco_split_nets [eco_split_hold_stems $setup_margin]
+  eco_report "after the loads were taken off hold buffers, budgets of clk from the mean over every level"
+  # Repeat the long wires of the failing paths (eco_repeat_long_wires): over 50 ps of wire from one driver to one
+  # load, twice the delay of a buffer stage here, or over 20 ps with an edge of over 100 ps at the load, a repeater
+  # halfway gains more than it costs
+  lappend ::eco_split_nets {*}[eco_repeat_long_wires $setup_margin 50 20 100]
+  eco_report "after the long wires were repeated, budgets of clk from the mean over every level"
+}
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -verbose
 eco_report "after the Vt swaps, budgets of clk from the mean over every level"
+set flat_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 # The clock gate enables of the dictionary load's beat gate are driven from s_axis_dict_tvalid through cells that
 # are SLVT already, so the rest takes sizing (eco_top_fourth: -7.6 ps left after the swaps alone)
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
+if {!$swaps_only && [sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -sequence vt_swap,sizeup,swap -verbose
   eco_report "after resizing, budgets of clk from the mean over every level"
 }
@@ -71,15 +81,17 @@ unset ::dje_clk_reference_pin
 eco_constraints func
 eco_parasitics
 eco_report "after the repair against both references, with sign-off's budgets"
-lappend ::eco_split_nets {*}[eco_split_hold_stems $setup_margin]
-lappend ::eco_split_nets {*}[eco_repeat_long_wires $setup_margin 50 20 100]
-eco_report "after the long wires were repeated, with sign-off's budgets"
+if {!$swaps_only} {
+  lappend ::eco_split_nets {*}[eco_split_hold_stems $setup_margin]
+  lappend ::eco_split_nets {*}[eco_repeat_long_wires $setup_margin 50 20 100]
+  eco_report "after the long wires were repeated, with sign-off's budgets"
+}
 
 # Repair slew and capacitance ahead of the other setup edits, which then time the new buffers
 # The slice inputs carry the views' max_transition of 60 ps, and the scan enable's tree feeds clock gates whose SE
 # pins are held in func.
 report_check_types -max_slew -max_capacitance -violators > /dev/null
-if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+if {!$swaps_only && [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
   # Read sign-off's parasitics again after a placement estimate, so that the untouched nets keep them and
   # repair_design estimates only the nets that it changes. Without that it builds its trees from the global
   # routes and stops on a net whose guides reach only part of its pins (RSZ-0074).
@@ -96,20 +108,20 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0
 }
 
 # Resize where the swaps fall short
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
+if {!$swaps_only && [sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -sequence vt_swap,sizeup,swap -verbose
   eco_report "after resizing"
 }
 
 # Buffer only the paths that still fail
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
+if {!$swaps_only && [sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning -verbose
   eco_report "after buffering"
 }
 
 # Repair hold at FF in func
 # The HB delay cells are freed for hold, as in the tree stage, and barred again after.
-if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+if {!$swaps_only && [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
@@ -117,15 +129,38 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
 }
 eco_report "after the edits, func"
 eco_worst_paths "after the edits"
+set func_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set func_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+report_check_types -max_slew -max_capacitance -violators > /dev/null
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 
 # Check hold in shift
 # New nets have no extracted wire here, which makes their cells faster, so this reading is on the safe side.
 eco_constraints shift
 eco_parasitics
 eco_report "after the edits, shift"
-if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
+set shift_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {!$swaps_only && $shift_hold < 0} {
   repair_timing -hold -hold_margin $hold_margin -verbose
   eco_report "after shift hold repair"
+}
+
+# Judge a round of swaps alone
+if {$swaps_only} {
+  set misses {}
+  foreach {figure text} [list $flat_setup "setup with the budgets of clk from the mean over every level" \
+                           $func_setup "setup in func" $func_hold "hold in func" $shift_hold "hold in shift"] {
+    if {$figure < 0} {
+      lappend misses [format "%s %.1f ps" $text $figure]
+    }
+  }
+  if {$electrical > 0} {
+    lappend misses "$electrical slew or capacitance violations in func"
+  }
+  if {[llength $misses]} {
+    error "eco: Vt swaps alone leave [join $misses {, }]"
+  }
+  puts "eco: Vt swaps alone meet setup, hold, slew and capacitance"
 }
 
 # Legalize the touched cells and route their nets again, with the nets named in DJE_ECO_REROUTE_NETS and in the

@@ -164,15 +164,20 @@ top-repair-timing:
 	cat $(TOP_REPAIR_TIMING)
 
 # Give the round flat timing's corrections of the views and its reference arrival, as the 960 MHz round has them
+# Try a round of Vt swaps alone first, which keeps every wire: on signoff_run20's top the swaps met setup (+10.8 ps)
+# and hold, while the whole round's incremental routing did not converge in four runs.
+TOP_REPAIR_ROUND = ECO_THREADS=$(NUM_CORES) ECO_PERIOD=$(TOP_REPAIR_PERIOD) ECO_HOLD_MARGIN=$(TOP_REPAIR_HOLD_MARGIN) \
+	ECO_TOP_START=$(TOP_RESULTS) ECO_TOP_START_SIGNOFF=$(TOP_REPAIR_SIGNOFF) ECO_OUT=$(TOP_REPAIR_OUT) \
+	ECO_VIEWS=$(SLICE_ABSTRACT) ECO_SLICE_LAYOUT=$(SLICE_RESULTS)/6_final.gds \
+	ECO_TOP_REROUTE_REPORT=$(CURDIR)/$(TOP_WORK)/reports/asap7/malaga_dje/base/5_route_drc.rpt
+
 top-repair:
 	test -f $(TOP_REPAIR_SIGNOFF)/parasitics/SS.spef
 	$(MAKE) --no-print-directory -f eco/eco.mk eco-top-start-flat ECO_FLAT_JOBS=$(NUM_CORES) \
 		ECO_PERIOD=$(TOP_REPAIR_PERIOD) ECO_TOP_START_SIGNOFF=$(TOP_REPAIR_SIGNOFF) \
 		ECO_SLICE_SIGNOFF=$(TOP_REPAIR_SLICE_SIGNOFF) ECO_VIEWS=$(SLICE_ABSTRACT) ECO_OUT=$(TOP_REPAIR_OUT)
-	$(MAKE) --no-print-directory -f eco/eco.mk eco-top ECO_THREADS=$(NUM_CORES) ECO_PERIOD=$(TOP_REPAIR_PERIOD) \
-		ECO_HOLD_MARGIN=$(TOP_REPAIR_HOLD_MARGIN) ECO_TOP_START=$(TOP_RESULTS) ECO_TOP_START_SIGNOFF=$(TOP_REPAIR_SIGNOFF) \
-		ECO_OUT=$(TOP_REPAIR_OUT) ECO_VIEWS=$(SLICE_ABSTRACT) ECO_SLICE_LAYOUT=$(SLICE_RESULTS)/6_final.gds \
-		ECO_TOP_REROUTE_REPORT=$(CURDIR)/$(TOP_WORK)/reports/asap7/malaga_dje/base/5_route_drc.rpt
+	$(MAKE) --no-print-directory -f eco/eco.mk eco-top ECO_SWAPS_ONLY=1 ECO_RUNS=1 $(TOP_REPAIR_ROUND) || \
+		$(MAKE) --no-print-directory -f eco/eco.mk eco-top $(TOP_REPAIR_ROUND)
 	for kind in $(REPAIR_FILES); do \
 		cp $(TOP_RESULTS)/6_final.$$kind $(TOP_RESULTS)/6_route.$$kind && \
 		cp $(TOP_REPAIR_OUT)/malaga_dje/6_final.$$kind $(TOP_RESULTS)/6_final.$$kind || exit 1; done
