@@ -111,8 +111,11 @@ export DJE_TOP_GATE_RULE    = both
 # reached 60.7 ps of clock slew at TT once routed, against sign-off's 60 ps (runs/top_gate_size.rst).
 export DJE_TOP_GATE_SIZE    = 4
 export DJE_TOP_BALANCE_PLACE = gates
+# No dummy loads: with the gates sized for four flops, the tree builder put a CKINVDCx20 load (2 um wide) between the
+# lookup macros, where detailed placement found no room within 27 um (DPL-0036, signoff_run21). Without them, from
+# the same placed top: setup +9.0 ps, hold +40.8 ps, spread 20.1 ps, 8,622 hold buffers.
 export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -clk_nets {clk hclk} \
-                              -macro_clustering_size 8 -macro_clustering_max_diameter 20
+                              -macro_clustering_size 8 -macro_clustering_max_diameter 20 -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(DJE_SCRIPTS)/top_cts_repair.tcl
 export DJE_TOP_SDC          = $(DJE_ROOT)/constraints/malaga_dje.sdc
