@@ -81,6 +81,12 @@ module dje_tb;
   localparam int APPLY_LIMIT_HCLK = 6;
   localparam int APPLY_CYCLES = 100;
 
+  // Scan shift
+  localparam real HCLK_PERIOD_NS = 2.5;
+  localparam real SCAN_PERIOD_NS = 10.0;
+  localparam int SCAN_ENABLE_DELAY = 3;
+  localparam int SCAN_SHIFT_CYCLES = 300;
+
   // Ports
   logic         clk;
   logic         rst_n;
@@ -153,6 +159,7 @@ module dje_tb;
   real   clk_period_ns;
   real   clk_half_ns;
   real   clk_stretch_ns;
+  real   hclk_half_ns;
 
   initial begin
     clk = 1'b0;
@@ -177,12 +184,19 @@ module dje_tb;
 
   initial begin
     hclk = 1'b0;
+    hclk_half_ns = HCLK_PERIOD_NS / 2.0;
     #0.87;
     forever begin
-      #1.25;
+      #(hclk_half_ns);
       hclk = ~hclk;
     end
   end
+
+  // Each clock takes its new period from its next phase on
+  task automatic set_clock_periods(input real clk_ns, input real hclk_ns);
+    clk_half_ns = clk_ns / 2.0;
+    hclk_half_ns = hclk_ns / 2.0;
+  endtask
 
   // Bench state
   longint      cycle;
@@ -3099,6 +3113,66 @@ module dje_tb;
     check_counters("after the hresetn sweep");
   endtask
 
+  // Scan shift between two functional sessions. The shift must leave the
+  // assertions quiet and the block fully working after both resets.
+  task automatic run_scan_shift();
+    logic  at_speed;
+    string rate;
+
+    // +scan_at_speed keeps clk and hclk at their functional rates through the shift
+    at_speed = $test$plusargs("scan_at_speed");
+
+    // run a functional session
+    bring_up();
+    load_tables("dict_values.hex", "dict_trans_mixed.hex", "outcome_mixed.hex");
+    enter_run();
+    phase("misses before the shift", "wl_misses.hex", 1'b0);
+    check_counters("before the shift");
+    enter_load();
+
+    // enter test mode with the bus idle, both resets high and the crossing running
+    clk_edge();
+    test_mode = 1'b1;
+    rate = "their functional rates";
+    if (!at_speed) begin
+      set_clock_periods(SCAN_PERIOD_NS, SCAN_PERIOD_NS);
+      rate = "100 MHz";
+    end
+    clk_cycles(SCAN_ENABLE_DELAY);
+    scan_en = 1'b1;
+    note({"scan_en high, clk and hclk at ", rate});
+
+    // shift random data into every chain
+    for (int shift = 0; shift < SCAN_SHIFT_CYCLES; shift++) begin
+      scan_in = 8'($urandom());
+      clk_edge();
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+    note($sformatf("shifted %0d cycles, scan_en low", SCAN_SHIFT_CYCLES));
+
+    // assert both resets at their minimum length and leave test mode while rst_n is low
+    fork
+      pulse_clk_reset_mid_cycle();
+      begin
+        hclk_edge();
+        hresetn = 1'b0;
+        repeat (RESET_HCLK_CYCLES) hclk_edge();
+      end
+    join
+    test_mode = 1'b0;
+    set_clock_periods(clk_period_ns, HCLK_PERIOD_NS);
+    note("test_mode low during rst_n, clocks back at their functional rates");
+
+    // run again from a full reset
+    bring_up();
+    load_tables("dict_values.hex", "dict_trans_mixed.hex", "outcome_mixed.hex");
+    enter_run();
+    phase("misses after the shift", "wl_misses.hex", 1'b0);
+    phase("every code after the shift", "probe_every_code.hex", 1'b0);
+    check_counters("after the shift");
+  endtask
+
   initial begin
     init_bench_state();
     idle_inputs();
@@ -3121,6 +3195,7 @@ module dje_tb;
       "reset_clk":      run_reset_clk();
       "reset_hclk":     run_reset_hclk();
       "admission":      run_admission();
+      "scan_shift":     run_scan_shift();
       default:          fail({"unknown run ", test_name});
     endcase
     if (outstanding != 0) begin
