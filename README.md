@@ -58,7 +58,7 @@ signoff_run18 (runs/signoff_run18.rst, commit 1ffa5ec) was the first whole run w
 
 ## RTL freeze
 
-RTL freeze is declared at commit ba5bf7b, which mends the admission after a stalled result stream and the control crossing under hresetn (runs/rtl_result_stall_crossing.rst). Release 1.0 was built from the RTL of the earlier freeze, commit 2521604. The die's measured outline is 446.688 x 235.170 um, with each slice 86.400 x 104.760 um, and did not change. After freeze, an RTL change needs a reason from a report, a review or a failing test.
+RTL freeze is declared at commit f26c849, which stops the simulation assertions in scan shift (runs/rtl_scan_assertions.rst). Its synthesized logic is that of commit ba5bf7b, which mends the admission after a stalled result stream and the control crossing under hresetn (runs/rtl_result_stall_crossing.rst). Release 1.0 was built from the RTL of the earlier freeze, commit 2521604. The die's measured outline is 446.688 x 235.170 um, with each slice 86.400 x 104.760 um, and did not change. After freeze, an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -116,7 +116,7 @@ The tools are the installed OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with rea
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks (about 15 minutes): the bench, mutants and coverage at the top, the bench and coverage at the slice, the reference model's self-test, the reset simulation, the slice through global placement with its floorplan and scan checks, the top's synthesis and floorplan with its outline and channel check, and sign-off's early runs of both levels |
+| `make ci` | the landing checks (about 20 minutes): the bench, mutants and coverage at the top, the bench and coverage at the slice, the bench's scan_shift run (tb/run.sh, beyond sign-off's twelve runs), the reference model's self-test, the reset simulation, the slice through global placement with its floorplan and scan checks, the top's synthesis and floorplan with its outline and channel check, and sign-off's early runs of both levels |
 | `make checks` | the project's own checks on the placed databases |
 | `make test` | the testbench on the RTL under sign-off |
 | `make model` | the Murphi protocol models |
