@@ -55,7 +55,7 @@ step reset_sim bash scripts/reset_sim.sh
 step top_bench signoff_partial signoff/malaga_dje.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_top
 step slice_bench signoff_partial signoff/dje_slice.toml --only lock,design,bench,coverage -j 4 --out build/signoff/ci_slice
 # The bench's runs beyond sign-off's twelve, on the RTL with its assertions
-step bench_more env THREADS=4 bash tb/run.sh scan_shift
+step bench_more env THREADS=4 bash scripts/bench_more.sh
 
 # Slice through global placement, then its early sign-off run on that database
 echo "ci: waiting for the slice flow"
