@@ -37,8 +37,9 @@ returns to load at 920/400 MHz. It then raises test_mode, slows both clocks to 1
 clk cycles later and drives random data on scan_in for 300 clk cycles. Both resets follow at their minimum
 length, with test_mode dropped during rst_n. The run then reloads and runs traffic, checked as in the other
 runs. +scan_at_speed keeps the functional clock rates through the shift. Sign-off's bench takes twelve runs at
-most and design.json has twelve, so tb/run.sh runs it when it is named and with RUNS=own, and CI runs
-``tb/run.sh scan_shift``.
+most and design.json has twelve, so scripts/bench_more.sh runs it, at 100 MHz (seed 11) and with
++scan_at_speed (seed 2), on the build of tb/run.sh, and CI runs that script (step bench_more). tb/run.sh is one
+of sign-off's locked files, so it stays as it was.
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +51,9 @@ most and design.json has twelve, so tb/run.sh runs it when it is named and with 
        at 3970 ns (scan_en high at 3933.9 ns); with +scan_at_speed at 3920 ns
    * - after the mend (f26c849)
      - PASS, seeds 11, 1, 2 and 3, at 100 MHz and with +scan_at_speed (0.40 to 0.45 s each)
+
+scripts/bench_more.sh gives ``bench_more: 2 passed, 0 failed`` on f26c849's RTL and ``0 passed, 2 failed`` with
+the RTL of c190791 (DUT_FILES), both at holding_stable (3970 ns and 3920 ns).
 
 The twelve runs of design.json pass on the mended RTL with the new bench, and their logs match those of the
 bench before the change cycle for cycle. Verilator compiles the assertions in unless it is given --no-assert;
