@@ -1,9 +1,8 @@
 #!/usr/bin/env bash
 # Bench runs beyond sign-off's twelve
 #
-# Usage: scripts/bench_more.sh   (THREADS and DUT_FILES as for tb/run.sh)
-# design.json holds the twelve runs that sign-off's bench takes at most, so the bench's other runs are run here,
-# on the build that tb/run.sh makes.
+# Usage: scripts/bench_more.sh   (THREADS; DUT_FILES replaces the design files and models, as for tb/run.sh)
+# design.json holds the twelve runs that sign-off's bench takes at most, so the bench's other runs are run here.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -11,12 +10,20 @@ cd "$(dirname "$0")/.."
 runs=("+test=scan_shift +verilator+rand+reset+2 +verilator+seed+11"
       "+test=scan_shift +scan_at_speed +verilator+rand+reset+2 +verilator+seed+2")
 period_ns=1.0869
-build=build/tb
+build=build/tb_more
+mkdir -p "$build/logs"
 
-# Build the bench with one of its own runs
-echo "bench_more: building through tb/run.sh"
-if ! bash tb/run.sh workload; then
-  echo "bench_more: the build or its workload run failed"
+# Build the bench without optimization
+# These runs take under a second, and an optimized build of the whole block takes over ten minutes.
+design_files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+design_files=${DUT_FILES:-"$design_files $(ls models/*.sv | tr '\n' ' ')"}
+bench_files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+echo "bench_more: building the bench in $build"
+# shellcheck disable=SC2086
+if ! verilator --binary --timing -O0 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j "${THREADS:-4}" \
+    --top-module dje_tb -Mdir "$build/obj" -o dje_tb $design_files $bench_files > "$build/logs/build.log" 2>&1; then
+  tail -30 "$build/logs/build.log"
+  echo "bench_more: BUILD FAILED"
   exit 1
 fi
 
