@@ -38,7 +38,8 @@ clk cycles later and drives random data on scan_in for 300 clk cycles. Both rese
 length, with test_mode dropped during rst_n. The run then reloads and runs traffic, checked as in the other
 runs. +scan_at_speed keeps the functional clock rates through the shift. Sign-off's bench takes twelve runs at
 most and design.json has twelve, so scripts/bench_more.sh runs it, at 100 MHz (seed 11) and with
-+scan_at_speed (seed 2), on the build of tb/run.sh, and CI runs that script (step bench_more). tb/run.sh is one
++scan_at_speed (seed 2), on a Verilator build of its own without optimization (58 s with the build at 4
+threads), and CI runs that script (step bench_more). tb/run.sh is one
 of sign-off's locked files, so it stays as it was.
 
 .. list-table::

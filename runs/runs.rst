@@ -434,6 +434,15 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - slice SIGNOFF PASS at both revisions; top: 0 router violations, sign-off FAIL on slack (merge FIFO slot gate enables), clocks (60.7 ps slew at TT) and record (setup slack, wire length); the repair's incremental routing did not converge in four runs; skew over every level 118.4 ps, insertion 445.7 ps
      - slice 3,223.2, top 6,116.9
 
+   * - `signoff_run21 <signoff_run21.rst>`_
+     - make signoff from an empty build folder in three invocations (top tree without dummy loads from d302893, tb/run.sh back as locked at a6d5cab); cut off by a machine shutdown in the top's detailed routing
+     - slice 960 MHz +11.1 (sign-off); top -18.9 (global route, flow, 1 endpoint: u_dispatch.ready_q from m_axis_result_tready)
+     - not read
+     - slice 960 MHz +5.5 (sign-off), +4.6 (slice final, flow)
+     - top 0
+     - slice SIGNOFF PASS at both revisions (record passed at 960 MHz); first invocation stopped in top_cts on DPL-0036 (a dummy load between the lookup macros), second on sign-off's lock of tb/run.sh; top detailed routing at 70% of its first pass (1,181 violations) when the machine stopped
+     - slice 3,223.2
+
    * - `top_gate_size <top_gate_size.rst>`_
      - signoff_run20's placed top, tree stage with one gate size step for every four flops
      - +8.6 (tree stage, flow)

@@ -14,14 +14,16 @@ build=build/tb_more
 mkdir -p "$build/logs"
 
 # Build the bench without optimization
-# These runs take under a second, and an optimized build of the whole block takes over ten minutes.
+# These runs take under a second. Verilator's -O0 alone still left a 15-minute C++ build of the whole block, so the
+# C++ compiler runs without optimization too.
 design_files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 design_files=${DUT_FILES:-"$design_files $(ls models/*.sv | tr '\n' ' ')"}
 bench_files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 echo "bench_more: building the bench in $build"
 # shellcheck disable=SC2086
 if ! verilator --binary --timing -O0 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j "${THREADS:-4}" \
-    --top-module dje_tb -Mdir "$build/obj" -o dje_tb $design_files $bench_files > "$build/logs/build.log" 2>&1; then
+    --top-module dje_tb -Mdir "$build/obj" -o dje_tb -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+    $design_files $bench_files > "$build/logs/build.log" 2>&1; then
   tail -30 "$build/logs/build.log"
   echo "bench_more: BUILD FAILED"
   exit 1

@@ -116,7 +116,7 @@ The tools are the installed OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with rea
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks (about 20 minutes): the bench, mutants and coverage at the top, the bench and coverage at the slice, the bench's scan_shift run (tb/run.sh, beyond sign-off's twelve runs), the reference model's self-test, the reset simulation, the slice through global placement with its floorplan and scan checks, the top's synthesis and floorplan with its outline and channel check, and sign-off's early runs of both levels |
+| `make ci` | the landing checks (about 20 minutes): the bench, mutants and coverage at the top, the bench and coverage at the slice, the bench's scan_shift run at 100 MHz and at speed (scripts/bench_more.sh, beyond sign-off's twelve runs, on an unoptimized build of its own), the reference model's self-test, the reset simulation, the slice through global placement with its floorplan and scan checks, the top's synthesis and floorplan with its outline and channel check, and sign-off's early runs of both levels |
 | `make checks` | the project's own checks on the placed databases |
 | `make test` | the testbench on the RTL under sign-off |
 | `make model` | the Murphi protocol models |
