@@ -123,7 +123,9 @@ export DJE_TOP_SDC          = $(DJE_ROOT)/constraints/malaga_dje.sdc
 # Global and detailed route
 # The router's own repair passes are gone: a second detailed_route routes every net again (runs/route_repair_first.rst).
 export PRE_GLOBAL_ROUTE_TCL  = $(DJE_SCRIPTS)/top_grt_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = $(DJE_SCRIPTS)/grt_repair.tcl
+# The top's repair after global routing ends with useful skew at the registers that it leaves failing
+# (flow/scripts/useful_skew.tcl).
+export POST_GLOBAL_ROUTE_TCL = $(DJE_SCRIPTS)/top_grt_repair.tcl
 
 # Final report
 # Its session sets the mesh layers' resistance and applies the clock trim's swaps first.
@@ -143,4 +145,5 @@ $(dje_results)/3_5_place_dp.odb: $(DJE_SCRIPTS)/place_repair.tcl
 $(dje_results)/4_1_cts.odb: $(DJE_SCRIPTS)/top_cts.tcl $(DJE_SCRIPTS)/cts_setup.tcl $(DJE_SCRIPTS)/cts_balance.tcl \
                              $(DJE_SCRIPTS)/scan_reorder.tcl $(DJE_SCRIPTS)/top_cts_repair.tcl $(DJE_SCRIPTS)/mode_repair.tcl \
                              $(DJE_SCRIPTS)/top_clock_align.tcl
-$(dje_results)/5_1_grt.odb: $(DJE_SCRIPTS)/grt_repair.tcl $(DJE_SCRIPTS)/mode_repair.tcl
+$(dje_results)/5_1_grt.odb: $(DJE_SCRIPTS)/grt_repair.tcl $(DJE_SCRIPTS)/mode_repair.tcl $(DJE_SCRIPTS)/top_grt_repair.tcl \
+                             $(DJE_SCRIPTS)/useful_skew.tcl $(DJE_SCRIPTS)/cts_balance.tcl
