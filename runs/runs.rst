@@ -443,6 +443,24 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - slice SIGNOFF PASS at both revisions (record passed at 960 MHz); first invocation stopped in top_cts on DPL-0036 (a dummy load between the lookup macros), second on sign-off's lock of tb/run.sh; top detailed routing at 70% of its first pass (1,181 violations) when the machine stopped
      - slice 3,223.2
 
+   * - `signoff_run22 <signoff_run22.rst>`_
+     - make signoff from an empty build folder, every stage once (slice at e0e5561, top at f9f73fb: useful skew at global route)
+     - slice +20.7, 960 MHz +11.1 (sign-off); top +5.6 (sign-off), flat +0.63
+     - top 0 (sign-off)
+     - slice +6.0, 960 MHz +5.5; top +21.7 (sign-off), flat +9.39
+     - 0
+     - slice SIGNOFF PASS at both revisions; top 0 router violations, repair after routing by Vt swaps alone; top SIGNOFF FAIL on clocks (99.7 ps clock slew at TT on one leaf net of four registers over 77 um) and record (wire length); skew over every level 114.8 ps, insertion 458.1 ps
+     - slice 3,223.2, top 6,065.0
+
+   * - `top_leaf_split <top_leaf_split.rst>`_
+     - signoff_run22's placed top, tree stage with leaf buffers split where their registers spread over 40 um
+     - +9.0 (tree stage, flow)
+     - 0
+     - +40.8
+     - not run
+     - 5 leaf buffer copies at 2 buffers; spread of late arrivals 23.8 ps against 20.1 ps; not routed
+     - 5,778.5
+
    * - `top_gate_size <top_gate_size.rst>`_
      - signoff_run20's placed top, tree stage with one gate size step for every four flops
      - +8.6 (tree stage, flow)

@@ -111,6 +111,10 @@ export DJE_TOP_GATE_RULE    = both
 # reached 60.7 ps of clock slew at TT once routed, against sign-off's 60 ps (runs/top_gate_size.rst).
 export DJE_TOP_GATE_SIZE    = 4
 export DJE_TOP_BALANCE_PLACE = gates
+# A buffer that drives registers spread over more than 40 um (half-perimeter) gets a copy for each part of at most
+# 20 um (flow/scripts/top_cts_repair.tcl): in signoff_run22 four registers over 77 um behind one balancing cell saw
+# 99.7 ps of clock slew at TT once routed.
+export DJE_TOP_LEAF_SPAN    = 40
 # No dummy loads: with the gates sized for four flops, the tree builder put a CKINVDCx20 load (2 um wide) between the
 # lookup macros, where detailed placement found no room within 27 um (DPL-0036, signoff_run21). Without them, from
 # the same placed top: setup +9.0 ps, hold +40.8 ps, spread 20.1 ps, 8,622 hold buffers.

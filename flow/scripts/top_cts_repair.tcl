@@ -158,6 +158,79 @@ puts "top_cts: $upsized balancing cells upsized for their sinks' slew"
 detailed_placement
 estimate_parasitics -placement
 
+# Split the leaf groups whose registers spread wide
+# A group keeps the driver that the tree builder gave it, and a few groups of registers in the band above the lookup
+# macros spread over 35 to 78 um. In signoff_run22 the widest, four registers over 77 um behind one balancing
+# BUFx6f, had 29 fF of routed wire and 99.7 ps of clock slew at TT against sign-off's 60 ps, where the placement
+# estimate had given under 45 ps at SS; a BUFx24 in its place read 86.5 ps, so the wire, not the driver, binds.
+# Each buffer that drives registers spread over more than DJE_TOP_LEAF_SPAN um (half-perimeter) gets a copy of
+# itself, fed from its own input net, at the centre of each part of at most half that span.
+proc top_split_wide_leaves {block label span_um} {
+  set limit [ord::microns_to_dbu $span_um]
+  set part_limit [ord::microns_to_dbu [expr {$span_um / 2.0}]]
+  set copies 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set sinks {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [regexp {^(BUF|ICG|INV|CKINV)} [$master getName]]} {
+        incr others
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {$others || [llength $sinks] < 2} continue
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$spread <= $limit} continue
+    set parts [cts_gate_parts $sinks $part_limit [llength $sinks] both]
+    set feed [[$buffer findITerm A] getNet]
+    set number 0
+    foreach part $parts {
+      set x [expr {round([tcl::mathfunc::avg {*}[lmap sink $part {lindex $sink 1}]])}]
+      set y [expr {round([tcl::mathfunc::avg {*}[lmap sink $part {lindex $sink 2}]])}]
+      if {$number == 0} {
+        $buffer setLocation $x $y
+      } else {
+        set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_leaf$number]
+        set copy_net [odb::dbNet_create $block [$net getName]_leaf$number]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $feed
+        [$copy findITerm Y] connect $copy_net
+        foreach sink $part {
+          [lindex $sink 0] connect $copy_net
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr copies
+      }
+      incr number
+    }
+    puts [format "%s: split %s (%d registers over %.1f um) into %d parts" $label [$buffer getName] \
+      [llength $sinks] [ord::dbu_to_microns $spread] [llength $parts]]
+  }
+  puts "$label: $copies leaf buffer copies"
+  return $copies
+}
+proc tcl::mathfunc::avg {args} {
+  return [expr {[tcl::mathop::+ {*}$args] / double([llength $args])}]
+}
+set leaf_span [expr {[info exists ::env(DJE_TOP_LEAF_SPAN)] ? $::env(DJE_TOP_LEAF_SPAN) : 40.0}]
+if {[top_split_wide_leaves $block top_cts $leaf_span]} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Balance the top's registers against the slices' flops
 source $::env(DJE_ROOT)/flow/scripts/top_clock_align.tcl
 top_align_registers $block top_cts $slice_pins [top_slice_latency]

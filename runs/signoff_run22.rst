@@ -1,0 +1,91 @@
+signoff_run22: the mended RTL laid out with useful skew at global route (top fails the clock slew at TT)
+=====================================================================================================
+
+``make signoff`` from an empty build folder (build/ a link to a new folder under /var/cache) on a new machine of
+the same kind (15 cores, 47 GB), started at 14:30 at commit e0e5561 with SIGNOFF_CORES=14 and SIGNOFF_MEMORY_GB=44.
+Before the top's first stage started, the checkout took commit f9f73fb, which adds useful skew to the top's repair
+after global routing (flow/scripts/useful_skew.tcl, flow/scripts/top_grt_repair.tcl) and changes nothing that a
+slice stage reads. So the slice stages are from e0e5561 and the top's from f9f73fb. Every stage ran once.
+
+The slice
+---------
+
+The slice's stages gave the figures of signoff_run21 again on this machine: slice_route 21 minutes at 8 threads,
+setup +20.7 ps and hold +6.0 ps at sign-off, and SIGNOFF PASS at both revisions with the record check passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - 920 MHz (slice_signoff)
+     - 960 MHz (eco_slice_signoff)
+   * - setup, hold
+     - +20.7 ps (SS), +6.0 ps (FF)
+     - +11.1 ps, +5.5 ps
+   * - clock slew at TT (at most 60 ps), port skew at SS
+     - 44.0 ps, 11.3 ps
+     - the same
+   * - power, IR drop (VDD)
+     - 17.65 mW, 0.437%
+     - 18.17 mW
+   * - cell area, wire
+     - 3,223.2 um2, 153,870 um
+     - the same
+   * - verdict
+     - SIGNOFF PASS, 29 checks, record 17 of 17
+     - SIGNOFF PASS, 30 checks, record 17 of 17
+
+The top through routing
+-----------------------
+
+top_place took 8 minutes and top_cts 8. The tree stage (flow's measure, placement estimate) gave setup +9.0 ps,
+hold +40.8 ps at FF and 8,622 hold buffers, the same as the trial of signoff_run21 without dummy loads.
+
+At global route the repair's two passes left setup at -18.9 ps on one endpoint, u_dispatch.ready_q from
+m_axis_result_tready, as in signoff_run21. The new useful-skew step found that register's clock at 420.5 ps
+against a 98th percentile of 457.9 ps, and put one BUFx6f in front of its clock pin: the path went to -3.5 ps and
+the clock to 436.0 ps. A second cell was taken out again, because hold at the register's D pin would have fallen
+to 36.2 ps, under the flow's hold margin of 45 ps. After the extra timing pass the global route read setup
+-3.6 ps and hold +43.7 ps; the repair stage took 10 minutes.
+
+Detailed routing ended with 0 violations after 17,074 in its first pass (48 minutes, peak 20.9 GB); top_route took
+82 minutes. The routed top has 693,667 um of wire, 6,065.0 um2 of standard cells (43,479 logic cells, 590 of them
+SLVT) and 9,491 hold buffers. The final report (flow's extraction, with the clock trim) gives setup -1.5 ps and hold
++21.7 ps, clk's late arrivals at the top's own sinks 395.6 to 458.1 ps at SS and a skew of 114.8 ps.
+
+The repair after routing
+------------------------
+
+Sign-off's timing of the routed top read setup -1.7 ps over every level (port budgets of clk counted from flat
+timing's reference), so the repair ran. Its first round, Vt swaps alone, met every figure it judges (+5.6 ps with
+sign-off's budgets, +0.6 ps with flat timing's, hold +21.7 ps, shift hold +31.9 ps, no slew or capacitance miss)
+without routing a net, and that database is the top's 6_final. top_final took 33 minutes.
+
+Sign-off of the top at 920 MHz
+------------------------------
+
+SIGNOFF FAIL, 28 checks passed, clocks and record failed (24 minutes at 10 threads):
+
+- clocks: slew at TT 99.7 ps against 60 ps at g_slice_reset[1].reset_q, in func and shift; 4 of 6,546 clock pins
+  over. The four sinks of the net clknet_balance_98419574, u_lookup.request_credit[0] and [1],
+  u_lookup.g_place[1].write_pointer and g_slice_reset[1].reset_q, lie in the band between the lookup macros and
+  the slices from x = 145 to 222 um, and their balancing BUFx6f (SLVT since the clock trim) stands at x = 179 um,
+  42 um from the furthest of them. The tree stage sizes a balancing cell up only where the placement estimate
+  gives more than 45 ps at SS at its sinks. Not mended in this run.
+- record: wire length 693,670 um against 727,320 um recorded from release 1.0 (14,500 um allowed). The other 17
+  figures are within their tolerances. runs/signoff.csv was not written again, since the top is not signed off.
+- Passed: setup +5.6 ps at SS, hold +21.7 ps at FF, port skew of clk 30.4 ps (54.3 ps allowed), IR drop 0.431%
+  (VDD) and 0.393% (VSS), power 111.56 mW, DRC, LVS, electrical, crossings, equiv, rtl, bench (16 items),
+  gatesim (24 of 24), mutants, levels and goals.
+
+The project's checks at 920 MHz
+-------------------------------
+
+- Flat timing over every level (scripts/flat.mk): func setup +0.63 ps at SS, hold +9.39 ps at FF; shift hold
+  +9.39 ps at FF; PASS.
+- Insertion and skew over every level (scripts/clock_tree_figures.py): insertion 458.1 ps (595 ps allowed), skew
+  114.8 ps against 100 ps, FAIL. The earliest sinks are the crossing's holding register (343.4 ps early) and the
+  latest the lookup unit's place counters (458.1 ps late).
+- Scan shift through all eight chains of the routed top and four of the slice: PASS (24 minutes).
+- SLVT share: 1.36% of the top's cells (20% held), PASS. Floorplan figures: PASS.
+- Hand-off views at 920 MHz (handoff_920): built.

@@ -6,51 +6,53 @@ Malaga-DJE is the dictionary-translated join engine of a columnar analytics acce
 
 ![The routed slice](runs/dje_slice_route.png)
 
-Both pictures are of run signoff_run20 (commit 59f652d), its routed top before the repair after routing and its routed slice, drawn by flow/scripts/layout_figure.py: cells grey, hold buffers blue, clock buffers and gates red with a line from each clock driver to each clock cell and macro that it drives, macros green, and each slice outlined with its own contents. The four slices (top row, hardened once as dje_slice and placed four times) stand over the spine, which holds the lookup unit's five 256x256 macros at its centre, the dispatcher at its west end and the result merge at its east end. The long red lines over the spine are the top's clock nets, some of which reach clock gates and registers far from their driver.
+Both pictures are of run signoff_run22 (the slice's stages from commit e0e5561, the top's from f9f73fb), its routed top after the repair after routing (Vt swaps only, so the wires are those of routing) and its routed slice, drawn by flow/scripts/layout_figure.py: cells grey, hold buffers blue, clock buffers and gates red with a line from each clock driver to each clock cell and macro that it drives, macros green, and each slice outlined with its own contents. The four slices (top row, hardened once as dje_slice and placed four times) stand over the spine, which holds the lookup unit's five 256x256 macros at its centre, the dispatcher at its west end and the result merge at its east end. The long red lines over the spine are the top's clock nets, some of which reach clock gates and registers far from their driver.
 
 ## Status
 
 **Release 1.0 (commit 0535cd6, run signoff_run15) is still the latest release, and the design is not signed off.** signoff_run15 gave SIGNOFF PASS on all four configurations and `signoff run --release` passed on each (runs/signoff_run15.rst). It ships with two misses, clk skew over every level (150.5 ps against 100 ps) and flat timing at 960 MHz (-8.74 ps on one endpoint), and with the two RTL faults below. Release 1.0 rebuilds from its commit: check out 0535cd6, make build/ a link to an empty folder outside the checkout, and run `make signoff` (about 5.5 hours on 15 cores).
 
-### RTL mends after release 1.0 (commit ba5bf7b)
+### RTL mends after release 1.0 (commits ba5bf7b and f26c849)
 
-Two faults of the top's own logic are mended at their cause (runs/rtl_result_stall_crossing.rst). The slice's RTL is unchanged.
+Two faults of the top's own logic are mended at their cause (runs/rtl_result_stall_crossing.rst), and the simulation assertions are off in scan shift (runs/rtl_scan_assertions.rst). The slice's RTL is unchanged.
 
 - After any stall of m_axis_result_tready, full-rate hits left two cycles late for as long as the stream lasted, because results held in the merge's output FIFO were never worked off. s_axis_probe_tready now also needs, in the cycle before, m_axis_result_tready high, an empty output FIFO, the queues free to send, and at most one lane in each slice queue (two in the hold's last cycle). A hit of a beat accepted at edge A is transferred at edge A + 7 + j - 1 (within 10 cycles) whenever m_axis_result_tready is high at every edge from A through the transfer (*Malaga-DJE interface*, "Dispatcher admission"). With m_axis_result_tready held high none of the new conditions closes tready, so the workload figures are unchanged.
 - hresetn in the hclk cycle after a CONTROL write's launch could tear the write in the clk domain, because it cleared the crossing's data while clk could still see the request. The data registers are now out of hresetn. Simulation assertions check each side's crossing data while the other side sees its request or acknowledge.
+- A scan shift in the RTL simulation stopped on the crossing's assertion holding_stable, because every clock gate opens in the shift and the assertions did not allow for it. Since f26c849 holding_stable is off while scan_en is high and at the first hclk edge after it, and the checks of seven modules stop at scan_en and start again after the next reset. The assertions are not synthesized, so the netlist is that of ba5bf7b. The bench's run test=scan_shift (at 100 MHz, and at the functional rates with +scan_at_speed) fails on the RTL before the mend and passes on f26c849; scripts/bench_more.sh runs it in CI, since sign-off's bench takes twelve runs and design.json holds twelve.
 
 The bench times every hit (and every miss of the sparse-miss phase) whose result stream stayed ready from acceptance to transfer, runs stalls of 1 to 30 edges in one-slice and spread streams (test=backpressure), holds the results of a full-rate stream (test=admission), rebuilds each slice queue from the ports to hold s_axis_probe_tready to the queue bound after every hit stream of test=admission and test=backpressure, and applies hresetn at every hclk edge from 1 to 12 after a CONTROL write, at four phases of clk against hclk (test=reset_hclk). On the RTL before the mends these runs fail; on the RTL of ba5bf7b all twelve runs of the bench pass, with 4.0 spread hits a cycle, 1.0 misses a cycle and a largest hit latency of 10 cycles. The interface and the specification now also give the miss latency by the number of lookups, the crossing's timing, the resets' effect on STATUS and CONTROL, and the 12 miss entries of the delivered slice.
 
-### signoff_run20: the mended RTL laid out again (the top not signed off)
+### signoff_run22: the mended RTL laid out again (the top fails the clock slew at TT)
 
-signoff_run20 (runs/signoff_run20.rst) is `make signoff` from an empty build folder on a new machine of the same kind, started at 59f652d and resumed at 8cdc9db from the top's final stage. Nothing of the top in it is signed off:
+signoff_run22 (runs/signoff_run22.rst) is `make signoff` from an empty build folder on a new machine of the same kind, every stage once: the slice's stages at commit e0e5561, the top's at f9f73fb (which adds useful skew at global route and changes nothing that the slice reads).
 
-- The slice gave SIGNOFF PASS at 920 MHz (setup +24.5 ps, hold +5.9 ps, clock slew at TT 44.1 ps with the gate sizing of 4283093) and at 960 MHz (+10.2 ps, +5.5 ps, 13 cells resized), and both passed sign-off's record check against runs/signoff.csv.
-- The top routed with no global routing overflow and 0 router violations (93 minutes). Sign-off's timing of the routed top read setup -10.4 ps on seven enables of the merge FIFO's slot gates, from u_slice0's res_valid. The repair after routing first stopped on a missing input, because it calls the 960 MHz round, which needs flat timing's view corrections since 9b8f63f; commit 8cdc9db gives it them. The round's Vt swaps then met setup (+10.8 ps), but its incremental routing of the changed nets did not converge in four runs (8 new markers, then 3, then 70 router violations, then a reroute of the region), and the run was stopped.
-- Sign-off of the routed top before its repair, run by hand, failed slack (-10.4 ps), clocks (60.7 ps of clock slew at TT against 60 ps on ten flops of a dispatcher slot gate with one size step for every six flops) and the record check, on the moved setup slack and wire length (699,590 um against 727,320 um). DRC, LVS, IR, electrical (hclk's tree holds), crossings, equiv, bench, gatesim, mutants and levels passed. The top now takes one size step for every four flops (54b1c92, runs/top_gate_size.rst), which lowers the largest clock pin slew on the tree stage's estimate from 90.8 to 69.3 ps; it has not been routed.
-- On that sign-off output, skew over every level is 118.4 ps (insertion 445.7 ps), the lowest of any routed top, and flat timing at 920 MHz misses by 6.82 ps on the same slot gate enables. runs/clock_trees_sixth.rst, on copies of this top, finds the late groups behind four long upper clock nets with slow far-end edges.
-- The 960 MHz round of the top, its sign-off, the scan shift and the hand-off views were not reached.
+- The slice gave SIGNOFF PASS at 920 MHz (setup +20.7 ps, hold +6.0 ps, clock slew at TT 44.0 ps) and at 960 MHz (+11.1 ps, +5.5 ps), and both passed sign-off's record check against runs/signoff.csv.
+- The top: at global route one endpoint stayed at -18.9 ps after the repair, u_dispatch.ready_q from m_axis_result_tready (east port, 45% input budget, dispatcher at the west end). The useful-skew step (flow/scripts/useful_skew.tcl) put one BUFx6f in front of the register's clock pin (-3.5 ps; a second was taken out for hold). Detailed routing ended with 0 violations (top_route 82 minutes); sign-off's timing then read -1.7 ps over every level, and the repair after routing met it by Vt swaps alone, with no net routed.
+- Sign-off of the top at 920 MHz: **SIGNOFF FAIL** on clocks and record, 28 checks passed. Setup +5.6 ps, hold +21.7 ps, IR 0.431%, power 111.56 mW; DRC, LVS, electrical, crossings, equiv, rtl, bench, gatesim (24 of 24) and mutants pass. clocks: 99.7 ps of clock slew at TT against 60 ps on the four registers of one balancing cell's net (g_slice_reset[1].reset_q, u_lookup.request_credit[0] and [1], u_lookup.g_place[1].write_pointer), which spread over 77 um of the band above the lookup macros with 29 fF of routed wire; a larger driver reads 86.5 ps at best, so the net needs splitting. record: wire length 693,670 um against 727,320 um recorded from release 1.0.
+- The project's checks at 920 MHz: flat timing passes (setup +0.63 ps at SS, hold +9.39 ps at FF), the scan shift passes through every chain, SLVT share 1.36%; insertion 458.1 ps (met) and skew 114.8 ps over every level (not met).
+- 960 MHz: RESULT_960
 
 ### Earlier runs
 
+signoff_run21 (runs/signoff_run21.rst, a6d5cab) signed off the slice at both revisions and was cut off by a machine shutdown in the top's detailed routing; its first invocation stopped on a dummy load of the top's tree that detailed placement could not place (DPL-0036, mended in d302893). signoff_run20 (runs/signoff_run20.rst, 59f652d and 8cdc9db) signed off the slice at both revisions; its top failed setup (-10.4 ps) and the clock slew at TT (60.7 ps) at sign-off, and its repair's incremental routing did not converge.
 signoff_run18 (runs/signoff_run18.rst, commit 1ffa5ec) was the first whole run with both levels' new clock trees (clock gates at the leaves, runs/clock_trees_fourth.rst and runs/clock_trees_fifth.rst). It passed flat timing at both revisions (+22.08 ps at 920 MHz, +10.99 ps at 960 MHz), and failed sign-off's record check at all four configurations, because the new trees moved power, timed endpoints and the top's area, and the top's clocks and electrical checks on hclk, which had no tree (fixed in 8006fc5). Its figures were recorded into runs/signoff.csv by hand with `--record`. Its skew over every level was 173.7 ps, from the top's late tail: the router held to M6 and M7 only the clock nets that drive buffers, while the nets to registers, gates and macro pins went 88% on M2 and M3. signoff_run16 and signoff_run17 (runs/) are the runs between release 1.0 and it. signoff_run19 (runs/signoff_run19.rst, ba5bf7b) laid out the mended RTL first: its slice failed the clock slew at TT by 1.3 ps, and its top stopped in global routing (GRT-0116 on M6 and M7, mended in 7a1126d).
 
 | item | state |
 |---|---|
 | specification, interface, design review | written (doc/), review rows R1 to R12, S1 to S4, P1 and P2, with a table of cells by unit at each level (scripts/unit_cells.py) |
 | protocol models (Murphi) | pass, and fail on each review fault put back (`make model`) |
-| RTL, reference model, testbench | complete, RTL freeze at ba5bf7b; the bench's twelve runs pass on it under sign-off's bench check at both levels, with all three figures met (the landing checks of cb271a0) |
+| RTL, reference model, testbench | complete, RTL freeze at f26c849 (synthesized logic of ba5bf7b); the bench's twelve runs pass on it under sign-off's bench check at both levels, with all three figures met (signoff_run22), and test=scan_shift passes in CI (scripts/bench_more.sh) |
 | coverage | 100% of lines and branches at both levels, in CI |
 | mutants | top 29 of 30 over all modules and 20 of 20 in control logic on ba5bf7b (landing checks); slice 29 of 30 and 20 of 20 in signoff_run15; the survivors are proved to change no port (tests/formal, passed again on ba5bf7b; runs/tests_mutants.rst), and sign-off still lists them. The hand-made mutants of the new admission are killed by the bench or proved to change no port (Open items) |
 | gate-level simulation | 24 of 24 at both levels and both revisions (sign-off, signoff_run15) |
-| scan | four chains in the slice and eight at the top; the shift simulation passes through every chain of both routed levels and of both 960 MHz levels of signoff_run15 |
+| scan | four chains in the slice and eight at the top; the shift simulation passes through every chain of both routed levels and of both 960 MHz levels of signoff_run15, and of both routed levels of signoff_run22 |
 | slice | SIGNOFF PASS at 920 MHz and at 960 MHz (signoff_run15); `signoff run --release` passes at both |
 | top floorplan | 446.7 x 235.2 um (1.90:1); clk pin in the channel east of value bank 1 |
-| top clock tree | BUFx16f trunk with a driver on every leg and at each slice pin; the register tree balanced to the slices' mean latency; early groups delayed by BUFx6f cells; a trim on the routed extraction gives the latest groups SLVT drivers (runs/clock_trees_third.rst). Since 4352edf the clock gates drive their flops directly at both levels (runs/clock_trees_fourth.rst); in signoff_run18 the top's own sinks 408.6 to 525.7 ps and the slices' 419.0 to 453.6 ps late, skew 173.7 ps; hclk's tree is built again since 8006fc5. In signoff_run20 (before the repair after routing) the top's own sinks 379.7 to 445.7 ps and the slices' 405.7 to 439.1 ps late, skew 118.4 ps; since 54b1c92 the top's gates take one size step for every four flops (not yet routed) |
-| top routing, GDS, sign-off | 0 overflow, 0 router violations, GDS; the repair after routing is decided on sign-off's timing (not needed in signoff_run15); SIGNOFF PASS (30 checks) in signoff_run15; `signoff run --release` passes |
+| top clock tree | BUFx16f trunk with a driver on every leg and at each slice pin; the register tree balanced to the slices' mean latency; early groups delayed by BUFx6f cells; a trim on the routed extraction gives the latest groups SLVT drivers (runs/clock_trees_third.rst). Since 4352edf the clock gates drive their flops directly at both levels (runs/clock_trees_fourth.rst); in signoff_run18 the top's own sinks 408.6 to 525.7 ps and the slices' 419.0 to 453.6 ps late, skew 173.7 ps; hclk's tree is built again since 8006fc5. In signoff_run20 (before the repair after routing) the top's own sinks 379.7 to 445.7 ps and the slices' 405.7 to 439.1 ps late, skew 118.4 ps. Since 54b1c92 the top's gates take one size step for every four flops, and since d302893 the tree has no dummy loads; in signoff_run22 the top's own sinks 395.6 to 458.1 ps late at SS, skew over every level 114.8 ps |
+| top routing, GDS, sign-off | 0 overflow, 0 router violations, GDS; useful skew at registers that the repair at global route leaves failing (since f9f73fb, one cell at u_dispatch.ready_q in signoff_run22); the repair after routing is decided on sign-off's timing (Vt swaps alone in signoff_run22); SIGNOFF PASS (30 checks) in signoff_run15, `signoff run --release` passes; signoff_run22 (mended RTL): SIGNOFF FAIL on clocks (99.7 ps of clock slew at TT on one balancing cell's net of four registers) and record (wire length) |
 | power grid | the grid of runs/top_ir_grid.rst (M7 and M9 pairs over each slice, M8 between the pin rows): IR 0.518% (VDD) and 0.316% (VSS) at sign-off (signoff_run15) |
 | flat timing, insertion and skew over every level | 920 MHz: flat setup +6.99 ps, hold +7.35 ps (pass); 960 MHz: flat setup -8.74 ps (1 endpoint), hold +7.35 ps; insertion 575.3 ps (met), skew 150.5 ps (not met); the views and flat timing are compared at every slice pin group in each run's flat_timing log |
-| make signoff | signoff_run15: from an empty build folder at 0535cd6, every stage of both revisions, 323 minutes, no resumption. signoff_run18 at 1ffa5ec, from an empty build folder: every stage ran; flat timing passed at both revisions; SIGNOFF FAIL on record at all four configurations (figures moved by the new trees) and on hclk's missing tree at the top ; signoff_run19 at ba5bf7b (top again at 7a1126d): stopped before the top's sign-off, slice FAIL on clock slew at TT; signoff_run20 at 59f652d and 8cdc9db: slice SIGNOFF PASS at both revisions, stopped in the top's repair after routing |
+| make signoff | signoff_run15: from an empty build folder at 0535cd6, every stage of both revisions, 323 minutes, no resumption. signoff_run18 at 1ffa5ec, from an empty build folder: every stage ran; flat timing passed at both revisions; SIGNOFF FAIL on record at all four configurations (figures moved by the new trees) and on hclk's missing tree at the top ; signoff_run19 at ba5bf7b (top again at 7a1126d): stopped before the top's sign-off, slice FAIL on clock slew at TT; signoff_run20 at 59f652d and 8cdc9db: slice SIGNOFF PASS at both revisions, stopped in the top's repair after routing; signoff_run21 at a6d5cab: slice SIGNOFF PASS at both revisions, cut off by a machine shutdown; signoff_run22 at e0e5561 and f9f73fb, from an empty build folder, every stage once: slice SIGNOFF PASS at both revisions, top SIGNOFF FAIL (clocks, record) |
 | release 1.0 | commit 0535cd6, from signoff_run15: SIGNOFF PASS and `signoff run --release` passes on all four configurations; misses: skew over every level, flat timing at 960 MHz |
 | after release 1.0 | signoff_run16 at a6b169e (resumed in signoff_run15's build folder): SIGNOFF PASS on all four configurations; flat timing at 960 MHz -1.33 ps (1 endpoint), skew 171.2 ps. signoff_run17 at a77a8ca from an empty build folder on a new machine: both slice configurations SIGNOFF PASS as in signoff_run15, stopped in the top's routing. The fourth clock attempt (clock_trees_fourth): slice in the flow, top experiment at skew 154.0 ps |
 | hand-off views | `make handoff-920` and `make handoff-960` built in signoff_run15 |
