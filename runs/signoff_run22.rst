@@ -10,8 +10,10 @@ slice stage reads. So the slice stages are from e0e5561 and the top's from f9f73
 The slice
 ---------
 
-The slice's stages gave the figures of signoff_run21 again on this machine: slice_route 21 minutes at 8 threads,
-setup +20.7 ps and hold +6.0 ps at sign-off, and SIGNOFF PASS at both revisions with the record check passing.
+slice_route took 21 minutes at 8 threads. The final report (flow's measure) gave setup +20.7 ps and hold +4.6 ps
+with 0 router violations, as in signoff_run21 on another machine, so the slice's repair after routing did not
+run, and the 960 MHz sign-off figures equal signoff_run21's. Both revisions gave SIGNOFF PASS with the record check
+passing.
 
 .. list-table::
    :header-rows: 1

@@ -97,9 +97,10 @@ The ECO (eco/, eco/README.md) works on a copy of each level's routed 920 MHz dat
 
 ## Open items
 
-- Skew over every level: 118.4 ps against 100 ps on signoff_run20's routed top before its repair (insertion 445.7 ps, met), 173.7 ps in signoff_run18 and 150.5 ps in release 1.0 (signoff_run15). Six attempts are recorded (top_eco_trial, clock_trees_second to clock_trees_sixth). On signoff_run20's top (runs/clock_trees_sixth.rst) the leaf nets are short and add under a picosecond; the late groups hang on four upper BUFx12 nets of 160 to 232 um whose far-end edges reach 90 to 158 ps routed against 72 to 87 ps on the tree's estimate, partly on M4 and M5 below the clock layers, and the earliest sinks are the dispatcher's slot gates of slice 2 (327.3 ps early). Taking the late groups' balancing cells off at global route reached 97.0 ps there but is projected to leave 122.7 ps routed. Not met. Next: split or repeat the upper nets whose far-end edge is slow at the tree stage, and let the trim after routing slow the earliest groups. Pending row clock_insertion_skew.
-- The mended RTL (ba5bf7b) has no signed-off top. In signoff_run20 the top's repair after routing met setup by Vt swaps but its incremental routing did not converge, and the top failed the clock slew at TT. The next step is one whole `make signoff` at the current commit, which builds the top again from synthesis with the new gate sizing (54b1c92); the repair's routing failure is not understood, and the top's first sign-off timing will show whether it is needed again. Sign-off's record check may then fail on moved figures, and runs/signoff.csv be written again with `--record`. Release 1.1 waits for that run.
-- The slice rebuilt on a new machine routed differently from signoff_run18, so a slice build does not repeat across machines of one kind. With one gate size step for every four flops it passed the clock slew at TT at 44.1 ps in signoff_run20 (61.3 ps in signoff_run19 with six).
+- The top of the mended RTL is not signed off. In signoff_run22 it failed sign-off's clock slew at TT (99.7 ps against 60 ps) on the four registers of one balancing cell's net spread over 77 um, and the record check on its wire length (693,670 um against release 1.0's 727,320 um). Since 738ed53 the top's tree stage splits every leaf buffer whose registers spread over 40 um (runs/top_leaf_split.rst: on a copy of signoff_run22's placed top, 5 copies at 2 buffers, setup and hold unchanged); it has not been routed. The next step is `make signoff` at the current commit, which reruns the top from its tree stage; runs/signoff.csv is then written again with `--record` from a top that passes every other check. Release 1.1 waits for that run.
+- Skew over every level: 114.8 ps against 100 ps in signoff_run22 (insertion 458.1 ps, met), 118.4 ps in signoff_run20, 173.7 ps in signoff_run18 and 150.5 ps in release 1.0 (signoff_run15). Six attempts are recorded (top_eco_trial, clock_trees_second to clock_trees_sixth). On signoff_run20's top (runs/clock_trees_sixth.rst) the leaf nets are short and add under a picosecond; the late groups hang on four upper BUFx12 nets of 160 to 232 um whose far-end edges reach 90 to 158 ps routed against 72 to 87 ps on the tree's estimate, partly on M4 and M5 below the clock layers. In signoff_run22 the earliest sinks are the crossing's holding register (343.4 ps early) and the latest the lookup unit's place counters (458.1 ps late), and sign-off's TT session reads up to 209 ps of edge at the inputs of the tree's own buffers (clknet_3_1_0_clk). Not met. Next: split or repeat the upper nets whose far-end edge is slow at the tree stage, and let the trim after routing slow the earliest groups. Pending row clock_insertion_skew.
+- Useful skew (flow/scripts/useful_skew.tcl, since f9f73fb) delays only a register whose clock is before the tree's 98th percentile, so it cannot widen skew beyond that percentile, but it moves that register's own arrival (u_dispatch.ready_q from 420.5 to 436.0 ps at global route in signoff_run22). The step's limits (hold room, launch slack, ceiling) are checked on the global route's estimate, not on the routed extraction.
+- The slice rebuilt on a new machine routed differently from signoff_run18, and signoff_run20 (59f652d) differs from signoff_run21 and signoff_run22 (setup +24.5 ps against +20.7 ps at sign-off), so a slice build is not shown to repeat across machines of one kind. signoff_run21 and signoff_run22, on two machines from the same slice inputs, gave the same 960 MHz sign-off figures (setup +11.1 ps, hold +5.5 ps, 18.17 mW, 153,870 um of wire) and the same final report (setup +20.7 ps); their databases were not compared. With one gate size step for every four flops the slice passed the clock slew at TT at 44.1 ps in signoff_run20 and 44.0 ps in signoff_run22 (61.3 ps in signoff_run19 with six).
 - The hand-made mutants of the new admission are settled (runs/rtl_result_stall_crossing.rst). Dropping issue_allow changes no port, as the formal jobs cdc_first_cycle and merge_issue_allow prove under the assumption that result beats reach the merge only as its issue history allows, which result_landing proves on the top; these jobs run by tests/formal/run.sh, not in CI. Dropping the queue bound, which outside a hold is one lane more conservative than a new beat's latency needs, is killed by test=admission, whose queue check rebuilds each slice queue from the ports and finds s_axis_probe_tready high with two lanes still queued after a one-cycle stop of the queues. With the assertions compiled out, the bench cannot tell the old crossing's lost write from a lawful loss; the assertion send_stable catches it.
 - The new trees cost power: each slice 17.79 mW against 15.54 mW, the top 112.4 mW against 101.0 mW (signoff_run18), because the clock buffers above the gates, 753 of them BUFx2 balancing cells in each slice, now toggle every cycle. No limit binds power, but fewer balancing cells (one shared by the gates of a leaf where they are all early) would cut most of it; not tried.
 - Flat timing across the hierarchy at 960 MHz: -8.74 ps on 1 endpoint in release 1.0 (signoff_run15), -1.33 ps in signoff_run16 on s_axis_dict_tdata[71], whose budget the round counted from the top's latest register. The round now counts the budgets of clk from flat timing's reference arrival (commit 37a826a); in signoff_run18 it took offsets of -2.5 ps (max) and -3.3 ps (min) from it, and flat timing at 960 MHz passed there (setup +10.99 ps, hold +7.34 ps), as at 920 MHz (+22.08 ps, +7.34 ps). So the pending row flat_timing is closed; release 1.0 still ships with its -8.74 ps, and the pass has not yet come from a run that gives SIGNOFF PASS.
