@@ -91,3 +91,22 @@ The project's checks at 920 MHz
 - Scan shift through all eight chains of the routed top and four of the slice: PASS (24 minutes).
 - SLVT share: 1.36% of the top's cells (20% held), PASS. Floorplan figures: PASS.
 - Hand-off views at 920 MHz (handoff_920): built.
+
+The 960 MHz revision
+--------------------
+
+- Slice: the round swapped 63 cells to SLVT (0.34% of 18,771) and routed nothing; eco_slice_signoff gave SIGNOFF
+  PASS (setup +11.1 ps, hold +5.5 ps), record 17 of 17.
+- Top: the round on a copy of the routed 920 MHz top read setup -26.4 ps (9 endpoints) at the ECO period with
+  sign-off's budgets. Vt swaps took it to +14.5 ps; with flat timing's budgets two repeaters (BUFx12f, SLVT) went
+  on the long wires of the path into u_dispatch.ready_q, and the round ended at +24.3 ps, hold +21.7 ps, shift hold
+  +31.9 ps. 6 cells touched (4 swapped, 2 added, 0.01% of 43,488). Its incremental routing of 9 nets ended with 0
+  router violations in each of four runs; the round's check found 8, 1 and 1 new markers after the first three and
+  none after the fourth. eco_top took 92 minutes.
+- Sign-off of the 960 MHz top (eco_top_signoff): 6 nets of the repeaters' region, net11970, net12072, _20395_,
+  _20400_, net29530 and one more, are open at their M1 pins and shorted to each other (routing opens and
+  Min_Area on M1, lvs shorts and opens, and partial parasitics at SS and TT). Setup misses by 13.9 ps at
+  u_dispatch.ready_q from m_axis_result_tready, on those nets. The clock slew at TT is 98.0 ps on the same four
+  registers as at 920 MHz. Frozen, equiv, rtl, bench, gatesim, IR, electrical and crossings pass. The round's
+  own check compares router markers between the nets that it routed, and did not see these opens and shorts.
+- eco_touched (both levels within 4%) and eco_slvt_share (top 1.37%) pass.
