@@ -51,12 +51,12 @@ signoff_run18 (runs/signoff_run18.rst, commit 1ffa5ec) was the first whole run w
 | top clock tree | BUFx16f trunk with a driver on every leg and at each slice pin; the register tree balanced to the slices' mean latency; early groups delayed by BUFx6f cells; a trim on the routed extraction gives the latest groups SLVT drivers (runs/clock_trees_third.rst). Since 4352edf the clock gates drive their flops directly at both levels (runs/clock_trees_fourth.rst); in signoff_run18 the top's own sinks 408.6 to 525.7 ps and the slices' 419.0 to 453.6 ps late, skew 173.7 ps; hclk's tree is built again since 8006fc5. In signoff_run20 (before the repair after routing) the top's own sinks 379.7 to 445.7 ps and the slices' 405.7 to 439.1 ps late, skew 118.4 ps. Since 54b1c92 the top's gates take one size step for every four flops, and since d302893 the tree has no dummy loads; in signoff_run22 the top's own sinks 395.6 to 458.1 ps late at SS, skew over every level 114.8 ps |
 | top routing, GDS, sign-off | 0 overflow, 0 router violations, GDS; useful skew at registers that the repair at global route leaves failing (since f9f73fb, one cell at u_dispatch.ready_q in signoff_run22); the repair after routing is decided on sign-off's timing (Vt swaps alone in signoff_run22); SIGNOFF PASS (30 checks) in signoff_run15, `signoff run --release` passes; signoff_run22 (mended RTL): SIGNOFF FAIL on clocks (99.7 ps of clock slew at TT on one balancing cell's net of four registers) and record (wire length) |
 | power grid | the grid of runs/top_ir_grid.rst (M7 and M9 pairs over each slice, M8 between the pin rows): IR 0.518% (VDD) and 0.316% (VSS) at sign-off (signoff_run15) |
-| flat timing, insertion and skew over every level | 920 MHz: flat setup +6.99 ps, hold +7.35 ps (pass); 960 MHz: flat setup -8.74 ps (1 endpoint), hold +7.35 ps; insertion 575.3 ps (met), skew 150.5 ps (not met); the views and flat timing are compared at every slice pin group in each run's flat_timing log |
+| flat timing, insertion and skew over every level | 920 MHz: flat setup +6.99 ps, hold +7.35 ps (pass); 960 MHz: flat setup -8.74 ps (1 endpoint), hold +7.35 ps; insertion 575.3 ps (met), skew 150.5 ps (not met) (signoff_run15); signoff_run22 at 920 MHz: flat setup +0.63 ps, hold +9.39 ps (pass), insertion 458.1 ps (met), skew 114.8 ps (not met); the views and flat timing are compared at every slice pin group in each run's flat_timing log |
 | make signoff | signoff_run15: from an empty build folder at 0535cd6, every stage of both revisions, 323 minutes, no resumption. signoff_run18 at 1ffa5ec, from an empty build folder: every stage ran; flat timing passed at both revisions; SIGNOFF FAIL on record at all four configurations (figures moved by the new trees) and on hclk's missing tree at the top ; signoff_run19 at ba5bf7b (top again at 7a1126d): stopped before the top's sign-off, slice FAIL on clock slew at TT; signoff_run20 at 59f652d and 8cdc9db: slice SIGNOFF PASS at both revisions, stopped in the top's repair after routing; signoff_run21 at a6d5cab: slice SIGNOFF PASS at both revisions, cut off by a machine shutdown; signoff_run22 at e0e5561 and f9f73fb, from an empty build folder, every stage once: slice SIGNOFF PASS at both revisions, top SIGNOFF FAIL (clocks, record) |
 | release 1.0 | commit 0535cd6, from signoff_run15: SIGNOFF PASS and `signoff run --release` passes on all four configurations; misses: skew over every level, flat timing at 960 MHz |
 | after release 1.0 | signoff_run16 at a6b169e (resumed in signoff_run15's build folder): SIGNOFF PASS on all four configurations; flat timing at 960 MHz -1.33 ps (1 endpoint), skew 171.2 ps. signoff_run17 at a77a8ca from an empty build folder on a new machine: both slice configurations SIGNOFF PASS as in signoff_run15, stopped in the top's routing. The fourth clock attempt (clock_trees_fourth): slice in the flow, top experiment at skew 154.0 ps |
-| hand-off views | `make handoff-920` and `make handoff-960` built in signoff_run15 |
-| 960 MHz ECO | slice: SIGNOFF PASS; top: SIGNOFF PASS (31 checks) (signoff_run15), `signoff run --release` passes at both; flat timing flat setup -8.74 ps (1 endpoint), hold +7.35 ps |
+| hand-off views | `make handoff-920` and `make handoff-960` built in signoff_run15; signoff_run22 built the 920 MHz views from a top that is not signed off |
+| 960 MHz ECO | slice: SIGNOFF PASS; top: SIGNOFF PASS (31 checks) (signoff_run15), `signoff run --release` passes at both; flat timing flat setup -8.74 ps (1 endpoint), hold +7.35 ps. signoff_run22: slice SIGNOFF PASS (63 swaps); top SIGNOFF FAIL (6 nets of the round's repeaters open and shorted on M1, setup -13.9 ps on them, clock slew at TT 98.0 ps) |
 
 ## RTL freeze
 
