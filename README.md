@@ -98,6 +98,7 @@ The ECO (eco/, eco/README.md) works on a copy of each level's routed 920 MHz dat
 ## Open items
 
 - The top of the mended RTL is not signed off. In signoff_run22 it failed sign-off's clock slew at TT (99.7 ps against 60 ps) on the four registers of one balancing cell's net spread over 77 um, and the record check on its wire length (693,670 um against release 1.0's 727,320 um). Since 738ed53 the top's tree stage splits every leaf buffer whose registers spread over 40 um (runs/top_leaf_split.rst: on a copy of signoff_run22's placed top, 5 copies at 2 buffers, setup and hold unchanged); it has not been routed. The next step is `make signoff` at the current commit, which reruns the top from its tree stage; runs/signoff.csv is then written again with `--record` from a top that passes every other check. Release 1.1 waits for that run.
+- The top's 960 MHz round of signoff_run22 left 6 nets open and shorted at their M1 pins where it had put two repeaters, although its incremental routing ended with 0 router violations and its own check (router markers between the nets that it routed, compared with the start) passed. Sign-off's routing and LVS checks found them. The cause is not yet read from the layout; the round's check does not look for opens or shorts, and should.
 - Skew over every level: 114.8 ps against 100 ps in signoff_run22 (insertion 458.1 ps, met), 118.4 ps in signoff_run20, 173.7 ps in signoff_run18 and 150.5 ps in release 1.0 (signoff_run15). Six attempts are recorded (top_eco_trial, clock_trees_second to clock_trees_sixth). On signoff_run20's top (runs/clock_trees_sixth.rst) the leaf nets are short and add under a picosecond; the late groups hang on four upper BUFx12 nets of 160 to 232 um whose far-end edges reach 90 to 158 ps routed against 72 to 87 ps on the tree's estimate, partly on M4 and M5 below the clock layers. In signoff_run22 the earliest sinks are the crossing's holding register (343.4 ps early) and the latest the lookup unit's place counters (458.1 ps late), and sign-off's TT session reads up to 209 ps of edge at the inputs of the tree's own buffers (clknet_3_1_0_clk). Not met. Next: split or repeat the upper nets whose far-end edge is slow at the tree stage, and let the trim after routing slow the earliest groups. Pending row clock_insertion_skew.
 - Useful skew (flow/scripts/useful_skew.tcl, since f9f73fb) delays only a register whose clock is before the tree's 98th percentile, so it cannot widen skew beyond that percentile, but it moves that register's own arrival (u_dispatch.ready_q from 420.5 to 436.0 ps at global route in signoff_run22). The step's limits (hold room, launch slack, ceiling) are checked on the global route's estimate, not on the routed extraction.
 - The slice rebuilt on a new machine routed differently from signoff_run18, and signoff_run20 (59f652d) differs from signoff_run21 and signoff_run22 (setup +24.5 ps against +20.7 ps at sign-off), so a slice build is not shown to repeat across machines of one kind. signoff_run21 and signoff_run22, on two machines from the same slice inputs, gave the same 960 MHz sign-off figures (setup +11.1 ps, hold +5.5 ps, 18.17 mW, 153,870 um of wire) and the same final report (setup +20.7 ps); their databases were not compared. With one gate size step for every four flops the slice passed the clock slew at TT at 44.1 ps in signoff_run20 and 44.0 ps in signoff_run22 (61.3 ps in signoff_run19 with six).
