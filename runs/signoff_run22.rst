@@ -103,7 +103,8 @@ The 960 MHz revision
   +31.9 ps. 6 cells touched (4 swapped, 2 added, 0.01% of 43,488). Its incremental routing of 9 nets ended with 0
   router violations in each of four runs; the round's check found 8, 1 and 1 new markers after the first three and
   none after the fourth. eco_top took 92 minutes.
-- Sign-off of the 960 MHz top (eco_top_signoff): 6 nets of the repeaters' region, net11970, net12072, _20395_,
+- Sign-off of the 960 MHz top (eco_top_signoff): SIGNOFF FAIL, 25 checks passed; routing, lvs, parasitics, slack,
+  clocks and record failed. 6 nets of the repeaters' region, net11970, net12072, _20395_,
   _20400_, net29530 and one more, are open at their M1 pins and shorted to each other (routing opens and
   Min_Area on M1, lvs shorts and opens, and partial parasitics at SS and TT). Setup misses by 13.9 ps at
   u_dispatch.ready_q from m_axis_result_tready, on those nets. The clock slew at TT is 98.0 ps on the same four
