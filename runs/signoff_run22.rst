@@ -111,3 +111,7 @@ The 960 MHz revision
   registers as at 920 MHz. Frozen, equiv, rtl, bench, gatesim, IR, electrical and crossings pass. The round's
   own check compares router markers between the nets that it routed, and did not see these opens and shorts.
 - eco_touched (both levels within 4%) and eco_slvt_share (top 1.37%) pass.
+- Flat timing at 960 MHz (eco_flat_timing): func setup -18.55 ps at SS on 1 endpoint, hold +9.39 ps at FF, FAIL;
+  skew over every level 114.8 ps (eco_clock_tree, FAIL). The scan shift through every chain of both 960 MHz levels
+  passes (eco_scan_shift, 34 minutes).
+- handoff_960 was running when this record was written and its result is not recorded here.

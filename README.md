@@ -30,7 +30,7 @@ signoff_run22 (runs/signoff_run22.rst) is `make signoff` from an empty build fol
 - The top: at global route one endpoint stayed at -18.9 ps after the repair, u_dispatch.ready_q from m_axis_result_tready (east port, 45% input budget, dispatcher at the west end). The useful-skew step (flow/scripts/useful_skew.tcl) put one BUFx6f in front of the register's clock pin (-3.5 ps; a second was taken out for hold). Detailed routing ended with 0 violations (top_route 82 minutes); sign-off's timing then read -1.7 ps over every level, and the repair after routing met it by Vt swaps alone, with no net routed.
 - Sign-off of the top at 920 MHz: **SIGNOFF FAIL** on clocks and record, 28 checks passed. Setup +5.6 ps, hold +21.7 ps, IR 0.431%, power 111.56 mW; DRC, LVS, electrical, crossings, equiv, rtl, bench, gatesim (24 of 24) and mutants pass. clocks: 99.7 ps of clock slew at TT against 60 ps on the four registers of one balancing cell's net (g_slice_reset[1].reset_q, u_lookup.request_credit[0] and [1], u_lookup.g_place[1].write_pointer), which spread over 77 um of the band above the lookup macros with 29 fF of routed wire; a larger driver reads 86.5 ps at best, so the net needs splitting. record: wire length 693,670 um against 727,320 um recorded from release 1.0.
 - The project's checks at 920 MHz: flat timing passes (setup +0.63 ps at SS, hold +9.39 ps at FF), the scan shift passes through every chain, SLVT share 1.36%; insertion 458.1 ps (met) and skew 114.8 ps over every level (not met).
-- 960 MHz: the slice's round swapped 63 cells and gave SIGNOFF PASS (+11.1 ps, +5.5 ps). The top's round on the routed 920 MHz top took its own timing from -26.4 to +24.3 ps with 4 Vt swaps and 2 repeaters on the ready_q path (6 cells touched, 0.01%), and its incremental routing passed its own check in the fourth run. Sign-off of the 960 MHz top is SIGNOFF FAIL (25 checks passed; routing, lvs, parasitics, slack, clocks and record failed): 6 nets of the repeated wires are open and shorted on M1 (routing, lvs and parasitics), setup misses by 13.9 ps at u_dispatch.ready_q on those nets, and the clock slew at TT is 98.0 ps on the same four registers. Frozen, equiv, bench, gatesim, IR and the touched count (eco/touched_count.py) pass. The top's 960 MHz revision is not signed off.
+- 960 MHz: the slice's round swapped 63 cells and gave SIGNOFF PASS (+11.1 ps, +5.5 ps). The top's round on the routed 920 MHz top took its own timing from -26.4 to +24.3 ps with 4 Vt swaps and 2 repeaters on the ready_q path (6 cells touched, 0.01%), and its incremental routing passed its own check in the fourth run. Sign-off of the 960 MHz top is SIGNOFF FAIL (25 checks passed; routing, lvs, parasitics, slack, clocks and record failed): 6 nets of the repeated wires are open and shorted on M1 (routing, lvs and parasitics), setup misses by 13.9 ps at u_dispatch.ready_q on those nets, and the clock slew at TT is 98.0 ps on the same four registers. Frozen, equiv, bench, gatesim, IR and the touched count (eco/touched_count.py) pass. Flat timing at 960 MHz misses by 18.55 ps on 1 endpoint; the scan shift passes through every chain of both 960 MHz levels. The top's 960 MHz revision is not signed off.
 
 ### Earlier runs
 
