@@ -10,8 +10,12 @@ puts "eco: malaga_dje at $::env(DJE_CLK_PERIOD) ps, setup margin $setup_margin p
 # With DJE_ECO_SWAPS_ONLY at 1 the round only swaps Vt twins, which keep every wire, so it routes nothing and its
 # timing is sign-off's parasitics throughout. It then fails unless setup, hold, slew and capacitance are met at 0.
 set swaps_only [expr {[info exists ::env(DJE_ECO_SWAPS_ONLY)] && $::env(DJE_ECO_SWAPS_ONLY) eq 1}]
+# repair_timing swaps the inputs of commutative gates even with -sequence vt_swap, which moves pins to other nets;
+# a round of swaps alone forbids that, and every round reroutes the nets of the cells where it happened (eco_rewired).
+set pin_swaps {}
 if {$swaps_only} {
   puts "eco: Vt swaps only"
+  set pin_swaps -skip_pin_swap
 }
 puts "eco: slice views $::env(SLICE_LIB_SS) and $::env(SLICE_LIB_FF)"
 
@@ -44,7 +48,7 @@ global_route -start_incremental
 set kept [eco_detach_wires]
 
 # Swap LVT to SLVT on the failing paths
-repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -verbose
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap {*}$pin_swaps -verbose
 eco_report "after the Vt swaps"
 
 # Swap again with the budgets of clk counted from the mean arrival over every level
@@ -68,7 +72,7 @@ if {!$swaps_only} {
   lappend ::eco_split_nets {*}[eco_repeat_long_wires $setup_margin 50 20 100]
   eco_report "after the long wires were repeated, budgets of clk from the mean over every level"
 }
-repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -verbose
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap {*}$pin_swaps -verbose
 eco_report "after the Vt swaps, budgets of clk from the mean over every level"
 set flat_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 # The clock gate enables of the dictionary load's beat gate are driven from s_axis_dict_tvalid through cells that
@@ -156,6 +160,10 @@ if {$swaps_only} {
   }
   if {$electrical > 0} {
     lappend misses "$electrical slew or capacitance violations in func"
+  }
+  set rewired [eco_rewired $before]
+  if {[dict size $rewired]} {
+    lappend misses "[dict size $rewired] cells with pins moved to other nets ([join [dict keys $rewired] {, }])"
   }
   if {[llength $misses]} {
     error "eco: Vt swaps alone leave [join $misses {, }]"
