@@ -10,12 +10,14 @@ puts "eco: malaga_dje at $::env(DJE_CLK_PERIOD) ps, setup margin $setup_margin p
 # With DJE_ECO_SWAPS_ONLY at 1 the round only swaps Vt twins, which keep every wire, so it routes nothing and its
 # timing is sign-off's parasitics throughout. It then fails unless setup, hold, slew and capacitance are met at 0.
 set swaps_only [expr {[info exists ::env(DJE_ECO_SWAPS_ONLY)] && $::env(DJE_ECO_SWAPS_ONLY) eq 1}]
-# repair_timing swaps the inputs of commutative gates even with -sequence vt_swap, which moves pins to other nets;
-# a round of swaps alone forbids that, and every round reroutes the nets of the cells where it happened (eco_rewired).
-set pin_swaps {}
+# repair_timing swaps the inputs of commutative gates even with -sequence vt_swap, which moves pins to other nets.
+# The round times such a net on an estimate until it is routed again, and that read too much: in signoff_run23's
+# repair after routing one pin swap on the ready_q path took the round's setup from -14.1 to +13.4 ps, and sign-off
+# read -17.5 ps on the routed result (runs/eco_pin_swap.rst). So no repair_timing of the round swaps pins; a cell
+# whose pins still move to other nets has those nets routed again (eco_rewired), and a round of swaps alone fails.
+set pin_swaps -skip_pin_swap
 if {$swaps_only} {
   puts "eco: Vt swaps only"
-  set pin_swaps -skip_pin_swap
 }
 puts "eco: slice views $::env(SLICE_LIB_SS) and $::env(SLICE_LIB_FF)"
 
@@ -78,7 +80,7 @@ set flat_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 # The clock gate enables of the dictionary load's beat gate are driven from s_axis_dict_tvalid through cells that
 # are SLVT already, so the rest takes sizing (eco_top_fourth: -7.6 ps left after the swaps alone)
 if {!$swaps_only && [sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap,sizeup,swap -verbose
+  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap,sizeup,swap {*}$pin_swaps -verbose
   eco_report "after resizing, budgets of clk from the mean over every level"
 }
 unset ::dje_clk_reference_pin
@@ -113,13 +115,13 @@ if {!$swaps_only && [sta::max_slew_violation_count] + [sta::max_capacitance_viol
 
 # Resize where the swaps fall short
 if {!$swaps_only && [sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap,sizeup,swap -verbose
+  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap,sizeup,swap {*}$pin_swaps -verbose
   eco_report "after resizing"
 }
 
 # Buffer only the paths that still fail
 if {!$swaps_only && [sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning -verbose
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning {*}$pin_swaps -verbose
   eco_report "after buffering"
 }
 
