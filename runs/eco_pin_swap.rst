@@ -43,7 +43,20 @@ Trial
   at x = 58.07 to 58.19 um, 292.70 to 292.82 um and 334.22 to 334.30 um. The same check passed that database
   before the change.
 
+In signoff_run23
+----------------
+
+signoff_run23's repair after routing of the 920 MHz top (commit df76796) ran the round of swaps alone first, with
+-skip_pin_swap: one Vt swap, setup -14.1 ps unchanged at u_dispatch.ready_q, so it failed. The whole round then
+swapped the pins of one cell (RSZ-0043) and rerouted its 2 nets (eco_rewired: "1 cells with pins on other nets, 2
+more nets to route again"); its check found 542 markers, all as on the start database, and sign-off's routing,
+LVS and parasitics checks passed. But the round had read setup +13.4 ps after the swap, with the two nets on an
+estimate, and sign-off read -17.5 ps on the routed result, against -14.1 ps before the round: the swap gained
+nothing once routed. Since 9c9e420 no repair_timing call of the top's round swaps pins, so that a failing path goes
+on to the round's long-wire repeaters and resizing. The slice's round (eco/slice_round.tcl) still lets
+repair_timing swap pins, and now reroutes their nets; its timing of them has the same weakness.
+
 Not done
 --------
 
-The round was not run again on signoff_run22's top; the change takes effect in the next run of eco_top.
+The round was not run again on signoff_run22's top.
