@@ -452,6 +452,24 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - slice SIGNOFF PASS at both revisions; top 0 router violations, repair after routing by Vt swaps alone; top SIGNOFF FAIL on clocks (99.7 ps clock slew at TT on one leaf net of four registers over 77 um) and record (wire length); skew over every level 114.8 ps, insertion 458.1 ps
      - slice 3,223.2, top 6,065.0
 
+   * - `signoff_run23 <signoff_run23.rst>`_
+     - make signoff in a copy of signoff_run22's build folder (top again from synthesis at cfb0e26 with the leaf split; top_final and the ECO stages at df76796)
+     - slice +20.7, 960 MHz +11.1 (sign-off); top -17.5 (sign-off), flat -27.19; top 960 MHz -49.1 (sign-off), flat -59.10
+     - top -17.5 (sign-off)
+     - slice +6.0, 960 MHz +5.5; top +20.1 (sign-off), flat +9.38
+     - 0
+     - slice SIGNOFF PASS at both revisions; top clock slew at TT 53.5 ps (met); top SIGNOFF FAIL on slack (u_dispatch.ready_q) and record at both revisions; routing and LVS pass at 960 MHz; skew over every level 116.8 ps
+     - slice 3,223.2, top 6,028.5
+
+   * - `eco_pin_swap <eco_pin_swap.rst>`_
+     - the opens and shorts of signoff_run22's 960 MHz top: repair_timing's pin swaps, and the round's check of them
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - the round's check finds the 6 shorts that sign-off found; in signoff_run23 the rerouted pins routed clean, but their estimate read 31 to 61 ps too much setup
+     - not measured
+
    * - `top_leaf_split <top_leaf_split.rst>`_
      - signoff_run22's placed top, tree stage with leaf buffers split where their registers spread over 40 um
      - +9.0 (tree stage, flow)
