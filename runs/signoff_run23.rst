@@ -41,8 +41,8 @@ Sign-off of the top at 920 MHz
 **SIGNOFF FAIL**, 28 checks passed, slack and record failed.
 
 - slack: setup -17.5 ps at SS, u_dispatch.ready_q from m_axis_result_tready, 1 of 17,271 endpoints; hold +20.1 ps
-  at FF. The path crosses the die from the east port: two BUFx10/BUFx12f stages of 83 ps each of wire and five OR5
-  stages, with m_axis_result_tready entering the first of them. The round's +13.4 ps came from the pin swap, timed
+  at FF. From the east port the path passes an inverter and five OR5 stages, with two buffer stages (BUFx10,
+  BUFx12f) of 83 ps each, mostly wire, after the second OR5. The round's +13.4 ps came from the pin swap, timed
   on an estimate of the two rerouted nets; routed, the path was 3.4 ps worse than before the round.
 - clocks: passed. Clock slew at TT 53.5 ps at most (signoff_run22: 99.7 ps), port skew 35.4 ps at SS.
 - record: setup (above), cell area 6,028.5 um2 against 6,164 um2 and wire 692,449 um against 727,320 um, both
@@ -76,5 +76,5 @@ What it shows
 - The round's timing of a rerouted net rests on an estimate that read 31 ps too much at 920 MHz and 61 ps too much
   at 960 MHz on this path. Since 9c9e420 the top's round swaps no pins.
 - The one failing endpoint is u_dispatch.ready_q, whose input m_axis_result_tready enters at the start of a chain
-  of OR5 gates after a die-wide wire; signoff_run22 met it at 920 MHz only with one useful-skew cell, which the hold
+  of five OR5 gates, with a die-wide wire inside it; signoff_run22 met it at 920 MHz only with one useful-skew cell, which the hold
   margin refused here.

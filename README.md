@@ -22,6 +22,16 @@ Two faults of the top's own logic are mended at their cause (runs/rtl_result_sta
 
 The bench times every hit (and every miss of the sparse-miss phase) whose result stream stayed ready from acceptance to transfer, runs stalls of 1 to 30 edges in one-slice and spread streams (test=backpressure), holds the results of a full-rate stream (test=admission), rebuilds each slice queue from the ports to hold s_axis_probe_tready to the queue bound after every hit stream of test=admission and test=backpressure, and applies hresetn at every hclk edge from 1 to 12 after a CONTROL write, at four phases of clk against hclk (test=reset_hclk). On the RTL before the mends these runs fail; on the RTL of ba5bf7b all twelve runs of the bench pass, with 4.0 spread hits a cycle, 1.0 misses a cycle and a largest hit latency of 10 cycles. The interface and the specification now also give the miss latency by the number of lookups, the crossing's timing, the resets' effect on STATUS and CONTROL, and the 12 miss entries of the delivered slice.
 
+### signoff_run23: the top with wide leaf buffers split (clock slew met; setup missed at u_dispatch.ready_q)
+
+signoff_run23 (runs/signoff_run23.rst) is `make signoff` in a copy of signoff_run22's build folder: the slice's stages gave the same results as in signoff_run22 (views equal byte for byte), the top ran again from synthesis at cfb0e26, and its repair after routing and every 960 MHz stage of the top at df76796.
+
+- The slice: SIGNOFF PASS at 920 MHz (+20.7 ps, +6.0 ps) and at 960 MHz (+11.1 ps, +5.5 ps), as in signoff_run22.
+- The top's clock slew at TT is met: 53.5 ps against 60 ps (99.7 ps in signoff_run22), from splitting the leaf buffers whose registers spread over 40 um (738ed53, 5 copies).
+- The 960 MHz round now reroutes the nets of cells whose pins repair_timing moved to other nets (runs/eco_pin_swap.rst): sign-off's routing, LVS and parasitics checks pass on the 960 MHz top, where signoff_run22 had six nets open and shorted.
+- Both revisions of the top are **SIGNOFF FAIL** on slack and record (28 and 29 checks passed). The one failing endpoint is u_dispatch.ready_q from m_axis_result_tready: setup -17.5 ps at 920 MHz and -49.1 ps at 960 MHz at sign-off (flat timing -27.19 ps and -59.10 ps). At global route it read -22.0 ps, and the useful-skew cell that met it in signoff_run22 was refused for hold (43.8 ps against the 45 ps margin). The repair after routing and the 960 MHz round each read the path as met (+13.4 ps, +12.4 ps) after pin swaps that they timed on an estimate of the rerouted nets; routed, the swaps gained nothing. Since 9c9e420 the top's round swaps no pins.
+- The project's checks: the scan shift passes through every chain of both revisions, SLVT 1.37% and 1.40%, the touched count 11 cells (0.03%), insertion 461.6 ps (met) and skew 116.8 ps (not met) over every level.
+
 ### signoff_run22: the mended RTL laid out again (the top fails the clock slew at TT)
 
 signoff_run22 (runs/signoff_run22.rst) is `make signoff` from an empty build folder on a new machine of the same kind, every stage once: the slice's stages at commit e0e5561, the top's at f9f73fb (which adds useful skew at global route and changes nothing that the slice reads).
@@ -49,14 +59,14 @@ signoff_run18 (runs/signoff_run18.rst, commit 1ffa5ec) was the first whole run w
 | slice | SIGNOFF PASS at 920 MHz and at 960 MHz (signoff_run15); `signoff run --release` passes at both |
 | top floorplan | 446.7 x 235.2 um (1.90:1); clk pin in the channel east of value bank 1 |
 | top clock tree | BUFx16f trunk with a driver on every leg and at each slice pin; the register tree balanced to the slices' mean latency; early groups delayed by BUFx6f cells; a trim on the routed extraction gives the latest groups SLVT drivers (runs/clock_trees_third.rst). Since 4352edf the clock gates drive their flops directly at both levels (runs/clock_trees_fourth.rst); in signoff_run18 the top's own sinks 408.6 to 525.7 ps and the slices' 419.0 to 453.6 ps late, skew 173.7 ps; hclk's tree is built again since 8006fc5. In signoff_run20 (before the repair after routing) the top's own sinks 379.7 to 445.7 ps and the slices' 405.7 to 439.1 ps late, skew 118.4 ps. Since 54b1c92 the top's gates take one size step for every four flops, and since d302893 the tree has no dummy loads; in signoff_run22 the top's own sinks 395.6 to 458.1 ps late at SS, skew over every level 114.8 ps |
-| top routing, GDS, sign-off | 0 overflow, 0 router violations, GDS; useful skew at registers that the repair at global route leaves failing (since f9f73fb, one cell at u_dispatch.ready_q in signoff_run22); the repair after routing is decided on sign-off's timing (Vt swaps alone in signoff_run22); SIGNOFF PASS (30 checks) in signoff_run15, `signoff run --release` passes; signoff_run22 (mended RTL): SIGNOFF FAIL on clocks (99.7 ps of clock slew at TT on one balancing cell's net of four registers) and record (wire length) |
+| top routing, GDS, sign-off | 0 overflow, 0 router violations, GDS; useful skew at registers that the repair at global route leaves failing (since f9f73fb, one cell at u_dispatch.ready_q in signoff_run22); the repair after routing is decided on sign-off's timing (Vt swaps alone in signoff_run22); SIGNOFF PASS (30 checks) in signoff_run15, `signoff run --release` passes; signoff_run22 (mended RTL): SIGNOFF FAIL on clocks (99.7 ps of clock slew at TT on one balancing cell's net of four registers) and record (wire length); signoff_run23 (leaf buffers split): clock slew at TT 53.5 ps (met), SIGNOFF FAIL on slack (-17.5 ps at u_dispatch.ready_q) and record |
 | power grid | the grid of runs/top_ir_grid.rst (M7 and M9 pairs over each slice, M8 between the pin rows): IR 0.518% (VDD) and 0.316% (VSS) at sign-off (signoff_run15) |
 | flat timing, insertion and skew over every level | 920 MHz: flat setup +6.99 ps, hold +7.35 ps (pass); 960 MHz: flat setup -8.74 ps (1 endpoint), hold +7.35 ps; insertion 575.3 ps (met), skew 150.5 ps (not met) (signoff_run15); signoff_run22 at 920 MHz: flat setup +0.63 ps, hold +9.39 ps (pass), insertion 458.1 ps (met), skew 114.8 ps (not met); the views and flat timing are compared at every slice pin group in each run's flat_timing log |
-| make signoff | signoff_run15: from an empty build folder at 0535cd6, every stage of both revisions, 323 minutes, no resumption. signoff_run18 at 1ffa5ec, from an empty build folder: every stage ran; flat timing passed at both revisions; SIGNOFF FAIL on record at all four configurations (figures moved by the new trees) and on hclk's missing tree at the top ; signoff_run19 at ba5bf7b (top again at 7a1126d): stopped before the top's sign-off, slice FAIL on clock slew at TT; signoff_run20 at 59f652d and 8cdc9db: slice SIGNOFF PASS at both revisions, stopped in the top's repair after routing; signoff_run21 at a6d5cab: slice SIGNOFF PASS at both revisions, cut off by a machine shutdown; signoff_run22 at e0e5561 and f9f73fb, from an empty build folder, every stage once: slice SIGNOFF PASS at both revisions, top SIGNOFF FAIL (clocks, record) |
+| make signoff | signoff_run15: from an empty build folder at 0535cd6, every stage of both revisions, 323 minutes, no resumption. signoff_run18 at 1ffa5ec, from an empty build folder: every stage ran; flat timing passed at both revisions; SIGNOFF FAIL on record at all four configurations (figures moved by the new trees) and on hclk's missing tree at the top ; signoff_run19 at ba5bf7b (top again at 7a1126d): stopped before the top's sign-off, slice FAIL on clock slew at TT; signoff_run20 at 59f652d and 8cdc9db: slice SIGNOFF PASS at both revisions, stopped in the top's repair after routing; signoff_run21 at a6d5cab: slice SIGNOFF PASS at both revisions, cut off by a machine shutdown; signoff_run22 at e0e5561 and f9f73fb, from an empty build folder, every stage once: slice SIGNOFF PASS at both revisions, top SIGNOFF FAIL (clocks, record); signoff_run23 in a copy of signoff_run22's build folder (top again from synthesis): slice SIGNOFF PASS at both revisions, top SIGNOFF FAIL (slack, record) at both |
 | release 1.0 | commit 0535cd6, from signoff_run15: SIGNOFF PASS and `signoff run --release` passes on all four configurations; misses: skew over every level, flat timing at 960 MHz |
 | after release 1.0 | signoff_run16 at a6b169e (resumed in signoff_run15's build folder): SIGNOFF PASS on all four configurations; flat timing at 960 MHz -1.33 ps (1 endpoint), skew 171.2 ps. signoff_run17 at a77a8ca from an empty build folder on a new machine: both slice configurations SIGNOFF PASS as in signoff_run15, stopped in the top's routing. The fourth clock attempt (clock_trees_fourth): slice in the flow, top experiment at skew 154.0 ps |
 | hand-off views | `make handoff-920` and `make handoff-960` built in signoff_run15; signoff_run22 built the 920 MHz views from a top that is not signed off |
-| 960 MHz ECO | slice: SIGNOFF PASS; top: SIGNOFF PASS (31 checks) (signoff_run15), `signoff run --release` passes at both; flat timing flat setup -8.74 ps (1 endpoint), hold +7.35 ps. signoff_run22: slice SIGNOFF PASS (63 swaps); top SIGNOFF FAIL (6 nets of the round's repeaters open and shorted on M1, setup -13.9 ps on them, clock slew at TT 98.0 ps) |
+| 960 MHz ECO | slice: SIGNOFF PASS; top: SIGNOFF PASS (31 checks) (signoff_run15), `signoff run --release` passes at both; flat timing flat setup -8.74 ps (1 endpoint), hold +7.35 ps. signoff_run22: slice SIGNOFF PASS (63 swaps); top SIGNOFF FAIL (6 nets of the round's repeaters open and shorted on M1, setup -13.9 ps on them, clock slew at TT 98.0 ps). signoff_run23: slice SIGNOFF PASS; top SIGNOFF FAIL on slack (-49.1 ps at u_dispatch.ready_q) and record, with routing, LVS and clocks passing |
 
 ## RTL freeze
 
@@ -97,8 +107,8 @@ The ECO (eco/, eco/README.md) works on a copy of each level's routed 920 MHz dat
 
 ## Open items
 
-- The top of the mended RTL is not signed off. In signoff_run22 it failed sign-off's clock slew at TT (99.7 ps against 60 ps) on the four registers of one balancing cell's net spread over 77 um, and the record check on its wire length (693,670 um against release 1.0's 727,320 um). Since 738ed53 the top's tree stage splits every leaf buffer whose registers spread over 40 um (runs/top_leaf_split.rst: on a copy of signoff_run22's placed top, 5 copies at 2 buffers, setup and hold unchanged); it has not been routed. The next step is `make signoff` at the current commit, which reruns the top from its tree stage; runs/signoff.csv is then written again with `--record` from a top that passes every other check. Release 1.1 waits for that run.
-- The top's 960 MHz round of signoff_run22 left 6 nets open and shorted at their M1 pins where it had put two repeaters, although its incremental routing ended with 0 router violations and its own check (router markers between the nets that it routed, compared with the start) passed. Sign-off's routing and LVS checks found them. The cause is not yet read from the layout; the round's check does not look for opens or shorts, and should.
+- The top of the mended RTL is not signed off. In signoff_run23 the clock slew at TT is met (53.5 ps, from the leaf split of 738ed53), but setup fails at one endpoint, u_dispatch.ready_q from m_axis_result_tready: -17.5 ps at 920 MHz and -49.1 ps at 960 MHz at sign-off. m_axis_result_tready enters from the east port and passes an inverter and five OR5 stages before the register at the dispatcher's west end, with two buffer stages of 83 ps of wire each after the second OR5 (sign-off's path at SS). The useful-skew cell that met it in signoff_run22 was refused for hold (43.8 ps against 45 ps), and the repair after routing read it met only through a pin swap timed on an estimate. Mending it at its cause means putting the late input at the end of its cone (synthesis or the RTL's expression, after freeze only with this report as the reason) or moving the register next to the port; neither is done. The record check also fails on the moved wire length and cell area; runs/signoff.csv is written again with `--record` only from a top that passes every other check.
+- The ECO round's timing of a net that it routes again rests on an estimate until routed: in signoff_run23 it read +13.4 ps (920 MHz repair) and +12.4 ps (960 MHz round) where sign-off then read -17.5 ps and -49.1 ps. The top's round swaps no pins since 9c9e420; its repeaters and resized cells are still timed on estimates. The slice's round still lets repair_timing swap pins (their nets are now rerouted). signoff_run22's opens and shorts came from such pin swaps, which the round did not reroute and its check did not count (runs/eco_pin_swap.rst); both are mended since 0c7a716, and the 960 MHz top of signoff_run23 passes sign-off's routing and LVS.
 - Skew over every level: 114.8 ps against 100 ps in signoff_run22 (insertion 458.1 ps, met), 118.4 ps in signoff_run20, 173.7 ps in signoff_run18 and 150.5 ps in release 1.0 (signoff_run15). Six attempts are recorded (top_eco_trial, clock_trees_second to clock_trees_sixth). On signoff_run20's top (runs/clock_trees_sixth.rst) the leaf nets are short and add under a picosecond; the late groups hang on four upper BUFx12 nets of 160 to 232 um whose far-end edges reach 90 to 158 ps routed against 72 to 87 ps on the tree's estimate, partly on M4 and M5 below the clock layers. In signoff_run22 the earliest sinks are the crossing's holding register (343.4 ps early) and the latest the lookup unit's place counters (458.1 ps late), and sign-off's TT session reads up to 209 ps of edge at the inputs of the tree's own buffers (clknet_3_1_0_clk). Not met. Next: split or repeat the upper nets whose far-end edge is slow at the tree stage, and let the trim after routing slow the earliest groups. Pending row clock_insertion_skew.
 - Useful skew (flow/scripts/useful_skew.tcl, since f9f73fb) delays only a register whose clock is before the tree's 98th percentile, so it cannot widen skew beyond that percentile, but it moves that register's own arrival (u_dispatch.ready_q from 420.5 to 436.0 ps at global route in signoff_run22). The step's limits (hold room, launch slack, ceiling) are checked on the global route's estimate, not on the routed extraction.
 - The slice rebuilt on a new machine routed differently from signoff_run18, and signoff_run20 (59f652d) differs from signoff_run21 and signoff_run22 (setup +24.5 ps against +20.7 ps at sign-off), so a slice build is not shown to repeat across machines of one kind. signoff_run21 and signoff_run22, on two machines from the same slice inputs, gave the same 960 MHz sign-off figures (setup +11.1 ps, hold +5.5 ps, 18.17 mW, 153,870 um of wire) and the same final report (setup +20.7 ps); their databases were not compared. With one gate size step for every four flops the slice passed the clock slew at TT at 44.1 ps in signoff_run20 and 44.0 ps in signoff_run22 (61.3 ps in signoff_run19 with six).
