@@ -68,13 +68,27 @@ u_dispatch.ready_q from m_axis_result_tready; hold +20.1 ps; 114.71 mW, IR 0.440
 cells, 0.03%), the scan shift passes through every chain, SLVT 1.40%. Flat timing at 960 MHz: setup -59.10 ps (1
 endpoint), hold +9.38 ps; skew 116.8 ps.
 
+The repair after routing again, without pin swaps (9c9e420)
+-------------------------------------------------------------
+
+In a copy of signoff_run23's build folder, at commit 9c9e420, the routed top's 6_final was put back from 6_route
+(the database before the repair) and ``make -f flow/top.mk top-repair-if-needed NUM_CORES=8`` ran by hand. The
+round of swaps alone failed as before (-14.1 ps). The whole round, with no pin swap, repeated the two long wires of
+the path (wire_repeat0 after place17951, wire_repeat1 between place12000 and place11999) and read +13.4 ps; it
+routed 10 nets clean in its third run (0 new markers). Sign-off of that top (``signoff run
+signoff/malaga_dje.toml -j 10``, stopped after its slack check, so no verdict) read setup -45.2 ps at SS on the
+same endpoint: the path arrives 26 ps later than without the repeaters. wire_repeat1 sits on a wire that place11999
+already repeats, and the round's estimate of the new nets read that as a gain. This database is not the one of the
+figures above, and the top's flow at 9c9e420 is therefore no better on this path than at df76796.
+
 What it shows
 -------------
 
 - The leaf split mends the clock slew at TT at the top (53.5 ps against 99.7 ps).
 - The ECO round's new rerouting of moved pins leaves no open or short (routing and LVS pass at both revisions).
 - The round's timing of a rerouted net rests on an estimate that read 31 ps too much at 920 MHz and 61 ps too much
-  at 960 MHz on this path. Since 9c9e420 the top's round swaps no pins.
+  at 960 MHz on this path, and 59 ps too much for the repeaters of the run without pin swaps. Since 9c9e420 the
+  top's round swaps no pins; its repeaters are still judged on the estimate.
 - The one failing endpoint is u_dispatch.ready_q, whose input m_axis_result_tready enters at the start of a chain
   of five OR5 gates, with a die-wide wire inside it; signoff_run22 met it at 920 MHz only with one useful-skew cell, which the hold
   margin refused here.

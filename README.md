@@ -6,7 +6,7 @@ Malaga-DJE is the dictionary-translated join engine of a columnar analytics acce
 
 ![The routed slice](runs/dje_slice_route.png)
 
-Both pictures are of run signoff_run22 (the slice's stages from commit e0e5561, the top's from f9f73fb), its routed top after the repair after routing (Vt swaps only, so the wires are those of routing) and its routed slice, drawn by flow/scripts/layout_figure.py: cells grey, hold buffers blue, clock buffers and gates red with a line from each clock driver to each clock cell and macro that it drives, macros green, and each slice outlined with its own contents. The four slices (top row, hardened once as dje_slice and placed four times) stand over the spine, which holds the lookup unit's five 256x256 macros at its centre, the dispatcher at its west end and the result merge at its east end. The long red lines over the spine are the top's clock nets, some of which reach clock gates and registers far from their driver.
+The top is that of run signoff_run23 (its stages through routing at commit cfb0e26, its repair after routing at df76796, which swapped one Vt and the pins of one gate and rerouted 2 nets), the slice that of signoff_run22 (commit e0e5561), which signoff_run23 rebuilt with the same views and sign-off figures. Both are drawn by flow/scripts/layout_figure.py: cells grey, hold buffers blue, clock buffers and gates red with a line from each clock driver to each clock cell and macro that it drives, macros green, and each slice outlined with its own contents. The four slices (top row, hardened once as dje_slice and placed four times) stand over the spine, which holds the lookup unit's five 256x256 macros at its centre, the dispatcher at its west end and the result merge at its east end. The long red lines over the spine are the top's clock nets, some of which reach clock gates and registers far from their driver.
 
 ## Status
 
@@ -29,7 +29,7 @@ signoff_run23 (runs/signoff_run23.rst) is `make signoff` in a copy of signoff_ru
 - The slice: SIGNOFF PASS at 920 MHz (+20.7 ps, +6.0 ps) and at 960 MHz (+11.1 ps, +5.5 ps), as in signoff_run22.
 - The top's clock slew at TT is met: 53.5 ps against 60 ps (99.7 ps in signoff_run22), from splitting the leaf buffers whose registers spread over 40 um (738ed53, 5 copies).
 - The 960 MHz round now reroutes the nets of cells whose pins repair_timing moved to other nets (runs/eco_pin_swap.rst): sign-off's routing, LVS and parasitics checks pass on the 960 MHz top, where signoff_run22 had six nets open and shorted.
-- Both revisions of the top are **SIGNOFF FAIL** on slack and record (28 and 29 checks passed). The one failing endpoint is u_dispatch.ready_q from m_axis_result_tready: setup -17.5 ps at 920 MHz and -49.1 ps at 960 MHz at sign-off (flat timing -27.19 ps and -59.10 ps). At global route it read -22.0 ps, and the useful-skew cell that met it in signoff_run22 was refused for hold (43.8 ps against the 45 ps margin). The repair after routing and the 960 MHz round each read the path as met (+13.4 ps, +12.4 ps) after pin swaps that they timed on an estimate of the rerouted nets; routed, the swaps gained nothing. Since 9c9e420 the top's round swaps no pins.
+- Both revisions of the top are **SIGNOFF FAIL** on slack and record (28 and 29 checks passed). The one failing endpoint is u_dispatch.ready_q from m_axis_result_tready: setup -17.5 ps at 920 MHz and -49.1 ps at 960 MHz at sign-off (flat timing -27.19 ps and -59.10 ps). At global route it read -22.0 ps, and the useful-skew cell that met it in signoff_run22 was refused for hold (43.8 ps against the 45 ps margin). The repair after routing and the 960 MHz round each read the path as met (+13.4 ps, +12.4 ps) after pin swaps that they timed on an estimate of the rerouted nets; routed, the swaps gained nothing. Since 9c9e420 the top's round swaps no pins; the repair run again that way on the same routed top repeated the path's long wires, read +13.4 ps, and sign-off read -45.2 ps (runs/signoff_run23.rst), so the flow at 9c9e420 does not meet this path either.
 - The project's checks: the scan shift passes through every chain of both revisions, SLVT 1.37% and 1.40%, the touched count 11 cells (0.03%), insertion 461.6 ps (met) and skew 116.8 ps (not met) over every level.
 
 ### signoff_run22: the mended RTL laid out again (the top fails the clock slew at TT)
@@ -108,7 +108,7 @@ The ECO (eco/, eco/README.md) works on a copy of each level's routed 920 MHz dat
 ## Open items
 
 - The top of the mended RTL is not signed off. In signoff_run23 the clock slew at TT is met (53.5 ps, from the leaf split of 738ed53), but setup fails at one endpoint, u_dispatch.ready_q from m_axis_result_tready: -17.5 ps at 920 MHz and -49.1 ps at 960 MHz at sign-off. m_axis_result_tready enters from the east port and passes an inverter and five OR5 stages before the register at the dispatcher's west end, with two buffer stages of 83 ps of wire each after the second OR5 (sign-off's path at SS). The useful-skew cell that met it in signoff_run22 was refused for hold (43.8 ps against 45 ps), and the repair after routing read it met only through a pin swap timed on an estimate. Mending it at its cause means putting the late input at the end of its cone (synthesis or the RTL's expression, after freeze only with this report as the reason) or moving the register next to the port; neither is done. The record check also fails on the moved wire length and cell area; runs/signoff.csv is written again with `--record` only from a top that passes every other check.
-- The ECO round's timing of a net that it routes again rests on an estimate until routed: in signoff_run23 it read +13.4 ps (920 MHz repair) and +12.4 ps (960 MHz round) where sign-off then read -17.5 ps and -49.1 ps. The top's round swaps no pins since 9c9e420; its repeaters and resized cells are still timed on estimates. The slice's round still lets repair_timing swap pins (their nets are now rerouted). signoff_run22's opens and shorts came from such pin swaps, which the round did not reroute and its check did not count (runs/eco_pin_swap.rst); both are mended since 0c7a716, and the 960 MHz top of signoff_run23 passes sign-off's routing and LVS.
+- The ECO round's timing of a net that it routes again rests on an estimate until routed: in signoff_run23 it read +13.4 ps (920 MHz repair) and +12.4 ps (960 MHz round) where sign-off then read -17.5 ps and -49.1 ps. The top's round swaps no pins since 9c9e420; its repeaters and resized cells are still timed on estimates (+13.4 ps by the round, -45.2 ps at sign-off for two repeaters on the ready_q path, one of them on a wire already repeated). The slice's round still lets repair_timing swap pins (their nets are now rerouted). signoff_run22's opens and shorts came from such pin swaps, which the round did not reroute and its check did not count (runs/eco_pin_swap.rst); both are mended since 0c7a716, and the 960 MHz top of signoff_run23 passes sign-off's routing and LVS.
 - Skew over every level: 114.8 ps against 100 ps in signoff_run22 (insertion 458.1 ps, met), 118.4 ps in signoff_run20, 173.7 ps in signoff_run18 and 150.5 ps in release 1.0 (signoff_run15). Six attempts are recorded (top_eco_trial, clock_trees_second to clock_trees_sixth). On signoff_run20's top (runs/clock_trees_sixth.rst) the leaf nets are short and add under a picosecond; the late groups hang on four upper BUFx12 nets of 160 to 232 um whose far-end edges reach 90 to 158 ps routed against 72 to 87 ps on the tree's estimate, partly on M4 and M5 below the clock layers. In signoff_run22 the earliest sinks are the crossing's holding register (343.4 ps early) and the latest the lookup unit's place counters (458.1 ps late), and sign-off's TT session reads up to 209 ps of edge at the inputs of the tree's own buffers (clknet_3_1_0_clk). Not met. Next: split or repeat the upper nets whose far-end edge is slow at the tree stage, and let the trim after routing slow the earliest groups. Pending row clock_insertion_skew.
 - Useful skew (flow/scripts/useful_skew.tcl, since f9f73fb) delays only a register whose clock is before the tree's 98th percentile, so it cannot widen skew beyond that percentile, but it moves that register's own arrival (u_dispatch.ready_q from 420.5 to 436.0 ps at global route in signoff_run22). The step's limits (hold room, launch slack, ceiling) are checked on the global route's estimate, not on the routed extraction.
 - The slice rebuilt on a new machine routed differently from signoff_run18, and signoff_run20 (59f652d) differs from signoff_run21 and signoff_run22 (setup +24.5 ps against +20.7 ps at sign-off), so a slice build is not shown to repeat across machines of one kind. signoff_run21 and signoff_run22, on two machines from the same slice inputs, gave the same 960 MHz sign-off figures (setup +11.1 ps, hold +5.5 ps, 18.17 mW, 153,870 um of wire) and the same final report (setup +20.7 ps); their databases were not compared. With one gate size step for every four flops the slice passed the clock slew at TT at 44.1 ps in signoff_run20 and 44.0 ps in signoff_run22 (61.3 ps in signoff_run19 with six).
