@@ -458,7 +458,7 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - top -17.5 (sign-off)
      - slice +6.0, 960 MHz +5.5; top +20.1 (sign-off), flat +9.38
      - 0
-     - slice SIGNOFF PASS at both revisions; top clock slew at TT 53.5 ps (met); top SIGNOFF FAIL on slack (u_dispatch.ready_q) and record at both revisions; routing and LVS pass at 960 MHz; skew over every level 116.8 ps
+     - slice SIGNOFF PASS at both revisions; top clock slew at TT 53.5 ps (met); top SIGNOFF FAIL on slack (u_dispatch.ready_q) and record at both revisions; routing and LVS pass at 960 MHz; skew over every level 116.8 ps; the repair run again without pin swaps (9c9e420) read -45.2 ps at sign-off
      - slice 3,223.2, top 6,028.5
 
    * - `eco_pin_swap <eco_pin_swap.rst>`_
