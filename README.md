@@ -58,7 +58,7 @@ signoff_run18 (runs/signoff_run18.rst, commit 1ffa5ec) was the first whole run w
 | scan | four chains in the slice and eight at the top; the shift simulation passes through every chain of both routed levels and of both 960 MHz levels of signoff_run15, and of both routed levels of signoff_run22 |
 | slice | SIGNOFF PASS at 920 MHz and at 960 MHz (signoff_run15); `signoff run --release` passes at both |
 | top floorplan | 446.7 x 235.2 um (1.90:1); clk pin in the channel east of value bank 1 |
-| top clock tree | BUFx16f trunk with a driver on every leg and at each slice pin; the register tree balanced to the slices' mean latency; early groups delayed by BUFx6f cells; a trim on the routed extraction gives the latest groups SLVT drivers (runs/clock_trees_third.rst). Since 4352edf the clock gates drive their flops directly at both levels (runs/clock_trees_fourth.rst); in signoff_run18 the top's own sinks 408.6 to 525.7 ps and the slices' 419.0 to 453.6 ps late, skew 173.7 ps; hclk's tree is built again since 8006fc5. In signoff_run20 (before the repair after routing) the top's own sinks 379.7 to 445.7 ps and the slices' 405.7 to 439.1 ps late, skew 118.4 ps. Since 54b1c92 the top's gates take one size step for every four flops, and since d302893 the tree has no dummy loads; in signoff_run22 the top's own sinks 395.6 to 458.1 ps late at SS, skew over every level 114.8 ps |
+| top clock tree | BUFx16f trunk with a driver on every leg and at each slice pin; the register tree balanced to the slices' mean latency; early groups delayed by BUFx6f cells; a trim on the routed extraction gives the latest groups SLVT drivers (runs/clock_trees_third.rst). Since 4352edf the clock gates drive their flops directly at both levels (runs/clock_trees_fourth.rst); in signoff_run18 the top's own sinks 408.6 to 525.7 ps and the slices' 419.0 to 453.6 ps late, skew 173.7 ps; hclk's tree is built again since 8006fc5. In signoff_run20 (before the repair after routing) the top's own sinks 379.7 to 445.7 ps and the slices' 405.7 to 439.1 ps late, skew 118.4 ps. Since 54b1c92 the top's gates take one size step for every four flops, and since d302893 the tree has no dummy loads; in signoff_run22 the top's own sinks 395.6 to 458.1 ps late at SS, skew over every level 114.8 ps; since 738ed53 each leaf buffer whose registers spread over 40 um is split (5 copies in signoff_run23: clock slew at TT 53.5 ps, insertion 461.6 ps, skew 116.8 ps over every level) |
 | top routing, GDS, sign-off | 0 overflow, 0 router violations, GDS; useful skew at registers that the repair at global route leaves failing (since f9f73fb, one cell at u_dispatch.ready_q in signoff_run22); the repair after routing is decided on sign-off's timing (Vt swaps alone in signoff_run22); SIGNOFF PASS (30 checks) in signoff_run15, `signoff run --release` passes; signoff_run22 (mended RTL): SIGNOFF FAIL on clocks (99.7 ps of clock slew at TT on one balancing cell's net of four registers) and record (wire length); signoff_run23 (leaf buffers split): clock slew at TT 53.5 ps (met), SIGNOFF FAIL on slack (-17.5 ps at u_dispatch.ready_q) and record |
 | power grid | the grid of runs/top_ir_grid.rst (M7 and M9 pairs over each slice, M8 between the pin rows): IR 0.518% (VDD) and 0.316% (VSS) at sign-off (signoff_run15) |
 | flat timing, insertion and skew over every level | 920 MHz: flat setup +6.99 ps, hold +7.35 ps (pass); 960 MHz: flat setup -8.74 ps (1 endpoint), hold +7.35 ps; insertion 575.3 ps (met), skew 150.5 ps (not met) (signoff_run15); signoff_run22 at 920 MHz: flat setup +0.63 ps, hold +9.39 ps (pass), insertion 458.1 ps (met), skew 114.8 ps (not met); the views and flat timing are compared at every slice pin group in each run's flat_timing log |
