@@ -33,7 +33,7 @@ The reset simulation runs on the RTL, which the ECO does not change, so `make ch
 
 A round (eco/slice_round.tcl, eco/top_round.tcl, with the steps in eco/eco_steps.tcl) times func at SS and FF on sign-off's parasitics, with both corners loaded and the period from DJE_CLK_PERIOD. It swaps LVT to SLVT on the failing paths first, then resizes, and buffers only what still fails. The top repairs slew before the setup edits, where there is a violation, with margins of its own (ECO_SLEW_MARGIN 15%, ECO_CAP_MARGIN 10%), not the flow's, which cover a whole estimate. At the top, the swaps run a second time with the budgets of clk counted from the top's register nearest the mean arrival over every level (eco_flat_reference_pin): sign-off's SDC counts them from the register nearest the mean of the registers it sees, and with the slices as views their 17,808 registers, which sit about 30 ps later than the top's own at SS, are not among them, so flat timing gives the inputs of clk that much less of their budget (runs/eco_top_fourth.rst). All the top's registers may sit before that mean, and flat timing then counts the budgets from a slice register that the views hide (signoff_run16: 546.8 ps against the top's latest register at 531.8 ps). So the pass also adds to each budget of clk the difference between flat timing's own reference arrival and that register's (eco_flat_reference_offset): the late and early arrival of flat timing's reference register at SS and at FF come from the references.txt that scripts/flat_timing.py writes in stage eco_top_start_flat, and the top's port constraints add the offsets only where the round sets them. Where swaps do not reach the margin there, that pass resizes too; every later step, hold above all, times with sign-off's budgets.
 
-The top's round also raises the slice views' input checks to flat timing's before its first edit (eco_view_corrections). The views come from OpenSTA's write_timing_model, which leaves out the timing derates: a view of the slice written with the 5% OCV derates and one written without them came out the same, so a view's setup and hold values are those of the slice's paths without OCV, while sign-off and flat timing derate every cell and wire inside the slice. eco-top-start-flat times the start database flat with the ECO slice's netlist and parasitics and, for each slice placement and pin group, with the views; where the views read more slack, eco/view_corrections.py writes a set_assigned_check for each pin of that group with the view's value plus the difference, setup at the slow corner and hold at the fast corner. Where the views read less slack, and at output pins, whose arcs are delays, the views stay as written. On signoff_run15's top the setup differences were 7 to 40 ps, the largest at the scan inputs and at replay_enable (26.5 to 28.1 ps), and the hold differences 3 to 30 ps (runs/eco_view_corrections.rst). Sign-off itself reads the views as written; the corrections only tighten the round's own targets. Hold is repaired at FF in func, and shift hold is read afterwards. Only the cells with new pins are legalized, and the nets of touched cells and the nets whose M1 or M2 wires cross them lose their wires. repair_timing also swaps the inputs of commutative gates (RSZ-0043), even with -sequence vt_swap, which keeps the cell where it is but moves its pins to other nets; the round compares each cell's pin-to-net list with the one before the edits (eco_rewired), and the nets that a moved pin left or joined lose their wires too. A round of Vt swaps alone (the top's repair after routing) routes nothing, so it calls repair_timing with -skip_pin_swap and fails if any pin moved (runs/eco_pin_swap.rst).
+The top's round also raises the slice views' input checks to flat timing's before its first edit (eco_view_corrections). The views come from OpenSTA's write_timing_model, which leaves out the timing derates: a view of the slice written with the 5% OCV derates and one written without them came out the same, so a view's setup and hold values are those of the slice's paths without OCV, while sign-off and flat timing derate every cell and wire inside the slice. eco-top-start-flat times the start database flat with the ECO slice's netlist and parasitics and, for each slice placement and pin group, with the views; where the views read more slack, eco/view_corrections.py writes a set_assigned_check for each pin of that group with the view's value plus the difference, setup at the slow corner and hold at the fast corner. Where the views read less slack, and at output pins, whose arcs are delays, the views stay as written. On signoff_run15's top the setup differences were 7 to 40 ps, the largest at the scan inputs and at replay_enable (26.5 to 28.1 ps), and the hold differences 3 to 30 ps (runs/eco_view_corrections.rst). Sign-off itself reads the views as written; the corrections only tighten the round's own targets. Hold is repaired at FF in func, and shift hold is read afterwards. Only the cells with new pins are legalized, and the nets of touched cells and the nets whose M1 or M2 wires cross them lose their wires. repair_timing also swaps the inputs of commutative gates (RSZ-0043), even with -sequence vt_swap, which keeps the cell where it is but moves its pins to other nets; the round compares each cell's pin-to-net list with the one before the edits (eco_rewired), and the nets that a moved pin left or joined lose their wires too. The top's round calls every repair_timing with -skip_pin_swap since 9c9e420, because it times a rerouted net on an estimate, which read a pin swap's gain where sign-off found none; a round of Vt swaps alone (the top's repair after routing) routes nothing and fails if any pin moved (runs/eco_pin_swap.rst). The slice's round still lets repair_timing swap pins, and reroutes their nets.
 
 The router rips up every regular net of a loaded database, so a plain detailed_route on a routed level takes as long as its first routing. The round therefore routes only the nets that lost their wires: every other net is made special for the router's run, with its wire detached, its cell pins disconnected and its guides kept aside, and its shapes within 2 um of the guides to route (the wire's own segments and patches, read with dbWirePathItr, and its vias) are copied into special wires, which the router holds fixed. Everything is put back after the router.
 
