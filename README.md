@@ -14,7 +14,7 @@ The top is that of run signoff_run23 (its stages through routing at commit cfb0e
 
 ### RTL mends after release 1.0 (commits ba5bf7b and f26c849)
 
-Two faults of the top's own logic are mended at their cause (runs/rtl_result_stall_crossing.rst), and the simulation assertions are off in scan shift (runs/rtl_scan_assertions.rst). The slice's RTL is unchanged.
+Two faults of the top's own logic are mended at their cause (runs/rtl_result_stall_crossing.rst), and the simulation assertions are off in scan shift (runs/rtl_scan_assertions.rst). The slice's synthesized logic is unchanged; only its simulation assertions changed.
 
 - After any stall of m_axis_result_tready, full-rate hits left two cycles late for as long as the stream lasted, because results held in the merge's output FIFO were never worked off. s_axis_probe_tready now also needs, in the cycle before, m_axis_result_tready high, an empty output FIFO, the queues free to send, and at most one lane in each slice queue (two in the hold's last cycle). A hit of a beat accepted at edge A is transferred at edge A + 7 + j - 1 (within 10 cycles) whenever m_axis_result_tready is high at every edge from A through the transfer (*Malaga-DJE interface*, "Dispatcher admission"). With m_axis_result_tready held high none of the new conditions closes tready, so the workload figures are unchanged.
 - hresetn in the hclk cycle after a CONTROL write's launch could tear the write in the clk domain, because it cleared the crossing's data while clk could still see the request. The data registers are now out of hresetn. Simulation assertions check each side's crossing data while the other side sees its request or acknowledge.
