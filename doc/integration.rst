@@ -130,7 +130,7 @@ External delays are shares of the period of each interface's clock, counted from
      - 500 ps, 2000 ps in shift
      - 500 ps, 2000 ps in shift
 
-scan_en and test_mode stay constant within a mode and have no external delay. s_axis_probe_tready, s_axis_dict_tready and m_axis_result_tvalid come from registers, gated by the clk domain's synchronized reset, and m_axis_result_tready feeds the output register's load enable, the output FIFO's read side and the dispatcher's registered admission (s_axis_probe_tready).
+scan_en and test_mode stay constant within a mode and have no external delay. s_axis_probe_tready, s_axis_dict_tready and m_axis_result_tvalid come from registers, gated by the clk domain's synchronized reset, and m_axis_result_tready feeds the output register's load enable, the output FIFO's read side and one register of its own, whose output and the dispatcher's admission register together give s_axis_probe_tready.
 
 .. list-table:: Sign-off slack of the top in mode func
    :header-rows: 1

@@ -113,7 +113,7 @@ Lane i of a result beat is m_axis_result_tdata[64i+63:64i] and carries a result 
 
 Every accepted probe lane gives exactly one result. Results of one slice leave in the order in which the slice resolves them, and results of different slices are not ordered against each other. A result is identified by its row ID.
 
-m_axis_result_tready drives the output register's load enable, the output FIFO's read side and the dispatcher's registered admission (s_axis_probe_tready). The output FIFO holds eight beats. In every cycle in which the output register is empty or its beat is transferred, it takes the oldest beat of the FIFO, or the slices' new beat when the FIFO is empty, so the FIFO holds no beat in a cycle in which m_axis_result_tvalid is low.
+m_axis_result_tready drives the output register's load enable and the output FIFO's read side, and a register of its own that the dispatcher's admission (s_axis_probe_tready) takes. The output FIFO holds eight beats. In every cycle in which the output register is empty or its beat is transferred, it takes the oldest beat of the FIFO, or the slices' new beat when the FIFO is empty, so the FIFO holds no beat in a cycle in which m_axis_result_tvalid is low.
 
 Dictionary load stream
 ----------------------
@@ -295,7 +295,7 @@ Each slice has two request places at the top and sends a request only with a fre
 Dispatcher admission
 --------------------
 
-s_axis_probe_tready is a registered output, gated by the clk domain's synchronized reset. It is high in a cycle only when all of these hold:
+s_axis_probe_tready comes from two registers, the admission without m_axis_result_tready and m_axis_result_tready registered on its own, and is gated by the clk domain's synchronized reset. It is high in a cycle only when all of these hold:
 
 - the block is in run and no change to load is requested;
 - the hold after the previous beat has ended: a beat whose largest count of valid lanes for one slice is k holds tready low for the k - 1 cycles after it;

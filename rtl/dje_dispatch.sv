@@ -42,7 +42,8 @@ module dje_dispatch (
   localparam logic [4:0] CREDITS = 5'd16;
 
   logic                        ready_q;
-  logic                        ready_next;
+  logic                        admit_q;
+  logic                        result_ready_q;
   logic                        issue_enable;
   logic [SLICES-1:0]           credit_return_q;
   logic [1:0]                  hold_count;
@@ -55,11 +56,19 @@ module dje_dispatch (
   logic [SLICES-1:0]           room_with_lane;
   logic [SLICES-1:0]           queue_on_time;
   logic                        ready_base;
+  logic                        admit_next;
   logic                        port_fits;
   logic [SLICES-1:0]           slice_empty;
   logic [LANES-1:0][ENTRY_BITS-1:0] lane_entry;
 
   // Port handshake
+  // The registered tready is the product of two registers: the admission
+  // without m_axis_result_tready, and m_axis_result_tready registered on its
+  // own, so that the path from the east port ends at a register of its own
+  // and not behind the admission's logic at the dispatcher. Both take the
+  // same edge, so ready_q is the registered admission with
+  // m_axis_result_tready in it.
+  assign ready_q = admit_q & result_ready_q;
   assign port_ready = ready_q & rst_n;
   assign port_accept = port_valid & port_ready;
 
@@ -275,23 +284,26 @@ module dje_dispatch (
   // Admission for the next cycle. The port and replay_starved terms come
   // last and shallow, because the port's input delay takes 40% of the period
   // and replay_starved crosses the spine. A beat with two lanes for one slice
-  // closes tready through the hold anyway.
+  // closes tready through the hold anyway. m_axis_result_tready is
+  // registered on its own (result_ready_q).
   // A stalled result stream closes tready until the output FIFO and the
   // queues have worked off the backlog, so that a beat taken afterwards
   // meets the hit latency.
   assign ready_base = probe_mode && hold_count <= 2'd1 && room_without_port == 4'hF && queue_on_time == 4'hF
                     && issue_allow && result_fifo_empty;
   assign port_fits = port_two == 4'd0 && (room_with_lane | ~port_one) == 4'hF;
-  assign ready_next = ready_base && slice_replay_starved == 4'd0 && result_ready && (!port_accept || port_fits);
+  assign admit_next = ready_base && slice_replay_starved == 4'd0 && (!port_accept || port_fits);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_q <= 1'b0;
+      admit_q <= 1'b0;
+      result_ready_q <= 1'b0;
       issue_enable <= 1'b0;
       hold_count <= '0;
       credit_return_q <= '0;
     end else begin
-      ready_q <= ready_next;
+      admit_q <= admit_next;
+      result_ready_q <= result_ready;
       issue_enable <= issue_allow;
       hold_count <= hold_next;
       credit_return_q <= slice_credit_return;
