@@ -32,7 +32,8 @@ Checks on c4bce68
   result_ready_q loaded with 1 instead of m_axis_result_tready the same script fails (1 unproven, ready_q).
 - ``signoff run signoff/malaga_dje.toml --only lock,design,bench,mutants,coverage -j 2``: lock, design (14),
   bench (16 items, the twelve runs with spread hits 4.0 a cycle, misses 1.0 a cycle and hit latency 10 cycles),
-  coverage and mutants (2 of 2) pass. The one survivor over all modules is the one of release 1.0 in the
+  coverage and mutants pass (29 of 30 caught over all modules with 3 others proved equivalent, 20 of 20 in
+  control logic). The one survivor over all modules is the one of release 1.0 in the
   dispatcher's lane_store (rtl/dje_dispatch.sv line 139), which tests/formal's dispatch_stale_slot proves to
   change no port; that job was not run again on c4bce68.
 - The layout of the top with this RTL is signoff_run25 (runs/signoff_run25.rst).

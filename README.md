@@ -51,9 +51,9 @@ signoff_run18 (runs/signoff_run18.rst, commit 1ffa5ec) was the first whole run w
 |---|---|
 | specification, interface, design review | written (doc/), review rows R1 to R12, S1 to S4, P1 and P2, with a table of cells by unit at each level (scripts/unit_cells.py) |
 | protocol models (Murphi) | pass, and fail on each review fault put back (`make model`) |
-| RTL, reference model, testbench | complete, RTL freeze at f26c849 (synthesized logic of ba5bf7b); the bench's twelve runs pass on it under sign-off's bench check at both levels, with all three figures met (signoff_run22), and test=scan_shift passes in CI (scripts/bench_more.sh) |
+| RTL, reference model, testbench | complete, RTL freeze at c4bce68; the bench's twelve runs pass on it under sign-off's bench check at the top, with all three figures met (runs/rtl_ready_retime.rst), and test=scan_shift passes in CI (scripts/bench_more.sh) |
 | coverage | 100% of lines and branches at both levels, in CI |
-| mutants | top 29 of 30 over all modules and 20 of 20 in control logic on ba5bf7b (landing checks); slice 29 of 30 and 20 of 20 in signoff_run15; the survivors are proved to change no port (tests/formal, passed again on ba5bf7b; runs/tests_mutants.rst), and sign-off still lists them. The hand-made mutants of the new admission are killed by the bench or proved to change no port (Open items) |
+| mutants | top 29 of 30 over all modules and 20 of 20 in control logic on c4bce68 (runs/rtl_ready_retime.rst); slice 29 of 30 and 20 of 20 in signoff_run15; the survivors are proved to change no port (tests/formal, passed again on ba5bf7b; runs/tests_mutants.rst), and sign-off still lists them. The hand-made mutants of the new admission are killed by the bench or proved to change no port (Open items) |
 | gate-level simulation | 24 of 24 at both levels and both revisions (sign-off, signoff_run15) |
 | scan | four chains in the slice and eight at the top; the shift simulation passes through every chain of both routed levels and of both 960 MHz levels of signoff_run15, and of both routed levels of signoff_run22 |
 | slice | SIGNOFF PASS at 920 MHz and at 960 MHz (signoff_run15); `signoff run --release` passes at both |
@@ -70,7 +70,7 @@ signoff_run18 (runs/signoff_run18.rst, commit 1ffa5ec) was the first whole run w
 
 ## RTL freeze
 
-RTL freeze is declared at commit f26c849, which stops the simulation assertions in scan shift (runs/rtl_scan_assertions.rst). Its synthesized logic is that of commit ba5bf7b, which mends the admission after a stalled result stream and the control crossing under hresetn (runs/rtl_result_stall_crossing.rst). Release 1.0 was built from the RTL of the earlier freeze, commit 2521604. The die's measured outline is 446.688 x 235.170 um, with each slice 86.400 x 104.760 um, and did not change. After freeze, an RTL change needs a reason from a report, a review or a failing test.
+RTL freeze is declared at commit c4bce68, which registers m_axis_result_tready on its own in the dispatcher (result_ready_q beside the admission register admit_q), with signoff_run23's sign-off report as its reason: setup -17.5 ps at u_dispatch.ready_q from m_axis_result_tready (runs/rtl_ready_retime.rst). Its outputs equal those of f26c849 at every edge after the first reset (tests/formal/ready_retime.sh). f26c849 stops the simulation assertions in scan shift (runs/rtl_scan_assertions.rst), and ba5bf7b mends the admission after a stalled result stream and the control crossing under hresetn (runs/rtl_result_stall_crossing.rst). Release 1.0 was built from the RTL of the earlier freeze, commit 2521604. The die's measured outline is 446.688 x 235.170 um, with each slice 86.400 x 104.760 um, and did not change. After freeze, an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
