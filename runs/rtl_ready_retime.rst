@@ -35,5 +35,5 @@ Checks on c4bce68
   coverage and mutants pass (29 of 30 caught over all modules with 3 others proved equivalent, 20 of 20 in
   control logic). The one survivor over all modules is the one of release 1.0 in the
   dispatcher's lane_store (rtl/dje_dispatch.sv line 139), which tests/formal's dispatch_stale_slot proves to
-  change no port; that job was not run again on c4bce68.
+  change no port. tests/formal/run.sh on c4bce68: all 10 jobs (five proofs and their covers) pass.
 - The layout of the top with this RTL is signoff_run25 (runs/signoff_run25.rst).

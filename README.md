@@ -53,7 +53,7 @@ signoff_run18 (runs/signoff_run18.rst, commit 1ffa5ec) was the first whole run w
 | protocol models (Murphi) | pass, and fail on each review fault put back (`make model`) |
 | RTL, reference model, testbench | complete, RTL freeze at c4bce68; the bench's twelve runs pass on it under sign-off's bench check at the top, with all three figures met (runs/rtl_ready_retime.rst), and test=scan_shift passes in CI (scripts/bench_more.sh) |
 | coverage | 100% of lines and branches at both levels, in CI |
-| mutants | top 29 of 30 over all modules and 20 of 20 in control logic on c4bce68 (runs/rtl_ready_retime.rst); slice 29 of 30 and 20 of 20 in signoff_run15; the survivors are proved to change no port (tests/formal, passed again on ba5bf7b; runs/tests_mutants.rst), and sign-off still lists them. The hand-made mutants of the new admission are killed by the bench or proved to change no port (Open items) |
+| mutants | top 29 of 30 over all modules and 20 of 20 in control logic on c4bce68 (runs/rtl_ready_retime.rst); slice 29 of 30 and 20 of 20 in signoff_run15; the survivors are proved to change no port (tests/formal, passed again on c4bce68; runs/tests_mutants.rst), and sign-off still lists them. The hand-made mutants of the new admission are killed by the bench or proved to change no port (Open items) |
 | gate-level simulation | 24 of 24 at both levels and both revisions (sign-off, signoff_run15) |
 | scan | four chains in the slice and eight at the top; the shift simulation passes through every chain of both routed levels and of both 960 MHz levels of signoff_run15, and of both routed levels of signoff_run22 |
 | slice | SIGNOFF PASS at 920 MHz and at 960 MHz (signoff_run15); `signoff run --release` passes at both |
