@@ -488,4 +488,4 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - largest clock pin slew on the estimate 69.3 ps against 90.8 ps, pins over 55 ps 37 against 2,764; not routed
      - 5,804.7
 
-Runs that decided something without a layout: `rtl_result_stall_crossing <rtl_result_stall_crossing.rst>`_ (the two faults of the top's RTL mended in ba5bf7b, and the bench runs that show them), `rtl_scan_assertions <rtl_scan_assertions.rst>`_ (the simulation assertions stopped in scan shift, f26c849, and the bench's scan_shift run), `mutants_part_select <mutants_part_select.rst>`_ (the bench through the Yosys path) `placement_check <placement_check.rst>`_ (the placement of random dictionaries), `tests_mutants <tests_mutants.rst>`_ (the bench against the mutant survivors, and two timing dependencies) and `top_drc_via_clash <top_drc_via_clash.rst>`_ (the M6 bends made by the GDS merge) and `view_flat_difference <view_flat_difference.rst>`_ (the slice views against flat timing at every slice pin group).
+Runs that decided something without a layout: `rtl_result_stall_crossing <rtl_result_stall_crossing.rst>`_ (the two faults of the top's RTL mended in ba5bf7b, and the bench runs that show them), `rtl_scan_assertions <rtl_scan_assertions.rst>`_ (the simulation assertions stopped in scan shift, f26c849, and the bench's scan_shift run), `rtl_ready_retime <rtl_ready_retime.rst>`_ (m_axis_result_tready registered on its own in the dispatcher, c4bce68, and its equivalence proof), `mutants_part_select <mutants_part_select.rst>`_ (the bench through the Yosys path) `placement_check <placement_check.rst>`_ (the placement of random dictionaries), `tests_mutants <tests_mutants.rst>`_ (the bench against the mutant survivors, and two timing dependencies) and `top_drc_via_clash <top_drc_via_clash.rst>`_ (the M6 bends made by the GDS merge) and `view_flat_difference <view_flat_difference.rst>`_ (the slice views against flat timing at every slice pin group).
