@@ -461,6 +461,15 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - slice SIGNOFF PASS at both revisions; top clock slew at TT 53.5 ps (met); top SIGNOFF FAIL on slack (u_dispatch.ready_q) and record at both revisions; routing and LVS pass at 960 MHz; skew over every level 116.8 ps; the repair run again without pin swaps (9c9e420) read -45.2 ps at sign-off
      - slice 3,223.2, top 6,028.5
 
+   * - `signoff_run25 <signoff_run25.rst>`_
+     - make signoff from an empty build folder at c4bce68 (m_axis_result_tready registered on its own); ended with the working session in the top's 960 MHz round, build folder lost with the machine
+     - slice +20.7, 960 MHz +11.1 (sign-off); top +7.2 (sign-off), flat +10.43
+     - top 0 (sign-off)
+     - slice +6.0, 960 MHz +5.5; top +21.8 (sign-off), flat +9.39
+     - 0
+     - slice SIGNOFF PASS at both revisions; top 0 router violations, no repair after routing; top SIGNOFF FAIL at 920 MHz on record alone (wire length 4.8% under release 1.0's); result_ready_q +125.8 ps; skew over every level 128.4 ps, insertion 455.7 ps; 960 MHz not finished
+     - slice 3,223.2, top 6,043.0
+
    * - `eco_pin_swap <eco_pin_swap.rst>`_
      - the opens and shorts of signoff_run22's 960 MHz top: repair_timing's pin swaps, and the round's check of them
      - not timed
