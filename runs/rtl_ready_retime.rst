@@ -36,4 +36,6 @@ Checks on c4bce68
   control logic). The one survivor over all modules is the one of release 1.0 in the
   dispatcher's lane_store (rtl/dje_dispatch.sv line 139), which tests/formal's dispatch_stale_slot proves to
   change no port. tests/formal/run.sh on c4bce68: all 10 jobs (five proofs and their covers) pass.
-- The layout of the top with this RTL is signoff_run25 (runs/signoff_run25.rst).
+- The layout of the top with this RTL is signoff_run26 (runs/signoff_run26.rst), built from an empty build
+  folder at 4338699, whose RTL, constraints and flow are those of c4bce68. signoff_run25 (runs/signoff_run25.rst)
+  built the same layout on another machine and ended with its working session in the 960 MHz round.

@@ -470,6 +470,15 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - slice SIGNOFF PASS at both revisions; top 0 router violations, no repair after routing; top SIGNOFF FAIL at 920 MHz on record alone (wire length 4.8% under release 1.0's); result_ready_q +125.8 ps; skew over every level 128.4 ps, insertion 455.7 ps; 960 MHz not finished
      - slice 3,223.2, top 6,043.0
 
+   * - `signoff_run26 <signoff_run26.rst>`_
+     - make signoff from an empty build folder at 4338699 (RTL, constraints and flow of c4bce68), every stage once, 232 minutes; then each top signed off again with --record, and each configuration with --release (the 960 MHz top's release run not finished at this commit)
+     - slice +24.5, 960 MHz +10.2 (sign-off); top +8.6, 960 MHz +10.3 (sign-off); flat +12.71 and +12.56
+     - 0 (sign-off)
+     - slice +5.9, 960 MHz +5.5; top +17.2 at both (sign-off), flat +9.42
+     - 0
+     - slice SIGNOFF PASS at both revisions; top stages fail only record (release 1.0's figures), SIGNOFF PASS with --record at both; 0 DRC, 0 router violations; no repair after routing; 960 MHz round 10 cells at the top, 13 in the slice; result_ready_q +142.2 and +117.4; skew over every level 123.2 ps, insertion 443.5 ps
+     - slice 3,223.2, top 6,054.3
+
    * - `eco_pin_swap <eco_pin_swap.rst>`_
      - the opens and shorts of signoff_run22's 960 MHz top: repair_timing's pin swaps, and the round's check of them
      - not timed

@@ -32,32 +32,32 @@ dje_slice_eco,wire_length_um,154054
 malaga_dje,bench_hit_latency_cycles,10
 malaga_dje,bench_misses_per_cycle,1
 malaga_dje,bench_spread_hits_per_cycle,4
-malaga_dje,cell_area_um2,6164
+malaga_dje,cell_area_um2,6054.27
 malaga_dje,core_area_um2,103579
 malaga_dje,die_area_um2,105048
 malaga_dje,excepted_endpoints,1584
 malaga_dje,exceptions,11
-malaga_dje,hold_slack_ns,0.02219
+malaga_dje,hold_slack_ns,0.017154
 malaga_dje,max_delays_ns,11.0869
 malaga_dje,period_ns,1.0869
-malaga_dje,power_mw,112.433
-malaga_dje,setup_slack_ns,0.018964
-malaga_dje,synth_cells,25130
-malaga_dje,timed_endpoints,35051
-malaga_dje,wire_length_um,727319
+malaga_dje,power_mw,111.079
+malaga_dje,setup_slack_ns,0.008584
+malaga_dje,synth_cells,25062
+malaga_dje,timed_endpoints,35045
+malaga_dje,wire_length_um,698236
 malaga_dje_eco,bench_hit_latency_cycles,10
 malaga_dje_eco,bench_misses_per_cycle,1
 malaga_dje_eco,bench_spread_hits_per_cycle,4
-malaga_dje_eco,cell_area_um2,6165.34
+malaga_dje_eco,cell_area_um2,6054.53
 malaga_dje_eco,core_area_um2,103579
 malaga_dje_eco,die_area_um2,105048
 malaga_dje_eco,excepted_endpoints,1584
 malaga_dje_eco,exceptions,11
-malaga_dje_eco,hold_slack_ns,0.02219
+malaga_dje_eco,hold_slack_ns,0.017154
 malaga_dje_eco,max_delays_ns,11.0417
 malaga_dje_eco,period_ns,1.0417
-malaga_dje_eco,power_mw,115.61
-malaga_dje_eco,setup_slack_ns,0.010991
-malaga_dje_eco,synth_cells,25130
-malaga_dje_eco,timed_endpoints,35051
-malaga_dje_eco,wire_length_um,727157
+malaga_dje_eco,power_mw,114.198
+malaga_dje_eco,setup_slack_ns,0.010345
+malaga_dje_eco,synth_cells,25062
+malaga_dje_eco,timed_endpoints,35045
+malaga_dje_eco,wire_length_um,698276
