@@ -22,9 +22,13 @@ Revisions
      - build/handoff/960mhz
      - signoff/dje_slice_eco.toml, signoff/malaga_dje_eco.toml
 
-The figures in this guide come from the sign-off run signoff_run15 (commit 0535cd6, one `make signoff` from an empty build folder), unless a row names another run. That commit is release 1.0 of both revisions: the run gave SIGNOFF PASS on all four configurations, and `signoff run --release` passed on each. Sign-off gives SIGNOFF PASS on the slice and on the top at both revisions. The design is not signed off: the skew over every level misses its target, and flat timing over every level misses by 8.74 ps at 960 MHz on one path into a slice (see the README). The clock figures come from scripts/clock_tree_figures.py on the parasitics of both levels of that run and from the top's clocks check, and the hand-off folders build/handoff/920mhz and build/handoff/960mhz are that run's stages handoff_920 and handoff_960. The scan chain lengths below are those read in the same run.
+The figures in this guide come from the sign-off run signoff_run26 (commit 4338699, one `make signoff` from an empty build folder), unless a row names another run. Its RTL, constraints and flow are those of the RTL freeze at commit c4bce68. Release 1.0 (commit 0535cd6, signoff_run15) is still the latest release of both revisions, and it carries two RTL faults that have been fixed since (see the README).
 
-The 960 MHz revision comes from the ECO round of the same run on both levels: threshold swaps, hold buffer replacements and two buffers added at the top (11 cells touched at the top, 29 swaps in the slice) on the routed 920 MHz databases, with the clock tree, the grid, the pins and the outline unchanged.
+In signoff_run26 the slice gave SIGNOFF PASS at 920 MHz and at 960 MHz, and `signoff run --release` passed on both. The top's sign-off failed only the record check at both revisions, because the recorded figures date from release 1.0 (698,236 um of wire at 920 MHz against 727,320 um recorded). Every other check that applies passed, and at 960 MHz the frozen check found no change to the logic, ports, pins, pin order, outline or clock tree. A separate run with --record was started on the same databases of each revision. At 920 MHz it gave SIGNOFF PASS, with the record check writing its figures instead of comparing them, and `signoff run --release` then passed on the top with the record check against those figures. At 960 MHz the run with --record also gave SIGNOFF PASS; the release run of the top at that revision had not finished when these figures were read. Flat timing over every level passes at both revisions in both modes at SS and FF (stages flat_timing and eco_flat_timing). In mode func it reads setup +12.7 ps at SS and hold +9.4 ps at FF at 920 MHz, and +12.6 ps and +9.4 ps at 960 MHz. The design is not signed off, because the skew over every level misses its 100 ps target (123.2 ps at both revisions, see the README).
+
+The clock figures come from scripts/clock_tree_figures.py on the parasitics of both levels of that run (stages clock_tree and eco_clock_tree) and from the top's clocks check. The hand-off folders build/handoff/920mhz and build/handoff/960mhz are that run's stages handoff_920 and handoff_960. The scan chain lengths below are those read in the same run.
+
+The 960 MHz revision comes from the ECO round of the same run on both levels, on the routed 920 MHz databases, with the clock tree, the grid, the pins and the outline unchanged. In the slice the round made 13 threshold swaps and routed no net. At the top it made 9 threshold swaps and added one buffer (hold_split0), which feeds one load of s_axis_dict_tvalid ahead of its hold buffers on the path to the dictionary loader's beat gate. That is 10 cells touched at the top, with 3 nets routed again.
 
 .. list-table::
    :header-rows: 1
@@ -49,42 +53,42 @@ Your clock tree must deliver clk to the block's pin early enough that the block'
 
    * - figure
      - limit
-     - 920 MHz (run signoff_run15)
-     - 960 MHz (run signoff_run15)
+     - 920 MHz (run signoff_run26)
+     - 960 MHz (run signoff_run26)
    * - insertion window of clk over every level, earliest early to latest late arrival
      -
-     - 424.9 to 575.3 ps
-     - 424.9 to 575.3 ps
+     - 320.3 to 443.5 ps
+     - 320.3 to 443.5 ps
    * - late arrivals at the top's own flops and macros
      -
-     - 484.8 to 545.0 ps, mean 511.8 ps
-     - 484.8 to 545.0 ps, mean 511.8 ps
+     - 368.9 to 436.7 ps, mean 390.9 ps
+     - 368.9 to 436.7 ps, mean 390.9 ps
    * - late arrivals in the slices
      -
-     - 525.0 to 575.3 ps, means 539.6 to 554.9 ps
-     - 525.0 to 575.3 ps, means 539.6 to 554.9 ps
+     - 392.7 to 443.5 ps, means 406.3 to 428.8 ps
+     - 392.7 to 443.5 ps, means 406.3 to 428.8 ps
    * - insertion delay, latest late arrival
      - at most 595 ps
-     - 575.3 ps
-     - 575.3 ps
+     - 443.5 ps
+     - 443.5 ps
    * - skew, latest late less earliest early arrival
      - at most 100 ps
-     - 150.5 ps, not met
-     - 150.5 ps, not met
+     - 123.2 ps, not met
+     - 123.2 ps, not met
    * - mean arrival at the clk port registers, SS, TT and FF
      -
-     - 478.8, 362.9 and 297.4 ps
-     - 478.8, 362.9 and 297.4 ps
+     - 364.2, 276.3 and 226.6 ps
+     - 364.2, 276.3 and 226.6 ps
    * - largest distance of a clk port register from their mean, SS
      - sign-off's 54.3 ps (52.1 ps at 960 MHz)
-     - 31.2 ps (u_merge.g_fifo[4].entry[99]), met
-     - 31.2 ps, met
+     - 34.3 ps (u_dict_load.beat_value_bank), met
+     - 34.3 ps, met
    * - mean arrival at the hclk port registers, SS, TT and FF
      -
-     - 156.8, 114.2 and 91.2 ps
-     - 156.8, 114.2 and 91.2 ps
+     - 141.3, 101.8 and 80.6 ps
+     - 141.3, 101.8 and 80.6 ps
 
-The mean arrivals and the spread of the port registers are sign-off's own (clocks check of the top's run). The skew is an open item of the block. It does not change what you must provide at the pin, because the slack of the block's own paths is measured on the same tree.
+The mean arrivals and the spread of the port registers are sign-off's own (clocks check of the top's run). The ECO round leaves the clock tree as it is, so both revisions read the same arrivals. The skew is an open item of the block. It does not change what you must provide at the pin, because the slack of the block's own paths is measured on the same tree.
 
 Port timing
 -----------
@@ -136,20 +140,20 @@ scan_en and test_mode stay constant within a mode and have no external delay. s_
    :header-rows: 1
 
    * - figure
-     - 920 MHz (run signoff_run15)
-     - 960 MHz (run signoff_run15)
+     - 920 MHz (run signoff_run26)
+     - 960 MHz (run signoff_run26)
    * - setup at SS, every path
-     - +35.0 ps
-     - +11.0 ps
+     - +8.6 ps
+     - +10.3 ps
    * - setup at SS, paths to output ports
-     - not read in signoff_run15
-     - not read in signoff_run15
+     - +184.0 ps
+     - +156.9 ps
    * - hold at FF, every path
-     - +15.3 ps
-     - +15.3 ps
+     - +17.2 ps
+     - +17.2 ps
    * - hold at FF, paths to output ports
-     - not read in signoff_run15
-     - not read in signoff_run15
+     - +44.4 ps
+     - +44.4 ps
 
 Resets
 ------
@@ -182,7 +186,7 @@ When hresetn is asserted alone, every hclk-domain register except the crossing's
 Power
 -----
 
-The supply pins VDD and VSS are on M9, 19 straps of 1.6 um for each net that run the full height of the block at a pitch of 24.192 um. M8 and M9 carry the block's own mesh, and your bumps or straps must feed every M9 pin. The static drop limit of 3% a rail is shared as 1% inside a slice and 2% at the top, and the drops of the two levels add. Sign-off computes each level's drop with ideal supplies at that level's own pins, so any drop in your grid up to the block's M9 pins comes on top of the figures below. The drop is computed with 3 mW for each 256x256 macro, 2 mW for each 256x128 and 1 mW for each 64x64 at full access, added to the macros' Liberty power.
+The supply pins VDD and VSS are on M9, 19 straps of 1.6 um for each net that run the full height of the block at a pitch of 24.192 um. M8 and M9 carry the block's own mesh, and your bumps or straps must feed every M9 pin. The static drop limit of 3% a rail is split into 1% inside a slice and 2% at the top, and the drops of the two levels add. Sign-off computes each level's drop with ideal supplies at that level's own pins, so any drop in your grid up to the block's M9 pins comes on top of the figures below. The drop is computed with 3 mW for each 256x256 macro, 2 mW for each 256x128 and 1 mW for each 64x64 at full access, added to the macros' Liberty power.
 
 .. list-table::
    :header-rows: 1
@@ -193,20 +197,20 @@ The supply pins VDD and VSS are on M9, 19 straps of 1.6 um for each net that run
      - 960 MHz
    * - power on the workload at TT, whole block
      -
-     - 101.00 mW (run signoff_run15)
-     - 103.7 mW (run signoff_run15)
+     - 111.08 mW (run signoff_run26)
+     - 114.20 mW (run signoff_run26)
    * - top's drop from the M9 pins, VDD and VSS
      - 2%
-     - 0.518% (3.63 mV) and 0.316% (2.21 mV) (run signoff_run15)
-     - 0.539% (3.78 mV) and 0.329% (2.31 mV) (run signoff_run15)
+     - 0.373% (2.61 mV) and 0.432% (3.02 mV) (run signoff_run26)
+     - 0.388% (2.72 mV) and 0.450% (3.15 mV) (run signoff_run26)
    * - slice's drop from its M6 pins, VDD and VSS
      - 1%
-     - 0.437% (3.06 mV) and 0.412% (2.88 mV) (run signoff_run15)
-     - 0.455% (3.19 mV) and 0.429% (3.00 mV) (run signoff_run15)
+     - 0.437% (3.06 mV) and 0.411% (2.88 mV) (run signoff_run26)
+     - 0.455% (3.19 mV) and 0.428% (3.00 mV) (run signoff_run26)
    * - both levels added, at the block's M9 pins
      - 3%
-     - 0.96% VDD and 0.73% VSS
-     - 0.99% VDD and 0.76% VSS
+     - 0.81% VDD and 0.84% VSS (run signoff_run26)
+     - 0.84% VDD and 0.88% VSS (run signoff_run26)
 
 The two levels' worst points lie in different places, so their sum is an upper bound on the drop inside the block. The 960 MHz revision is made on the routed 920 MHz databases and keeps their grid (run top_ir_grid, routed in signoff_run12 and since).
 
@@ -234,7 +238,7 @@ The 920 MHz sign-off runs found no signal net above M6 in the slice and none abo
 Test
 ----
 
-In scan shift, drive scan_en and test_mode high, run clk and hclk at 100 MHz and hold rst_n high. The block has eight chains, scan_in[n] to scan_out[n]. Chains 0 to 6 are on clk and chain 7 on hclk. The chains use scan flops with only an inverted output, so a chain may invert its data. The scan shift simulation of the routed databases of both revisions (`make check-scan-top` and `make -f eco/eco.mk eco-check-scan`, run signoff_run15) found chains 0 to 3 with 3,336 flops each and chains 4 to 7 with 4,326, 4,326, 2,100 and 244, and none of them inverts at the block's ports.
+In scan shift, drive scan_en and test_mode high, run clk and hclk at 100 MHz and hold rst_n high. The block has eight chains, scan_in[n] to scan_out[n]. Chains 0 to 6 are on clk and chain 7 on hclk. The chains use scan flops with only an inverted output, so a chain may invert its data. The scan shift simulation of the routed databases of both revisions (`make check-scan-top` and `make -f eco/eco.mk eco-check-scan`, run signoff_run26) found chains 0 to 3 with 3,336 flops each and chains 4 to 7 with 4,325, 4,326, 2,100 and 244. Chain 4 inverts at the block's ports, and the other chains do not.
 
 Views
 -----
@@ -268,7 +272,7 @@ OpenSTA's write_timing_model, which writes the Liberty models, leaves the timing
 Rebuilding
 ----------
 
-The 920 MHz revision is built from the RTL. `make signoff` runs every step below by stage and resumes at the stage where it stopped; with the 960 MHz revision and both hand-offs it took 323 minutes on 15 cores in signoff_run15.
+The 920 MHz revision is built from the RTL. `make signoff` runs every step below by stage and resumes at the stage where it stopped; with the 960 MHz revision and both hand-offs it took 232 minutes on 13 cores in signoff_run26.
 
 .. list-table::
    :header-rows: 1
