@@ -24,7 +24,7 @@ Revisions
 
 The figures in this guide come from the sign-off run signoff_run26 (commit 4338699, one `make signoff` from an empty build folder), unless a row names another run. Its RTL, constraints and flow are those of the RTL freeze at commit c4bce68. Release 1.0 (commit 0535cd6, signoff_run15) is still the latest release of both revisions, and it carries two RTL faults that have been fixed since (see the README).
 
-In signoff_run26 the slice gave SIGNOFF PASS at 920 MHz and at 960 MHz, and `signoff run --release` passed on both. The top's sign-off failed only the record check at both revisions, because the recorded figures date from release 1.0 (698,236 um of wire at 920 MHz against 727,320 um recorded). Every other check that applies passed, and at 960 MHz the frozen check found no change to the logic, ports, pins, pin order, outline or clock tree. A separate run with --record was started on the same databases of each revision. At 920 MHz it gave SIGNOFF PASS, with the record check writing its figures instead of comparing them, and `signoff run --release` then passed on the top with the record check against those figures. At 960 MHz the run with --record also gave SIGNOFF PASS; the release run of the top at that revision had not finished when these figures were read. Flat timing over every level passes at both revisions in both modes at SS and FF (stages flat_timing and eco_flat_timing). In mode func it reads setup +12.7 ps at SS and hold +9.4 ps at FF at 920 MHz, and +12.6 ps and +9.4 ps at 960 MHz. The design is not signed off, because the skew over every level misses its 100 ps target (123.2 ps at both revisions, see the README).
+In signoff_run26 the slice gave SIGNOFF PASS at 920 MHz and at 960 MHz, and `signoff run --release` passed on both. The top's sign-off failed only the record check at both revisions, because the recorded figures date from release 1.0 (698,236 um of wire at 920 MHz against 727,320 um recorded). Every other check that applies passed, and at 960 MHz the frozen check found no change to the logic, ports, pins, pin order, outline or clock tree. A separate run with --record was started on the same databases of each revision. At 920 MHz it gave SIGNOFF PASS, with the record check writing its figures instead of comparing them, and `signoff run --release` then passed on the top with the record check against those figures. At 960 MHz the run with --record also gave SIGNOFF PASS; and `signoff run --release` then passed on the top at that revision too. Flat timing over every level passes at both revisions in both modes at SS and FF (stages flat_timing and eco_flat_timing). In mode func it reads setup +12.7 ps at SS and hold +9.4 ps at FF at 920 MHz, and +12.6 ps and +9.4 ps at 960 MHz. The design is not signed off, because the skew over every level misses its 100 ps target (123.2 ps at both revisions, see the README).
 
 The clock figures come from scripts/clock_tree_figures.py on the parasitics of both levels of that run (stages clock_tree and eco_clock_tree) and from the top's clocks check. The hand-off folders build/handoff/920mhz and build/handoff/960mhz are that run's stages handoff_920 and handoff_960. The scan chain lengths below are those read in the same run.
 

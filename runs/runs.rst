@@ -471,7 +471,7 @@ Each row is a run that decided something. WNS and TNS are setup at SS in the flo
      - slice 3,223.2, top 6,043.0
 
    * - `signoff_run26 <signoff_run26.rst>`_
-     - make signoff from an empty build folder at 4338699 (RTL, constraints and flow of c4bce68), every stage once, 232 minutes; then each top signed off again with --record, and each configuration with --release (the 960 MHz top's release run not finished at this commit)
+     - make signoff from an empty build folder at 4338699 (RTL, constraints and flow of c4bce68), every stage once, 232 minutes; then each top signed off again with --record, and each configuration with --release; all four pass
      - slice +24.5, 960 MHz +10.2 (sign-off); top +8.6, 960 MHz +10.3 (sign-off); flat +12.71 and +12.56
      - 0 (sign-off)
      - slice +5.9, 960 MHz +5.5; top +17.2 at both (sign-off), flat +9.42

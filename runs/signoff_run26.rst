@@ -129,7 +129,7 @@ their record checks passed). Then ``signoff run --release`` ran on each configur
    * - malaga_dje
      - SIGNOFF PASS, 30 checks passed, record passed
    * - malaga_dje_eco
-     - not finished when this record was written
+     - SIGNOFF PASS, 31 checks passed, record passed
 
 Times
 -----

@@ -10,7 +10,7 @@ The top and the slice are those of run signoff_run26 (commit 4338699, the RTL of
 
 ## Status
 
-**The top of the mended RTL is laid out and signed off at both revisions in signoff_run26, and the design is still not signed off, because clk skew over every level misses its target (123.2 ps against 100 ps).** signoff_run26 (runs/signoff_run26.rst) is one `make signoff` from an empty build folder at commit 4338699, whose RTL, constraints and flow are those of the RTL freeze, c4bce68. The figures in this README come from it unless a row names another run. In the stages of `make signoff` both slice configurations gave SIGNOFF PASS, and the top at both revisions failed only sign-off's record check, because runs/signoff.csv still held release 1.0's figures (wire length 4.0% less). Each top was then signed off again on the same databases with `--record`, which gave SIGNOFF PASS (record not applicable) and renewed their rows of runs/signoff.csv. `signoff run --release` passed on both slice configurations and on the 920 MHz top, with the record check passing; the release run of the 960 MHz top had not finished at this commit.
+**The top of the mended RTL is laid out and signed off at both revisions in signoff_run26, and the design is still not signed off, because clk skew over every level misses its target (123.2 ps against 100 ps).** signoff_run26 (runs/signoff_run26.rst) is one `make signoff` from an empty build folder at commit 4338699, whose RTL, constraints and flow are those of the RTL freeze, c4bce68. The figures in this README come from it unless a row names another run. In the stages of `make signoff` both slice configurations gave SIGNOFF PASS, and the top at both revisions failed only sign-off's record check, because runs/signoff.csv still held release 1.0's figures (wire length 4.0% less). Each top was then signed off again on the same databases with `--record`, which gave SIGNOFF PASS (record not applicable) and renewed their rows of runs/signoff.csv. `signoff run --release` then passed on all four configurations, with the record check passing.
 
 Release 1.0 (commit 0535cd6, run signoff_run15) is still the latest release. signoff_run15 gave SIGNOFF PASS on all four configurations and `signoff run --release` passed on each (runs/signoff_run15.rst). It ships with two misses, clk skew over every level (150.5 ps against 100 ps) and flat timing at 960 MHz (-8.74 ps on one endpoint), and with the two RTL faults below, the first of them serious. Release 1.0 rebuilds from its commit: check out 0535cd6, make build/ a link to an empty folder outside the checkout, and run `make signoff` (about 5.5 hours on 15 cores). No script or patch of an ECO or a metal change has been taken out of the tree since release 1.0: the scripts in eco/ and flow/scripts/ that built release 1.0's databases at 0535cd6 are still those that `make signoff` runs, and the steps that signoff_run26 did not need (the useful-skew cell at global route, the repair after routing, the repeaters of the 960 MHz round) stay in the flow, where they act only on a miss.
 
@@ -61,7 +61,7 @@ signoff_run18 (runs/signoff_run18.rst, commit 1ffa5ec) was the first whole run w
 | release 1.0 | commit 0535cd6, from signoff_run15: SIGNOFF PASS and `signoff run --release` passes on all four configurations; misses: skew over every level, flat timing at 960 MHz |
 | after release 1.0 | signoff_run16 at a6b169e (resumed in signoff_run15's build folder): SIGNOFF PASS on all four configurations; flat timing at 960 MHz -1.33 ps (1 endpoint), skew 171.2 ps. signoff_run17 at a77a8ca from an empty build folder on a new machine: both slice configurations SIGNOFF PASS as in signoff_run15, stopped in the top's routing. The fourth clock attempt (clock_trees_fourth): slice in the flow, top experiment at skew 154.0 ps |
 | hand-off views | `make handoff-920` and `make handoff-960` built from signoff_run26's databases (stages handoff_920 and handoff_960); release 1.0's from signoff_run15 |
-| 960 MHz ECO | signoff_run26: slice SIGNOFF PASS (13 swaps), `signoff run --release` passes; top: every check but record in the stage (9 swaps, 1 buffer added), SIGNOFF PASS (30 checks) with `--record` on the same database, `signoff run --release` not finished at this commit; flat timing +12.56 ps, +9.42 ps. Release 1.0 (signoff_run15): SIGNOFF PASS at both levels, flat setup -8.74 ps on 1 endpoint |
+| 960 MHz ECO | signoff_run26: slice SIGNOFF PASS (13 swaps), `signoff run --release` passes; top: every check but record in the stage (9 swaps, 1 buffer added), SIGNOFF PASS (30 checks) with `--record` on the same database, `signoff run --release` passes (31 checks); flat timing +12.56 ps, +9.42 ps. Release 1.0 (signoff_run15): SIGNOFF PASS at both levels, flat setup -8.74 ps on 1 endpoint |
 
 ## RTL freeze
 
