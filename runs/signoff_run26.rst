@@ -5,7 +5,7 @@ signoff_run26: the top of the RTL freeze laid out from an empty build folder
 folder on a new machine of the same kind (15 cores, 47 GB). The RTL is that of the freeze, c4bce68, which registers
 m_axis_result_tready on its own in the dispatcher (runs/rtl_ready_retime.rst); every RTL, constraint and flow file is
 as at c4bce68 (the commits after it change only the README, run records and tests/formal). Every stage ran once.
-signoff_run25 (runs/signoff_run25.rst) built the same commit's layout on another machine and ended with its working
+signoff_run25 (runs/signoff_run25.rst) built the layout of c4bce68 on another machine and ended with its working
 session in the 960 MHz round; this run is the layout that the README's figures come from.
 
 The slice
