@@ -54,8 +54,10 @@ step model_self_test python3 model/dje_model.py --self-test
 step reset_sim bash scripts/reset_sim.sh
 step top_bench signoff_partial signoff/malaga_dje.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_top
 step slice_bench signoff_partial signoff/dje_slice.toml --only lock,design,bench,coverage -j 4 --out build/signoff/ci_slice
-# The bench's runs beyond sign-off's twelve, on the RTL with its assertions
+# The bench's runs beyond sign-off's twelve and the dictionary port pacing bench, on the RTL with its assertions
 step bench_more env THREADS=4 bash scripts/bench_more.sh
+# The one-line faults of tests/hand_mutants.txt, each of which the benches above must catch
+step hand_mutants env THREADS=4 bash scripts/hand_mutants.sh
 
 # Slice through global placement, then its early sign-off run on that database
 echo "ci: waiting for the slice flow"

@@ -25,6 +25,12 @@ Two faults of the top's own logic are mended at their cause (runs/rtl_result_sta
 
 The bench times every hit (and every miss of the sparse-miss phase) whose result stream stayed ready from acceptance to transfer, runs stalls of 1 to 30 edges in one-slice and spread streams (test=backpressure), holds the results of a full-rate stream (test=admission), rebuilds each slice queue from the ports to hold s_axis_probe_tready to the queue bound after every hit stream of test=admission and test=backpressure, and applies hresetn at every hclk edge from 1 to 12 after a CONTROL write, at four phases of clk against hclk (test=reset_hclk). On the RTL before the mends these runs fail; on the RTL of ba5bf7b all twelve runs of the bench pass, with 4.0 spread hits a cycle, 1.0 misses a cycle and a largest hit latency of 10 cycles. The interface and the specification now also give the miss latency by the number of lookups, the crossing's timing, the resets' effect on STATUS and CONTROL, and the 12 miss entries of the delivered slice.
 
+### Dictionary port pacing bench
+
+tests/bench/dict_pace_tb.sv is a second bench of malaga_dje, written from *Malaga-DJE interface* ("Dictionary load stream", "Load and run") and reading only the block's ports. At every clk edge it checks s_axis_dict_tready: in load with no change requested, low for exactly the three cycles after a translation beat and the one cycle after a build or value store beat, and high in every other cycle, whether or not a beat is offered; after a change to run written within a packet, as in load until the beat with tlast is accepted and low after it; after one written between packets, low once the write has been applied. Each run offers beats of all sixteen tables in random packets, back to back and with gaps, and fails if it saw fewer than 20 beats of each hold length, 20 beats taken in the first cycle after a hold, 20 idle cycles after a one-cycle beat or 50 cycles of the low check. scripts/bench_more.sh runs it in CI at 920 MHz (seeds 1 and 2) and at 960 MHz (seed 3), beside the main bench's scan_shift runs.
+
+tests/hand_mutants.txt lists one-line RTL faults that the benches must catch, and scripts/hand_mutants.sh, in CI, puts each into a copy of the RTL and requires scripts/bench_more.sh to fail on it; it also fails on a fault whose line it cannot find. Its one fault is the dictionary loader's `ready_if_held` with `beat_done && beat_step + 2'd1 == beat_last_step` in place of `beat_done || beat_step + 2'd1 == beat_last_step`, which brings s_axis_dict_tready back two cycles late after every translation, build or value store beat and drops it for a cycle after a one-cycle beat with nothing offered next. All three pacing runs fail on it in their first load phase; the main bench's twelve runs (tb/run.sh on the faulty copy) and its two scan_shift runs pass on it, because they check what is loaded and not when s_axis_dict_tready rises. The RTL is unchanged, so the layout figures below still stand.
+
 ### signoff_run26: the layout of the RTL freeze
 
 - The slice: SIGNOFF PASS at 920 MHz (setup +24.5 ps, hold +5.9 ps) and at 960 MHz after 13 Vt swaps (+10.2 ps, +5.5 ps). These equal signoff_run20's figures, while signoff_run21 to signoff_run25 gave +20.7 ps and +11.1 ps from the same inputs on other machines (Open items).
@@ -46,7 +52,7 @@ signoff_run18 (runs/signoff_run18.rst, commit 1ffa5ec) was the first whole run w
 |---|---|
 | specification, interface, design review | written (doc/), review rows R1 to R12, S1 to S4, P1 and P2, with a table of cells by unit at each level (scripts/unit_cells.py) |
 | protocol models (Murphi) | pass, and fail on each review fault put back (`make model`) |
-| RTL, reference model, testbench | complete, RTL freeze at c4bce68; the bench's twelve runs pass on it under sign-off's bench check at the top, with all three figures met (runs/rtl_ready_retime.rst), and test=scan_shift passes in CI (scripts/bench_more.sh) |
+| RTL, reference model, testbench | complete, RTL freeze at c4bce68; the bench's twelve runs pass on it under sign-off's bench check at the top, with all three figures met (runs/rtl_ready_retime.rst), and test=scan_shift and the dictionary port pacing bench (tests/bench/dict_pace_tb.sv, three runs) pass in CI (scripts/bench_more.sh) |
 | coverage | 100% of lines and branches at both levels, in CI |
 | mutants | top 29 of 30 over all modules and 20 of 20 in control logic on c4bce68 (runs/rtl_ready_retime.rst); slice 29 of 30 and 20 of 20 in signoff_run15; the survivors are proved to change no port (tests/formal, passed again on c4bce68; runs/tests_mutants.rst), and sign-off still lists them. The hand-made mutants of the new admission are killed by the bench or proved to change no port (Open items) |
 | gate-level simulation | 24 of 24 at both levels and both revisions (sign-off, signoff_run26) |
@@ -117,6 +123,7 @@ The ECO (eco/, eco/README.md) works on a copy of each level's routed 920 MHz dat
 - The long-wire repeater (6427b87, limited in a6b169e) ran in signoff_run16's round but found no wire to repeat there; where it did repeat, by hand, the rule of a6b169e was needed to keep it from costing more than it gained (runs/eco_view_corrections.rst).
 - Before signoff_run18 the views were optimistic by 7 to 40 ps on slice inputs and pessimistic by 25 to 62 ps on outputs in setup against flat timing (signoff_run15, signoff_run16; runs/view_flat_difference.rst, runs/eco_view_corrections.rst), and read 15 to 30 ps more hold slack at the outputs; the input checks now carry the derates (154ea04, 4935522) and the output arcs the block's own latest or earliest paths (c6a6280). Sign-off of the top rests on the views, and flat timing counts the port budgets from a later register than sign-off (runs/eco_top_fourth.rst).
 - The dictionary loader's beat gate enable, from s_axis_dict_tvalid, was the top's worst path from signoff_run14 to release 1.0. With each gate's balancing delay in front of its clock pin, signoff_run18's top met sign-off setup at +19.0 ps with no repair after routing, and flat timing at 920 MHz at +22.08 ps.
+- The dictionary port pacing bench is not in design.json, whose bench is the main bench with its twelve runs, so sign-off's bench, gate-level simulation, coverage and mutant checks do not run it: it runs only on the RTL, in CI. Its check that s_axis_dict_tready drops after a change to run between packets starts 40 clk cycles after the write's data phase, and does not time how soon it drops.
 - The bench's two mutants that no port can see are proved only by the project's own formal runs (tests/formal), which are not in CI.
 - Verilator 5.046 truncates the negative start index of a part-select that Yosys writes (runs/mutants_part_select.rst); netlists for gate-level simulation need the same care.
 
@@ -126,7 +133,7 @@ The tools are the installed OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with rea
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks (about 20 minutes): the bench, mutants and coverage at the top, the bench and coverage at the slice, the bench's scan_shift run at 100 MHz and at speed (scripts/bench_more.sh, beyond sign-off's twelve runs, on an unoptimized build of its own), the reference model's self-test, the reset simulation, the slice through global placement with its floorplan and scan checks, the top's synthesis and floorplan with its outline and channel check, and sign-off's early runs of both levels |
+| `make ci` | the landing checks (about 20 minutes): the bench, mutants and coverage at the top, the bench and coverage at the slice, the bench's scan_shift run at 100 MHz and at speed and the dictionary port pacing bench's three runs (scripts/bench_more.sh, beyond sign-off's twelve runs, on unoptimized builds of their own), the one-line faults of tests/hand_mutants.txt, each of which must make those runs fail (scripts/hand_mutants.sh), the reference model's self-test, the reset simulation, the slice through global placement with its floorplan and scan checks, the top's synthesis and floorplan with its outline and channel check, and sign-off's early runs of both levels |
 | `make checks` | the project's own checks on the placed databases |
 | `make test` | the testbench on the RTL under sign-off |
 | `make model` | the Murphi protocol models |
